@@ -519,8 +519,17 @@ def test_records_need_known_events():
         dm.build_records([], [100, 100])
     with pytest.raises(ValueError):
         dm.build_records([], [100, 1200], busy_markers=[150])
-    records = dm.build_records([], [0, 1100, 2200], complete_before=2000)
-    assert len(records) == 1
+
+
+def test_restart_waits_for_a_free_slot():
+    counts = [event(150, 0, 0), event(2350, 0, 2), event(3450, 0, 3)]
+    markers = [100, 1200, 2300, 3400, 4500]
+    records = dm.build_records(counts, markers, count_enable=[True, False, True, True, True], busy_markers=[2300])
+    assert [(record.frame, record.slot, record.first_sample, record.end_sample) for record in records] == [
+        (0, 0, 100, 1200), (1, 1, 3400, 4500)]
+    assert [record.overrun for record in records] == [False, False]
+    assert records[0].counts[0] == [1, 0, 0, 0, 0, 0, 0, 0]
+    assert records[1].counts[0] == [0, 0, 0, 1, 0, 0, 0, 0]
 
 
 def test_run_top_epoch_at_marker():

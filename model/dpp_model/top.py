@@ -98,8 +98,8 @@ def build_records(counts, markers, pixels_per_row=DEFAULT_PIXELS_PER_ROW, count_
     COUNT_EN was 1 and every bank clear when marker i reached the lane input (default: always). busy_markers are
     the markers at which the next slot still held a record not completely read out. Such a marker ends the frame
     and advances the frame number, but counting stays in the same slot, the record is marked merged and the
-    overrun flag is set. A busy marker that stops counting changes nothing. Markers after complete_before are
-    ignored because the events before them are not all known.
+    overrun flag is set. A busy marker that would start counting is ignored, and one that stops counting acts as
+    usual. Markers after complete_before are ignored because the events before them are not all known.
     """
     markers = list(markers)
     if any(later <= earlier for earlier, later in zip(markers, markers[1:])):
@@ -130,10 +130,9 @@ def build_records(counts, markers, pixels_per_row=DEFAULT_PIXELS_PER_ROW, count_
             open_record.end_sample = marker
             records.append(open_record)
             open_record = None
-        elif enabled and marker in busy:
-            raise ValueError(f"marker {marker} starts counting while the next slot is busy, which is not modelled")
 
-        if enabled:
+        # start only into a free slot
+        if enabled and marker not in busy:
             frame_number += 1
             slot = (slot + 1) % SLOTS
             open_record = Record(frame_number, slot, marker, pixels_per_row)
