@@ -17,7 +17,7 @@ FOLLOWER = Calibration(b=0, k1=1, k2=1, enable=True, trigger=50, thresholds=FLAT
 
 
 def raw_from_patterns(patterns, pixel_count, length):
-    """Build raw ADC words from {pixel: {sample: x}}; every other sample is x = 0."""
+    """Build raw ADC words from {pixel: {sample: x}}, with x = 0 everywhere else."""
     samples = []
     for sample in range(length):
         samples.append([dm.signed_to_offset(patterns.get(pixel, {}).get(sample, 0)) for pixel in range(pixel_count)])

@@ -102,7 +102,7 @@ def pixel_response(raw_words, pixel, schedule):
 
 
 def find_peaks(y, pixel, schedule):
-    """Return the PeakEvents of one pixel; peaks are decided up to sample len(y) - 2."""
+    """Return the PeakEvents of one pixel, decided up to sample len(y) - 2."""
     peaks = []
     last_peak = None
     for sample in range(len(y) - 1):

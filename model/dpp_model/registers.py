@@ -42,6 +42,6 @@ def table_address(word_index):
 
 
 def is_mapped(address):
-    """Tell whether an APB address hits a register or the table; paddr[1:0] is ignored."""
+    """Tell whether an APB address hits a register or the table, ignoring paddr[1:0]."""
     word_address = address & 0xFFC
     return word_address in REGISTER_ADDRESSES or ADDR_TABLE <= word_address < ADDR_TABLE + 4 * TABLE_WORDS

@@ -27,7 +27,7 @@ def pack_header(frame, slot, merged, overrun):
 
 
 def unpack_header(word):
-    """Split a header word into its fields; reserved bits that are set raise ValueError."""
+    """Split a header word into its fields, raising ValueError if a reserved bit is set."""
     if word & HEADER_RESERVED_MASK:
         raise ValueError(f"header 0x{word:08x} has reserved bits set")
     return Header(word >> 16 & 0xFFFF, word >> 8 & 0x7, bool(word >> 1 & 1), bool(word & 1))
