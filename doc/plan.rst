@@ -1,0 +1,657 @@
+==========================
+Zizania-DPP specification
+==========================
+
+Zizania-DPP is the deconvolution pulse processor for one group of 4 x P pixels of a
+photon-counting CT detector, where P is the parameter ``PIXELS_PER_ROW`` (4 by default, 3 allowed).
+Every cycle of the 140 MHz compute clock it takes one 12-bit sample per pixel from the front-end
+ADCs. For each pixel it restores the pulse, finds its peaks and sums the charge that neighbouring
+pixels share. It then bins each summed energy against eight thresholds and counts it in SRAM, one set
+of counters per frame. Counts leave over a 32-bit valid/ready link, and a host configures the block
+over APB. The chip instantiates the hardened block eight times. The process is IHP SG13G2.
+
+The block has two levels. ``dpp_tile`` holds one pixel row and is hardened once and placed four
+times (``u_tile0`` to ``u_tile3``, west to east). ``dpp_top`` holds the four tiles, the sample
+feeders, the peak-event exchange, four counter banks, the calibration table, the readout and the APB
+slave. Pixel ``(r, c)`` lies in row r (tile r) and column c and has the index ``r*P + c``. The
+ports, registers and protocols are given in the Zizania-DPP interface description, and this document
+refers to it for their fields.
+
+
+Function
+========
+
+Every rule in this section is bit-exact. The reference model and the RTL follow it, and the
+testbenches compare the two bit for bit.
+
+Sample conversion
+-----------------
+
+The ADC delivers offset binary. The feeder converts each sample to two's complement by inverting its
+most significant bit, so ``x = raw - 2048`` and x lies in -2048 to 2047.
+
+Zero-cancelling stage
+---------------------
+
+::
+
+    u[n] = x[n] - ((b * x[n-1] + 511) >>> 10)
+
+b is an unsigned 10-bit fraction (0 to 1023, in units of 1/1024) and ``>>>`` is an arithmetic shift,
+which rounds toward minus infinity. The +511 makes the whole expression ``x[n] - b*x[n-1]/1024``
+rounded half up. For example b = 512, x[n-1] = 1 and x[n] = 0 give ``b*x[n-1] = 512``, the quotient
+``(512 + 511) >>> 10 = 0`` and u = 0, which is -0.5 rounded up. A constant of +512 would give -1
+here. u needs 13 bits.
+
+Pole section
+------------
+
+::
+
+    y[n] = sat22( y[n-1] - (y[n-1] >>> k1) - (y[n-1] >>> k2) + u[n] )
+
+k1 and k2 are 4-bit shift counts (0 to 15) and both shifts are arithmetic (floor). ``sat22`` clamps
+to -2^21 to 2^21 - 1. A shift of 0 is legal and subtracts y itself. With k1 = k2 = 0 the section
+computes ``u[n] - y[n-1]``, which never decays, and this is the state of every pixel after reset.
+
+The RTL forms the sum as ``y + ~(y >>> k1) + ~(y >>> k2) + (u + 2)`` in a 4:2 carry-save stage
+followed by a 24-bit parallel-prefix adder and saturation. Because ``-a = ~a + 1``, this is the
+same value. ``u + 2`` is formed outside the loop.
+
+Peak finder
+-----------
+
+Pixel p has a peak at sample m when all of these hold:
+
+* ``y[m] > y[m-1]`` and ``y[m] >= y[m+1]``,
+* ``y[m]`` is greater than the pixel's trigger threshold (unsigned 16 bits, compared with the signed
+  y, so y must be positive),
+* the pixel is enabled,
+* no peak of the pixel was reported at samples m-7 to m-1.
+
+The last rule is the dead time. It counts samples whether the pixel is enabled or not, so two peaks
+of one pixel are at least eight samples apart. The event's amplitude is ``y[m]`` clipped to 65535.
+Since ``y[m]`` exceeds a threshold of at least 0, only the upper clip can apply. A disabled pixel
+reports no peaks and so contributes nothing to any sum.
+
+Peak exchange
+-------------
+
+Each tile sends its row's events (a valid bit and a 16-bit amplitude per pixel) from separate
+registers on its west and east edges. The neighbouring tile takes them into input registers, so an
+event reaches the summers of the rows above and below two cycles after it is detected. The top
+connects ``u_tile(r).xe_*`` to ``u_tile(r+1).nw_*`` and ``u_tile(r+1).xw_*`` to ``u_tile(r).ne_*``
+with no logic. It ties tile 0's ``nw_*`` inputs and tile 3's ``ne_*`` inputs to "no event".
+
+Cluster summer
+--------------
+
+The neighbours of pixel P = (r, c) are the up to eight pixels (r +- 1, c +- 1) that lie inside the
+group. Positions outside the group never have events, so charge is shared only within the group. A
+neighbour Q's event at sample m' is coincident with P's event at m when ``|m' - m| <= 1``. The dead
+time allows a neighbour at most one event in that window.
+
+P's event is a local maximum when no coincident neighbour Q has
+
+* ``amp_Q > amp_P``, or
+* ``amp_Q = amp_P`` and Q comes before P in row-major order (``Q.r < P.r``, or ``Q.r = P.r`` and
+  ``Q.c < P.c``).
+
+Of two equal neighbours exactly one can therefore count. Only a local maximum is counted. Its energy
+is its own amplitude plus the amplitudes of all coincident neighbours, clipped to 65535. A neighbour
+may contribute to two local maxima that are not neighbours of each other.
+
+Binning
+-------
+
+The bin is the highest j (0 to 7) with ``energy >= thr[j]``. When the energy is below ``thr[0]`` the
+event is not counted, whatever the other thresholds are. The thresholds need not be in order. With
+``thr = (100, 50, 200, ...)`` an energy of 60 is not counted and an energy of 150 goes to bin 1.
+
+Counters
+--------
+
+Each pixel has eight 32-bit counters per frame slot. A counted event adds one to the counter of its
+pixel, bin and slot, and the counter saturates at 0xFFFFFFFF.
+
+Frames and slots
+----------------
+
+The front-end marks the first sample of each frame with ``adc_frame``. Frames are at least 1024
+samples long, and the block is not specified for shorter ones. An event belongs to the frame that
+contains its peak sample m. In hardware this is exact because the tile's latency is fixed. A marker
+reaches the lane input (``u_tile0.cnt_frame``) in the same cycle as the counted events of its own
+sample, so events in that cycle or later belong to the new frame.
+
+The counters live in eight slots per bank. Counting is governed by the marker at the lane input, by
+``CTRL.COUNT_EN`` as it is in that cycle, and by whether slots are free. A slot is free when it has
+never held a record since reset, or when the last word of its record has been transferred on the
+link. Each marker is handled as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - state at the marker
+     - outcome
+   * - post-reset clear still running
+     - The marker is ignored.
+   * - no frame in progress, COUNT_EN = 0
+     - Nothing happens.
+   * - no frame in progress, COUNT_EN = 1
+     - A frame starts in the next slot with the next frame number. After reset these are slot 0 and
+       frame 0. After a stop they are the slot after the last one used and the number after the last
+       one given. If that slot is not free, no frame starts and ``STATUS.OVERRUN`` is set.
+   * - frame in progress in slot s, COUNT_EN = 0
+     - The frame ends and counting stops. Slot s waits for readout.
+   * - frame in progress in slot s, COUNT_EN = 1, slot s+1 (mod 8) free
+     - The frame ends, slot s waits for readout and a new frame starts in slot s+1.
+   * - frame in progress in slot s, COUNT_EN = 1, slot s+1 not free
+     - Counting continues in slot s, which is marked merged. ``STATUS.OVERRUN`` is set and the frame
+       number advances.
+
+The frame number counts frames from 0 after reset and wraps at 16 bits. A merged slot's record
+carries the number of the first frame counted in it, so the host sees the gap in numbers. Clearing
+COUNT_EN never cuts a frame short, and the frame in progress is still read out.
+
+An ended slot is read out once no lane holds an event of it. Records leave in frame order, one at a
+time, and reading clears every word, so the slot is all zeros again when its record is done. A
+record is a header word followed by the 32P counters (129 words at P = 4). Its word order and header
+fields are given in the interface description (Frame record).
+
+Calibration
+-----------
+
+Each pixel has 16 words in the calibration table at word address ``16*(r*P + c) + w``. Words 0 to 5
+hold the pixel's 163 bits: b, k1, k2, the enable, the trigger threshold and eight bin thresholds.
+Words 6 to 15 are stored and read back but not used. The word map is given in the interface
+description (Calibration words). The table is not reset, so its content survives ``rst_adc_n`` and is
+unknown after power-up.
+
+The tile holds each pixel's fields twice. Staging registers are written over the calibration bus
+while the pixels run. Shadow registers are the working copy. The apply token ``smp_apply`` travels
+with one sample, n_a, and each field moves from staging to shadow as the token passes the stage that
+uses it. Every sample therefore uses one calibration, that of its epoch, where an epoch runs from one
+token to the next:
+
+* ``u[m]`` uses b of the epoch of m,
+* ``y[m]`` uses k1 and k2 of the epoch of m,
+* the peak test at m uses the trigger threshold and enable of the epoch of m,
+* the binning of a local maximum at m uses the thresholds of the epoch of m.
+
+After ``rst_adc_n`` the staging and shadow registers are zero, so every pixel is disabled with b = 0
+and k1 = k2 = 0.
+
+**Load sequence.** The host writes the table over APB and then sets ``CTRL.LOAD``. The copy engine
+reads words 0 to 16N - 1 (N = 4P) in address order, one per cycle, and sends words 0 to 5 of each
+pixel to its tile's staging registers. Words 6 to 15 are read but not sent, so a copy takes 16N
+cycles (256 at P = 4). When the copy has finished, the token is sent as follows.
+
+* If COUNT_EN = 1 or a frame is in progress, the token waits for the next frame marker and travels
+  with it (``smp_apply`` and ``smp_frame`` together). The new calibration then starts exactly at a
+  frame boundary.
+* Otherwise the token goes out alone in the next cycle.
+
+A marker that arrives while the copy runs does not carry the token, because the staging registers
+hold a partial copy. ``CTRL.LOAD`` reads 1 from the write until 20 cycles after the token has gone
+out, and a new load cannot start before then. If no marker comes, the token waits and LOAD stays 1.
+
+**Rules for the tile's calibration bus.** A staging write on the tile's port in cycle t belongs to
+the epoch of any token on ``smp_apply`` in cycle t+1 or later. No staging write may be on the port
+from the token's cycle to 20 cycles after it, because the binners switch about 16 cycles after the
+token. The copy engine keeps both rules.
+
+**Setting COUNT_EN around a load.** Set COUNT_EN either in the same write as LOAD or while LOAD
+reads 0. If you set it while LOAD reads 1 after a lone token, a marker that was already in the
+pipeline can start a frame whose first samples (up to 18) were processed with the old calibration.
+
+Registers
+---------
+
+The APB slave has five registers and the table window. The interface description gives every field.
+
+=========  =======  ====================================================================
+address    name     use
+=========  =======  ====================================================================
+0x000      ID       fixed identification, 0x5A44_5001
+0x004      CTRL     COUNT_EN and LOAD
+0x008      STATUS   clear done, counting, load busy, sticky overrun, slot, records waiting
+0x00C      FRAME    number of the frame in progress
+0x010      CONFIG   P and the number of rows
+0x400      TABLE    256 calibration words, 0x400 to 0x7FC
+=========  =======  ====================================================================
+
+
+Latency
+=======
+
+Tile
+----
+
+Let sample m be on ``smp_data`` in cycle t (it is captured by the edge that ends cycle t). The tile
+pipeline is fixed and never stalls.
+
+=========  ==========================================================================
+cycle      held in registers
+=========  ==========================================================================
+t+1        input register, x[m]
+t+2        zero-cancelling product b * x[m-1]
+t+3        rounded quotient
+t+4        u[m]
+t+5        y[m]
+t+6        y[m+1], with y[m] and y[m-1] beside it
+t+7        peak register, peak decision and amplitude of sample m
+t+8        exchange output registers ``xw_*`` and ``xe_*`` (L_PEAK = 8)
+t+9        neighbour's input register, and the own row's copy delayed to match
+t+10       window complete, since the events of sample m+1 have arrived
+t+11-t+15  local maximum, sum, clip and bin
+t+16       ``cnt_valid`` and ``cnt_bin`` output registers (L_CNT = 16)
+=========  ==========================================================================
+
+``cnt_frame`` is ``smp_frame`` delayed by exactly 16 cycles. The split of cycles t+2 to t+4 and t+11
+to t+15 among their steps is the RTL's choice, and only L_PEAK and L_CNT are checked at the ports.
+
+Top
+---
+
+The feeder registers ``adc_data`` and ``adc_frame`` at the north edge (cycle t+1) and the converted
+sample in a second register that drives the tile's ``smp_*`` ports (cycle t+2). A sample on the top's
+pins in cycle t therefore reaches the lane input as a counted event in cycle t+18, and its marker
+reaches ``u_tile0.cnt_frame`` in the same cycle.
+
+Counter bank
+------------
+
+Each bank is one RM_IHPSG13_2P_256x32_c2_bm_bist at address ``{pixel[1:0], slot[2:0], bin[2:0]}``.
+Port A only reads and port B only writes. An event on ``cnt_*`` in cycle c passes these stages.
+
+=================  ==========================================================================
+cycle              stage
+=================  ==========================================================================
+c+1                bank input register
+c+2                lane holding register, with the bin and the slot of the frame in progress
+i (c+3 to c+2+P)   issue: the round-robin arbiter's registered choice drives A_ADDR, A_MEN, A_REN
+i+1                capture: A_DOUT is taken into a register with no logic in front of it
+i+2                modify: increment with saturation, or zero for a readout read
+i+3                write: the write registers drive B_ADDR, B_DIN, B_MEN, B_WEN
+=================  ==========================================================================
+
+The macro has no conflict handling between its ports, and an operation issued in cycle i-3 writes
+in the same edge at which an operation issued in cycle i reads. The bank therefore forwards. An
+operation whose address matches one issued in cycle i-1, i-2 or i-3 takes the newest of those
+results instead of A_DOUT.
+
+Updates have priority. A readout read is issued only in a cycle in which no event of that bank waits
+in a lane and its readout FIFO (four words) has a free credit. Its write stage writes zero, so the
+word is cleared. A read can meet an update of the same word that is still in flight, for example
+when the last event of a frame issues just before the first readout read, and forwarding then
+supplies the updated count. Every counted event therefore lands in exactly one record.
+
+After ``rst_adc_n`` each bank writes zero to words 0 to 255, one per cycle, before any frame can
+start. ``STATUS.READY`` rises when all four banks have finished.
+
+
+Resets
+======
+
+The block has two reset ports, ``rst_adc_n`` and ``apb_presetn``, both active low. Each asserts
+asynchronously and is released through a two-flop synchronizer of its own domain. In every test mode
+(``scan_mode`` = 1) each domain takes its reset directly from its pin.
+
+The registers that drive SRAM address and data pins have no reset, so a reset can disturb at most
+the word being accessed in that cycle. The APB holding registers have no reset either. The feeder's
+sample registers have no reset and are flushed by the running clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 45 37
+
+   * - reset
+     - what it clears
+     - what survives
+   * - ``rst_adc_n``
+     - Every ``clk_adc`` register: the channels, the summers, the staging and shadow registers (all
+       pixels disabled), the frame control (no frame, frame 0 next, slot 0 next, all slots free,
+       OVERRUN 0), CTRL (COUNT_EN 0, LOAD 0), the copy engine, the readout and the link output.
+       Records that have not been sent are lost. The banks then clear all 256 words.
+     - The calibration table, except that a word written in the cycle of the reset holds its old or
+       its new value in simulation and must be taken as unknown on silicon.
+   * - ``apb_presetn``
+     - The APB side of the slave: PREADY, PSLVERR and the request.
+     - Everything in the ``clk_adc`` domain, registers included. An access cut short takes effect
+       whole or not at all.
+
+**Minimum length.** Hold each reset low for at least 4 ``apb_pclk`` cycles (80 ns, 11 ``clk_adc``
+cycles), with both clocks running. This is long enough for the other domain's two-flop synchronizer
+to see a request fall (at most 3 ``clk_adc`` edges, 21.4 ns) and for the feeder's unreset registers
+to flush.
+
+**Sample 0.** After ``rst_adc_n`` the channels compute as if x = 0 and y = 0 had held for ever before
+sample 0, so ``x[-1] = 0``, ``y[-1] = y[-2] = 0`` and no peak lies before sample 0. A peak at sample 0
+is possible in principle. At the tile, sample 0 is the value on ``smp_data`` at the first rising edge
+of ``clk_adc`` at which the tile's ``rst_adc_n`` is high. At the top, sample 0 is the value on
+``adc_data`` at the first rising edge of ``clk_adc`` after ``rst_adc_n`` rises. Keep the pin's rise
+away from the clock edge in simulation. Because k1 = k2 = 0 after reset, the pole state does not
+forget any sample before the first epoch, so the model must start at exactly this sample.
+
+The outcome of each reset against each transfer, and the first access after each reset, are given in
+the interface description (Resets and transfers).
+
+
+Clocking
+========
+
+============  =========  ==========  ========================================================
+clock         frequency  period      drives
+============  =========  ==========  ========================================================
+``clk_adc``   140 MHz    7.142 ns    four tiles, the five SRAMs and every top register except
+                                     the APB side
+``apb_pclk``  50 MHz     20 ns       the APB side of the slave only
+============  =========  ==========  ========================================================
+
+The two clocks are asynchronous. The only crossings are the APB request and acknowledge (two-flop
+synchronizers each way), the reset-status synchronizer that tells the APB side that the ``clk_adc``
+domain is in reset, and the data in the APB holding registers, which is stable while the request is
+up. Each crossing is bounded by a maximum delay of at most 7.0 ns.
+
+There are two modes. In ``func``, ``scan_en`` and ``scan_mode`` are 0. In ``shift``, both are 1 and
+both clock ports carry the 25 MHz (40 ns) scan clock.
+
+**Clock gates.** ``dpp_clock_gate`` wraps ``sg13g2_slgcp_1`` with its test enable on ``scan_en``, so
+every gated clock runs in ``shift``. Gates serve the staging and shadow registers, the counter-bank
+pipeline stages, the readout buffers and the APB registers. The sample pipeline runs every cycle and
+is not gated.
+
+**Clock tree.** The SRAM clock pins are placed on an early branch, 0.8 to 1.0 ns ahead of the
+registers around them (see the SRAM budget below). Port registers are kept near the mean arrival of
+the tree. The top's tree delivers ``clk_adc`` to the four tiles' clock pins within 0.15 ns of each
+other, which the exchange budget needs.
+
+**Scan.** Scan is full scan with mux-D flip-flops. The flow swaps them in after the floorplan and
+stitches the chains by placement. Each chain holds one clock domain and at most about 1,000
+flip-flops, so no lockup latches are needed. The tile has 4 chains, which go straight to top-level
+ports.
+
+==========================  ==================================
+top ports                   chains
+==========================  ==================================
+``scan_in/out[4r+3:4r]``    the four chains of ``u_tile(r)``
+``scan_in/out[18:16]``      the top's ``clk_adc`` flip-flops
+``scan_in/out[19]``         the top's ``apb_pclk`` flip-flops
+==========================  ==================================
+
+**Power.** The 3% static IR-drop limit is shared out as 1.5% inside the tile and 1.5% from the
+top's pins to the tile's pins and the top's cells. The tile's grid uses Metal1 to Metal5 with its
+supply pins on Metal5. The top adds TopMetal1 straps over everything and Metal5 stripes over the
+SRAMs, whose supply pins are on Metal4. TopMetal2 belongs to the chip.
+
+
+Floorplan
+=========
+
+Data flows from north to south and the exchange runs east and west. The top is a rectangle with the
+north-east notch blocked for placement and routing. Its LEF gives the L-shaped outline.
+
+From north to south the top has these bands.
+
+#. **Control region and notch.** The control region lies in the north-west corner above tile 0 and
+   channel 0, against the west edge. It holds the APB slave, the synchronizers, the frame control,
+   the copy engine and the calibration SRAM. The rest of the band, above tiles 1 to 3, is the notch
+   for the front-end's bias and reference block.
+#. **Feeder band.** A thin band across the full width holds each tile's feeder above it and carries
+   the calibration bus.
+#. **Tile row.** The four tiles stand in one row in the same orientation, ``u_tile0`` in the west,
+   with channels of at most 25 um between them. Each exchange bus crosses exactly one channel.
+#. **Bank band.** Each counter bank's logic lies below its tile, with the capture registers placed
+   against its SRAM's pins.
+#. **SRAM band.** The four RM_IHPSG13_2P_256x32_c2_bm_bist macros are mirrored so that their pins
+   (Metal2, along one long edge) face the bank logic. SRAMs 0 and 1 are pushed west and SRAMs 2 and
+   3 east, which leaves a gap of about 200 um in the middle for the readout and its pins.
+
+Inside the tile the channels stand west to east in pixel order. Each channel's shadow registers lie
+beside it, the summers and binners along the south half near the event outputs, and the exchange
+registers along the west and east edges.
+
+===============================================  =========================================
+pins                                             edge
+===============================================  =========================================
+``adc_data`` of tile 0                           outer north edge, above the control region
+``adc_data`` of tiles 1 to 3                     lower edge of the notch, above each tile
+``adc_frame``                                    lower edge of the notch, central to the feeders
+``rdo_*``                                        south edge, in the readout gap
+``apb_*``, clocks, resets, ``scan_*``            west edge
+tile: ``smp_*``, ``cal_*``                       tile north edge
+tile: ``xw_*``, ``nw_*``, clock, reset, scan     tile west edge
+tile: ``xe_*``, ``ne_*``                         tile east edge
+tile: ``cnt_*``                                  tile south edge
+===============================================  =========================================
+
+Every top-level port goes straight to or from a register placed near its pin, with two exceptions.
+``rdo_ready`` drives the output stage's load enable, and the scan ports connect to the ends of their
+chains, which 25 MHz allows. The top routes on Metal1 to TopMetal1 and the tile on Metal1 to Metal5.
+Over the tiles the top has only TopMetal1, which runs north to south, so east-west top wires use the
+feeder, bank and SRAM bands.
+
+
+Sizes and margins
+=================
+
+The figures in this section are derived from the kit's Liberty and LEF at the slow corner (1.08 V,
+125 C) with 5% derate and 0.21 ns setup uncertainty. Cell counts and areas are estimates from the
+planned counts, to be replaced by the first synthesis.
+
+Pole loop
+---------
+
+The loop starts and ends at the y register, a scan flip-flop with a clock-to-output of about 0.45 ns
+and a setup time of about 0.35 ns. Its clock path is common to both ends, so no clock derate
+applies. The logic budget is
+
+::
+
+    (7.142 - 0.21 - 0.35) / 1.05 - 0.45 = 5.82 ns
+
+The stage estimates are 0.90 ns for the two shifters, 1.35 ns for a three-level XOR compressor (the
+library has no full adder), 1.95 ns for the 24-bit prefix adder and 1.05 ns for saturation and its
+fanout back to the shifters, 5.25 ns in all. About 0.55 ns is left for wires. To keep the select
+nets short, each shifter level takes its select from its own copy of the k1 and k2 shadow bits, and
+overflow is detected from the prefix carries beside the sum. The loop carries no timing exception.
+
+SRAM timing
+-----------
+
+=================================  ===============  ===============
+pin timing (RM_IHPSG13_2P_256x32)  slow             fast
+=================================  ===============  ===============
+clock to DOUT                      5.15 to 5.57 ns  1.87 to 2.03 ns
+setup MEN, WEN, REN                up to 0.97 ns    up to 0.51 ns
+setup ADDR, DIN, BM                negative         up to 0.12 ns
+hold ADDR                          up to 1.38 ns    up to 0.64 ns
+hold DIN, BM                       up to 1.20 ns    up to 0.46 ns
+=================================  ===============  ===============
+
+With derate the slowest DOUT is 5.85 ns, so a capture register with ideal clocks has
+``7.142 - 0.21 - 0.35 - 5.85 = 0.73 ns`` for its wire. Clocking the SRAM 0.8 to 1.0 ns early raises
+this to 1.5 to 1.7 ns. The registers that drive the SRAM pins then have
+``7.142 - 0.21 - 0.97 - 1.0 = 4.96 ns`` less their clock-to-output, which is ample because the
+arbitration lies ahead of them. The early clock also covers most of the slow-corner hold on ADDR
+(1.38 - 0.8 + 0.05 leaves about 0.3 ns beyond the register's own delay), and delay cells on some
+ADDR and DIN bits cover the rest. At the fast corner the early clock exceeds every hold time.
+
+Port budgets
+------------
+
+Minimum input and output delays are 0, so a port register's input path must be slower, at the fast
+corner, than its clock's insertion delay plus its hold time plus 0.05 ns. Port registers are kept
+near the mean arrival of the tree for this reason.
+
+==================  ==============  =================================================
+ports               external delay  budget inside the block (slow)
+==================  ==============  =================================================
+``adc_*``           2.5 ns in       7.142 - 2.5 - 0.21 = 4.43 ns to the register's setup
+``rdo_*`` outputs   3.6 ns out      3.33 ns from the clock pin to the port
+``rdo_ready``       3.6 ns in       3.33 ns to the output stage's load enable
+``apb_*``           9 ns each way   10.79 ns
+``scan_*``          10 ns each way  29.79 ns to the end of a chain
+tile inputs         3.4 ns in       3.53 ns to the tile's input registers
+tile outputs        3.9 ns out      3.03 ns from the tile's clock pin to the port
+==================  ==============  =================================================
+
+``rdo_ready`` drives the load enable of the 34 output registers through one gate level and its
+buffer tree. An output that leaves one tile 3.03 ns after its edge must reach the neighbour's pin by
+3.4 ns, which leaves 0.37 ns for the channel wire and the 0.15 ns skew between the tiles' clock
+pins. Both ends of every tile port are tile registers on one balanced tree, so the tile's minimum
+delays can be taken from its own clock insertion delay and clock-to-output once its tree is built,
+and no hold buffers are then needed on the exchange.
+
+Exchange latency
+----------------
+
+A peak is detected into the peak register in cycle t+7 and reaches the neighbouring tile's input
+register in cycle t+9. The summer therefore sees it two cycles after detection, within the four
+allowed, and the bus is registered at both tile boundaries. Each channel carries 2 x 17P wires (136
+at P = 4) straight across.
+
+Bank load
+---------
+
+Each pixel counts at most one event per eight cycles, because peaks of one pixel are at least eight
+samples apart and the tile's latency is fixed. A bank serves P lanes with one operation per cycle,
+so updates use at most P/8 of its cycles (half at P = 4). The round-robin arbiter serves a waiting
+lane within P - 1 cycles, and the next event on that lane comes eight cycles later, so the one-entry
+holding register never overflows. Readout reads use the remaining (8 - P)/8 of the cycles.
+
+Readout bandwidth
+-----------------
+
+A record has ``1 + 32P`` words (129 at P = 4) and a frame lasts at least 1024 cycles. On an idle link
+with no events the record leaves in 129 cycles, 12.6% of the shortest frame. At the highest event
+rate each bank reads at (8 - P)/8 word per cycle. All four banks read at once into their own FIFOs,
+and the link drains them in bank order, so a record takes about
+
+::
+
+    1 + 8P * 8/(8-P) + 3 * (8P - 4) * 8/(8-P) = 233 cycles at P = 4
+
+plus a few cycles of pipeline, which is under a quarter of the shortest frame. Slot s+1 must be free
+when frame s ends, and it last held the frame seven frames earlier. A complete stall of
+``rdo_ready`` of up to about ``7 * 1024 - 233 = 6,900`` cycles at the shortest frames therefore loses
+nothing, and a longer one merges frames and sets OVERRUN.
+
+Throughput
+----------
+
+In the sustained workload every pixel fires once every eight samples, in four phases so that no two
+neighbours coincide. Every peak is then a local maximum and is counted, which gives 1000/8 = 125
+counted events per pixel per thousand cycles, the goal at the top.
+
+Utilization and die
+-------------------
+
+Utilization is measured by the project's own floorplan check with these definitions.
+
+* **Tile.** Placed standard-cell area, without fill, over the tile's core area. The target is 58%.
+* **Top.** The top's own placed standard-cell area over the L-shaped core less the footprints of the
+  four tiles and the five SRAMs. The target is 52%.
+
+The die follows from the cell areas, the bands and the notch. The symbols are listed here with the
+planned estimates.
+
+=================  ==================================================  ===================
+symbol             meaning                                             estimate
+=================  ==================================================  ===================
+a_ff               scan flip-flop, sg13g2_sdfrbpq_1 (16.80 x 3.78 um)  63.50 um2
+a_c                mean combinational cell                             10 um2 (assumed)
+N_t, F_t           tile cells, of them flip-flops                      16,000, 2,800
+N_o, F_o           top's own cells, of them flip-flops                 11,000, 2,300
+A_2P               RM_IHPSG13_2P_256x32_c2_bm_bist, 702.83 x 136.97    96,266.6 um2
+A_1P               RM_IHPSG13_1P_256x32_c2_bm_bist, 416.64 x 118.78    49,488.5 um2
+w_t                tile width, at least A_2P's width plus halo         740 um
+c                  channel width, at most 25 um                        25 um
+w_k, h_k           control region over tile 0 and channel 0            765 um, 150 um
+=================  ==================================================  ===================
+
+The tile's cell area is ``A_t,cells = F_t * a_ff + (N_t - F_t) * a_c`` (309,800 um2). Its core is
+``A_t,cells / 0.58`` (534,100 um2), and with width w_t its height is
+``h_t = A_t,cells / (0.58 * w_t)`` rounded up to whole 3.78 um rows (191 rows, 722.0 um).
+
+The top's core is ``W = 4 w_t + 3 c`` wide (3,035 um). Its own cell area A_o is
+``F_o * a_ff + (N_o - F_o) * a_c`` (233,050 um2), so its free core must be ``A_o / 0.52``
+(448,200 um2). The notch is ``(W - w_k) * h_k`` (340,500 um2). The core height H follows from
+
+::
+
+    W * H - (W - w_k) * h_k = A_o / 0.52 + 4 * w_t * h_t + 4 * A_2P + A_1P
+
+which gives H = 1,107 um. The die adds the grid's margin at each edge. Below the control region the
+height splits into ``H = h_k + h_f + h_t + h_b + 136.97``, leaving 98 um for the feeder band h_f and
+the bank band h_b together.
+
+Note that the channels (3 x 25 x 722 = 54,150 um2) and the readout gap (about 27,400 um2) count as
+free core but hold few cells. At 52% over the whole free core, the bands therefore run at about 60%.
+Narrower channels lower this figure.
+
+The size parameter P is set after the first synthesis of both values: the one whose placed total
+(four tiles plus the top) comes nearest 75,000 cells is kept. The measured counts, the choice and
+the derived die replace the estimates above.
+
+
+Verification
+============
+
+The reference model (``model/dpp_model``) is written from this specification in Python and is
+bit-exact for pulses, peak events, counted events and frame records. It writes stimulus and expected
+results into ``tests/cases/``. Its unit tests (``model/test_model.py``) check hand-computed values:
+exact rounding halves, saturation of y at both ends, every shift value 0 to 15, ties between equal
+neighbours, both group edges, counter saturation, the calibration epoch switch and the header
+packing.
+
+The testbenches replay the model's cases and compare bit for bit. Each run ends with BENCH PASS or
+BENCH FAIL.
+
+**Tile bench** (``tb/dpp_tile_tb.sv``). Every run checks every peak event on ``xw_*`` and ``xe_*``
+exactly L_PEAK cycles after its sample, every counted event on ``cnt_*`` exactly L_CNT cycles after
+it, and ``cnt_frame``.
+
+================  ==========================================================================
+run               what it adds
+================  ==========================================================================
+test=random       random pulse trains and calibration on all pixels, with both neighbour rows
+test=calibration  staging writes during traffic, tokens with and without a marker
+test=halves       exact halves of the zero-cancelling stage
+test=saturation   y at both limits, k = 0 and 15, amplitude and energy clips
+test=ties         equal neighbours in every direction and at m-1 and m+1, first and last row
+test=bins         energies at and around each threshold, unordered thresholds, disabled pixels
+test=deadtime     peaks 7 and 8 samples apart, dead time while disabled
+test=reset        reset in mid-traffic, a sample in the first cycle after release
+================  ==========================================================================
+
+**Top bench** (``tb/dpp_top_tb.sv``). Every run checks every frame record bit for bit, the link
+protocol and the response of every APB access.
+
+===================  =======================================================================
+run                  what it adds
+===================  =======================================================================
+test=records         random traffic and random ``rdo_ready``
+test=registers       every register, all 256 table words, unmapped addresses
+test=calibration     loads during traffic, a marker during the copy, table accesses behind it
+test=overrun         a stall long enough to merge frames, OVERRUN and its clear
+test=frame_edges     events on the last and first sample of a frame, a count on the first word
+                     read
+test=rates           highest event rate with 1024-cycle frames and stalls, no overrun
+test=workload        sustained workload, prints ``FIGURE events_per_pixel_kcycle``
+test=reset_adc       ``rst_adc_n`` in mid-traffic, during readout and in each cycle of a table
+                     write, then an access in the first cycle after
+test=reset_apb       ``apb_presetn`` in each cycle of an access and behind a copy, then the next
+                     access
+test=reset_both      both resets at minimum length, alone and together, from a random state
+===================  =======================================================================
+
+**Protocol models.** Two Murphi models are checked with ``make model`` outside CI.
+``formal/apb_handshake.m`` covers the APB request and acknowledge with both resets and the copy's
+wait. ``formal/bank_pipeline.m`` covers the bank's lanes, issue, forwarding, read-and-clear readout
+and slot switch cycle by cycle. Both check ownership, data, order and deadlock at the smallest size
+at which requests collide. What each leaves out is stated in its own header.
+
+Timing, floorplan and layout findings are covered by the flow's runs and the project's floorplan
+check. Which run covers each review finding is listed in the design review.
