@@ -141,7 +141,8 @@ link. Each marker is handled as follows.
    * - no frame in progress, COUNT_EN = 1
      - A frame starts in the next slot with the next frame number. After reset these are slot 0 and
        frame 0. After a stop they are the slot after the last one used and the number after the last
-       one given. If that slot is not free, no frame starts and ``STATUS.OVERRUN`` is set.
+       one given. If that slot is not free, no frame starts, ``STATUS.COUNTING`` stays 0 and the
+       next marker tries again. Nothing has been counted, so OVERRUN is not set.
    * - frame in progress in slot s, COUNT_EN = 0
      - The frame ends and counting stops. Slot s waits for readout.
    * - frame in progress in slot s, COUNT_EN = 1, slot s+1 (mod 8) free
@@ -185,25 +186,25 @@ and k1 = k2 = 0.
 **Load sequence.** The host writes the table over APB and then sets ``CTRL.LOAD``. The copy engine
 reads words 0 to 16N - 1 (N = 4P) in address order, one per cycle, and sends words 0 to 5 of each
 pixel to its tile's staging registers. Words 6 to 15 are read but not sent, so a copy takes 16N
-cycles (256 at P = 4). When the copy has finished, the token is sent as follows.
+cycles (256 at P = 4). When the copy has finished, the token is pending and goes out in one of
+two ways.
 
-* If COUNT_EN = 1 or a frame is in progress, the token waits for the next frame marker and travels
-  with it (``smp_apply`` and ``smp_frame`` together). The new calibration then starts exactly at a
-  frame boundary.
-* Otherwise the token goes out alone in the next cycle.
+* With the first marker that enters the feeder (``smp_apply`` and ``smp_frame`` together). While
+  counting runs, the new calibration therefore starts exactly at a frame boundary.
+* Alone, when no frame is in progress and no marker has entered the feeder in the last 32 cycles.
+  A marker needs fewer than 20 cycles from the feeder to the frame control, so any marker on its
+  way has started its frame before the token is sent, and the token then waits for the next
+  marker.
 
 A marker that arrives while the copy runs does not carry the token, because the staging registers
 hold a partial copy. ``CTRL.LOAD`` reads 1 from the write until 20 cycles after the token has gone
-out, and a new load cannot start before then. If no marker comes, the token waits and LOAD stays 1.
+out, and a new load cannot start before then. While counting runs and no marker comes, the token
+waits and LOAD stays 1.
 
 **Rules for the tile's calibration bus.** A staging write on the tile's port in cycle t belongs to
 the epoch of any token on ``smp_apply`` in cycle t+1 or later. No staging write may be on the port
 from the token's cycle to 20 cycles after it, because the binners switch about 16 cycles after the
 token. The copy engine keeps both rules.
-
-**Setting COUNT_EN around a load.** Set COUNT_EN either in the same write as LOAD or while LOAD
-reads 0. If you set it while LOAD reads 1 after a lone token, a marker that was already in the
-pipeline can start a frame whose first samples (up to 18) were processed with the old calibration.
 
 Registers
 ---------
