@@ -1,0 +1,30 @@
+# Tool commands and options
+
+THREADS ?= 4
+
+# Synthesis
+SYNTH         := gatesyn
+SYNTH_SCRIPT  := tools/synth.tcl
+SYNTH_EFFORT  ?= high
+SYNTH_VERSION := $(shell $(SYNTH) --version 2>&1 | head -1)
+
+# Place and route, with the hook that holds its own settings
+PNR         := laypnr
+PNR_FLAGS   := -no_init -no_splash -threads $(THREADS) -exit
+PNR_HOOK    := tools/hooks/pnr.tcl
+PNR_VERSION := $(shell $(PNR) --version 2>&1 | head -1)
+
+# Static timing on a saved layout
+STA       := $(PNR)
+STA_FLAGS := $(PNR_FLAGS)
+
+# Equivalence: reference, job and check in one hook
+EQUIV         := tools/hooks/equiv.sh
+EQUIV_WALL_S  ?= 900
+EQUIV_VERSION := $(shell eqcheck --version 2>&1 | head -1)
+
+# Layout viewer for pictures and DEF checks
+VIEWER       := openroad
+VIEWER_FLAGS := -no_init -no_splash -exit -threads $(THREADS)
+
+export THREADS SYNTH_EFFORT PNR_HOOK EQUIV_WALL_S
