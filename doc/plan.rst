@@ -335,6 +335,13 @@ of ``clk_adc`` at which the tile's ``rst_adc_n`` is high. At the top, sample 0 i
 away from the clock edge in simulation. Because k1 = k2 = 0 after reset, the pole state does not
 forget any sample before the first epoch, so the model must start at exactly this sample.
 
+**Settling after the first load.** Under the reset calibration ``y[n] = u[n] - y[n-1]``, which sums
+the front-end's samples with alternating sign and can reach the saturation limits. The first load
+takes over that state, which then decays by the factor ``1 - 2^-k1 - 2^-k2`` per sample. From full
+scale it falls below one count after about ``14.6 / (2^-k1 + 2^-k2)`` samples, at most about 238,000
+samples (1.7 ms) with k1 = k2 = 15. After ``rst_adc_n``, load the calibration before you set
+COUNT_EN and let this time pass before the first frame that you use.
+
 The outcome of each reset against each transfer, and the first access after each reset, are given in
 the interface description (Resets and transfers).
 
