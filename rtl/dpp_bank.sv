@@ -85,25 +85,36 @@ module dpp_bank
   logic [LANE_BITS-1:0] granted_lane;
   logic                 lane_chosen;
 
+  // Take the lowest requesting lane at or above the pointer, else the lowest of all
+  logic [P-1:0] upper_request;
+  logic         upper_chosen;
+
+  always_comb begin
+    for (int lane = 0; lane < P; lane++) begin
+      upper_request[lane] = lane_valid[lane] && (lane >= int'(priority_lane));
+    end
+  end
+
   always_comb begin
     lane_chosen  = 1'b0;
+    upper_chosen = 1'b0;
     granted_lane = '0;
-    for (int offset = 0; offset < P; offset++) begin
-      int candidate;
-      candidate = int'(priority_lane) + offset;
-      if (candidate >= P) begin
-        candidate = candidate - P;
-      end
-      if (!lane_chosen && lane_valid[candidate]) begin
+    for (int lane = P - 1; lane >= 0; lane--) begin
+      if (lane_valid[lane] && !upper_chosen) begin
         lane_chosen  = 1'b1;
-        granted_lane = LANE_BITS'(candidate);
+        granted_lane = LANE_BITS'(lane);
+      end
+      if (upper_request[lane]) begin
+        upper_chosen = 1'b1;
+        granted_lane = LANE_BITS'(lane);
       end
     end
   end
 
   always_comb begin
-    lane_grant = '0;
-    lane_grant[granted_lane] = lane_chosen;
+    for (int lane = 0; lane < P; lane++) begin
+      lane_grant[lane] = lane_chosen && (int'(granted_lane) == lane);
+    end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -166,10 +177,11 @@ module dpp_bank
   assign grant_any = lane_chosen || read_grant;
 
   always_comb begin
-    if (lane_chosen) begin
-      grant_address = {2'(granted_lane), lane_slot[granted_lane], lane_bin[granted_lane]};
-    end else begin
-      grant_address = {2'(read_index >> 3), reading_slot, read_index[2:0]};
+    grant_address = {2'(read_index >> 3), reading_slot, read_index[2:0]};
+    for (int lane = 0; lane < P; lane++) begin
+      if (lane_grant[lane]) begin
+        grant_address = {2'(lane), lane_slot[lane], lane_bin[lane]};
+      end
     end
   end
 
