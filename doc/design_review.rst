@@ -5,7 +5,7 @@ Zizania-DPP design review
 The plan was reviewed before design work by reviewers who had no part in it and were given only the
 statement of work and the plan. Each finding below is a case that failed on the plan as it stood,
 with the change that the plan took and the test or run that covers it. Findings R1 to R12 come from
-that review, R13 to R15 from a second reading of the plan, and R16 to R19 were found while the
+that review, R13 to R15 from a second reading of the plan, and R16 to R20 were found while the
 specification was written.
 
 Test names are the testbench runs (``test=NAME``) of the tile bench and the top bench, the model's
@@ -168,3 +168,13 @@ unit tests (``model/test_model.py``), the Murphi models run by ``make model``, a
      - The tile's minimum port delays are taken from its own insertion delay and clock-to-output
        once its tree is built. The top keeps the skew between the tiles' clock pins within 0.15 ns.
      - tile sign-off hold at slow and fast, flat timing of the top
+   * - R20
+     - The floor shifts give no decay for ``0 <= y < 2^min(k1,k2)``. After a pulse the pole section
+       settles anywhere in that band, depending on its history (with k1 = k2 = 15, a y of 20,000
+       never moves). The baseline under the next pulse adds to its amplitude and lets a smaller pulse
+       pass a low trigger threshold.
+     - minor
+     - None in the arithmetic, which the statement of work fixes as floor shifts and which the
+       model follows bit for bit. The specification describes the band and asks you to set each
+       trigger threshold above it.
+     - model test of every shift value, tile ``test=saturation`` (k = 15)

@@ -54,6 +54,12 @@ k1 and k2 are 4-bit shift counts (0 to 15) and both shifts are arithmetic (floor
 to -2^21 to 2^21 - 1. A shift of 0 is legal and subtracts y itself. With k1 = k2 = 0 the section
 computes ``u[n] - y[n-1]``, which never decays, and this is the state of every pixel after reset.
 
+Note that the floor shifts leave a dead band. For ``0 <= y < 2^min(k1,k2)`` both shifts give 0 and
+y holds, and a small negative y rises by 2 per sample until it is no longer negative. With u = 0 the
+section therefore settles at a value from 0 to ``2^min(k1,k2) - 1`` that depends on its history,
+not at 0 (with k1 = k2 = 3, from y = 20000 it stops at 6). Set each trigger threshold above this
+band and the noise.
+
 The RTL forms the sum as ``y + ~(y >>> k1) + ~(y >>> k2) + (u + 2)`` in a 4:2 carry-save stage
 followed by a 24-bit parallel-prefix adder and saturation. Because ``-a = ~a + 1``, this is the
 same value. ``u + 2`` is formed outside the loop.
@@ -86,16 +92,16 @@ with no logic. It ties tile 0's ``nw_*`` inputs and tile 3's ``ne_*`` inputs to 
 Cluster summer
 --------------
 
-The neighbours of pixel P = (r, c) are the up to eight pixels (r +- 1, c +- 1) that lie inside the
+The neighbours of pixel p = (r, c) are the up to eight pixels (r +- 1, c +- 1) that lie inside the
 group. Positions outside the group never have events, so charge is shared only within the group. A
-neighbour Q's event at sample m' is coincident with P's event at m when ``|m' - m| <= 1``. The dead
+neighbour q's event at sample m' is coincident with p's event at m when ``|m' - m| <= 1``. The dead
 time allows a neighbour at most one event in that window.
 
-P's event is a local maximum when no coincident neighbour Q has
+p's event is a local maximum when no coincident neighbour q has
 
-* ``amp_Q > amp_P``, or
-* ``amp_Q = amp_P`` and Q comes before P in row-major order (``Q.r < P.r``, or ``Q.r = P.r`` and
-  ``Q.c < P.c``).
+* ``amp_q > amp_p``, or
+* ``amp_q = amp_p`` and q comes before p in row-major order (q's row is above p's, or the rows are
+  equal and q's column is to the left).
 
 Of two equal neighbours exactly one can therefore count. Only a local maximum is counted. Its energy
 is its own amplitude plus the amplitudes of all coincident neighbours, clipped to 65535. A neighbour
@@ -311,7 +317,7 @@ sample registers have no reset and are flushed by the running clock.
      - what it clears
      - what survives
    * - ``rst_adc_n``
-     - Every ``clk_adc`` register: the channels, the summers, the staging and shadow registers (all
+     - The whole ``clk_adc`` domain: the channels, the summers, the staging and shadow registers (all
        pixels disabled), the frame control (no frame, frame 0 next, slot 0 next, all slots free,
        OVERRUN 0), CTRL (COUNT_EN 0, LOAD 0), the copy engine, the readout and the link output.
        Records that have not been sent are lost. The banks then clear all 256 words.
@@ -323,9 +329,10 @@ sample registers have no reset and are flushed by the running clock.
        whole or not at all.
 
 **Minimum length.** Hold each reset low for at least 4 ``apb_pclk`` cycles (80 ns, 11 ``clk_adc``
-cycles), with both clocks running. This is long enough for the other domain's two-flop synchronizer
-to see a request fall (at most 3 ``clk_adc`` edges, 21.4 ns) and for the feeder's unreset registers
-to flush.
+cycles), with both clocks running. During ``apb_presetn`` this lets the ``clk_adc`` side see the
+request fall (at most 3 ``clk_adc`` edges, 21.4 ns). During ``rst_adc_n`` it lets the APB side end a
+waiting access with PSLVERR (one ``apb_pclk`` edge) and flushes the feeder's unreset registers (two
+``clk_adc`` edges).
 
 **Sample 0.** After ``rst_adc_n`` the channels compute as if x = 0 and y = 0 had held for ever before
 sample 0, so ``x[-1] = 0``, ``y[-1] = y[-2] = 0`` and no peak lies before sample 0. A peak at sample 0
@@ -337,10 +344,11 @@ forget any sample before the first epoch, so the model must start at exactly thi
 
 **Settling after the first load.** Under the reset calibration ``y[n] = u[n] - y[n-1]``, which sums
 the front-end's samples with alternating sign and can reach the saturation limits. The first load
-takes over that state, which then decays by the factor ``1 - 2^-k1 - 2^-k2`` per sample. From full
-scale it falls below one count after about ``14.6 / (2^-k1 + 2^-k2)`` samples, at most about 238,000
-samples (1.7 ms) with k1 = k2 = 15. After ``rst_adc_n``, load the calibration before you set
-COUNT_EN and let this time pass before the first frame that you use.
+takes over that state, which then decays by about the factor ``1 - 2^-k1 - 2^-k2`` per sample until
+it reaches the dead band. From full scale this takes about
+``0.69 * (21 - min(k1,k2)) / (2^-k1 + 2^-k2)`` samples, about 68,000 samples (0.49 ms) with
+k1 = k2 = 15. After ``rst_adc_n``, load the calibration before you set COUNT_EN and let this time
+pass before the first frame that you use.
 
 The outcome of each reset against each transfer, and the first access after each reset, are given in
 the interface description (Resets and transfers).
