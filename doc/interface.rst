@@ -280,7 +280,9 @@ tile's row.
 ``xw_*`` and ``xe_*`` in cycle t+8 (L_PEAK), and, if it is a counted local maximum, it is on
 ``cnt_*`` in cycle t+16 (L_CNT). An event on ``cnt_*`` in the same cycle as ``cnt_frame`` or later
 belongs to the new frame. Events from ``nw_*`` and ``ne_*`` are expected with the same timing, so a
-neighbour's event of sample m arrives in cycle t+8 of that sample. Sample 0 after reset, and the
+neighbour's event of sample m arrives in cycle t+8 of that sample. An amplitude lane of ``xw_amp``
+or ``xe_amp`` is 0 whenever its valid bit is 0, and the tile ignores an ``nw_amp`` or ``ne_amp`` lane
+whose valid bit is 0. Sample 0 after reset, and the
 rules for staging writes around an apply token, are given in the specification (Resets,
 Calibration).
 
