@@ -413,8 +413,13 @@ module dpp_bank
 
     logic [31:0] entry_data;
 
-    always_ff @(posedge entry_clk) begin
-      entry_data <= modify_value;
+    // Reset the entries so that the readout never loads an unknown word while idle
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entry_data <= '0;
+      end else begin
+        entry_data <= modify_value;
+      end
     end
 
     assign fifo_entry[entry] = entry_data;
