@@ -568,6 +568,8 @@ Each reset alone, and both together, give the outcomes below. The minimum length
        never complete a later access.
    * - ``apb_presetn`` during an access that waits behind a copy
      - As above. The waiting write lands after the copy, and the next access is served after it.
+   * - ``apb_presetn`` during readout, counting or a copy
+     - No effect. These run in the ``clk_adc`` domain and go on.
    * - ``rst_adc_n`` during an APB access
      - The access ends with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0. A register write is lost
        with the rest of the domain. A table write may or may not have been written, and every other
