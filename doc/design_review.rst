@@ -76,7 +76,7 @@ unit tests (``model/test_model.py``), the Murphi models run by ``make model``, a
      - moderate
      - Budget restated (5.82 ns of logic, 5.25 ns estimated). Select bits copied per shifter level,
        three-level XOR compressor, overflow from the prefix carries.
-     - tile placement run with loop paths for every pixel at the slow corner, loop-slack report
+     - tile placement run with loop paths for each pixel at the slow corner, loop-slack report
        from flat timing
    * - R9
      - The 62 um gap under a channel between counter SRAMs could not hold the readout at 52%, since
@@ -98,10 +98,10 @@ unit tests (``model/test_model.py``), the Murphi models run by ``make model``, a
        could write another word.
      - minor
      - SRAM address and data registers have no reset. After such a PSLVERR the addressed word holds
-       its old or its new value (unknown on silicon) and every other word is unchanged.
+       its old or its new value (unknown on silicon) and the other words are unchanged.
      - top ``test=reset_adc`` (reset in each cycle of a table write)
    * - R12
-     - The rule that every port meets a register near its pin was broken by scan ports wired to
+     - The rule that each port meets a register near its pin was broken by scan ports wired to
        chain ends 2.3 mm away.
      - minor
      - Scan ports and ``rdo_ready`` are the stated exceptions.
@@ -142,11 +142,11 @@ unit tests (``model/test_model.py``), the Murphi models run by ``make model``, a
        progress and no marker has entered the feeder in the last 32 cycles.
      - top ``test=calibration`` (load while stopped, marker near the copy's end)
    * - R17
-     - After ``rst_adc_n`` every pixel has k1 = k2 = 0, so ``y[n] = u[n] - y[n-1]`` never decays. A
+     - After ``rst_adc_n`` all pixels have k1 = k2 = 0, so ``y[n] = u[n] - y[n-1]`` does not decay. A
        front-end input alternating between +100 and -100 drives y to saturation in about 21,000
        samples, and
        the first load starts from that state. A one-cycle doubt about which sample is first after
-       reset also changes every later y and breaks the bit-exact comparison.
+       reset also changes all later values of y and breaks the bit-exact comparison.
      - minor
      - Sample 0 is fixed to one cycle at the tile and at the top, with zero history. The
        specification gives the settling time after the first load and asks you to load before
@@ -161,11 +161,11 @@ unit tests (``model/test_model.py``), the Murphi models run by ``make model``, a
        and the floorplan check reports the density of each band.
      - floorplan check, top placement run
    * - R19
-     - Tile ports have minimum delays of 0 in the tile's own configuration. Each of the tile's
+     - Tile ports have minimum delays of 0 in the tile's configuration. Each of the tile's
        signal inputs would then need a delay of about the tile's clock insertion delay, although
-       every one is driven by another tile's register on the same balanced tree.
+       each is driven by another tile's register on the same balanced tree.
      - minor
-     - The tile's minimum port delays are taken from its own insertion delay and clock-to-output
+     - The tile's minimum port delays are taken from its insertion delay and clock-to-output
        once its tree is built. The top keeps the skew between the tiles' clock pins within 0.15 ns.
      - tile sign-off hold at slow and fast, flat timing of the top
    * - R20
@@ -177,4 +177,4 @@ unit tests (``model/test_model.py``), the Murphi models run by ``make model``, a
      - None in the arithmetic, which the statement of work fixes as floor shifts and which the
        model follows bit for bit. The specification describes the band and asks you to set each
        trigger threshold above it.
-     - model test of every shift value, tile ``test=saturation`` (k = 15)
+     - model test of each shift value, tile ``test=saturation`` (k = 15)

@@ -132,7 +132,7 @@ Top-level ports
      - 1
      - west
      -
-     - 1 in every test mode, where each domain takes its reset from its pin. 0 in ``func``.
+     - 1 in any test mode, where each domain takes its reset from its pin. 0 in ``func``.
    * - ``scan_in``
      - in
      - 20
@@ -232,7 +232,7 @@ tile's row.
      - P, 16P
      - east
      - ``clk_adc``
-     - The same events toward tile r+1, from registers of their own.
+     - The same events toward tile r+1, from separate registers.
    * - ``nw_valid``, ``nw_amp``
      - in
      - P, 16P
@@ -262,7 +262,7 @@ tile's row.
      - 1
      - south
      - ``clk_adc``
-     - ``smp_frame`` delayed by exactly 16 cycles.
+     - ``smp_frame`` delayed by 16 cycles.
    * - ``scan_en``, ``scan_mode``
      - in
      - 1 each
@@ -290,7 +290,7 @@ Calibration).
 ADC input
 =========
 
-``adc_data`` carries one sample per pixel in every cycle, with no valid signal. ``adc_frame`` is
+``adc_data`` carries one sample per pixel in each cycle, with no valid signal. ``adc_frame`` is
 high for one cycle with the first sample of each frame, and frames are at least 1024 cycles long.
 Samples and markers are ignored while ``rst_adc_n`` is low. A marker during the post-reset clear of
 the counter banks starts nothing.
@@ -310,7 +310,7 @@ The link is a plain valid/ready stream.
 * ``rdo_last`` is 1 on the last word of each record and on no other word.
 
 ``rdo_ready`` drives the output register's load enable directly, so the block can send a word in
-every cycle in which ``rdo_ready`` is 1. You may hold ``rdo_ready`` at 1, toggle it every cycle or
+every cycle in which ``rdo_ready`` is 1. You may hold ``rdo_ready`` at 1, toggle it in each cycle or
 stall it for as long as you like. A stall longer than about 6,900 cycles at the shortest frames
 fills the slots and merges frames (specification, Readout bandwidth).
 
@@ -345,21 +345,21 @@ bits       field     meaning
 APB slave
 =========
 
-The slave follows APB3. It has no PPROT or PSTRB, and every write writes the whole word. An access
+The slave follows APB3. It has no PPROT or PSTRB, and a write always writes the whole word. An access
 starts with its setup phase (``apb_psel`` = 1, ``apb_penable`` = 0) and ends in the access-phase
-cycle in which ``apb_pready`` is 1. ``apb_pready`` is 1 for exactly one cycle per access and is low
-in every other cycle, including the setup phase. ``apb_prdata`` and ``apb_pslverr`` are valid only
+cycle in which ``apb_pready`` is 1. ``apb_pready`` is 1 for one cycle per access and is low
+in all other cycles, including the setup phase. ``apb_prdata`` and ``apb_pslverr`` are valid only
 in that cycle. ``apb_prdata`` is 0 whenever ``apb_pslverr`` is 1, and carries no meaning for a
 write.
 
 Registers and the table live in the ``clk_adc`` domain and are reached through a request and
-acknowledge handshake, so every access has wait states. An access completes within 16 ``apb_pclk``
+acknowledge handshake, so all accesses have wait states. An access completes within 16 ``apb_pclk``
 cycles of its setup phase. A table access that meets a calibration copy waits for it and completes
 within 16 ``apb_pclk`` cycles after the copy has read its last word (16N cycles, 1.83 us at P = 4).
 
 ``apb_paddr[11:2]`` selects a word. An address that is neither a register nor the table ends with
 ``apb_pslverr`` = 1 and has no effect. A write to a read-only register or field is ignored without an
-error. While the ``clk_adc`` domain is in reset every access ends with ``apb_pslverr`` = 1.
+error. While the ``clk_adc`` domain is in reset all accesses end with ``apb_pslverr`` = 1.
 
 Registers
 ---------
@@ -536,8 +536,8 @@ either order is correct and the testbench must accept both.
      - A marker that reaches the lane input two or more cycles after the cycle in which that word
        was transferred finds the slot free. One that arrives earlier finds it busy.
    * - Readout read against an update of the same counter
-     - The read follows every update of the slot, and forwarding gives it the updated count. Every
-       counted event appears in exactly one record.
+     - The read follows all updates of the slot, and forwarding gives it the updated count. A counted
+       event appears in one record and one only.
    * - COUNT_EN write against a frame marker
      - The marker uses COUNT_EN as it is when the marker reaches the lane input, 18 cycles after the
        marker is on ``adc_frame``. A write whose access completed before the marker was on
@@ -546,7 +546,7 @@ either order is correct and the testbench must accept both.
    * - OVERRUN write-1-to-clear against a new overrun
      - Free within the crossing. A clear that completes after the overrun has been set leaves it 0.
    * - Events of the last and first samples of a frame
-     - Each counts in the frame of its own peak sample, regardless of when its bank issues it.
+     - Each counts in the frame of its peak sample, regardless of when its bank issues it.
 
 
 Resets and transfers
@@ -572,17 +572,17 @@ Each reset alone, and both together, give the outcomes below. The minimum length
      - No effect. These run in the ``clk_adc`` domain and go on.
    * - ``rst_adc_n`` during an APB access
      - The access ends with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0. A register write is lost
-       with the rest of the domain. A table write may or may not have been written, and every other
+       with the rest of the domain. A table write may or may not have been written, and each other
        table word is unchanged.
    * - ``rst_adc_n`` during a readout transfer
      - ``rdo_valid`` falls at once and stays 0. The record that was being sent is lost, and so are
        the records that were waiting. Drop a partial record when ``rst_adc_n`` is asserted. The
        first word after the reset is always a header.
    * - ``rst_adc_n`` during a calibration copy
-     - The copy stops, LOAD reads 0, and the staging and shadow registers are zero, so every pixel
-       is disabled until the next load. The table is unchanged.
+     - The copy stops, LOAD reads 0, and the staging and shadow registers are zero, so all pixels
+       are disabled until the next load. The table is unchanged.
    * - ``rst_adc_n`` during counting
-     - Counting stops and every slot is freed. The banks clear all 256 words before a frame can
+     - Counting stops and all slots are freed. The banks clear all 256 words before a frame can
        start, and ``STATUS.READY`` is 0 meanwhile. Markers during the clear start nothing, and no
        record covers time before the first frame after it.
    * - both resets together
@@ -591,11 +591,11 @@ Each reset alone, and both together, give the outcomes below. The minimum length
 **First access after each reset.**
 
 * After ``apb_presetn`` ends, an access may start in the first ``apb_pclk`` cycle and is served
-  normally. ``apb_pready`` stays low until the slave's own reset synchronizer has released (2
+  normally. ``apb_pready`` stays low until the slave's reset synchronizer has released (2
   ``apb_pclk`` edges) and any access cut by the reset has been finished on the ``clk_adc`` side.
 * After ``rst_adc_n`` ends, an access whose setup phase starts within 4 ``apb_pclk`` cycles may still
-  end with ``apb_pslverr`` = 1, because the APB side learns of the release through its own two-flop
-  synchronizer. Later accesses are served normally, and every register reads its reset value.
+  end with ``apb_pslverr`` = 1, because the APB side learns of the release through a two-flop
+  synchronizer of its clock. Later accesses are served normally, and the registers read their reset values.
 * After ``rst_adc_n`` ends, the first record appears only after the banks' clear (``STATUS.READY``
   = 1), a frame marker that starts a frame with COUNT_EN = 1, and the marker that ends it.
 * After ``rst_adc_n`` ends, a write of 1 to LOAD starts a copy at once. The table needs no clear.

@@ -52,7 +52,7 @@ Pole section
 
 k1 and k2 are 4-bit shift counts (0 to 15) and both shifts are arithmetic (floor). ``sat22`` clamps
 to -2^21 to 2^21 - 1. A shift of 0 is legal and subtracts y itself. With k1 = k2 = 0 the section
-computes ``u[n] - y[n-1]``, which never decays, and this is the state of every pixel after reset.
+computes ``u[n] - y[n-1]``, which does not decay, and this is how all pixels start after reset.
 
 Note that the floor shifts leave a dead band. For ``0 <= y < 2^min(k1,k2)`` both shifts give 0 and
 y holds, and a small negative y rises by 2 per sample until it is no longer negative. With u = 0 the
@@ -93,7 +93,7 @@ Cluster summer
 --------------
 
 The neighbours of pixel p = (r, c) are the up to eight pixels (r +- 1, c +- 1) that lie inside the
-group. Positions outside the group never have events, so charge is shared only within the group. A
+group. Positions outside the group have no events, so charge is shared only within the group. A
 neighbour q's event at sample m' is coincident with p's event at m when ``|m' - m| <= 1``. The dead
 time allows a neighbour at most one event in that window.
 
@@ -103,8 +103,8 @@ p's event is a local maximum when no coincident neighbour q has
 * ``amp_q = amp_p`` and q comes before p in row-major order (q's row is above p's, or the rows are
   equal and q's column is to the left).
 
-Of two equal neighbours exactly one can therefore count. Only a local maximum is counted. Its energy
-is its own amplitude plus the amplitudes of all coincident neighbours, clipped to 65535. A neighbour
+Of two equal neighbours only one can therefore count. Only a local maximum is counted. Its energy
+is the pixel's amplitude plus the amplitudes of all coincident neighbours, clipped to 65535. A neighbour
 may contribute to two local maxima that are not neighbours of each other.
 
 Binning
@@ -126,8 +126,8 @@ Frames and slots
 The front-end marks the first sample of each frame with ``adc_frame``. Frames are at least 1024
 samples long, and the block is not specified for shorter ones. An event belongs to the frame that
 contains its peak sample m. In hardware this is exact because the tile's latency is fixed. A marker
-reaches the lane input (``u_tile0.cnt_frame``) in the same cycle as the counted events of its own
-sample, so events in that cycle or later belong to the new frame.
+reaches the lane input (``u_tile0.cnt_frame``) in the same cycle as the counted events of the
+sample it marks, so events in that cycle or later belong to the new frame.
 
 The counters live in eight slots per bank. Counting is governed by the marker at the lane input, by
 ``CTRL.COUNT_EN`` as it is in that cycle, and by whether slots are free. A slot is free when it has
@@ -162,7 +162,7 @@ carries the number of the first frame counted in it, so the host sees the gap in
 COUNT_EN never cuts a frame short, and the frame in progress is still read out.
 
 An ended slot is read out once no lane holds an event of it. Records leave in frame order, one at a
-time, and reading clears every word, so the slot is all zeros again when its record is done. A
+time, and reading clears each word, so the slot is all zeros again when its record is done. A
 record is a header word followed by the 32P counters (129 words at P = 4). Its word order and header
 fields are given in the interface description (Frame record).
 
@@ -186,7 +186,7 @@ token to the next:
 * the peak test at m uses the trigger threshold and enable of the epoch of m,
 * the binning of a local maximum at m uses the thresholds of the epoch of m.
 
-After ``rst_adc_n`` the staging and shadow registers are zero, so every pixel is disabled with b = 0
+After ``rst_adc_n`` the staging and shadow registers are zero, so all pixels are disabled with b = 0
 and k1 = k2 = 0.
 
 **Load sequence.** The host writes the table over APB and then sets ``CTRL.LOAD``. The copy engine
@@ -196,7 +196,7 @@ cycles (256 at P = 4). When the copy has finished, the token is pending and goes
 two ways.
 
 * With the first marker that enters the feeder (``smp_apply`` and ``smp_frame`` together). While
-  counting runs, the new calibration therefore starts exactly at a frame boundary.
+  counting runs, the new calibration therefore starts at a frame boundary.
 * Alone, when no frame is in progress and no marker has entered the feeder in the last 32 cycles.
   A marker needs fewer than 20 cycles from the feeder to the frame control, so any marker on its
   way has started its frame before the token is sent, and the token then waits for the next
@@ -215,7 +215,7 @@ token. The copy engine keeps both rules.
 Registers
 ---------
 
-The APB slave has five registers and the table window. The interface description gives every field.
+The APB slave has five registers and the table window. The interface description lists the fields.
 
 =========  =======  ====================================================================
 address    name     use
@@ -236,7 +236,7 @@ Tile
 ----
 
 Let sample m be on ``smp_data`` in cycle t (it is captured by the edge that ends cycle t). The tile
-pipeline is fixed and never stalls.
+pipeline has a fixed length and does not stall.
 
 =========  ==========================================================================
 cycle      held in registers
@@ -249,13 +249,13 @@ t+5        y[m]
 t+6        y[m+1], with y[m] and y[m-1] beside it
 t+7        peak register, peak decision and amplitude of sample m
 t+8        exchange output registers ``xw_*`` and ``xe_*`` (L_PEAK = 8)
-t+9        neighbour's input register, and the own row's copy delayed to match
+t+9        neighbour's input register, and the row's copy delayed to match
 t+10       window complete, since the events of sample m+1 have arrived
 t+11-t+15  local maximum, sum, clip and bin
 t+16       ``cnt_valid`` and ``cnt_bin`` output registers (L_CNT = 16)
 =========  ==========================================================================
 
-``cnt_frame`` is ``smp_frame`` delayed by exactly 16 cycles. The split of cycles t+2 to t+4 and t+11
+``cnt_frame`` is ``smp_frame`` delayed by 16 cycles. The split of cycles t+2 to t+4 and t+11
 to t+15 among their steps is the RTL's choice, and only L_PEAK and L_CNT are checked at the ports.
 
 Top
@@ -292,7 +292,7 @@ Updates have priority. A readout read is issued only in a cycle in which no even
 in a lane and its readout FIFO (four words) has a free credit. Its write stage writes zero, so the
 word is cleared. A read can meet an update of the same word that is still in flight, for example
 when the last event of a frame issues just before the first readout read, and forwarding then
-supplies the updated count. Every counted event therefore lands in exactly one record.
+supplies the updated count. A counted event therefore lands in one record and one only.
 
 After ``rst_adc_n`` each bank writes zero to words 0 to 255, one per cycle, before any frame can
 start. ``STATUS.READY`` rises when all four banks have finished.
@@ -302,7 +302,7 @@ Resets
 ======
 
 The block has two reset ports, ``rst_adc_n`` and ``apb_presetn``, both active low. Each asserts
-asynchronously and is released through a two-flop synchronizer of its own domain. In every test mode
+asynchronously and is released through a two-flop synchronizer in its domain. In any test mode
 (``scan_mode`` = 1) each domain takes its reset directly from its pin.
 
 The registers that drive SRAM address and data pins have no reset, so a reset can disturb at most
@@ -340,7 +340,7 @@ is possible in principle. At the tile, sample 0 is the value on ``smp_data`` at 
 of ``clk_adc`` at which the tile's ``rst_adc_n`` is high. At the top, sample 0 is the value on
 ``adc_data`` at the first rising edge of ``clk_adc`` after ``rst_adc_n`` rises. Keep the pin's rise
 away from the clock edge in simulation. Because k1 = k2 = 0 after reset, the pole state does not
-forget any sample before the first epoch, so the model must start at exactly this sample.
+forget any sample before the first epoch, so the model must start at this sample.
 
 **Settling after the first load.** Under the reset calibration ``y[n] = u[n] - y[n-1]``, which sums
 the front-end's samples with alternating sign and can reach the saturation limits. The first load
@@ -360,7 +360,7 @@ Clocking
 ============  =========  ==========  ========================================================
 clock         frequency  period      drives
 ============  =========  ==========  ========================================================
-``clk_adc``   140 MHz    7.142 ns    four tiles, the five SRAMs and every top register except
+``clk_adc``   140 MHz    7.142 ns    four tiles, the five SRAMs and all top registers except
                                      the APB side
 ``apb_pclk``  50 MHz     20 ns       the APB side of the slave only
 ============  =========  ==========  ========================================================
@@ -374,8 +374,8 @@ There are two modes. In ``func``, ``scan_en`` and ``scan_mode`` are 0. In ``shif
 both clock ports carry the 25 MHz (40 ns) scan clock.
 
 **Clock gates.** ``dpp_clock_gate`` wraps ``sg13g2_slgcp_1`` with its test enable on ``scan_en``, so
-every gated clock runs in ``shift``. Gates serve the staging and shadow registers, the counter-bank
-pipeline stages, the readout buffers and the APB registers. The sample pipeline runs every cycle and
+the gated clocks run in ``shift``. Gates serve the staging and shadow registers, the counter-bank
+pipeline stages, the readout buffers and the APB registers. The sample pipeline runs in each cycle and
 is not gated.
 
 **Clock tree.** The SRAM clock pins are placed on an early branch, 0.8 to 1.0 ns ahead of the
@@ -417,7 +417,7 @@ From north to south the top has these bands.
 #. **Feeder band.** A thin band across the full width holds each tile's feeder above it and carries
    the calibration bus.
 #. **Tile row.** The four tiles stand in one row in the same orientation, ``u_tile0`` in the west,
-   with channels of at most 25 um between them. Each exchange bus crosses exactly one channel.
+   with channels of at most 25 um between them. Each exchange bus crosses one channel.
 #. **Bank band.** Each counter bank's logic lies below its tile, with the capture registers placed
    against its SRAM's pins.
 #. **SRAM band.** The four RM_IHPSG13_2P_256x32_c2_bm_bist macros are mirrored so that their pins
@@ -470,7 +470,7 @@ applies. The logic budget is
 The stage estimates are 0.90 ns for the two shifters, 1.35 ns for a three-level XOR compressor (the
 library has no full adder), 1.95 ns for the 24-bit prefix adder and 1.05 ns for saturation and its
 fanout back to the shifters, 5.25 ns in all. About 0.55 ns is left for wires. To keep the select
-nets short, each shifter level takes its select from its own copy of the k1 and k2 shadow bits, and
+nets short, each shifter level takes its select from a separate copy of the k1 and k2 shadow bits, and
 overflow is detected from the prefix carries beside the sum. The loop carries no timing exception.
 
 SRAM timing
@@ -491,8 +491,8 @@ With derate the slowest DOUT is 5.85 ns, so a capture register with ideal clocks
 this to 1.5 to 1.7 ns. The registers that drive the SRAM pins then have
 ``7.142 - 0.21 - 0.97 - 1.0 = 4.96 ns`` less their clock-to-output, which is ample because the
 arbitration lies ahead of them. The early clock also covers most of the slow-corner hold on ADDR
-(1.38 - 0.8 + 0.05 leaves about 0.3 ns beyond the register's own delay), and delay cells on some
-ADDR and DIN bits cover the rest. At the fast corner the early clock exceeds every hold time.
+(1.38 - 0.8 + 0.05 leaves about 0.3 ns beyond the register's delay), and delay cells on some
+ADDR and DIN bits cover the rest. At the fast corner the early clock exceeds all hold times.
 
 Port budgets
 ------------
@@ -516,8 +516,8 @@ tile outputs        3.9 ns out      3.03 ns from the tile's clock pin to the por
 ``rdo_ready`` drives the load enable of the 34 output registers through one gate level and its
 buffer tree. An output that leaves one tile 3.03 ns after its edge must reach the neighbour's pin by
 3.4 ns, which leaves 0.37 ns for the channel wire and the 0.15 ns skew between the tiles' clock
-pins. Both ends of every tile port are tile registers on one balanced tree, so the tile's minimum
-delays can be taken from its own clock insertion delay and clock-to-output once its tree is built,
+pins. Both ends of each tile port are tile registers on one balanced tree, so the tile's minimum
+delays can be taken from its clock insertion delay and clock-to-output once its tree is built,
 and no hold buffers are then needed on the exchange.
 
 Exchange latency
@@ -542,7 +542,7 @@ Readout bandwidth
 
 A record has ``1 + 32P`` words (129 at P = 4) and a frame lasts at least 1024 cycles. On an idle link
 with no events the record leaves in 129 cycles, 12.6% of the shortest frame. At the highest event
-rate each bank reads at (8 - P)/8 word per cycle. All four banks read at once into their own FIFOs,
+rate each bank reads at (8 - P)/8 word per cycle. All four banks read at once into their FIFOs,
 and the link drains them in bank order, so a record takes about
 
 ::
@@ -557,17 +557,17 @@ nothing, and a longer one merges frames and sets OVERRUN.
 Throughput
 ----------
 
-In the sustained workload every pixel fires once every eight samples, in four phases so that no two
+In the sustained workload each pixel fires once in eight samples, in four phases so that no two
 neighbours coincide. Every peak is then a local maximum and is counted, which gives 1000/8 = 125
 counted events per pixel per thousand cycles, the goal at the top.
 
 Utilization and die
 -------------------
 
-Utilization is measured by the project's own floorplan check with these definitions.
+Utilization is measured by the project's floorplan check with these definitions.
 
 * **Tile.** Placed standard-cell area, without fill, over the tile's core area. The target is 58%.
-* **Top.** The top's own placed standard-cell area over the L-shaped core less the footprints of the
+* **Top.** The placed standard-cell area of the top level itself, over the L-shaped core less the footprints of the
   four tiles and the five SRAMs. The target is 52%.
 
 The die follows from the cell areas, the bands and the notch. The symbols are listed here with the
@@ -579,7 +579,7 @@ symbol             meaning                                             estimate
 a_ff               scan flip-flop, sg13g2_sdfrbpq_1 (16.80 x 3.78 um)  63.50 um2
 a_c                mean combinational cell                             10 um2 (assumed)
 N_t, F_t           tile cells, of them flip-flops                      16,000, 2,800
-N_o, F_o           top's own cells, of them flip-flops                 11,000, 2,300
+N_o, F_o           top-level cells, of them flip-flops                 11,000, 2,300
 A_2P               RM_IHPSG13_2P_256x32_c2_bm_bist, 702.83 x 136.97    96,266.6 um2
 A_1P               RM_IHPSG13_1P_256x32_c2_bm_bist, 416.64 x 118.78    49,488.5 um2
 w_t                tile width, at least A_2P's width plus halo         740 um
@@ -591,7 +591,7 @@ The tile's cell area is ``A_t,cells = F_t * a_ff + (N_t - F_t) * a_c`` (309,800 
 ``A_t,cells / 0.58`` (534,100 um2), and with width w_t its height is
 ``h_t = A_t,cells / (0.58 * w_t)`` rounded up to whole 3.78 um rows (191 rows, 722.0 um).
 
-The top's core is ``W = 4 w_t + 3 c`` wide (3,035 um). Its own cell area A_o is
+The top's core is ``W = 4 w_t + 3 c`` wide (3,035 um). Its cell area A_o is
 ``F_o * a_ff + (N_o - F_o) * a_c`` (233,050 um2), so its free core must be ``A_o / 0.52``
 (448,200 um2). The notch is ``(W - w_k) * h_k`` (340,500 um2). The core height H follows from
 
@@ -618,16 +618,16 @@ Verification
 The reference model (``model/dpp_model``) is written from this specification in Python and is
 bit-exact for pulses, peak events, counted events and frame records. It writes stimulus and expected
 results into ``tests/cases/``. Its unit tests (``model/test_model.py``) check hand-computed values:
-exact rounding halves, saturation of y at both ends, every shift value 0 to 15, ties between equal
+exact rounding halves, saturation of y at both ends, each shift value 0 to 15, ties between equal
 neighbours, both group edges, counter saturation, the calibration epoch switch and the header
 packing.
 
 The testbenches replay the model's cases and compare bit for bit. Each run ends with BENCH PASS or
 BENCH FAIL.
 
-**Tile bench** (``tb/dpp_tile_tb.sv``). Every run checks every peak event on ``xw_*`` and ``xe_*``
-exactly L_PEAK cycles after its sample, every counted event on ``cnt_*`` exactly L_CNT cycles after
-it, and ``cnt_frame``.
+**Tile bench** (``tb/dpp_tile_tb.sv``). Each run checks all peak events on ``xw_*`` and ``xe_*``
+L_PEAK cycles after their samples, all counted events on ``cnt_*`` L_CNT cycles after them,
+and ``cnt_frame``.
 
 ================  ==========================================================================
 run               what it adds
@@ -636,20 +636,20 @@ test=random       random pulse trains and calibration on all pixels, with both n
 test=calibration  staging writes during traffic, tokens with and without a marker
 test=halves       exact halves of the zero-cancelling stage
 test=saturation   y at both limits, k = 0 and 15, amplitude and energy clips
-test=ties         equal neighbours in every direction and at m-1 and m+1, first and last row
+test=ties         equal neighbours in all directions and at m-1 and m+1, first and last row
 test=bins         energies at and around each threshold, unordered thresholds, disabled pixels
 test=deadtime     peaks 7 and 8 samples apart, dead time while disabled
 test=reset        reset in mid-traffic, a sample in the first cycle after release
 ================  ==========================================================================
 
-**Top bench** (``tb/dpp_top_tb.sv``). Every run checks every frame record bit for bit, the link
-protocol and the response of every APB access.
+**Top bench** (``tb/dpp_top_tb.sv``). Each run checks all frame records bit for bit, the link
+protocol and the response to each APB access.
 
 ===================  =======================================================================
 run                  what it adds
 ===================  =======================================================================
 test=records         random traffic and random ``rdo_ready``
-test=registers       every register, all 256 table words, unmapped addresses
+test=registers       all registers, all 256 table words, unmapped addresses
 test=calibration     loads during traffic, a marker during the copy, table accesses behind it
 test=overrun         a stall long enough to merge frames, OVERRUN and its clear
 test=frame_edges     events on the last and first sample of a frame, a count on the first word
@@ -667,7 +667,7 @@ test=reset_both      both resets at minimum length, alone and together, from a r
 ``formal/apb_handshake.m`` covers the APB request and acknowledge with both resets and the copy's
 wait. ``formal/bank_pipeline.m`` covers the bank's lanes, issue, forwarding, read-and-clear readout
 and slot switch cycle by cycle. Both check ownership, data, order and deadlock at the smallest size
-at which requests collide. What each leaves out is stated in its own header.
+at which requests collide. What each leaves out is stated in its header.
 
 Timing, floorplan and layout findings are covered by the flow's runs and the project's floorplan
 check. Which run covers each review finding is listed in the design review.
