@@ -134,7 +134,10 @@ module dpp_bank
   logic                          fifo_pop;
   logic                          read_grant;
 
+  // Return a credit in the cycle of its pop, so that four entries keep a bank streaming one word per cycle
   assign credit_free = (credits != 3'd0) || fifo_pop;
+
+  // Read only when no lane holds an event, so that every event of the slot has issued before the slot's first read
   assign read_grant = reading && !(|lane_valid) && credit_free;
 
   always_ff @(posedge clk or negedge rst_n) begin
