@@ -281,10 +281,9 @@ tile's row.
 ``cnt_*`` in cycle t+16 (L_CNT). An event on ``cnt_*`` in the same cycle as ``cnt_frame`` or later
 belongs to the new frame. Events from ``nw_*`` and ``ne_*`` are expected with the same timing, so a
 neighbour's event of sample m arrives in cycle t+8 of that sample. An amplitude lane of ``xw_amp``
-or ``xe_amp`` is 0 whenever its valid bit is 0, and the tile ignores an ``nw_amp`` or ``ne_amp`` lane
-whose valid bit is 0. Sample 0 after reset, and the
-rules for staging writes around an apply token, are given in the specification (Resets,
-Calibration).
+or ``xe_amp`` is 0 whenever its valid bit is 0, and the tile ignores an ``nw_amp`` or ``ne_amp``
+lane whose valid bit is 0. Sample 0 after reset, and the rules for staging writes around an apply
+token, are given in the specification (Resets, Calibration).
 
 
 ADC input
@@ -345,11 +344,11 @@ bits       field     meaning
 APB slave
 =========
 
-The slave follows APB3. It has no PPROT or PSTRB, and a write always writes the whole word. An access
-starts with its setup phase (``apb_psel`` = 1, ``apb_penable`` = 0) and ends in the access-phase
-cycle in which ``apb_pready`` is 1. ``apb_pready`` is 1 for one cycle per access and is low
-in all other cycles, including the setup phase. ``apb_prdata`` and ``apb_pslverr`` are valid only
-in that cycle. ``apb_prdata`` is 0 whenever ``apb_pslverr`` is 1, and carries no meaning for a
+The slave follows APB3. It has no PPROT or PSTRB, and a write always writes the whole word. An
+access starts with its setup phase (``apb_psel`` = 1, ``apb_penable`` = 0) and ends in the
+access-phase cycle in which ``apb_pready`` is 1. ``apb_pready`` is 1 for one cycle per access and is
+low in all other cycles, including the setup phase. ``apb_prdata`` and ``apb_pslverr`` are valid
+only in that cycle. ``apb_prdata`` is 0 whenever ``apb_pslverr`` is 1, and carries no meaning for a
 write.
 
 Registers and the table live in the ``clk_adc`` domain and are reached through a request and
@@ -358,8 +357,8 @@ cycles of its setup phase. A table access that meets a calibration copy waits fo
 within 16 ``apb_pclk`` cycles after the copy has read its last word (16N cycles, 1.83 us at P = 4).
 
 ``apb_paddr[11:2]`` selects a word. An address that is neither a register nor the table ends with
-``apb_pslverr`` = 1 and has no effect. A write to a read-only register or field is ignored without an
-error. While the ``clk_adc`` domain is in reset all accesses end with ``apb_pslverr`` = 1.
+``apb_pslverr`` = 1 and has no effect. A write to a read-only register or field is ignored without
+an error. While the ``clk_adc`` domain is in reset all accesses end with ``apb_pslverr`` = 1.
 
 Registers
 ---------
@@ -593,9 +592,10 @@ Each reset alone, and both together, give the outcomes below. The minimum length
 * After ``apb_presetn`` ends, an access may start in the first ``apb_pclk`` cycle and is served
   normally. ``apb_pready`` stays low until the slave's reset synchronizer has released (2
   ``apb_pclk`` edges) and any access cut by the reset has been finished on the ``clk_adc`` side.
-* After ``rst_adc_n`` ends, an access whose setup phase starts within 4 ``apb_pclk`` cycles may still
-  end with ``apb_pslverr`` = 1, because the APB side learns of the release through a two-flop
-  synchronizer of its clock. Later accesses are served normally, and the registers read their reset values.
-* After ``rst_adc_n`` ends, the first record appears only after the banks' clear (``STATUS.READY``
-  = 1), a frame marker that starts a frame with COUNT_EN = 1, and the marker that ends it.
+* After ``rst_adc_n`` ends, an access whose setup phase starts within 4 ``apb_pclk`` cycles may
+  still end with ``apb_pslverr`` = 1, because the APB side learns of the release through a two-flop
+  synchronizer of its clock. Later accesses are served normally, and the registers read their reset
+  values.
+* After ``rst_adc_n`` ends, the first record appears only after the banks' clear (``STATUS.READY`` =
+  1), a frame marker that starts a frame with COUNT_EN = 1, and the marker that ends it.
 * After ``rst_adc_n`` ends, a write of 1 to LOAD starts a copy at once. The table needs no clear.

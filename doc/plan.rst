@@ -2,13 +2,13 @@
 Zizania-DPP specification
 ==========================
 
-Zizania-DPP is the deconvolution pulse processor for one group of 4 x P pixels of a
-photon-counting CT detector, where P is the parameter ``PIXELS_PER_ROW`` (4 by default, 3 allowed).
-Every cycle of the 140 MHz compute clock it takes one 12-bit sample per pixel from the front-end
-ADCs. For each pixel it restores the pulse, finds its peaks and sums the charge that neighbouring
-pixels share. It then bins each summed energy against eight thresholds and counts it in SRAM, one set
-of counters per frame. Counts leave over a 32-bit valid/ready link, and a host configures the block
-over APB. The chip instantiates the hardened block eight times. The process is IHP SG13G2.
+Zizania-DPP is the deconvolution pulse processor for one group of 4 x P pixels of a photon-counting
+CT detector, where P is the parameter ``PIXELS_PER_ROW`` (4 by default, 3 allowed). Every cycle of
+the 140 MHz compute clock it takes one 12-bit sample per pixel from the front-end ADCs. For each
+pixel it restores the pulse, finds its peaks and sums the charge that neighbouring pixels share. It
+then bins each summed energy against eight thresholds and counts it in SRAM, one set of counters per
+frame. Counts leave over a 32-bit valid/ready link, and a host configures the block over APB. The
+chip instantiates the hardened block eight times. The process is IHP SG13G2.
 
 The block has two levels. ``dpp_tile`` holds one pixel row and is hardened once and placed four
 times (``u_tile0`` to ``u_tile3``, west to east). ``dpp_top`` holds the four tiles, the sample
@@ -70,20 +70,20 @@ Peak finder
 Pixel p has a peak at sample m when all of these hold:
 
 * ``y[m] > y[m-1]`` and ``y[m] >= y[m+1]``,
-* ``y[m]`` is greater than the pixel's trigger threshold (unsigned 16 bits, compared with the signed
-  y, so y must be positive),
+* ``y[m]`` is greater than the trigger threshold of the pixel (unsigned 16 bits, compared with the
+  signed y, so y must be positive),
 * the pixel is enabled,
 * no peak of the pixel was reported at samples m-7 to m-1.
 
 The last rule is the dead time. It counts samples whether the pixel is enabled or not, so two peaks
-of one pixel are at least eight samples apart. The event's amplitude is ``y[m]`` clipped to 65535.
-Since ``y[m]`` exceeds a threshold of at least 0, only the upper clip can apply. A disabled pixel
-reports no peaks and so contributes nothing to any sum.
+of one pixel are at least eight samples apart. The amplitude of the event is ``y[m]`` clipped to
+65535. Since ``y[m]`` exceeds a threshold of at least 0, only the upper clip can apply. A disabled
+pixel reports no peaks and so contributes nothing to any sum.
 
 Peak exchange
 -------------
 
-Each tile sends its row's events (a valid bit and a 16-bit amplitude per pixel) from separate
+Each tile sends the events of its row (a valid bit and a 16-bit amplitude per pixel) from separate
 registers on its west and east edges. The neighbouring tile takes them into input registers, so an
 event reaches the summers of the rows above and below two cycles after it is detected. The top
 connects ``u_tile(r).xe_*`` to ``u_tile(r+1).nw_*`` and ``u_tile(r+1).xw_*`` to ``u_tile(r).ne_*``
@@ -103,9 +103,9 @@ p's event is a local maximum when no coincident neighbour q has
 * ``amp_q = amp_p`` and q comes before p in row-major order (q's row is above p's, or the rows are
   equal and q's column is to the left).
 
-Of two equal neighbours only one can therefore count. Only a local maximum is counted. Its energy
-is the pixel's amplitude plus the amplitudes of all coincident neighbours, clipped to 65535. A neighbour
-may contribute to two local maxima that are not neighbours of each other.
+Of two equal neighbours only one can therefore count. Only a local maximum is counted. Its energy is
+the amplitude of the pixel plus the amplitudes of all coincident neighbours, clipped to 65535. A
+neighbour may contribute to two local maxima that are not neighbours of each other.
 
 Binning
 -------
@@ -125,8 +125,8 @@ Frames and slots
 
 The front-end marks the first sample of each frame with ``adc_frame``. Frames are at least 1024
 samples long, and the block is not specified for shorter ones. An event belongs to the frame that
-contains its peak sample m. In hardware this is exact because the tile's latency is fixed. A marker
-reaches the lane input (``u_tile0.cnt_frame``) in the same cycle as the counted events of the
+contains its peak sample m. In hardware this is exact because the latency of the tile is fixed. A
+marker reaches the lane input (``u_tile0.cnt_frame``) in the same cycle as the counted events of the
 sample it marks, so events in that cycle or later belong to the new frame.
 
 The counters live in eight slots per bank. Counting is governed by the marker at the lane input, by
@@ -170,16 +170,16 @@ Calibration
 -----------
 
 Each pixel has 16 words in the calibration table at word address ``16*(r*P + c) + w``. Words 0 to 5
-hold the pixel's 163 bits: b, k1, k2, the enable, the trigger threshold and eight bin thresholds.
-Words 6 to 15 are stored and read back but not used. The word map is given in the interface
-description (Calibration words). The table is not reset, so its content survives ``rst_adc_n`` and is
-unknown after power-up.
+hold the 163 bits of the pixel: b, k1, k2, the enable, the trigger threshold and eight bin
+thresholds. Words 6 to 15 are stored and read back but not used. The word map is given in the
+interface description (Calibration words). The table is not reset, so its content survives
+``rst_adc_n`` and is unknown after power-up.
 
-The tile holds each pixel's fields twice. Staging registers are written over the calibration bus
-while the pixels run. Shadow registers are the working copy. The apply token ``smp_apply`` travels
-with one sample, n_a, and each field moves from staging to shadow as the token passes the stage that
-uses it. Every sample therefore uses one calibration, that of its epoch, where an epoch runs from one
-token to the next:
+The tile holds the fields of each pixel twice. Staging registers are written over the calibration
+bus while the pixels run. Shadow registers are the working copy. The apply token ``smp_apply``
+travels with one sample, n_a, and each field moves from staging to shadow as the token passes the
+stage that uses it. Every sample therefore uses one calibration, that of its epoch, where an epoch
+runs from one token to the next:
 
 * ``u[m]`` uses b of the epoch of m,
 * ``y[m]`` uses k1 and k2 of the epoch of m,
@@ -191,7 +191,7 @@ and k1 = k2 = 0.
 
 **Load sequence.** The host writes the table over APB and then sets ``CTRL.LOAD``. The copy engine
 reads words 0 to 16N - 1 (N = 4P) in address order, one per cycle, and sends words 0 to 5 of each
-pixel to its tile's staging registers. Words 6 to 15 are read but not sent, so a copy takes 16N
+pixel to the staging registers of its tile. Words 6 to 15 are read but not sent, so a copy takes 16N
 cycles (256 at P = 4). When the copy has finished, the token is pending and goes out in one of
 two ways.
 
@@ -207,10 +207,10 @@ hold a partial copy. ``CTRL.LOAD`` reads 1 from the write until 20 cycles after 
 out, and a new load cannot start before then. While counting runs and no marker comes, the token
 waits and LOAD stays 1.
 
-**Rules for the tile's calibration bus.** A staging write on the tile's port in cycle t belongs to
-the epoch of any token on ``smp_apply`` in cycle t+1 or later. No staging write may be on the port
-from the token's cycle to 20 cycles after it, because the binners switch about 16 cycles after the
-token. The copy engine keeps both rules.
+**Rules for the tile's calibration bus.** A staging write on the port of the tile in cycle t belongs
+to the epoch of any token on ``smp_apply`` in cycle t+1 or later. No staging write may be on the
+port from the token's cycle to 20 cycles after it, because the binners switch about 16 cycles after
+the token. The copy engine keeps both rules.
 
 Registers
 ---------
@@ -256,15 +256,15 @@ t+16       ``cnt_valid`` and ``cnt_bin`` output registers (L_CNT = 16)
 =========  ==========================================================================
 
 ``cnt_frame`` is ``smp_frame`` delayed by 16 cycles. The split of cycles t+2 to t+4 and t+11
-to t+15 among their steps is the RTL's choice, and only L_PEAK and L_CNT are checked at the ports.
+to t+15 among their steps is left to the RTL, and only L_PEAK and L_CNT are checked at the ports.
 
 Top
 ---
 
 The feeder registers ``adc_data`` and ``adc_frame`` at the north edge (cycle t+1) and the converted
-sample in a second register that drives the tile's ``smp_*`` ports (cycle t+2). A sample on the top's
-pins in cycle t therefore reaches the lane input as a counted event in cycle t+18, and its marker
-reaches ``u_tile0.cnt_frame`` in the same cycle.
+sample in a second register that drives the tile's ``smp_*`` ports (cycle t+2). A sample on the
+top's pins in cycle t therefore reaches the lane input as a counted event in cycle t+18, and its
+marker reaches ``u_tile0.cnt_frame`` in the same cycle.
 
 Counter bank
 ------------
@@ -277,7 +277,7 @@ cycle              stage
 =================  ==========================================================================
 c+1                bank input register
 c+2                lane holding register, with the bin and the slot of the frame in progress
-i (c+3 to c+2+P)   issue: the round-robin arbiter's registered choice drives A_ADDR, A_MEN, A_REN
+i (c+3 to c+2+P)   issue: the registered choice of the round-robin arbiter drives A_ADDR, A_MEN, A_REN
 i+1                capture: A_DOUT is taken into a register with no logic in front of it
 i+2                modify: increment with saturation, or zero for a readout read
 i+3                write: the write registers drive B_ADDR, B_DIN, B_MEN, B_WEN
@@ -334,13 +334,13 @@ request fall (at most 3 ``clk_adc`` edges, 21.4 ns). During ``rst_adc_n`` it let
 waiting access with PSLVERR (one ``apb_pclk`` edge) and flushes the feeder's unreset registers (two
 ``clk_adc`` edges).
 
-**Sample 0.** After ``rst_adc_n`` the channels compute as if x = 0 and y = 0 had held for ever before
-sample 0, so ``x[-1] = 0``, ``y[-1] = y[-2] = 0`` and no peak lies before sample 0. A peak at sample 0
-is possible in principle. At the tile, sample 0 is the value on ``smp_data`` at the first rising edge
-of ``clk_adc`` at which the tile's ``rst_adc_n`` is high. At the top, sample 0 is the value on
-``adc_data`` at the first rising edge of ``clk_adc`` after ``rst_adc_n`` rises. Keep the pin's rise
-away from the clock edge in simulation. Because k1 = k2 = 0 after reset, the pole state does not
-forget any sample before the first epoch, so the model must start at this sample.
+**Sample 0.** After ``rst_adc_n`` the channels compute as if x = 0 and y = 0 had held for ever
+before sample 0, so ``x[-1] = 0``, ``y[-1] = y[-2] = 0`` and no peak lies before sample 0. A peak at
+sample 0 is possible in principle. At the tile, sample 0 is the value on ``smp_data`` at the first
+rising edge of ``clk_adc`` at which the tile's ``rst_adc_n`` is high. At the top, sample 0 is the
+value on ``adc_data`` at the first rising edge of ``clk_adc`` after ``rst_adc_n`` rises. Keep the
+rise of the pin away from the clock edge in simulation. Because k1 = k2 = 0 after reset, the pole
+state does not forget any sample before the first epoch, so the model must start at this sample.
 
 **Settling after the first load.** Under the reset calibration ``y[n] = u[n] - y[n-1]``, which sums
 the front-end's samples with alternating sign and can reach the saturation limits. The first load
@@ -375,13 +375,13 @@ both clock ports carry the 25 MHz (40 ns) scan clock.
 
 **Clock gates.** ``dpp_clock_gate`` wraps ``sg13g2_slgcp_1`` with its test enable on ``scan_en``, so
 the gated clocks run in ``shift``. Gates serve the staging and shadow registers, the counter-bank
-pipeline stages, the readout buffers and the APB registers. The sample pipeline runs in each cycle and
-is not gated.
+pipeline stages, the readout buffers and the APB registers. The sample pipeline runs in each cycle
+and is not gated.
 
 **Clock tree.** The SRAM clock pins are placed on an early branch, 0.8 to 1.0 ns ahead of the
 registers around them (see the SRAM budget below). Port registers are kept near the mean arrival of
-the tree. The top's tree delivers ``clk_adc`` to the four tiles' clock pins within 0.15 ns of each
-other, which the exchange budget needs.
+the tree. The clock tree of the top delivers ``clk_adc`` to the four tiles' clock pins within 0.15
+ns of each other, which the exchange budget needs.
 
 **Scan.** Scan is full scan with mux-D flip-flops. The flow swaps them in after the floorplan and
 stitches the chains by placement. Each chain holds one clock domain and at most about 1,000
@@ -396,10 +396,10 @@ top ports                   chains
 ``scan_in/out[19]``         the top's ``apb_pclk`` flip-flops
 ==========================  ==================================
 
-**Power.** The 3% static IR-drop limit is shared out as 1.5% inside the tile and 1.5% from the
-top's pins to the tile's pins and the top's cells. The tile's grid uses Metal1 to Metal5 with its
-supply pins on Metal5. The top adds TopMetal1 straps over everything and Metal5 stripes over the
-SRAMs, whose supply pins are on Metal4. TopMetal2 belongs to the chip.
+**Power.** The 3% static IR-drop limit is shared out as 1.5% inside the tile and 1.5% from the pins
+of the top to the pins of the tile and the cells of the top. The grid of the tile uses Metal1 to
+Metal5 with its supply pins on Metal5. The top adds TopMetal1 straps over everything and Metal5
+stripes over the SRAMs, whose supply pins are on Metal4. TopMetal2 belongs to the chip.
 
 
 Floorplan
@@ -418,14 +418,14 @@ From north to south the top has these bands.
    the calibration bus.
 #. **Tile row.** The four tiles stand in one row in the same orientation, ``u_tile0`` in the west,
    with channels of at most 25 um between them. Each exchange bus crosses one channel.
-#. **Bank band.** Each counter bank's logic lies below its tile, with the capture registers placed
-   against its SRAM's pins.
+#. **Bank band.** The logic of each counter bank lies below its tile, with the capture registers
+   placed against the pins of its SRAM.
 #. **SRAM band.** The four RM_IHPSG13_2P_256x32_c2_bm_bist macros are mirrored so that their pins
    (Metal2, along one long edge) face the bank logic. SRAMs 0 and 1 are pushed west and SRAMs 2 and
    3 east, which leaves a gap of about 200 um in the middle for the readout and its pins.
 
-Inside the tile the channels stand west to east in pixel order. Each channel's shadow registers lie
-beside it, the summers and binners along the south half near the event outputs, and the exchange
+Inside the tile the channels stand west to east in pixel order. The shadow registers of each channel
+lie beside it, the summers and binners along the south half near the event outputs, and the exchange
 registers along the west and east edges.
 
 ===============================================  =========================================
@@ -452,9 +452,9 @@ feeder, bank and SRAM bands.
 Sizes and margins
 =================
 
-The figures in this section are derived from the kit's Liberty and LEF at the slow corner (1.08 V,
-125 C) with 5% derate and 0.21 ns setup uncertainty. Cell counts and areas are estimates from the
-planned counts, to be replaced by the first synthesis.
+The figures in this section are derived from the Liberty and LEF files of the PDK at the slow corner
+(1.08 V, 125 C) with 5% derate and 0.21 ns setup uncertainty. Cell counts and areas are estimates
+from the planned counts, to be replaced by the first synthesis.
 
 Pole loop
 ---------
@@ -470,8 +470,9 @@ applies. The logic budget is
 The stage estimates are 0.90 ns for the two shifters, 1.35 ns for a three-level XOR compressor (the
 library has no full adder), 1.95 ns for the 24-bit prefix adder and 1.05 ns for saturation and its
 fanout back to the shifters, 5.25 ns in all. About 0.55 ns is left for wires. To keep the select
-nets short, each shifter level takes its select from a separate copy of the k1 and k2 shadow bits, and
-overflow is detected from the prefix carries beside the sum. The loop carries no timing exception.
+nets short, each shifter level takes its select from a separate copy of the k1 and k2 shadow bits,
+and overflow is detected from the prefix carries beside the sum. The loop carries no timing
+exception.
 
 SRAM timing
 -----------
@@ -540,10 +541,10 @@ holding register never overflows. Readout reads use the remaining (8 - P)/8 of t
 Readout bandwidth
 -----------------
 
-A record has ``1 + 32P`` words (129 at P = 4) and a frame lasts at least 1024 cycles. On an idle link
-with no events the record leaves in 129 cycles, 12.6% of the shortest frame. At the highest event
-rate each bank reads at (8 - P)/8 word per cycle. All four banks read at once into their FIFOs,
-and the link drains them in bank order, so a record takes about
+A record has ``1 + 32P`` words (129 at P = 4) and a frame lasts at least 1024 cycles. On an idle
+link with no events the record leaves in 129 cycles, 12.6% of the shortest frame. At the highest
+event rate each bank reads at (8 - P)/8 word per cycle. All four banks read at once into their
+FIFOs, and the link drains them in bank order, so a record takes about
 
 ::
 
@@ -551,8 +552,8 @@ and the link drains them in bank order, so a record takes about
 
 plus a few cycles of pipeline, which is under a quarter of the shortest frame. Slot s+1 must be free
 when frame s ends, and it last held the frame seven frames earlier. A complete stall of
-``rdo_ready`` of up to about ``7 * 1024 - 233 = 6,900`` cycles at the shortest frames therefore loses
-nothing, and a longer one merges frames and sets OVERRUN.
+``rdo_ready`` of up to about ``7 * 1024 - 233 = 6,900`` cycles at the shortest frames therefore
+loses nothing, and a longer one merges frames and sets OVERRUN.
 
 Throughput
 ----------
@@ -567,8 +568,8 @@ Utilization and die
 Utilization is measured by the project's floorplan check with these definitions.
 
 * **Tile.** Placed standard-cell area, without fill, over the tile's core area. The target is 58%.
-* **Top.** The placed standard-cell area of the top level itself, over the L-shaped core less the footprints of the
-  four tiles and the five SRAMs. The target is 52%.
+* **Top.** The placed standard-cell area of the top level itself, over the L-shaped core less the
+  footprints of the four tiles and the five SRAMs. The target is 52%.
 
 The die follows from the cell areas, the bands and the notch. The symbols are listed here with the
 planned estimates.
@@ -599,9 +600,9 @@ The top's core is ``W = 4 w_t + 3 c`` wide (3,035 um). Its cell area A_o is
 
     W * H - (W - w_k) * h_k = A_o / 0.52 + 4 * w_t * h_t + 4 * A_2P + A_1P
 
-which gives H = 1,107 um. The die adds the grid's margin at each edge. Below the control region the
-height splits into ``H = h_k + h_f + h_t + h_b + 136.97``, leaving 98 um for the feeder band h_f and
-the bank band h_b together.
+which gives H = 1,107 um. The die adds the margin of the power grid at each edge. Below the control
+region the height splits into ``H = h_k + h_f + h_t + h_b + 136.97``, leaving 98 um for the feeder
+band h_f and the bank band h_b together.
 
 Note that the channels (3 x 25 x 722 = 54,150 um2) and the readout gap (about 27,400 um2) count as
 free core but hold few cells. At 52% over the whole free core, the bands therefore run at about 60%.
@@ -622,8 +623,8 @@ exact rounding halves, saturation of y at both ends, each shift value 0 to 15, t
 neighbours, both group edges, counter saturation, the calibration epoch switch and the header
 packing.
 
-The testbenches replay the model's cases and compare bit for bit. Each run ends with BENCH PASS or
-BENCH FAIL.
+The testbenches replay the cases of the model and compare bit for bit. Each run ends with BENCH PASS
+or BENCH FAIL.
 
 **Tile bench** (``tb/dpp_tile_tb.sv``). Each run checks all peak events on ``xw_*`` and ``xe_*``
 L_PEAK cycles after their samples, all counted events on ``cnt_*`` L_CNT cycles after them,
