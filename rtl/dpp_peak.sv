@@ -16,31 +16,32 @@ module dpp_peak
   localparam logic [Y_WIDTH-1:0] AMP_LIMIT = Y_WIDTH'({AMP_WIDTH{1'b1}});
 
   logic signed [Y_WIDTH-1:0] y_candidate;
-  logic signed [Y_WIDTH-1:0] y_before;
   logic [DEAD_WIDTH-1:0] dead_count;
+  logic newest_greater;
   logic rising;
-  logic not_falling_next;
   logic above_trigger;
   logic peak;
   logic [AMP_WIDTH-1:0] amp_clipped;
 
-  // Keep the two samples before the newest
+  // Compare the newest sample with the candidate
+  // One comparator serves both sides of the peak, because the result is
+  // registered as the rise into the next candidate.
+  assign newest_greater = y > y_candidate;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       y_candidate <= '0;
-      y_before <= '0;
+      rising <= 1'b0;
     end else begin
       y_candidate <= y;
-      y_before <= y_candidate;
+      rising <= newest_greater;
     end
   end
 
   // Test the candidate sample
   // The trigger is unsigned, so it is compared as a positive 22-bit number.
-  assign rising = y_candidate > y_before;
-  assign not_falling_next = y_candidate >= y;
   assign above_trigger = y_candidate > $signed({{(Y_WIDTH-AMP_WIDTH){1'b0}}, trigger});
-  assign peak = rising & not_falling_next & above_trigger & enable & (dead_count == '0);
+  assign peak = rising & ~newest_greater & above_trigger & enable & (dead_count == '0);
 
   // Count the dead time after a reported peak
   // The count runs every sample whether the pixel is enabled or not.
