@@ -1,0 +1,71 @@
+{
+  "top": "dpp_tile",
+  "files": [
+    "rtl/dpp_pkg.sv",
+    "rtl/dpp_clock_gate.sv",
+    "rtl/dpp_zero_cancel.sv",
+    "rtl/dpp_pole.sv",
+    "rtl/dpp_peak.sv",
+    "rtl/dpp_channel.sv",
+    "rtl/dpp_cal_regs.sv",
+    "rtl/dpp_cluster.sv",
+    "rtl/dpp_binner.sv",
+    "rtl/dpp_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk_adc",
+      "period_ns": 7.142,
+      "target_ns": 7.142
+    }
+  ],
+  "reset": {
+    "port": "rst_adc_n",
+    "active": "low",
+    "sync": false
+  },
+  "bench": {
+    "top": "dpp_tile_tb",
+    "files": [
+      "tb/dpp_tile_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases/tile_random",
+      "tests/cases/tile_calibration",
+      "tests/cases/tile_halves",
+      "tests/cases/tile_saturation",
+      "tests/cases/tile_ties",
+      "tests/cases/tile_bins",
+      "tests/cases/tile_deadtime",
+      "tests/cases/tile_reset"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=random",
+      "+test=calibration",
+      "+test=halves",
+      "+test=saturation",
+      "+test=ties",
+      "+test=bins",
+      "+test=deadtime",
+      "+test=reset"
+    ]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/dpp_model",
+  "macros": [],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/dpp_tile/settings.tcl",
+    "sdc": [
+      "constraints/dpp_tile.func.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
