@@ -365,10 +365,14 @@ clock         frequency  period      drives
 ``apb_pclk``  50 MHz     20 ns       the APB side of the slave only
 ============  =========  ==========  ========================================================
 
-The two clocks are asynchronous. The only crossings are the APB request and acknowledge (two-flop
-synchronizers each way), the reset-status synchronizer that tells the APB side that the ``clk_adc``
-domain is in reset, and the data in the APB holding registers, which is stable while the request is
-up. Each crossing is bounded by a maximum delay of at most 7.0 ns.
+The two clocks are asynchronous, and these are the only crossings:
+
+* the APB request and acknowledge, each through a two-flop synchronizer,
+* the reset-status synchronizer that tells the APB side that the ``clk_adc`` domain is in reset,
+* the address, data and direction in the APB holding registers, stable while the request is up,
+* the read data and error flag returned to the APB side, stable while the acknowledge is up.
+
+Each crossing is bounded by a maximum delay of at most 7.0 ns.
 
 There are two modes. In ``func``, ``scan_en`` and ``scan_mode`` are 0. In ``shift``, both are 1 and
 both clock ports carry the 25 MHz (40 ns) scan clock.
