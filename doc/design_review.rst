@@ -5,7 +5,7 @@ Zizania-DPP design review
 The plan was reviewed before design work by reviewers who had no part in it and were given only the
 statement of work and the plan. Each finding below is a case that failed on the plan as it stood,
 with the change that the plan took and the test or run that covers it. Findings R1 to R12 come from
-that review, R13 to R15 from a second reading of the plan, and R16 to R20 were found while the
+that review, R13 to R15 from a second reading of the plan, and R16 to R21 were found while the
 specification was written.
 
 Test names are the testbench runs (``test=NAME``) of the tile bench and the top bench, the model's
@@ -178,3 +178,11 @@ unit tests (``model/test_model.py``), the Murphi models run by ``make model``, a
        model follows bit for bit. The specification describes the band and asks you to set each
        trigger threshold above it.
      - model test of each shift value, tile ``test=saturation`` (k = 15)
+   * - R21
+     - The early SRAM clock branch is made of cells whose delay about halves at the fast corner, so
+       a branch 0.8 ns early at slow is about 0.4 ns early at fast. ADDR hold there is up to
+       0.64 ns, so ``0.64 - 0.4 + 0.05 = 0.29 ns`` is needed against a clock-to-output of about
+       0.20 ns. The plan expected delay cells at the slow corner only.
+     - minor
+     - Delay cells on the ADDR bits, and on DIN bits where needed, are sized for both corners.
+     - sign-off timing of the top at slow and fast on the SRAM pins

@@ -495,9 +495,15 @@ With derate the slowest DOUT is 5.85 ns, so a capture register with ideal clocks
 ``7.142 - 0.21 - 0.35 - 5.85 = 0.73 ns`` for its wire. Clocking the SRAM 0.8 to 1.0 ns early raises
 this to 1.5 to 1.7 ns. The registers that drive the SRAM pins then have
 ``7.142 - 0.21 - 0.97 - 1.0 = 4.96 ns`` less their clock-to-output, which is ample because the
-arbitration lies ahead of them. The early clock also covers most of the slow-corner hold on ADDR
-(1.38 - 0.8 + 0.05 leaves about 0.3 ns beyond the register's delay), and delay cells on some
-ADDR and DIN bits cover the rest. At the fast corner the early clock exceeds all hold times.
+arbitration lies ahead of them.
+
+The early clock also covers most of the hold. At the slow corner ADDR needs
+``1.38 - 0.8 + 0.05 = 0.63 ns`` after the driving register's clock, against a clock-to-output of
+about 0.44 ns, so about 0.2 ns is missing. Note that the early branch is built of cells whose delay
+about halves at the fast corner (sg13g2_buf_4 takes 0.27 ns slow and 0.14 ns fast), so 0.8 ns at
+slow is about 0.4 ns at fast. There ADDR needs ``0.64 - 0.4 + 0.05 = 0.29 ns`` against a
+clock-to-output of about 0.20 ns. Delay cells on the ADDR bits, and on DIN bits where the
+placement needs them, are therefore sized for both corners.
 
 Port budgets
 ------------
