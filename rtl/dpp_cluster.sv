@@ -14,7 +14,6 @@ module dpp_cluster
 );
 
   localparam int P = PIXELS_PER_ROW;
-  localparam int ALIGN = 2;
   localparam int AGES = 3;
   localparam int ABOVE = 0;
   localparam int OWN = 1;
@@ -22,8 +21,8 @@ module dpp_cluster
   localparam int ROW_SUM_WIDTH = AMP_WIDTH + 2;
   localparam int TOTAL_WIDTH = AMP_WIDTH + 4;
 
-  logic [P*AMP_WIDTH-1:0] own_amp_delay [ALIGN];
-  logic [P-1:0] own_valid_delay [ALIGN];
+  logic [P*AMP_WIDTH-1:0] own_amp_aligned;
+  logic [P-1:0] own_valid_aligned;
   logic [P*AMP_WIDTH-1:0] history [3][AGES-1];
   logic [P*AMP_WIDTH-1:0] window [3][AGES];
   logic [P-1:0] center_valid;
@@ -32,26 +31,21 @@ module dpp_cluster
   logic [ROW_SUM_WIDTH-1:0] row_sum [3][P];
 
   // Delay the own row to meet the neighbours' input registers
-  // Amplitudes are zero without an event, so they double as valid bits here.
+  // The own row comes from the exchange registers, one cycle behind the peak
+  // registers. Amplitudes are zero without an event, so they double as valid bits.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      for (int stage = 0; stage < ALIGN; stage++) begin
-        own_amp_delay[stage] <= '0;
-        own_valid_delay[stage] <= '0;
-      end
+      own_amp_aligned <= '0;
+      own_valid_aligned <= '0;
     end else begin
-      own_amp_delay[0] <= own_amp;
-      own_valid_delay[0] <= own_valid;
-      for (int stage = 1; stage < ALIGN; stage++) begin
-        own_amp_delay[stage] <= own_amp_delay[stage-1];
-        own_valid_delay[stage] <= own_valid_delay[stage-1];
-      end
+      own_amp_aligned <= own_amp;
+      own_valid_aligned <= own_valid;
     end
   end
 
   // Keep three samples of each row
   assign window[ABOVE][0] = above_amp;
-  assign window[OWN][0] = own_amp_delay[ALIGN-1];
+  assign window[OWN][0] = own_amp_aligned;
   assign window[BELOW][0] = below_amp;
 
   for (genvar row = 0; row < 3; row++) begin : g_window
@@ -74,7 +68,7 @@ module dpp_cluster
           history[row][age] <= window[row][age];
         end
       end
-      center_valid <= own_valid_delay[ALIGN-1];
+      center_valid <= own_valid_aligned;
     end
   end
 

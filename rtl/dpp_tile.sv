@@ -60,6 +60,8 @@ module dpp_tile
 
   logic [P-1:0] event_valid;
   logic [P*AMP_WIDTH-1:0] event_amp;
+  logic [P-1:0] own_valid;
+  logic [P*AMP_WIDTH-1:0] own_amp;
   logic [P-1:0] max_valid;
   logic [P*AMP_WIDTH-1:0] energy;
   logic [P-1:0] count_valid;
@@ -181,11 +183,22 @@ module dpp_tile
     end
   end
 
+  // Feed the cluster summer from the nearer exchange register
+  for (genvar column = 0; column < P; column++) begin : g_own_row
+    if (column < P / 2) begin : g_west
+      assign own_valid[column] = xw_valid[column];
+      assign own_amp[column*AMP_WIDTH +: AMP_WIDTH] = xw_amp[column*AMP_WIDTH +: AMP_WIDTH];
+    end else begin : g_east
+      assign own_valid[column] = xe_valid[column];
+      assign own_amp[column*AMP_WIDTH +: AMP_WIDTH] = xe_amp[column*AMP_WIDTH +: AMP_WIDTH];
+    end
+  end
+
   dpp_cluster u_cluster (
     .clk       (clk_adc),
     .rst_n     (rst_adc_n),
-    .own_valid (event_valid),
-    .own_amp   (event_amp),
+    .own_valid (own_valid),
+    .own_amp   (own_amp),
     .above_amp (above_amp),
     .below_amp (below_amp),
     .max_valid (max_valid),
