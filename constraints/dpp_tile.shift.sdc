@@ -1,0 +1,5 @@
+# Zizania-DPP tile, scan shift mode
+
+set clk_adc_period 40.0
+set scan_state 1
+source constraints/dpp_tile.sdc

@@ -1,0 +1,6 @@
+# Zizania-DPP top, functional mode
+
+set clk_adc_period 7.142
+set apb_pclk_period 20.0
+set scan_state 0
+source constraints/dpp_top.sdc

@@ -1,0 +1,6 @@
+# Zizania-DPP top, scan shift mode
+
+set clk_adc_period 40.0
+set apb_pclk_period 40.0
+set scan_state 1
+source constraints/dpp_top.sdc

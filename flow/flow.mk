@@ -1,0 +1,159 @@
+# Implementation flow
+
+FLOW_BUILD     := $(BUILD)/flow
+PIXELS_PER_ROW ?= 4
+
+.PHONY: synth-tile place-tile equiv-tile early-tile synth-top early-top check-floorplan flow-always
+
+# Kit views
+KIT            := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+TECH_LEF       := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+STD_LEF        := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+STD_LIB_SLOW   := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+SRAMS          := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
+SRAM_LEFS      := $(SRAMS:%=$(KIT)/sg13g2_sram/lef/%.lef)
+SRAM_LIBS_SLOW := $(SRAMS:%=$(KIT)/sg13g2_sram/lib/%_slow_1p08V_125C.lib)
+RC_SETTINGS    := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+
+# RTL of each level, package first
+TILE_MODULES := dpp_pkg dpp_clock_gate dpp_zero_cancel dpp_pole dpp_peak dpp_channel dpp_cal_regs \
+                dpp_cluster dpp_binner dpp_tile
+TOP_MODULES  := dpp_sync dpp_reset_sync dpp_sram_1p dpp_sram_2p dpp_feeder dpp_bank dpp_frame_ctrl \
+                dpp_readout dpp_apb_slave dpp_regs dpp_cal_table dpp_top
+
+# Build each size in a folder of its own, with a copy of the package for a row of three
+ifeq ($(PIXELS_PER_ROW),4)
+SIZE_SUFFIX :=
+PACKAGE     := rtl/dpp_pkg.sv
+else
+SIZE_SUFFIX := _p$(PIXELS_PER_ROW)
+PACKAGE     := $(FLOW_BUILD)/package$(SIZE_SUFFIX)/dpp_pkg.sv
+endif
+TILE_RTL := $(PACKAGE) $(patsubst %,rtl/%.sv,$(filter-out dpp_pkg,$(TILE_MODULES)))
+TOP_RTL  := $(TILE_RTL) $(TOP_MODULES:%=rtl/%.sv)
+
+$(FLOW_BUILD)/package$(SIZE_SUFFIX)/dpp_pkg.sv: rtl/dpp_pkg.sv
+	@mkdir -p $(@D)
+	sed -E 's/(PIXELS_PER_ROW *= *)[0-9]+/\1$(PIXELS_PER_ROW)/' $< > $@
+	grep -q 'PIXELS_PER_ROW *= *$(PIXELS_PER_ROW)\b' $@
+
+# Record the content of a stage's inputs; the stamp is rewritten, and the stage run again, only when it changes
+define content_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) && echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "flow: $(notdir $(basename $@)) inputs changed"; fi
+endef
+
+flow-always:
+
+# Constraint warnings that a stage must not leave: a name that matches nothing, a command that does nothing
+SDC_MISSES := (port|pin|instance|net|clock|cell) '[^']*' not found|does nothing
+
+# Run one layout stage: $(1) level, $(2) folder, $(3) stage, $(4) checkpoint it starts from
+define run_stage
+	@mkdir -p $(2)/logs $(2)/reports
+	@echo "flow: $(1) $(3)"
+	@set -o pipefail; LEVEL=$(1) STAGE=$(3) RESULTS=$(2) IN_DB=$(4) OUT_DB=$(2)/$(3).odb \
+	    LIB_SLOW="$(LEVEL_LIBS_$(1))" LEF_FILES="$(LEVEL_LEFS_$(1))" FLOW_SDC=constraints/$(1).sdc \
+	    $(PNR) $(PNR_FLAGS) flow/scripts/$(3).tcl 2>&1 | tee $(2)/logs/$(3).log | { grep --line-buffered '^flow:' || true; }
+	@test -s $(2)/$(3).odb
+	@! grep -E "$(SDC_MISSES)" $(2)/logs/$(3).log
+endef
+
+# Synthesis and layout stages of a level: $(1) level, $(2) folder, $(3) RTL, $(4) layout stages in order
+define level_rules
+$(2)/synth.stamp: flow-always $(filter $(FLOW_BUILD)/%,$(3))
+	$$(call content_stamp,$(3) constraints/$(1).sdc $(SYNTH_SCRIPT),$(SYNTH_VERSION) $(SYNTH_EFFORT) $(LEVEL_BLACKBOX_$(1)))
+
+$(2)/synth/netlist.v: $(2)/synth.stamp
+	@echo "flow: $(1) synthesis"
+	@mkdir -p $(2)/logs
+	@set -o pipefail; SYNTH_TOP=$(1) SYNTH_OUT=$(2)/synth SYNTH_SOURCES="$(3)" SYNTH_SDC=constraints/$(1).sdc \
+	    SYNTH_BLACKBOX="$(LEVEL_BLACKBOX_$(1))" LIB_SLOW="$(LEVEL_LIBS_$(1))" LEF_FILES="$(LEVEL_LEFS_$(1))" \
+	    $(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(2)/logs/synth.log | { grep --line-buffered -E '^synth:|FLOW-040' || true; }
+	@test -s $$@
+
+$(call chain_stages,$(1),$(2),$(2)/synth/netlist.v,$(4))
+
+$(2)/report.stamp: flow-always
+	$$(call content_stamp,flow/scripts/open.tcl flow/kit.tcl flow/scripts/report.tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/report.tcl) $(wildcard constraints/$(1)*.sdc),$(PNR_VERSION))
+
+$(2)/reports/summary.txt: $(2)/$(lastword $(4)).odb $(2)/report.stamp
+	@for mode in func shift; do \
+	    echo "flow: $(1) timing report, $$$$mode mode"; \
+	    set -o pipefail; MODE=$$$$mode LEVEL=$(1) RESULTS=$(2) IN_DB=$(2)/$(lastword $(4)).odb \
+	    LIB_SLOW="$(LEVEL_LIBS_$(1))" LEF_FILES="$(LEVEL_LEFS_$(1))" FLOW_SDC=constraints/$(1).$$$$mode.sdc \
+	    $(STA) $(STA_FLAGS) flow/scripts/report.tcl 2>&1 | tee $(2)/logs/report_$$$$mode.log | \
+	    { grep --line-buffered '^flow:' || true; } || exit 1; \
+	    ! grep -E "$(SDC_MISSES)" $(2)/logs/report_$$$$mode.log || exit 1; \
+	done
+	cat $(2)/reports/func/summary.txt $(2)/reports/shift/summary.txt > $$@
+endef
+
+# Chain the layout stages, each starting from the checkpoint of the one before
+chain_stages = $(if $(4),$(eval $(call stage_rules,$(1),$(2),$(firstword $(4)),$(3)))$(call chain_stages,$(1),$(2),$(2)/$(firstword $(4)).odb,$(wordlist 2,99,$(4))))
+
+define stage_rules
+$(2)/$(3).stamp: flow-always
+	$$(call content_stamp,flow/scripts/open.tcl flow/kit.tcl flow/scripts/$(3).tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/$(3).tcl) constraints/$(1).sdc,$(PNR_VERSION) $(LEVEL_LIBS_$(1)) $(LEVEL_LEFS_$(1)))
+
+$(2)/$(3).odb: $(4) $(2)/$(3).stamp
+	$$(call run_stage,$(1),$(2),$(3),$(4))
+endef
+
+# Level settings
+LEVEL_LIBS_dpp_tile     := $(STD_LIB_SLOW)
+LEVEL_LEFS_dpp_tile     := $(TECH_LEF) $(STD_LEF)
+LEVEL_BLACKBOX_dpp_tile :=
+LEVEL_LIBS_dpp_top      := $(STD_LIB_SLOW) $(SRAM_LIBS_SLOW)
+LEVEL_LEFS_dpp_top      := $(TECH_LEF) $(STD_LEF) $(SRAM_LEFS)
+LEVEL_BLACKBOX_dpp_top  := dpp_tile
+
+TILE_BUILD  := $(FLOW_BUILD)/dpp_tile$(SIZE_SUFFIX)
+TOP_BUILD   := $(FLOW_BUILD)/dpp_top$(SIZE_SUFFIX)
+TILE_STAGES := floorplan scan pins grid place stitch detail
+
+$(eval $(call level_rules,dpp_tile,$(TILE_BUILD),$(TILE_RTL),$(TILE_STAGES)))
+$(eval $(call level_rules,dpp_top,$(TOP_BUILD),$(TOP_RTL),))
+
+export TECH_LEF STD_LEF RC_SETTINGS
+
+# Tile
+synth-tile: $(TILE_BUILD)/synth/netlist.v
+	@grep -E 'cells|area|slack' $(TILE_BUILD)/synth/results.rpt || true
+
+place-tile: $(TILE_BUILD)/reports/summary.txt
+
+# Prove the placed netlist equal to the RTL in functional mode, without the scan outputs
+$(TILE_BUILD)/equiv.pass: $(TILE_BUILD)/detail.odb
+	@rm -f $@
+	LIB=$(STD_LIB_SLOW) CLOCKS=clk_adc HOLD="scan_en=0 scan_mode=0" REMOVED_PORTS=scan_out \
+	    HINTS=$(TILE_BUILD)/synth/stages REGISTERS=$(TILE_BUILD)/synth/registers.tsv $(EQUIV) dpp_tile $(TILE_BUILD)/detail.v $(TILE_BUILD)/equiv $(TILE_RTL)
+	@touch $@
+
+equiv-tile: $(TILE_BUILD)/equiv.pass
+
+# Hold the placed tile to the floorplan and scan targets, then see the check fail on a pin moved off its edge
+check-floorplan: $(TILE_BUILD)/detail.odb
+	@echo "flow: floorplan check of dpp_tile"
+	LEVEL=dpp_tile DEF=$(TILE_BUILD)/detail.def LEF_FILES="$(LEVEL_LEFS_dpp_tile)" \
+	    $(VIEWER) $(VIEWER_FLAGS) scripts/check_floorplan.tcl
+	@sed -E '/^ *- xw_valid\[0\] \+ NET/,/;/ s/(PLACED|FIXED) \( [0-9]+ [0-9]+ \)/\1 ( 370000 100000 )/' \
+	    $(TILE_BUILD)/detail.def > $(TILE_BUILD)/moved_pin.def
+	@! cmp -s $(TILE_BUILD)/detail.def $(TILE_BUILD)/moved_pin.def
+	@echo "flow: floorplan check of a copy with xw_valid[0] moved inside, which must fail"
+	@if LEVEL=dpp_tile DEF=$(TILE_BUILD)/moved_pin.def LEF_FILES="$(LEVEL_LEFS_dpp_tile)" \
+	    $(VIEWER) $(VIEWER_FLAGS) scripts/check_floorplan.tcl > $(TILE_BUILD)/logs/moved_pin.log 2>&1; then \
+	    echo "flow: the check passed a moved pin"; exit 1; fi
+	@grep 'FAIL pin xw_valid\[0\] lies inside' $(TILE_BUILD)/logs/moved_pin.log
+
+# Constraints and taps before routing, at the level's own sign-off limits
+early-tile: $(TILE_BUILD)/detail.odb
+	signoff run signoff/dpp_tile.toml --early $(TILE_BUILD)/detail.def
+
+# Top
+synth-top: $(TOP_BUILD)/synth/netlist.v
+	@grep -E 'cells|area|slack' $(TOP_BUILD)/synth/results.rpt || true
+
+early-top: $(TOP_BUILD)/synth/netlist.v
+	signoff run signoff/dpp_top.toml --early $(TOP_BUILD)/synth/netlist.v

@@ -1,0 +1,46 @@
+# Zizania-DPP tile sign-off
+
+include = "signoff/dpp_tile.limits.toml"
+design = "designs/dpp_tile.json"
+
+[files]
+synth = "build/flow/dpp_tile/synth/netlist.v"
+def = "build/flow/dpp_tile/detail.def"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dpp_tile.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpp_tile.shift.sdc"]
+
+# Clock and reset from the top, whose reset synchronizer releases rst_adc_n on the clock
+[[timing.port]]
+name = ["clk_adc", "rst_adc_n"]
+modes = ["func", "shift"]
+driver = "sg13g2_buf_8"
+
+# Every other port meets a register of the top or of the next tile, so each side takes half a cycle
+[[timing.port]]
+name = ["rst_adc_n", "smp_*", "cal_*", "nw_*", "ne_*", "scan_en", "scan_mode", "scan_in*"]
+modes = ["func", "shift"]
+input_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = ["smp_*", "cal_*", "nw_*", "ne_*", "scan_en", "scan_mode", "scan_in*"]
+modes = ["func", "shift"]
+driver = "sg13g2_buf_4"
+
+[[timing.port]]
+name = ["xw_*", "xe_*", "cnt_*", "scan_out*"]
+modes = ["func", "shift"]
+output_pct = [0.0, 50.0]
+load_ff = 10
+
+# Scan flops are swapped in and stitched after synthesis
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
