@@ -52,9 +52,13 @@ if [ -n "${HINTS:-}" ] && [ -d "$HINTS" ]; then
     hints="hints: ['in/stages']"
 fi
 constants=$(echo ${HOLD:-} | sed -E 's/([^ =]+)=([01])/\1: \2,/g; s/,$//')
-dont_care=""
-if grep -qE '^(x|undriven|full_case|parallel_case)\b' "$out/in/findings.txt"; then
-    dont_care="golden_x: dont_care"
+# Let a register hold its complement where synthesis had no flop with a set for it
+polarity=""
+if [ -n "${REGISTERS:-}" ] && grep -qP '\tinverted\t' "$REGISTERS"; then
+    echo "equiv: $(grep -cP '\tinverted\t' "$REGISTERS") registers stored inverted"
+    polarity="registers: paired
+polarity: either
+controls: plain"
 fi
 cat > "$out/job.yaml" <<EOF
 input_paths:
@@ -68,7 +72,7 @@ clock: [$(echo ${CLOCKS} | sed 's/ /, /g')]
 constants: {$constants}
 control_rule: off
 $hints
-$dont_care
+$polarity
 threads: ${THREADS:-4}
 budget_wall_s: ${EQUIV_WALL_S:-900}
 report_json: 'report.json'
