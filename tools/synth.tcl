@@ -11,12 +11,12 @@ foreach lib $env(LIB_SLOW) {
 }
 read_lef {*}$env(LEF_FILES)
 
-# Map to plain flops, which the flow swaps for scan flops, but leave the one flop with a set, which is
-# a scan flop already. Keep clock gates and hold cells out of mapping.
-set_dont_use {sg13g2_sdfrbp* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlygate* sg13g2_sighold}
+# Map to plain flops, which the flow swaps for scan flops, and keep clock gates and hold cells out
+set_dont_use {sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dlygate* sg13g2_sighold}
 
 # Keep every register of the text, with its own polarity, so that scan swap and equivalence
-# checking see the registers that the RTL names
+# checking see the registers that the RTL names. A register that resets to 1 is still stored
+# inverted, because the kit has no plain flop with a set.
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
