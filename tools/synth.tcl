@@ -29,7 +29,12 @@ read_rtl -top $top {*}$env(SYNTH_SOURCES)
 link_design
 
 # Hold the instantiated clock gates, including those that are always enabled
-set gates [get_cells -hierarchical -filter "ref_name == sg13g2_slgcp_1"]
+set gates {}
+foreach cell [get_cells -hierarchical *] {
+    if {[get_property $cell ref_name] eq "sg13g2_slgcp_1"} {
+        lappend gates $cell
+    }
+}
 if {[llength $gates]} {
     set_dont_touch $gates
 }

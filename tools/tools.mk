@@ -8,6 +8,10 @@ SYNTH_SCRIPT  := tools/synth.tcl
 SYNTH_EFFORT  ?= high
 SYNTH_VERSION := $(shell $(SYNTH) --version 2>&1 | head -1)
 
+# Log lines of a constraint that matched nothing or did nothing, which fail a stage
+SYNTH_SDC_MISSES := \[SDC-00[0-9]\] [^ :]*\.sdc
+PNR_SDC_MISSES   := (port|pin|instance|net|clock|cell) '[^']*' not found|does nothing
+
 # Place and route, with the hook that holds its own settings
 PNR         := laypnr
 PNR_FLAGS   := -no_init -no_splash -threads $(THREADS) -exit
