@@ -37,7 +37,8 @@ $(FLOW_BUILD)/package$(SIZE_SUFFIX)/dpp_pkg.sv: rtl/dpp_pkg.sv
 	sed -E 's/(PIXELS_PER_ROW *= *)[0-9]+/\1$(PIXELS_PER_ROW)/' $< > $@
 	grep -q 'PIXELS_PER_ROW *= *$(PIXELS_PER_ROW)\b' $@
 
-# Record the content of a stage's inputs; the stamp is rewritten, and the stage run again, only when it changes
+# Record the content of a stage's inputs, the checkpoint before it included; the stamp is rewritten, and
+# the stage run again, only when that content changes
 define content_stamp
 	@mkdir -p $(@D)
 	@{ sha256sum $(1) && echo '$(2)'; } > $@.new
@@ -46,18 +47,16 @@ endef
 
 flow-always:
 
-# Constraint warnings that a stage must not leave: a name that matches nothing, a command that does nothing
-SDC_MISSES := (port|pin|instance|net|clock|cell) '[^']*' not found|does nothing
-
 # Run one layout stage: $(1) level, $(2) folder, $(3) stage, $(4) checkpoint it starts from
 define run_stage
 	@mkdir -p $(2)/logs $(2)/reports
+	@rm -f $(2)/$(3).odb
 	@echo "flow: $(1) $(3)"
 	@set -o pipefail; LEVEL=$(1) STAGE=$(3) RESULTS=$(2) IN_DB=$(4) OUT_DB=$(2)/$(3).odb \
 	    LIB_SLOW="$(LEVEL_LIBS_$(1))" LEF_FILES="$(LEVEL_LEFS_$(1))" FLOW_SDC=constraints/$(1).sdc \
 	    $(PNR) $(PNR_FLAGS) flow/scripts/$(3).tcl 2>&1 | tee $(2)/logs/$(3).log | { grep --line-buffered '^flow:' || true; }
 	@test -s $(2)/$(3).odb
-	@! grep -E "$(SDC_MISSES)" $(2)/logs/$(3).log
+	@if grep -E "$(PNR_SDC_MISSES)" $(2)/logs/$(3).log; then rm $(2)/$(3).odb; exit 1; fi
 endef
 
 # Synthesis and layout stages of a level: $(1) level, $(2) folder, $(3) RTL, $(4) layout stages in order
@@ -68,24 +67,26 @@ $(2)/synth.stamp: flow-always $(filter $(FLOW_BUILD)/%,$(3))
 $(2)/synth/netlist.v: $(2)/synth.stamp
 	@echo "flow: $(1) synthesis"
 	@mkdir -p $(2)/logs
+	@rm -f $$@
 	@set -o pipefail; SYNTH_TOP=$(1) SYNTH_OUT=$(2)/synth SYNTH_SOURCES="$(3)" SYNTH_SDC=constraints/$(1).sdc \
 	    SYNTH_BLACKBOX="$(LEVEL_BLACKBOX_$(1))" LIB_SLOW="$(LEVEL_LIBS_$(1))" LEF_FILES="$(LEVEL_LEFS_$(1))" \
 	    $(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(2)/logs/synth.log | { grep --line-buffered -E '^synth:|FLOW-040' || true; }
 	@test -s $$@
+	@if grep -E "$(SYNTH_SDC_MISSES)" $(2)/logs/synth.log; then rm $$@; exit 1; fi
 
 $(call chain_stages,$(1),$(2),$(2)/synth/netlist.v,$(4))
 
-$(2)/report.stamp: flow-always
-	$$(call content_stamp,flow/scripts/open.tcl flow/kit.tcl flow/scripts/report.tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/report.tcl) $(wildcard constraints/$(1)*.sdc),$(PNR_VERSION))
+$(2)/report.stamp: flow-always | $(2)/$(lastword $(4)).odb
+	$$(call content_stamp,$(2)/$(lastword $(4)).odb flow/scripts/open.tcl flow/kit.tcl flow/scripts/report.tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/report.tcl) $(wildcard constraints/$(1)*.sdc),$(PNR_VERSION))
 
-$(2)/reports/summary.txt: $(2)/$(lastword $(4)).odb $(2)/report.stamp
+$(2)/reports/summary.txt: $(2)/report.stamp
 	@for mode in func shift; do \
 	    echo "flow: $(1) timing report, $$$$mode mode"; \
 	    set -o pipefail; MODE=$$$$mode LEVEL=$(1) RESULTS=$(2) IN_DB=$(2)/$(lastword $(4)).odb \
 	    LIB_SLOW="$(LEVEL_LIBS_$(1))" LEF_FILES="$(LEVEL_LEFS_$(1))" FLOW_SDC=constraints/$(1).$$$$mode.sdc \
 	    $(STA) $(STA_FLAGS) flow/scripts/report.tcl 2>&1 | tee $(2)/logs/report_$$$$mode.log | \
 	    { grep --line-buffered '^flow:' || true; } || exit 1; \
-	    ! grep -E "$(SDC_MISSES)" $(2)/logs/report_$$$$mode.log || exit 1; \
+	    ! grep -E "$(PNR_SDC_MISSES)" $(2)/logs/report_$$$$mode.log || exit 1; \
 	done
 	cat $(2)/reports/func/summary.txt $(2)/reports/shift/summary.txt > $$@
 endef
@@ -94,10 +95,10 @@ endef
 chain_stages = $(if $(4),$(eval $(call stage_rules,$(1),$(2),$(firstword $(4)),$(3)))$(call chain_stages,$(1),$(2),$(2)/$(firstword $(4)).odb,$(wordlist 2,99,$(4))))
 
 define stage_rules
-$(2)/$(3).stamp: flow-always
-	$$(call content_stamp,flow/scripts/open.tcl flow/kit.tcl flow/scripts/$(3).tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/$(3).tcl) constraints/$(1).sdc,$(PNR_VERSION) $(LEVEL_LIBS_$(1)) $(LEVEL_LEFS_$(1)))
+$(2)/$(3).stamp: flow-always | $(4)
+	$$(call content_stamp,$(4) flow/scripts/open.tcl flow/kit.tcl flow/scripts/$(3).tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/$(3).tcl) constraints/$(1).sdc,$(PNR_VERSION) $(LEVEL_LIBS_$(1)) $(LEVEL_LEFS_$(1)))
 
-$(2)/$(3).odb: $(4) $(2)/$(3).stamp
+$(2)/$(3).odb: $(2)/$(3).stamp
 	$$(call run_stage,$(1),$(2),$(3),$(4))
 endef
 
