@@ -80,6 +80,8 @@ module dpp_cluster
     assign coincident[row][P+1] = '0;
     for (genvar column = 0; column < P; column++) begin : g_column
       assign coincident[row][column+1] = window[row][0][column*AMP_WIDTH +: AMP_WIDTH] | window[row][1][column*AMP_WIDTH +: AMP_WIDTH] | window[row][2][column*AMP_WIDTH +: AMP_WIDTH];
+
+      dead_time_held : assert property (@(posedge clk) $onehot0({|window[row][0][column*AMP_WIDTH +: AMP_WIDTH], |window[row][1][column*AMP_WIDTH +: AMP_WIDTH], |window[row][2][column*AMP_WIDTH +: AMP_WIDTH]}));
     end
   end
 
