@@ -337,7 +337,7 @@ bits       field     meaning
 [10:8]     SLOT      slot that was read
 [7:2]      0
 [1]        MERGED    1 when more than one frame was counted in the slot
-[0]        OVERRUN   ``STATUS.OVERRUN`` when the header word is first presented
+[0]        OVERRUN   ``STATUS.OVERRUN`` in the cycle before ``rdo_valid`` rises for the header
 =========  ========  ================================================================
 
 
