@@ -36,7 +36,6 @@ module dpp_cal_regs
   logic staging_enable;
   logic [AMP_WIDTH-1:0] staging_trigger;
   logic [BINS*AMP_WIDTH-1:0] staging_thresholds;
-  logic [COEF_WIDTH-1:0] shadow_b;
 
   // Decode the staging word
   for (genvar index = 0; index < CAL_TILE_WORDS; index++) begin : g_word
@@ -118,18 +117,14 @@ module dpp_cal_regs
     .gated_clk (bin_clk)
   );
 
-  // Move b beside the first sample of the epoch
-  // The token and that sample reach the product stage together, so b is
-  // taken from staging in that one cycle and from shadow after it.
+  // Move b one cycle ahead of the product stage
   always_ff @(posedge product_clk or negedge rst_n) begin
     if (!rst_n) begin
-      shadow_b <= '0;
+      b <= '0;
     end else begin
-      shadow_b <= staging_b;
+      b <= staging_b;
     end
   end
-
-  assign b = apply_product ? staging_b : shadow_b;
 
   // Move k1 and k2 one cycle ahead of the pole section
   always_ff @(posedge pole_clk or negedge rst_n) begin

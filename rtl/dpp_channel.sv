@@ -15,7 +15,7 @@ module dpp_channel
   output logic [AMP_WIDTH-1:0]                        event_amp
 );
 
-  logic signed [U_WIDTH-1:0] u_plus_two;
+  logic signed [U_WIDTH-1:0] u;
   logic signed [Y_WIDTH-1:0] y;
 
   dpp_zero_cancel u_zero_cancel (
@@ -23,13 +23,13 @@ module dpp_channel
     .rst_n      (rst_n),
     .x          (x),
     .b          (b),
-    .u_plus_two (u_plus_two)
+    .u          (u)
   );
 
   dpp_pole u_pole (
     .clk        (clk),
     .rst_n      (rst_n),
-    .u_plus_two (u_plus_two),
+    .u          (u),
     .k1_select  (k1_select),
     .k2_select  (k2_select),
     .y          (y)

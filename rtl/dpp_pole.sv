@@ -5,7 +5,7 @@ module dpp_pole
 (
   input  logic                                        clk,
   input  logic                                        rst_n,
-  input  logic signed [U_WIDTH-1:0]                   u_plus_two,
+  input  logic signed [U_WIDTH-1:0]                   u,
   input  logic [SHIFT_SELECT_COPIES*SHIFT_WIDTH-1:0]  k1_select,
   input  logic [SHIFT_SELECT_COPIES*SHIFT_WIDTH-1:0]  k2_select,
   output logic signed [Y_WIDTH-1:0]                   y
@@ -64,19 +64,20 @@ module dpp_pole
     assign shifted[operand] = level_out[SHIFT_WIDTH];
   end
 
-  // Form the four terms y, u+2, ~(y>>>k1) and ~(y>>>k2)
+  // Form the four terms y, u, ~(y>>>k1) and ~(y>>>k2)
   assign term_y = {{(SUM_WIDTH-Y_WIDTH){y[SIGN]}}, y};
-  assign term_u = {{(SUM_WIDTH-U_WIDTH){u_plus_two[U_WIDTH-1]}}, u_plus_two};
+  assign term_u = {{(SUM_WIDTH-U_WIDTH){u[U_WIDTH-1]}}, u};
   assign term_k1 = ~{{(SUM_WIDTH-Y_WIDTH){y[SIGN]}}, shifted[0]};
   assign term_k2 = ~{{(SUM_WIDTH-Y_WIDTH){y[SIGN]}}, shifted[1]};
 
   // Compress four terms to two
-  // The early terms y and u+2 meet first so that the shifted terms pass only
-  // the last XOR levels.
+  // The early terms y and u meet first so that the shifted terms pass only the
+  // last XOR levels. The two negations each need a 1 added, and both enter as
+  // the carry inputs of bit 0, which the compressor and the adder leave free.
   for (genvar bit_index = 0; bit_index < SUM_WIDTH; bit_index++) begin : g_compress
     logic compress_in;
     if (bit_index == 0) begin : g_first
-      assign compress_in = 1'b0;
+      assign compress_in = 1'b1;
     end else begin : g_next
       assign compress_in = compress_out[bit_index-1];
     end
@@ -88,7 +89,7 @@ module dpp_pole
     end
   end
 
-  assign operand_carry = {compress_carry, 1'b0};
+  assign operand_carry = {compress_carry, 1'b1};
 
   // Add with a Kogge-Stone prefix tree
   assign half_sum = compress_sum ^ operand_carry;

@@ -40,7 +40,7 @@ module dpp_tile
   localparam int P = PIXELS_PER_ROW;
 
   // Cycles after the sample's port cycle in which each stage reads its fields
-  localparam int PRODUCT_STAGE = 1;
+  localparam int PRODUCT_STAGE = 2;
   localparam int POLE_STAGE = L_PEAK - 4;
   localparam int PEAK_STAGE = L_PEAK - 2;
   localparam int BIN_STAGE = L_PEAK + 4;
@@ -131,7 +131,7 @@ module dpp_tile
       .write         (write),
       .word          (cal_word_in),
       .data          (cal_data_in),
-      .apply_product (apply_stage[PRODUCT_STAGE]),
+      .apply_product (apply_stage[PRODUCT_STAGE-1]),
       .apply_pole    (apply_stage[POLE_STAGE-1]),
       .apply_peak    (apply_stage[PEAK_STAGE-1]),
       .apply_bin     (apply_stage[BIN_STAGE-1]),
