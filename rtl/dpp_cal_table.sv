@@ -30,7 +30,8 @@ module dpp_cal_table
   // for longer than that, so a frame that is about to start never sees a token sent alone.
   localparam int MARKER_TRAVEL = 32;
 
-  // Hold off the next copy for 20 cycles after the token, until every stage of the tiles has switched
+  // Keep LOAD busy for 20 cycles after the token reaches the tiles, so no staging write meets a field that is
+  // still moving. The count starts one register before the tile port.
   localparam int APPLY_GUARD = 21;
 
   logic        start_copy;
