@@ -3,7 +3,7 @@
 FLOW_BUILD     := $(BUILD)/flow
 PIXELS_PER_ROW ?= 4
 
-.PHONY: synth-tile place-tile equiv-tile early-tile synth-top early-top check-floorplan flow-always
+.PHONY: synth-tile place-tile views-tile equiv-tile early-tile synth-top early-top check-floorplan flow-always
 
 # Kit views
 KIT            := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -124,6 +124,19 @@ synth-tile: $(TILE_BUILD)/synth/netlist.v
 	@grep -E 'cells|area|slack' $(TILE_BUILD)/synth/results.rpt || true
 
 place-tile: $(TILE_BUILD)/reports/summary.txt
+
+# Abstract and slow timing view of the placed tile, from constraints without the input drivers
+$(TILE_BUILD)/views.stamp: flow-always | $(TILE_BUILD)/detail.odb
+	$(call content_stamp,$(TILE_BUILD)/detail.odb flow/scripts/open.tcl flow/scripts/views.tcl constraints/dpp_tile.sdc constraints/dpp_tile.view.sdc,$(PNR_VERSION))
+
+$(TILE_BUILD)/dpp_tile.slow.lib: $(TILE_BUILD)/views.stamp
+	@echo "flow: dpp_tile views"
+	@set -o pipefail; LEVEL=dpp_tile RESULTS=$(TILE_BUILD) IN_DB=$(TILE_BUILD)/detail.odb CORNER=slow \
+	    LIB_SLOW="$(LEVEL_LIBS_dpp_tile)" LEF_FILES="$(LEVEL_LEFS_dpp_tile)" FLOW_SDC=constraints/dpp_tile.view.sdc \
+	    $(PNR) $(PNR_FLAGS) flow/scripts/views.tcl 2>&1 | tee $(TILE_BUILD)/logs/views.log | { grep --line-buffered '^flow:' || true; }
+	@test -s $@ && test -s $(TILE_BUILD)/dpp_tile.lef
+
+views-tile: $(TILE_BUILD)/dpp_tile.slow.lib
 
 # Prove the placed netlist equal to the RTL in functional mode, without the scan outputs
 $(TILE_BUILD)/equiv.pass: $(TILE_BUILD)/detail.odb

@@ -21,11 +21,12 @@ name = ["clk_adc", "rst_adc_n"]
 modes = ["func", "shift"]
 driver = "sg13g2_buf_8"
 
-# Every other port meets a register of the top or of the next tile, so each side takes half a cycle
+# Every other port meets a register of the top or of the next tile on the same tree. The exchange
+# between two tiles is shared out as 3.4 ns outside an input and 3.9 ns outside an output.
 [[timing.port]]
 name = ["rst_adc_n", "smp_*", "cal_*", "nw_*", "ne_*", "scan_en", "scan_mode", "scan_in*"]
 modes = ["func", "shift"]
-input_pct = [0.0, 50.0]
+input_ns = [0.0, 3.4]
 
 [[timing.port]]
 name = ["smp_*", "cal_*", "nw_*", "ne_*", "scan_en", "scan_mode", "scan_in*"]
@@ -35,7 +36,7 @@ driver = "sg13g2_buf_4"
 [[timing.port]]
 name = ["xw_*", "xe_*", "cnt_*", "scan_out*"]
 modes = ["func", "shift"]
-output_pct = [0.0, 50.0]
+output_ns = [0.0, 3.9]
 load_ff = 10
 
 # Scan flops are swapped in and stitched after synthesis
