@@ -18,6 +18,10 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 if {[info exists scan_state]} {
     # Hold scan_en and scan_mode at the mode's value: 0 in func, 1 in shift. The flow's own run leaves them free.
     set_case_analysis $scan_state [get_ports {scan_en scan_mode}]
+} else {
+    # Both are static while the clocks run, so the flow's own run repairs no setup on their paths. It still
+    # repairs hold on them, and times the reset pins' path through the scan_mode select.
+    set_false_path -setup -from [get_ports {scan_en scan_mode}]
 }
 
 # On-chip variation
@@ -28,7 +32,7 @@ set_timing_derate -late 1.05 -net_delay
 
 # Drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk_adc rst_adc_n apb_pclk apb_presetn}]
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {adc_* rdo_ready apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_*}]
+set_driving_cell -lib_cell sg13g2_buf_4 -pin X [get_ports {adc_* rdo_ready apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata* scan_en scan_mode scan_in*}]
 set_load 0.020 [get_ports {rdo_data* rdo_valid rdo_last}]
 set_load 0.010 [get_ports {apb_prdata* apb_pready apb_pslverr scan_out*}]
 
