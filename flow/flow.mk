@@ -3,7 +3,7 @@
 FLOW_BUILD     := $(BUILD)/flow
 PIXELS_PER_ROW ?= 4
 
-.PHONY: synth-tile place-tile views-tile equiv-tile early-tile synth-top early-top check-floorplan flow-always
+.PHONY: synth-tile place-tile views-tile equiv-tile early-tile synth-top place-top early-top check-floorplan flow-always
 
 # Kit views
 KIT            := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -53,7 +53,8 @@ define run_stage
 	@rm -f $(2)/$(3).odb
 	@echo "flow: $(1) $(3)"
 	@set -o pipefail; LEVEL=$(1) STAGE=$(3) RESULTS=$(2) IN_DB=$(4) OUT_DB=$(2)/$(3).odb \
-	    LIB_SLOW="$(LEVEL_LIBS_$(1))" LEF_FILES="$(LEVEL_LEFS_$(1))" FLOW_SDC=constraints/$(1).sdc \
+	    LIB_SLOW="$(LEVEL_LIBS_$(1)) $(filter %.lib,$(LEVEL_VIEWS_$(1)))" \
+	    LEF_FILES="$(LEVEL_LEFS_$(1)) $(filter %.lef,$(LEVEL_VIEWS_$(1)))" FLOW_SDC=constraints/$(1).sdc \
 	    $(PNR) $(PNR_FLAGS) flow/scripts/$(3).tcl 2>&1 | tee $(2)/logs/$(3).log | { grep --line-buffered '^flow:' || true; }
 	@test -s $(2)/$(3).odb
 	@if grep -E "$(PNR_SDC_MISSES)" $(2)/logs/$(3).log; then rm $(2)/$(3).odb; exit 1; fi
@@ -77,13 +78,14 @@ $(2)/synth/netlist.v: $(2)/synth.stamp
 $(call chain_stages,$(1),$(2),$(2)/synth/netlist.v,$(4))
 
 $(2)/report.stamp: flow-always | $(2)/$(lastword $(4)).odb
-	$$(call content_stamp,$(2)/$(lastword $(4)).odb flow/scripts/open.tcl flow/kit.tcl flow/scripts/report.tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/report.tcl) $(wildcard constraints/$(1)*.sdc),$(PNR_VERSION))
+	$$(call content_stamp,$(2)/$(lastword $(4)).odb $(LEVEL_VIEWS_$(1)) flow/scripts/open.tcl flow/kit.tcl flow/scripts/report.tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/report.tcl) $(wildcard constraints/$(1)*.sdc),$(PNR_VERSION))
 
 $(2)/reports/summary.txt: $(2)/report.stamp
 	@for mode in func shift; do \
 	    echo "flow: $(1) timing report, $$$$mode mode"; \
 	    set -o pipefail; MODE=$$$$mode LEVEL=$(1) RESULTS=$(2) IN_DB=$(2)/$(lastword $(4)).odb \
-	    LIB_SLOW="$(LEVEL_LIBS_$(1))" LEF_FILES="$(LEVEL_LEFS_$(1))" FLOW_SDC=constraints/$(1).$$$$mode.sdc \
+	    LIB_SLOW="$(LEVEL_LIBS_$(1)) $(filter %.lib,$(LEVEL_VIEWS_$(1)))" \
+	    LEF_FILES="$(LEVEL_LEFS_$(1)) $(filter %.lef,$(LEVEL_VIEWS_$(1)))" FLOW_SDC=constraints/$(1).$$$$mode.sdc \
 	    $(STA) $(STA_FLAGS) flow/scripts/report.tcl 2>&1 | tee $(2)/logs/report_$$$$mode.log | \
 	    { grep --line-buffered '^flow:' || true; } || exit 1; \
 	    ! grep -E "$(PNR_SDC_MISSES)" $(2)/logs/report_$$$$mode.log || exit 1; \
@@ -95,8 +97,8 @@ endef
 chain_stages = $(if $(4),$(eval $(call stage_rules,$(1),$(2),$(firstword $(4)),$(3)))$(call chain_stages,$(1),$(2),$(2)/$(firstword $(4)).odb,$(wordlist 2,99,$(4))))
 
 define stage_rules
-$(2)/$(3).stamp: flow-always | $(4)
-	$$(call content_stamp,$(4) flow/scripts/open.tcl flow/kit.tcl flow/scripts/$(3).tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/$(3).tcl) constraints/$(1).sdc,$(PNR_VERSION) $(LEVEL_LIBS_$(1)) $(LEVEL_LEFS_$(1)))
+$(2)/$(3).stamp: flow-always | $(4) $(LEVEL_VIEWS_$(1))
+	$$(call content_stamp,$(4) $(LEVEL_VIEWS_$(1)) flow/scripts/open.tcl flow/kit.tcl flow/scripts/$(3).tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/$(3).tcl) constraints/$(1).sdc,$(PNR_VERSION) $(LEVEL_LIBS_$(1)) $(LEVEL_LEFS_$(1)))
 
 $(2)/$(3).odb: $(2)/$(3).stamp
 	$$(call run_stage,$(1),$(2),$(3),$(4))
@@ -106,16 +108,20 @@ endef
 LEVEL_LIBS_dpp_tile     := $(STD_LIB_SLOW)
 LEVEL_LEFS_dpp_tile     := $(TECH_LEF) $(STD_LEF)
 LEVEL_BLACKBOX_dpp_tile :=
+TILE_BUILD  := $(FLOW_BUILD)/dpp_tile$(SIZE_SUFFIX)
+TOP_BUILD   := $(FLOW_BUILD)/dpp_top$(SIZE_SUFFIX)
+TILE_VIEWS  := $(TILE_BUILD)/dpp_tile.lef $(TILE_BUILD)/dpp_tile.slow.lib
+
 LEVEL_LIBS_dpp_top      := $(STD_LIB_SLOW) $(SRAM_LIBS_SLOW)
 LEVEL_LEFS_dpp_top      := $(TECH_LEF) $(STD_LEF) $(SRAM_LEFS)
 LEVEL_BLACKBOX_dpp_top  := dpp_tile
+LEVEL_VIEWS_dpp_top     := $(TILE_VIEWS)
 
-TILE_BUILD  := $(FLOW_BUILD)/dpp_tile$(SIZE_SUFFIX)
-TOP_BUILD   := $(FLOW_BUILD)/dpp_top$(SIZE_SUFFIX)
 TILE_STAGES := floorplan scan pins grid place stitch detail
+TOP_STAGES  := floorplan scan macros pins grid place stitch detail
 
 $(eval $(call level_rules,dpp_tile,$(TILE_BUILD),$(TILE_RTL),$(TILE_STAGES)))
-$(eval $(call level_rules,dpp_top,$(TOP_BUILD),$(TOP_RTL),))
+$(eval $(call level_rules,dpp_top,$(TOP_BUILD),$(TOP_RTL),$(TOP_STAGES)))
 
 export TECH_LEF STD_LEF RC_SETTINGS
 
@@ -168,6 +174,8 @@ early-tile: $(TILE_BUILD)/detail.odb
 # Top
 synth-top: $(TOP_BUILD)/synth/netlist.v
 	@grep -E 'cells|area|slack' $(TOP_BUILD)/synth/results.rpt || true
+
+place-top: $(TOP_BUILD)/reports/summary.txt
 
 early-top: $(TOP_BUILD)/synth/netlist.v
 	signoff run signoff/dpp_top.toml --early $(TOP_BUILD)/synth/netlist.v

@@ -8,6 +8,11 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs
 repair_design
 
+# Run the level's own repairs
+if {[file exists flow/$level/detail.tcl]} {
+    source flow/$level/detail.tcl
+}
+
 # Legalize
 detailed_placement
 improve_placement

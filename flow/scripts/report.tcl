@@ -31,24 +31,34 @@ foreach {name registers} $loops {
     report_checks -from $registers -to $pins -path_delay max -fields {slew cap fanout} -digits 3 >> $reports/loops.rpt
 }
 
-# Size by the specification's definition: placed cells without fill over the core
+# Size by the specification's definition: the level's own placed cells without fill, over the core less the
+# footprints of its macros and of the hard blockages that close part of it
 set cells 0
 set area 0.0
+set core [$block getCoreArea]
+set free_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        set box [$blockage getBBox]
+        set free_area [expr {$free_area - [ord::dbu_to_microns [$box getDX]] * [ord::dbu_to_microns [$box getDY]]}]
+    }
+}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isFiller] || [$master isBlock] || ![$inst isPlaced]} {
-        continue
+    set box [$inst getBBox]
+    set inst_area [expr {[ord::dbu_to_microns [$box getDX]] * [ord::dbu_to_microns [$box getDY]]}]
+    if {[$master isBlock]} {
+        set free_area [expr {$free_area - $inst_area}]
+    } elseif {![$master isFiller] && [$inst isPlaced]} {
+        incr cells
+        set area [expr {$area + $inst_area}]
     }
-    incr cells
-    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
 }
-set core [$block getCoreArea]
-set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
-set utilization [expr {100.0 * $area / $core_area}]
+set utilization [expr {100.0 * $area / $free_area}]
 
 set summary [open $reports/summary.txt w]
-puts $summary [format "stage placed\nmode $mode\nwns_ns %.3f\ntns_ns %.3f\ncells %d\ncell_area_um2 %.0f\ncore_area_um2 %.0f\nutilization_pct %.1f" \
-    $wns $tns $cells $area $core_area $utilization]
+puts $summary [format "stage placed\nmode $mode\nwns_ns %.3f\ntns_ns %.3f\ncells %d\ncell_area_um2 %.0f\nfree_core_area_um2 %.0f\nutilization_pct %.1f" \
+    $wns $tns $cells $area $free_area $utilization]
 foreach {name slack} $loop_slacks {
     puts $summary [format "loop_slack_ns %s %.3f" [string map {" " _} $name] $slack]
 }
