@@ -664,6 +664,724 @@ TILE_CASES = {
 }
 
 
+# Top case files
+TARGET_MARKER = 0xFF
+TARGET_END = 0xFE
+
+OP_WRITE = 1
+OP_READ = 2
+OP_POLL = 3
+OP_READY = 4
+OP_RESET = 5
+OP_WRITE_CUT = 6
+OP_READ_CUT = 7
+OP_DEADLINE = 8
+OP_WAIT_RECORDS = 9
+OP_TABLE_CHECK = 10
+OP_FINISH = 11
+OP_NOTE = 12
+
+FLAG_ERROR = 1
+FLAG_EITHER = 2
+FLAG_TABLE = 4
+RESET_ADC = 1
+RESET_APB = 2
+
+READY_ALWAYS = 0
+READY_RANDOM = 1
+READY_HOLD = 2
+READY_PULSES = 3
+READY_STALLS = 4
+READY_LONG_STALLS = 5
+
+# Planning figures in clk_adc cycles; the bench checks each plan with a deadline
+ACCESS_CYCLES = 32
+COPY_CYCLES = 300
+RESET_CYCLES = 14
+FRAME = 1024
+NO_FIGURE = 0xFFFFFFFF
+
+
+class TopCase:
+    """One run of the top bench: ADC samples, the host's steps and the records they must give.
+
+    Each rst_adc_n starts a segment. The model runs on every segment from its release, with the markers that
+    start or end frames, the epochs of the loads and the markers that find the next slot busy.
+    """
+
+    def __init__(self, name, pixels_per_row, seed):
+        self.name = name
+        self.P = pixels_per_row
+        self.N = dm.ROWS * pixels_per_row
+        self.rng = random.Random(seed)
+        self.seed = seed
+        self.samples = {}
+        self.markers = {}
+        self.actions = []
+        self.cursor = 0
+        self.resets = []
+        self.epochs = []
+        self.busy = set()
+        self.overrun_frames = None
+        self.workload = None
+        self.segment_starts = [16]
+        self.table = {}
+        self.count_enable = False
+
+    # host steps
+    def step(self, op, argument=0, flags=0, data=0, mask=0, at=0):
+        self.actions.append((at, op, argument, flags, data & 0xFFFFFFFF, mask & 0xFFFFFFFF))
+
+    def at(self, cycle):
+        """Let the next step start no earlier than cycle; return the cycle."""
+        self.cursor = max(self.cursor, cycle)
+        self.step(OP_NOTE, argument=len(self.actions) & 0xFFFF, at=cycle)
+        return cycle
+
+    def deadline(self, cycle):
+        if self.cursor > cycle:
+            raise ValueError(f"{self.name}: the plan reaches cycle {self.cursor}, needed by {cycle}")
+        self.step(OP_DEADLINE, data=cycle)
+
+    def write(self, address, data, flags=0):
+        self.step(OP_WRITE, address, flags, data)
+        self.cursor += ACCESS_CYCLES
+        if address >= dm.ADDR_TABLE and not flags & FLAG_ERROR:
+            self.table[(address - dm.ADDR_TABLE) // 4] = data
+
+    def read(self, address, expected=0, mask=0xFFFFFFFF, flags=0):
+        self.step(OP_READ, address, flags, expected, mask)
+        self.cursor += ACCESS_CYCLES
+
+    def read_table(self, word, flags=0):
+        self.read(dm.table_address(word), flags=flags | FLAG_TABLE)
+
+    def poll(self, address, expected, mask, tries, cycles):
+        """Read until the field matches; cycles is the planned wait."""
+        self.step(OP_POLL, address, tries, expected, mask)
+        self.cursor += cycles
+
+    def ready(self, mode):
+        self.step(OP_READY, mode)
+
+    def reset(self, adc, apb, length_ns=0):
+        """Both or one reset, asserted at the cursor; an ADC reset starts a new segment."""
+        self.step(OP_RESET, length_ns, (RESET_ADC if adc else 0) | (RESET_APB if apb else 0))
+        cycles = max(RESET_CYCLES, round(length_ns / 7.142) + 3)
+        if adc:
+            self.resets.append(self.cursor + 1)
+            self.segment_starts.append(self.cursor + cycles)
+            self.count_enable = False
+        self.cursor += cycles
+
+    def cut(self, write, address, data, cycle, adc, apb, length_ns=0):
+        """An access cut by reset in apb_pclk cycle `cycle` after its setup phase."""
+        op = OP_WRITE_CUT if write else OP_READ_CUT
+        self.step(op, address, 0, data, cycle | adc << 8 | apb << 9 | length_ns << 16)
+        cycles = max(RESET_CYCLES, round(length_ns / 7.142) + 3) + 3 * cycle + ACCESS_CYCLES
+        if adc:
+            self.resets.append(self.cursor + 1)
+            self.segment_starts.append(self.cursor + cycles)
+            self.count_enable = False
+        self.cursor += cycles
+
+    def wait_records(self, count):
+        self.step(OP_WAIT_RECORDS, data=count)
+
+    # traffic
+    def spike(self, cycle, pixel, height):
+        self.samples[(cycle, pixel)] = self.samples.get((cycle, pixel), 0) + height
+
+    def pulse(self, cycle, pixel, amplitude, b, length):
+        value = float(amplitude)
+        for offset in range(length):
+            if abs(value) < 0.5:
+                break
+            self.spike(cycle + offset, pixel, round(value))
+            value *= b / 1024
+
+    def marker(self, cycle, counting):
+        """adc_frame in cycle; counting tells whether COUNT_EN is 1 and the banks clear as it reaches the lanes."""
+        if any(abs(cycle - other) < FRAME for other in self.markers):
+            raise ValueError(f"{self.name}: marker at {cycle} is less than {FRAME} cycles from another")
+        self.markers[cycle] = counting
+
+    def frames(self, start, count, length=FRAME, counting=True):
+        """Markers every length cycles; return the cycle after the last."""
+        for index in range(count):
+            self.marker(start + index * length, counting)
+        return start + count * length
+
+    def random_traffic(self, calibrations, start, stop, gap=(6, 60), amplitude=(30, 1800)):
+        rng = self.rng
+        for pixel in range(self.N):
+            cycle = start + rng.randint(0, gap[1])
+            while cycle < stop - 8:
+                if rng.random() < 0.3:
+                    self.pulse(cycle, pixel, rng.randint(*amplitude), calibrations[pixel].b, rng.randint(2, 6))
+                else:
+                    self.spike(cycle, pixel, rng.randint(*amplitude))
+                cycle += rng.randint(*gap)
+
+    # calibration
+    def write_calibration(self, calibrations, extra_words=()):
+        for pixel, calibration in enumerate(calibrations):
+            image = calibration.to_words()
+            for word in range(dm.TILE_WORDS):
+                self.write(dm.table_address(16 * pixel + word), image[word])
+            for word in extra_words:
+                self.write(dm.table_address(16 * pixel + word), self.rng.getrandbits(32))
+
+    def load(self, epoch_cycle, calibrations, wait=True, window=None):
+        """Set LOAD and, with wait, poll until it reads 0; the epoch starts at epoch_cycle.
+
+        window = (earliest, latest) is given where the token goes out alone at a time the bench does not fix;
+        the model then runs at both ends and must give the same records.
+        """
+        control = dm.CTRL_LOAD | (dm.CTRL_COUNT_EN if self.count_enable else 0)
+        self.write(dm.ADDR_CTRL, control)
+        if wait:
+            self.poll(dm.ADDR_CTRL, 0, dm.CTRL_LOAD, 200, COPY_CYCLES)
+        self.epochs.append((epoch_cycle, list(calibrations), window))
+
+    def set_count_enable(self, value):
+        self.count_enable = value
+        self.write(dm.ADDR_CTRL, dm.CTRL_COUNT_EN if value else 0)
+
+    def start(self, calibrations):
+        """Wait for the banks' clear, load the calibration and set COUNT_EN; return the cycle of the first marker.
+
+        The samples stay at 0 until 40 cycles before that marker, so the lone token may go out at any time
+        before.
+        """
+        self.poll(dm.ADDR_STATUS, dm.STATUS_READY, dm.STATUS_READY, 100, 60)
+        self.write_calibration(calibrations)
+        settled = self.cursor + 2 * ACCESS_CYCLES + COPY_CYCLES + 100
+        self.load(settled, calibrations, window=(self.segment_starts[-1], settled))
+        self.set_count_enable(True)
+        self.deadline(settled)
+        return settled + 40
+
+    # expected results
+    def segments(self, total):
+        bounds = []
+        for index, start in enumerate(self.segment_starts):
+            end = self.resets[index] if index < len(self.resets) else total
+            bounds.append((start, end))
+        return bounds
+
+    def raw_samples(self, start, end):
+        raw = [[2048] * self.N for _ in range(start, end)]
+        for (cycle, pixel), value in self.samples.items():
+            if start <= cycle < end:
+                raw[cycle - start][pixel] = to_raw(value)
+        return raw
+
+    def records_of_segment(self, start, end, epoch_cycles):
+        markers = sorted(cycle for cycle in self.markers if start <= cycle < end)
+        enable = [self.markers[cycle] for cycle in markers]
+        epochs = [(cycle - start, calibrations) for cycle, calibrations in epoch_cycles if start <= cycle < end]
+        busy = [cycle - start for cycle in self.busy if start <= cycle < end]
+        result = dm.run_top(self.raw_samples(start, end), [cycle - start for cycle in markers], epochs, self.P,
+                            enable, busy)
+        return result, markers
+
+    def build(self):
+        total = max([cycle for cycle, _ in self.samples] + list(self.markers) + [self.cursor]) + 2000
+        words = []
+        statistics = {"records": 0, "events": 0, "segments": 0}
+        for segment, (start, end) in enumerate(self.segments(total)):
+            ends = [(cycle, calibrations) for cycle, calibrations, _ in self.epochs]
+            result, markers = self.records_of_segment(start, end, ends)
+
+            # a token whose time is not fixed must not change the records
+            if any(window for _, _, window in self.epochs):
+                early = [(window[0] + 1 if window else cycle, calibrations) for cycle, calibrations, window in self.epochs]
+                other, _ = self.records_of_segment(start, end, early)
+                if [record.words() for record in other.records] != [record.words() for record in result.records]:
+                    raise ValueError(f"{self.name}: segment {segment} depends on when a lone token goes out")
+            records = result.records
+            if end < total:
+                records = [record for record in records if start + record.end_sample + 40 <= end]
+            for record in records:
+                record.overrun = self.header_overrun(record, start)
+                record_words = record.words()
+                for index, word in enumerate(record_words):
+                    last = index == len(record_words) - 1
+                    words.append(segment << 36 | int(last) << 32 | word)
+                statistics["records"] += 1
+                statistics["events"] += record.event_count
+            statistics["segments"] += 1
+
+            # check the figure's frames against the model
+            if self.workload and self.workload[3] == segment:
+                self.workload_frames(records, markers)
+        return total, words, statistics
+
+    def header_overrun(self, record, start):
+        """STATUS.OVERRUN as the record's header is first presented; a case with a stall says it by frame."""
+        if self.overrun_frames is None:
+            return record.overrun
+        return record.frame_number in self.overrun_frames
+
+    def workload_frames(self, records, markers):
+        first_cycle, first_frame, frames, _ = self.workload
+        first_marker = markers.index(first_cycle)
+        for record in records:
+            if first_frame <= record.frame_number < first_frame + frames:
+                length = markers[first_marker + record.frame_number + 1] - markers[first_marker + record.frame_number]
+                if length % 8:
+                    raise ValueError(f"{self.name}: frame {record.frame_number} is {length} cycles long")
+
+    def save(self, folder):
+        total, words, statistics = self.build()
+        self.step(OP_FINISH)
+        folder.mkdir(parents=True, exist_ok=True)
+        entries = [cycle << 20 | pixel << 12 | to_raw(value) for (cycle, pixel), value in self.samples.items()]
+        entries += [cycle << 20 | TARGET_MARKER << 12 for cycle in self.markers]
+        entries.sort()
+        entries.append(total << 20 | TARGET_END << 12)
+        lines = [at << 104 | op << 96 | argument << 80 | flags << 64 | data << 32 | mask
+                 for at, op, argument, flags, data, mask in self.actions]
+        write_hex(folder / "adc.hex", entries, 11)
+        write_hex(folder / "actions.hex", lines, 32)
+        write_hex(folder / "records.hex", words, 11)
+        figure = [NO_FIGURE, 0, 0, 0]
+        if self.workload:
+            first_marker_cycle, first_frame, frames, segment = self.workload
+            all_markers = sorted(self.markers)
+            figure = [all_markers.index(first_marker_cycle), first_frame, frames, segment]
+        header = [TOP_MAGIC, self.P, total, len(lines), len(words), statistics["segments"], *figure, self.seed]
+        write_hex(folder / "case.hex", header, 8)
+        summary = ", ".join(f"{value} {key}" for key, value in statistics.items())
+        print(f"gen_cases: {folder.relative_to(ROOT)}: {total} cycles, {len(lines)} host steps, {summary}")
+        if not statistics["records"]:
+            raise ValueError(f"{self.name}: the case checks no record")
+
+
+def top_calibrations(rng, count):
+    return [random_calibration(rng, b=rng.choice((0, rng.randint(0, 900))), k1=rng.randint(1, 5),
+                               k2=rng.randint(2, 9)) for _ in range(count)]
+
+
+def top_records(P):
+    case = TopCase("records", P, seed=1001)
+    calibrations = top_calibrations(case.rng, case.N)
+    first = case.start(calibrations)
+    case.ready(READY_PULSES)
+    end = case.frames(first, 3)
+    case.frames(end, 3, length=1111)
+    case.random_traffic(calibrations, first - 8, end + 3 * 1111 - 30)
+    case.at(first + 1500)
+    case.ready(READY_RANDOM)
+    case.at(end)
+    case.ready(READY_STALLS)
+    return case
+
+
+def spike_calibrations(count, trigger=10, thresholds=(100, 300, 500, 700, 900, 1100, 1300, 1500)):
+    """b = 0 and k1 = k2 = 1, so that y is the sample itself plus the low bit of the last y."""
+    return [dm.Calibration(b=0, k1=1, k2=1, enable=True, trigger=trigger, thresholds=thresholds)
+            for _ in range(count)]
+
+
+def status(ready=1, counting=0, load=0, overrun=0, slot=7, records=0):
+    return (ready * dm.STATUS_READY | counting * dm.STATUS_COUNTING | load * dm.STATUS_LOAD_BUSY
+            | overrun * dm.STATUS_OVERRUN | slot << dm.STATUS_SLOT_SHIFT | records << dm.STATUS_RECORDS_SHIFT)
+
+
+def sustained(case, start, stop, amplitude):
+    """Every pixel fires once every eight samples, in four phases so that no two neighbours coincide."""
+    for pixel in range(case.N):
+        row, column = divmod(pixel, case.P)
+        phase = 2 * ((row % 2) * 2 + column % 2)
+        cycle = start + (phase - start) % 8
+        while cycle < stop:
+            case.spike(cycle, pixel, amplitude())
+            cycle += 8
+
+
+def top_registers(P):
+    case = TopCase("registers", P, seed=1002)
+    rng = case.rng
+    everything = status(slot=7) | 0xFFFFFFFF
+    case.poll(dm.ADDR_STATUS, dm.STATUS_READY, dm.STATUS_READY, 100, 60)
+
+    # values after reset, read-only fields and unused bits
+    case.read(dm.ADDR_ID, dm.ID_VALUE)
+    case.read(dm.ADDR_ID | 1, dm.ID_VALUE)
+    case.read(dm.ADDR_CONFIG, dm.config_value(P))
+    case.read(dm.ADDR_FRAME, 0)
+    case.read(dm.ADDR_CTRL, 0)
+    case.read(dm.ADDR_STATUS, status(), everything)
+    for address in (dm.ADDR_ID, dm.ADDR_CONFIG, dm.ADDR_FRAME):
+        case.write(address, 0xFFFFFFFF)
+    case.write(dm.ADDR_STATUS, 0xFFFFFFF7)
+    case.write(dm.ADDR_CTRL, 0xFFFFFFFC)
+    case.read(dm.ADDR_ID, dm.ID_VALUE)
+    case.read(dm.ADDR_CONFIG, dm.config_value(P))
+    case.read(dm.ADDR_FRAME, 0)
+    case.read(dm.ADDR_STATUS, status(), everything)
+    case.read(dm.ADDR_CTRL, 0)
+    case.write(dm.ADDR_CTRL, dm.CTRL_COUNT_EN)
+    case.read(dm.ADDR_CTRL, dm.CTRL_COUNT_EN)
+    case.write(dm.ADDR_CTRL, 0)
+    case.read(dm.ADDR_CTRL, 0)
+
+    # unmapped addresses answer PSLVERR and change nothing
+    for address in (0x014, 0x018, 0x020, 0x100, 0x3FC, 0x800, 0xA00, 0xFFC):
+        case.write(address, 0xFFFFFFFF, FLAG_ERROR)
+        case.read(address, 0, flags=FLAG_ERROR)
+    case.read(dm.ADDR_CTRL, 0)
+    case.read(dm.ADDR_STATUS, status(), everything)
+
+    # every table word, written and read back; the low address bits are ignored
+    calibrations = top_calibrations(rng, case.N)
+    image = dm.table_words(calibrations)
+    image += [0] * (256 - len(image))
+    for word in range(256):
+        data = image[word] if word % 16 < dm.TILE_WORDS and word < 16 * case.N else rng.getrandbits(32)
+        case.write(dm.table_address(word) | (word % 4 if word % 7 == 0 else 0), data)
+    case.step(OP_TABLE_CHECK)
+    case.cursor += 256 * ACCESS_CYCLES
+
+    # a load while counting is stopped, with LOAD read back while it runs
+    settled = case.cursor + 3 * ACCESS_CYCLES + COPY_CYCLES + 100
+    case.write(dm.ADDR_CTRL, dm.CTRL_LOAD)
+    case.read(dm.ADDR_CTRL, dm.CTRL_LOAD)
+    case.read(dm.ADDR_STATUS, status(load=1), everything)
+    case.poll(dm.ADDR_CTRL, 0, dm.CTRL_LOAD, 200, COPY_CYCLES)
+    case.epochs.append((settled, calibrations, (16, settled)))
+    case.set_count_enable(True)
+    case.deadline(settled)
+    first = settled + 40
+
+    # frames, with STATUS and FRAME read in the middle of each
+    markers = [first + index * FRAME for index in range(7)]
+    counting = [True, True, True, False, True, True, True]
+    for cycle, flag in zip(markers, counting):
+        case.marker(cycle, flag)
+    case.random_traffic(calibrations, first - 8, markers[-1] - 30, gap=(20, 90))
+    case.at(markers[0] + 600)
+    case.read(dm.ADDR_STATUS, status(counting=1, slot=0), everything)
+    case.read(dm.ADDR_FRAME, 0)
+    case.at(markers[1] + 600)
+    case.read(dm.ADDR_STATUS, status(counting=1, slot=1), everything)
+    case.read(dm.ADDR_FRAME, 1)
+
+    # stop after frame 2, then restart in the next slot with the next number
+    case.at(markers[2] + 300)
+    case.set_count_enable(False)
+    case.at(markers[3] + 600)
+    case.read(dm.ADDR_STATUS, status(counting=0, slot=2), everything)
+    case.read(dm.ADDR_FRAME, 3)
+    case.set_count_enable(True)
+    case.deadline(markers[4] - 40)
+    case.at(markers[4] + 600)
+    case.read(dm.ADDR_STATUS, status(counting=1, slot=3), everything)
+    case.read(dm.ADDR_FRAME, 3)
+    case.at(markers[5] + 600)
+    case.read(dm.ADDR_FRAME, 4)
+    case.read(dm.ADDR_ID, dm.ID_VALUE)
+    return case
+
+
+def top_calibration(P):
+    case = TopCase("calibration", P, seed=1003)
+    rng = case.rng
+    first_set = top_calibrations(rng, case.N)
+    first = case.start(first_set)
+    markers = [first + index * FRAME for index in range(12)]
+    for cycle in markers[:8]:
+        case.marker(cycle, True)
+    case.random_traffic(first_set, first - 8, markers[8] - 600, gap=(10, 70))
+    case.ready(READY_RANDOM)
+
+    # the second set goes into the table during traffic, and its copy spans marker 4
+    second_set = top_calibrations(rng, case.N)
+    case.at(markers[0] + 100)
+    case.write_calibration(second_set)
+    case.deadline(markers[4] - 160)
+    case.at(markers[4] - 150)
+    case.write(dm.ADDR_CTRL, dm.CTRL_LOAD | dm.CTRL_COUNT_EN)
+    case.write(dm.ADDR_CTRL, dm.CTRL_LOAD | dm.CTRL_COUNT_EN)
+
+    # table accesses that wait behind the copy and are not part of it
+    changed = 16 * (case.N - 1) + 1
+    case.read_table(3)
+    case.write(dm.table_address(changed), 5000)
+    case.read_table(changed)
+    case.read(dm.ADDR_CTRL, dm.CTRL_LOAD | dm.CTRL_COUNT_EN)
+    case.epochs.append((markers[5], second_set, None))
+    case.at(markers[5] + 200)
+    case.poll(dm.ADDR_CTRL, dm.CTRL_COUNT_EN, dm.CTRL_LOAD | dm.CTRL_COUNT_EN, 100, 100)
+
+    # a load between markers applies at the next one and takes the late write along
+    third_set = list(second_set)
+    third_set[case.N - 1] = dm.Calibration.from_words(dm.Calibration.to_words(second_set[case.N - 1])[:1] + [5000]
+                                                      + dm.Calibration.to_words(second_set[case.N - 1])[2:6])
+    case.at(markers[6] + 200)
+    case.write(dm.ADDR_CTRL, dm.CTRL_LOAD | dm.CTRL_COUNT_EN)
+    case.at(markers[6] + 700)
+    case.read(dm.ADDR_CTRL, dm.CTRL_LOAD | dm.CTRL_COUNT_EN)
+    case.epochs.append((markers[7], third_set, None))
+
+    # stop counting at marker 8, then load alone while the samples rest
+    case.at(markers[7] + 300)
+    case.set_count_enable(False)
+    case.marker(markers[8], False)
+    fourth_set = top_calibrations(rng, case.N)
+    case.at(markers[8] + 50)
+    case.write_calibration(fourth_set)
+    case.load(case.cursor, fourth_set)
+    resume = case.cursor + 200
+    case.epochs[-1] = (resume - 150, fourth_set, (markers[8] + 50, resume - 150))
+    case.deadline(resume - 160)
+    case.set_count_enable(True)
+    later = markers[8] + ((resume - markers[8]) // FRAME + 1) * FRAME
+    for index in range(3):
+        case.marker(later + index * FRAME, True)
+    case.random_traffic(fourth_set, resume, later + 2 * FRAME - 30, gap=(10, 70))
+    return case
+
+
+def top_overrun(P):
+    case = TopCase("overrun", P, seed=1004)
+    calibrations = top_calibrations(case.rng, case.N)
+    first = case.start(calibrations)
+    markers = [first + index * FRAME for index in range(13)]
+    for cycle in markers:
+        case.marker(cycle, True)
+    case.random_traffic(calibrations, first - 8, markers[-1] - 30, gap=(30, 120))
+
+    # hold rdo_ready low until eight slots are full and two markers have merged frames
+    case.ready(READY_HOLD)
+    case.busy = {markers[8], markers[9]}
+    case.overrun_frames = set(range(1, 11))
+    case.at(markers[7] + 500)
+    case.read(dm.ADDR_STATUS, status(counting=1, slot=7, records=7), 0xFFFFFFFF)
+    case.read(dm.ADDR_FRAME, 7)
+    case.at(markers[8] + 500)
+    case.read(dm.ADDR_STATUS, status(counting=1, slot=7, records=7, overrun=1), 0xFFFFFFFF)
+    case.read(dm.ADDR_FRAME, 8)
+    case.at(markers[9] + 300)
+    case.ready(READY_ALWAYS)
+
+    # clear OVERRUN once the backlog has gone and the next header is out
+    case.at(markers[11] + 500)
+    case.write(dm.ADDR_STATUS, dm.STATUS_OVERRUN)
+    case.read(dm.ADDR_STATUS, status(counting=1, slot=1, records=0), 0xFFFFFFFF)
+    return case
+
+
+def top_frame_edges(P):
+    case = TopCase("frame_edges", P, seed=1005)
+    rng = case.rng
+    calibrations = spike_calibrations(case.N)
+    first = case.start(calibrations)
+    markers = [first + index * FRAME for index in range(7)]
+    for cycle in markers:
+        case.marker(cycle, True)
+
+    # background events in the middle of each frame
+    for cycle in range(first + 20, markers[-1] - 40, 16):
+        case.spike(cycle + rng.randint(0, 3), rng.randrange(case.N), 2 * rng.randint(60, 700))
+
+    # counts on the last or first sample of a frame, two a bank, column 0 in bin 0
+    patterns = [((0, 2), -1), ((1, 3), 0), ((1, 3), -1), ((0, 2), 0), ((0, 2), -1), ((1, 3), -1)]
+    for marker, (rows, offset) in zip(markers[1:], patterns):
+        for row in rows:
+            case.spike(marker + offset, row * P, 200)
+            case.spike(marker + offset, row * P + 2, 2 * rng.randint(60, 700))
+    return case
+
+
+def top_rates(P):
+    case = TopCase("rates", P, seed=1006)
+    rng = case.rng
+    calibrations = spike_calibrations(case.N, thresholds=(100, 300, 500, 700, 900, 1100, 1300, 1500))
+    first = case.start(calibrations)
+    markers = [first + index * FRAME for index in range(8)]
+    for cycle in markers:
+        case.marker(cycle, True)
+    sustained(case, first - 8, markers[-1] - 16, lambda: 2 * rng.randint(40, 900))
+
+    # random stalls, and one complete stall below the slots' reserve
+    case.ready(READY_STALLS)
+    case.at(markers[3] + 100)
+    case.ready(READY_HOLD)
+    case.at(markers[3] + 3100)
+    case.ready(READY_STALLS)
+    return case
+
+
+def top_workload(P):
+    case = TopCase("workload", P, seed=1007)
+    calibrations = spike_calibrations(case.N)
+    first = case.start(calibrations)
+    frames = 6
+    end = case.frames(first, frames + 1)
+    sustained(case, first - 8, end - FRAME - 16 + FRAME, lambda: 1000)
+    case.workload = (first, 0, frames, 0)
+    return case
+
+
+def restart(case, calibrations, at):
+    """After rst_adc_n: wait for the banks' clear, load and count again; return the first marker."""
+    case.at(at)
+    case.poll(dm.ADDR_STATUS, dm.STATUS_READY, dm.STATUS_READY, 100, max(60, case.segment_starts[-1] + 300 - at))
+    settled = case.cursor + 2 * ACCESS_CYCLES + COPY_CYCLES + 100
+    case.load(settled, calibrations, window=(case.segment_starts[-1], settled))
+    case.set_count_enable(True)
+    case.deadline(settled)
+    return settled + 40
+
+
+def top_reset_adc(P):
+    case = TopCase("reset_adc", P, seed=1008)
+    calibrations = top_calibrations(case.rng, case.N)
+    first = case.start(calibrations)
+    end = case.frames(first, 4)
+    case.random_traffic(calibrations, first - 8, end + 100, gap=(10, 60))
+    case.wait_records(2)
+
+    # rst_adc_n while the record of frame 2 goes out, an access in the first cycle after
+    case.at(first + 3 * FRAME + 60)
+    case.reset(adc=True, apb=False)
+    case.read(dm.ADDR_STATUS, 0, dm.STATUS_READY | dm.STATUS_COUNTING, FLAG_EITHER)
+    first = restart(case, calibrations, case.segment_starts[-1] + 20)
+    first = max(first, end - FRAME + FRAME)
+    end = case.frames(first, 4)
+    case.random_traffic(calibrations, first - 8, end + FRAME - 100, gap=(10, 60))
+    case.wait_records(3)
+
+    # rst_adc_n late in a frame with counts in its slot; counting is set again at once
+    # and a marker 60 cycles after release, during the banks' clear, starts nothing
+    case.at(end + FRAME - 90)
+    case.reset(adc=True, apb=False)
+    release = case.segment_starts[-1]
+    case.write(dm.ADDR_CTRL, dm.CTRL_COUNT_EN, FLAG_EITHER)
+    case.write(dm.ADDR_CTRL, dm.CTRL_COUNT_EN, FLAG_EITHER)
+    case.read(dm.ADDR_CTRL, dm.CTRL_COUNT_EN)
+    case.count_enable = True
+    soon = release + 60
+    case.marker(soon, False)
+    first = restart(case, calibrations, release + 320)
+    first = max(first, soon + FRAME)
+    end = case.frames(first, 3)
+    case.random_traffic(calibrations, first - 8, end - 30, gap=(10, 60))
+    case.at(end + 100)
+    case.wait_records(2)
+
+    # rst_adc_n during a copy
+    case.write(dm.ADDR_CTRL, dm.CTRL_LOAD)
+    case.cursor += 100
+    case.at(case.cursor)
+    case.reset(adc=True, apb=False)
+    case.read(dm.ADDR_CTRL, 0, dm.CTRL_LOAD | dm.CTRL_COUNT_EN, FLAG_EITHER)
+    case.read(dm.ADDR_STATUS, 0, dm.STATUS_LOAD_BUSY)
+
+    # rst_adc_n in each cycle of a table write, to words with a known value
+    words = [16 * (cycle % case.N) + 6 + cycle % 10 for cycle in range(12)]
+    for word in words:
+        case.write(dm.table_address(word), case.rng.getrandbits(32))
+    for cycle, word in enumerate(words):
+        case.cut(True, dm.table_address(word), case.rng.getrandbits(32), cycle, adc=1, apb=0)
+        case.read_table(word, FLAG_EITHER)
+    case.step(OP_TABLE_CHECK)
+    case.cursor += 256 * ACCESS_CYCLES
+    return case
+
+
+def top_reset_apb(P):
+    case = TopCase("reset_apb", P, seed=1009)
+    rng = case.rng
+    calibrations = top_calibrations(rng, case.N)
+    first = case.start(calibrations)
+    end = case.frames(first, 7)
+    case.random_traffic(calibrations, first - 8, end - 30, gap=(10, 60))
+    case.ready(READY_RANDOM)
+
+    # apb_presetn alone in mid-traffic, then an access in the first cycle after
+    case.at(first + 300)
+    case.reset(adc=False, apb=True)
+    case.read(dm.ADDR_ID, dm.ID_VALUE)
+
+    # apb_presetn in each cycle of a write and of a read, to words with a known value
+    words = [16 * (cycle % case.N) + 7 + cycle % 9 for cycle in range(12)]
+    for word in words:
+        case.write(dm.table_address(word), rng.getrandbits(32))
+    for cycle, word in enumerate(words):
+        case.cut(True, dm.table_address(word), rng.getrandbits(32), cycle, adc=0, apb=1)
+        case.read_table(word)
+    for cycle in range(0, 12, 2):
+        case.cut(False, dm.ADDR_ID, 0, cycle, adc=0, apb=1)
+        case.read(dm.ADDR_ID, dm.ID_VALUE)
+    case.deadline(first + 3 * FRAME)
+
+    # apb_presetn for 200 ns while a table write waits behind the copy, then the next access
+    case.at(first + 3 * FRAME + 200)
+    waiting = 16 * (case.N - 2) + 9
+    following = 16 * (case.N - 2) + 10
+    case.write(dm.table_address(waiting), 0x12345678)
+    case.write(dm.ADDR_CTRL, dm.CTRL_LOAD | dm.CTRL_COUNT_EN)
+    case.cut(True, dm.table_address(waiting), 0x0BAD0BAD, 6, adc=0, apb=1, length_ns=200)
+    case.write(dm.table_address(following), 0x600D600D)
+    case.read_table(following)
+    case.read_table(waiting)
+    case.at(first + 4 * FRAME + 200)
+    case.read(dm.ADDR_CTRL, dm.CTRL_COUNT_EN)
+    case.step(OP_TABLE_CHECK)
+    case.cursor += 256 * ACCESS_CYCLES
+    return case
+
+
+def top_reset_both(P, seed):
+    case = TopCase("reset_both", P, seed=seed)
+    rng = case.rng
+    calibrations = top_calibrations(rng, case.N)
+    first = case.start(calibrations)
+    end = case.frames(first, 3)
+    case.random_traffic(calibrations, first - 8, end + 200, gap=(10, 60))
+    case.ready(READY_RANDOM)
+    case.wait_records(2)
+
+    # rst_adc_n alone at its minimum length in mid-traffic
+    case.at(end + 300)
+    case.reset(adc=True, apb=False)
+    case.read(dm.ADDR_ID, dm.ID_VALUE, flags=FLAG_EITHER)
+    first = restart(case, calibrations, case.segment_starts[-1] + 20)
+    end = case.frames(first, 3)
+    case.random_traffic(calibrations, first - 8, end + 200, gap=(10, 60))
+
+    # apb_presetn alone, then both together, each at its minimum length in mid-traffic
+    case.at(first + FRAME + 400)
+    case.reset(adc=False, apb=True)
+    case.read(dm.ADDR_ID, dm.ID_VALUE)
+    case.wait_records(2)
+    case.at(end + 300)
+    case.reset(adc=True, apb=True)
+    case.read(dm.ADDR_ID, dm.ID_VALUE, flags=FLAG_EITHER)
+    first = restart(case, calibrations, case.segment_starts[-1] + 20)
+    end = case.frames(first, 3)
+    case.random_traffic(calibrations, first - 8, end - 30, gap=(10, 60))
+    return case
+
+
+TOP_CASES = {
+    "records": top_records,
+    "registers": top_registers,
+    "calibration": top_calibration,
+    "overrun": top_overrun,
+    "frame_edges": top_frame_edges,
+    "rates": top_rates,
+    "workload": top_workload,
+    "reset_adc": top_reset_adc,
+    "reset_apb": top_reset_apb,
+    "reset_both": lambda P: top_reset_both(P, 1010),
+}
+
+
 def main():
     parser = argparse.ArgumentParser(description="Write the bench cases from the reference model.")
     parser.add_argument("names", nargs="*", help="cases to write, as tile_NAME or top_NAME (default: all)")
@@ -673,6 +1391,7 @@ def main():
 
     # write each case into a fresh folder
     builders = {f"tile_{name}": builder for name, builder in TILE_CASES.items()}
+    builders |= {f"top_{name}": builder for name, builder in TOP_CASES.items()}
     wanted = arguments.names or list(builders)
     unknown = [name for name in wanted if name not in builders]
     if unknown:

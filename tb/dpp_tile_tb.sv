@@ -36,7 +36,7 @@ module dpp_tile_tb;
   localparam int KIND_FRAME = 3;
 
   logic clk_adc = 1'b0;
-  logic rst_adc_n = 1'b0;
+  logic rst_adc_n = 1'b1;
   logic [12*P-1:0] smp_data = '0;
   logic smp_frame = 1'b0;
   logic smp_apply = 1'b0;
@@ -299,6 +299,10 @@ module dpp_tile_tb;
     case_folder = {"tests/cases/tile_", test_name, "/"};
     load_case();
     case_loaded = 1'b1;
+
+    // Reset falls after time 0, so that every asynchronous reset sees an edge before the first clock edge
+    #0.5;
+    rst_adc_n = 1'b0;
 
     // Outputs are judged only once reset has met a clock edge
     line = 0;

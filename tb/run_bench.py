@@ -61,7 +61,7 @@ def main():
     # build once for Verilator
     if arguments.simulator == "verilator":
         command = ["verilator", "--binary", "--timing", "--timescale", "1ns/1ps", "-Wno-fatal", "-Wno-lint",
-                   "-Wno-style", "-Wno-MODDUP", "--x-initial", "unique", "--x-assign", "unique",
+                   "-Wno-style", "-Wno-MODDUP", "-DFUNCTIONAL", "--x-initial", "unique", "--x-assign", "unique",
                    "-j", str(arguments.threads), "--top-module", bench["top"], "--Mdir", str(out / "obj"),
                    "-o", "bench", *files]
         print(f"bench: building {bench['top']} in {out.relative_to(ROOT)}", flush=True)
