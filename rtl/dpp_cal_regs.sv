@@ -127,6 +127,8 @@ module dpp_cal_regs
   end
 
   // Move k1 and k2 one cycle ahead of the pole section
+  // Each bit is held in several equal registers that drive separate parts of
+  // the shifters, so synthesis must keep them apart.
   always_ff @(posedge pole_clk or negedge rst_n) begin
     if (!rst_n) begin
       k1_select <= '0;
