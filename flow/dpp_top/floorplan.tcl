@@ -1,7 +1,7 @@
 # Top outline
 
 set utilization 0.52
-set placement_growth 0.21
+set placement_growth 0.17
 
 # Free core that the top's own cells need at the target
 set top_cells [expr {($cell_area + $scan_growth) * (1 + $placement_growth)}]
