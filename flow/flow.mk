@@ -3,7 +3,7 @@
 FLOW_BUILD     := $(BUILD)/flow
 PIXELS_PER_ROW ?= 4
 
-.PHONY: synth-tile place-tile views-tile equiv-tile early-tile synth-top place-top early-top check-floorplan flow-always
+.PHONY: synth-tile place-tile views-tile equiv-tile early-tile synth-top place-top early-top check-floorplan check-floorplan-top flow-always
 
 # Kit views
 KIT            := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -176,6 +176,11 @@ synth-top: $(TOP_BUILD)/synth/netlist.v
 	@grep -E 'cells|area|slack' $(TOP_BUILD)/synth/results.rpt || true
 
 place-top: $(TOP_BUILD)/reports/summary.txt
+
+check-floorplan-top: $(TOP_BUILD)/detail.odb
+	@echo "flow: floorplan check of dpp_top"
+	LEVEL=dpp_top DEF=$(TOP_BUILD)/detail.def LEF_FILES="$(LEVEL_LEFS_dpp_top) $(filter %.lef,$(TILE_VIEWS))" \
+	    $(VIEWER) $(VIEWER_FLAGS) scripts/check_floorplan.tcl
 
 early-top: $(TOP_BUILD)/synth/netlist.v
 	signoff run signoff/dpp_top.toml --early $(TOP_BUILD)/synth/netlist.v

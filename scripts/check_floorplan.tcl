@@ -32,6 +32,20 @@ set targets {
         }
         chain_limit 1000
     }
+    dpp_top {
+        utilization {50.0 54.0}
+        top_layer TopMetal1
+        supply_pin_layer TopMetal1
+        sides {
+            north {adc_*}
+            south {rdo_*}
+            west {apb_* clk_adc rst_adc_n scan_*}
+        }
+        chain_limit 1000
+        channel_most 25.0
+        readout_gap_least 150.0
+        macro_halo {1.92 3.78}
+    }
 }
 set target [dict get $targets $level]
 
@@ -40,6 +54,7 @@ foreach lef $env(LEF_FILES) {
     read_lef $lef
 }
 read_def $env(DEF)
+source flow/kit.tcl
 source flow/$level/settings.tcl
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
@@ -47,26 +62,45 @@ set die [$block getDieArea]
 set core [$block getCoreArea]
 
 # Outline and utilization
-set width [microns [$die dx]]
-lassign [dict get $target width] least most
-if {$width < $least || $width > $most} {
-    fail [format "die width %.2f um, target %.0f to %.0f" $width $least $most]
-} else {
-    pass [format "die width %.2f um" $width]
+if {[dict exists $target width]} {
+    set width [microns [$die dx]]
+    lassign [dict get $target width] least most
+    if {$width < $least || $width > $most} {
+        fail [format "die width %.2f um, target %.0f to %.0f" $width $least $most]
+    } else {
+        pass [format "die width %.2f um" $width]
+    }
 }
+
+# Utilization: the level's own placed cells without fill over the core less macros and hard blockages,
+# which for the top is its L-shaped core less the tiles and SRAMs
 set area 0.0
 set unplaced 0
+set free_area [expr {[microns [$core dx]] * [microns [$core dy]]}]
+set hard_blockages {}
+foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+        set box [$blockage getBBox]
+        lappend hard_blockages $box
+        set free_area [expr {$free_area - [microns [$box getDX]] * [microns [$box getDY]]}]
+    }
+}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isFiller] || [$master isBlock]} {
+    set box [$inst getBBox]
+    if {[$master isBlock]} {
+        set free_area [expr {$free_area - [microns [$box getDX]] * [microns [$box getDY]]}]
+        continue
+    }
+    if {[$master isFiller]} {
         continue
     }
     if {![$inst isPlaced]} {
         incr unplaced
     }
-    set area [expr {$area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+    set area [expr {$area + [microns [$box getDX]] * [microns [$box getDY]]}]
 }
-set percent [expr {100.0 * $area / ([microns [$core dx]] * [microns [$core dy]])}]
+set percent [expr {100.0 * $area / $free_area}]
 lassign [dict get $target utilization] least most
 if {$unplaced} {
     fail "$unplaced cells are not placed"
@@ -74,10 +108,19 @@ if {$unplaced} {
 if {$percent < $least || $percent > $most} {
     fail [format "utilization %.1f%%, target %.0f to %.0f%%" $percent $least $most]
 } else {
-    pass [format "utilization %.1f%% (placed cells without fill over the core)" $percent]
+    pass [format "utilization %.1f%% (placed cells without fill over the core less macros and blockages)" $percent]
 }
-if {abs(100.0 * $utilization - ($least + $most) / 2) > 0.01} {
-    fail "the flow aims at [expr {100.0 * $utilization}]% utilization"
+set aim ""
+foreach file [list flow/$level/settings.tcl flow/$level/floorplan.tcl] {
+    set channel [open $file]
+    regexp -line {^set utilization ([0-9.]+)} [read $channel] -> aim
+    close $channel
+    if {$aim ne ""} {
+        break
+    }
+}
+if {$aim eq "" || abs(100.0 * $aim - ($least + $most) / 2) > 0.01} {
+    fail "the flow's floorplan aims at utilization '$aim', not [expr {($least + $most) / 200.0}]"
 }
 
 # Routing layers: the flow's settings, the pins and the supply straps
@@ -125,6 +168,12 @@ foreach bterm [$block getBTerms] {
             set y [expr {([$box yMin] + [$box yMax]) / 2}]
             set edge [expr {$y >= [$die yMax] - 1000 ? "north" : $y <= [$die yMin] + 1000 ? "south" :
                             $x <= [$die xMin] + 1000 ? "west" : $x >= [$die xMax] - 1000 ? "east" : "inside"}]
+            foreach closed [concat $hard_blockages [lmap obstruction [$block getObstructions] { $obstruction getBBox }]] {
+                if {$edge eq "inside" && abs([$box yMax] - [$closed yMin]) <= 1000
+                        && $x >= [$closed xMin] && $x <= [$closed xMax]} {
+                    set edge "north"
+                }
+            }
             set wanted {}
             dict for {side patterns} $sides {
                 foreach pattern $patterns {
@@ -187,6 +236,151 @@ if {$level eq "dpp_tile"} {
     }
 }
 
+# Macros of the top: tiles in one row, counter SRAMs mirrored below with the readout gap between the
+# pairs, the calibration SRAM in the north-west, and the notch closed
+if {$level eq "dpp_top"} {
+    proc macros_of {pattern} {
+        set found {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[[$inst getMaster] isBlock] && [regexp $pattern [$inst getName]]} {
+                lappend found [list [$inst getName] $inst]
+            }
+        }
+        lmap item [lsort -dictionary -index 0 $found] { lindex $item 1 }
+    }
+    set tiles [macros_of {^u_tile\d$}]
+    set srams [macros_of {^u_bank\d\.u_sram\.u_macro$}]
+    set table [macros_of {^u_cal_table\.u_sram\.u_macro$}]
+    if {[llength $tiles] != 4 || [llength $srams] != 4 || [llength $table] != 1} {
+        fail "found [llength $tiles] tiles, [llength $srams] counter SRAMs and [llength $table] calibration SRAMs"
+    } else {
+        set row_y [lsort -unique [lmap tile $tiles { [$tile getBBox] yMin }]]
+        set orientations [lsort -unique [lmap tile $tiles { $tile getOrient }]]
+        set widest 0.0
+        for {set i 1} {$i < 4} {incr i} {
+            set gap [microns [expr {[[[lindex $tiles $i] getBBox] xMin] - [[[lindex $tiles $i-1] getBBox] xMax]}]]
+            set widest [expr {max($widest, $gap)}]
+        }
+        if {[llength $row_y] != 1 || [llength $orientations] != 1 || $widest > [dict get $target channel_most] || $widest < 0} {
+            fail [format "tiles: rows %d, orientations %s, widest channel %.2f um" [llength $row_y] $orientations $widest]
+        } else {
+            pass [format "tiles in one row west to east, all %s, channels at most %.2f um" $orientations $widest]
+        }
+
+        set tile_bottom [[[lindex $tiles 0] getBBox] yMin]
+        set tile_top [[[lindex $tiles 0] getBBox] yMax]
+        set faults 0
+        foreach sram $srams tile $tiles {
+            set box [$sram getBBox]
+            set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+            if {[$sram getOrient] ne "MX" || [$box yMax] > $tile_bottom
+                    || $middle < [[$tile getBBox] xMin] || $middle > [[$tile getBBox] xMax]} {
+                fail "[$sram getName] is [$sram getOrient], not mirrored below its tile"
+                incr faults
+            }
+        }
+        set gap [microns [expr {[[[lindex $srams 2] getBBox] xMin] - [[[lindex $srams 1] getBBox] xMax]}]]
+        if {$gap < [dict get $target readout_gap_least]} {
+            fail [format "readout gap between the SRAM pairs %.2f um" $gap]
+        } elseif {!$faults} {
+            pass [format "counter SRAMs mirrored below their tiles, pairs pushed apart by %.2f um" $gap]
+        }
+        set box [[lindex $table 0] getBBox]
+        set tile0 [[lindex $tiles 0] getBBox]
+        set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+        if {[$box yMin] < $tile_top || $middle > [$tile0 xMax]} {
+            fail "the calibration SRAM is not in the north-west control region"
+        } else {
+            pass "calibration SRAM in the north-west control region"
+        }
+    }
+
+    # ADC samples above their own tile
+    if {[llength $tiles] == 4} {
+        set bits_per_tile [expr {[llength [dict keys $pin_x {adc_data*}]] / 4}]
+        set strays 0
+        dict for {name x} $pin_x {
+            if {[regexp {^adc_data\[(\d+)\]$} $name -> bit]} {
+                set box [[lindex $tiles [expr {$bit / $bits_per_tile}]] getBBox]
+                if {$x < [$box xMin] || $x > [$box xMax]} {
+                    incr strays
+                }
+            }
+        }
+        if {$strays} {
+            fail "$strays ADC pins lie outside their tile's span"
+        } else {
+            pass "ADC pins above their tiles"
+        }
+    }
+
+    # The notch: a hard blockage in the north-east corner above the tiles, closed on every routing layer
+    set notch ""
+    foreach box $hard_blockages {
+        if {[$box xMax] == [$core xMax] && [$box yMax] == [$core yMax]} {
+            set notch $box
+        }
+    }
+    if {$notch eq ""} {
+        fail "no placement blockage closes the north-east notch"
+    } else {
+        set closed {}
+        foreach obstruction [$block getObstructions] {
+            set box [$obstruction getBBox]
+            if {[$box xMin] <= [$notch xMin] && [$box yMin] <= [$notch yMin] && [$box xMax] >= [$notch xMax]} {
+                lappend closed [[$box getTechLayer] getName]
+            }
+        }
+        set open_layers {}
+        foreach layer [$tech getLayers] {
+            if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] <= $top_level && [$layer getName] ni $closed} {
+                lappend open_layers [$layer getName]
+            }
+        }
+        if {[llength $open_layers]} {
+            fail "the notch is open on $open_layers"
+        } else {
+            pass [format "notch %.2f x %.2f um closed to placement and on every routing layer" \
+                [microns [$notch getDX]] [microns [$notch getDY]]]
+        }
+    }
+
+    # Keep-outs: no cell in the notch or within a macro's halo
+    lassign [dict get $target macro_halo] halo_x halo_y
+    set halo_x [ord::microns_to_dbu $halo_x]
+    set halo_y [ord::microns_to_dbu $halo_y]
+    set keep_outs {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend keep_outs [list [expr {[$box xMin] - $halo_x}] [expr {[$box yMin] - $halo_y}] \
+                [expr {[$box xMax] + $halo_x}] [expr {[$box yMax] + $halo_y}]]
+        }
+    }
+    if {$notch ne ""} {
+        lappend keep_outs [list [$notch xMin] [$notch yMin] [$notch xMax] [$notch yMax]]
+    }
+    set intruders 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+            continue
+        }
+        set box [$inst getBBox]
+        foreach keep_out $keep_outs {
+            lassign $keep_out x0 y0 x1 y1
+            if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+                incr intruders
+                break
+            }
+        }
+    }
+    if {$intruders} {
+        fail "$intruders cells lie in the notch or in a macro's halo"
+    } else {
+        pass "no cell in the notch or in a macro's halo"
+    }
+}
+
 # Scan chains: from each scan_in through SCD pins to its scan_out, one clock source each
 proc clock_source {inst} {
     set net [[$inst findITerm CLK] getNet]
@@ -243,11 +437,26 @@ foreach inst [$block getInsts] {
     }
 }
 set chained 0
+source flow/$level/stitch.tcl
+set own_chains [concat {*}[dict values $scan_ports]]
 foreach bterm [$block getBTerms] {
     if {![regexp {^scan_in\[(\d+)\]$} [$bterm getName] -> index]} {
         continue
     }
     set net [$bterm getNet]
+    if {$index ni $own_chains} {
+        set block_pins [concat {*}[lmap reached [through_buffers $net] {
+            lmap iterm [$reached getITerms] {
+                if {[[[$iterm getInst] getMaster] isBlock]} { set iterm } else { continue }
+            }
+        }]]
+        if {[llength $block_pins] != 1} {
+            fail "scan_in\[$index\] reaches [llength $block_pins] block pins, wanted one chain of a block"
+        } else {
+            pass "scan_in\[$index\] goes to [[[lindex $block_pins 0] getInst] getName]/[[[lindex $block_pins 0] getMTerm] getName]"
+        }
+        continue
+    }
     set chain {}
     while {1} {
         set next {}
@@ -288,6 +497,27 @@ foreach bterm [$block getBTerms] {
     pass $text
     incr chained [llength $chain]
 }
+# Chains of blocks end at their own scan_out ports
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        if {![string match scan_out* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set ports [concat {*}[lmap reached [through_buffers [$iterm getNet]] { lmap port [$reached getBTerms] { $port getName } }]]
+        if {[llength $ports] != 1 || ![string match scan_out* [lindex $ports 0]]} {
+            fail "[$inst getName]/[[$iterm getMTerm] getName] reaches $ports"
+        } else {
+            incr block_chains
+        }
+    }
+}
+if {[info exists block_chains]} {
+    pass "$block_chains chains of blocks end at scan_out ports"
+}
+
 set loose [llength [lsearch -all [dict values $scan_flops] 0]]
 if {$loose} {
     fail "$loose scan flops are in no chain"
