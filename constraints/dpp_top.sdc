@@ -16,11 +16,12 @@ set_clock_uncertainty -hold 0.05 [all_clocks]
 
 # Scan control
 if {[info exists scan_state]} {
-    # Hold scan_en and scan_mode at the mode's value: 0 in func, 1 in shift. The flow's own run leaves them free.
+    # Hold scan_en and scan_mode at the mode's value: 0 in func, 1 in shift.
     set_case_analysis $scan_state [get_ports {scan_en scan_mode}]
 } else {
-    # Both are static while the clocks run, so the flow's own run repairs no setup on their paths. It still
-    # repairs hold on them, and times the reset pins' path through the scan_mode select.
+    # The flow's own run leaves both free, so that it repairs hold on the shift paths too. Both are static
+    # while the clocks run, so their own paths get no setup repair. The reset pins' path through the
+    # scan_mode select is still timed.
     set_false_path -setup -from [get_ports {scan_en scan_mode}]
 }
 
