@@ -3,7 +3,7 @@
 FLOW_BUILD     := $(BUILD)/flow
 PIXELS_PER_ROW ?= 4
 
-.PHONY: synth-tile place-tile views-tile equiv-tile early-tile synth-top place-top early-top check-floorplan check-floorplan-top flow-always
+.PHONY: synth-tile place-tile views-tile equiv-tile early-tile synth-top place-top early-top check-floorplan check-floorplan-top picture-tile picture-top flow-always
 
 # Kit views
 KIT            := $(PDK_ROOT)/ihp-sg13g2/libs.ref
@@ -167,6 +167,11 @@ check-floorplan: $(TILE_BUILD)/detail.odb
 	    echo "flow: the check passed a moved pin"; exit 1; fi
 	@grep 'FAIL pin xw_valid\[0\] lies inside' $(TILE_BUILD)/logs/moved_pin.log
 
+# Picture of the placed tile
+picture-tile: $(TILE_BUILD)/detail.odb
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEVEL_LEFS_dpp_tile)" DEF=$(TILE_BUILD)/detail.def RESOLUTION=1.0 \
+	    PICTURE=$(TILE_BUILD)/dpp_tile.png $(VIEWER) $(VIEWER_FLAGS) scripts/picture.tcl
+
 # Constraints and taps before routing, at the level's own sign-off limits
 early-tile: $(TILE_BUILD)/detail.odb
 	signoff run signoff/dpp_tile.toml --early $(TILE_BUILD)/detail.def
@@ -181,6 +186,10 @@ check-floorplan-top: $(TOP_BUILD)/detail.odb
 	@echo "flow: floorplan check of dpp_top"
 	LEVEL=dpp_top DEF=$(TOP_BUILD)/detail.def LEF_FILES="$(LEVEL_LEFS_dpp_top) $(filter %.lef,$(TILE_VIEWS))" \
 	    $(VIEWER) $(VIEWER_FLAGS) scripts/check_floorplan.tcl
+
+picture-top: $(TOP_BUILD)/detail.odb
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEVEL_LEFS_dpp_top) $(filter %.lef,$(TILE_VIEWS))" DEF=$(TOP_BUILD)/detail.def \
+	    RESOLUTION=4.0 PICTURE=$(TOP_BUILD)/dpp_top.png $(VIEWER) $(VIEWER_FLAGS) scripts/picture.tcl
 
 early-top: $(TOP_BUILD)/synth/netlist.v
 	signoff run signoff/dpp_top.toml --early $(TOP_BUILD)/synth/netlist.v
