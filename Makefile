@@ -1,0 +1,40 @@
+# Zizania-DPP build
+
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+ROOT := $(abspath .)
+BUILD := build
+PYTHON ?= python3
+
+include tools/tools.mk
+-include tools/sim.mk
+include flow/flow.mk
+include tb/tb.mk
+-include formal/formal.mk
+-include flow/back.mk
+-include scripts/checks.mk
+
+.PHONY: help test model-tests lint signoff-func-tile signoff-func-top
+
+help:
+	@echo "make test        CI checks (specification lock, benches, model, tile placement, equivalence, early sign-off)"
+	@echo "make cases       regenerate the bench cases from the reference model"
+	@echo "make bench-tile  tile bench, every run"
+	@echo "make bench-top   top bench, every run"
+	@echo "make place-tile  tile through detailed placement"
+	@echo "make model       protocol models (outside CI)"
+
+# Reference model unit tests
+model-tests:
+	$(PYTHON) -m pytest -q model
+
+# Specification lock, design description and benches at both levels
+signoff-func-tile:
+	signoff run signoff/dpp_tile.toml --only lock,design,bench --out $(BUILD)/signoff-func/dpp_tile
+
+signoff-func-top:
+	signoff run signoff/dpp_top.toml --only lock,design,bench --out $(BUILD)/signoff-func/dpp_top
+
+# CI entry point
+test: model-tests signoff-func-tile signoff-func-top place-tile equiv-tile early-tile early-top check-floorplan
+	@echo "make test: every step passed"
