@@ -86,7 +86,8 @@
   "model": "model/dpp_model",
   "macros": [
     "RM_IHPSG13_2P_256x32_c2_bm_bist",
-    "RM_IHPSG13_1P_256x32_c2_bm_bist"
+    "RM_IHPSG13_1P_256x32_c2_bm_bist",
+    "dpp_tile"
   ],
   "platform": "ihp-sg13g2",
   "flow": {
