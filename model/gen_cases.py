@@ -692,7 +692,6 @@ READY_RANDOM = 1
 READY_HOLD = 2
 READY_PULSES = 3
 READY_STALLS = 4
-READY_LONG_STALLS = 5
 
 # Planning figures in clk_adc cycles; the bench checks each plan with a deadline
 ACCESS_CYCLES = 32
@@ -725,7 +724,6 @@ class TopCase:
         self.overrun_frames = None
         self.workload = None
         self.segment_starts = [16]
-        self.table = {}
         self.count_enable = False
 
     # host steps
@@ -746,8 +744,6 @@ class TopCase:
     def write(self, address, data, flags=0):
         self.step(OP_WRITE, address, flags, data)
         self.cursor += ACCESS_CYCLES
-        if address >= dm.ADDR_TABLE and not flags & FLAG_ERROR:
-            self.table[(address - dm.ADDR_TABLE) // 4] = data
 
     def read(self, address, expected=0, mask=0xFFFFFFFF, flags=0):
         self.step(OP_READ, address, flags, expected, mask)
@@ -806,10 +802,10 @@ class TopCase:
             raise ValueError(f"{self.name}: marker at {cycle} is less than {FRAME} cycles from another")
         self.markers[cycle] = counting
 
-    def frames(self, start, count, length=FRAME, counting=True):
-        """Markers every length cycles; return the cycle after the last."""
+    def frames(self, start, count, length=FRAME):
+        """Counting markers every length cycles; return the cycle after the last."""
         for index in range(count):
-            self.marker(start + index * length, counting)
+            self.marker(start + index * length, True)
         return start + count * length
 
     def random_traffic(self, calibrations, start, stop, gap=(6, 60), amplitude=(30, 1800)):
@@ -824,24 +820,21 @@ class TopCase:
                 cycle += rng.randint(*gap)
 
     # calibration
-    def write_calibration(self, calibrations, extra_words=()):
+    def write_calibration(self, calibrations):
         for pixel, calibration in enumerate(calibrations):
             image = calibration.to_words()
             for word in range(dm.TILE_WORDS):
                 self.write(dm.table_address(16 * pixel + word), image[word])
-            for word in extra_words:
-                self.write(dm.table_address(16 * pixel + word), self.rng.getrandbits(32))
 
-    def load(self, epoch_cycle, calibrations, wait=True, window=None):
-        """Set LOAD and, with wait, poll until it reads 0; the epoch starts at epoch_cycle.
+    def load(self, epoch_cycle, calibrations, window=None):
+        """Set LOAD and poll until it reads 0; the epoch starts at epoch_cycle.
 
         window = (earliest, latest) is given where the token goes out alone at a time the bench does not fix;
         the model then runs at both ends and must give the same records.
         """
         control = dm.CTRL_LOAD | (dm.CTRL_COUNT_EN if self.count_enable else 0)
         self.write(dm.ADDR_CTRL, control)
-        if wait:
-            self.poll(dm.ADDR_CTRL, 0, dm.CTRL_LOAD, 200, COPY_CYCLES)
+        self.poll(dm.ADDR_CTRL, 0, dm.CTRL_LOAD, 200, COPY_CYCLES)
         self.epochs.append((epoch_cycle, list(calibrations), window))
 
     def set_count_enable(self, value):
@@ -1004,7 +997,7 @@ def sustained(case, start, stop, amplitude):
 def top_registers(P):
     case = TopCase("registers", P, seed=1002)
     rng = case.rng
-    everything = status(slot=7) | 0xFFFFFFFF
+    everything = 0xFFFFFFFF
     case.poll(dm.ADDR_STATUS, dm.STATUS_READY, dm.STATUS_READY, 100, 60)
 
     # values after reset, read-only fields and unused bits

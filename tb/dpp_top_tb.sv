@@ -50,7 +50,6 @@ module dpp_top_tb;
   localparam int READY_HOLD = 2;
   localparam int READY_PULSES = 3;
   localparam int READY_STALLS = 4;
-  localparam int READY_LONG_STALLS = 5;
 
   logic clk_adc = 1'b0;
   logic rst_adc_n = 1'b1;
@@ -298,7 +297,7 @@ module dpp_top_tb;
         stall_left = $urandom_range(3, 1);
         return 1'b1;
       end
-      READY_STALLS, READY_LONG_STALLS: begin
+      READY_STALLS: begin
         if (stall_left > 0) begin
           stall_left--;
           return 1'b0;
@@ -307,13 +306,8 @@ module dpp_top_tb;
           burst_left--;
           return 1'b1;
         end
-        if (ready_mode == READY_STALLS) begin
-          burst_left = $urandom_range(40, 1);
-          stall_left = ($urandom_range(9, 0) == 0) ? $urandom_range(300, 20) : $urandom_range(4, 0);
-        end else begin
-          burst_left = $urandom_range(60, 1);
-          stall_left = $urandom_range(1500, 100);
-        end
+        burst_left = $urandom_range(40, 1);
+        stall_left = ($urandom_range(9, 0) == 0) ? $urandom_range(300, 20) : $urandom_range(4, 0);
         return 1'b1;
       end
       default: return 1'b1;
