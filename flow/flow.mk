@@ -5,15 +5,16 @@ PIXELS_PER_ROW ?= 4
 
 .PHONY: synth-tile place-tile views-tile equiv-tile early-tile synth-top place-top early-top check-floorplan check-floorplan-top picture-tile picture-top flow-always
 
-# Kit views
+# Kit views: the standard cells as the sign-off command reads them, the SRAMs from the kit
+PLATFORM       := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT            := $(PDK_ROOT)/ihp-sg13g2/libs.ref
-TECH_LEF       := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
-STD_LEF        := $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-STD_LIB_SLOW   := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TECH_LEF       := $(PLATFORM)/lef/sg13g2_tech.lef
+STD_LEF        := $(PLATFORM)/lef/sg13g2_stdcell.lef
+STD_LIB_SLOW   := $(PLATFORM)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 SRAMS          := RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist
 SRAM_LEFS      := $(SRAMS:%=$(KIT)/sg13g2_sram/lef/%.lef)
 SRAM_LIBS_SLOW := $(SRAMS:%=$(KIT)/sg13g2_sram/lib/%_slow_1p08V_125C.lib)
-RC_SETTINGS    := $(FLOW_HOME)/platforms/ihp-sg13g2/setRC.tcl
+RC_SETTINGS    := $(PLATFORM)/setRC.tcl
 
 # RTL of each level, package first
 TILE_MODULES := dpp_pkg dpp_clock_gate dpp_zero_cancel dpp_pole dpp_peak dpp_channel dpp_cal_regs \
@@ -53,7 +54,7 @@ define run_stage
 	@rm -f $(2)/$(3).odb
 	@echo "flow: $(1) $(3)"
 	@set -o pipefail; LEVEL=$(1) STAGE=$(3) RESULTS=$(2) IN_DB=$(4) OUT_DB=$(2)/$(3).odb \
-	    LIB_SLOW="$(LEVEL_LIBS_$(1)) $(filter %.lib,$(LEVEL_VIEWS_$(1)))" \
+	    LIBS="$(LEVEL_LIBS_$(1)) $(filter %.lib,$(LEVEL_VIEWS_$(1)))" \
 	    LEF_FILES="$(LEVEL_LEFS_$(1)) $(filter %.lef,$(LEVEL_VIEWS_$(1)))" FLOW_SDC=constraints/$(1).sdc \
 	    $(PNR) $(PNR_FLAGS) flow/scripts/$(3).tcl 2>&1 | tee $(2)/logs/$(3).log | { grep --line-buffered '^flow:' || true; }
 	@test -s $(2)/$(3).odb
@@ -63,7 +64,7 @@ endef
 # Synthesis and layout stages of a level: $(1) level, $(2) folder, $(3) RTL, $(4) layout stages in order
 define level_rules
 $(2)/synth.stamp: flow-always $(filter $(FLOW_BUILD)/%,$(3))
-	$$(call content_stamp,$(3) constraints/$(1).sdc $(SYNTH_SCRIPT),$(SYNTH_VERSION) $(SYNTH_EFFORT) $(LEVEL_BLACKBOX_$(1)))
+	$$(call content_stamp,$(3) constraints/$(1).sdc $(SYNTH_SCRIPT),$(SYNTH_VERSION) $(SYNTH_EFFORT) $(LEVEL_BLACKBOX_$(1)) $(LEVEL_LIBS_$(1)) $(LEVEL_LEFS_$(1)))
 
 $(2)/synth/netlist.v: $(2)/synth.stamp
 	@echo "flow: $(1) synthesis"
@@ -84,7 +85,7 @@ $(2)/reports/summary.txt: $(2)/report.stamp
 	@for mode in func shift; do \
 	    echo "flow: $(1) timing report, $$$$mode mode"; \
 	    set -o pipefail; MODE=$$$$mode LEVEL=$(1) RESULTS=$(2) IN_DB=$(2)/$(lastword $(4)).odb \
-	    LIB_SLOW="$(LEVEL_LIBS_$(1)) $(filter %.lib,$(LEVEL_VIEWS_$(1)))" \
+	    LIBS="$(LEVEL_LIBS_$(1)) $(filter %.lib,$(LEVEL_VIEWS_$(1)))" \
 	    LEF_FILES="$(LEVEL_LEFS_$(1)) $(filter %.lef,$(LEVEL_VIEWS_$(1)))" FLOW_SDC=constraints/$(1).$$$$mode.sdc \
 	    $(STA) $(STA_FLAGS) flow/scripts/report.tcl 2>&1 | tee $(2)/logs/report_$$$$mode.log | \
 	    { grep --line-buffered '^flow:' || true; } || exit 1; \
@@ -131,18 +132,28 @@ synth-tile: $(TILE_BUILD)/synth/netlist.v
 
 place-tile: $(TILE_BUILD)/reports/summary.txt
 
-# Abstract and slow timing view of the placed tile, from constraints without the input drivers
+# Abstract and timing views of the placed tile, one corner a session, from constraints without the input
+# drivers, since several corners in one session would give every view the slow delays
+CORNERS := slow typ fast
+LIB_slow := $(STD_LIB_SLOW)
+LIB_typ  := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+LIB_fast := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+
 $(TILE_BUILD)/views.stamp: flow-always | $(TILE_BUILD)/detail.odb
 	$(call content_stamp,$(TILE_BUILD)/detail.odb flow/scripts/open.tcl flow/scripts/views.tcl constraints/dpp_tile.sdc constraints/dpp_tile.view.sdc,$(PNR_VERSION))
 
-$(TILE_BUILD)/dpp_tile.slow.lib: $(TILE_BUILD)/views.stamp
-	@echo "flow: dpp_tile views"
-	@set -o pipefail; LEVEL=dpp_tile RESULTS=$(TILE_BUILD) IN_DB=$(TILE_BUILD)/detail.odb CORNER=slow \
-	    LIB_SLOW="$(LEVEL_LIBS_dpp_tile)" LEF_FILES="$(LEVEL_LEFS_dpp_tile)" FLOW_SDC=constraints/dpp_tile.view.sdc \
-	    $(PNR) $(PNR_FLAGS) flow/scripts/views.tcl 2>&1 | tee $(TILE_BUILD)/logs/views.log | { grep --line-buffered '^flow:' || true; }
+$(TILE_BUILD)/dpp_tile.%.lib: $(TILE_BUILD)/views.stamp
+	@echo "flow: dpp_tile views, $* corner"
+	@set -o pipefail; LEVEL=dpp_tile RESULTS=$(TILE_BUILD) IN_DB=$(TILE_BUILD)/detail.odb CORNER=$* \
+	    LIBS="$(LIB_$*)" LEF_FILES="$(LEVEL_LEFS_dpp_tile)" FLOW_SDC=constraints/dpp_tile.view.sdc \
+	    $(PNR) $(PNR_FLAGS) flow/scripts/views.tcl 2>&1 | tee $(TILE_BUILD)/logs/views_$*.log | \
+	    { grep --line-buffered '^flow:' || true; }
 	@test -s $@ && test -s $(TILE_BUILD)/dpp_tile.lef
 
-views-tile: $(TILE_BUILD)/dpp_tile.slow.lib
+$(TILE_BUILD)/dpp_tile.lef: $(TILE_BUILD)/dpp_tile.slow.lib
+	@test -s $@
+
+views-tile: $(CORNERS:%=$(TILE_BUILD)/dpp_tile.%.lib)
 
 # Prove the placed netlist equal to the RTL in functional mode, without the scan outputs
 $(TILE_BUILD)/equiv.pass: $(TILE_BUILD)/detail.odb
@@ -191,5 +202,5 @@ picture-top: $(TOP_BUILD)/detail.odb
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEVEL_LEFS_dpp_top) $(filter %.lef,$(TILE_VIEWS))" DEF=$(TOP_BUILD)/detail.def \
 	    RESOLUTION=4.0 PICTURE=$(TOP_BUILD)/dpp_top.png $(VIEWER) $(VIEWER_FLAGS) scripts/picture.tcl
 
-early-top: $(TOP_BUILD)/synth/netlist.v
+early-top: $(TOP_BUILD)/synth/netlist.v $(CORNERS:%=$(TILE_BUILD)/dpp_tile.%.lib)
 	signoff run signoff/dpp_top.toml --early $(TOP_BUILD)/synth/netlist.v

@@ -12,7 +12,7 @@ set tracks {
     Metal3    {0.0 0.48 0.0 0.42}
     Metal4    {0.0 0.48 0.0 0.42}
     Metal5    {0.0 0.48 0.0 0.42}
-    TopMetal1 {1.64 3.28 1.64 3.28}
+    TopMetal1 {1.46 2.28 1.46 2.28}
 }
 
 # Scan twin of each flop that synthesis maps to

@@ -39,6 +39,12 @@ modes = ["func", "shift"]
 output_ns = [0.0, 3.9]
 load_ff = 10
 
+# The tile has no reset bypass of its own: the top's reset synchronizer already takes scan_mode
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "declared so that the tile's ports and LEF carry the whole scan interface; the top's reset synchronizer handles scan_mode"
+
 # Scan flops are swapped in and stitched after synthesis
 [[inserted]]
 hold = { scan_en = 0 }

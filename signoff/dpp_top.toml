@@ -5,6 +5,7 @@ design = "designs/dpp_top.json"
 
 [files]
 synth = "build/flow/dpp_top/synth/netlist.v"
+def = "build/flow/dpp_top/detail.def"
 
 [[mode]]
 name = "func"
@@ -30,3 +31,31 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # The hardened tile, four copies; its views come from its own flow
 [[macro]]
 name = "dpp_tile"
+lef = "build/flow/dpp_tile/dpp_tile.lef"
+lib = { slow = "build/flow/dpp_tile/dpp_tile.slow.lib", typical = "build/flow/dpp_tile/dpp_tile.typ.lib", fast = "build/flow/dpp_tile/dpp_tile.fast.lib" }
+
+# Word-aligned APB: the two low address bits are ignored, and a transfer starts at its setup phase and
+# completes when the clk_adc side answers, so PENABLE only checks the master in the slave's assertion
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "the interface ignores apb_paddr[1:0]; the slave takes an access at PSEL and raises PREADY only in its access phase"
+
+# The APB handshake: request and acknowledge each into a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.req", "u_regs.ack"]
+reason = "request and acknowledge of the four-phase APB handshake"
+
+# Address, data and direction stay still while the request is up, and the response while the acknowledge is
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.hold_address", "u_apb_slave.hold_write", "u_apb_slave.hold_wdata", "u_regs.resp_rdata", "u_regs.resp_error"]
+reason = "held by the handshake; the far side loads them through a clock gate that its own synchronized request or acknowledge opens"
+
+# Reset pins, released through the reset synchronizers in functional mode
+[[crossing]]
+scheme = "reset"
+from = ["rst_adc_n", "apb_presetn", "u_adc_reset_sync.released"]
+modes = ["func"]
+reason = "asynchronous resets; the clk_adc domain's synchronized reset also resets the synchronizer that tells the APB side it has ended"

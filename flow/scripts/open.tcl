@@ -12,7 +12,7 @@ if {[file extension $env(IN_DB)] eq ".odb"} {
     }
     read_verilog $env(IN_DB)
 }
-foreach lib $env(LIB_SLOW) {
+foreach lib $env(LIBS) {
     read_liberty $lib
 }
 if {[file extension $env(IN_DB)] ne ".odb"} {
