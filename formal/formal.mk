@@ -1,0 +1,24 @@
+# Protocol models, outside CI
+
+MODEL_CHECK := formal/check_model.sh
+export MODEL_DIR := $(BUILD)/murphi
+export MODEL_THREADS := 4
+export MODEL_TIMEOUT := 300
+
+.PHONY: model model-apb model-bank
+
+model: model-apb model-bank
+	@echo "make model: every model and variant gave its expected result"
+
+# Handshake as fixed, then the plan rule alone, requests during the clk_adc reset status, and reset holding registers
+model-apb:
+	@$(MODEL_CHECK) formal/apb_handshake.m apb_handshake pass
+	@$(MODEL_CHECK) formal/apb_handshake.m apb_plan_rule "acknowledge of another access" "SILENT_FINISH : false"
+	@$(MODEL_CHECK) formal/apb_handshake.m apb_request_in_reset "acknowledge of another access" "REQUEST_IN_ADC_RESET : true"
+	@$(MODEL_CHECK) formal/apb_handshake.m apb_hold_reset "captured after their reset" "HOLD_HAS_RESET : true"
+
+# Bank as planned, then forwarding two and one writes deep
+model-bank:
+	@$(MODEL_CHECK) formal/bank_pipeline.m bank_pipeline pass
+	@$(MODEL_CHECK) formal/bank_pipeline.m bank_forward_2 "read of undefined value in stage_c.value" "FORWARD_DEPTH : 2"
+	@$(MODEL_CHECK) formal/bank_pipeline.m bank_forward_1 "readout returned a wrong count" "FORWARD_DEPTH : 1"
