@@ -105,13 +105,14 @@ $(2)/$(3).odb: $(2)/$(3).stamp
 	$$(call run_stage,$(1),$(2),$(3),$(4))
 endef
 
-# Level settings
+# Levels: their folders, views, black boxes and stages
+TILE_BUILD := $(FLOW_BUILD)/dpp_tile$(SIZE_SUFFIX)
+TOP_BUILD  := $(FLOW_BUILD)/dpp_top$(SIZE_SUFFIX)
+TILE_VIEWS := $(TILE_BUILD)/dpp_tile.lef $(TILE_BUILD)/dpp_tile.slow.lib
+
 LEVEL_LIBS_dpp_tile     := $(STD_LIB_SLOW)
 LEVEL_LEFS_dpp_tile     := $(TECH_LEF) $(STD_LEF)
 LEVEL_BLACKBOX_dpp_tile :=
-TILE_BUILD  := $(FLOW_BUILD)/dpp_tile$(SIZE_SUFFIX)
-TOP_BUILD   := $(FLOW_BUILD)/dpp_top$(SIZE_SUFFIX)
-TILE_VIEWS  := $(TILE_BUILD)/dpp_tile.lef $(TILE_BUILD)/dpp_tile.slow.lib
 
 LEVEL_LIBS_dpp_top      := $(STD_LIB_SLOW) $(SRAM_LIBS_SLOW)
 LEVEL_LEFS_dpp_top      := $(TECH_LEF) $(STD_LEF) $(SRAM_LEFS)
@@ -156,7 +157,7 @@ $(TILE_BUILD)/dpp_tile.lef: $(TILE_BUILD)/dpp_tile.slow.lib
 views-tile: $(CORNERS:%=$(TILE_BUILD)/dpp_tile.%.lib)
 
 # Prove the placed netlist equal to the RTL in functional mode, without the scan outputs
-$(TILE_BUILD)/equiv.pass: $(TILE_BUILD)/detail.odb
+$(TILE_BUILD)/equiv.pass: $(TILE_BUILD)/detail.odb $(EQUIV)
 	@rm -f $@
 	LIB=$(STD_LIB_SLOW) CLOCKS=clk_adc HOLD="scan_en=0 scan_mode=0" REMOVED_PORTS=scan_out \
 	    HINTS=$(TILE_BUILD)/synth/stages REGISTERS=$(TILE_BUILD)/synth/registers.tsv $(EQUIV) dpp_tile $(TILE_BUILD)/detail.v $(TILE_BUILD)/equiv $(TILE_RTL)
