@@ -58,7 +58,8 @@ if [ "$expect" = pass ]; then
     echo "$name: PASS, $explored, $seconds s wall"
     exit 0
   fi
-  grep -A1 'error trace for the error' "$out/run.log" | grep -v 'error trace for' | head -3 | sed "s/^/$name: /"
+  grep -v '^[[:space:]]*$' "$out/run.log" | grep -A1 'error trace for the error' \
+    | grep -v -e 'error trace for' -e '^--' | head -3 | sed "s/^[[:space:]]*/$name: /"
   fail "errors found, see $out/run.log"
 fi
 
