@@ -108,7 +108,7 @@ endef
 # Levels: their folders, views, black boxes and stages
 TILE_BUILD := $(FLOW_BUILD)/dpp_tile$(SIZE_SUFFIX)
 TOP_BUILD  := $(FLOW_BUILD)/dpp_top$(SIZE_SUFFIX)
-TILE_VIEWS := $(TILE_BUILD)/dpp_tile.lef $(TILE_BUILD)/dpp_tile.slow.lib
+TILE_VIEWS := $(TILE_BUILD)/views/dpp_tile.lef $(TILE_BUILD)/views/dpp_tile.slow.lib
 
 LEVEL_LIBS_dpp_tile     := $(STD_LIB_SLOW)
 LEVEL_LEFS_dpp_tile     := $(TECH_LEF) $(STD_LEF)
@@ -203,5 +203,6 @@ picture-top: $(TOP_BUILD)/detail.odb
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEVEL_LEFS_dpp_top) $(filter %.lef,$(TILE_VIEWS))" DEF=$(TOP_BUILD)/detail.def \
 	    RESOLUTION=4.0 PICTURE=$(TOP_BUILD)/dpp_top.png $(VIEWER) $(VIEWER_FLAGS) scripts/picture.tcl
 
+# The top's synthesized netlist against the placed tile's views, which CI builds
 early-top: $(TOP_BUILD)/synth/netlist.v $(CORNERS:%=$(TILE_BUILD)/dpp_tile.%.lib)
-	signoff run signoff/dpp_top.toml --early $(TOP_BUILD)/synth/netlist.v
+	signoff run signoff/dpp_top.toml --early $(TOP_BUILD)/synth/netlist.v -D tile_views=$(TILE_BUILD)

@@ -5,7 +5,8 @@ design = "designs/dpp_tile.json"
 
 [files]
 synth = "build/flow/dpp_tile/synth/netlist.v"
-def = "build/flow/dpp_tile/detail.def"
+def = "build/flow/dpp_tile/final.def"
+gds = "build/flow/dpp_tile/dpp_tile.gds"
 
 [[mode]]
 name = "func"

@@ -3,6 +3,10 @@
 include = "signoff/dpp_top.limits.toml"
 design = "designs/dpp_top.json"
 
+# The tile's views: the routed tile's hand-off views; an early run of the top may name the placed tile's
+[vars]
+tile_views = "build/flow/dpp_tile/views"
+
 [files]
 synth = "build/flow/dpp_top/synth/netlist.v"
 def = "build/flow/dpp_top/detail.def"
@@ -31,8 +35,9 @@ reason = "scan flops are swapped in after the floorplan and stitched by location
 # The hardened tile, four copies; its views come from its own flow
 [[macro]]
 name = "dpp_tile"
-lef = "build/flow/dpp_tile/dpp_tile.lef"
-lib = { slow = "build/flow/dpp_tile/dpp_tile.slow.lib", typical = "build/flow/dpp_tile/dpp_tile.typ.lib", fast = "build/flow/dpp_tile/dpp_tile.fast.lib" }
+lef = "$tile_views/dpp_tile.lef"
+gds = "$tile_views/dpp_tile.gds"
+lib = { slow = "$tile_views/dpp_tile.slow.lib", typical = "$tile_views/dpp_tile.typ.lib", fast = "$tile_views/dpp_tile.fast.lib" }
 
 # Word-aligned APB: the two low address bits are ignored, and a transfer starts at its setup phase and
 # completes when the clk_adc side answers, so PENABLE only checks the master in the slave's assertion
