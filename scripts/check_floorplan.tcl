@@ -324,10 +324,14 @@ if {$level eq "dpp_top"} {
     if {$notch eq ""} {
         fail "no placement blockage closes the north-east notch"
     } else {
+        # The die's own notch starts one core margin inside the blockage, which also keeps cells off that margin
+        set die [$block getDieArea]
+        set notch_die_x [expr {[$notch xMin] + [$core xMin] - [$die xMin]}]
+        set notch_die_y [expr {[$notch yMin] + [$core yMin] - [$die yMin]}]
         set closed {}
         foreach obstruction [$block getObstructions] {
             set box [$obstruction getBBox]
-            if {[$box xMin] <= [$notch xMin] && [$box yMin] <= [$notch yMin] && [$box xMax] >= [$notch xMax]} {
+            if {[$box xMin] <= $notch_die_x && [$box yMin] <= $notch_die_y && [$box xMax] >= [$die xMax] && [$box yMax] >= [$die yMax]} {
                 lappend closed [[$box getTechLayer] getName]
             }
         }

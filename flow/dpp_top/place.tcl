@@ -53,7 +53,7 @@ foreach inst [$block getInsts] {
     foreach group $groups {
         set name "[$inst getName]_$ties"
         set tie [odb::dbInst_create $block $master $name]
-        set tie_net [odb::dbNet_create $block $name]
+        set tie_net [odb::dbNet_create $block "${name}_level"]
         [$tie findITerm [[$output getMTerm] getName]] connect $tie_net
         set sum_x 0
         set sum_y 0
