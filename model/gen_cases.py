@@ -33,6 +33,7 @@ F_CAL_VALID = 221
 F_APPLY = 222
 F_FRAME = 223
 F_RESET_N = 224
+F_STOP = 225
 F_REPEAT = 240
 
 KIND_PEAK = 1
@@ -147,6 +148,7 @@ class TileCase:
         self.applies = {}
         self.writes = {}
         self.resets = [(0, 4)]
+        self.stops = set()
         self.rows = {0: tile_row}
 
     def pixel(self, row, column):
@@ -182,6 +184,10 @@ class TileCase:
     def reset(self, start, length):
         self.resets.append((start, length))
 
+    def stopped_reset(self, cycle):
+        """Stop the clock before cycle, pulse the reset and restart; the sample of cycle is sample 0."""
+        self.stops.add(cycle)
+
     def segments(self):
         """Return (start, end) of every stretch between resets."""
         in_reset = [False] * self.length
@@ -195,7 +201,8 @@ class TileCase:
                 cycle += 1
                 continue
             start = cycle
-            while cycle < self.length and not in_reset[cycle]:
+            cycle += 1
+            while cycle < self.length and not in_reset[cycle] and cycle not in self.stops:
                 cycle += 1
             found.append((start, cycle))
         return found, in_reset
@@ -274,6 +281,8 @@ class TileCase:
                 line |= 1 << F_CAL_VALID | self.rng.choice((2, 5)) << F_CAL_WORD
             else:
                 line |= 1 << F_RESET_N
+                if cycle in self.stops:
+                    line |= 1 << F_STOP
                 row = self.row_at(cycle)
                 for column in range(P):
                     sample = dm.offset_to_signed(to_raw(self.wave.x[cycle][self.pixel(row, column)]))
@@ -426,27 +435,39 @@ def tile_saturation(P):
     thresholds = (1000, 5000, 10000, 20000, 30000, 40000, 60000, 65535)
     slow = dm.Calibration(b=0, k1=15, k2=15, enable=True, trigger=100, thresholds=thresholds)
     first = [slow] * case.pixel_count
+    own = [case.pixel(row, column) for column in range(P)]
+    for column, pixel in enumerate(own):
+        first[pixel] = dm.Calibration(b=0, k1=15, k2=15 - column, enable=True, trigger=100, thresholds=thresholds)
     applied = set_up_tile(case, first)
     wave = case.wave
-    own = [case.pixel(row, column) for column in range(P)]
+    rng = case.rng
 
-    # both rails of y, and ramps that clip the amplitude and the summed energy
-    wave.level(applied + 20, 1160, own[0], 2047)
-    wave.level(900, 2000, own[1], -2048)
-    for pixel in (own[2], case.pixel(0, 1), case.pixel(0, 2), case.pixel(2, 2), case.pixel(2, P - 1)):
-        wave.level(1500, 1520, pixel, 2047)
-    wave.level(1500, 1520, own[P - 1], 2047)
+    # ramps that clip the amplitude and the summed energy, with equal neighbours
+    for pixel in (own[1], case.pixel(0, 0), case.pixel(0, 2), case.pixel(2, 0)):
+        wave.level(100, 120, pixel, 2047)
 
-    # k = 0 turns a saturated y over; b = 1023 with full-scale steps gives the extreme u
+    # a counted maximum whose neighbour one row off peaks one sample later above 32767
+    for start, column, other_row, other_column in ((300, P - 1, 2, P - 1), (420, P - 2, 2, P - 2), (540, 0, 0, 1)):
+        wave.level(start, start + 30, case.pixel(row, column), 2047)
+        wave.level(start + 14, start + 31, case.pixel(other_row, other_column), 2047)
+
+    # every pixel held at the lower rail under the slowest decays, by steps of many sizes
+    for pixel in own:
+        wave.level(700, 1300, pixel, -2048)
+        for sample in range(1300, 1900):
+            wave.spike(sample, pixel, rng.randint(-2048, -700))
+
+    # k = 0 turns y over at each sample, and b = 1023 with full-scale steps gives u of about 4093, so y
+    # crosses both rails from either side
     second = list(first)
-    second[own[0]] = dm.Calibration(b=0, k1=0, k2=0, enable=True, trigger=100, thresholds=thresholds)
-    second[own[1]] = second[own[0]]
-    second[own[2]] = dm.Calibration(b=0, k1=0, k2=15, enable=True, trigger=100, thresholds=thresholds)
-    second[own[P - 1]] = dm.Calibration(b=1023, k1=2, k2=2, enable=True, trigger=100, thresholds=thresholds)
+    for pixel in own:
+        second[pixel] = dm.Calibration(b=1023, k1=0, k2=0, enable=True, trigger=100, thresholds=thresholds)
     case.write_calibration(1800, second[row * P:(row + 1) * P])
     case.apply(2000, second, with_frame=True)
-    for sample in range(2050, 2150):
-        wave.spike(sample, own[P - 1], 2047 if sample % 2 == 0 else -2048)
+    for sample in range(2000, 2100):
+        for pixel in own:
+            height = 2047 if sample < 2030 else rng.randint(1000, 2047)
+            wave.spike(sample, pixel, height if sample % 2 == 0 else -height - 1)
 
     settle = dm.Calibration(b=0, k1=1, k2=1, enable=True, trigger=100, thresholds=thresholds)
     third = [settle] * case.pixel_count
@@ -616,7 +637,7 @@ def tile_deadtime(P):
 
 
 def tile_reset(P):
-    case = TileCase("reset", P, 2600, tile_row=1, seed=808)
+    case = TileCase("reset", P, 3300, tile_row=1, seed=808)
     rng = case.rng
     row = 1
     first = [random_calibration(rng, k1=rng.randint(1, 5), k2=rng.randint(2, 8)) for _ in range(case.pixel_count)]
@@ -631,8 +652,11 @@ def tile_reset(P):
     for pixel in range(case.pixel_count):
         case.wave.x[1003][pixel] = 1500 - 100 * pixel
 
+    # a token with no staging write since reset leaves every pixel disabled
+    case.apply(1004, second, with_frame=False)
+
     # thresholds stay as reset left them, so every local maximum lands in bin 7
-    applied = case.write_calibration(1004, second[row * P:(row + 1) * P], words=(0, 1))
+    applied = case.write_calibration(1004 + APPLY_QUIET + 1, second[row * P:(row + 1) * P], words=(0, 1))
     case.apply(applied, second, with_frame=False)
     sample = applied + 20
     while sample < 1640:
@@ -647,8 +671,17 @@ def tile_reset(P):
     case.reset(1602, 12)
     random_pulses(case, third, 1614, 1800)
     applied = set_up_tile(case, third, at=1800)
-    random_pulses(case, third, applied + 4, case.length - TAIL - 200)
+    random_pulses(case, third, applied + 4, 2380)
     case.frames |= {1601, 1614, 1650, 2100}
+
+    # resets while the clock stands, with a peak of the own row in each of the last samples before them
+    for stop, first_offset in ((2400, 9), (2800, 8)):
+        for column in range(P):
+            case.wave.spike(stop - first_offset + 2 * column, case.pixel(row, column), 1800)
+        case.stopped_reset(stop)
+        case.frames.add(stop - 5)
+        applied = set_up_tile(case, third, at=stop + 1)
+        random_pulses(case, third, applied + 4, stop + 370)
     return case
 
 

@@ -13,6 +13,7 @@ module dpp_tile_tb;
   localparam int MAX_CYCLES = 32768;
   localparam int MAX_REPORTS = 20;
   localparam int CASE_MAGIC = 32'h7117_0001;
+  localparam real RESET_MINIMUM_NS = 80.0;
 
   // Stimulus line fields, four lanes wide whatever P is
   localparam int F_SMP = 0;
@@ -27,6 +28,7 @@ module dpp_tile_tb;
   localparam int F_APPLY = 222;
   localparam int F_FRAME = 223;
   localparam int F_RESET_N = 224;
+  localparam int F_STOP = 225;
   localparam int F_REPEAT = 240;
 
   // Expected entry kinds
@@ -111,11 +113,17 @@ module dpp_tile_tb;
   int frames_seen;
   int current_cycle;
 
-  // Clock
+  // Clock, which a stopped reset holds low
+  bit clock_held = 1'b0;
+
   initial begin
     period_ns = 7.142;
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk_adc = ~clk_adc;
+    forever begin
+      #(period_ns / 2.0);
+      if (!clock_held)
+        clk_adc = ~clk_adc;
+    end
   end
 
   // Watchdog, set once the case length is known
@@ -265,6 +273,21 @@ module dpp_tile_tb;
       frames_seen++;
   endtask
 
+  // Pulse the reset while the clock stands, then drive the line whose sample is the first after it
+  task automatic stopped_reset(logic [255:0] line);
+    clock_held = 1'b1;
+    #(period_ns / 4.0);
+    rst_adc_n = 1'b0;
+    #1.0;
+    if (xw_valid !== '0 || xe_valid !== '0 || cnt_valid !== '0 || cnt_frame !== 1'b0)
+      report_error("outputs not cleared by rst_adc_n with the clock stopped");
+    #(RESET_MINIMUM_NS);
+    rst_adc_n = 1'b1;
+    drive_line(line);
+    #(period_ns / 4.0);
+    clock_held = 1'b0;
+  endtask
+
   // Drive one stimulus line
   task automatic drive_line(logic [255:0] line);
     rst_adc_n = line[F_RESET_N];
@@ -316,7 +339,10 @@ module dpp_tile_tb;
       if (cycle < total_cycles) begin
         if (repeats == 0)
           repeats = stim_lines[line][F_REPEAT +: 16];
-        drive_line(stim_lines[line]);
+        if (stim_lines[line][F_STOP])
+          stopped_reset(stim_lines[line]);
+        else
+          drive_line(stim_lines[line]);
         repeats--;
         if (repeats == 0)
           line++;
