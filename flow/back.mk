@@ -1,0 +1,132 @@
+# Clock tree, routing, GDS and hand-off views
+
+.PHONY: route-tile gds-tile views-tile-final picture-route-tile route-top gds-top picture-route-top
+
+# Layout runs behind placement use eight threads, pinned so that they repeat
+BACK_THREADS := 8
+BACK_FLAGS   := $(filter-out -threads $(THREADS),$(PNR_FLAGS)) -threads $(BACK_THREADS)
+BACK_STAGES  := cts repair groute route finish
+MODES        := func shift
+
+# Kit views at the fast and typical corners, extraction rules and GDS
+SRAM_LIBS_FAST := $(SRAMS:%=$(KIT)/sg13g2_sram/lib/%_fast_1p32V_m55C.lib)
+SRAM_LIBS_TYP  := $(SRAMS:%=$(KIT)/sg13g2_sram/lib/%_typ_1p20V_25C.lib)
+RCX_RULES      := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+LAYER_MAP      := $(PLATFORM)/sg13g2.map
+STD_GDS        := $(PLATFORM)/gds/sg13g2_stdcell.gds
+SRAM_GDS       := $(SRAMS:%=$(KIT)/sg13g2_sram/gds/%.gds)
+
+# Routed tile's hand-off views, which the top uses
+TILE_FINAL := $(TILE_BUILD)/views
+
+# Libraries of each level at the slow and fast corners, and the GDS of its cells
+BACK_LIBS_dpp_tile_slow := $(STD_LIB_SLOW)
+BACK_LIBS_dpp_tile_fast := $(LIB_fast)
+BACK_GDS_dpp_tile       := $(STD_GDS)
+BACK_LIBS_dpp_top_slow  := $(STD_LIB_SLOW) $(SRAM_LIBS_SLOW) $(TILE_FINAL)/dpp_tile.slow.lib
+BACK_LIBS_dpp_top_fast  := $(LIB_fast) $(SRAM_LIBS_FAST) $(TILE_FINAL)/dpp_tile.fast.lib
+BACK_GDS_dpp_top        := $(STD_GDS) $(SRAM_GDS) $(TILE_FINAL)/dpp_tile.gds
+
+# Run one stage behind placement, with the slow and fast corners loaded: $(1) level, $(2) folder, $(3) stage,
+# $(4) checkpoint it starts from
+define back_stage
+$(2)/$(3).stamp: flow-always | $(4) $(BACK_LIBS_$(1)_slow) $(BACK_LIBS_$(1)_fast)
+	$$(call content_stamp,$(4) $(BACK_LIBS_$(1)_slow) $(BACK_LIBS_$(1)_fast) flow/scripts/open.tcl flow/scripts/corners.tcl flow/kit.tcl flow/scripts/$(3).tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/cts.tcl flow/$(1)/route.tcl) constraints/$(1).sdc $(PNR_HOOK),$(PNR_VERSION) $(BACK_THREADS))
+
+$(2)/$(3).odb: $(2)/$(3).stamp
+	@mkdir -p $(2)/logs $(2)/reports
+	@rm -f $(2)/$(3).odb
+	@echo "flow: $(1) $(3)"
+	@set -o pipefail; LEVEL=$(1) STAGE=$(3) RESULTS=$(2) IN_DB=$(4) OUT_DB=$(2)/$(3).odb LIBS= \
+	    LIBS_slow="$(BACK_LIBS_$(1)_slow)" LIBS_fast="$(BACK_LIBS_$(1)_fast)" FLOW_SDC=constraints/$(1).sdc \
+	    RCX_RULES=$(RCX_RULES) $(PNR) $(BACK_FLAGS) flow/scripts/$(3).tcl 2>&1 | tee $(2)/logs/$(3).log | \
+	    { grep --line-buffered '^flow:' || true; }
+	@test -s $(2)/$(3).odb
+	@if grep -E "$(PNR_SDC_MISSES)" $(2)/logs/$(3).log; then rm $(2)/$(3).odb; exit 1; fi
+endef
+
+# Chain the stages behind placement, each starting from the checkpoint of the one before
+back_chain = $(if $(4),$(eval $(call back_stage,$(1),$(2),$(firstword $(4)),$(3)))$(call back_chain,$(1),$(2),$(2)/$(firstword $(4)).odb,$(wordlist 2,99,$(4))))
+
+# Routed timing in each mode, GDS and hand-off views of a level: $(1) level, $(2) folder
+define back_rules
+$(call back_chain,$(1),$(2),$(2)/detail.odb,$(BACK_STAGES))
+
+$(2)/final.stamp: flow-always | $(2)/finish.odb
+	$$(call content_stamp,$(2)/finish.odb $(BACK_LIBS_$(1)_slow) $(BACK_LIBS_$(1)_fast) flow/scripts/open.tcl flow/scripts/corners.tcl flow/scripts/final.tcl flow/$(1)/report.tcl $(wildcard constraints/$(1)*.sdc),$(PNR_VERSION))
+
+$(2)/reports/final/summary.txt: $(2)/final.stamp
+	@for mode in $(MODES); do \
+	    echo "flow: $(1) routed timing, $$$$mode mode"; \
+	    set -o pipefail; MODE=$$$$mode LEVEL=$(1) RESULTS=$(2) IN_DB=$(2)/finish.odb LIBS= \
+	    LIBS_slow="$(BACK_LIBS_$(1)_slow)" LIBS_fast="$(BACK_LIBS_$(1)_fast)" \
+	    FLOW_SDC=constraints/$(1).$$$$mode.sdc $(PNR) $(BACK_FLAGS) flow/scripts/final.tcl 2>&1 | \
+	    tee $(2)/logs/final_$$$$mode.log | { grep --line-buffered '^flow:' || true; } || exit 1; \
+	    ! grep -E "$(PNR_SDC_MISSES)" $(2)/logs/final_$$$$mode.log || exit 1; \
+	done
+	cat $(MODES:%=$(2)/reports/final/%/summary.txt) > $$@
+
+$(2)/$(1).gds: $(2)/finish.odb $(BACK_GDS_$(1)) scripts/merge_gds.py
+	@echo "flow: $(1) GDS"
+	@rm -f $$@
+	@set -o pipefail; $(PYTHON) scripts/merge_gds.py --def $(2)/final.def --map $(LAYER_MAP) \
+	    --lef $(LEVEL_LEFS_$(1)) $(filter %.lef,$(LEVEL_VIEWS_$(1))) --gds $(BACK_GDS_$(1)) --out $$@ 2>&1 | \
+	    tee $(2)/logs/gds.log
+	@test -s $$@
+endef
+
+$(eval $(call back_rules,dpp_tile,$(TILE_BUILD)))
+$(eval $(call back_rules,dpp_top,$(TOP_BUILD)))
+
+# Tile
+route-tile: $(TILE_BUILD)/reports/final/summary.txt
+
+gds-tile: $(TILE_BUILD)/dpp_tile.gds
+
+# Hand-off views of the routed tile: abstract and Liberty for every corner, each corner in a session of its own
+# and from constraints without the input drivers, since a session with several corners gives every view the
+# slow delays; then the GDS, netlist and parasitics beside them
+TILE_SPEF_slow := $(TILE_BUILD)/final.slow.spef
+TILE_SPEF_typ  := $(TILE_BUILD)/final.spef
+TILE_SPEF_fast := $(TILE_BUILD)/final.fast.spef
+
+$(TILE_FINAL)/views.stamp: flow-always | $(TILE_BUILD)/finish.odb
+	$(call content_stamp,$(TILE_BUILD)/finish.odb $(TILE_BUILD)/final.spef flow/scripts/open.tcl flow/scripts/handoff.tcl constraints/dpp_tile.sdc constraints/dpp_tile.view.sdc,$(PNR_VERSION) $(LIB_slow) $(LIB_typ) $(LIB_fast))
+
+$(TILE_FINAL)/dpp_tile.%.lib: $(TILE_FINAL)/views.stamp
+	@echo "flow: dpp_tile routed views, $* corner"
+	@mkdir -p $(TILE_BUILD)/logs
+	@set -o pipefail; LEVEL=dpp_tile RESULTS=$(TILE_BUILD) IN_DB=$(TILE_BUILD)/finish.odb CORNER=$* \
+	    LIBS="$(LIB_$*)" SPEF=$(TILE_SPEF_$*) VIEWS=$(TILE_FINAL) FLOW_SDC=constraints/dpp_tile.view.sdc \
+	    $(PNR) $(BACK_FLAGS) flow/scripts/handoff.tcl 2>&1 | tee $(TILE_BUILD)/logs/handoff_$*.log | \
+	    { grep --line-buffered '^flow:' || true; }
+	@test -s $@
+
+$(TILE_FINAL)/dpp_tile.lef: $(TILE_FINAL)/dpp_tile.slow.lib
+	@test -s $@
+
+$(TILE_FINAL)/dpp_tile.gds: $(TILE_BUILD)/dpp_tile.gds
+	cp $< $@
+
+$(TILE_FINAL)/dpp_tile.v: $(TILE_BUILD)/finish.odb
+	cp $(TILE_BUILD)/final.v $@
+
+$(TILE_FINAL)/dpp_tile.%.spef: $(TILE_BUILD)/finish.odb
+	cp $(TILE_SPEF_$*) $@
+
+views-tile-final: $(CORNERS:%=$(TILE_FINAL)/dpp_tile.%.lib) $(TILE_FINAL)/dpp_tile.lef $(TILE_FINAL)/dpp_tile.gds \
+    $(TILE_FINAL)/dpp_tile.v $(CORNERS:%=$(TILE_FINAL)/dpp_tile.%.spef)
+
+picture-route-tile: $(TILE_BUILD)/finish.odb
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEVEL_LEFS_dpp_tile)" DEF=$(TILE_BUILD)/final.def RESOLUTION=1.0 \
+	    PICTURE=$(TILE_BUILD)/dpp_tile_routed.png $(VIEWER) $(VIEWER_FLAGS) scripts/picture.tcl
+
+# Top
+route-top: $(TOP_BUILD)/reports/final/summary.txt
+
+gds-top: $(TOP_BUILD)/dpp_top.gds
+
+picture-route-top: $(TOP_BUILD)/finish.odb
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEVEL_LEFS_dpp_top) $(filter %.lef,$(LEVEL_VIEWS_dpp_top))" \
+	    DEF=$(TOP_BUILD)/final.def RESOLUTION=4.0 PICTURE=$(TOP_BUILD)/dpp_top_routed.png $(VIEWER) $(VIEWER_FLAGS) \
+	    scripts/picture.tcl

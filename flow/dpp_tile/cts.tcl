@@ -1,0 +1,6 @@
+# Tile clock tree settings
+
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8
+set cts_max_skew 0.10
+set cts_ndr half

@@ -1,0 +1,68 @@
+# Routed timing and limits of one mode
+
+set ::clock_tree_built 1
+source flow/scripts/corners.tcl
+set block [ord::get_db_block]
+set mode $env(MODE)
+set reports $results/reports/final/$mode
+file mkdir $reports
+foreach corner {slow fast} {
+    read_spef -corner $corner $results/final.$corner.spef
+}
+
+# Setup at the slow corner, hold at both
+report_checks -path_delay max -scene slow -group_path_count 20 -format full_clock_expanded \
+    -fields {slew cap fanout} -digits 3 > $reports/setup.rpt
+foreach corner {slow fast} {
+    report_checks -path_delay min -scene $corner -group_path_count 20 -format full_clock_expanded \
+        -fields {slew cap fanout} -digits 3 > $reports/hold_$corner.rpt
+}
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/limits.rpt
+report_clock_skew -setup -digits 3 > $reports/skew.rpt
+report_clock_skew -hold -digits 3 >> $reports/skew.rpt
+set wns [worst_slack -max -scene slow]
+set tns [total_negative_slack -max -scene slow]
+set hold_slow [worst_slack -min -scene slow]
+set hold_fast [worst_slack -min -scene fast]
+
+# Loop paths that the level names
+source flow/$level/report.tcl
+set loop_slacks {}
+foreach {name registers} $loops {
+    set pins [get_pins -of_objects $registers -filter "direction == input && name == D"]
+    set paths [find_timing_paths -from $registers -to $pins -path_delay max -scene slow -group_path_count 1]
+    if {![llength $paths]} {
+        error "final: no loop path for $name"
+    }
+    lappend loop_slacks $name [get_property [lindex $paths 0] slack]
+}
+
+# Count the limit violations from the report
+set report [open $reports/limits.rpt]
+set limit_violations [regexp -all -line {\(VIOLATED\)} [read $report]]
+close $report
+
+# Count cells and area without fill, and the routed wire
+set cells 0
+set area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isFiller] || [$master isBlock]} {
+        continue
+    }
+    incr cells
+    set area [expr {$area + [ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+}
+
+set summary [open $reports/summary.txt w]
+puts $summary [format "stage routed\nmode %s\nwns_ns %.3f\ntns_ns %.3f\nhold_slow_ns %.3f\nhold_fast_ns %.3f\nlimit_violations %d\ncells %d\ncell_area_um2 %.0f" \
+    $mode $wns $tns $hold_slow $hold_fast $limit_violations $cells $area]
+foreach {name slack} $loop_slacks {
+    puts $summary [format "loop_slack_ns %s %.3f" [string map {" " _} $name] $slack]
+}
+close $summary
+puts [format "flow: routed %s, setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns slow, %.3f ns fast, %d limit violations" \
+    $mode $wns $tns $hold_slow $hold_fast $limit_violations]
+foreach {name slack} $loop_slacks {
+    puts [format "flow: %s loop slack %.3f ns" $name $slack]
+}

@@ -1,0 +1,24 @@
+# Timing repair behind the clock tree
+
+# Time the ports against the tree, so that their budgets follow it
+set ::clock_tree_built 1
+source flow/scripts/corners.tcl
+source flow/$level/route.tcl
+set block [ord::get_db_block]
+estimate_parasitics -placement
+
+# Mend limits, then setup, then hold at both corners with a margin for the wires to come
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+# Report where the repair left setup and hold
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    puts [format "flow: after repair at %s, setup WNS %.3f ns, hold WNS %.3f ns" $corner \
+        [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+}
+
+write_db $env(OUT_DB)
