@@ -1,0 +1,144 @@
+# Checks around the layout
+
+include tools/gatesim.mk
+
+.PHONY: scan-sim-tile scan-sim-top xcheck-top flat-timing measure
+
+CHECKS := $(BUILD)/checks
+
+# Check the routed layout once the top is routed, the placed one before; CHECK_LAYOUT=placed forces it
+CHECK_LAYOUT ?= $(if $(wildcard $(TOP_BUILD)/finish.odb),routed,placed)
+ifeq ($(CHECK_LAYOUT),routed)
+CHECK_DB      := finish.odb
+CHECK_NETLIST := final.v
+CHECK_DEF     := final.def
+else
+CHECK_DB      := detail.odb
+CHECK_NETLIST := detail.v
+CHECK_DEF     := detail.def
+endif
+TILE_NETLIST := $(TILE_BUILD)/$(CHECK_NETLIST)
+TOP_NETLIST  := $(TOP_BUILD)/$(CHECK_NETLIST)
+
+# Simulation models of the kit's cells and memories
+CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
+SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_256x32_c2_bm_bist.v \
+               $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+# Shift a pattern through every chain of a level, then see a copy with one chain cut fail:
+# $(1) level, $(2) its netlists, own first, $(3) extra models, $(4) chain to cut
+define scan_sim
+	@mkdir -p $(CHECKS)/$(1)
+	@echo "scan: $(1), $(CHECK_LAYOUT) netlist"
+	$(PYTHON) scripts/scan_chains.py $(2) --top $(1) --table $(CHECKS)/$(1)/chains.hex --cut $(4) \
+	    --out $(CHECKS)/$(1)/cut.v
+	@set -o pipefail; $(call gatesim,$(CELL_MODELS) $(3) $(2) tb/scan/scan_shifter.sv tb/scan/$(1)_scan_tb.sv,$(1)_scan_tb,+chains=$(CHECKS)/$(1)/chains.hex) \
+	    2>&1 | tee $(CHECKS)/$(1)/scan.log | grep --line-buffered '^scan:\|^SCAN'
+	@grep -q '^SCAN PASS' $(CHECKS)/$(1)/scan.log
+	@echo "scan: $(1) copy with chain $(4) cut, which must fail"
+	@if $(call gatesim,$(CELL_MODELS) $(3) $(CHECKS)/$(1)/cut.v $(wordlist 2,9,$(2)) tb/scan/scan_shifter.sv tb/scan/$(1)_scan_tb.sv,$(1)_scan_tb,+chains=$(CHECKS)/$(1)/chains.hex) \
+	    > $(CHECKS)/$(1)/cut.log 2>&1; then echo "scan: the cut chain passed"; exit 1; fi
+	@grep -E '^scan: chain +$(4),.*FAIL' $(CHECKS)/$(1)/cut.log
+	@! grep -E '^scan: chain +[0-9]+,.*FAIL' $(CHECKS)/$(1)/cut.log | grep -vE '^scan: chain +$(4),'
+endef
+
+scan-sim-tile: $(TILE_BUILD)/$(CHECK_DB)
+	$(call scan_sim,dpp_tile,$(TILE_NETLIST),,1)
+
+scan-sim-top: $(TOP_BUILD)/$(CHECK_DB) $(TILE_BUILD)/$(CHECK_DB)
+	$(call scan_sim,dpp_top,$(TOP_NETLIST) $(TILE_NETLIST),$(SRAM_MODELS),17)
+
+# Both resets from X with the clocks stopped and then running: no control output of the top may be unknown.
+# A copy whose readout valid register never resets must fail.
+XCHECK_FILES = $(CELL_MODELS) $(SRAM_MODELS) $(1) $(TILE_NETLIST) tb/scan/dpp_top_reset_x_tb.sv
+
+xcheck-top: $(TOP_BUILD)/$(CHECK_DB) $(TILE_BUILD)/$(CHECK_DB)
+	@mkdir -p $(CHECKS)/xcheck
+	@echo "xcheck: dpp_top, $(CHECK_LAYOUT) netlist"
+	@set -o pipefail; $(call gatesim,$(call XCHECK_FILES,$(TOP_NETLIST)),dpp_top_reset_x_tb,) 2>&1 | \
+	    tee $(CHECKS)/xcheck/xcheck.log | grep --line-buffered '^xcheck:\|^XCHECK'
+	@grep -q '^XCHECK PASS' $(CHECKS)/xcheck/xcheck.log
+	$(PYTHON) scripts/tie_reset.py $(TOP_NETLIST) --top dpp_top --port rdo_valid --out $(CHECKS)/xcheck/tied.v
+	@echo "xcheck: copy with the readout valid register's reset tied off, which must fail"
+	@if $(call gatesim,$(call XCHECK_FILES,$(CHECKS)/xcheck/tied.v),dpp_top_reset_x_tb,) \
+	    > $(CHECKS)/xcheck/tied.log 2>&1; then echo "xcheck: the copy passed"; exit 1; fi
+	@grep '^xcheck: reset without a clock.*rdo_valid x' $(CHECKS)/xcheck/tied.log
+
+# Flat timing of the top with the four tiles' netlists and parasitics, in both modes. Before routing, the
+# parasitics are the router's estimates from each level's placement and the clocks are ideal.
+FLAT := $(CHECKS)/flat
+FLAT_LIBS_slow := $(STD_LIB_SLOW) $(SRAM_LIBS_SLOW)
+FLAT_LIBS_fast := $(LIB_fast) $(SRAMS:%=$(KIT)/sg13g2_sram/lib/%_fast_1p32V_m55C.lib)
+ifeq ($(CHECK_LAYOUT),routed)
+FLAT_PARASITICS := extracted
+FLAT_CLOCK_TREE := 1
+FLAT_SPEF = $(1)/final.$(2).spef
+else
+FLAT_PARASITICS := estimated
+FLAT_CLOCK_TREE := 0
+FLAT_SPEF = $(FLAT)/$(notdir $(1)).spef
+endif
+
+# Estimate one placed level's wires: $(1) level, $(2) folder
+define estimate_spef
+	@set -o pipefail; LEVEL=$(1) RESULTS=$(FLAT) IN_DB=$(2)/detail.odb LIBS="$(LEVEL_LIBS_$(1))" \
+	    FLOW_SDC=constraints/$(1).sdc SPEF=$(FLAT)/$(notdir $(2)).spef $(STA) $(STA_FLAGS) scripts/estimate_spef.tcl \
+	    2>&1 | tee $(FLAT)/estimate_$(1).log | { grep --line-buffered '^flat:' || true; }
+endef
+
+# Run flat timing in one mode: $(1) mode, $(2) report folder, $(3) tile SPEF at slow, $(4) at fast
+define flat_run
+	MODE=$(1) OUT=$(2) PARASITICS=$(FLAT_PARASITICS) CLOCK_TREE=$(FLAT_CLOCK_TREE) \
+	    TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(TILE_NETLIST) \
+	    LIBS_slow="$(FLAT_LIBS_slow)" LIBS_fast="$(FLAT_LIBS_fast)" \
+	    SPEF_TOP_slow=$(call FLAT_SPEF,$(TOP_BUILD),slow) SPEF_TOP_fast=$(call FLAT_SPEF,$(TOP_BUILD),fast) \
+	    SPEF_TILE_slow=$(3) SPEF_TILE_fast=$(4) $(STA) $(STA_FLAGS) scripts/flat_timing.tcl
+endef
+
+flat-timing: $(TOP_BUILD)/$(CHECK_DB) $(TILE_BUILD)/$(CHECK_DB)
+	@mkdir -p $(FLAT)
+	@rm -rf $(FLAT)/func $(FLAT)/shift $(FLAT)/short_spef
+ifneq ($(CHECK_LAYOUT),routed)
+	$(call estimate_spef,dpp_tile,$(TILE_BUILD))
+	$(call estimate_spef,dpp_top,$(TOP_BUILD))
+endif
+	awk '/^\*D_NET/ { nets++ } nets <= 5000' $(call FLAT_SPEF,$(TILE_BUILD),slow) > $(FLAT)/short.spef
+	@echo "flat: tile parasitics cut short after 5000 nets, which must fail"
+	@if $(call flat_run,func,$(FLAT)/short_spef,$(FLAT)/short.spef,$(FLAT)/short.spef) \
+	    > $(FLAT)/short_spef.log 2>&1; then echo "flat: the short parasitics passed"; exit 1; fi
+	@grep 'parasitics of u_tile0 do not match' $(FLAT)/short_spef.log
+	@status=0; for mode in func shift; do \
+	    echo "flat: $$mode mode, $(CHECK_LAYOUT) netlists, $(FLAT_PARASITICS) parasitics"; \
+	    set -o pipefail; $(call flat_run,$$mode,$(FLAT)/$$mode,$(call FLAT_SPEF,$(TILE_BUILD),slow),$(call FLAT_SPEF,$(TILE_BUILD),fast)) \
+	        2>&1 | tee $(FLAT)/$$mode.log | { grep --line-buffered -v '^read \|^wrote \|^generated-by' || true; } || status=1; \
+	done; exit $$status
+
+# Utilization of both levels by the placed report, channel widths, and skew and insertion delay at the port
+# registers from flat timing; then a copy of the top with a tile moved 20 um east must fail
+MEASURE := $(CHECKS)/measure
+
+define level_report
+	@mkdir -p $(MEASURE)/$(1)
+	@set -o pipefail; MODE=func LEVEL=$(1) RESULTS=$(MEASURE)/$(1) IN_DB=$(2)/$(CHECK_DB) LIBS="$(LEVEL_LIBS_$(1))" \
+	    FLOW_SDC=constraints/$(1).func.sdc $(STA) $(STA_FLAGS) flow/scripts/report.tcl 2>&1 | \
+	    tee $(MEASURE)/$(1)/report.log | { grep --line-buffered '^flow:' || true; }
+endef
+
+MEASURE_ARGS = --summary dpp_tile $(MEASURE)/dpp_tile/reports/func/summary.txt \
+    --summary dpp_top $(MEASURE)/dpp_top/reports/func/summary.txt --tile-def $(TILE_BUILD)/$(CHECK_DEF) \
+    --arrivals $(FLAT)/func/port_registers.txt --after $(TOP_NETLIST) $(TILE_NETLIST)
+
+measure: $(TOP_BUILD)/$(CHECK_DB) $(TILE_BUILD)/$(CHECK_DB)
+	@echo "measure: $(CHECK_LAYOUT) layout"
+	@rm -rf $(MEASURE)
+	$(call level_report,dpp_tile,$(TILE_BUILD))
+	$(call level_report,dpp_top,$(TOP_BUILD))
+	awk '$$2 == "u_tile2" && $$3 == "dpp_tile" { $$7 += 20000 } { print }' $(TOP_BUILD)/$(CHECK_DEF) \
+	    > $(MEASURE)/moved_tile.def
+	@echo "measure: copy with u_tile2 moved 20 um east, which must fail"
+	@if $(PYTHON) scripts/measure.py $(MEASURE_ARGS) --def $(MEASURE)/moved_tile.def > $(MEASURE)/moved_tile.log 2>&1; \
+	    then echo "measure: the moved tile passed"; exit 1; fi
+	@grep 'FAIL channel 1 (u_tile1 to u_tile2)' $(MEASURE)/moved_tile.log
+	$(PYTHON) scripts/measure.py $(MEASURE_ARGS) --def $(TOP_BUILD)/$(CHECK_DEF) --out $(MEASURE)/figures.txt
