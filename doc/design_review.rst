@@ -5,8 +5,8 @@ Zizania-DPP design review
 The plan was reviewed before design work by reviewers who had no part in it and were given only the
 statement of work and the plan. Each finding below is a case that failed on the plan as it stood,
 with the change that the plan took and the test or run that covers it. Findings R1 to R12 come from
-that review, R13 to R15 from a second reading of the plan, and R16 to R21 were found while the
-specification was written.
+that review, R13 to R15 from a second reading of the plan, R16 to R21 were found while the
+specification was written, and R22 and R23 by the protocol models.
 
 Test names are the testbench runs (``test=NAME``) of the tile bench and the top bench, the model's
 unit tests (``model/test_model.py``), the Murphi models run by ``make model``, and flow runs.
@@ -186,3 +186,23 @@ unit tests (``model/test_model.py``), the Murphi models run by ``make model``, a
      - minor
      - Delay cells on the ADDR bits, and on DIN bits where needed, are sized for both corners.
      - sign-off timing of the top at slow and fast on the SRAM pins
+   * - R22
+     - Both resets end, and the APB side's copy of the ``clk_adc`` reset status is still asserted.
+       The APB side raises access A, the ``clk_adc`` side, already out of reset, performs and
+       acknowledges it, and the APB side ends A with PSLVERR. It then raises B, and A's acknowledge,
+       still in the synchronizer, completes B, which was never performed.
+     - serious
+     - The APB side raises no request while it sees the ``clk_adc`` domain in reset. Such an access
+       ends with PSLVERR at once and never reaches the other side.
+     - ``formal/apb_handshake.m`` (failing variant kept), top ``test=reset_adc`` (an access in each
+       of the first 4 ``apb_pclk`` cycles after release, then another)
+   * - R23
+     - A count on the last sample of a frame, with its slot's readout starting at once, reads the
+       word 3 cycles after the update did. The update's write lands at the edge of that read, so
+       A_DOUT is unknown, and forwarding that looks only two writes back misses it. One write back,
+       the readout returns 0 instead of 1.
+     - moderate
+     - Forwarding compares the captured read with the write stage and the two writes before it,
+       three in all, and serves updates as well as readout reads.
+     - ``formal/bank_pipeline.m`` (two failing variants kept), top ``test=frame_edges`` (reads 1, 2
+       and 3 cycles behind the update)

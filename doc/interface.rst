@@ -570,9 +570,10 @@ Each reset alone, and both together, give the outcomes below. The minimum length
    * - ``apb_presetn`` during readout, counting or a copy
      - No effect. These run in the ``clk_adc`` domain and go on.
    * - ``rst_adc_n`` during an APB access
-     - The access ends with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0. A register write is lost
-       with the rest of the domain. A table write may or may not have been written, and each other
-       table word is unchanged.
+     - The access ends with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0, at the next ``apb_pclk``
+       edge after the APB side sees the reset. A register write is lost with the rest of the
+       domain. A table write may or may not have been written, and each other table word is
+       unchanged.
    * - ``rst_adc_n`` during a readout transfer
      - ``rdo_valid`` falls at once and stays 0. The record that was being sent is lost, and so are
        the records that were waiting. Drop a partial record when ``rst_adc_n`` is asserted. The
@@ -594,8 +595,8 @@ Each reset alone, and both together, give the outcomes below. The minimum length
   ``apb_pclk`` edges) and any access cut by the reset has been finished on the ``clk_adc`` side.
 * After ``rst_adc_n`` ends, an access whose setup phase starts within 4 ``apb_pclk`` cycles may
   still end with ``apb_pslverr`` = 1, because the APB side learns of the release through a two-flop
-  synchronizer of its clock. Later accesses are served normally, and the registers read their reset
-  values.
+  synchronizer of its clock. Such an access never reaches the ``clk_adc`` side and has no effect.
+  Later accesses are served normally, and the registers read their reset values.
 * After ``rst_adc_n`` ends, the first record appears only after the banks' clear (``STATUS.READY`` =
   1), a frame marker that starts a frame with COUNT_EN = 1, and the marker that ends it.
 * After ``rst_adc_n`` ends, a write of 1 to LOAD starts a copy at once. The table needs no clear.

@@ -292,7 +292,10 @@ Updates have priority. A readout read is issued only in a cycle in which no even
 in a lane and its readout FIFO (four words) has a free credit. Its write stage writes zero, so the
 word is cleared. A read can meet an update of the same word that is still in flight, for example
 when the last event of a frame issues just before the first readout read, and forwarding then
-supplies the updated count. A counted event therefore lands in one record and one only.
+supplies the updated count. Forwarding serves updates in the same way. When a slot is freed by its
+last read and a new frame starts in it at once, an update can read a word whose zero is still being
+written. A counted event therefore lands in one record and one only. Two updates of one word never
+meet in the pipeline, because a pixel's events issue at least 5 cycles apart.
 
 After ``rst_adc_n`` each bank writes zero to words 0 to 255, one per cycle, before any frame can
 start. ``STATUS.READY`` rises when all four banks have finished.
@@ -674,11 +677,27 @@ test=reset_apb       ``apb_presetn`` in each cycle of an access and behind a cop
 test=reset_both      both resets at minimum length, alone and together, from a random state
 ===================  =======================================================================
 
-**Protocol models.** Two Murphi models are checked with ``make model`` outside CI.
-``formal/apb_handshake.m`` covers the APB request and acknowledge with both resets and the copy's
-wait. ``formal/bank_pipeline.m`` covers the bank's lanes, issue, forwarding, read-and-clear readout
-and slot switch cycle by cycle. Both check ownership, data, order and deadlock at the smallest size
-at which requests collide. What each leaves out is stated in its header.
+**Protocol models.** Two Murphi models are checked with ``make model`` outside CI. The models and
+their results are described in the Protocol models page beside them.
+
+* ``formal/apb_handshake.m`` covers the APB request and acknowledge with both resets and the wait
+  behind a copy. It checks that a completed access is the one issued, that no access is performed
+  twice or completed unperformed, that an access cut short takes effect whole or not at all, and
+  that the handshake cannot deadlock. It leaves out the data path, the register map, the error
+  response to unmapped addresses, cycle counts between events (only their order is kept) and
+  metastability beyond a level being seen or missed.
+* ``formal/bank_pipeline.m`` covers the lanes, the arbiter, issue, capture, forwarding, the
+  read-and-clear readout, the slot switch and the post-reset clear, cycle by cycle. It checks that
+  each event is counted once into the right word, that a readout read returns every earlier count
+  and leaves zero, that no lane or FIFO overflows and that the bank always drains. It is built at 2
+  pixels, 2 slots and 2 bins, with counts that saturate at 2 and a FIFO of 2 words, and follows the
+  count of one freely chosen word. It leaves out the other banks, the record header, frame numbers
+  and the merge flag, the link beyond the FIFO, COUNT_EN and ``rst_adc_n`` during counting.
+
+What the models found is part of this specification: the silent finish of a request that falls
+before its acknowledge, no request while the APB side sees the ``clk_adc`` domain in reset,
+holding registers without reset, and forwarding three writes deep for reads and updates alike. Each
+counterexample is repeated as a bench case (design review R4, R14, R22 and R23).
 
 Timing, floorplan and layout findings are covered by the flow's runs and the project's floorplan
 check. Which run covers each review finding is listed in the design review.
