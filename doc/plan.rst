@@ -228,6 +228,26 @@ address    name     use
 0x400      TABLE    256 calibration words, 0x400 to 0x7FC
 =========  =======  ====================================================================
 
+APB handshake
+-------------
+
+Registers and the table live in the ``clk_adc`` domain. The APB side holds the address, data and
+direction of an access in registers and raises a request, which crosses through a two-flop
+synchronizer. The ``clk_adc`` side takes the holding registers when it first sees the request,
+performs the access (a table access waits for a copy) and raises an acknowledge, which crosses back
+the same way. The APB side then ends the access with PREADY and drops the request, and the
+``clk_adc`` side drops the acknowledge when it sees the request low. These rules keep one access
+from completing another:
+
+#. If the request falls before the acknowledge has been raised, the ``clk_adc`` side finishes that
+   access without acknowledging it. The next request that it sees high is a new access.
+#. The APB side raises no request while its synchronized copy of the ``clk_adc`` reset status is
+   asserted. Such an access ends with PSLVERR at once and never reaches the ``clk_adc`` side. An
+   access already waiting when the status asserts ends with PSLVERR at the next ``apb_pclk`` edge.
+#. The APB side raises no request while its synchronized acknowledge is high.
+#. The holding registers have no reset, so an access cut short by ``apb_presetn`` takes effect
+   whole or not at all.
+
 
 Latency
 =======
@@ -277,7 +297,7 @@ cycle              stage
 =================  ==========================================================================
 c+1                bank input register
 c+2                lane holding register, with the bin and the slot of the frame in progress
-i (c+3 to c+2+P)   issue: the registered choice of the round-robin arbiter drives A_ADDR, A_MEN, A_REN
+i (c+3 to c+2+P)   issue: the registered round-robin grant drives A_ADDR, A_MEN, A_REN
 i+1                capture: A_DOUT is taken into a register with no logic in front of it
 i+2                modify: increment with saturation, or zero for a readout read
 i+3                write: the write registers drive B_ADDR, B_DIN, B_MEN, B_WEN
