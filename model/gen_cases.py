@@ -719,6 +719,7 @@ FLAG_EITHER = 2
 FLAG_TABLE = 4
 RESET_ADC = 1
 RESET_APB = 2
+RESET_CLOCK_STOPPED = 4
 
 READY_ALWAYS = 0
 READY_RANDOM = 1
@@ -793,9 +794,13 @@ class TopCase:
     def ready(self, mode):
         self.step(OP_READY, mode)
 
-    def reset(self, adc, apb, length_ns=0):
-        """Both or one reset, asserted at the cursor; an ADC reset starts a new segment."""
-        self.step(OP_RESET, length_ns, (RESET_ADC if adc else 0) | (RESET_APB if apb else 0))
+    def reset(self, adc, apb, length_ns=0, stopped=False):
+        """Both or one reset, asserted at the cursor; an ADC reset starts a new segment.
+
+        stopped holds clk_adc for the length of an ADC reset alone.
+        """
+        flags = (RESET_ADC if adc else 0) | (RESET_APB if apb else 0) | (RESET_CLOCK_STOPPED if stopped else 0)
+        self.step(OP_RESET, length_ns, flags)
         cycles = max(RESET_CYCLES, round(length_ns / 7.142) + 3)
         if adc:
             self.resets.append(self.cursor + 1)
@@ -1271,9 +1276,9 @@ def top_reset_adc(P):
     case.random_traffic(calibrations, first - 8, end + 100, gap=(10, 60))
     case.wait_records(2)
 
-    # rst_adc_n while the record of frame 2 goes out, an access in the first cycle after
+    # rst_adc_n with clk_adc stopped while the record of frame 2 goes out, an access in the first cycle after
     case.at(first + 3 * FRAME + 60)
-    case.reset(adc=True, apb=False)
+    case.reset(adc=True, apb=False, stopped=True)
     case.read(dm.ADDR_STATUS, 0, dm.STATUS_READY | dm.STATUS_COUNTING, FLAG_EITHER)
     first = restart(case, calibrations, case.segment_starts[-1] + 20)
     first = max(first, end - FRAME + FRAME)

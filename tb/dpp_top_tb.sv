@@ -43,6 +43,7 @@ module dpp_top_tb;
   localparam int FLAG_TABLE = 4;
   localparam int FLAG_RESET_ADC = 1;
   localparam int FLAG_RESET_APB = 2;
+  localparam int FLAG_CLOCK_STOPPED = 4;
 
   // Link ready patterns
   localparam int READY_ALWAYS = 0;
@@ -159,11 +160,17 @@ module dpp_top_tb;
     wait (1'b0);
   endtask
 
-  // Clocks
+  // Clocks; a reset with the clock stopped holds clk_adc where it is
+  bit clock_held = 1'b0;
+
   initial begin
     period_ns = 7.142;
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk_adc = ~clk_adc;
+    forever begin
+      #(period_ns / 2.0);
+      if (!clock_held)
+        clk_adc = ~clk_adc;
+    end
   end
 
   initial begin
@@ -362,18 +369,20 @@ module dpp_top_tb;
   always @(negedge clk_adc) begin
     bit ready_now;
     if (case_loaded && adc_cycle >= 2) begin
-      if (rst_adc_n !== 1'b1) begin
 
-        // A reset drops the record in flight and moves to the next segment's records
+      // A reset drops the record in flight and moves to the next segment's records, also when it came
+      // and went while the clock stood
+      if (monitor_segment != segment) begin
+        if (record_word != 0)
+          $display("top bench: cycle %0d, record cut by rst_adc_n after %0d words", adc_cycle, record_word);
+        monitor_segment = segment;
+        expect_index = segment_first[segment];
+        record_word = 0;
+        word_held = 1'b0;
+      end
+      if (rst_adc_n !== 1'b1) begin
         if (rdo_valid !== 1'b0)
           report_error($sformatf("rdo_valid is %b while rst_adc_n is low", rdo_valid));
-        if (monitor_segment != segment) begin
-          if (record_word != 0)
-            $display("top bench: cycle %0d, record cut by rst_adc_n after %0d words", adc_cycle, record_word);
-          monitor_segment = segment;
-          expect_index = segment_first[segment];
-          record_word = 0;
-        end
         word_held = 1'b0;
         rdo_ready = next_ready();
       end else begin
@@ -446,6 +455,22 @@ module dpp_top_tb;
     #(PCLK_HALF / 2.0);
     apb_presetn = 1'b1;
     apb_released_at = $realtime;
+  endtask
+
+  // rst_adc_n alone with clk_adc stopped, so that only the asynchronous reset can clear the registers
+  task automatic stopped_adc_reset(real length_ns);
+    @(posedge clk_adc);
+    #(period_ns / 4.0);
+    clock_held = 1'b1;
+    rst_adc_n = 1'b0;
+    segment++;
+    #1.0;
+    if (rdo_valid !== 1'b0)
+      report_error("rdo_valid not cleared by rst_adc_n with the clock stopped");
+    #(length_ns);
+    rst_adc_n = 1'b1;
+    #(period_ns / 4.0);
+    clock_held = 1'b0;
   endtask
 
   task automatic pulse_resets(bit adc, bit apb, real length_ns, bit now);
@@ -661,8 +686,11 @@ module dpp_top_tb;
           burst_left = 0;
         end
         OP_RESET:
-          pulse_resets((flags & FLAG_RESET_ADC) != 0, (flags & FLAG_RESET_APB) != 0,
-                       argument > 0 ? real'(argument) : RESET_MINIMUM_NS, 1'b0);
+          if ((flags & FLAG_CLOCK_STOPPED) != 0)
+            stopped_adc_reset(argument > 0 ? real'(argument) : RESET_MINIMUM_NS);
+          else
+            pulse_resets((flags & FLAG_RESET_ADC) != 0, (flags & FLAG_RESET_APB) != 0,
+                         argument > 0 ? real'(argument) : RESET_MINIMUM_NS, 1'b0);
         OP_WRITE_CUT, OP_READ_CUT:
           cut_access(op == OP_WRITE_CUT, argument[11:0], data, mask[7:0], mask[8], mask[9],
                      mask[31:16] > 0 ? real'(mask[31:16]) : RESET_MINIMUM_NS);
