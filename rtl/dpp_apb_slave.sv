@@ -126,7 +126,7 @@ module dpp_apb_slave (
   end
 
   // Check the bus rules
-  assert property (@(posedge apb_pclk) apb_pready |=> !apb_pready);
-  assert property (@(posedge apb_pclk) apb_pready |-> apb_psel && apb_penable);
+  assert property (@(posedge apb_pclk) disable iff (!rst_n) apb_pready |=> !apb_pready);
+  assert property (@(posedge apb_pclk) disable iff (!rst_n) apb_pready |-> apb_psel && apb_penable);
 
 endmodule

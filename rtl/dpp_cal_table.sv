@@ -290,7 +290,7 @@ module dpp_cal_table
   end
 
   // Check the copy rules
-  assert property (@(posedge clk) issue_table |-> !copying);
-  assert property (@(posedge clk) token_pending |-> !copying);
+  assert property (@(posedge clk) disable iff (!rst_n) issue_table |-> !copying);
+  assert property (@(posedge clk) disable iff (!rst_n) token_pending |-> !copying);
 
 endmodule

@@ -81,7 +81,7 @@ module dpp_cluster
     for (genvar column = 0; column < P; column++) begin : g_column
       assign coincident[row][column+1] = window[row][0][column*AMP_WIDTH +: AMP_WIDTH] | window[row][1][column*AMP_WIDTH +: AMP_WIDTH] | window[row][2][column*AMP_WIDTH +: AMP_WIDTH];
 
-      dead_time_held : assert property (@(posedge clk) $onehot0({|window[row][0][column*AMP_WIDTH +: AMP_WIDTH], |window[row][1][column*AMP_WIDTH +: AMP_WIDTH], |window[row][2][column*AMP_WIDTH +: AMP_WIDTH]}));
+      dead_time_held : assert property (@(posedge clk) disable iff (!rst_n) $onehot0({|window[row][0][column*AMP_WIDTH +: AMP_WIDTH], |window[row][1][column*AMP_WIDTH +: AMP_WIDTH], |window[row][2][column*AMP_WIDTH +: AMP_WIDTH]}));
     end
   end
 

@@ -235,7 +235,7 @@ module dpp_regs
   end
 
   // Check that a new request never meets a raised acknowledge
-  assert property (@(posedge clk) $rose(req_seen) |-> !ack);
-  assert property (@(posedge clk) table_done |-> state == TABLE);
+  assert property (@(posedge clk) disable iff (!rst_n) $rose(req_seen) |-> !ack);
+  assert property (@(posedge clk) disable iff (!rst_n) table_done |-> state == TABLE);
 
 endmodule

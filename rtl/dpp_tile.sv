@@ -241,6 +241,6 @@ module dpp_tile
   assign scan_out = '0;
 
   // Staging must hold while the apply token moves the fields to shadow
-  staging_held : assert property (@(posedge clk_adc) cal_valid_in |-> apply_stage == '0);
+  staging_held : assert property (@(posedge clk_adc) disable iff (!rst_adc_n) cal_valid_in |-> apply_stage == '0);
 
 endmodule
