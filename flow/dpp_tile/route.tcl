@@ -3,6 +3,7 @@
 # Repair margins
 set setup_margin 0.05
 set hold_margin 0.10
+set route_hold_margin 0.05
 
 # Global route: Metal2 and Metal3 carry most of the short wires, and less of their capacity is offered
 set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
@@ -11,6 +12,7 @@ set clock_layers {Metal3 Metal5}
 # Antennas
 set antenna_cell sg13g2_antennanp
 set antenna_margin 10
+set protected_masters {}
 
 # Detailed route
 set route_seed 1

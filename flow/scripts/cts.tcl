@@ -5,15 +5,203 @@ source flow/$level/cts.tcl
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
+# Take the clock pins that belong on an early branch off their nets until the tree stands
+set early_sinks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $early_masters} {
+        continue
+    }
+    foreach pin_name $early_pins {
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            dict lappend early_sinks [$inst getName] $iterm
+            $iterm disconnect
+        }
+    }
+}
+
 # Build the tree with leaves of at most eight registers, the library's fanout limit
 clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
     -apply_ndr $cts_ndr
+estimate_parasitics -placement
+
+# Clock arrival at a pin at the slow corner, midway between early and late
+proc arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "cts: no clock arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+proc timer_pin {iterm} {
+    get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"
+}
+
+# How far the early pins lead the registers around them
+proc lead {sinks neighbours} {
+    set late [lmap pin $neighbours { arrival $pin }]
+    set early [lmap iterm $sinks { arrival [timer_pin $iterm] }]
+    expr {[tcl::mathop::+ {*}$late] / [llength $late] - [tcl::mathop::+ {*}$early] / [llength $early]}
+}
+
+# Hang the early pins on a buffer beside them, driven from a buffer beside the driver of a net of the tree, so
+# that the tree itself takes on no more than one input pin
+proc hang {sinks tap location tap_cell} {
+    global early_buffer
+    foreach iterm $sinks {
+        $iterm connect $tap
+    }
+    set near_pins [insert_buffer -buffer_cell $early_buffer -load_pins [lmap iterm $sinks { timer_pin $iterm }] \
+        -location $location -buffer_name early_clock -net_name early_clock]
+    set near_tap [insert_buffer -buffer_cell $tap_cell -load_pins [get_pins -of_objects $near_pins -filter "name == A"] \
+        -location [tap_location $tap] -buffer_name early_clock -net_name early_clock]
+    estimate_parasitics -placement
+    lmap buffer [list $near_tap $near_pins] { [ord::get_db_block] findInst [get_full_name $buffer] }
+}
+
+proc tap_location {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        lassign [$bterm getFirstPinLocation] found x y
+        return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    }
+}
+
+proc unhang {sinks buffers} {
+    foreach iterm $sinks {
+        $iterm disconnect
+    }
+    foreach buffer $buffers {
+        set net [[$buffer findITerm X] getNet]
+        foreach iterm [$buffer getITerms] {
+            $iterm disconnect
+        }
+        odb::dbInst_destroy $buffer
+        if {$net ne "NULL"} {
+            odb::dbNet_destroy $net
+        }
+    }
+}
+
+# Try each net of a group's branch and each size of the buffer beside it, and hang the group on the pair whose
+# lead lies nearest the middle of the wanted range
+proc place_group {group} {
+    global early_lead early_tap_buffers
+    dict with group {}
+    set want [expr {([lindex $early_lead 0] + [lindex $early_lead 1]) / 2}]
+    set best {}
+    foreach tap $taps {
+        foreach cell $early_tap_buffers {
+            set buffers [hang $sinks $tap $location $cell]
+            set ahead [lead $sinks $neighbours]
+            if {![llength $best] || abs($ahead - $want) < abs([lindex $best 0] - $want)} {
+                set best [list $ahead $tap $cell]
+            }
+            unhang $sinks $buffers
+        }
+    }
+    lassign $best ahead tap cell
+    hang $sinks $tap $location $cell
+}
+
+# Place each early group on the point of the tree that brings it closest to the wanted lead over the registers
+# that drive and capture its data
+set registers {}
+foreach cell [all_registers -cells -edge_triggered] {
+    dict set registers [get_full_name $cell] 1
+}
+set early_groups {}
+dict for {name sinks} $early_sinks {
+    set data_in [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+    set data_out [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+    set neighbours {}
+    foreach cell [concat [get_fanin -to $data_in -startpoints_only -only_cells] \
+        [get_fanout -from $data_out -endpoints_only -only_cells]] {
+        set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
+        if {[dict exists $registers [get_full_name $cell]] && [llength $clock_pin]} {
+            lappend neighbours $clock_pin
+        }
+    }
+    if {![llength $neighbours]} {
+        error "cts: no registers around $name"
+    }
+
+    # Find the middle of the early pins and the register nearest to it
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $sinks {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+    }
+    set pin_x [expr {$sum_x / [llength $sinks]}]
+    set pin_y [expr {$sum_y / [llength $sinks]}]
+    set location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]]
+    set ranked [lmap pin $neighbours {
+        lassign [[sta::sta_to_db_inst [$pin instance]] getLocation] x y
+        list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $pin
+    }]
+
+    # Trace the tree back from that register to the clock port, through buffers alone
+    set taps {}
+    foreach item [lsort -real -index 0 $ranked] {
+        set net [[[sta::sta_to_db_inst [[lindex $item 1] instance]] findITerm CLK] getNet]
+        set path {}
+        while {![llength [$net getBTerms]]} {
+            set drivers [lmap term [$net getITerms] { if {[$term isOutputSignal]} { set term } else { continue } }]
+            if {![llength $drivers] || [[[[lindex $drivers 0] getInst] getMaster] getName] ni $cts_buffers} {
+                set path {}
+                break
+            }
+            lappend path $net
+            set net [[[[lindex $drivers 0] getInst] findITerm A] getNet]
+        }
+        if {[llength $path]} {
+            set taps [concat [lrange $path 1 end] [list $net]]
+            break
+        }
+    }
+    if {![llength $taps]} {
+        error "cts: no branch of plain buffers reaches the registers around $name"
+    }
+
+    dict set early_groups $name [dict create sinks $sinks neighbours $neighbours location $location taps $taps]
+}
+
+# Hang every group, then try again each that the others moved out of its range
+dict for {name group} $early_groups {
+    dict set early_groups $name buffers [place_group $group]
+}
+dict for {name group} $early_groups {
+    set ahead [lead [dict get $group sinks] [dict get $group neighbours]]
+    if {$ahead < [lindex $early_lead 0] || $ahead > [lindex $early_lead 1]} {
+        unhang [dict get $group sinks] [dict get $group buffers]
+        dict set early_groups $name buffers [place_group $group]
+    }
+}
 
 # Time the ports against the tree from here on
 set ::clock_tree_built 1
 source $env(FLOW_SDC)
 detailed_placement
 check_placement
+
+# Refuse an early group that the later ones or legalizing moved out of its lead
+estimate_parasitics -placement
+dict for {name group} $early_groups {
+    set ahead [lead [dict get $group sinks] [dict get $group neighbours]]
+    puts [format "flow: %s clock pins on %s, %.3f ns ahead of %d registers" $name \
+        [lmap buffer [dict get $group buffers] { $buffer getName }] $ahead [llength [dict get $group neighbours]]]
+    if {$ahead < [lindex $early_lead 0] || $ahead > [lindex $early_lead 1]} {
+        error [format "cts: %s leads its registers by %.3f ns, outside %.1f to %.1f ns" $name $ahead {*}$early_lead]
+    }
+}
 
 # Report the tree at both corners
 estimate_parasitics -placement

@@ -5,6 +5,44 @@ source flow/scripts/corners.tcl
 source flow/$level/route.tcl
 set block [ord::get_db_block]
 
+# Put a diode beside every input pin of a hardened block and beside every gate that such a block drives, since
+# the block's abstract stands for gates that the antenna checks of this level can't see
+if {[llength $protected_masters]} {
+    set diode_master [[ord::get_db] findMaster $antenna_cell]
+    set diode_pin [lindex [lmap mterm [$diode_master getMTerms] { if {[$mterm getSigType] eq "SIGNAL"} { $mterm getName } else { continue } }] 0]
+    set diodes 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $protected_masters} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            if {[$iterm isInputSignal]} {
+                set gates [list $iterm]
+            } else {
+                set gates [lmap load [$net getITerms] {
+                    if {[$load isInputSignal] && ![[[$load getInst] getMaster] isBlock]} { set load } else { continue }
+                }]
+            }
+            foreach gate $gates {
+                lassign [$gate getAvgXY] found x y
+                set diode [odb::dbInst_create $block $diode_master "block_antenna_$diodes"]
+                [$diode findITerm $diode_pin] connect $net
+                $diode setLocation $x $y
+                $diode setPlacementStatus PLACED
+                incr diodes
+            }
+        }
+    }
+    global_connect
+    detailed_placement
+    check_placement
+    puts "flow: $diodes diodes beside the pins of $protected_masters and the gates they drive"
+}
+
 # Take capacity off the crowded lower layers, and route the clock on its own layers
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
@@ -15,6 +53,14 @@ global_route -congestion_report_file $results/reports/congestion.rpt -verbose
 # Repair antennas on the routes with diodes, which reroutes the nets that got them
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 check_antennas -report_file $results/reports/antenna_groute.rpt
+
+# Repair timing on the routes, and route the cells that the repair added
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_timing -setup_margin 0 -hold_margin $route_hold_margin
+detailed_placement
+check_placement
+global_route -end_incremental
 
 # Time the global routes
 estimate_parasitics -global_routing

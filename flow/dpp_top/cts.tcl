@@ -1,0 +1,14 @@
+# Top clock tree settings
+
+set cts_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size 8
+set cts_max_skew 0.15
+set cts_ndr half
+
+# SRAM clock pins on an early branch, ahead of the registers around them, which adds that lead to the read
+# data's capture and covers most of the SRAMs' input hold
+set early_masters {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_256x32_c2_bm_bist}
+set early_pins {A_CLK B_CLK}
+set early_lead {0.8 1.0}
+set early_buffer sg13g2_buf_8
+set early_tap_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}

@@ -1,0 +1,21 @@
+# Top repair and routing settings
+
+# Repair margins; hold into the SRAMs needs the larger margin
+set setup_margin 0.05
+set hold_margin 0.10
+set route_hold_margin 0.08
+
+# Global route: Metal2 and Metal3 carry most of the short wires, and less of their capacity is offered
+set layer_adjustments {Metal2 0.30 Metal3 0.25 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set clock_layers {Metal3 TopMetal1}
+
+# Antennas, and a diode beside every pin of a tile, whose gates the top's checks can't see
+set antenna_cell sg13g2_antennanp
+set antenna_margin 10
+set protected_masters {dpp_tile}
+
+# Detailed route
+set route_seed 1
+
+# Fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
