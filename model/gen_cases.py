@@ -436,8 +436,6 @@ def tile_saturation(P):
     slow = dm.Calibration(b=0, k1=15, k2=15, enable=True, trigger=100, thresholds=thresholds)
     first = [slow] * case.pixel_count
     own = [case.pixel(row, column) for column in range(P)]
-    for column, pixel in enumerate(own):
-        first[pixel] = dm.Calibration(b=0, k1=15, k2=15 - column, enable=True, trigger=100, thresholds=thresholds)
     applied = set_up_tile(case, first)
     wave = case.wave
     rng = case.rng
@@ -451,10 +449,10 @@ def tile_saturation(P):
         wave.level(start, start + 30, case.pixel(row, column), 2047)
         wave.level(start + 14, start + 31, case.pixel(other_row, other_column), 2047)
 
-    # every pixel held at the lower rail under the slowest decays, by steps of many sizes
+    # every pixel held at the lower rail under the slowest decay, by steps of many sizes
     for pixel in own:
-        wave.level(700, 1300, pixel, -2048)
-        for sample in range(1300, 1900):
+        wave.level(650, 1650, pixel, -2048)
+        for sample in range(1650, 1950):
             wave.spike(sample, pixel, rng.randint(-2048, -700))
 
     # k = 0 turns y over at each sample, and b = 1023 with full-scale steps gives u of about 4093, so y
@@ -637,7 +635,7 @@ def tile_deadtime(P):
 
 
 def tile_reset(P):
-    case = TileCase("reset", P, 3300, tile_row=1, seed=808)
+    case = TileCase("reset", P, 3700, tile_row=1, seed=808)
     rng = case.rng
     row = 1
     first = [random_calibration(rng, k1=rng.randint(1, 5), k2=rng.randint(2, 8)) for _ in range(case.pixel_count)]
@@ -674,10 +672,10 @@ def tile_reset(P):
     random_pulses(case, third, applied + 4, 2380)
     case.frames |= {1601, 1614, 1650, 2100}
 
-    # resets while the clock stands, with a peak of the own row in each of the last samples before them
-    for stop, first_offset in ((2400, 9), (2800, 8)):
+    # resets while the clock stands, each with a peak of every own pixel a few samples before it
+    for stop, offset in ((2400, 7), (2800, 8), (3200, 6)):
         for column in range(P):
-            case.wave.spike(stop - first_offset + 2 * column, case.pixel(row, column), 1800)
+            case.wave.spike(stop - offset, case.pixel(row, column), 1800)
         case.stopped_reset(stop)
         case.frames.add(stop - 5)
         applied = set_up_tile(case, third, at=stop + 1)

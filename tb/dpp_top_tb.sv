@@ -111,7 +111,6 @@ module dpp_top_tb;
   real pclk_offset_ns;
   int seed;
   bit case_loaded = 1'b0;
-  bit finished = 1'b0;
   int error_count = 0;
   int adc_cycle = -1;
   int adc_total;
@@ -190,7 +189,6 @@ module dpp_top_tb;
 
   // Load the case
   task automatic load_case();
-    int target;
     int at;
     int first;
 
@@ -699,7 +697,7 @@ module dpp_top_tb;
             report_error($sformatf("host steps are late: step %0d reached in cycle %0d, needed by %0d", i, adc_cycle, data));
         OP_WAIT_RECORDS: begin
           waited = 0;
-          while (segment_records[segment] < data && waited < 200000) begin
+          while (segment_records[segment] < data && waited < 50000) begin
             @(posedge clk_adc);
             waited++;
           end
@@ -714,7 +712,7 @@ module dpp_top_tb;
           end
         OP_FINISH: begin
           waited = 0;
-          while (expect_index < segment_end[segment] && waited < 200000) begin
+          while (expect_index < segment_end[segment] && waited < 50000) begin
             @(posedge clk_adc);
             waited++;
           end
