@@ -45,9 +45,26 @@ if {$::clock_tree_built} {
     set clocks "ideal clocks"
 }
 
-# Count the drivers without parasitics in each level, tie cells aside. The placement estimate leaves out the
-# ideal clock nets and a few nets of the reset and scan trees, so a level fails only if more than 5% of its nets
-# lack them.
+# Count the drivers without parasitics in each level, leaving out tie cells and drivers that nothing reads.
+# Extracted parasitics must cover every other driver. The placement estimate leaves out the ideal clock nets
+# and a few nets of the reset and scan trees, so there a level fails only if more than 5% of its nets lack them.
+proc unread {name} {
+    set pattern [string map {[ \\[ ] \\]} $name]
+    set driver [get_pins -quiet $pattern]
+    if {$driver eq ""} {
+        set driver [get_ports -quiet $pattern]
+    }
+    if {$driver eq ""} {
+        return 0
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {$net eq ""} {
+        return 1
+    }
+    expr {![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+          && ![llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}
+}
+
 with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
 set missing [dict create top 0]
 foreach tile $tiles {
@@ -55,7 +72,7 @@ foreach tile $tiles {
 }
 foreach line [split $annotation "\n"] {
     set name [string trim $line]
-    if {$name eq "" || [string match "Found *" $name] || [regexp {/L_(HI|LO)$} $name]} {
+    if {$name eq "" || [string match "Found *" $name] || [regexp {/L_(HI|LO)$} $name] || [unread $name]} {
         continue
     }
     set level [lindex [split $name /] 0]
@@ -64,6 +81,7 @@ foreach line [split $annotation "\n"] {
     }
     dict incr missing $level
 }
+set allowed [expr {$parasitics eq "extracted" ? 0.0 : 0.05}]
 foreach level [dict keys $missing] {
     if {$level eq "top"} {
         set nets [llength [get_nets *]]
@@ -72,7 +90,7 @@ foreach level [dict keys $missing] {
     }
     set count [dict get $missing $level]
     puts [format "flat: %s: %d of %d nets without parasitics" $level $count $nets]
-    if {$nets == 0 || $count > 0.05 * $nets} {
+    if {$nets == 0 || $count > $allowed * $nets} {
         error "flat: the parasitics of $level do not match its netlist"
     }
 }
