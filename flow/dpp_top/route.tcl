@@ -5,8 +5,9 @@ set setup_margin 0.05
 set hold_margin 0.10
 set route_hold_margin 0.08
 
-# Global route: Metal2 and Metal3 carry most of the short wires, and less of their capacity is offered
-set layer_adjustments {Metal2 0.30 Metal3 0.25 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+# Global route: the channels between tiles and the strip west of tile 0 carry every vertical wire of the
+# upper top, so the vertical layers keep their whole capacity
+set layer_adjustments {Metal2 0.0 Metal3 0.20 Metal4 0.0 Metal5 0.10 TopMetal1 0.0}
 set clock_layers {Metal3 TopMetal1}
 
 # Antennas, and a diode beside every pin of a tile, whose gates the top's checks can't see

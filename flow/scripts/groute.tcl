@@ -48,7 +48,20 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+file delete $results/reports/congestion.rpt
 global_route -congestion_report_file $results/reports/congestion.rpt -verbose
+
+# Refuse a route with overflow, which the router writes to the congestion report edge by edge
+set overflow 0
+if {[file exists $results/reports/congestion.rpt]} {
+    set report [open $results/reports/congestion.rpt]
+    set overflow [regexp -all -line {^violation type} [read $report]]
+    close $report
+}
+puts "flow: global route overflows on $overflow gcell edges"
+if {$overflow} {
+    error "groute: $overflow gcell edges overflow, see $results/reports/congestion.rpt"
+}
 
 # Repair antennas on the routes with diodes, which reroutes the nets that got them
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
