@@ -27,15 +27,21 @@ foreach tile $tiles {
 }
 
 # Read each level's parasitics, the tiles' below their instances
-foreach corner {slow fast} {
-    puts "flat: reading $parasitics parasitics for the $corner corner"
-    read_spef -corner $corner $env(SPEF_TOP_$corner)
-    foreach tile $tiles {
-        read_spef -corner $corner -path $tile $env(SPEF_TILE_$corner)
+proc read_parasitics {} {
+    global env parasitics tiles
+    foreach corner {slow fast} {
+        puts "flat: reading $parasitics parasitics for the $corner corner"
+        read_spef -corner $corner $env(SPEF_TOP_$corner)
+        foreach tile $tiles {
+            read_spef -corner $corner -path $tile $env(SPEF_TILE_$corner)
+        }
     }
 }
+read_parasitics
 
-# Constraints of the mode, with the clocks propagated through the trees once they exist
+# Constraints of the mode, with the clocks propagated through the trees once they exist. The port budgets
+# count from the clock arrivals, so the parasitics come first; they are read again after the SDC because
+# the timer mistimes a port load that is set after them.
 set ::clock_tree_built $env(CLOCK_TREE)
 read_sdc constraints/dpp_top.$mode.sdc
 if {$::clock_tree_built} {
@@ -44,6 +50,7 @@ if {$::clock_tree_built} {
 } else {
     set clocks "ideal clocks"
 }
+read_parasitics
 
 # Count the drivers without parasitics in each level, leaving out tie cells and drivers that nothing reads.
 # Extracted parasitics must cover every other driver. The placement estimate leaves out the ideal clock nets
