@@ -112,7 +112,7 @@ endif
 	@status=0; for mode in func shift; do \
 	    echo "flat: $$mode mode, $(CHECK_LAYOUT) netlists, $(FLAT_PARASITICS) parasitics"; \
 	    set -o pipefail; $(call flat_run,$$mode,$(FLAT)/$$mode,$(call FLAT_SPEF,$(TILE_BUILD),slow),$(call FLAT_SPEF,$(TILE_BUILD),fast)) \
-	        2>&1 | tee $(FLAT)/$$mode.log | { grep --line-buffered -v '^read \|^wrote \|^generated-by' || true; } || status=1; \
+	        2>&1 | tee $(FLAT)/$$mode.log | { grep --line-buffered '^flat:\|^Pole loop\|^pixel \|^ *[0-9]\+  u_tile' || true; } || status=1; \
 	done; exit $$status
 
 # Utilization of both levels by the placed report, channel widths, and skew and insertion delay at the port

@@ -27,10 +27,10 @@ foreach tile $tiles {
 }
 
 # Read each level's parasitics, the tiles' below their instances
-proc read_parasitics {} {
+proc read_parasitics {{when ""}} {
     global env parasitics tiles
     foreach corner {slow fast} {
-        puts "flat: reading $parasitics parasitics for the $corner corner"
+        puts "flat: reading $parasitics parasitics for the $corner corner$when"
         read_spef -corner $corner $env(SPEF_TOP_$corner)
         foreach tile $tiles {
             read_spef -corner $corner -path $tile $env(SPEF_TILE_$corner)
@@ -50,7 +50,7 @@ if {$::clock_tree_built} {
 } else {
     set clocks "ideal clocks"
 }
-read_parasitics
+read_parasitics " again"
 
 # Count the drivers without parasitics in each level, leaving out tie cells and drivers that nothing reads.
 # Extracted parasitics must cover every other driver. The placement estimate leaves out the ideal clock nets
