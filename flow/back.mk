@@ -53,7 +53,7 @@ define back_rules
 $(call back_chain,$(1),$(2),$(2)/detail.odb,$(BACK_STAGES))
 
 $(2)/final.stamp: flow-always | $(2)/finish.odb
-	$$(call content_stamp,$(2)/finish.odb $(BACK_LIBS_$(1)_slow) $(BACK_LIBS_$(1)_fast) flow/scripts/open.tcl flow/scripts/corners.tcl flow/scripts/final.tcl flow/$(1)/report.tcl $(wildcard constraints/$(1)*.sdc),$(PNR_VERSION))
+	$$(call content_stamp,$(2)/finish.odb $(BACK_LIBS_$(1)_slow) $(BACK_LIBS_$(1)_fast) flow/scripts/open.tcl flow/scripts/corners.tcl flow/scripts/final.tcl flow/$(1)/report.tcl flow/$(1)/route.tcl $(wildcard constraints/$(1)*.sdc),$(PNR_VERSION))
 
 $(2)/reports/final/summary.txt: $(2)/final.stamp
 	@for mode in $(MODES); do \

@@ -4,6 +4,7 @@
 set setup_margin 0.05
 set hold_margin 0.10
 set route_hold_margin 0.08
+set tied_inputs {}
 
 # Global route: the channels between tiles and the strip west of tile 0 carry every vertical wire of the
 # upper top, so the vertical layers keep their whole capacity

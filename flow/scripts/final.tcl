@@ -25,6 +25,15 @@ set tns [total_negative_slack -max -scene slow]
 set hold_slow [worst_slack -min -scene slow]
 set hold_fast [worst_slack -min -scene fast]
 
+# Setup with each set of inputs that the level above ties off held at 0
+source flow/$level/route.tcl
+set tied_slacks {}
+foreach ports $tied_inputs {
+    set_case_analysis 0 [get_ports $ports]
+    lappend tied_slacks [lindex $ports 0] [worst_slack -max -scene slow]
+    unset_case_analysis [get_ports $ports]
+}
+
 # Loop paths that the level names
 source flow/$level/report.tcl
 set loop_slacks {}
@@ -60,9 +69,15 @@ puts $summary [format "stage routed\nmode %s\nwns_ns %.3f\ntns_ns %.3f\nhold_slo
 foreach {name slack} $loop_slacks {
     puts $summary [format "loop_slack_ns %s %.3f" [string map {" " _} $name] $slack]
 }
+foreach {ports slack} $tied_slacks {
+    puts $summary [format "tied_wns_ns %s %.3f" $ports $slack]
+}
 close $summary
 puts [format "flow: routed %s, setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns slow, %.3f ns fast, %d limit violations" \
     $mode $wns $tns $hold_slow $hold_fast $limit_violations]
 foreach {name slack} $loop_slacks {
     puts [format "flow: %s loop slack %.3f ns" $name $slack]
+}
+foreach {ports slack} $tied_slacks {
+    puts [format "flow: setup WNS %.3f ns with %s tied" $slack $ports]
 }

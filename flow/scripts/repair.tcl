@@ -10,6 +10,14 @@ estimate_parasitics -placement
 # Mend limits, then setup, then hold at both corners with a margin for the wires to come
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+
+# Repair setup again with each set of inputs that the level above ties off held at 0
+foreach ports $tied_inputs {
+    set_case_analysis 0 [get_ports $ports]
+    repair_timing -setup -setup_margin $setup_margin
+    puts [format "flow: with %s tied, setup WNS %.3f ns" $ports [worst_slack -max -scene slow]]
+    unset_case_analysis [get_ports $ports]
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
