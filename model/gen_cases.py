@@ -993,6 +993,17 @@ def top_calibrations(rng, count):
                                k2=rng.randint(2, 9)) for _ in range(count)]
 
 
+def slow_calibrations(rng, count):
+    """Slow decays, so that y grows well past the ADC range and a state before an epoch lasts."""
+    calibrations = []
+    for _ in range(count):
+        thresholds = sorted(rng.randint(300, 65535) for _ in range(8))
+        calibrations.append(dm.Calibration(b=rng.randint(0, 1023), k1=rng.randint(0, 15), k2=rng.randint(10, 15),
+                                           enable=True, trigger=rng.randint(100, 3000),
+                                           thresholds=tuple(thresholds)))
+    return calibrations
+
+
 def top_records(P):
     case = TopCase("records", P, seed=1001)
     calibrations = top_calibrations(case.rng, case.N)
@@ -1178,28 +1189,30 @@ def top_overrun(P):
     case = TopCase("overrun", P, seed=1004)
     calibrations = top_calibrations(case.rng, case.N)
     first = case.start(calibrations)
-    markers = [first + index * FRAME for index in range(13)]
+    markers = [first + index * FRAME for index in range(17)]
     for cycle in markers:
         case.marker(cycle, True)
     case.random_traffic(calibrations, first - 8, markers[-1] - 30, gap=(30, 120))
 
-    # hold rdo_ready low until eight slots are full and two markers have merged frames
+    # hold rdo_ready low from frame 4 until slots 4 to 2 are full and marker 12 finds slot 4 busy,
+    # so that frames merge in slot 3
+    case.at(markers[4] + 400)
     case.ready(READY_HOLD)
-    case.busy = {markers[8], markers[9]}
-    case.overrun_frames = set(range(1, 11))
-    case.at(markers[7] + 500)
-    case.read(dm.ADDR_STATUS, status(counting=1, slot=7, records=7), 0xFFFFFFFF)
-    case.read(dm.ADDR_FRAME, 7)
-    case.at(markers[8] + 500)
-    case.read(dm.ADDR_STATUS, status(counting=1, slot=7, records=7, overrun=1), 0xFFFFFFFF)
-    case.read(dm.ADDR_FRAME, 8)
-    case.at(markers[9] + 300)
+    case.busy = {markers[12], markers[13]}
+    case.overrun_frames = set(range(5, 15))
+    case.at(markers[11] + 500)
+    case.read(dm.ADDR_STATUS, status(counting=1, slot=3, records=7), 0xFFFFFFFF)
+    case.read(dm.ADDR_FRAME, 11)
+    case.at(markers[12] + 500)
+    case.read(dm.ADDR_STATUS, status(counting=1, slot=3, records=7, overrun=1), 0xFFFFFFFF)
+    case.read(dm.ADDR_FRAME, 12)
+    case.at(markers[13] + 300)
     case.ready(READY_ALWAYS)
 
     # clear OVERRUN once the backlog has gone and the next header is out
-    case.at(markers[11] + 500)
+    case.at(markers[15] + 500)
     case.write(dm.ADDR_STATUS, dm.STATUS_OVERRUN)
-    case.read(dm.ADDR_STATUS, status(counting=1, slot=1, records=0), 0xFFFFFFFF)
+    case.read(dm.ADDR_STATUS, status(counting=1, slot=5, records=0), 0xFFFFFFFF)
     return case
 
 
@@ -1368,26 +1381,37 @@ def top_reset_apb(P):
 def top_reset_both(P, seed):
     case = TopCase("reset_both", P, seed=seed)
     rng = case.rng
-    calibrations = top_calibrations(rng, case.N)
+    calibrations = slow_calibrations(rng, case.N)
     first = case.start(calibrations)
     end = case.frames(first, 3)
     case.random_traffic(calibrations, first - 8, end + 200, gap=(10, 60))
     case.ready(READY_RANDOM)
     case.wait_records(2)
 
-    # rst_adc_n alone at its minimum length in mid-traffic
+    # rst_adc_n alone at its minimum length in mid-traffic, counting set again at once
     case.at(end + 300)
     case.reset(adc=True, apb=False)
-    case.read(dm.ADDR_ID, dm.ID_VALUE, flags=FLAG_EITHER)
-    first = restart(case, calibrations, case.segment_starts[-1] + 20)
-    end = case.frames(first, 3)
-    case.random_traffic(calibrations, first - 8, end + 200, gap=(10, 60))
+    release = case.segment_starts[-1]
+    case.write(dm.ADDR_CTRL, dm.CTRL_COUNT_EN, FLAG_EITHER)
+    case.write(dm.ADDR_CTRL, dm.CTRL_COUNT_EN, FLAG_EITHER)
+    case.read(dm.ADDR_CTRL, dm.CTRL_COUNT_EN)
+    case.count_enable = True
+
+    # the first frame runs on the reset calibration; a load during it applies exactly at the next marker,
+    # and the slow decay keeps any sample taken before sample 0 in every later amplitude
+    first = release + 1100
+    end = case.frames(first, 4)
+    case.at(first + 100)
+    case.write(dm.ADDR_CTRL, dm.CTRL_LOAD | dm.CTRL_COUNT_EN)
+    case.epochs.append((first + FRAME, calibrations, None))
+    case.deadline(first + FRAME - 500)
+    case.random_traffic(calibrations, first + FRAME, end + 200, gap=(10, 60))
 
     # apb_presetn alone, then both together, each at its minimum length in mid-traffic
-    case.at(first + FRAME + 400)
+    case.at(first + 2 * FRAME + 400)
     case.reset(adc=False, apb=True)
     case.read(dm.ADDR_ID, dm.ID_VALUE)
-    case.wait_records(2)
+    case.wait_records(3)
     case.at(end + 300)
     case.reset(adc=True, apb=True)
     case.read(dm.ADDR_ID, dm.ID_VALUE, flags=FLAG_EITHER)

@@ -252,6 +252,8 @@ module dpp_top_tb;
   endtask
 
   // Drive the ADC samples and markers
+  // While rst_adc_n is low every pixel gets full scale, so that a sample taken before sample 0 shows in the
+  // results.
   initial begin
     int line;
     wait (case_loaded);
@@ -260,7 +262,7 @@ module dpp_top_tb;
       @(negedge clk_adc);
       adc_cycle++;
       for (int i = 0; i < N; i++)
-        adc_data[12*i +: 12] = 12'h800;
+        adc_data[12*i +: 12] = (rst_adc_n === 1'b1) ? 12'h800 : 12'hFFF;
       adc_frame = 1'b0;
       while (adc_lines[line][43:20] == adc_cycle && adc_lines[line][19:12] != TARGET_END) begin
         if (adc_lines[line][19:12] == TARGET_MARKER) begin
