@@ -324,10 +324,11 @@ if {$level eq "dpp_top"} {
     if {$notch eq ""} {
         fail "no placement blockage closes the north-east notch"
     } else {
-        # The die's own notch starts one core margin inside the blockage, which also keeps cells off that margin
+        # The die's own notch starts one core margin inside the blockage, which also keeps cells off that margin.
+        # Its lower edge may stand one track higher on the obstructions, which keeps them off the notch pins.
         set die [$block getDieArea]
         set notch_die_x [expr {[$notch xMin] + [$core xMin] - [$die xMin]}]
-        set notch_die_y [expr {[$notch yMin] + [$core yMin] - [$die yMin]}]
+        set notch_die_y [expr {[$notch yMin] + [$core yMin] - [$die yMin] + [ord::microns_to_dbu 0.5]}]
         set closed {}
         foreach obstruction [$block getObstructions] {
             set box [$obstruction getBBox]

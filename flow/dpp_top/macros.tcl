@@ -86,12 +86,14 @@ foreach row [$block getRows] {
 cut_rows -halo_width_x $macro_halo_x -halo_width_y $macro_halo_y -row_min_width $row_min_width
 
 # Close the notch to cells in the core and to wires from its die edge
+# The obstructions start one track above the die's notch edge, because the ADC pins of tiles 1 to 3 end on that
+# edge and the router counts a pin that touches an obstruction as a short.
 set notch_die_x [expr {$notch_x + $core_margin_x}]
 set notch_die_y [expr {$notch_y + $core_margin_y}]
 create_blockage -region [list $notch_x $notch_y $core_x1 $core_y1]
 foreach layer_name $notch_layers {
     set layer [[[ord::get_db] getTech] findLayer $layer_name]
-    odb::dbObstruction_create $block $layer [ord::microns_to_dbu $notch_die_x] [ord::microns_to_dbu $notch_die_y] \
+    odb::dbObstruction_create $block $layer [ord::microns_to_dbu $notch_die_x] [ord::microns_to_dbu [expr {$notch_die_y + $notch_pin_gap}]] \
         [ord::microns_to_dbu $die_x1] [ord::microns_to_dbu $die_y1]
 }
 puts [format "flow: notch %.2f %.2f to %.2f %.2f, closed on %s" $notch_die_x $notch_die_y $die_x1 $die_y1 $notch_layers]

@@ -46,6 +46,7 @@ if {![llength $notch] || [llength $tiles] != 4 || [llength $bank_srams] != 4} {
     error "pins: the macros or the notch are not placed"
 }
 lassign $notch notch_x notch_y
+set notch_y [expr {$notch_y - $notch_pin_gap}]
 
 # Place ports in order along an edge between two offsets, on the edge's layer and its track grid.
 # Notch pins stand inside the rectangular die, with their outer end on the notch's lower edge.

@@ -19,6 +19,9 @@ set control_rows 42
 set core_margin_x 10.08
 set core_margin_y 11.34
 
+# Gap between the notch pins' outer ends and the notch obstructions, one Metal2 track
+set notch_pin_gap 0.42
+
 # Sizes of the macros
 proc master_size {name} {
     set master [[ord::get_db] findMaster $name]
