@@ -31,7 +31,7 @@ BACK_GDS_dpp_top        := $(STD_GDS) $(SRAM_GDS) $(TILE_FINAL)/dpp_tile.gds
 # $(4) checkpoint it starts from
 define back_stage
 $(2)/$(3).stamp: flow-always | $(4) $(BACK_LIBS_$(1)_slow) $(BACK_LIBS_$(1)_fast)
-	$$(call content_stamp,$(4) $(BACK_LIBS_$(1)_slow) $(BACK_LIBS_$(1)_fast) flow/scripts/open.tcl flow/scripts/corners.tcl flow/kit.tcl flow/scripts/$(3).tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/cts.tcl flow/$(1)/route.tcl) constraints/$(1).sdc $(PNR_HOOK),$(PNR_VERSION) $(BACK_THREADS))
+	$$(call content_stamp,$(4) $(BACK_LIBS_$(1)_slow) $(BACK_LIBS_$(1)_fast) flow/scripts/open.tcl flow/scripts/corners.tcl flow/scripts/early.tcl flow/kit.tcl flow/scripts/$(3).tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/cts.tcl flow/$(1)/route.tcl) constraints/$(1).sdc $(PNR_HOOK),$(PNR_VERSION) $(BACK_THREADS))
 
 $(2)/$(3).odb: $(2)/$(3).stamp
 	@mkdir -p $(2)/logs $(2)/reports
@@ -53,7 +53,7 @@ define back_rules
 $(call back_chain,$(1),$(2),$(2)/detail.odb,$(BACK_STAGES))
 
 $(2)/final.stamp: flow-always | $(2)/finish.odb
-	$$(call content_stamp,$(2)/finish.odb $(BACK_LIBS_$(1)_slow) $(BACK_LIBS_$(1)_fast) flow/scripts/open.tcl flow/scripts/corners.tcl flow/scripts/final.tcl flow/$(1)/report.tcl flow/$(1)/route.tcl $(wildcard constraints/$(1)*.sdc),$(PNR_VERSION))
+	$$(call content_stamp,$(2)/finish.odb $(BACK_LIBS_$(1)_slow) $(BACK_LIBS_$(1)_fast) flow/scripts/open.tcl flow/scripts/corners.tcl flow/scripts/final.tcl flow/scripts/early.tcl flow/$(1)/report.tcl flow/$(1)/cts.tcl flow/$(1)/route.tcl $(wildcard constraints/$(1)*.sdc),$(PNR_VERSION))
 
 $(2)/reports/final/summary.txt: $(2)/final.stamp
 	@for mode in $(MODES); do \

@@ -9,5 +9,7 @@ set cts_ndr half
 set early_masters {}
 set early_pins {}
 set early_lead {0.0 0.0}
+set early_aim 0.0
 set early_buffer sg13g2_buf_8
 set early_tap_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
+set early_pin_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}

@@ -12,3 +12,7 @@ set early_pins {A_CLK B_CLK}
 set early_lead {0.8 1.0}
 set early_buffer sg13g2_buf_8
 set early_tap_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
+set early_pin_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+
+# Aim low in the range, since the routed wires have moved the lead up by as much as 0.18 ns
+set early_aim 0.85

@@ -1,6 +1,7 @@
 # Clock tree
 
 source flow/scripts/corners.tcl
+source flow/scripts/early.tcl
 source flow/$level/cts.tcl
 set block [ord::get_db_block]
 estimate_parasitics -placement
@@ -24,26 +25,6 @@ foreach inst [$block getInsts] {
 clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
     -apply_ndr $cts_ndr
 estimate_parasitics -placement
-
-# Clock arrival at a pin at the slow corner, midway between early and late
-proc arrival {pin} {
-    with_output_to_variable text [list report_arrival -scene slow -digits 4 $pin]
-    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "cts: no clock arrival at [get_full_name $pin]"
-    }
-    expr {($early + $late) / 2}
-}
-
-proc timer_pin {iterm} {
-    get_pins -of_objects [get_cells [[$iterm getInst] getName]] -filter "name == [[$iterm getMTerm] getName]"
-}
-
-# How far the early pins lead the registers around them
-proc lead {sinks neighbours} {
-    set late [lmap pin $neighbours { arrival $pin }]
-    set early [lmap iterm $sinks { arrival [timer_pin $iterm] }]
-    expr {[tcl::mathop::+ {*}$late] / [llength $late] - [tcl::mathop::+ {*}$early] / [llength $early]}
-}
 
 # Hang the early pins on a buffer beside them, driven from a buffer beside the driver of a net of the tree, so
 # that the tree itself takes on no more than one input pin
@@ -90,17 +71,17 @@ proc unhang {sinks buffers} {
 }
 
 # Try each net of a group's branch and each size of the buffer beside it, and hang the group on the pair whose
-# lead lies nearest the middle of the wanted range
+# lead lies nearest the aim
 proc place_group {group} {
-    global early_lead early_tap_buffers
+    global early_tap_buffers
     dict with group {}
-    set want [expr {([lindex $early_lead 0] + [lindex $early_lead 1]) / 2}]
+    global early_aim
     set best {}
     foreach tap $taps {
         foreach cell $early_tap_buffers {
             set buffers [hang $sinks $tap $location $cell]
             set ahead [lead $sinks $neighbours]
-            if {![llength $best] || abs($ahead - $want) < abs([lindex $best 0] - $want)} {
+            if {![llength $best] || abs($ahead - $early_aim) < abs([lindex $best 0] - $early_aim)} {
                 set best [list $ahead $tap $cell]
             }
             unhang $sinks $buffers
@@ -110,27 +91,10 @@ proc place_group {group} {
     hang $sinks $tap $location $cell
 }
 
-# Place each early group on the point of the tree that brings it closest to the wanted lead over the registers
-# that drive and capture its data
-set registers {}
-foreach cell [all_registers -cells -edge_triggered] {
-    dict set registers [get_full_name $cell] 1
-}
+# Find the registers around each early group and the branch of the tree that reaches them
 set early_groups {}
 dict for {name sinks} $early_sinks {
-    set data_in [get_pins -of_objects [get_cells $name] -filter "direction == input"]
-    set data_out [get_pins -of_objects [get_cells $name] -filter "direction == output"]
-    set neighbours {}
-    foreach cell [concat [get_fanin -to $data_in -startpoints_only -only_cells] \
-        [get_fanout -from $data_out -endpoints_only -only_cells]] {
-        set clock_pin [get_pins -of_objects $cell -filter "name == CLK"]
-        if {[dict exists $registers [get_full_name $cell]] && [llength $clock_pin]} {
-            lappend neighbours $clock_pin
-        }
-    }
-    if {![llength $neighbours]} {
-        error "cts: no registers around $name"
-    }
+    set neighbours [neighbours $name]
 
     # Find the middle of the early pins and the register nearest to it
     set sum_x 0
@@ -204,7 +168,6 @@ dict for {name group} $early_groups {
 }
 
 # Report the tree at both corners
-estimate_parasitics -placement
 report_clock_skew -setup -digits 3 > $results/reports/cts_skew.rpt
 report_clock_skew -hold -digits 3 >> $results/reports/cts_skew.rpt
 report_clock_latency -digits 3 > $results/reports/cts_latency.rpt

@@ -34,6 +34,21 @@ foreach ports $tied_inputs {
     unset_case_analysis [get_ports $ports]
 }
 
+# Lead of the early clock branches over the registers around them
+source flow/$level/cts.tcl
+source flow/scripts/early.tcl
+set early_leads {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $early_masters} {
+        continue
+    }
+    set sinks [lmap pin_name $early_pins {
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { set iterm } else { continue }
+    }]
+    lappend early_leads [$inst getName] [lead $sinks [neighbours [$inst getName]]]
+}
+
 # Loop paths that the level names
 source flow/$level/report.tcl
 set loop_slacks {}
@@ -72,6 +87,9 @@ foreach {name slack} $loop_slacks {
 foreach {ports slack} $tied_slacks {
     puts $summary [format "tied_wns_ns %s %.3f" $ports $slack]
 }
+foreach {name ahead} $early_leads {
+    puts $summary [format "early_lead_ns %s %.3f" $name $ahead]
+}
 close $summary
 puts [format "flow: routed %s, setup WNS %.3f ns, TNS %.3f ns, hold WNS %.3f ns slow, %.3f ns fast, %d limit violations" \
     $mode $wns $tns $hold_slow $hold_fast $limit_violations]
@@ -80,4 +98,7 @@ foreach {name slack} $loop_slacks {
 }
 foreach {ports slack} $tied_slacks {
     puts [format "flow: setup WNS %.3f ns with %s tied" $slack $ports]
+}
+foreach {name ahead} $early_leads {
+    puts [format "flow: %s clock %.3f ns ahead of its registers, %.1f to %.1f planned" $name $ahead {*}$early_lead]
 }

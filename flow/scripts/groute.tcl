@@ -2,6 +2,8 @@
 
 set ::clock_tree_built 1
 source flow/scripts/corners.tcl
+source flow/scripts/early.tcl
+source flow/$level/cts.tcl
 source flow/$level/route.tcl
 set block [ord::get_db_block]
 
@@ -67,9 +69,44 @@ if {$overflow} {
 repair_antennas $antenna_cell -ratio_margin $antenna_margin
 check_antennas -report_file $results/reports/antenna_groute.rpt
 
-# Repair timing on the routes, and route the cells that the repair added
+# Choose the two cells of each early clock branch again on the routes, where the lead has moved by up to 0.3 ns
+# from the placement's estimate, and keep the pair that brings it nearest the middle of its range
 estimate_parasitics -global_routing
 global_route -start_incremental
+set want [expr {([lindex $early_lead 0] + [lindex $early_lead 1]) / 2}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $early_masters} {
+        continue
+    }
+    set sinks [lmap pin_name $early_pins {
+        set iterm [$inst findITerm $pin_name]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { set iterm } else { continue }
+    }]
+    set neighbours [neighbours [$inst getName]]
+    set near_pins [lindex [lmap term [[[lindex $sinks 0] getNet] getITerms] { if {[$term isOutputSignal]} { $term getInst } else { continue } }] 0]
+    set near_tap [lindex [lmap term [[[$near_pins findITerm A] getNet] getITerms] { if {[$term isOutputSignal]} { $term getInst } else { continue } }] 0]
+    set before [lead $sinks $neighbours]
+    set best {}
+    foreach tap_cell $early_tap_buffers {
+        foreach pins_cell $early_pin_cells {
+            $near_tap swapMaster [[ord::get_db] findMaster $tap_cell]
+            $near_pins swapMaster [[ord::get_db] findMaster $pins_cell]
+            estimate_parasitics -global_routing
+            set ahead [lead $sinks $neighbours]
+            if {![llength $best] || abs($ahead - $want) < abs([lindex $best 0] - $want)} {
+                set best [list $ahead $tap_cell $pins_cell]
+            }
+        }
+    }
+    lassign $best ahead tap_cell pins_cell
+    $near_tap swapMaster [[ord::get_db] findMaster $tap_cell]
+    $near_pins swapMaster [[ord::get_db] findMaster $pins_cell]
+    puts [format "flow: %s clock %.3f ns ahead on the routes, %.3f ns with %s and %s" [$inst getName] $before $ahead \
+        $tap_cell $pins_cell]
+}
+
+# Repair timing on the routes, and route the cells that the repair and sizing changed
+estimate_parasitics -global_routing
 repair_timing -setup_margin 0 -hold_margin $route_hold_margin
 detailed_placement
 check_placement
