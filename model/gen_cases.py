@@ -1010,12 +1010,21 @@ def top_records(P):
     first = case.start(calibrations)
     case.ready(READY_PULSES)
     end = case.frames(first, 3)
-    case.frames(end, 3, length=1111)
-    case.random_traffic(calibrations, first - 8, end + 3 * 1111 - 30)
-    case.at(first + 1500)
-    case.ready(READY_RANDOM)
-    case.at(end)
+    last = case.frames(end, 5, length=1111)
+
+    # slow decays from marker 4 on, for amplitudes far above the ADC range
+    slow = slow_calibrations(case.rng, case.N)
+    case.at(first + 100)
+    case.write_calibration(slow)
+    case.deadline(end + 150)
+    case.at(end + 200)
+    case.write(dm.ADDR_CTRL, dm.CTRL_LOAD | dm.CTRL_COUNT_EN)
+    case.epochs.append((end + 1111, slow, None))
+    case.random_traffic(calibrations, first - 8, end + 1111)
+    case.random_traffic(slow, end + 1111, last - 1111 - 30)
     case.ready(READY_STALLS)
+    case.at(end + 2 * 1111 + 100)
+    case.ready(READY_RANDOM)
     return case
 
 

@@ -113,7 +113,7 @@ module dpp_tile_tb;
   int frames_seen;
   int current_cycle;
 
-  // Clock, which a stopped reset holds low
+  // Run the clock
   bit clock_held = 1'b0;
 
   initial begin
@@ -126,7 +126,7 @@ module dpp_tile_tb;
     end
   end
 
-  // Watchdog, set once the case length is known
+  // Stop a run that hangs
   bit case_loaded = 1'b0;
 
   initial begin
@@ -323,11 +323,11 @@ module dpp_tile_tb;
     load_case();
     case_loaded = 1'b1;
 
-    // Reset falls after time 0, so that every asynchronous reset sees an edge before the first clock edge
+    // Drop the reset after time 0, so that every asynchronous reset sees an edge before the first clock edge
     #0.5;
     rst_adc_n = 1'b0;
 
-    // Outputs are judged only once reset has met a clock edge
+    // Judge outputs once the reset has met a clock edge
     line = 0;
     repeats = 0;
     cycle = 0;
@@ -357,7 +357,7 @@ module dpp_tile_tb;
       cycle++;
     end
 
-    // Every expected output must have been seen
+    // Check that every expected output was seen
     if (peaks_seen != peaks_expected)
       report_error($sformatf("%0d of %0d peaks matched", peaks_seen, peaks_expected));
     if (counts_seen != counts_expected)

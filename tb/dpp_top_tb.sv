@@ -159,7 +159,7 @@ module dpp_top_tb;
     wait (1'b0);
   endtask
 
-  // Clocks; a reset with the clock stopped holds clk_adc where it is
+  // Run the clocks
   bit clock_held = 1'b0;
 
   initial begin
@@ -180,7 +180,7 @@ module dpp_top_tb;
     forever #(PCLK_HALF) apb_pclk = ~apb_pclk;
   end
 
-  // Watchdog, set once the case length is known
+  // Stop a run that hangs
   initial begin
     wait (case_loaded);
     #((adc_total + 60000) * period_ns);
@@ -278,7 +278,7 @@ module dpp_top_tb;
     end
   end
 
-  // Link ready and checker
+  // Drive rdo_ready and check the link
   int expect_index = 0;
   int record_word = 0;
   int monitor_segment = 0;
@@ -370,8 +370,8 @@ module dpp_top_tb;
     bit ready_now;
     if (case_loaded && adc_cycle >= 2) begin
 
-      // A reset drops the record in flight and moves to the next segment's records, also when it came
-      // and went while the clock stood
+      // Drop the record in flight at a reset and move to the next segment's records, also for a reset
+      // that no clock edge saw
       if (monitor_segment != segment) begin
         if (record_word != 0)
           $display("top bench: cycle %0d, record cut by rst_adc_n after %0d words", adc_cycle, record_word);
@@ -413,7 +413,7 @@ module dpp_top_tb;
     end
   end
 
-  // APB response checks
+  // Check that pready comes only in an access phase
   always @(posedge apb_pclk) begin
     if (case_loaded && apb_presetn === 1'b1 && $realtime > 200.0) begin
       if (apb_pready !== 1'b0 && !(apb_psel && apb_penable))
@@ -421,7 +421,7 @@ module dpp_top_tb;
     end
   end
 
-  // Resets, each asserted and released away from its clock's edges
+  // Pulse the resets away from their clocks' edges
   task automatic assert_adc_reset();
     @(posedge clk_adc);
     #(period_ns / 4.0);
@@ -437,7 +437,7 @@ module dpp_top_tb;
     rst_adc_n = 1'b1;
   endtask
 
-  // The host drives APB at falling edges, so apb_presetn moves a quarter period later
+  // Move apb_presetn a quarter period after the falling edges at which the host drives APB
   realtime apb_released_at = -1.0;
 
   task automatic assert_apb_reset(bit now);
@@ -457,7 +457,7 @@ module dpp_top_tb;
     apb_released_at = $realtime;
   endtask
 
-  // rst_adc_n alone with clk_adc stopped, so that only the asynchronous reset can clear the registers
+  // Pulse rst_adc_n with clk_adc stopped, so that only the asynchronous reset can clear the registers
   task automatic stopped_adc_reset(real length_ns);
     @(posedge clk_adc);
     #(period_ns / 4.0);
@@ -490,7 +490,7 @@ module dpp_top_tb;
     join
   endtask
 
-  // One APB access; it ends early if apb_presetn cuts it
+  // Make one APB access, which apb_presetn may cut short
   realtime access_started_at;
   bit access_in_setup = 1'b0;
 
@@ -537,7 +537,7 @@ module dpp_top_tb;
     apb_penable = 1'b0;
     if (completed && error && rdata !== 32'd0)
       report_error($sformatf("APB access to 0x%03h ended with PSLVERR and PRDATA 0x%08h", address, rdata));
-    // A table word that was never written reads unknown, so only registers are held to known data
+    // Hold only registers to known data, since a table word that was never written reads unknown
     if (completed && (error === 1'bx || (!write && address < 12'h400 && ^rdata === 1'bx)))
       report_error($sformatf("APB access to 0x%03h gave unknown PSLVERR %b or PRDATA 0x%08h", address, error, rdata));
   endtask
@@ -585,7 +585,7 @@ module dpp_top_tb;
     end
   endfunction
 
-  // An access cut by a reset in a given apb_pclk cycle after its setup phase
+  // Cut an access by a reset in a given apb_pclk cycle after its setup phase
   task automatic cut_access(bit write, logic [11:0] address, logic [31:0] wdata, int cycle,
                             bit adc, bit apb, real length_ns);
     logic [31:0] rdata;
@@ -638,7 +638,7 @@ module dpp_top_tb;
     case_loaded = 1'b1;
 
     // Power up with both resets at their minimum length
-    // Both fall after time 0, so that every asynchronous reset sees an edge before the first clock edge.
+    // Drop both after time 0, so that every asynchronous reset sees an edge before the first clock edge.
     #0.5;
     rst_adc_n = 1'b0;
     apb_presetn = 1'b0;
@@ -730,7 +730,7 @@ module dpp_top_tb;
     finish_run();
   end
 
-  // Final checks and the verdict
+  // Check the end of the run and report the verdict
   task automatic finish_run();
     longint events;
     longint cycles;
@@ -743,7 +743,7 @@ module dpp_top_tb;
       report_error($sformatf("segment %0d: %0d of %0d expected words received", segment,
                              expect_index - segment_first[segment], segment_end[segment] - segment_first[segment]));
 
-    // Throughput over whole frames of the workload
+    // Measure throughput over whole frames of the workload
     if (case_words[6] != 32'hFFFF_FFFF) begin
       first_marker = case_words[6];
       first_frame = case_words[7];
