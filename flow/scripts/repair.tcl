@@ -7,7 +7,7 @@ source flow/$level/route.tcl
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
-# Mend limits, then setup, then hold at both corners with a margin for the wires to come
+# Mend limits, then setup with a margin for the wires to come
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 
@@ -18,6 +18,8 @@ foreach ports $tied_inputs {
     puts [format "flow: with %s tied, setup WNS %.3f ns" $ports [worst_slack -max -scene slow]]
     unset_case_analysis [get_ports $ports]
 }
+
+# Repair hold at both corners, then legalize
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement
