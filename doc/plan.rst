@@ -60,9 +60,10 @@ section therefore settles at a value from 0 to ``2^min(k1,k2) - 1`` that depends
 not at 0 (with k1 = k2 = 3, from y = 20000 it stops at 6). Set each trigger threshold above this
 band and the noise.
 
-The RTL forms the sum as ``y + ~(y >>> k1) + ~(y >>> k2) + (u + 2)`` in a 4:2 carry-save stage
+The RTL forms the sum as ``y + ~(y >>> k1) + ~(y >>> k2) + u + 2`` in a 4:2 carry-save stage
 followed by a 24-bit parallel-prefix adder and saturation. Because ``-a = ~a + 1``, this is the
-same value. ``u + 2`` is formed outside the loop.
+same value. The 2 enters as the carry inputs of bit 0 of the compressor and of the adder, which are
+otherwise unused, so no register holds ``u + 2`` and the loop has no fifth term.
 
 Peak finder
 -----------
@@ -161,10 +162,12 @@ The frame number counts frames from 0 after reset and wraps at 16 bits. A merged
 carries the number of the first frame counted in it, so the host sees the gap in numbers. Clearing
 COUNT_EN never cuts a frame short, and the frame in progress is still read out.
 
-An ended slot is read out once no lane holds an event of it. Records leave in frame order, one at a
-time, and reading clears each word, so the slot is all zeros again when its record is done. A
-record is a header word followed by the 32P counters (129 words at P = 4). Its word order and header
-fields are given in the interface description (Frame record).
+The readout of an ended slot starts two cycles after the marker that ended it. Each bank then reads
+only in cycles in which none of its lanes holds an event, so every event of the slot has issued
+before the first read of it. Records leave in frame order, one at a time, and reading clears each
+word, so the slot is all zeros again when its record is done. A record is a header word followed by
+the 32P counters (129 words at P = 4). Its word order and header fields are given in the interface
+description (Frame record).
 
 Calibration
 -----------
@@ -209,8 +212,10 @@ waits and LOAD stays 1.
 
 **Rules for the tile's calibration bus.** A staging write on the port of the tile in cycle t belongs
 to the epoch of any token on ``smp_apply`` in cycle t+1 or later. No staging write may be on the
-port from the token's cycle to 20 cycles after it, because the binners switch about 16 cycles after
-the token. The copy engine keeps both rules.
+port from the token's cycle to 20 cycles after it. The bin thresholds are the last fields to move,
+11 cycles after the token, and the tile's assertion ``staging_held`` fails on a staging write on the
+port from the token's cycle to 10 cycles after it. The copy engine keeps both rules, because LOAD
+stays busy for 20 cycles after the token and only a copy writes staging.
 
 Registers
 ---------
@@ -262,21 +267,31 @@ pipeline has a fixed length and does not stall.
 cycle      held in registers
 =========  ==========================================================================
 t+1        input register, x[m]
-t+2        zero-cancelling product b * x[m-1]
-t+3        rounded quotient
-t+4        u[m]
+t+2        x[m] and x[m-1], beside the shadow b of the epoch of m
+t+3        the two partial products of b * x[m-1], for the low and high five bits of b,
+           with 1024 x[m] folded into the high part
+t+4        u[m], rounded half up
 t+5        y[m]
-t+6        y[m+1], with y[m] and y[m-1] beside it
-t+7        peak register, peak decision and amplitude of sample m
+t+6        y[m+1], with y[m] and whether y[m] rose above y[m-1]
+t+7        peak register, event of sample m with its amplitude
 t+8        exchange output registers ``xw_*`` and ``xe_*`` (L_PEAK = 8)
-t+9        neighbour's input register, and the row's copy delayed to match
-t+10       window complete, since the events of sample m+1 have arrived
-t+11-t+15  local maximum, sum, clip and bin
+t+9        neighbours' input registers, and the own row's copy delayed to match
+t+10       window complete, samples m-1 to m+1 of all three rows
+t+11       local-maximum decision and the sum of each row
+t+12       energy, clipped to 16 bits
+t+13       bin and count decision
+t+14-t+15  alignment to the fixed latency
 t+16       ``cnt_valid`` and ``cnt_bin`` output registers (L_CNT = 16)
 =========  ==========================================================================
 
-``cnt_frame`` is ``smp_frame`` delayed by 16 cycles. The split of cycles t+2 to t+4 and t+11
-to t+15 among their steps is left to the RTL, and only L_PEAK and L_CNT are checked at the ports.
+``cnt_frame`` is ``smp_frame`` delayed by 16 cycles. Only L_PEAK and L_CNT are checked at the ports,
+so the split of the other cycles may change without notice at the tile's boundary.
+
+Each shadow field loads from staging at the end of the cycle before the token's sample reaches the
+stage that reads the field, so the field changes exactly at that sample and no multiplexer chooses
+between staging and shadow. With the token on ``smp_apply`` in cycle t_a, b loads at the end of
+t_a+1, k1 and k2 at the end of t_a+3, the trigger threshold and enable at the end of t_a+5 and the
+bin thresholds at the end of t_a+11.
 
 Top
 ---
@@ -306,16 +321,20 @@ i+3                write: the write registers drive B_ADDR, B_DIN, B_MEN, B_WEN
 The macro has no conflict handling between its ports, and an operation issued in cycle i-3 writes
 in the same edge at which an operation issued in cycle i reads. The bank therefore forwards. An
 operation whose address matches one issued in cycle i-1, i-2 or i-3 takes the newest of those
-results instead of A_DOUT.
+results instead of A_DOUT. The addresses are compared in the capture stage, one cycle early, so only
+the forwarding multiplexer lies between the captured count and the increment.
 
 Updates have priority. A readout read is issued only in a cycle in which no event of that bank waits
 in a lane and its readout FIFO (four words) has a free credit. Its write stage writes zero, so the
 word is cleared. A read can meet an update of the same word that is still in flight, for example
 when the last event of a frame issues just before the first readout read, and forwarding then
-supplies the updated count. Forwarding serves updates in the same way. When a slot is freed by its
-last read and a new frame starts in it at once, an update can read a word whose zero is still being
-written. A counted event therefore lands in one record and one only. Two updates of one word never
-meet in the pipeline, because a pixel's events issue at least 5 cycles apart.
+supplies the updated count. A counted event therefore lands in one record and one only.
+
+Forwarding serves updates in the same way. In the RTL a slot becomes free only after the last word
+of its record has been transferred on the link, when every zero write of the record has landed, so
+an update of a reused slot never needs it. The protocol model frees a slot at its last read, which
+is earlier, and there an update does take a forwarded zero. Two updates of one word never meet in
+the pipeline, because a pixel's events issue at least 5 cycles apart.
 
 After ``rst_adc_n`` each bank writes zero to words 0 to 255, one per cycle, before any frame can
 start. ``STATUS.READY`` rises when all four banks have finished.
@@ -325,12 +344,14 @@ Resets
 ======
 
 The block has two reset ports, ``rst_adc_n`` and ``apb_presetn``, both active low. Each asserts
-asynchronously and is released through a two-flop synchronizer in its domain. In any test mode
-(``scan_mode`` = 1) each domain takes its reset directly from its pin.
+asynchronously and clears its domain at once, whether or not the clock of that domain runs, and is
+released through a two-flop synchronizer in its domain. In any test mode (``scan_mode`` = 1) each
+domain takes its reset directly from its pin.
 
 The registers that drive SRAM address and data pins have no reset, so a reset can disturb at most
 the word being accessed in that cycle. The APB holding registers have no reset either. The feeder's
-sample registers have no reset and are flushed by the running clock.
+sample registers have no reset, but what they hold before the release never reaches a tile, because
+the tiles leave reset two edges after the pin rises and take their first sample after that.
 
 .. list-table::
    :header-rows: 1
@@ -352,10 +373,11 @@ sample registers have no reset and are flushed by the running clock.
        whole or not at all.
 
 **Minimum length.** Hold each reset low for at least 4 ``apb_pclk`` cycles (80 ns, 11 ``clk_adc``
-cycles), with both clocks running. During ``apb_presetn`` this lets the ``clk_adc`` side see the
-request fall (at most 3 ``clk_adc`` edges, 21.4 ns). During ``rst_adc_n`` it lets the APB side end a
-waiting access with PSLVERR (one ``apb_pclk`` edge) and flushes the feeder's unreset registers (two
-``clk_adc`` edges).
+cycles). The clock of the other domain must run meanwhile. During ``apb_presetn`` the ``clk_adc``
+side must see the request fall (at most 3 ``clk_adc`` edges, 21.4 ns), so that it finishes a
+captured access without an acknowledge. During ``rst_adc_n`` the APB side must end a waiting access
+with PSLVERR (one ``apb_pclk`` edge) and see the acknowledge low. ``clk_adc`` may stand still
+during ``rst_adc_n``, and ``apb_pclk`` during ``apb_presetn``.
 
 **Sample 0.** After ``rst_adc_n`` the channels compute as if x = 0 and y = 0 had held for ever
 before sample 0, so ``x[-1] = 0``, ``y[-1] = y[-2] = 0`` and no peak lies before sample 0. A peak at
@@ -432,56 +454,73 @@ stripes over the SRAMs, whose supply pins are on Metal4. TopMetal2 belongs to th
 Floorplan
 =========
 
-Data flows from north to south and the exchange runs east and west. The top is a rectangle with the
-north-east notch blocked for placement and routing. Its LEF gives the L-shaped outline.
+Data flows from north to south and the exchange runs east and west. The top is a rectangular die
+of 3,046.08 x 1,130.22 um with the north-east notch closed to cells and wires. Its LEF gives the
+L-shaped outline. The derivation of these sizes is given under Sizes and margins.
 
 From north to south the top has these bands.
 
-#. **Control region and notch.** The control region lies in the north-west corner above tile 0 and
-   channel 0, against the west edge. It holds the APB slave, the synchronizers, the frame control,
-   the copy engine and the calibration SRAM. The rest of the band, above tiles 1 to 3, is the notch
-   for the front-end's bias and reference block.
-#. **Feeder band.** A thin band across the full width holds each tile's feeder above it and carries
-   the calibration bus.
-#. **Tile row.** The four tiles stand in one row in the same orientation, ``u_tile0`` in the west,
-   with channels of at most 25 um between them. Each exchange bus crosses one channel.
-#. **Bank band.** The logic of each counter bank lies below its tile, with the capture registers
-   placed against the pins of its SRAM.
-#. **SRAM band.** The four RM_IHPSG13_2P_256x32_c2_bm_bist macros are mirrored so that their pins
-   (Metal2, along one long edge) face the bank logic. SRAMs 0 and 1 are pushed west and SRAMs 2 and
-   3 east, which leaves a gap of about 200 um in the middle for the readout and its pins.
+#. **Control region and notch** (158.76 um, 42 rows). The control region lies in the north-west
+   corner above tile 0 and channel 0, against the west edge. It holds the APB slave, the
+   ``apb_pclk`` synchronizers, the registers, the frame control, the copy engine and the
+   calibration SRAM, which stands in its north-east corner with its pins facing south. The rest of
+   the band, above tiles 1 to 3, is the notch for the front-end's bias and reference block.
+#. **Feeder band** (22.68 um, 6 rows). It holds each tile's feeder above its tile and carries the
+   calibration bus. The ``clk_adc`` reset synchronizer also stands here, at the mean x of the four
+   tiles' reset pins, so that the reset tree reaches every tile and bank with similar delay.
+#. **Tile row** (718.20 um). The four tiles stand in one row in the same orientation, ``u_tile0``
+   in the west, with channels of 15.36 um between them. Each exchange bus crosses one channel.
+   Global placement is kept out of the channels, which still take clock and repair buffers. A strip
+   of 9.60 um west of tile 0 and east of tile 3 holds the cells that tie the group's outer exchange
+   inputs to "no event".
+#. **Bank band** (70.93 um). The logic of each counter bank lies below its tile, with the capture
+   registers placed against the pins of its SRAM.
+#. **SRAM band** (136.97 um). The four RM_IHPSG13_2P_256x32_c2_bm_bist macros are mirrored (MX) so
+   that their pins (Metal2, along one long edge) face the bank logic. SRAMs 0 and 1 are pushed west
+   and SRAMs 2 and 3 east, 2.40 um apart within each pair, which leaves a gap of 209.80 um in the
+   middle for the readout and its pins.
 
-Inside the tile the channels stand west to east in pixel order. The shadow registers of each channel
-lie beside it, the summers and binners along the south half near the event outputs, and the exchange
-registers along the west and east edges.
+The notch is a hard placement blockage over the core and an obstruction on each layer from Metal1
+to TopMetal1 over the die. The ADC pins of tiles 1 to 3 stand inside the rectangular die with their
+outer end on the notch's lower edge. The obstructions start 0.42 um (one Metal2 track) above that
+edge, because the router counts a pin that touches an obstruction as a short.
 
-===============================================  =========================================
+Inside the tile only the pins follow the plan. The placer arranges the cells for timing, and the
+channels of the pixels come out mixed. Fences for each channel were tried and dropped, because the
+combinational cells of the flat netlist carry no module name by which a fence could take them, and
+timing met without them (run tile-p2).
+
+===============================================  ===============================================
 pins                                             edge
-===============================================  =========================================
-``adc_data`` of tile 0                           outer north edge, above the control region
+===============================================  ===============================================
+``adc_data`` of tile 0                           outer north edge, west of the calibration SRAM
 ``adc_data`` of tiles 1 to 3                     lower edge of the notch, above each tile
-``adc_frame``                                    lower edge of the notch, central to the feeders
+``adc_frame``                                    lower edge of the notch, above channel 1
 ``rdo_*``                                        south edge, in the readout gap
-``apb_*``, clocks, resets, ``scan_*``            west edge
+``apb_*``                                        west edge, beside the control region and feeders
+``clk_adc``, ``rst_adc_n``, ``scan_*``           west edge, beside the upper half of tile 0
 tile: ``smp_*``, ``cal_*``                       tile north edge
 tile: ``xw_*``, ``nw_*``, clock, reset, scan     tile west edge
 tile: ``xe_*``, ``ne_*``                         tile east edge
 tile: ``cnt_*``                                  tile south edge
-===============================================  =========================================
+===============================================  ===============================================
 
-Every top-level port goes straight to or from a register placed near its pin, with two exceptions.
-``rdo_ready`` drives the output stage's load enable, and the scan ports connect to the ends of their
-chains, which 25 MHz allows. The top routes on Metal1 to TopMetal1 and the tile on Metal1 to Metal5.
-Over the tiles the top has only TopMetal1, which runs north to south, so east-west top wires use the
-feeder, bank and SRAM bands.
+Every top-level port goes straight to or from a register placed near its pin, with three
+exceptions. ``rdo_ready`` drives the output stage's load enable, and the scan ports connect to the
+ends of their chains, which 25 MHz allows. ``adc_frame`` feeds one register in each of the four
+feeders, so only one of them can stand near the pin, and its budget of 4.43 ns carries the wire to
+the others. The top routes on Metal1 to TopMetal1 and the tile on Metal1 to Metal5. Over the tiles
+the top has only TopMetal1, which runs north to south, so east-west top wires use the feeder, bank
+and SRAM bands.
 
 
 Sizes and margins
 =================
 
 The figures in this section are derived from the Liberty and LEF files of the PDK at the slow corner
-(1.08 V, 125 C) with 5% derate and 0.21 ns setup uncertainty. Cell counts and areas are estimates
-from the planned counts, to be replaced by the first synthesis.
+(1.08 V, 125 C) with 5% derate and 0.21 ns setup uncertainty, and they are estimates unless they
+name a run. A named run is a row of the project's run table, whose records give the method.
+Placement runs use estimated wires and ideal clocks.
 
 Pole loop
 ---------
@@ -497,9 +536,23 @@ applies. The logic budget is
 The stage estimates are 0.90 ns for the two shifters, 1.35 ns for a three-level XOR compressor (the
 library has no full adder), 1.95 ns for the 24-bit prefix adder and 1.05 ns for saturation and its
 fanout back to the shifters, 5.25 ns in all. About 0.55 ns is left for wires. To keep the select
-nets short, each shifter level takes its select from a separate copy of the k1 and k2 shadow bits,
+nets short, each shifter level takes its select from one of two copies of the k1 and k2 shadow bits,
 and overflow is detected from the prefix carries beside the sum. The loop carries no timing
 exception.
+
+The placed tile keeps more margin than the estimate. Run tile-p2 gave the loop these slacks, with
+the worst path of pixel 3 from ``y[16]`` to ``y[20]``.
+
+=====  ================  ================
+pixel  tile-p1 (ns)      tile-p2 (ns)
+=====  ================  ================
+0      0.790             0.843
+1      0.705             0.842
+2      0.695             0.876
+3      0.718             0.715
+=====  ================  ================
+
+Pixel c of every tile has the figure of column c, since the four tiles are one hardened block.
 
 SRAM timing
 -----------
@@ -518,7 +571,9 @@ With derate the slowest DOUT is 5.85 ns, so a capture register with ideal clocks
 ``7.142 - 0.21 - 0.35 - 5.85 = 0.73 ns`` for its wire. Clocking the SRAM 0.8 to 1.0 ns early raises
 this to 1.5 to 1.7 ns. The registers that drive the SRAM pins then have
 ``7.142 - 0.21 - 0.97 - 1.0 = 4.96 ns`` less their clock-to-output, which is ample because the
-arbitration lies ahead of them.
+arbitration lies in the cycle before them. With ideal clocks run top-pG read +1.07 ns on the DOUT
+capture, its worst path, and -0.55 ns of hold into the SRAM data pins at the slow corner, which the
+early branch is there to cover.
 
 The early clock also covers most of the hold. At the slow corner ADDR needs
 ``1.38 - 0.8 + 0.05 = 0.63 ns`` after the driving register's clock, against a clock-to-output of
@@ -531,9 +586,9 @@ placement needs them, are therefore sized for both corners.
 Port budgets
 ------------
 
-Minimum input and output delays are 0, so a port register's input path must be slower, at the fast
-corner, than its clock's insertion delay plus its hold time plus 0.05 ns. Port registers are kept
-near the mean arrival of the tree for this reason.
+Minimum input and output delays are 0 at the ports of both levels, so a port register's input path
+must be slower, at the fast corner, than its clock's insertion delay plus its hold time plus
+0.05 ns. Port registers are kept near the mean arrival of the tree for this reason.
 
 ==================  ==============  =================================================
 ports               external delay  budget inside the block (slow)
@@ -550,9 +605,10 @@ tile outputs        3.9 ns out      3.03 ns from the tile's clock pin to the por
 ``rdo_ready`` drives the load enable of the 34 output registers through one gate level and its
 buffer tree. An output that leaves one tile 3.03 ns after its edge must reach the neighbour's pin by
 3.4 ns, which leaves 0.37 ns for the channel wire and the 0.15 ns skew between the tiles' clock
-pins. Both ends of each tile port are tile registers on one balanced tree, so the tile's minimum
-delays can be taken from its clock insertion delay and clock-to-output once its tree is built,
-and no hold buffers are then needed on the exchange.
+pins. Both ends of each exchange path are tile registers on one balanced tree, but the tile's own
+configuration keeps its minimum delays at 0 ns. The tile therefore meets hold at its inputs on its
+own, with hold buffers where its repair needs them, and flat timing of the top checks the real
+arrivals.
 
 Exchange latency
 ----------------
@@ -577,7 +633,7 @@ Readout bandwidth
 A record has ``1 + 32P`` words (129 at P = 4) and a frame lasts at least 1024 cycles. On an idle
 link with no events the record leaves in 129 cycles, 12.6% of the shortest frame. At the highest
 event rate each bank reads at (8 - P)/8 word per cycle. All four banks read at once into their
-FIFOs, and the link drains them in bank order, so a record takes about
+FIFOs, and the link drains them in bank order, so a record takes an estimated
 
 ::
 
@@ -586,17 +642,42 @@ FIFOs, and the link drains them in bank order, so a record takes about
 plus a few cycles of pipeline, which is under a quarter of the shortest frame. Slot s+1 must be free
 when frame s ends, and it last held the frame seven frames earlier. A complete stall of
 ``rdo_ready`` of up to about ``7 * 1024 - 233 = 6,900`` cycles at the shortest frames therefore
-loses nothing, and a longer one merges frames and sets OVERRUN.
+loses nothing, and a longer one merges frames and sets OVERRUN. The top bench's ``test=rates`` runs
+the highest event rate with 1024-cycle frames, random stalls and one complete stall of 3,000 cycles,
+and sees no overrun.
 
 Throughput
 ----------
 
 In the sustained workload each pixel fires once in eight samples, in four phases so that no two
 neighbours coincide. Every peak is then a local maximum and is counted, which gives 1000/8 = 125
-counted events per pixel per thousand cycles, the goal at the top.
+counted events per pixel per thousand cycles, the goal at the top. The top bench's
+``test=workload`` measures 125.00 (``FIGURE events_per_pixel_kcycle``).
 
-Utilization and die
--------------------
+Pixels per row
+--------------
+
+P was set after the first synthesis of both values (run tile-s1), as the value whose placed total
+of four tiles and the top comes nearest 75,000 cells.
+
+=====  ===  ==================  ========================
+level  P    cells at synthesis  cells placed
+=====  ===  ==================  ========================
+tile   4    12,688              14,661 (run tile-p1)
+tile   3    9,387               10,787 (run tile-p2-p3)
+top    4    5,565               9,314 (run top-pG)
+top    3    5,362               not placed
+=====  ===  ==================  ========================
+
+The top's counts at synthesis include the four tiles and five SRAMs as single instances. Placement
+adds the scan swap, tie cells, port buffers and repair buffers. The placed total is about
+4 x 14,661 + 9,314 = 68,000 cells at P = 4 and an estimated 4 x 10,787 + 9,000 = 52,000 at P = 3,
+so P = 4 is kept. Both lie below 75,000 because the top's own logic placed at about 9,300 cells
+against the 11,000 planned and the tile at 14,700 against 16,000. No cells were added to reach a
+size.
+
+Utilization
+-----------
 
 Utilization is measured by the project's floorplan check with these definitions.
 
@@ -604,47 +685,96 @@ Utilization is measured by the project's floorplan check with these definitions.
 * **Top.** The placed standard-cell area of the top level itself, over the L-shaped core less the
   footprints of the four tiles and the five SRAMs. The target is 52%.
 
-The die follows from the cell areas, the bands and the notch. The symbols are listed here with the
-planned estimates.
+The flow derives both outlines from the synthesized netlist at every run, as shown below, so the
+figures move with the RTL until the outline is frozen.
 
-=================  ==================================================  ===================
-symbol             meaning                                             estimate
-=================  ==================================================  ===================
-a_ff               scan flip-flop, sg13g2_sdfrbpq_1 (16.80 x 3.78 um)  63.50 um2
-a_c                mean combinational cell                             10 um2 (assumed)
-N_t, F_t           tile cells, of them flip-flops                      16,000, 2,800
-N_o, F_o           top-level cells, of them flip-flops                 11,000, 2,300
-A_2P               RM_IHPSG13_2P_256x32_c2_bm_bist, 702.83 x 136.97    96,266.6 um2
-A_1P               RM_IHPSG13_1P_256x32_c2_bm_bist, 416.64 x 118.78    49,488.5 um2
-w_t                tile width, at least A_2P's width plus halo         740 um
-c                  channel width, at most 25 um                        25 um
-w_k, h_k           control region over tile 0 and channel 0            765 um, 150 um
-=================  ==================================================  ===================
+Tile die
+--------
 
-The tile's cell area is ``A_t,cells = F_t * a_ff + (N_t - F_t) * a_c`` (309,800 um2). Its core is
-``A_t,cells / 0.58`` (534,100 um2), and with width w_t its height is
-``h_t = A_t,cells / (0.58 * w_t)`` rounded up to whole 3.78 um rows (191 rows, 722.0 um).
-
-The top's core is ``W = 4 w_t + 3 c`` wide (3,035 um). Its cell area A_o is
-``F_o * a_ff + (N_o - F_o) * a_c`` (233,050 um2), so its free core must be ``A_o / 0.52``
-(448,200 um2). The notch is ``(W - w_k) * h_k`` (340,500 um2). The core height H follows from
+The tile is 740.16 um wide, which takes the counter SRAM (702.83 um) below it with a margin. Its
+core is 730.56 um wide, inside margins of 4.80 um at the sides and 3.78 um at the top and bottom.
+The core gets as many 3.78 um rows as the synthesized cell area A_s, the area that the scan swap
+adds (A_scan) and a placement growth of 5% need at 58%:
 
 ::
 
-    W * H - (W - w_k) * h_k = A_o / 0.52 + 4 * w_t * h_t + 4 * A_2P + A_1P
+    rows = ceil( (A_s + A_scan) * 1.05 / (0.58 * 730.56 * 3.78) )
 
-which gives H = 1,107 um. The die adds the margin of the power grid at each edge. Below the control
-region the height splits into ``H = h_k + h_f + h_t + h_b + 136.97``, leaving 98 um for the feeder
-band h_f and the bank band h_b together.
+Run tile-p2 gave 188 rows, a core of 730.56 x 710.64 um and a die of 740.16 x 718.20 um, and placed
+299,995 um2 of cells, 57.8% of the core.
 
-Note that the channels (3 x 25 x 722 = 54,150 um2) and the readout gap (about 27,400 um2) count as
-free core but hold few cells. At 52% over the whole free core, the bands therefore run at about 60%.
-Narrower channels lower this figure.
+Top die
+-------
 
-The size parameter P is set after the first synthesis of both values: the one whose placed total
-(four tiles plus the top) comes nearest 75,000 cells is kept. The measured counts, the choice and
-the derived die replace the estimates above.
+=======  ===============================================================  ==============
+symbol   meaning                                                          value
+=======  ===============================================================  ==============
+w_t      tile width, from the tile's LEF                                  740.16 um
+h_t      tile height                                                      718.20 um
+A_t      tile footprint                                                   531,582.9 um2
+A_2P     RM_IHPSG13_2P_256x32_c2_bm_bist, 702.83 x 136.97 um              96,266.6 um2
+A_1P     RM_IHPSG13_1P_256x32_c2_bm_bist, 416.64 x 118.78 um              49,488.5 um2
+c        channel between tiles (32 sites)                                 15.36 um
+s        strip west of tile 0 and east of tile 3 (20 sites)               9.60 um
+h_f      feeder band, 6 rows                                              22.68 um
+h_k      control region and notch, 42 rows                                158.76 um
+m_x      core margin at the west and east edges                           10.08 um
+m_y      core margin at the north and south edges                         11.34 um
+=======  ===============================================================  ==============
 
+The core is as wide as the tile row:
+
+::
+
+    W = 4 w_t + 3 c + 2 s = 3,025.92 um            die width = W + 2 m_x = 3,046.08 um
+
+The control region covers tile 0, its strip and channel 0, so ``w_k = s + w_t + c = 765.12 um``,
+and the notch is the rest of that band:
+
+::
+
+    notch (core) = (W - w_k) h_k = 2,260.80 x 158.76 = 358,924.6 um2
+
+The top's own cell area A_o is the synthesized netlist's standard cells plus the growth of the scan
+swap, 153,689 + 36,419 = 190,108 um2 in run top-pG. Placement adds ties, port buffers and repair
+buffers, which the top placement runs measured at 17% (run top-pF). The free core that 52% needs is
+therefore
+
+::
+
+    F = 1.17 A_o / 0.52 = 427,743 um2
+
+and the core height H follows from
+
+::
+
+    W H - (W - w_k) h_k = F + 4 A_t + 4 A_2P + A_1P            H = 1,106.29 um
+
+Below the tiles this leaves ``H - h_t - h_f - h_k = 206.65 um``, rounded up to 55 rows (207.90 um)
+for the SRAM band and the bank band. The bank band is therefore ``207.90 - 136.97 = 70.93 um``. The
+core is 293 rows (1,107.54 um) tall and the die ``1,107.54 + 2 m_y = 1,130.22 um``.
+
+=====================================  =====================================================
+figure (run top-pG)                    value
+=====================================  =====================================================
+die (bounding box)                     3,046.08 x 1,130.22 um, 3,442,740.5 um2
+core                                   3,025.92 x 1,107.54 um
+notch in the die                       (785.28, 971.46) to (3,046.08, 1,130.22) um,
+                                       358,924.6 um2
+L-shaped die                           3,083,815.9 um2
+free core                              431,516 um2
+bands from the south                   SRAM 136.97, bank 70.93, tiles 718.20, feeders 22.68,
+                                       control 158.76 um
+channels between tiles                 15.36 um
+readout gap between SRAMs 1 and 2      209.80 um (x = 1,418.14 to 1,627.94 um)
+placed cells of the top                223,496 um2, 51.8% of the free core
+=====================================  =====================================================
+
+The notch in the die starts one core margin east and north of the core's notch, because the die's
+edge strip runs around the L-shaped core. The channels and the readout gap count as free core but
+hold few cells, so the bands run above 52%. By where each cell stands, run top-pG has the control
+region at 59%, the feeder band at 47%, the bank band at 60%, the readout gap at 58% and the channels
+and edge strips at 5%.
 
 Verification
 ============
@@ -673,7 +803,9 @@ test=saturation   y at both limits, k = 0 and 15, amplitude and energy clips
 test=ties         equal neighbours in all directions and at m-1 and m+1, first and last row
 test=bins         energies at and around each threshold, unordered thresholds, disabled pixels
 test=deadtime     peaks 7 and 8 samples apart, dead time while disabled
-test=reset        reset in mid-traffic, a sample in the first cycle after release
+test=reset        reset in mid-traffic and a sample in the first cycle after release, a token
+                  with no staging write after reset, and two resets with ``clk_adc`` stopped
+                  while peaks of every pixel are in flight
 ================  ==========================================================================
 
 **Top bench** (``tb/dpp_top_tb.sv``). Each run checks all frame records bit for bit, the link
@@ -690,34 +822,28 @@ test=frame_edges     events on the last and first sample of a frame, a count on 
                      read
 test=rates           highest event rate with 1024-cycle frames and stalls, no overrun
 test=workload        sustained workload, prints ``FIGURE events_per_pixel_kcycle``
-test=reset_adc       ``rst_adc_n`` in mid-traffic, during readout and in each cycle of a table
-                     write, then an access in the first cycle after
+test=reset_adc       ``rst_adc_n`` with ``clk_adc`` stopped while a record goes out, in
+                     mid-traffic with a marker during the banks' clear, during a copy and in
+                     each cycle of a table write, each followed by an access in the first
+                     ``apb_pclk`` cycle after release
 test=reset_apb       ``apb_presetn`` in each cycle of an access and behind a copy, then the next
                      access
-test=reset_both      both resets at minimum length, alone and together, from a random state
+test=reset_both      both resets at minimum length, alone and together, from a random start
+                     state (two runs, seeds 2 and 5)
 ===================  =======================================================================
 
-**Protocol models.** Two Murphi models are checked with ``make model`` outside CI. The models and
-their results are described in the Protocol models page beside them.
-
-* ``formal/apb_handshake.m`` covers the APB request and acknowledge with both resets and the wait
-  behind a copy. It checks that a completed access is the one issued, that no access is performed
-  twice or completed unperformed, that an access cut short takes effect whole or not at all, and
-  that the handshake cannot deadlock. It leaves out the data path, the register map, the error
-  response to unmapped addresses, cycle counts between events (only their order is kept) and
-  metastability beyond a level being seen or missed.
-* ``formal/bank_pipeline.m`` covers the lanes, the arbiter, issue, capture, forwarding, the
-  read-and-clear readout, the slot switch and the post-reset clear, cycle by cycle. It checks that
-  each event is counted once into the right word, that a readout read returns every earlier count
-  and leaves zero, that no lane or FIFO overflows and that the bank always drains. It is built at 2
-  pixels, 2 slots and 2 bins, with counts that saturate at 2 and a FIFO of 2 words, and follows the
-  count of one freely chosen word. It leaves out the other banks, the record header, frame numbers
-  and the merge flag, the link beyond the FIFO, COUNT_EN and ``rst_adc_n`` during counting.
+**Protocol models.** Two Murphi models are checked with ``make model`` outside CI.
+``formal/apb_handshake.m`` covers the APB request and acknowledge with both resets and the wait
+behind a copy. ``formal/bank_pipeline.m`` covers the counter bank's lanes, arbiter, issue, capture,
+forwarding, read-and-clear readout, slot switch and post-reset clear, cycle by cycle. Their checks,
+sizes and results, and what each leaves out, are given in the Protocol models page beside them.
 
 What the models found is part of this specification: the silent finish of a request that falls
 before its acknowledge, no request while the APB side sees the ``clk_adc`` domain in reset,
 holding registers without reset, and forwarding three writes deep for reads and updates alike. Each
 counterexample is repeated as a bench case (design review R4, R14, R22 and R23).
 
-Timing, floorplan and layout findings are covered by the flow's runs and the project's floorplan
-check. Which run covers each review finding is listed in the design review.
+Timing, floorplan and layout findings are covered by the flow's runs, the floorplan check
+(``make check-floorplan`` and ``make check-floorplan-top``) and the layout checks (``make
+scan-sim-tile``, ``scan-sim-top``, ``xcheck-top``, ``flat-timing`` and ``measure``). Which test or
+run covers each review finding is listed in the design review.
