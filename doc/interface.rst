@@ -348,17 +348,32 @@ The slave follows APB3. It has no PPROT or PSTRB, and a write always writes the 
 access starts with its setup phase (``apb_psel`` = 1, ``apb_penable`` = 0) and ends in the
 access-phase cycle in which ``apb_pready`` is 1. ``apb_pready`` is 1 for one cycle per access and is
 low in all other cycles, including the setup phase. ``apb_prdata`` and ``apb_pslverr`` are valid
-only in that cycle. ``apb_prdata`` is 0 whenever ``apb_pslverr`` is 1, and carries no meaning for a
-write.
+only in that cycle. ``apb_prdata`` is 0 for a write and whenever ``apb_pslverr`` is 1.
 
 Registers and the table live in the ``clk_adc`` domain and are reached through a request and
 acknowledge handshake, so all accesses have wait states. An access completes within 16 ``apb_pclk``
 cycles of its setup phase. A table access that meets a calibration copy waits for it and completes
 within 16 ``apb_pclk`` cycles after the copy has read its last word (16N cycles, 1.83 us at P = 4).
 
-``apb_paddr[11:2]`` selects a word. An address that is neither a register nor the table ends with
-``apb_pslverr`` = 1 and has no effect. A write to a read-only register or field is ignored without
-an error. While the ``clk_adc`` domain is in reset all accesses end with ``apb_pslverr`` = 1.
+``apb_paddr[11:2]`` selects a word. A write to a read-only register or field is ignored without an
+error. An access ends with ``apb_pslverr`` = 1 in these three cases only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - case
+     - response
+   * - The address is neither a register (0x000 to 0x010) nor the table (0x400 to 0x7FC).
+     - The access goes through the handshake like any other and has no effect.
+   * - The APB side sees the ``clk_adc`` domain in reset when the access starts. This holds while
+       ``rst_adc_n`` is low and for at most 3 ``apb_pclk`` cycles after it rises (two ``clk_adc``
+       edges, then two ``apb_pclk`` edges).
+     - The access ends at the next ``apb_pclk`` edge without a request to the ``clk_adc`` side, and
+       has no effect.
+   * - ``rst_adc_n`` is asserted while the access waits for the ``clk_adc`` side.
+     - The access ends at the next ``apb_pclk`` edge. What it leaves behind is given under Resets
+       and transfers.
 
 Registers
 ---------
@@ -397,7 +412,8 @@ Fields that are not listed read 0 and ignore writes. Reset values are those afte
      - W1S
      - 0
      - Write 1 to copy the table into the tiles. Reads 1 until 20 cycles after the apply token has
-       gone out. Writing 0, or 1 while it reads 1, does nothing.
+       gone out. Writing 0, or 1 while it reads 1, does nothing. A write to CTRL always writes
+       COUNT_EN too, so write both bits to load while counting runs.
    * - 0x008
      - STATUS
      - [0]
@@ -543,7 +559,8 @@ either order is correct and the testbench must accept both.
        ``adc_frame`` is seen by it. A write whose setup phase starts after the marker has reached
        the lane input is not. Anything between is free.
    * - OVERRUN write-1-to-clear against a new overrun
-     - Free within the crossing. A clear that completes after the overrun has been set leaves it 0.
+     - Free within the crossing. A clear whose setup phase starts after OVERRUN has been read as 1
+       clears it. A merge decided in the same cycle as the clear, or later, sets it again.
    * - Events of the last and first samples of a frame
      - Each counts in the frame of its peak sample, regardless of when its bank issues it.
 
@@ -551,8 +568,9 @@ either order is correct and the testbench must accept both.
 Resets and transfers
 ====================
 
-Each reset alone, and both together, give the outcomes below. The minimum length of each reset is 4
-``apb_pclk`` cycles (80 ns) with both clocks running.
+Each reset alone, and both together, give the outcomes below, provided that each reset lasts at
+least its minimum length with the other domain's clock running (specification, Resets). A reset
+acts at once when it is asserted, whether or not the clock of its own domain runs.
 
 .. list-table::
    :header-rows: 1
@@ -575,9 +593,9 @@ Each reset alone, and both together, give the outcomes below. The minimum length
        domain. A table write may or may not have been written, and each other table word is
        unchanged.
    * - ``rst_adc_n`` during a readout transfer
-     - ``rdo_valid`` falls at once and stays 0. The record that was being sent is lost, and so are
-       the records that were waiting. Drop a partial record when ``rst_adc_n`` is asserted. The
-       first word after the reset is always a header.
+     - ``rdo_valid`` falls at once, also with ``clk_adc`` stopped, and stays 0. The record that was
+       being sent is lost, and so are the records that were waiting. Drop a partial record when
+       ``rst_adc_n`` is asserted. The first word after the reset is always a header.
    * - ``rst_adc_n`` during a calibration copy
      - The copy stops, LOAD reads 0, and the staging and shadow registers are zero, so all pixels
        are disabled until the next load. The table is unchanged.
@@ -593,7 +611,7 @@ Each reset alone, and both together, give the outcomes below. The minimum length
 * After ``apb_presetn`` ends, an access may start in the first ``apb_pclk`` cycle and is served
   normally. ``apb_pready`` stays low until the slave's reset synchronizer has released (2
   ``apb_pclk`` edges) and any access cut by the reset has been finished on the ``clk_adc`` side.
-* After ``rst_adc_n`` ends, an access whose setup phase starts within 4 ``apb_pclk`` cycles may
+* After ``rst_adc_n`` ends, an access whose setup phase starts within 3 ``apb_pclk`` cycles may
   still end with ``apb_pslverr`` = 1, because the APB side learns of the release through a two-flop
   synchronizer of its clock. Such an access never reaches the ``clk_adc`` side and has no effect.
   Later accesses are served normally, and the registers read their reset values.
