@@ -63,6 +63,7 @@
       "tests/cases/top_frame_edges",
       "tests/cases/top_rates",
       "tests/cases/top_workload",
+      "tests/cases/top_clusters",
       "tests/cases/top_reset_adc",
       "tests/cases/top_reset_apb",
       "tests/cases/top_reset_both"
@@ -76,6 +77,7 @@
       "+test=frame_edges",
       "+test=rates",
       "+test=workload",
+      "+test=clusters",
       "+test=reset_adc",
       "+test=reset_apb",
       "+test=reset_both +seed=2 +verilator+rand+reset+2 +verilator+seed+2",

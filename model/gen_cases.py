@@ -845,15 +845,26 @@ class TopCase:
         return start + count * length
 
     def random_traffic(self, calibrations, start, stop, gap=(6, 60), amplitude=(30, 1800)):
+        """Pulses and single samples at random times; one in five is a negative step, so y also goes below 0."""
         rng = self.rng
         for pixel in range(self.N):
             cycle = start + rng.randint(0, gap[1])
             while cycle < stop - 8:
-                if rng.random() < 0.3:
+                choice = rng.random()
+                if choice < 0.3:
                     self.pulse(cycle, pixel, rng.randint(*amplitude), calibrations[pixel].b, rng.randint(2, 6))
-                else:
+                elif choice < 0.8:
                     self.spike(cycle, pixel, rng.randint(*amplitude))
+                else:
+                    self.spike(cycle, pixel, -rng.randint(*amplitude) // 2)
                 cycle += rng.randint(*gap)
+
+    def ramp(self, end, pixel, length):
+        """Full-scale samples up to end, then as many negative ones; under k1 = k2 = 15 and below 32768 y
+        rises by 2047 a sample, peaks at end and comes back to where it was."""
+        for offset in range(length):
+            self.spike(end - offset, pixel, 2047)
+            self.spike(end + 1 + offset, pixel, -2047)
 
     # calibration
     def write_calibration(self, calibrations):
@@ -1266,6 +1277,30 @@ def top_rates(P):
     return case
 
 
+def top_clusters(P):
+    case = TopCase("clusters", P, seed=1011)
+    rng = case.rng
+    thresholds = (3000, 8000, 13000, 18000, 23000, 28000, 33000, 38000)
+    calibrations = [dm.Calibration(b=0, k1=15, k2=15, enable=True, trigger=1000, thresholds=thresholds)
+                    for _ in range(case.N)]
+    first = case.start(calibrations)
+    end = case.frames(first, 6)
+    case.ready(READY_RANDOM)
+
+    # a maximum in every pixel in turn, with up to three neighbours one sample early, level or late, whose
+    # amplitudes of 6,000 to 16,000 cross the tiles' exchange and keep the sums below the clip
+    centre = 0
+    for cycle in range(first + 30, end - 60, 48):
+        row, column = divmod(centre % case.N, P)
+        centre += 1
+        case.ramp(cycle, row * P + column, rng.randint(6, 10))
+        around = [(row + dr, column + dc) for dr in (-1, 0, 1) for dc in (-1, 0, 1)
+                  if (dr or dc) and 0 <= row + dr < dm.ROWS and 0 <= column + dc < P]
+        for other_row, other_column in rng.sample(around, min(len(around), rng.randint(1, 3))):
+            case.ramp(cycle + rng.randint(-1, 1), other_row * P + other_column, rng.randint(3, 8))
+    return case
+
+
 def top_workload(P):
     case = TopCase("workload", P, seed=1007)
     calibrations = spike_calibrations(case.N)
@@ -1438,6 +1473,7 @@ TOP_CASES = {
     "frame_edges": top_frame_edges,
     "rates": top_rates,
     "workload": top_workload,
+    "clusters": top_clusters,
     "reset_adc": top_reset_adc,
     "reset_apb": top_reset_apb,
     "reset_both": lambda P: top_reset_both(P, 1010),
