@@ -6,10 +6,13 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 statement of work and the plan. Each finding below is a case that failed on the plan as it stood,
 with the change that the plan took and the test or run that covers it. Findings R1 to R12 come from
 that review, R13 to R15 from a second reading of the plan, R16 to R21 were found while the
-specification was written, and R22 and R23 by the protocol models.
+specification was written, R22 and R23 by the protocol models, and R24 to R28 by runs of the
+benches, the mutant check and the flow.
 
-Test names are the testbench runs (``test=NAME``) of the tile bench and the top bench, the model's
-unit tests (``model/test_model.py``), the Murphi models run by ``make model``, and flow runs.
+A test is named by its bench and run (``test=NAME`` of the tile bench or the top bench), by its unit
+test in the reference model, or by its protocol model and variant in ``make model``. A flow run is
+named as in the run table (for example run tile-p2), a check of the project's own by its make
+target, and a sign-off check by its group (for example the slack check of the top).
 
 .. list-table::
    :header-rows: 1
@@ -25,24 +28,26 @@ unit tests (``model/test_model.py``), the Murphi models run by ``make model``, a
        after the other through a two-entry buffer, a record took 256 to 500 cycles, longer than the
        256-cycle frames then allowed, so legal traffic filled the slots and merged frames.
      - serious
-     - Each bank has a readout FIFO of at least four words with credit-counted reads, all banks
-       read at once, and frames are at least 1024 cycles long.
-     - top ``test=rates``, ``test=workload``
+     - Each bank has a readout FIFO of four words with credit-counted reads, all banks read at once,
+       and frames are at least 1024 cycles long.
+     - top ``test=rates`` (highest rate, 1024-cycle frames, a 3,000-cycle stall, no overrun), top
+       ``test=workload``
    * - R2
      - With ``rdo_ready`` registered before use, the output register learns of a transfer one edge
        late and sends a word twice or drops one.
      - serious
      - ``rdo_ready`` drives the output stage's load enable through one gate level (3.33 ns budget).
        Only the ready toward the banks is registered, behind a second skid entry.
-     - top ``test=records`` (random ready, ready for one cycle, long stalls), port timing in
-       sign-off
+     - top ``test=records`` (random ready, ready for one cycle, long stalls), slack check of the top
+       (``rdo_ready`` port budget)
    * - R3
      - A 256-cycle copy straight into the working registers spread a load over most of a frame.
        Pixel 0 ran on new fields and pixel 15 on old ones, and thresholds were briefly out of order.
      - serious
      - Staging and shadow registers in the tile. The copy fills staging, and each field moves to
        shadow as the apply token passes the stage that uses it.
-     - top ``test=calibration``, tile ``test=calibration``, model epoch test
+     - tile ``test=calibration``, top ``test=calibration``, model ``test_epoch_switch_b_and_shifts``
+       and ``test_epoch_switch_trigger_and_thresholds``
    * - R4
      - ``apb_presetn`` alone while an access waits behind the copy reset the holding registers with
        the request still in flight, so the ``clk_adc`` side could act on address 0 and data 0, and a
@@ -50,48 +55,51 @@ unit tests (``model/test_model.py``), the Murphi models run by ``make model``, a
      - serious
      - Holding registers without reset, taken by the ``clk_adc`` side when it first sees the
        request. No new request while the acknowledge is high.
-     - ``formal/apb_handshake.m``, top ``test=reset_apb``, ``test=reset_both``
+     - ``make model`` (``apb_handshake`` passes, ``apb_hold_reset`` fails as expected), top
+       ``test=reset_apb`` (``apb_presetn`` in each cycle of a write and of a read), top
+       ``test=reset_both``
    * - R5
      - Two pixels that are not neighbours count on the last sample of a frame. The arbiter issued
        one of them after the slot switch, so it was counted in the next frame.
      - moderate
      - The slot is stored with the event when it enters its lane.
-     - top ``test=frame_edges``
+     - top ``test=frame_edges`` (two counts a bank on the last and on the first sample of frames)
    * - R6
-     - b = 512, x[n-1] = 1, x[n] = 0 gives u = -0.5, which rounds half up to 0, but
-       ``(b*x + 512) >>> 10`` gave -1. About one sample in 200 differed.
+     - b = 512, x[n-1] = 1, x[n] = 0 gives u = -0.5, which rounds half up to 0, but ``(b*x + 512)
+       >>> 10`` gave -1. About one sample in 200 differed.
      - moderate
      - ``u = x[n] - ((b*x[n-1] + 511) >>> 10)``.
-     - model exact-halves test, tile ``test=halves``, ``test=random``
+     - model ``test_zero_cancel_exact_halves``, tile ``test=halves`` and ``test=random``
    * - R7
      - Two updates of one word come from one pixel at least 5 issue cycles apart, against a 3-cycle
        read-to-write window, so forwarding never fired and could not be covered.
      - moderate
-     - A slot's readout starts as soon as its last event has issued, so a read can meet an update
-       in flight, and forwarding then supplies the count.
-     - top ``test=frame_edges`` (count on the first word read), ``formal/bank_pipeline.m``
+     - A slot's readout starts as soon as its last event has issued, so a read can meet an update in
+       flight, and forwarding then supplies the count.
+     - top ``test=frame_edges`` (a count on the first words read), ``make model``
+       (``bank_pipeline``)
    * - R8
      - The slow Liberty gave about 5.3 ns of loop logic against about 5.7 ns, and the shift selects
        fanned out to 22 multiplexers from one register bit, leaving about 0.2 ns for wires.
      - moderate
      - Budget restated (5.82 ns of logic, 5.25 ns estimated). Select bits copied per shifter level,
        three-level XOR compressor, overflow from the prefix carries.
-     - tile placement run with loop paths for each pixel at the slow corner, loop-slack report
-       from flat timing
+     - runs tile-p1 and tile-p2 (loop slack of each pixel, 0.715 ns or more in tile-p2), loop-slack
+       report of ``make flat-timing``
    * - R9
      - The 62 um gap under a channel between counter SRAMs could not hold the readout at 52%, since
        it needs about 11,300 um2.
      - moderate
-     - SRAMs 0 and 1 pushed west and 2 and 3 east, which leaves about 200 um in the middle for the
+     - SRAMs 0 and 1 pushed west and 2 and 3 east, which leaves 209.80 um in the middle for the
        readout.
-     - floorplan check (``make check-floorplan``), top placement run
+     - ``make check-floorplan-top`` (readout gap), run top-pG
    * - R10
      - The plan gave SRAM input hold as 1.04 ns and all setup as negative. The Liberty gives hold up
        to 1.38 ns on ADDR and setup up to 0.97 ns on MEN, WEN and REN, so a 0.8 ns early clock left
        about no hold margin on DIN.
      - minor
      - Figures corrected. Early branch of 0.8 to 1.0 ns, delay cells on some ADDR and DIN bits.
-     - sign-off timing of the top at slow and fast on the SRAM pins
+     - slack check of the top at slow and fast (SRAM pins), hold of ``make flat-timing``
    * - R11
      - ``rst_adc_n`` alone during a table write. The write can land while the APB side answers
        PSLVERR, and an asynchronous reset of the address registers inside the macro's hold window
@@ -99,93 +107,101 @@ unit tests (``model/test_model.py``), the Murphi models run by ``make model``, a
      - minor
      - SRAM address and data registers have no reset. After such a PSLVERR the addressed word holds
        its old or its new value (unknown on silicon) and the other words are unchanged.
-     - top ``test=reset_adc`` (reset in each cycle of a table write)
+     - top ``test=reset_adc`` (``rst_adc_n`` in each cycle of a table write, then the whole table
+       read back)
    * - R12
-     - The rule that each port meets a register near its pin was broken by scan ports wired to
-       chain ends 2.3 mm away.
+     - The rule that each port meets a register near its pin was broken by scan ports wired to chain
+       ends 2.3 mm away.
      - minor
      - Scan ports and ``rdo_ready`` are the stated exceptions.
-     - floorplan check, sign-off port timing in ``shift``
+     - ``make check-floorplan-top``, slack check of the top in ``shift``
    * - R13
      - Counting runs and the host loads. The copy writes pixel p, word w at about cycle 16p + w, and
        a marker at cycle 100 moves the staging registers. Pixels 0 to 5 take the new set, 7 to 15
-       keep the old one and pixel 6 gets a mixture, for a whole frame. About one load in four is
-       hit at 1024-cycle frames.
+       keep the old one and pixel 6 gets a mixture, for a whole frame. About one load in four is hit
+       at 1024-cycle frames.
      - serious
-     - The apply token travels with a marker only after the copy has finished, or alone when no
-       frame runs. No new copy starts until 20 cycles after the token.
-     - top ``test=calibration`` (marker during the copy), tile ``test=calibration``
+     - Fixed in the design. The tile moves its fields only with the apply token, which the copy
+       engine sends with the first marker after the copy has finished, or alone when no frame runs.
+       No new copy starts until 20 cycles after the token.
+     - top ``test=calibration`` (a marker during the copy, applied at the next one), tile
+       ``test=calibration``
    * - R14
      - The host writes table word A during a copy and ``apb_presetn`` drops the request. The next
        access, a write to B, may raise its request because the acknowledge is still low. When the
        copy ends, A is written and its acknowledge completes B, which is lost without PSLVERR.
      - serious
-     - A request that falls before its acknowledge is finished without one, and the next request
-       is a new access. Each reset lasts at least 4 ``apb_pclk`` cycles so that the fall is seen.
-     - ``formal/apb_handshake.m``, top ``test=reset_apb``
+     - Fixed in the design. A request that falls before its acknowledge is finished without one, and
+       the next request is a new access. Each reset lasts at least 4 ``apb_pclk`` cycles so that the
+       fall is seen.
+     - ``make model`` (``apb_plan_rule`` fails as expected), top ``test=reset_apb`` (``apb_presetn``
+       for 200 ns while a table write waits behind the copy, then the next write and both read back)
    * - R15
      - ``rst_adc_n`` in mid-traffic, then counting at once and a marker at cycle 60. Slot 0 is read
        while the clear has reached only part of the bank, so the first record carries counts from
        before the reset, or random values after power-up.
      - serious
-     - No frame starts and no record is sent until all four banks are clear. Markers during the
-       clear are ignored.
-     - top ``test=reset_adc`` (marker soon after release)
+     - Fixed in the design. The frame control ignores every marker until all four banks are clear,
+       so no frame starts and no record is sent before then.
+     - top ``test=reset_adc`` (COUNT_EN set at once and a marker 60 cycles after release)
    * - R16
      - The copy ends while no frame is in progress, and the token goes out alone. A marker that
-       entered the feeder a few cycles earlier is still on its way to the lane input, where
-       COUNT_EN = 1 starts a frame. That frame's first samples (up to 18) ran on the old
-       calibration. Sending the token alone whenever COUNT_EN is 0 also splits the last frame when
-       a stop is pending.
+       entered the feeder a few cycles earlier is still on its way to the lane input, where COUNT_EN
+       = 1 starts a frame. That frame's first samples (up to 18) ran on the old calibration. Sending
+       the token alone whenever COUNT_EN is 0 also splits the last frame when a stop is pending.
      - moderate
      - The token goes with the first marker after the copy, and alone only when no frame is in
        progress and no marker has entered the feeder in the last 32 cycles.
-     - top ``test=calibration`` (load while stopped, marker near the copy's end)
+     - top ``test=calibration`` (a load while counting is stopped, whose token goes out alone). No
+       bench run puts a marker in flight at the end of a copy.
    * - R17
-     - After ``rst_adc_n`` all pixels have k1 = k2 = 0, so ``y[n] = u[n] - y[n-1]`` does not decay. A
-       front-end input alternating between +100 and -100 drives y to saturation in about 21,000
-       samples, and
-       the first load starts from that state. A one-cycle doubt about which sample is first after
-       reset also changes all later values of y and breaks the bit-exact comparison.
+     - After ``rst_adc_n`` all pixels have k1 = k2 = 0, so ``y[n] = u[n] - y[n-1]`` does not decay.
+       A front-end input alternating between +100 and -100 drives y to saturation in about 21,000
+       samples, and the first load starts from that state. A one-cycle doubt about which sample is
+       first after reset also changes all later values of y and breaks the bit-exact comparison.
      - minor
      - Sample 0 is fixed to one cycle at the tile and at the top, with zero history. The
        specification gives the settling time after the first load and asks you to load before
        setting COUNT_EN.
-     - tile ``test=reset``, top ``test=reset_adc``
+     - tile ``test=reset``, top ``test=reset_adc`` and ``test=reset_both`` (slow decay, so any
+       sample taken before sample 0 shows in later amplitudes)
    * - R18
-     - The channels (about 54,000 um2) and the readout gap (about 27,000 um2) count as free core
-       but hold few cells. At 52% over the whole free core, the bank, feeder and control bands run
-       at about 60%.
+     - The channels (about 54,000 um2) and the readout gap (about 27,000 um2) count as free core but
+       hold few cells. At 52% over the whole free core, the bank, feeder and control bands run at
+       about 60%.
      - minor
-     - None to the target, which is fixed. Channels are kept as narrow as the exchange buses allow,
-       and the floorplan check reports the density of each band.
-     - floorplan check, top placement run
+     - None to the target, which is fixed. The channels are 15.36 um wide, narrower than the 25 um
+       allowed.
+     - run top-pG (51.8% overall, bands at 47% to 60%)
    * - R19
-     - Tile ports have minimum delays of 0 in the tile's configuration. Each of the tile's
-       signal inputs would then need a delay of about the tile's clock insertion delay, although
-       each is driven by another tile's register on the same balanced tree.
+     - Tile ports have minimum delays of 0 in the tile's configuration. Each of the tile's signal
+       inputs would then need a delay of about the tile's clock insertion delay, although each is
+       driven by another tile's register on the same balanced tree.
      - minor
-     - The tile's minimum port delays are taken from its insertion delay and clock-to-output
-       once its tree is built. The top keeps the skew between the tiles' clock pins within 0.15 ns.
-     - tile sign-off hold at slow and fast, flat timing of the top
+     - None in the budgets. The tile keeps its minimum delays at 0 ns and meets hold at its inputs
+       with hold buffers. Flat timing of the top checks the real arrivals, and the top keeps the
+       skew between the tiles' clock pins within 0.15 ns.
+     - slack check of the tile (hold at fast), hold of ``make flat-timing``, skew of ``make
+       measure``
    * - R20
      - The floor shifts give no decay for ``0 <= y < 2^min(k1,k2)``. After a pulse the pole section
        settles anywhere in that band, depending on its history (with k1 = k2 = 15, a y of 20,000
-       never moves). The baseline under the next pulse adds to its amplitude and lets a smaller pulse
-       pass a low trigger threshold.
+       never moves). The baseline under the next pulse adds to its amplitude and lets a smaller
+       pulse pass a low trigger threshold.
      - minor
-     - None in the arithmetic, which the statement of work fixes as floor shifts and which the
-       model follows bit for bit. The specification describes the band and asks you to set each
-       trigger threshold above it.
-     - model test of each shift value, tile ``test=saturation`` (k = 15)
+     - None in the arithmetic, which the statement of work fixes as floor shifts and which the model
+       follows bit for bit. The specification describes the band and asks you to set each trigger
+       threshold above it.
+     - model ``test_pole_every_k1``, ``test_pole_every_k2`` and
+       ``test_pole_floor_shift_of_minus_one``, tile ``test=saturation`` (k = 15)
    * - R21
      - The early SRAM clock branch is made of cells whose delay about halves at the fast corner, so
-       a branch 0.8 ns early at slow is about 0.4 ns early at fast. ADDR hold there is up to
-       0.64 ns, so ``0.64 - 0.4 + 0.05 = 0.29 ns`` is needed against a clock-to-output of about
-       0.20 ns. The plan expected delay cells at the slow corner only.
+       a branch 0.8 ns early at slow is about 0.4 ns early at fast. ADDR hold there is up to 0.64
+       ns, so ``0.64 - 0.4 + 0.05 = 0.29 ns`` is needed against a clock-to-output of about 0.20 ns.
+       The plan expected delay cells at the slow corner only.
      - minor
      - Delay cells on the ADDR bits, and on DIN bits where needed, are sized for both corners.
-     - sign-off timing of the top at slow and fast on the SRAM pins
+     - slack check of the top at fast (SRAM pins), hold of ``make flat-timing`` at fast
    * - R22
      - Both resets end, and the APB side's copy of the ``clk_adc`` reset status is still asserted.
        The APB side raises access A, the ``clk_adc`` side, already out of reset, performs and
@@ -194,8 +210,9 @@ unit tests (``model/test_model.py``), the Murphi models run by ``make model``, a
      - serious
      - The APB side raises no request while it sees the ``clk_adc`` domain in reset. Such an access
        ends with PSLVERR at once and never reaches the other side.
-     - ``formal/apb_handshake.m`` (failing variant kept), top ``test=reset_adc`` (an access in each
-       of the first 4 ``apb_pclk`` cycles after release, then another)
+     - ``make model`` (``apb_request_in_reset`` fails as expected), top ``test=reset_adc``
+       (``rst_adc_n`` in each cycle of a table write, each followed by an access in the first
+       ``apb_pclk`` cycle after release, then the whole table read back)
    * - R23
      - A count on the last sample of a frame, with its slot's readout starting at once, reads the
        word 3 cycles after the update did. The update's write lands at the edge of that read, so
@@ -204,5 +221,53 @@ unit tests (``model/test_model.py``), the Murphi models run by ``make model``, a
      - moderate
      - Forwarding compares the captured read with the write stage and the two writes before it,
        three in all, and serves updates as well as readout reads.
-     - ``formal/bank_pipeline.m`` (two failing variants kept), top ``test=frame_edges`` (reads 1, 2
-       and 3 cycles behind the update)
+     - ``make model`` (``bank_forward_2`` and ``bank_forward_1`` fail as expected), top
+       ``test=frame_edges`` (counts in the first words read), coverage check of the top, which
+       reaches all three forwarding arms
+   * - R24
+     - The ``clk_adc`` reset synchronizer stood in the north-west control region with the other
+       synchronizers. Its output reaches about 3,080 flip-flops in each tile and the banks across
+       the 3 mm die, and repair for slew left it in chains of small buffers. Run top-pA missed
+       recovery by 0.80 ns at bank 3 and the output budget by 0.38 ns at ``u_tile3``'s reset pin.
+     - moderate
+     - The synchronizer stands in the feeder band at the mean x of the tiles' reset pins, and
+       placement repairs setup after buffering.
+     - runs top-pC (+0.395 ns) and top-pG (+1.070 ns)
+   * - R25
+     - A top run from a random start state (``test=reset_both``, seed 5) fired the PREADY assertion
+       of the APB slave at the first ``apb_pclk`` edge. The output of its reset synchronizer started
+       at 0, so the reset of the slave never fell, its registers kept their random values until
+       that edge, and the assertion sampled them before reset had acted.
+     - minor
+     - Every concurrent assertion in the RTL is disabled while the reset of its module is asserted.
+     - top ``test=reset_both`` (seeds 2 and 5, random start state)
+   * - R26
+     - Lost-reset mutants of the peak finder's event and dead-time registers survived, because with
+       ``clk_adc`` running during the reset such a register is flushed within 1 and 7 edges.
+       ``rst_adc_n`` is asynchronous, and a block reset with its clock stopped would keep a stale
+       event or dead time past the release.
+     - minor
+     - The specification states that each reset clears its domain with the clock of that domain
+       stopped, and the benches pulse ``rst_adc_n`` with ``clk_adc`` stopped while events are in
+       flight.
+     - tile ``test=reset`` (two resets with the clock stopped and peaks of every pixel in flight),
+       top ``test=reset_adc`` (clock stopped while a record goes out)
+   * - R27
+     - The ADC pins of tiles 1 to 3 end on the notch's lower edge, and the notch's Metal2
+       obstruction started on that same edge, so every pin touched it. The router's own check
+       reported 145 shorts on the routed top, although the wires were clean and the routing check of
+       sign-off passed.
+     - minor
+     - The notch obstructions start 0.42 um (one Metal2 track) above the notch's lower edge, and the
+       pins keep their outer end on it. The floorplan check accepts the obstruction's lower edge up
+       to 0.5 um above that edge.
+     - ``make route-top`` (the router's check finds no marker), ``make check-floorplan-top``
+   * - R28
+     - Flat timing of the routed top failed setup by 0.194 ns inside ``u_tile0`` only, from the
+       cluster's history to its row sums. The top ties the ``nw_*`` inputs of tile 0 to 0, and with
+       those constant the router's timer took a slower arc of a multiplexer on that path (0.705 ns
+       against 0.25 ns), which the tile, repaired alone with free inputs, never saw.
+     - minor
+     - The tile's repair also runs with its ``nw_*`` inputs held at 0 and then with its ``ne_*``
+       inputs held at 0, and its routed report gives the slack in both states.
+     - setup of ``make flat-timing`` on the routed layouts
