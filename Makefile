@@ -28,12 +28,12 @@ help:
 model-tests:
 	$(PYTHON) -m pytest -q model
 
-# Specification lock, design description, benches and mutants at both levels
+# Specification lock, design description, benches, coverage and mutants at both levels
 signoff-func-tile:
-	signoff run signoff/dpp_tile.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-func/dpp_tile
+	signoff run signoff/dpp_tile.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-func/dpp_tile
 
 signoff-func-top:
-	signoff run signoff/dpp_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff-func/dpp_top
+	signoff run signoff/dpp_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-func/dpp_top
 
 # CI entry point
 test: model-tests signoff-func-tile signoff-func-top place-tile equiv-tile early-tile early-top check-floorplan
