@@ -269,7 +269,7 @@ cycle      held in registers
 t+1        input register, x[m]
 t+2        x[m] and x[m-1], beside the shadow b of the epoch of m
 t+3        the two partial products of b * x[m-1], for the low and high five bits of b,
-           with 1024 x[m] folded into the high part
+           with x[m] folded into the high part
 t+4        u[m], rounded half up
 t+5        y[m]
 t+6        y[m+1], with y[m] and whether y[m] rose above y[m-1]
@@ -285,7 +285,7 @@ t+16       ``cnt_valid`` and ``cnt_bin`` output registers (L_CNT = 16)
 =========  ==========================================================================
 
 ``cnt_frame`` is ``smp_frame`` delayed by 16 cycles. Only L_PEAK and L_CNT are checked at the ports,
-so the split of the other cycles may change without notice at the tile's boundary.
+and the split of the other cycles is not visible at the tile's boundary.
 
 Each shadow field loads from staging at the end of the cycle before the token's sample reaches the
 stage that reads the field, so the field changes exactly at that sample and no multiplexer chooses
@@ -822,6 +822,8 @@ test=frame_edges     events on the last and first sample of a frame, a count on 
                      read
 test=rates           highest event rate with 1024-cycle frames and stalls, no overrun
 test=workload        sustained workload, prints ``FIGURE events_per_pixel_kcycle``
+test=clusters        a local maximum in every pixel in turn, with up to three neighbours at
+                     m-1, m and m+1 across the tiles' exchange
 test=reset_adc       ``rst_adc_n`` with ``clk_adc`` stopped while a record goes out, in
                      mid-traffic with a marker during the banks' clear, during a copy and in
                      each cycle of a table write, each followed by an access in the first
