@@ -288,10 +288,10 @@ t+16       ``cnt_valid`` and ``cnt_bin`` output registers (L_CNT = 16)
 and the split of the other cycles is not visible at the tile's boundary.
 
 Each shadow field loads from staging at the end of the cycle before the token's sample reaches the
-stage that reads the field, so the field changes exactly at that sample and no multiplexer chooses
-between staging and shadow. With the token on ``smp_apply`` in cycle t_a, b loads at the end of
-t_a+1, k1 and k2 at the end of t_a+3, the trigger threshold and enable at the end of t_a+5 and the
-bin thresholds at the end of t_a+11.
+stage that reads the field, so the field changes at that sample and no multiplexer chooses between
+staging and shadow. With the token on ``smp_apply`` in cycle t_a, b loads at the end of t_a+1, k1
+and k2 at the end of t_a+3, the trigger threshold and enable at the end of t_a+5 and the bin
+thresholds at the end of t_a+11.
 
 Top
 ---
@@ -332,7 +332,7 @@ supplies the updated count. A counted event therefore lands in one record and on
 
 Forwarding serves updates in the same way. In the RTL a slot becomes free only after the last word
 of its record has been transferred on the link, when every zero write of the record has landed, so
-an update of a reused slot never needs it. The protocol model frees a slot at its last read, which
+an update of a reused slot does not need it. The protocol model frees a slot at its last read, which
 is earlier, and there an update does take a forwarded zero. Two updates of one word never meet in
 the pipeline, because a pixel's events issue at least 5 cycles apart.
 
@@ -350,7 +350,7 @@ domain takes its reset directly from its pin.
 
 The registers that drive SRAM address and data pins have no reset, so a reset can disturb at most
 the word being accessed in that cycle. The APB holding registers have no reset either. The feeder's
-sample registers have no reset, but what they hold before the release never reaches a tile, because
+sample registers have no reset, but what they hold before the release does not reach a tile, because
 the tiles leave reset two edges after the pin rises and take their first sample after that.
 
 .. list-table::
@@ -467,7 +467,7 @@ From north to south the top has these bands.
    the band, above tiles 1 to 3, is the notch for the front-end's bias and reference block.
 #. **Feeder band** (22.68 um, 6 rows). It holds each tile's feeder above its tile and carries the
    calibration bus. The ``clk_adc`` reset synchronizer also stands here, at the mean x of the four
-   tiles' reset pins, so that the reset tree reaches every tile and bank with similar delay.
+   tiles' reset pins, so that the reset tree reaches the tiles and banks with similar delays.
 #. **Tile row** (718.20 um). The four tiles stand in one row in the same orientation, ``u_tile0``
    in the west, with channels of 15.36 um between them. Each exchange bus crosses one channel.
    Global placement is kept out of the channels, which still take clock and repair buffers. A strip
@@ -552,7 +552,7 @@ pixel  tile-p1 (ns)      tile-p2 (ns)
 3      0.718             0.715
 =====  ================  ================
 
-Pixel c of every tile has the figure of column c, since the four tiles are one hardened block.
+Pixel c of each tile has the figure of column c, since the four tiles are one hardened block.
 
 SRAM timing
 -----------
@@ -605,7 +605,7 @@ tile outputs        3.9 ns out      3.03 ns from the tile's clock pin to the por
 ``rdo_ready`` drives the load enable of the 34 output registers through one gate level and its
 buffer tree. An output that leaves one tile 3.03 ns after its edge must reach the neighbour's pin by
 3.4 ns, which leaves 0.37 ns for the channel wire and the 0.15 ns skew between the tiles' clock
-pins. Both ends of each exchange path are tile registers on one balanced tree, but the tile's own
+pins. Both ends of each exchange path are tile registers on one balanced tree, but the tile's
 configuration keeps its minimum delays at 0 ns. The tile therefore meets hold at its inputs on its
 own, with hold buffers where its repair needs them, and flat timing of the top checks the real
 arrivals.
