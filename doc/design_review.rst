@@ -251,7 +251,9 @@ target, and a sign-off check by its group (for example the slack check of the to
        stopped, and the benches pulse ``rst_adc_n`` with ``clk_adc`` stopped while events are in
        flight.
      - tile ``test=reset`` (two resets with the clock stopped and peaks of every pixel in flight),
-       top ``test=reset_adc`` (clock stopped while a record goes out)
+       top ``test=reset_adc`` (clock stopped while a record goes out). The lost reset of the
+       dead-time counter still survives, because every pixel stays disabled after a reset until the
+       count has run out.
    * - R27
      - The ADC pins of tiles 1 to 3 end on the notch's lower edge, and the notch's Metal2
        obstruction started on that same edge, so every pin touched it. The router's own check
