@@ -2,7 +2,10 @@
 
 set core_margin_x 4.80
 set core_margin_y 3.78
-set placement_growth 0.05
+
+# Cells that the clock tree, timing repair and hold buffers add behind the synthesized netlist with its scan
+# flops, as measured on the routed tile (8.5%), so that the routed tile lands at its utilization
+set placement_growth 0.085
 
 # Keep the width and give the core the rows that the utilization target needs
 set core_width [expr {$die_width - 2 * $core_margin_x}]
