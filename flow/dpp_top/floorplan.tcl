@@ -1,7 +1,11 @@
 # Top outline
 
 set utilization 0.52
-set placement_growth 0.17
+
+# Cells that placement, the clock trees, timing repair, hold buffers and the diodes at the tiles' pins add behind
+# the synthesized netlist with its scan flops, as measured on the routed top (26%), so that the routed top lands
+# at its utilization
+set placement_growth 0.27
 
 # Free core that the top's own cells need at the target
 set top_cells [expr {($cell_area + $scan_growth) * (1 + $placement_growth)}]
