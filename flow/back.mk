@@ -27,11 +27,15 @@ BACK_LIBS_dpp_top_slow  := $(STD_LIB_SLOW) $(SRAM_LIBS_SLOW) $(TILE_FINAL)/dpp_t
 BACK_LIBS_dpp_top_fast  := $(LIB_fast) $(SRAM_LIBS_FAST) $(TILE_FINAL)/dpp_tile.fast.lib
 BACK_GDS_dpp_top        := $(STD_GDS) $(SRAM_GDS) $(TILE_FINAL)/dpp_tile.gds
 
+# Clock latency of each hardened block's port registers at the slow corner, which the level's tree balances
+BACK_LATENCY_dpp_tile :=
+BACK_LATENCY_dpp_top  := $(TILE_FINAL)/dpp_tile.slow.latency
+
 # Run one stage behind placement, with the slow and fast corners loaded: $(1) level, $(2) folder, $(3) stage,
 # $(4) checkpoint it starts from
 define back_stage
-$(2)/$(3).stamp: flow-always | $(4) $(BACK_LIBS_$(1)_slow) $(BACK_LIBS_$(1)_fast)
-	$$(call content_stamp,$(4) $(BACK_LIBS_$(1)_slow) $(BACK_LIBS_$(1)_fast) flow/scripts/open.tcl flow/scripts/corners.tcl flow/scripts/early.tcl flow/kit.tcl flow/scripts/$(3).tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/cts.tcl flow/$(1)/route.tcl) constraints/$(1).sdc $(PNR_HOOK),$(PNR_VERSION) $(BACK_THREADS))
+$(2)/$(3).stamp: flow-always | $(4) $(BACK_LIBS_$(1)_slow) $(BACK_LIBS_$(1)_fast) $(BACK_LATENCY_$(1))
+	$$(call content_stamp,$(4) $(BACK_LIBS_$(1)_slow) $(BACK_LIBS_$(1)_fast) $(BACK_LATENCY_$(1)) flow/scripts/open.tcl flow/scripts/corners.tcl flow/scripts/early.tcl flow/kit.tcl flow/scripts/$(3).tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/cts.tcl flow/$(1)/route.tcl) constraints/$(1).sdc $(PNR_HOOK),$(PNR_VERSION) $(BACK_THREADS))
 
 $(2)/$(3).odb: $(2)/$(3).stamp
 	@mkdir -p $(2)/logs $(2)/reports
@@ -39,7 +43,7 @@ $(2)/$(3).odb: $(2)/$(3).stamp
 	@echo "flow: $(1) $(3)"
 	@set -o pipefail; LEVEL=$(1) STAGE=$(3) RESULTS=$(2) IN_DB=$(4) OUT_DB=$(2)/$(3).odb LIBS= \
 	    LIBS_slow="$(BACK_LIBS_$(1)_slow)" LIBS_fast="$(BACK_LIBS_$(1)_fast)" FLOW_SDC=constraints/$(1).sdc \
-	    RCX_RULES=$(RCX_RULES) $(PNR) $(BACK_FLAGS) flow/scripts/$(3).tcl 2>&1 | tee $(2)/logs/$(3).log | \
+	    LATENCY_FILES="$(BACK_LATENCY_$(1))" RCX_RULES=$(RCX_RULES) $(PNR) $(BACK_FLAGS) flow/scripts/$(3).tcl 2>&1 | tee $(2)/logs/$(3).log | \
 	    { grep --line-buffered '^flow:' || true; }
 	@test -s $(2)/$(3).odb
 	@if grep -E "$(PNR_SDC_MISSES)" $(2)/logs/$(3).log; then rm $(2)/$(3).odb; exit 1; fi
@@ -53,13 +57,13 @@ define back_rules
 $(call back_chain,$(1),$(2),$(2)/detail.odb,$(BACK_STAGES))
 
 $(2)/final.stamp: flow-always | $(2)/finish.odb
-	$$(call content_stamp,$(2)/finish.odb $(BACK_LIBS_$(1)_slow) $(BACK_LIBS_$(1)_fast) flow/scripts/open.tcl flow/scripts/corners.tcl flow/scripts/final.tcl flow/scripts/early.tcl flow/$(1)/report.tcl flow/$(1)/cts.tcl flow/$(1)/route.tcl $(wildcard constraints/$(1)*.sdc),$(PNR_VERSION))
+	$$(call content_stamp,$(2)/finish.odb $(BACK_LIBS_$(1)_slow) $(BACK_LIBS_$(1)_fast) $(BACK_LATENCY_$(1)) flow/scripts/open.tcl flow/scripts/corners.tcl flow/scripts/final.tcl flow/scripts/early.tcl flow/$(1)/report.tcl flow/$(1)/cts.tcl flow/$(1)/route.tcl $(wildcard constraints/$(1)*.sdc),$(PNR_VERSION))
 
 $(2)/reports/final/summary.txt: $(2)/final.stamp
 	@for mode in $(MODES); do \
 	    echo "flow: $(1) routed timing, $$$$mode mode"; \
 	    set -o pipefail; MODE=$$$$mode LEVEL=$(1) RESULTS=$(2) IN_DB=$(2)/finish.odb LIBS= \
-	    LIBS_slow="$(BACK_LIBS_$(1)_slow)" LIBS_fast="$(BACK_LIBS_$(1)_fast)" \
+	    LIBS_slow="$(BACK_LIBS_$(1)_slow)" LIBS_fast="$(BACK_LIBS_$(1)_fast)" LATENCY_FILES="$(BACK_LATENCY_$(1))" \
 	    FLOW_SDC=constraints/$(1).$$$$mode.sdc $(PNR) $(BACK_FLAGS) flow/scripts/final.tcl 2>&1 | \
 	    tee $(2)/logs/final_$$$$mode.log | { grep --line-buffered '^flow:' || true; } || exit 1; \
 	    ! grep -E "$(PNR_SDC_MISSES)" $(2)/logs/final_$$$$mode.log || exit 1; \
@@ -83,9 +87,9 @@ route-tile: $(TILE_BUILD)/reports/final/summary.txt
 
 gds-tile: $(TILE_BUILD)/dpp_tile.gds
 
-# Hand-off views of the routed tile: abstract and Liberty for every corner, each corner in a session of its own
-# and from constraints without the input drivers, since a session with several corners gives every view the
-# slow delays; then the GDS, netlist and parasitics beside them
+# Hand-off views of the routed tile: abstract, Liberty and port-register latency for every corner, each corner in a
+# session of its own and from constraints without the input drivers, since a session with several corners gives
+# every view the slow delays; then the GDS, netlist and parasitics beside them
 TILE_SPEF_slow := $(TILE_BUILD)/final.slow.spef
 TILE_SPEF_typ  := $(TILE_BUILD)/final.spef
 TILE_SPEF_fast := $(TILE_BUILD)/final.fast.spef
@@ -105,6 +109,9 @@ $(TILE_FINAL)/dpp_tile.%.lib: $(TILE_FINAL)/views.stamp
 $(TILE_FINAL)/dpp_tile.lef: $(TILE_FINAL)/dpp_tile.slow.lib
 	@test -s $@
 
+$(TILE_FINAL)/dpp_tile.%.latency: $(TILE_FINAL)/dpp_tile.%.lib
+	@test -s $@
+
 $(TILE_FINAL)/dpp_tile.gds: $(TILE_BUILD)/dpp_tile.gds
 	cp $< $@
 
@@ -114,7 +121,8 @@ $(TILE_FINAL)/dpp_tile.v: $(TILE_BUILD)/finish.odb
 $(TILE_FINAL)/dpp_tile.%.spef: $(TILE_BUILD)/finish.odb
 	cp $(TILE_SPEF_$*) $@
 
-views-tile-final: $(CORNERS:%=$(TILE_FINAL)/dpp_tile.%.lib) $(TILE_FINAL)/dpp_tile.lef $(TILE_FINAL)/dpp_tile.gds \
+views-tile-final: $(CORNERS:%=$(TILE_FINAL)/dpp_tile.%.lib) $(CORNERS:%=$(TILE_FINAL)/dpp_tile.%.latency) \
+    $(TILE_FINAL)/dpp_tile.lef $(TILE_FINAL)/dpp_tile.gds \
     $(TILE_FINAL)/dpp_tile.v $(CORNERS:%=$(TILE_FINAL)/dpp_tile.%.spef)
 
 picture-route-tile: $(TILE_BUILD)/finish.odb

@@ -13,3 +13,8 @@ set early_aim 0.0
 set early_buffer sg13g2_buf_8
 set early_tap_buffers {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4}
 set early_pin_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+
+# No hardened block inside
+set latency_masters {}
+set latency_pin {}
+set latency_cells {}

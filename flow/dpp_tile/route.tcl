@@ -9,6 +9,7 @@ set route_hold_margin 0.05
 # router's timer reads some arcs of the cluster summer up to 0.5 ns slower, so the tile is repaired in both
 # states as well
 set tied_inputs {{nw_valid* nw_amp*} {ne_valid* ne_amp*}}
+set block_bounds {}
 
 # Global route: Metal2 and Metal3 carry most of the short wires, and less of their capacity is offered
 set layer_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}

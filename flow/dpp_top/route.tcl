@@ -6,6 +6,10 @@ set hold_margin 0.10
 set route_hold_margin 0.08
 set tied_inputs {}
 
+# In shift, scan_mode takes the reset pin straight to every register, tiles included, within the one-period bound
+# of the constraints; the tile's own reset tree takes its share of that at the tile's clock latency
+set block_bounds {rst_adc_n u_tile*/rst_adc_n dpp_tile 7.0}
+
 # Global route: the channels between tiles and the strip west of tile 0 carry every vertical wire of the
 # upper top, so the vertical layers keep their whole capacity
 set layer_adjustments {Metal2 0.0 Metal3 0.20 Metal4 0.0 Metal5 0.10 TopMetal1 0.0}

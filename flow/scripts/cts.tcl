@@ -150,21 +150,42 @@ dict for {name group} $early_groups {
     }
 }
 
+# Put a cell in front of each hardened block's clock pin, the one that brings the block's port registers nearest
+# the registers of this level that face them
+dict for {name group} [latency_groups] {
+    lassign $group iterm want
+    set neighbours [neighbours $name]
+    set net [$iterm getNet]
+    set best {}
+    foreach cell $latency_cells {
+        set buffer [insert_buffer -buffer_cell $cell -load_pins [timer_pin $iterm] -buffer_name latency_clock \
+            -net_name latency_clock]
+        estimate_parasitics -placement
+        set ahead [lead [list $iterm] $neighbours]
+        if {![llength $best] || abs($ahead - $want) < abs([lindex $best 0] - $want)} {
+            set best [list $ahead $cell]
+        }
+        unhang [list $iterm] [list [$block findInst [get_full_name $buffer]]]
+        $iterm connect $net
+    }
+    insert_buffer -buffer_cell [lindex $best 1] -load_pins [timer_pin $iterm] -buffer_name latency_clock \
+        -net_name latency_clock
+    puts [format "flow: %s clock pin behind %s, %.3f ns ahead of the registers facing it, %.3f ns wanted" $name \
+        [lindex $best 1] [lindex $best 0] $want]
+}
+
 # Time the ports against the tree from here on
 set ::clock_tree_built 1
 source $env(FLOW_SDC)
 detailed_placement
 check_placement
 
-# Refuse an early group that the later ones or legalizing moved out of its lead
+# Report the lead of each early group; the global route stage sizes its cells again and holds it to the range
 estimate_parasitics -placement
 dict for {name group} $early_groups {
     set ahead [lead [dict get $group sinks] [dict get $group neighbours]]
     puts [format "flow: %s clock pins on %s, %.3f ns ahead of %d registers" $name \
         [lmap buffer [dict get $group buffers] { $buffer getName }] $ahead [llength [dict get $group neighbours]]]
-    if {$ahead < [lindex $early_lead 0] || $ahead > [lindex $early_lead 1]} {
-        error [format "cts: %s leads its registers by %.3f ns, outside %.1f to %.1f ns" $name $ahead {*}$early_lead]
-    }
 }
 
 # Report the tree at both corners

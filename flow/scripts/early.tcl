@@ -41,3 +41,30 @@ proc neighbours {name} {
     }
     return $found
 }
+
+# Latency from a hardened block's clock pin to its port registers at the slow corner, as its views give it
+proc block_latency {master} {
+    foreach file $::env(LATENCY_FILES) {
+        set channel [open $file]
+        lassign [read $channel] name latency
+        close $channel
+        if {$name eq $master} {
+            return $latency
+        }
+    }
+    error "early: no latency of $master in '$::env(LATENCY_FILES)'"
+}
+
+# Hardened blocks whose clock pin gets its own cell, with the clock pin and the lead it needs over the registers
+# that face the block
+proc latency_groups {} {
+    global latency_masters latency_pin
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {$master in $latency_masters} {
+            dict set found [$inst getName] [list [$inst findITerm $latency_pin] [block_latency $master]]
+        }
+    }
+    return $found
+}

@@ -38,6 +38,7 @@ foreach ports $tied_inputs {
 source flow/$level/cts.tcl
 source flow/scripts/early.tcl
 set early_leads {}
+set wanted_leads {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $early_masters} {
         continue
@@ -47,6 +48,12 @@ foreach inst [$block getInsts] {
         if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { set iterm } else { continue }
     }]
     lappend early_leads [$inst getName] [lead $sinks [neighbours [$inst getName]]]
+}
+
+dict for {name group} [latency_groups] {
+    lassign $group iterm want
+    lappend early_leads $name [lead [list $iterm] [neighbours $name]]
+    dict set wanted_leads $name $want
 }
 
 # Loop paths that the level names
@@ -100,5 +107,10 @@ foreach {ports slack} $tied_slacks {
     puts [format "flow: setup WNS %.3f ns with %s tied" $slack $ports]
 }
 foreach {name ahead} $early_leads {
-    puts [format "flow: %s clock %.3f ns ahead of its registers, %.1f to %.1f planned" $name $ahead {*}$early_lead]
+    if {[dict exists $wanted_leads $name]} {
+        puts [format "flow: %s clock pin %.3f ns ahead of the registers facing it, %.3f ns wanted" $name $ahead \
+            [dict get $wanted_leads $name]]
+    } else {
+        puts [format "flow: %s clock %.3f ns ahead of its registers, %.1f to %.1f planned" $name $ahead {*}$early_lead]
+    }
 }

@@ -103,9 +103,40 @@ foreach inst [$block getInsts] {
     $near_pins swapMaster [[ord::get_db] findMaster $pins_cell]
     puts [format "flow: %s clock %.3f ns ahead on the routes, %.3f ns with %s and %s" [$inst getName] $before $ahead \
         $tap_cell $pins_cell]
+    if {$ahead < [lindex $early_lead 0] || $ahead > [lindex $early_lead 1]} {
+        error [format "groute: %s leads its registers by %.3f ns, outside %.1f to %.1f ns" [$inst getName] $ahead {*}$early_lead]
+    }
 }
 
-# Repair timing on the routes, and route the cells that the repair and sizing changed
+# Choose the cell in front of each hardened block's clock pin again on the routes
+dict for {name group} [latency_groups] {
+    lassign $group iterm want
+    set neighbours [neighbours $name]
+    set cell_inst [lindex [lmap term [[$iterm getNet] getITerms] { if {[$term isOutputSignal]} { $term getInst } else { continue } }] 0]
+    if {[[$cell_inst getMaster] getName] ni $latency_cells} {
+        error "groute: the clock pin of $name has no cell of its own"
+    }
+    set before [lead [list $iterm] $neighbours]
+    set best {}
+    foreach cell $latency_cells {
+        $cell_inst swapMaster [[ord::get_db] findMaster $cell]
+        estimate_parasitics -global_routing
+        set ahead [lead [list $iterm] $neighbours]
+        if {![llength $best] || abs($ahead - $want) < abs([lindex $best 0] - $want)} {
+            set best [list $ahead $cell]
+        }
+    }
+    lassign $best ahead cell
+    $cell_inst swapMaster [[ord::get_db] findMaster $cell]
+    puts [format "flow: %s clock pin %.3f ns ahead of the registers facing it on the routes, %.3f ns behind %s, %.3f ns wanted" \
+        $name $before $ahead $cell $want]
+}
+
+# Repair timing on the routes, with the level's bounds into hardened blocks as flat timing sees them, and route
+# the cells that the repair and sizing changed
+foreach {from to master limit} $block_bounds {
+    set_max_delay [expr {$limit - [block_latency $master]}] -ignore_clock_latency -from [get_ports $from] -to [get_pins $to]
+}
 estimate_parasitics -global_routing
 repair_timing -setup_margin 0 -hold_margin $route_hold_margin
 detailed_placement

@@ -7,6 +7,13 @@ source flow/$level/route.tcl
 set block [ord::get_db_block]
 estimate_parasitics -placement
 
+# Hold the level's own bounds into hardened blocks to what flat timing sees: a block's view folds its clock
+# latency into the setup at its pins, which a bound that ignores clock latency then leaves out
+source flow/scripts/early.tcl
+foreach {from to master limit} $block_bounds {
+    set_max_delay [expr {$limit - [block_latency $master]}] -ignore_clock_latency -from [get_ports $from] -to [get_pins $to]
+}
+
 # Mend limits, then setup with a margin for the wires to come
 repair_design
 repair_timing -setup -setup_margin $setup_margin
