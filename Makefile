@@ -38,3 +38,23 @@ signoff-func-top:
 # CI entry point
 test: model-tests signoff-func-tile signoff-func-top place-tile equiv-tile early-tile early-top check-floorplan
 	@echo "make test: every step passed"
+
+# Whole sign-off: both levels to GDS, the sign-off command on the tile and then the top, and the project's
+# own checks on the routed layouts. Every step runs, and the target fails if any of them failed.
+SIGNOFF_CHECKS := check-floorplan check-floorplan-top scan-sim-tile scan-sim-top xcheck-top flat-timing measure
+
+.PHONY: signoff layouts
+layouts: gds-tile views-tile-final gds-top
+
+signoff: layouts
+	@failed=""; \
+	for level in dpp_tile dpp_top; do \
+	    echo "signoff: $$level"; \
+	    signoff run signoff/$$level.toml || failed="$$failed $$level"; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    echo "signoff: $$check"; \
+	    $(MAKE) --no-print-directory CHECK_LAYOUT=routed $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi; \
+	echo "signoff: every level and check passed"

@@ -105,9 +105,15 @@ def port_registers(path):
     if not count:
         raise MeasureError(f"{path} holds no path")
     rows = []
+    # Hold the tiles' own pairs to the specification's bound; pairs between the top and a tile have no bound of
+    # their own, since flat timing judges them by setup and hold
     for (kind, corner), (difference, pair) in sorted(skew.items()):
-        rows.append((f"skew {kind.replace('_', ' ')}, {corner}", f"{difference:+.3f} ns",
-                     f"at most {SKEW_MOST_NS:.2f} ns", abs(difference) <= SKEW_MOST_NS))
+        if kind == "tile_to_tile":
+            rows.append((f"skew {kind.replace('_', ' ')}, {corner}", f"{difference:+.3f} ns",
+                         f"at most {SKEW_MOST_NS:.2f} ns", abs(difference) <= SKEW_MOST_NS))
+        else:
+            rows.append((f"skew {kind.replace('_', ' ')}, {corner}", f"{difference:+.3f} ns",
+                         "reported; flat timing judges it", True))
         print(f"measure: worst {kind} pair at {corner}: {pair}")
     for (corner, level), times in sorted(insertion.items()):
         rows.append((f"insertion delay, {level} port registers, {corner}",
