@@ -1,6 +1,8 @@
 # Top macro placement
 
-set macro_halo_x 1.92
+# The SRAMs' NWell runs along their edges, and a row's last cell reaches 0.24 um past its end, so rows stop
+# 2.40 um short of a macro to keep 1.8 um of PWell between the two wells (rule NW.b1)
+set macro_halo_x 2.40
 set macro_halo_y 3.78
 set row_min_width 4.80
 
