@@ -4,8 +4,9 @@ Runs
 
 Each row is one run of the flow that decided something. Figures are from the slow corner (1.08 V,
 125 C) with 5% OCV and 210 ps setup uncertainty, in the functional mode, unless the row says
-otherwise. A dash means the run did not reach the stage that gives the figure. Placement figures
-use estimated wire parasitics and ideal clocks. The record of each run explains its cause and fix.
+otherwise. "n/a" means the run did not reach the stage that gives the figure. Placement figures
+use estimated wire parasitics and ideal clocks, and routed figures the flow's extracted
+parasitics. The record named in the last column explains each run's cause and fix.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +17,7 @@ use estimated wire parasitics and ideal clocks. The record of each run explains 
      - stage reached
      - WNS (ns)
      - TNS (ns)
-     - hold WNS (ns)
+     - hold WNS, fast (ns)
      - overflow
      - DRC
      - cells
@@ -33,7 +34,7 @@ use estimated wire parasitics and ideal clocks. The record of each run explains 
      - n/a
      - 12,688 / 9,387
      - 242,441 / 181,346
-     - :doc:`size`
+     - ``size.rst``
    * - tile-p1
      - 6b7550b
      - tile
@@ -45,7 +46,7 @@ use estimated wire parasitics and ideal clocks. The record of each run explains 
      - n/a
      - 14,661
      - 301,931
-     - :doc:`tile_placement`
+     - ``tile_placement.rst``
    * - tile-p2
      - c39c7d1
      - tile
@@ -57,7 +58,7 @@ use estimated wire parasitics and ideal clocks. The record of each run explains 
      - n/a
      - 14,455
      - 299,995
-     - :doc:`tile_placement`
+     - ``tile_placement.rst``
    * - tile-p2-p3
      - c39c7d1
      - tile, P = 3
@@ -69,7 +70,7 @@ use estimated wire parasitics and ideal clocks. The record of each run explains 
      - n/a
      - 10,787
      - 224,978
-     - :doc:`size`
+     - ``size.rst``
    * - top-pA
      - 6d20cdb
      - top
@@ -81,7 +82,7 @@ use estimated wire parasitics and ideal clocks. The record of each run explains 
      - n/a
      - 11,041
      - 236,543
-     - :doc:`top_placement`
+     - ``top_placement.rst``
    * - top-pC
      - 6d20cdb
      - top
@@ -93,7 +94,7 @@ use estimated wire parasitics and ideal clocks. The record of each run explains 
      - n/a
      - 10,251
      - 235,852
-     - :doc:`top_placement`
+     - ``top_placement.rst``
    * - top-pG
      - 6d20cdb
      - top
@@ -105,7 +106,103 @@ use estimated wire parasitics and ideal clocks. The record of each run explains 
      - n/a
      - 9,314
      - 223,496
-     - :doc:`top_placement`
+     - ``top_placement.rst``
+   * - tile-r1
+     - c39c7d1
+     - tile
+     - routed
+     - +0.751
+     - 0
+     - +0.055
+     - 0
+     - 0
+     - 15,054
+     - 311,077
+     - ``tile_routing.rst``
+   * - tile-r4
+     - 864c18c
+     - tile
+     - routed
+     - +0.870
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 15,001
+     - 309,636
+     - ``tile_routing.rst``
+   * - tile-r5
+     - 864c18c
+     - tile
+     - routed
+     - +0.609
+     - 0
+     - +0.070
+     - 0
+     - 0
+     - 14,895
+     - 309,087
+     - ``tile_routing.rst``
+   * - top-r1
+     - 864c18c
+     - top
+     - global route
+     - n/a
+     - n/a
+     - n/a
+     - 162 tracks
+     - n/a
+     - n/a
+     - n/a
+     - ``top_routing.rst``
+   * - top-r4
+     - 864c18c
+     - top
+     - routed
+     - +0.987
+     - 0
+     - +0.082
+     - 0
+     - 145
+     - n/a
+     - n/a
+     - ``top_routing.rst``
+   * - top-r8
+     - 864c18c
+     - top
+     - routed
+     - +1.357
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 10,888
+     - 240,520
+     - ``top_routing.rst``
+   * - top-r9
+     - 864c18c
+     - top
+     - routed
+     - +1.486
+     - 0
+     - +0.091
+     - 0
+     - 0
+     - 10,804
+     - 236,511
+     - ``top_routing.rst``
+   * - flat-2
+     - 864c18c
+     - top with four tiles
+     - flat timing of tile-r5 and top-r9
+     - +0.167
+     - n/a
+     - +0.071
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``top_routing.rst``
 
 In the top's rows, cells and area are the top's own standard cells, without the tiles and SRAMs.
 The shift mode met timing in every placed run from top-pD on (top-pG +1.260 ns, tile-p2 +33.5 ns).
