@@ -8,7 +8,7 @@ module dpp_top_tb;
   localparam int P = PIXELS_PER_ROW;
   localparam int N = ROWS * P;
   localparam int RECORD_WORDS = 1 + 8 * N;
-  localparam int MAX_ADC = 131072;
+  localparam int MAX_ADC = 262144;
   localparam int MAX_ACTIONS = 8192;
   localparam int MAX_WORDS = 65536;
   localparam int MAX_MARKERS = 1024;
@@ -36,11 +36,14 @@ module dpp_top_tb;
   localparam int OP_TABLE_CHECK = 10;
   localparam int OP_FINISH = 11;
   localparam int OP_NOTE = 12;
+  localparam int OP_CLEAR_RACE = 13;
+  localparam int OP_SCAN_MODE = 14;
 
   // Host operation flags
   localparam int FLAG_ERROR = 1;
   localparam int FLAG_EITHER = 2;
   localparam int FLAG_TABLE = 4;
+  localparam int FLAG_RACE = 8;
   localparam int FLAG_RESET_ADC = 1;
   localparam int FLAG_RESET_APB = 2;
   localparam int FLAG_CLOCK_STOPPED = 4;
@@ -51,6 +54,7 @@ module dpp_top_tb;
   localparam int READY_HOLD = 2;
   localparam int READY_PULSES = 3;
   localparam int READY_STALLS = 4;
+  localparam int READY_FINISH = 5;
 
   logic clk_adc = 1'b0;
   logic rst_adc_n = 1'b1;
@@ -142,6 +146,12 @@ module dpp_top_tb;
   bit table_open [256];
 
   int ready_mode = READY_ALWAYS;
+  int finish_cycle = 0;
+  bit finish_done = 1'b0;
+
+  // OVERRUN expected after a clear that races a merge: 0, 1, or 2 for either
+  int race_expect = 2;
+  int race_outcomes [2] = '{0, 0};
 
   function automatic void report_error(string text);
     error_count++;
@@ -291,6 +301,13 @@ module dpp_top_tb;
   int running_frame = 0;
   bit running_merged = 1'b0;
 
+  // Number the cycle that starts at this falling edge as the ADC driver does, without racing its increment
+  int edge_cycle = -1;
+  int link_cycle;
+
+  always @(posedge clk_adc)
+    edge_cycle <= adc_cycle;
+
   function automatic bit next_ready();
     case (ready_mode)
       READY_ALWAYS: return 1'b1;
@@ -317,12 +334,44 @@ module dpp_top_tb;
         stall_left = ($urandom_range(9, 0) == 0) ? $urandom_range(300, 20) : $urandom_range(4, 0);
         return 1'b1;
       end
+      READY_FINISH: begin
+        if (finish_done)
+          return 1'b0;
+        if (link_cycle > finish_cycle) begin
+          report_error($sformatf("the last word was not ready for its transfer in cycle %0d", finish_cycle));
+          finish_done = 1'b1;
+          return 1'b0;
+        end
+        if (record_word < RECORD_WORDS - 1)
+          return 1'b1;
+        return link_cycle == finish_cycle;
+      end
       default: return 1'b1;
     endcase
   endfunction
 
+  // A record may have a second expected form where the specification leaves the order of two requests free;
+  // it must then match one form in every word.
+  bit record_has_second = 1'b0;
+  bit first_form_good = 1'b1;
+  bit second_form_good = 1'b1;
+  string first_form_error;
+  int second_forms_taken = 0;
+  int first_forms_taken = 0;
+
+  function automatic string word_error(int word_index, logic [31:0] expected_word, logic expected_last,
+                                       logic [31:0] word, logic last);
+    if (word_index == 0)
+      return $sformatf("record %0d header: expected 0x%08h, seen 0x%08h (last %b)",
+                       segment_records[monitor_segment], expected_word, word, last);
+    return $sformatf("record %0d word %0d (pixel %0d bin %0d): expected 0x%08h last %b, seen 0x%08h last %b",
+                     segment_records[monitor_segment], word_index, (word_index - 1) / 8, (word_index - 1) % 8,
+                     expected_word, expected_last, word, last);
+  endfunction
+
   task automatic take_word(logic [31:0] word, logic last);
     int expected_end;
+    int second;
     logic [31:0] expected_word;
     logic expected_last;
 
@@ -331,17 +380,24 @@ module dpp_top_tb;
       report_error($sformatf("segment %0d: word 0x%08h received after its last expected record", monitor_segment, word));
       return;
     end
+    if (record_word == 0) begin
+      second = expect_index + RECORD_WORDS;
+      record_has_second = second < expected_end && record_lines[second][33] === 1'b1;
+      first_form_good = 1'b1;
+      second_form_good = record_has_second;
+    end
     expected_word = record_lines[expect_index][31:0];
     expected_last = record_lines[expect_index][32];
     if (word !== expected_word || last !== expected_last) begin
-      if (record_word == 0)
-        report_error($sformatf("record %0d header: expected 0x%08h, seen 0x%08h (last %b)",
-                               segment_records[monitor_segment], expected_word, word, last));
-      else
-        report_error($sformatf("record %0d word %0d (pixel %0d bin %0d): expected 0x%08h last %b, seen 0x%08h last %b",
-                               segment_records[monitor_segment], record_word, (record_word - 1) / 8,
-                               (record_word - 1) % 8, expected_word, expected_last, word, last));
+      if (!record_has_second)
+        report_error(word_error(record_word, expected_word, expected_last, word, last));
+      else if (first_form_good)
+        first_form_error = word_error(record_word, expected_word, expected_last, word, last);
+      first_form_good = 1'b0;
     end
+    if (record_has_second && (word !== record_lines[expect_index + RECORD_WORDS][31:0]
+                              || last !== record_lines[expect_index + RECORD_WORDS][32]))
+      second_form_good = 1'b0;
     if (record_word == 0) begin
       running_frame = word[31:16];
       running_merged = word[1];
@@ -352,6 +408,24 @@ module dpp_top_tb;
     expect_index++;
     record_word++;
     if (last === 1'b1 || record_word == RECORD_WORDS) begin
+      if (ready_mode == READY_FINISH && !finish_done) begin
+        finish_done = 1'b1;
+        if (link_cycle != finish_cycle)
+          report_error($sformatf("last word transferred in cycle %0d, planned for %0d", link_cycle, finish_cycle));
+      end
+      if (record_has_second) begin
+        if (first_form_good) begin
+          first_forms_taken++;
+          $display("top bench: cycle %0d, record %0d matched its first form", adc_cycle, segment_records[monitor_segment]);
+        end else if (second_form_good) begin
+          second_forms_taken++;
+          $display("top bench: cycle %0d, record %0d matched its second form", adc_cycle, segment_records[monitor_segment]);
+        end else begin
+          report_error({first_form_error, ", and the record matches neither of its two forms"});
+        end
+        expect_index += RECORD_WORDS;
+        record_has_second = 1'b0;
+      end
       if (records_received < MAX_RECORDS) begin
         record_frame[records_received] = running_frame;
         record_segment[records_received] = monitor_segment;
@@ -378,8 +452,10 @@ module dpp_top_tb;
         monitor_segment = segment;
         expect_index = segment_first[segment];
         record_word = 0;
+        record_has_second = 1'b0;
         word_held = 1'b0;
       end
+      link_cycle = edge_cycle + 1;
       if (rst_adc_n !== 1'b1) begin
         if (rdo_valid !== 1'b0)
           report_error($sformatf("rdo_valid is %b while rst_adc_n is low", rdo_valid));
@@ -493,6 +569,8 @@ module dpp_top_tb;
   // Make one APB access, which apb_presetn may cut short
   realtime access_started_at;
   bit access_in_setup = 1'b0;
+  int access_setup_cycle;
+  int access_done_cycle;
 
   task automatic apb_access(bit write, logic [11:0] address, logic [31:0] wdata,
                             output logic [31:0] rdata, output bit error, output bit completed);
@@ -513,6 +591,7 @@ module dpp_top_tb;
     apb_paddr = address;
     apb_pwdata = wdata;
     access_started_at = $realtime;
+    access_setup_cycle = adc_cycle;
     access_in_setup = 1'b1;
     @(negedge apb_pclk);
     access_in_setup = 1'b0;
@@ -523,6 +602,7 @@ module dpp_top_tb;
         rdata = apb_prdata;
         error = apb_pslverr;
         completed = 1'b1;
+        access_done_cycle = adc_cycle;
       end else if (waited >= limit) begin
         report_error($sformatf("APB access to 0x%03h got no pready within %0d apb_pclk cycles", address, limit));
         break;
@@ -582,6 +662,15 @@ module dpp_top_tb;
       end
     end else if (!write && (rdata & mask) !== (expected & mask)) begin
       report_error($sformatf("read 0x%03h: 0x%08h, expected 0x%08h under mask 0x%08h", address, rdata, expected, mask));
+    end
+
+    // Take either OVERRUN value where the clear and the merge crossed in the synchronizers
+    if (!write && (flags & FLAG_RACE) != 0) begin
+      if (race_expect != 2 && rdata[3] !== race_expect[0])
+        report_error($sformatf("OVERRUN reads %b after a clear that the merge %s", rdata[3],
+                               race_expect == 1 ? "followed" : "preceded"));
+      else if (rdata[3] === 1'b0 || rdata[3] === 1'b1)
+        race_outcomes[rdata[3]]++;
     end
   endfunction
 
@@ -684,7 +773,19 @@ module dpp_top_tb;
           ready_mode = argument;
           stall_left = 0;
           burst_left = 0;
+          finish_cycle = data;
+          finish_done = 1'b0;
         end
+        OP_CLEAR_RACE: begin
+          apb_access(1'b1, 12'h008, 32'h0000_0008, rdata, error, completed);
+          if (!completed || error)
+            report_error("the OVERRUN clear did not complete");
+          race_expect = (access_done_cycle < data) ? 1 : (access_setup_cycle > data) ? 0 : 2;
+          $display("top bench: cycle %0d, OVERRUN clear in cycles %0d to %0d against a merge in cycle %0d",
+                   adc_cycle, access_setup_cycle, access_done_cycle, data);
+        end
+        OP_SCAN_MODE:
+          scan_mode = argument[0];
         OP_RESET:
           if ((flags & FLAG_CLOCK_STOPPED) != 0)
             stopped_adc_reset(argument > 0 ? real'(argument) : RESET_MINIMUM_NS);
@@ -762,6 +863,11 @@ module dpp_top_tb;
       else
         $display("FIGURE events_per_pixel_kcycle %0.2f", 1000.0 * real'(events) / (real'(N) * real'(cycles)));
     end
+    if (first_forms_taken + second_forms_taken > 0)
+      $display("top bench: records with two allowed forms took the first %0d times and the second %0d times",
+               first_forms_taken, second_forms_taken);
+    if (race_outcomes[0] + race_outcomes[1] > 0)
+      $display("top bench: OVERRUN read 1 after %0d raced clears and 0 after %0d", race_outcomes[1], race_outcomes[0]);
     $display("top bench: %s done, %0d records received, %0d errors", test_name, records_received, error_count);
     if (error_count == 0)
       $display("BENCH PASS");
