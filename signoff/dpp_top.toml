@@ -9,7 +9,8 @@ tile_views = "build/flow/dpp_tile/views"
 
 [files]
 synth = "build/flow/dpp_top/synth/netlist.v"
-def = "build/flow/dpp_top/detail.def"
+def = "build/flow/dpp_top/final.def"
+gds = "build/flow/dpp_top/dpp_top.gds"
 
 [[mode]]
 name = "func"
