@@ -2,6 +2,8 @@
 """Bench cases from the reference model."""
 
 import argparse
+import copy
+import dataclasses
 import random
 import re
 import shutil
@@ -645,6 +647,10 @@ def tile_reset(P):
     case.write_calibration(900, second[row * P:(row + 1) * P], spacing=2)
     add_frames(case, applied, 400)
 
+    # leave nonzero values in every staging field for the reset to clear
+    other = [random_calibration(rng, b=rng.randint(1, 1023)) for _ in range(P)]
+    case.write_calibration(950, other, junk=True)
+
     # reset in mid-traffic, then a large sample in the first cycle after release
     case.reset(1000, 3)
     for pixel in range(case.pixel_count):
@@ -711,10 +717,13 @@ OP_WAIT_RECORDS = 9
 OP_TABLE_CHECK = 10
 OP_FINISH = 11
 OP_NOTE = 12
+OP_CLEAR_RACE = 13
+OP_SCAN_MODE = 14
 
 FLAG_ERROR = 1
 FLAG_EITHER = 2
 FLAG_TABLE = 4
+FLAG_RACE = 8
 RESET_ADC = 1
 RESET_APB = 2
 RESET_CLOCK_STOPPED = 4
@@ -724,6 +733,7 @@ READY_RANDOM = 1
 READY_HOLD = 2
 READY_PULSES = 3
 READY_STALLS = 4
+READY_FINISH = 5
 
 # Planning figures in clk_adc cycles; the bench checks each plan with a deadline
 ACCESS_CYCLES = 32
@@ -754,9 +764,12 @@ class TopCase:
         self.epochs = []
         self.busy = set()
         self.overrun_frames = None
+        self.overrun_ends = []
+        self.second_epochs = {}
         self.workload = None
         self.segment_starts = [16]
         self.count_enable = False
+        self.exact = []
 
     # host steps
     def step(self, op, argument=0, flags=0, data=0, mask=0, at=0):
@@ -789,8 +802,20 @@ class TopCase:
         self.step(OP_POLL, address, tries, expected, mask)
         self.cursor += cycles
 
-    def ready(self, mode):
-        self.step(OP_READY, mode)
+    def ready(self, mode, cycle=0):
+        self.step(OP_READY, mode, data=cycle)
+
+    def finish_record(self, cycle):
+        """Send the record in the link's output stage up to its last word, and that word exactly in cycle."""
+        self.step(OP_READY, READY_FINISH, data=cycle)
+
+    def clear_race(self, merge_cycle):
+        """Clear OVERRUN at the cursor, against a merge decided in merge_cycle."""
+        self.step(OP_CLEAR_RACE, data=merge_cycle)
+        self.cursor += ACCESS_CYCLES
+
+    def scan_mode(self, value):
+        self.step(OP_SCAN_MODE, value)
 
     def reset(self, adc, apb, length_ns=0, stopped=False):
         """Both or one reset, asserted at the cursor; an ADC reset starts a new segment.
@@ -866,6 +891,20 @@ class TopCase:
             self.spike(end - offset, pixel, 2047)
             self.spike(end + 1 + offset, pixel, -2047)
 
+    def calibration_at(self, cycle, pixel, start):
+        """Calibration of a pixel at the sample of cycle, in the segment that starts at start, and the cycle of
+        the next epoch after it."""
+        latest = None
+        following = None
+        found = dm.RESET_CALIBRATION
+        for epoch_cycle, calibrations, _ in self.epochs:
+            if start <= epoch_cycle <= cycle and (latest is None or epoch_cycle >= latest):
+                latest = epoch_cycle
+                found = calibrations[pixel]
+            elif epoch_cycle > cycle and (following is None or epoch_cycle < following):
+                following = epoch_cycle
+        return found, following
+
     # calibration
     def write_calibration(self, calibrations):
         for pixel, calibration in enumerate(calibrations):
@@ -940,17 +979,30 @@ class TopCase:
                 other, _ = self.records_of_segment(start, end, early)
                 if [record.words() for record in other.records] != [record.words() for record in result.records]:
                     raise ValueError(f"{self.name}: segment {segment} depends on when a lone token goes out")
+            planned = [(cycle, pixel, amplitude) for cycle, pixel, amplitude in self.exact if start <= cycle < end]
+            if planned:
+                found = {(start + peak.sample, peak.pixel, peak.amplitude) for peak in result.group.peaks}
+                hits = sum(peak in found for peak in planned)
+                statistics["exact peaks"] = f"{hits} of {len(planned)}"
+                if hits < 0.9 * len(planned):
+                    raise ValueError(f"{self.name}: only {hits} of {len(planned)} peaks have their planned amplitude")
             records = result.records
             if end < total:
                 records = [record for record in records if start + record.end_sample + 40 <= end]
-            for record in records:
-                record.overrun = self.header_overrun(record, start)
-                record_words = record.words()
-                for index, word in enumerate(record_words):
-                    last = index == len(record_words) - 1
-                    words.append(segment << 36 | int(last) << 32 | word)
+            seconds = self.second_records(start, end, records)
+            for record, second in zip(records, seconds):
+                for form, alternative in ((record, 0), (second, 1)):
+                    if form is None:
+                        continue
+                    form.overrun = self.header_overrun(form, start)
+                    record_words = form.words()
+                    for index, word in enumerate(record_words):
+                        last = index == len(record_words) - 1
+                        words.append(segment << 36 | alternative << 33 | int(last) << 32 | word)
                 statistics["records"] += 1
                 statistics["events"] += record.event_count
+            if any(seconds):
+                statistics["records with two forms"] = sum(second is not None for second in seconds)
             statistics["segments"] += 1
 
             # check the figure's frames against the model
@@ -958,10 +1010,33 @@ class TopCase:
                 self.workload_frames(records, markers)
         return total, words, statistics
 
+    def second_records(self, start, end, records):
+        """The second allowed form of each record where a load can take effect at either of two markers, else None.
+
+        The epochs in second_epochs move to their second marker together; each must change one record only.
+        """
+        if not self.second_epochs:
+            return [None] * len(records)
+        moved = [(self.second_epochs.get(index, cycle), calibrations)
+                 for index, (cycle, calibrations, _) in enumerate(self.epochs)]
+        other, _ = self.records_of_segment(start, end, moved)
+        others = [record for record in other.records if record.end_sample in {kept.end_sample for kept in records}]
+        if [record.header() for record in others] != [record.header() for record in records]:
+            raise ValueError(f"{self.name}: the second form changes the frames, not only their counts")
+        seconds = [second if second.words() != record.words() else None for record, second in zip(records, others)]
+        changed = sum(second is not None for second in seconds)
+        if changed != len(self.second_epochs):
+            raise ValueError(f"{self.name}: {len(self.second_epochs)} loads with two outcomes change {changed} records")
+        return seconds
+
     def header_overrun(self, record, start):
-        """STATUS.OVERRUN as the record's header is first presented; a case with a stall says it by frame."""
+        """STATUS.OVERRUN as the record's header is first presented; a case with a stall says it by frame or by
+        the cycle of the marker that ends the record."""
         if self.overrun_frames is None:
             return record.overrun
+        ended = start + record.end_sample
+        if any(first <= ended <= last for first, last in self.overrun_ends):
+            return True
         return record.frame_number in self.overrun_frames
 
     def workload_frames(self, records, markers):
@@ -977,7 +1052,8 @@ class TopCase:
         total, words, statistics = self.build()
         self.step(OP_FINISH)
         folder.mkdir(parents=True, exist_ok=True)
-        entries = [cycle << 20 | pixel << 12 | to_raw(value) for (cycle, pixel), value in self.samples.items()]
+        entries = [cycle << 20 | pixel << 12 | to_raw(value) for (cycle, pixel), value in self.samples.items()
+                   if to_raw(value) != to_raw(0)]
         entries += [cycle << 20 | TARGET_MARKER << 12 for cycle in self.markers]
         entries.sort()
         entries.append(total << 20 | TARGET_END << 12)
@@ -997,6 +1073,184 @@ class TopCase:
         print(f"gen_cases: {folder.relative_to(ROOT)}: {total} cycles, {len(lines)} host steps, {summary}")
         if not statistics["records"]:
             raise ValueError(f"{self.name}: the case checks no record")
+
+
+class ChannelTracker:
+    """One pixel's zero-cancelling and pole state, stepped as the model steps it, so that the next sample can be
+    chosen for the y it gives."""
+
+    def __init__(self, case, pixel, start):
+        self.case = case
+        self.pixel = pixel
+        self.start = start
+        self.cycle = start
+        self.x_previous = 0
+        self.y = 0
+        self.calibration = None
+        self.span = (1, 0, 0)
+
+    def copy(self):
+        return copy.copy(self)
+
+    def current(self):
+        first, end, epochs = self.span
+        if not first <= self.cycle < end or epochs != len(self.case.epochs):
+            self.calibration, following = self.case.calibration_at(self.cycle, self.pixel, self.start)
+            self.span = (self.cycle, 1 << 40 if following is None else following, len(self.case.epochs))
+        return self.calibration
+
+    def base(self):
+        """y of this cycle less the sample itself."""
+        calibration = self.current()
+        y = self.y
+        delay = (calibration.b * self.x_previous + dm.B_ROUNDING) >> dm.B_BITS
+        return y - (y >> calibration.k1) - (y >> calibration.k2) - delay
+
+    def next_y(self, x):
+        return dm.saturate(self.base() + x, dm.Y_BITS)
+
+    def value_for(self, target):
+        """Sample that brings y nearest to target in this cycle."""
+        return max(-2048, min(2047, target - self.base()))
+
+    def put(self, x, place=True):
+        """Take sample x in this cycle, placing it in the case unless this is a trial."""
+        if place:
+            self.case.samples[(self.cycle, self.pixel)] = x
+        self.y = self.next_y(x)
+        self.x_previous = x
+        self.cycle += 1
+        return self.y
+
+    def advance(self, cycle):
+        """Step through the samples already placed, up to cycle."""
+        while self.cycle < cycle:
+            x = max(-2048, min(2047, self.case.samples.get((self.cycle, self.pixel), 0)))
+            self.put(x, place=False)
+
+
+def exact_peak(track, amplitude, rng, tries=60):
+    """Place a sample that leaves y at a random value below amplitude and then one that peaks at exactly
+    amplitude, followed by a full-scale negative sample; return False where no such pair was found."""
+    for _ in range(tries):
+        trial = track.copy()
+        before = trial.value_for(rng.randint(-4000, amplitude - 1))
+        if trial.put(before, place=False) >= amplitude:
+            continue
+        peak = trial.value_for(amplitude)
+        if trial.next_y(peak) != amplitude:
+            continue
+        track.put(before)
+        track.put(peak)
+        track.put(-2048)
+        return True
+    return False
+
+
+def exact_peaks(case, start, stop, amplitude):
+    """Every pixel peaks at exactly amplitude once in 16 samples, neighbours at least four samples apart, with
+    y driven to random values between the peaks. Return the planned peaks as (cycle, pixel)."""
+    rng = case.rng
+    planned = []
+    for pixel in range(case.N):
+        row, column = divmod(pixel, case.P)
+        phase = 4 * ((row % 2) * 2 + column % 2)
+        track = ChannelTracker(case, pixel, case.segment_starts[-1])
+        track.advance(start)
+        while track.cycle < stop - 3:
+            if (track.cycle + 1 - phase) % 16 == 0 and exact_peak(track, amplitude, rng):
+                planned.append((track.cycle - 2, pixel))
+                continue
+            x = track.value_for(rng.randint(-4000, amplitude - 1))
+            if track.copy().put(x, place=False) >= amplitude:
+                x = -2048
+            track.put(x)
+    return planned
+
+
+def ramp_to(track, peak_cycle, amplitude):
+    """Full-scale samples that end with y at exactly amplitude at peak_cycle, then negative ones back to 0.
+    Needs k1 = k2 = 15 and b = 0, and a track at least 40 cycles before the peak. Return the cycle after."""
+    track.advance(peak_cycle - 40)
+    for steps in range(max(1, (amplitude - max(track.y, 0)) // 2047 - 1), 40):
+        trial = track.copy()
+        trial.advance(peak_cycle - steps + 1)
+        for _ in range(steps - 1):
+            trial.put(2047, place=False)
+        if trial.y >= amplitude:
+            break
+        if trial.next_y(trial.value_for(amplitude)) == amplitude:
+            track.advance(peak_cycle - steps + 1)
+            for _ in range(steps - 1):
+                track.put(2047)
+            track.put(track.value_for(amplitude))
+            while track.y > 2047:
+                track.put(-2047)
+            track.put(track.value_for(0))
+            return track.cycle
+    raise ValueError(f"no ramp reaches {amplitude} on pixel {track.pixel} at cycle {peak_cycle}")
+
+
+def rails(case, start):
+    """Full-scale samples that hold every pixel at the lower rail for 20 samples and bring it back to 0, then the
+    same at the upper rail, neighbours two samples apart. Needs k1 = k2 = 15 and b = 0; return the cycle after."""
+    end = start
+    for pixel in range(case.N):
+        row, column = divmod(pixel, case.P)
+        track = ChannelTracker(case, pixel, case.segment_starts[-1])
+        track.advance(start + 2 * ((row % 2) * 2 + column % 2))
+        for step, rail, back in ((-2048, dm.Y_MIN, 2047), (2047, dm.Y_MAX, -2048)):
+            held = 0
+            while held < 20:
+                held += track.put(step) == rail
+            while abs(track.y) > 2047:
+                track.put(back)
+            track.put(track.value_for(0))
+        end = max(end, track.cycle)
+    return end + 16
+
+
+def cluster_amplitudes(rng, energy, count):
+    """Amplitudes of a local maximum and count smaller neighbours that sum to exactly energy."""
+    centre = rng.randint(energy // (count + 1) + 1, energy - 1500 * count)
+    rest = energy - centre
+    parts = []
+    for index in range(count - 1):
+        left = count - 1 - index
+        low = max(1500, rest - left * (centre - 1))
+        high = min(centre - 1, rest - left * 1500)
+        part = rng.choice((low, high)) if rng.random() < 0.15 else rng.randint(low, high)
+        parts.append(part)
+        rest -= part
+    parts.append(rest)
+    rng.shuffle(parts)
+    return centre, parts
+
+
+def exact_clusters(case, start, energy, passes):
+    """Each pixel in turn is a local maximum whose summed energy is exactly energy, with one to three neighbours
+    one sample early, level or late. Every neighbour takes every offset once a pass. Return the cycle after."""
+    rng = case.rng
+    P = case.P
+    tracks = [ChannelTracker(case, pixel, case.segment_starts[-1]) for pixel in range(case.N)]
+    peak = start + 40
+    for _ in range(passes):
+        for centre in range(case.N):
+            pending = [(other, offset) for other in dm.neighbours(centre, P) for offset in (-1, 0, 1)]
+            rng.shuffle(pending)
+            while pending:
+                count = min(rng.randint(1, 3), len({other for other, _ in pending}))
+                chosen = []
+                for other, offset in list(pending):
+                    if len(chosen) < count and other not in {pixel for pixel, _ in chosen}:
+                        chosen.append((other, offset))
+                        pending.remove((other, offset))
+                amplitude, parts = cluster_amplitudes(rng, energy, len(chosen))
+                ramp_to(tracks[centre], peak, amplitude)
+                for (other, offset), part in zip(chosen, parts):
+                    ramp_to(tracks[other], peak + offset, part)
+                peak += 72
+    return peak
 
 
 def top_calibrations(rng, count):
@@ -1034,9 +1288,42 @@ def top_records(P):
     case.random_traffic(calibrations, first - 8, end + 1111)
     case.random_traffic(slow, end + 1111, last - 1111 - 30)
     case.ready(READY_STALLS)
+
+    # five epochs that take every pixel through k1 and k2 of 0, 1, 2, 4 and 8, with peaks of exactly
+    # threshold 0, so that an error in y at a peak moves its count to another bin or drops it
+    amplitude = 2000
+    sweep = [sweep_calibrations(case.rng, case.N, epoch, amplitude) for epoch in range(5)]
+    markers = [last + index * 1400 for index in range(6)]
+    for cycle in markers:
+        case.marker(cycle, True)
+    case.at(end + 600)
+    case.write_calibration(sweep[0])
+    case.deadline(end + 4 * 1111)
     case.at(end + 2 * 1111 + 100)
     case.ready(READY_RANDOM)
+    case.at(end + 4 * 1111 + 100)
+    case.write(dm.ADDR_CTRL, dm.CTRL_LOAD | dm.CTRL_COUNT_EN)
+    case.epochs.append((markers[0], sweep[0], None))
+    for epoch in range(1, 5):
+        case.at(markers[epoch - 1] + 60)
+        for pixel in range(case.N):
+            case.write(dm.table_address(16 * pixel), sweep[epoch][pixel].to_words()[0])
+        case.write(dm.ADDR_CTRL, dm.CTRL_LOAD | dm.CTRL_COUNT_EN)
+        case.deadline(markers[epoch] - 320)
+        case.epochs.append((markers[epoch], sweep[epoch], None))
+    case.exact += [(cycle, pixel, amplitude) for cycle, pixel in exact_peaks(case, markers[0], markers[5] - 30,
+                                                                             amplitude)]
     return case
+
+
+def sweep_calibrations(rng, count, epoch, amplitude):
+    """Calibrations of one epoch of the shift sweep, in which trigger and thresholds bracket amplitude."""
+    shifts = (0, 1, 2, 4, 8)
+    thresholds = tuple(amplitude + step for step in (0, 1, 2, 4, 16, 64, 256, 1024))
+    return [dm.Calibration(b=rng.randint(0, 1023), k1=shifts[(pixel + epoch) % 5],
+                           k2=shifts[(pixel + 3 + 2 * epoch) % 5], enable=True, trigger=amplitude - 1,
+                           thresholds=thresholds)
+            for pixel in range(count)]
 
 
 def spike_calibrations(count, trigger=10, thresholds=(100, 300, 500, 700, 900, 1100, 1300, 1500)):
@@ -1202,6 +1489,32 @@ def top_calibration(P):
     for index in range(3):
         case.marker(later + index * FRAME, True)
     case.random_traffic(fourth_set, resume, later + 2 * FRAME - 30, gap=(10, 70))
+
+    # stop, then start each frame with a load whose copy ends a few cycles before or after the starting
+    # marker enters the feeder; the token goes with that marker or alone before it, or with the next marker,
+    # so the frame is counted wholly under the old or wholly under the new enables
+    case.at(later + 2 * FRAME + 300)
+    case.write(dm.ADDR_CTRL, 0)
+    stop = later + 3 * FRAME
+    case.marker(stop, False)
+    copy_cycles = 16 * case.N
+    for trial, lead in enumerate((0, 4, 6, 8, 10, 12, 16, 24)):
+        starting = stop + 1100
+        enables = [dm.Calibration(**{**vars(calibration), "enable": trial % 2 == 1}) for calibration in fourth_set]
+        case.at(stop + 60)
+        for pixel in range(case.N):
+            case.write(dm.table_address(16 * pixel), enables[pixel].to_words()[0])
+        case.deadline(starting - copy_cycles - lead)
+        case.at(starting - copy_cycles - lead)
+        case.write(dm.ADDR_CTRL, dm.CTRL_LOAD | dm.CTRL_COUNT_EN)
+        case.marker(starting, True)
+        case.second_epochs[len(case.epochs)] = starting + FRAME
+        case.epochs.append((starting, enables, (starting - 60, starting)))
+        case.random_traffic(fourth_set, starting + 10, starting + FRAME - 30, gap=(10, 70))
+        case.at(starting + 300)
+        case.write(dm.ADDR_CTRL, 0)
+        stop = starting + FRAME
+        case.marker(stop, False)
     return case
 
 
@@ -1209,7 +1522,7 @@ def top_overrun(P):
     case = TopCase("overrun", P, seed=1004)
     calibrations = top_calibrations(case.rng, case.N)
     first = case.start(calibrations)
-    markers = [first + index * FRAME for index in range(17)]
+    markers = [first + index * FRAME for index in range(48)]
     for cycle in markers:
         case.marker(cycle, True)
     case.random_traffic(calibrations, first - 8, markers[-1] - 30, gap=(30, 120))
@@ -1233,6 +1546,49 @@ def top_overrun(P):
     case.at(markers[15] + 500)
     case.write(dm.ADDR_STATUS, dm.STATUS_OVERRUN)
     case.read(dm.ADDR_STATUS, status(counting=1, slot=5, records=0), 0xFFFFFFFF)
+
+    # fill the slots again, so that every marker from 24 on merges
+    case.at(markers[16] + 400)
+    case.ready(READY_HOLD)
+    case.busy |= set(markers[24:36])
+    lane = [cycle + dm.L_LANE for cycle in markers]
+    counted = dm.STATUS_COUNTING | dm.STATUS_OVERRUN | dm.STATUS_RECORDS_MASK
+
+    # clear OVERRUN from well before to well after a merge decides, ten times
+    for index, offset in zip(range(25, 35), (-40, -24, -16, -12, -9, -6, -3, 0, 4, 12)):
+        case.at(lane[index] + offset)
+        case.clear_race(lane[index])
+        case.at(markers[index] + 300)
+        case.read(dm.ADDR_STATUS, status(counting=1, records=7), counted & ~dm.STATUS_OVERRUN, FLAG_RACE)
+
+    # finish the oldest record 2, 1, 0 and 3 cycles before a marker reaches the lane input: 2 and more
+    # find its slot free, fewer find it busy and merge, and each merge leaves one slot free for the next marker
+    for index, lead in ((36, 2), (37, 1), (39, 0), (41, 3)):
+        case.at(markers[index] - 400)
+        case.finish_record(lane[index] - lead)
+        if lead < 2:
+            case.busy.add(markers[index])
+    case.at(markers[41] + 300)
+    case.read(dm.ADDR_STATUS, status(counting=1, records=7, overrun=1), counted)
+
+    # stop with all eight slots waiting, so that the next marker can't start a frame
+    case.busy.add(markers[42])
+    case.at(markers[42] + 300)
+    case.write(dm.ADDR_CTRL, 0)
+    case.markers[markers[43]] = False
+    case.at(markers[43] + 300)
+    case.read(dm.ADDR_STATUS, status(counting=0, records=8, overrun=1), counted)
+    case.write(dm.ADDR_CTRL, dm.CTRL_COUNT_EN)
+    case.busy.add(markers[44])
+    case.at(markers[44] + 300)
+    case.read(dm.ADDR_STATUS, status(counting=0, records=8, overrun=1), counted)
+    case.ready(READY_ALWAYS)
+
+    # every header from the one after marker 17's record to marker 46 goes out with OVERRUN set
+    case.overrun_ends = [(markers[18], markers[46])]
+    case.at(markers[46] + 500)
+    case.write(dm.ADDR_STATUS, dm.STATUS_OVERRUN)
+    case.read(dm.ADDR_STATUS, status(counting=1, records=0), counted)
     return case
 
 
@@ -1279,25 +1635,21 @@ def top_rates(P):
 
 def top_clusters(P):
     case = TopCase("clusters", P, seed=1011)
-    rng = case.rng
-    thresholds = (3000, 8000, 13000, 18000, 23000, 28000, 33000, 38000)
-    calibrations = [dm.Calibration(b=0, k1=15, k2=15, enable=True, trigger=1000, thresholds=thresholds)
+    energy = 60000
+    thresholds = tuple(energy + step for step in (0, 1, 2, 4, 16, 256, 4096))
+    calibrations = [dm.Calibration(b=0, k1=15, k2=15, enable=True, trigger=1000, thresholds=(1000,) + thresholds)
                     for _ in range(case.N)]
     first = case.start(calibrations)
-    end = case.frames(first, 6)
     case.ready(READY_RANDOM)
 
-    # a maximum in every pixel in turn, with up to three neighbours one sample early, level or late, whose
-    # amplitudes of 6,000 to 16,000 cross the tiles' exchange and keep the sums below the clip
-    centre = 0
-    for cycle in range(first + 30, end - 60, 48):
-        row, column = divmod(centre % case.N, P)
-        centre += 1
-        case.ramp(cycle, row * P + column, rng.randint(6, 10))
-        around = [(row + dr, column + dc) for dr in (-1, 0, 1) for dc in (-1, 0, 1)
-                  if (dr or dc) and 0 <= row + dr < dm.ROWS and 0 <= column + dc < P]
-        for other_row, other_column in rng.sample(around, min(len(around), rng.randint(1, 3))):
-            case.ramp(cycle + rng.randint(-1, 1), other_row * P + other_column, rng.randint(3, 8))
+    # every pixel to the lower rail and back, then to the upper rail, where it peaks at 65535, and back
+    start = rails(case, first + 10)
+
+    # every pixel in turn a local maximum whose energy is exactly threshold 1, with neighbours across the
+    # tiles' exchange, so that a bit lost or gained in any amplitude or sum moves the count out of bin 1 and a
+    # wrong maximum adds one
+    end = exact_clusters(case, start, energy, passes=2)
+    case.frames(first, (end - first) // FRAME + 2)
     return case
 
 
@@ -1331,9 +1683,13 @@ def top_reset_adc(P):
     case.random_traffic(calibrations, first - 8, end + 100, gap=(10, 60))
     case.wait_records(2)
 
-    # rst_adc_n with clk_adc stopped while the record of frame 2 goes out, an access in the first cycle after
+    # rst_adc_n with clk_adc stopped while the record of frame 2 waits in the output stage and its skid entry,
+    # an access in the first cycle after
+    case.at(first + 3 * FRAME + 40)
+    case.ready(READY_HOLD)
     case.at(first + 3 * FRAME + 60)
     case.reset(adc=True, apb=False, stopped=True)
+    case.ready(READY_ALWAYS)
     case.read(dm.ADDR_STATUS, 0, dm.STATUS_READY | dm.STATUS_COUNTING, FLAG_EITHER)
     first = restart(case, calibrations, case.segment_starts[-1] + 20)
     first = max(first, end - FRAME + FRAME)
@@ -1419,13 +1775,27 @@ def top_reset_apb(P):
     case.read(dm.ADDR_CTRL, dm.CTRL_COUNT_EN)
     case.step(OP_TABLE_CHECK)
     case.cursor += 256 * ACCESS_CYCLES
+
+    # with scan_mode high and scan_en low each domain takes its reset from its pin, so the APB side sees
+    # rst_adc_n without the synchronizers' delay
+    case.scan_mode(1)
+    case.read(dm.ADDR_ID, dm.ID_VALUE)
+    case.read(dm.ADDR_CTRL, dm.CTRL_COUNT_EN)
+    case.reset(adc=False, apb=True)
+    case.read(dm.ADDR_ID, dm.ID_VALUE)
+    case.cut(False, dm.ADDR_ID, 0, 3, adc=1, apb=0)
+    case.read(dm.ADDR_ID, dm.ID_VALUE)
+    case.read(dm.ADDR_CTRL, 0)
+    case.scan_mode(0)
+    case.read(dm.ADDR_ID, dm.ID_VALUE)
     return case
 
 
 def top_reset_both(P, seed):
     case = TopCase("reset_both", P, seed=seed)
     rng = case.rng
-    calibrations = slow_calibrations(rng, case.N)
+    calibrations = [dataclasses.replace(calibration, k1=max(calibration.k1, 6))
+                    for calibration in slow_calibrations(rng, case.N)]
     first = case.start(calibrations)
     end = case.frames(first, 3)
     case.random_traffic(calibrations, first - 8, end + 200, gap=(10, 60))
@@ -1441,14 +1811,16 @@ def top_reset_both(P, seed):
     case.read(dm.ADDR_CTRL, dm.CTRL_COUNT_EN)
     case.count_enable = True
 
-    # the first frame runs on the reset calibration; a load during it applies exactly at the next marker,
-    # and the slow decay keeps any sample taken before sample 0 in every later amplitude
+    # the first frame runs on the reset calibration, with every pixel disabled and y never forgetting; a load
+    # during it applies exactly at the next marker, and the slow decay keeps any sample taken before sample 0,
+    # and any field that the reset missed, in every later amplitude
     first = release + 1100
     end = case.frames(first, 4)
     case.at(first + 100)
     case.write(dm.ADDR_CTRL, dm.CTRL_LOAD | dm.CTRL_COUNT_EN)
     case.epochs.append((first + FRAME, calibrations, None))
     case.deadline(first + FRAME - 500)
+    case.random_traffic(calibrations, release + 20, first + FRAME - 30, gap=(10, 60))
     case.random_traffic(calibrations, first + FRAME, end + 200, gap=(10, 60))
 
     # apb_presetn alone, then both together, each at its minimum length in mid-traffic
