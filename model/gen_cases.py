@@ -1794,7 +1794,7 @@ def top_reset_apb(P):
 def top_reset_both(P, seed):
     case = TopCase("reset_both", P, seed=seed)
     rng = case.rng
-    calibrations = [dataclasses.replace(calibration, k1=max(calibration.k1, 6))
+    calibrations = [dataclasses.replace(calibration, k1=max(calibration.k1, 10))
                     for calibration in slow_calibrations(rng, case.N)]
     first = case.start(calibrations)
     end = case.frames(first, 3)
@@ -1834,6 +1834,19 @@ def top_reset_both(P, seed):
     first = restart(case, calibrations, case.segment_starts[-1] + 20)
     end = case.frames(first, 3)
     case.random_traffic(calibrations, first - 8, end - 30, gap=(10, 60))
+
+    # rst_adc_n with clk_adc stopped and scan_mode high, so that no synchronizer edge flushes the readout, while
+    # the last record waits in the output stage and its skid entry; nothing may follow it on the link
+    case.at(end - FRAME + 40)
+    case.ready(READY_HOLD)
+    case.scan_mode(1)
+    case.at(end - FRAME + 60)
+    case.reset(adc=True, apb=False, stopped=True)
+    case.ready(READY_RANDOM)
+
+    # leave scan_mode only once the reset synchronizers have released, or the domain would enter reset again
+    case.at(end - FRAME + 100)
+    case.scan_mode(0)
     return case
 
 
