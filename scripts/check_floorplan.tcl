@@ -105,10 +105,24 @@ lassign [dict get $target utilization] least most
 if {$unplaced} {
     fail "$unplaced cells are not placed"
 }
+# Judge a placed layout by the window's top alone, with room below it for what is still to come: the clock
+# tree, repair and hold buffers add about 2 points at the tile and 3 at the top (runs tile-r5 and top-r9)
+set routed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" && [$net getWire] ne ""} {
+        set routed 1
+        break
+    }
+}
+set aim_window [expr {($least + $most) / 2}]
+if {!$routed} {
+    set least [expr {$least - 4.0}]
+}
 if {$percent < $least || $percent > $most} {
-    fail [format "utilization %.1f%%, target %.0f to %.0f%%" $percent $least $most]
+    fail [format "utilization %.1f%%, target %.0f to %.0f%% (%s)" $percent $least $most [expr {$routed ? "routed" : "placed"}]]
 } else {
-    pass [format "utilization %.1f%% (placed cells without fill over the core less macros and blockages)" $percent]
+    pass [format "utilization %.1f%% on the %s layout (placed cells without fill over the core less macros and blockages)" \
+        $percent [expr {$routed ? "routed" : "placed"}]]
 }
 set aim ""
 foreach file [list flow/$level/settings.tcl flow/$level/floorplan.tcl] {
@@ -119,8 +133,8 @@ foreach file [list flow/$level/settings.tcl flow/$level/floorplan.tcl] {
         break
     }
 }
-if {$aim eq "" || abs(100.0 * $aim - ($least + $most) / 2) > 0.01} {
-    fail "the flow's floorplan aims at utilization '$aim', not [expr {($least + $most) / 200.0}]"
+if {$aim eq "" || abs(100.0 * $aim - $aim_window) > 0.01} {
+    fail "the flow's floorplan aims at utilization '$aim', not [expr {$aim_window / 100.0}]"
 }
 
 # Routing layers: the flow's settings, the pins and the supply straps
@@ -417,13 +431,13 @@ proc clock_source {inst} {
     return ""
 }
 
-# Nets reached from a net through buffers and inverters, which repair may put into a chain
+# Nets reached from a net through buffers, inverters and delay cells, which repair may put into a chain
 proc through_buffers {net} {
     set reached [list $net]
     for {set i 0} {$i < [llength $reached]} {incr i} {
         foreach iterm [[lindex $reached $i] getITerms] {
             set master [[$iterm getInst] getMaster]
-            if {[$iterm isInputSignal] && [regexp {_(buf|inv)_\d+$} [$master getName]]} {
+            if {[$iterm isInputSignal] && [regexp {_(buf|inv|dlygate4sd\d)_\d+$} [$master getName]]} {
                 foreach out [[$iterm getInst] getITerms] {
                     if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
                         lappend reached [$out getNet]
