@@ -455,7 +455,7 @@ Floorplan
 =========
 
 Data flows from north to south and the exchange runs east and west. The top is a rectangular die
-of 3,046.08 x 1,130.22 um with the north-east notch closed to cells and wires. Its LEF gives the
+of 3,046.08 x 1,164.24 um with the north-east notch closed to cells and wires. Its LEF gives the
 L-shaped outline. The derivation of these sizes is given under Sizes and margins.
 
 From north to south the top has these bands.
@@ -468,12 +468,12 @@ From north to south the top has these bands.
 #. **Feeder band** (22.68 um, 6 rows). It holds each tile's feeder above its tile and carries the
    calibration bus. The ``clk_adc`` reset synchronizer also stands here, at the mean x of the four
    tiles' reset pins, so that the reset tree reaches the tiles and banks with similar delays.
-#. **Tile row** (718.20 um). The four tiles stand in one row in the same orientation, ``u_tile0``
+#. **Tile row** (740.88 um). The four tiles stand in one row in the same orientation, ``u_tile0``
    in the west, with channels of 15.36 um between them. Each exchange bus crosses one channel.
    Global placement is kept out of the channels, which still take clock and repair buffers. A strip
    of 9.60 um west of tile 0 and east of tile 3 holds the cells that tie the group's outer exchange
    inputs to "no event".
-#. **Bank band** (70.93 um). The logic of each counter bank lies below its tile, with the capture
+#. **Bank band** (82.27 um). The logic of each counter bank lies below its tile, with the capture
    registers placed against the pins of its SRAM.
 #. **SRAM band** (136.97 um). The four RM_IHPSG13_2P_256x32_c2_bm_bist macros are mirrored (MX) so
    that their pins (Metal2, along one long edge) face the bank logic. SRAMs 0 and 1 are pushed west
@@ -679,14 +679,16 @@ size.
 Utilization
 -----------
 
-Utilization is measured by the project's floorplan check with these definitions.
+Utilization is measured by the project's floorplan check with these definitions, on the routed
+layout.
 
 * **Tile.** Placed standard-cell area, without fill, over the tile's core area. The target is 58%.
 * **Top.** The placed standard-cell area of the top level itself, over the L-shaped core less the
   footprints of the four tiles and the five SRAMs. The target is 52%.
 
-The flow derives both outlines from the synthesized netlist at every run, as shown below, so the
-figures move with the RTL until the outline is frozen.
+The flow derives both outlines from the synthesized netlist at every run. The growth allowances
+below were measured on the routed layouts of the frozen RTL (runs tile-r4 and top-r8), so the
+outline holds as long as the RTL does.
 
 Tile die
 --------
@@ -694,14 +696,16 @@ Tile die
 The tile is 740.16 um wide, which takes the counter SRAM (702.83 um) below it with a margin. Its
 core is 730.56 um wide, inside margins of 4.80 um at the sides and 3.78 um at the top and bottom.
 The core gets as many 3.78 um rows as the synthesized cell area A_s, the area that the scan swap
-adds (A_scan) and a placement growth of 5% need at 58%:
+adds (A_scan) and the growth of placement, clock tree, repair and hold buffers (8.5%, measured on
+run tile-r4) need at 58%:
 
 ::
 
-    rows = ceil( (A_s + A_scan) * 1.05 / (0.58 * 730.56 * 3.78) )
+    rows = ceil( (A_s + A_scan) * 1.085 / (0.58 * 730.56 * 3.78) )
 
-Run tile-p2 gave 188 rows, a core of 730.56 x 710.64 um and a die of 740.16 x 718.20 um, and placed
-299,995 um2 of cells, 57.8% of the core.
+With A_s = 240,902 um2 and A_scan = 44,605 um2, run tile-r5 gives 194 rows, a core of
+730.56 x 733.32 um and a die of 740.16 x 740.88 um (548,369.7 um2). The routed tile holds
+309,087 um2 of cells, 57.7% of the core.
 
 Top die
 -------
@@ -710,8 +714,8 @@ Top die
 symbol   meaning                                                          value
 =======  ===============================================================  ==============
 w_t      tile width, from the tile's LEF                                  740.16 um
-h_t      tile height                                                      718.20 um
-A_t      tile footprint                                                   531,582.9 um2
+h_t      tile height                                                      740.88 um
+A_t      tile footprint                                                   548,369.7 um2
 A_2P     RM_IHPSG13_2P_256x32_c2_bm_bist, 702.83 x 136.97 um              96,266.6 um2
 A_1P     RM_IHPSG13_1P_256x32_c2_bm_bist, 416.64 x 118.78 um              49,488.5 um2
 c        channel between tiles (32 sites)                                 15.36 um
@@ -736,45 +740,52 @@ and the notch is the rest of that band:
     notch (core) = (W - w_k) h_k = 2,260.80 x 158.76 = 358,924.6 um2
 
 The top's own cell area A_o is the synthesized netlist's standard cells plus the growth of the scan
-swap, 153,689 + 36,419 = 190,108 um2 in run top-pG. Placement adds ties, port buffers and repair
-buffers, which the top placement runs measured at 17% (run top-pF). The free core that 52% needs is
-therefore
+swap, 153,807 + 36,419 = 190,226 um2 in run top-r9. Placement, the clock trees, repair and hold
+buffers and the diodes at the tiles' pins add 27% behind that (measured on run top-r8). The free
+core that 52% needs is therefore
 
 ::
 
-    F = 1.17 A_o / 0.52 = 427,743 um2
+    F = 1.27 A_o / 0.52 = 464,589 um2
 
 and the core height H follows from
 
 ::
 
-    W H - (W - w_k) h_k = F + 4 A_t + 4 A_2P + A_1P            H = 1,106.29 um
+    W H - (W - w_k) h_k = F + 4 A_t + 4 A_2P + A_1P
 
-Below the tiles this leaves ``H - h_t - h_f - h_k = 206.65 um``, rounded up to 55 rows (207.90 um)
-for the SRAM band and the bank band. The bank band is therefore ``207.90 - 136.97 = 70.93 um``. The
-core is 293 rows (1,107.54 um) tall and the die ``1,107.54 + 2 m_y = 1,130.22 um``.
+Below the tiles this leaves room, rounded up to whole rows, for the SRAM band and a bank band of
+82.27 um. The core is 302 rows (1,141.56 um) tall and the die ``1,141.56 + 2 m_y = 1,164.24 um``.
 
 =====================================  =====================================================
-figure (run top-pG)                    value
+figure (run top-r9)                    value
 =====================================  =====================================================
-die (bounding box)                     3,046.08 x 1,130.22 um, 3,442,740.5 um2
-core                                   3,025.92 x 1,107.54 um
-notch in the die                       (785.28, 971.46) to (3,046.08, 1,130.22) um,
+die (bounding box)                     3,046.08 x 1,164.24 um, 3,546,368.2 um2
+core                                   3,025.92 x 1,141.56 um
+notch in the die                       (785.28, 1,005.48) to (3,046.08, 1,164.24) um,
                                        358,924.6 um2
-L-shaped die                           3,083,815.9 um2
-free core                              431,516 um2
-bands from the south                   SRAM 136.97, bank 70.93, tiles 718.20, feeders 22.68,
+L-shaped die                           3,187,443.6 um2
+free core                              467,311 um2
+bands from the south                   SRAM 136.97, bank 82.27, tiles 740.88, feeders 22.68,
                                        control 158.76 um
 channels between tiles                 15.36 um
 readout gap between SRAMs 1 and 2      209.80 um (x = 1,418.14 to 1,627.94 um)
-placed cells of the top                223,496 um2, 51.8% of the free core
+routed cells of the top                236,511 um2, 50.6% of the free core
 =====================================  =====================================================
 
 The notch in the die starts one core margin east and north of the core's notch, because the die's
-edge strip runs around the L-shaped core. The channels and the readout gap count as free core but
-hold few cells, so the bands run above 52%. By where each cell stands, run top-pG has the control
-region at 59%, the feeder band at 47%, the bank band at 60%, the readout gap at 58% and the channels
-and edge strips at 5%.
+edge strip runs around the L-shaped core. Its obstructions start one Metal2 track (0.42 um) above
+the die's notch edge, where the ADC pins of tiles 1 to 3 end. The routed top lands 1.4 points
+below the target because the rows are whole and the allowance was measured before the rows were
+stopped 2.40 um short of each SRAM. The channels and the readout gap count as free core but hold few
+cells, so the bands themselves run above 52%.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 864c18c. The outline above was derived from the routed areas of that
+RTL. A later RTL change needs a reason from a report, a review finding or a failing test, given in
+its commit and in the run records.
 
 Verification
 ============
