@@ -203,6 +203,30 @@ parasitics. The record named in the last column explains each run's cause and fi
      - n/a
      - n/a
      - ``top_routing.rst``
+   * - signoff-tile
+     - 864c18c
+     - tile
+     - whole sign-off, SIGNOFF PASS
+     - +0.702
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 14,895
+     - 309,087
+     - ``signoff.rst``
+   * - signoff-top
+     - 864c18c
+     - top
+     - whole sign-off, SIGNOFF PASS
+     - +1.503
+     - 0
+     - +0.090
+     - 0
+     - 0
+     - 10,804
+     - 236,511
+     - ``signoff.rst``
 
 In the top's rows, cells and area are the top's own standard cells, without the tiles and SRAMs.
 The shift mode met timing in every placed run from top-pD on (top-pG +1.260 ns, tile-p2 +33.5 ns).
