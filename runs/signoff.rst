@@ -1,6 +1,6 @@
-==================
+===================
 Whole sign-off runs
-==================
+===================
 
 The sign-off command ran whole on the tile (tile-r5) and then on the top (top-r9), both built from
 the committed scripts at commit 5718a57 with the RTL frozen at 864c18c. Both gave SIGNOFF PASS.
