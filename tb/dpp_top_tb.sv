@@ -44,9 +44,11 @@ module dpp_top_tb;
   localparam int FLAG_EITHER = 2;
   localparam int FLAG_TABLE = 4;
   localparam int FLAG_RACE = 8;
+  localparam int FLAG_STOP_AFTER = 16;
   localparam int FLAG_RESET_ADC = 1;
   localparam int FLAG_RESET_APB = 2;
   localparam int FLAG_CLOCK_STOPPED = 4;
+  localparam int FLAG_BACKGROUND = 8;
 
   // Link ready patterns
   localparam int READY_ALWAYS = 0;
@@ -171,6 +173,7 @@ module dpp_top_tb;
 
   // Run the clocks
   bit clock_held = 1'b0;
+  bit pclk_held = 1'b0;
 
   initial begin
     period_ns = 7.142;
@@ -187,7 +190,11 @@ module dpp_top_tb;
     void'($value$plusargs("seed=%d", seed));
     pclk_offset_ns = 1.3 + 2.9 * (seed % 6);
     #(pclk_offset_ns);
-    forever #(PCLK_HALF) apb_pclk = ~apb_pclk;
+    forever begin
+      #(PCLK_HALF);
+      if (!pclk_held)
+        apb_pclk = ~apb_pclk;
+    end
   end
 
   // Stop a run that hangs
@@ -549,6 +556,22 @@ module dpp_top_tb;
     clock_held = 1'b0;
   endtask
 
+  // Pulse apb_presetn with apb_pclk stopped low, and take the bus to idle as the master's own reset would
+  task automatic stopped_apb_reset(bit now, real length_ns);
+    if (!now)
+      @(negedge apb_pclk);
+    #(PCLK_HALF / 2.0);
+    pclk_held = 1'b1;
+    apb_presetn = 1'b0;
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    #(length_ns);
+    apb_presetn = 1'b1;
+    #(PCLK_HALF / 4.0);
+    pclk_held = 1'b0;
+    apb_released_at = $realtime;
+  endtask
+
   task automatic pulse_resets(bit adc, bit apb, real length_ns, bit now);
     real adc_since;
     real apb_since;
@@ -566,6 +589,18 @@ module dpp_top_tb;
     join
   endtask
 
+  // Pulse resets while the host's steps go on
+  event background_reset;
+  bit background_adc;
+  bit background_apb;
+  real background_length;
+
+  initial
+    forever begin
+      @(background_reset);
+      pulse_resets(background_adc, background_apb, background_length, 1'b0);
+    end
+
   // Make one APB access, which apb_presetn may cut short
   realtime access_started_at;
   bit access_in_setup = 1'b0;
@@ -573,7 +608,8 @@ module dpp_top_tb;
   int access_done_cycle;
 
   task automatic apb_access(bit write, logic [11:0] address, logic [31:0] wdata,
-                            output logic [31:0] rdata, output bit error, output bit completed);
+                            output logic [31:0] rdata, output bit error, output bit completed,
+                            input bit stop_after = 1'b0);
     int waited;
     int limit;
 
@@ -611,7 +647,11 @@ module dpp_top_tb;
         waited++;
       end
     end
-    if (completed)
+    // Stop apb_pclk and pulse apb_presetn in the cycle of PREADY where asked, while the acknowledge is still
+    // in the synchronizer
+    if (completed && stop_after)
+      stopped_apb_reset(1'b1, RESET_MINIMUM_NS);
+    else if (completed)
       @(negedge apb_pclk);
     apb_psel = 1'b0;
     apb_penable = 1'b0;
@@ -755,7 +795,7 @@ module dpp_top_tb;
             judge_access(1'b1, argument[11:0], rdata, error, flags, data, mask);
         end
         OP_READ: begin
-          apb_access(1'b0, argument[11:0], '0, rdata, error, completed);
+          apb_access(1'b0, argument[11:0], '0, rdata, error, completed, (flags & FLAG_STOP_AFTER) != 0);
           if (completed)
             judge_access(1'b0, argument[11:0], rdata, error, flags, data, mask);
         end
@@ -787,9 +827,16 @@ module dpp_top_tb;
         OP_SCAN_MODE:
           scan_mode = argument[0];
         OP_RESET:
-          if ((flags & FLAG_CLOCK_STOPPED) != 0)
+          if ((flags & FLAG_CLOCK_STOPPED) != 0 && (flags & FLAG_RESET_APB) != 0)
+            stopped_apb_reset(1'b0, argument > 0 ? real'(argument) : RESET_MINIMUM_NS);
+          else if ((flags & FLAG_CLOCK_STOPPED) != 0)
             stopped_adc_reset(argument > 0 ? real'(argument) : RESET_MINIMUM_NS);
-          else
+          else if ((flags & FLAG_BACKGROUND) != 0) begin
+            background_adc = (flags & FLAG_RESET_ADC) != 0;
+            background_apb = (flags & FLAG_RESET_APB) != 0;
+            background_length = argument > 0 ? real'(argument) : RESET_MINIMUM_NS;
+            -> background_reset;
+          end else
             pulse_resets((flags & FLAG_RESET_ADC) != 0, (flags & FLAG_RESET_APB) != 0,
                          argument > 0 ? real'(argument) : RESET_MINIMUM_NS, 1'b0);
         OP_WRITE_CUT, OP_READ_CUT:
