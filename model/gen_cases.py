@@ -432,7 +432,7 @@ def tile_halves(P):
 
 
 def tile_saturation(P):
-    case = TileCase("saturation", P, 2700, tile_row=1, seed=404)
+    case = TileCase("saturation", P, 5200, tile_row=1, seed=404)
     row = 1
     thresholds = (1000, 5000, 10000, 20000, 30000, 40000, 60000, 65535)
     slow = dm.Calibration(b=0, k1=15, k2=15, enable=True, trigger=100, thresholds=thresholds)
@@ -473,6 +473,30 @@ def tile_saturation(P):
     third = [settle] * case.pixel_count
     case.write_calibration(2200, third[row * P:(row + 1) * P])
     case.apply(2400, third, with_frame=True)
+
+    # every pixel far below zero but short of the rail, where a result still in range can carry into bit 21,
+    # then back up to a peak near 20000
+    case.write_calibration(2500, first[row * P:(row + 1) * P])
+    case.apply(2700, first, with_frame=True)
+    for pixel in own:
+        steps = [-2048] * 860 + [rng.randint(-2048, -1) for _ in range(60)]
+        y = 0
+        for x in steps:
+            y = dm.pole_step(y, x, 15, 15)
+        while y < 20000:
+            steps.append(2047)
+            y = dm.pole_step(y, 2047, 15, 15)
+        steps += [-2047] * 10
+        for offset, x in enumerate(steps):
+            wave.spike(2710 + offset, pixel, x)
+
+    # a maximum at 65535 between an own-row neighbour of about 61000 and an equal one after it, so that the
+    # own row's sum passes 131071 before the clip
+    for column in range(1, P - 1):
+        start = 4600 + 150 * column
+        for other, length in ((column - 1, 30), (column, 33), (column + 1, 33)):
+            wave.level(start + 33 - length, start + 33, case.pixel(row, other), 2047)
+            wave.level(start + 33, start + 33 + length, case.pixel(row, other), -2047)
     add_frames(case, applied, 450)
     return case
 
@@ -724,9 +748,11 @@ FLAG_ERROR = 1
 FLAG_EITHER = 2
 FLAG_TABLE = 4
 FLAG_RACE = 8
+FLAG_STOP_AFTER = 16
 RESET_ADC = 1
 RESET_APB = 2
 RESET_CLOCK_STOPPED = 4
+RESET_BACKGROUND = 8
 
 READY_ALWAYS = 0
 READY_RANDOM = 1
@@ -817,19 +843,20 @@ class TopCase:
     def scan_mode(self, value):
         self.step(OP_SCAN_MODE, value)
 
-    def reset(self, adc, apb, length_ns=0, stopped=False):
+    def reset(self, adc, apb, length_ns=0, stopped=False, background=False):
         """Both or one reset, asserted at the cursor; an ADC reset starts a new segment.
 
-        stopped holds clk_adc for the length of an ADC reset alone.
+        stopped holds the reset's own clock for its length (one reset only). With background the next steps
+        run while the reset is asserted.
         """
         flags = (RESET_ADC if adc else 0) | (RESET_APB if apb else 0) | (RESET_CLOCK_STOPPED if stopped else 0)
-        self.step(OP_RESET, length_ns, flags)
+        self.step(OP_RESET, length_ns, flags | (RESET_BACKGROUND if background else 0))
         cycles = max(RESET_CYCLES, round(length_ns / 7.142) + 3)
         if adc:
             self.resets.append(self.cursor + 1)
             self.segment_starts.append(self.cursor + cycles)
             self.count_enable = False
-        self.cursor += cycles
+        self.cursor += 3 if background else cycles
 
     def cut(self, write, address, data, cycle, adc, apb, length_ns=0):
         """An access cut by reset in apb_pclk cycle `cycle` after its setup phase."""
@@ -1193,7 +1220,8 @@ def ramp_to(track, peak_cycle, amplitude):
 
 def rails(case, start):
     """Full-scale samples that hold every pixel at the lower rail for 20 samples and bring it back to 0, then the
-    same at the upper rail, neighbours two samples apart. Needs k1 = k2 = 15 and b = 0; return the cycle after."""
+    same at the upper rail and far below zero, neighbours two samples apart. Needs k1 = k2 = 15 and b = 0; return
+    the cycle after."""
     end = start
     for pixel in range(case.N):
         row, column = divmod(pixel, case.P)
@@ -1206,6 +1234,15 @@ def rails(case, start):
             while abs(track.y) > 2047:
                 track.put(back)
             track.put(track.value_for(0))
+
+        # far below zero but short of the rail, where a result still in range can carry into bit 21
+        while track.y > -1750000:
+            track.put(-2048)
+        for _ in range(60):
+            track.put(case.rng.randint(-2048, -1))
+        while track.y < -2047:
+            track.put(2047)
+        track.put(track.value_for(0))
         end = max(end, track.cycle)
     return end + 16
 
@@ -1732,6 +1769,16 @@ def top_reset_adc(P):
         case.read_table(word, FLAG_EITHER)
     case.step(OP_TABLE_CHECK)
     case.cursor += 256 * ACCESS_CYCLES
+
+    # rst_adc_n held for a microsecond: accesses that start while it is low end with PSLVERR at once
+    case.at(case.cursor)
+    case.reset(adc=True, apb=False, length_ns=1000, background=True)
+    case.at(case.cursor + 10)
+    case.read(dm.ADDR_ID, 0, flags=FLAG_ERROR)
+    case.read_table(words[0], FLAG_ERROR)
+    case.at(case.segment_starts[-1] + 20)
+    case.read(dm.ADDR_ID, dm.ID_VALUE)
+    case.read_table(words[0])
     return case
 
 
@@ -1781,6 +1828,16 @@ def top_reset_apb(P):
     case.scan_mode(1)
     case.read(dm.ADDR_ID, dm.ID_VALUE)
     case.read(dm.ADDR_CTRL, dm.CTRL_COUNT_EN)
+
+    # apb_presetn with apb_pclk stopped in the cycle of an access's PREADY, while its acknowledge is still in
+    # the synchronizer, then an access in the first apb_pclk cycle after; once with scan_mode high, so that
+    # the reset is released straight from the pin, once without
+    for scan in (1, 0):
+        case.scan_mode(scan)
+        case.read_table(following, FLAG_STOP_AFTER)
+        case.cursor += RESET_CYCLES
+        case.read(dm.ADDR_ID, dm.ID_VALUE)
+    case.scan_mode(1)
     case.reset(adc=False, apb=True)
     case.read(dm.ADDR_ID, dm.ID_VALUE)
     case.cut(False, dm.ADDR_ID, 0, 3, adc=1, apb=0)
