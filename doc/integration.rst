@@ -1,0 +1,243 @@
+=================================
+Zizania-DPP integration notes
+=================================
+
+Zizania-DPP is delivered as one hardened block, ``dpp_top``, which you place eight times on the
+chip, once for each 4 x 4 pixel group. Each copy contains four copies of the hardened tile
+``dpp_tile``, four counter SRAMs and the calibration SRAM. The block is L-shaped. Its north-east
+notch is left free for the front-end's bias and reference block, which abuts it. The ports and
+registers are given in the Zizania-DPP interface description, and the function and budgets in the
+Zizania-DPP specification. The figures here come from the routed runs tile-r5 and top-r9 and the
+whole sign-off runs signoff-tile and signoff-top of the run table.
+
+
+Views
+=====
+
+``make handoff`` writes the views of both levels into ``build/handoff/``, one folder for each
+level. It first brings the routed layouts up to date. ``make handoff-as-built`` takes the layouts
+as they stand in ``build/flow/`` and only collects and writes the views. Both end with
+``build/handoff/SHA256SUMS``, which lists every view with its checksum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``dpp_top.gds``
+     - Layout of the block, with the tile, SRAM and standard-cell layouts merged in. Metal fill is
+       not included.
+   * - ``dpp_top.lef``
+     - Abstract with the L-shaped outline, the pins and the obstructions (see Outline).
+   * - ``dpp_top.v``
+     - Routed netlist without filler cells. The four tiles are instances of ``dpp_tile``.
+   * - ``dpp_top.{slow,typ,fast}.spef``
+     - Parasitics of the top's own nets. The slow and fast files scale the typical capacitance by
+       1.12 and 0.88.
+   * - ``dpp_top.{func,shift}.sdc``
+     - Constraints of each mode, written from the routed layout (see Constraints).
+   * - ``dpp_top.{slow,typ,fast}.lib``
+     - Timing view of the block at each corner, with the tiles by their own views.
+   * - ``dpp_tile.*``
+     - The same set for the tile, which the top was routed against: GDS, LEF, netlist, SPEF,
+       constraints and Liberty at each corner.
+
+The corners are those of the PDK's standard-cell libraries: slow (1.08 V, 125 C), typical (1.20 V,
+25 C) and fast (1.32 V, -40 C). The SRAM views at the fast corner are those for -55 C. Each timing
+view was written in a session that held only its own corner, from the functional constraints
+without input drivers, so a view's arcs contain no driver from another corner.
+
+You need the tile's views only for a flat timing run of the whole block. For flat timing, read
+``dpp_top.v`` and ``dpp_tile.v``, link ``dpp_top``, read the top's SPEF and each tile's SPEF with
+``-path u_tile0`` to ``u_tile3``, and read ``dpp_top.func.sdc``.
+
+Note that ``dpp_top.{slow,typ,fast}.lib`` has not been compared with flat timing or used in a
+sign-off run. The block was signed off with the tile's views and flat timing across the levels
+(run flat-2, worst setup +0.167 ns at the slow corner).
+
+
+Outline
+=======
+
+The die is a rectangle of 3,046.08 x 1,164.24 um with its origin at the south-west corner. The
+notch takes the north-east corner from (785.28, 1,005.48) to (3,046.08, 1,164.24) um, which is
+2,260.80 x 158.76 um. The block itself covers the remaining L-shaped area of 3,187,443.6 um2.
+
+The LEF gives the outline in the usual way for a block that is not rectangular. ``SIZE`` is the
+bounding rectangle, and the L-shaped body is given as two rectangles on the technology's
+``OVERLAP`` layer:
+
+* ``(0, 0)`` to ``(3,046.08, 1,005.48)`` across the full width,
+* ``(0, 1,005.48)`` to ``(785.28, 1,164.24)`` in the north-west.
+
+The same two rectangles are obstructions on Metal1, Metal2, Metal3, Metal4, Metal5 and
+TopMetal1, so your router stays out of the block on every layer that the block uses. The notch
+carries no obstruction and no pin, and TopMetal2 carries neither over the whole block. Inside the
+layout the notch is also closed to cells and wires. The block's own obstructions there begin
+0.42 um above the notch edge, and nothing of the block lies in the notch.
+
+Your placement tool must read the overlap layer to place the front-end in the notch. A tool that
+reads only ``SIZE`` sees a rectangle and reports an overlap.
+
+``make check-abstract`` reads the LEF with the PDK's technology and cell LEFs, checks the items
+below and places the block in a test chip. It also checks a copy of the LEF whose north-west
+rectangle runs over the notch, and requires that copy to fail.
+
+=================================================  ===========================================
+check                                              result on top-r9
+=================================================  ===========================================
+overlap shapes leave a notch in the north-east     (785.28, 1,005.48) to (3,046.08, 1,164.24)
+overlap shapes tile the L-shaped outline           3,187,443.6 um2
+obstructions equal the body, Metal1 to TopMetal1   6 of 6 layers
+no obstruction or pin shape on TopMetal2           none
+signal pins on their edge                          355 of 355
+supply pins on TopMetal1                           VDD and VSS, 45 shapes each
+placed copy keeps the notch free                   14 obstructions outside it
+copy with the notch closed                         fails, as it must
+=================================================  ===========================================
+
+Routing into the notch from outside the block was not tried.
+
+
+Pins
+====
+
+Every signal pin is 0.72 um long and ends on the outline.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 40 10 10
+
+   * - pins
+     - edge
+     - layer
+     - count
+   * - ``adc_data[47:0]`` (tile 0)
+     - north edge, west of the notch
+     - Metal2
+     - 48
+   * - ``adc_data[191:48]`` (tiles 1 to 3)
+     - lower edge of the notch, above each tile
+     - Metal2
+     - 144
+   * - ``adc_frame``
+     - lower edge of the notch, above channel 1
+     - Metal2
+     - 1
+   * - ``rdo_data``, ``rdo_valid``, ``rdo_last``, ``rdo_ready``
+     - south edge, x = 1,428 to 1,618 um
+     - Metal2
+     - 35
+   * - ``apb_*``
+     - west edge
+     - Metal3
+     - 81
+   * - ``clk_adc``, ``rst_adc_n``, ``apb_pclk``, ``apb_presetn``, ``scan_*``
+     - west edge, beside the upper half of tile 0
+     - Metal3
+     - 46
+
+The ADC pins of tiles 1 to 3 and ``adc_frame`` face the front-end across the notch edge. Route
+them from the notch side. The ADC input budget of 2.5 ns assumes that the front-end abuts the
+block, so keep those wires short.
+
+
+Supplies
+========
+
+The block has one supply, ``VDD`` (1.2 V nominal), and one ground, ``VSS``. Both are pins on
+the block's TopMetal1 straps, which run north to south over the whole L-shaped body, 45 straps for
+each net. Connect them from TopMetal2 with TopVia2 along each strap. TopMetal2 over the block is
+free for your grid and your signal routing.
+
+The static IR-drop limit of 3% per rail is shared out inside the block as 1.5% in the tile and
+1.5% from the block's pins to the tile's pins and the top's cells. The measured drops are 0.053% in
+the tile and 0.092% in the top (signoff-tile and signoff-top). Your grid must deliver the supply
+to the TopMetal1 pins, and its own drop comes on top of these.
+
+
+Clocks and resets
+=================
+
+=================  =========  ===========================================================
+clock              frequency  notes
+=================  =========  ===========================================================
+``clk_adc``        140 MHz    ADC sample clock from the front-end, drives the tiles, SRAMs
+                              and the top's registers
+``apb_pclk``       50 MHz     APB clock, asynchronous to ``clk_adc``
+both, scan shift   25 MHz     both clock pins carry the scan clock
+=================  =========  ===========================================================
+
+The block has its own clock trees, and every port meets a register inside the block. The
+registers behind the ports are clocked about 1.72 ns after the ``clk_adc`` pin at the slow corner
+(1.07 ns typical, 0.71 ns fast). The port budgets below count from that arrival, so clock the
+chip's registers that face the block that much later than the block's clock pin, or take the
+difference from the budgets.
+
+``rst_adc_n`` and ``apb_presetn`` are active low. Each asserts asynchronously and is released
+through a two-flop synchronizer in its own domain. You must hold each reset low for at least 4
+``apb_pclk`` cycles (80 ns, 11 ``clk_adc`` cycles), with the clock of the other domain running.
+``clk_adc`` may stand still while ``rst_adc_n`` is low, and ``apb_pclk`` while ``apb_presetn`` is
+low. After ``rst_adc_n`` the banks clear their SRAMs in about 256 cycles, and
+``STATUS.READY`` rises when they are done.
+
+
+Constraints
+===========
+
+The constraints in ``dpp_top.func.sdc`` and ``dpp_top.shift.sdc`` are written from the routed
+layout. They hold the clocks, uncertainty (0.21 ns setup, 0.05 ns hold), the 5% derate, case
+analysis of the scan pins, the drivers and loads, the port delays and the crossing bounds between
+the clocks. The port delays are referenced to the clock pin of a register near the mean arrival of
+the block's tree (``-reference_pin``), so they hold for the routed netlist only.
+
+==================  ==============  ===================================
+ports               external delay  driver or load
+==================  ==============  ===================================
+``adc_*``           2.5 ns in       ``sg13g2_buf_4``
+``rdo_ready``       3.6 ns in       ``sg13g2_buf_4``
+``rdo_*`` outputs   3.6 ns out      20 fF
+``apb_*`` inputs    9 ns in         ``sg13g2_buf_4``
+``apb_*`` outputs   9 ns out        10 fF
+``scan_*``          25% of period   ``sg13g2_buf_4`` in, 10 fF out
+clocks, resets                      ``sg13g2_buf_8``
+==================  ==============  ===================================
+
+Minimum input and output delays are 0 ns on every port, so data may change at the clock edge. The
+paths between ``clk_adc`` and ``apb_pclk`` and from the reset pins are bounded at 7.0 ns with hold
+not checked. Every such path runs into a synchronizer or from a register held still by the APB
+handshake.
+
+
+Scan
+====
+
+The block has full scan with mux-D flip-flops in 20 chains, each in one clock domain. The longest
+holds 808 flip-flops. ``scan_en`` selects shift and also enables every clock gate.
+``scan_mode`` takes each domain's reset straight from its pin.
+
+=========================  ==========================================
+ports                      chain
+=========================  ==========================================
+``scan_in/out[4r+3:4r]``   the four chains of tile r (r = 0 to 3)
+``scan_in/out[18:16]``     the top's ``clk_adc`` flip-flops
+``scan_in/out[19]``        the top's ``apb_pclk`` flip-flops
+=========================  ==========================================
+
+In functional use you must tie ``scan_en`` and ``scan_mode`` low. For shift, set both high and
+run both clocks at 25 MHz. The chains shift through in ``make scan-sim-top``. No test patterns are
+delivered.
+
+
+What the chip provides
+======================
+
+* TopMetal2 over the block, for your supply grid and routing. The block routes on Metal1 to
+  TopMetal1 only.
+* Metal fill and the density rules. The block's GDS holds no metal fill, and density was not
+  checked at either level.
+* The front-end's bias and reference block in the notch, abutting the block, with its ADC outputs
+  routed to the pins on the notch edge.
+* Supply connections to the TopMetal1 straps, within the IR budget above.
+* ``scan_en`` and ``scan_mode`` tied low outside test, and resets of the length given above.
