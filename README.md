@@ -14,7 +14,8 @@ the readout and the APB slave.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), and [doc/design_review.rst](doc/design_review.rst) keeps the
-review table. [runs/index.rst](runs/index.rst) lists the runs that decided something.
+review table, and [doc/integration.rst](doc/integration.rst) tells the chip team how to place and
+connect the block. [runs/index.rst](runs/index.rst) lists the runs that decided something.
 
 ## Status
 
@@ -85,6 +86,7 @@ router, the simulator and equivalence checking.
 | `make place-tile`, `make place-top` | a level through detailed placement |
 | `make route-tile`, `make route-top` | a level through routing |
 | `make gds-tile`, `make gds-top` | a level's GDS |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, LEF (the top's with its L-shaped outline), netlist, SPEF and SDC by mode, and Liberty for each corner |
 | `make model` | the protocol models (outside CI; needs the rumur package) |
 
 Build output goes to `build/`. CI runs `.ci/run`, which installs the Python packages that the checks
