@@ -346,7 +346,9 @@ Resets
 The block has two reset ports, ``rst_adc_n`` and ``apb_presetn``, both active low. Each asserts
 asynchronously and clears its domain at once, whether or not the clock of that domain runs, and is
 released through a two-flop synchronizer in its domain. In any test mode (``scan_mode`` = 1) each
-domain takes its reset directly from its pin.
+domain takes its reset directly from its pin. A reset then clears the readout's skid entry and the
+first flop of the acknowledge synchronizer only through their own resets, because no release edges
+of a synchronizer flush them as in ``func``.
 
 The registers that drive SRAM address and data pins have no reset, so a reset can disturb at most
 the word being accessed in that cycle. The APB holding registers have no reset either. The feeder's
@@ -810,13 +812,15 @@ run               what it adds
 test=random       random pulse trains and calibration on all pixels, with both neighbour rows
 test=calibration  staging writes during traffic, tokens with and without a marker
 test=halves       exact halves of the zero-cancelling stage
-test=saturation   y at both limits, k = 0 and 15, amplitude and energy clips
+test=saturation   y at both limits, k = 0 and 15, amplitude and energy clips, a pole result in
+                  range that carries into bit 21, an own-row sum above 131071 before the clip
 test=ties         equal neighbours in all directions and at m-1 and m+1, first and last row
 test=bins         energies at and around each threshold, unordered thresholds, disabled pixels
 test=deadtime     peaks 7 and 8 samples apart, dead time while disabled
-test=reset        reset in mid-traffic and a sample in the first cycle after release, a token
-                  with no staging write after reset, and two resets with ``clk_adc`` stopped
-                  while peaks of every pixel are in flight
+test=reset        reset in mid-traffic with nonzero values in every staging field, a sample in
+                  the first cycle after release, a token with no staging write after reset,
+                  and two resets with ``clk_adc`` stopped while peaks of every pixel are in
+                  flight
 ================  ==========================================================================
 
 **Top bench** (``tb/dpp_top_tb.sv``). Each run checks all frame records bit for bit, the link
@@ -825,24 +829,49 @@ protocol and the response to each APB access.
 ===================  =======================================================================
 run                  what it adds
 ===================  =======================================================================
-test=records         random traffic and random ``rdo_ready``
+test=records         random traffic and random ``rdo_ready``, and five loads that give every
+                     pixel each of k1 and k2 = 0, 1, 2, 4 and 8 with peaks of exactly
+                     threshold 0 after random y, where an error in y at a peak changes the
+                     bin or drops the count
 test=registers       all registers, all 256 table words, unmapped addresses
-test=calibration     loads during traffic, a marker during the copy, table accesses behind it
-test=overrun         a stall long enough to merge frames, OVERRUN and its clear
+test=calibration     loads during traffic, a marker during the copy, table accesses behind
+                     it, and eight loads while counting is stopped whose copy ends 0 to 24
+                     cycles around the marker that starts the next frame. Each of these
+                     loads switches the pixels' enables, and the frame's record must match
+                     wholly the form under the old or under the new enables. Both forms
+                     occur, four of each at P = 4 and at P = 3.
+test=overrun         a stall long enough to merge frames, OVERRUN and its clear, ten clears
+                     swept across a merge (either value is accepted inside the crossing,
+                     and both occur), the oldest record's last word sent 2, 1, 0 and 3
+                     cycles before a marker reaches the lane input (free at 2 and 3, busy at
+                     1 and 0), and a stop with all eight slots waiting, after which a
+                     starting marker is ignored
 test=frame_edges     events on the last and first sample of a frame, a count on the first word
                      read
 test=rates           highest event rate with 1024-cycle frames and stalls, no overrun
 test=workload        sustained workload, prints ``FIGURE events_per_pixel_kcycle``
-test=clusters        a local maximum in every pixel in turn, with up to three neighbours at
-                     m-1, m and m+1 across the tiles' exchange
-test=reset_adc       ``rst_adc_n`` with ``clk_adc`` stopped while a record goes out, in
-                     mid-traffic with a marker during the banks' clear, during a copy and in
-                     each cycle of a table write, each followed by an access in the first
-                     ``apb_pclk`` cycle after release
+test=clusters        every pixel at the lower and upper rail of the pole section, and far
+                     below zero short of the rail where a pole result in range carries into
+                     bit 21, then a local maximum in every pixel in turn with one to three
+                     neighbours across the tiles' exchange, each neighbour at m-1, m and m+1
+                     once a pass, in two passes with an energy of exactly 60000 (threshold 1
+                     is 60000 and threshold 2 is 60001)
+test=reset_adc       ``rst_adc_n`` with ``clk_adc`` stopped while a record is held in the
+                     output stage and its skid entry, in mid-traffic with a marker during the
+                     banks' clear, during a copy and in each cycle of a table write, each
+                     followed by an access in the first ``apb_pclk`` cycle after release,
+                     and accesses that start during a 1 us reset (PSLVERR at once)
 test=reset_apb       ``apb_presetn`` in each cycle of an access and behind a copy, then the next
-                     access
+                     access, ``apb_presetn`` with ``apb_pclk`` stopped in the cycle of an
+                     access's PREADY while its acknowledge is in the synchronizer, then an
+                     access in the first ``apb_pclk`` cycle after, once with ``scan_mode`` =
+                     1 and once with 0, and accesses, ``apb_presetn`` and ``rst_adc_n`` with
+                     ``scan_mode`` = 1 and ``scan_en`` = 0
 test=reset_both      both resets at minimum length, alone and together, from a random start
-                     state (two runs, seeds 2 and 5)
+                     state (two runs, seeds 2 and 5), traffic during the frame that runs on the
+                     reset calibration, and ``rst_adc_n`` with ``clk_adc`` stopped and
+                     ``scan_mode`` = 1 while a record fills the output stage and its skid
+                     entry
 ===================  =======================================================================
 
 **Protocol models.** Two Murphi models are checked with ``make model`` outside CI.
