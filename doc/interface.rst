@@ -542,8 +542,12 @@ either order is correct and the testbench must accept both.
      - The marker does not carry the token. The token goes with the first marker after the copy,
        or alone as the specification's load sequence says.
    * - Frame marker against a LOAD write still in the synchronizers
-     - Free. The marker either comes before the copy starts, and then it carries no token, or it is
-       the marker that the copy waits for.
+     - The marker carries no token. The copy lasts 16N cycles after the LOAD write, so a marker
+       near the write comes before the copy or while it runs, and never while the token is pending.
+   * - Copy's end against a marker that starts a frame
+     - Free. The token goes out alone before the marker, with the marker, or with the next marker.
+       The frame that the marker starts is counted wholly under the old or wholly under the new
+       calibration.
    * - Frame marker while a record is being read out
      - The readout of earlier slots goes on undisturbed. The marker ends the frame in progress. If
        the slot it would move to is still being read out, frames merge and OVERRUN is set.
