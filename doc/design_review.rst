@@ -152,8 +152,9 @@ target, and a sign-off check by its group (for example the slack check of the to
      - moderate
      - The token goes with the first marker after the copy, and alone only when no frame is in
        progress and no marker has entered the feeder in the last 32 cycles.
-     - top ``test=calibration`` (a load while counting is stopped, whose token goes out alone). No
-       bench run puts a marker in flight at the end of a copy.
+     - top ``test=calibration`` (loads while counting is stopped whose copy ends 0 to 24 cycles
+       around the marker that starts the next frame, with the frame's record accepted in either
+       whole form and never a mix, and both forms seen)
    * - R17
      - After ``rst_adc_n`` all pixels have k1 = k2 = 0, so ``y[n] = u[n] - y[n-1]`` does not decay.
        A front-end input alternating between +100 and -100 drives y to saturation in about 21,000
@@ -212,7 +213,8 @@ target, and a sign-off check by its group (for example the slack check of the to
        ends with PSLVERR at once and never reaches the other side.
      - ``make model`` (``apb_request_in_reset`` fails as expected), top ``test=reset_adc``
        (``rst_adc_n`` in each cycle of a table write, each followed by an access in the first
-       ``apb_pclk`` cycle after release, then the whole table read back)
+       ``apb_pclk`` cycle after release, then the whole table read back, and accesses that start
+       during a 1 us reset)
    * - R23
      - A count on the last sample of a frame, with its slot's readout starting at once, reads the
        word 3 cycles after the update did. The update's write lands at the edge of that read, so
@@ -251,7 +253,9 @@ target, and a sign-off check by its group (for example the slack check of the to
        stopped, and the benches pulse ``rst_adc_n`` with ``clk_adc`` stopped while events are in
        flight.
      - tile ``test=reset`` (two resets with the clock stopped and peaks of every pixel in flight),
-       top ``test=reset_adc`` (clock stopped while a record goes out). The lost reset of the
+       top ``test=reset_adc`` (clock stopped while a record is held in the output stage and its
+       skid entry), top ``test=reset_apb`` (``apb_presetn`` with ``apb_pclk`` stopped while an
+       acknowledge is in its synchronizer, with ``scan_mode`` = 1 and 0). The lost reset of the
        dead-time counter still survives, because every pixel stays disabled after a reset until the
        count has run out.
    * - R27
