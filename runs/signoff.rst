@@ -33,6 +33,13 @@ treated the tile and the SRAMs as black boxes in DRC and LVS. The verdict lines 
      - 0
      - 21 min 7 s
 
+``make signoff`` then ran in a fresh clone of commit 1d7d772 with an empty build folder. It built
+both levels from the committed files, ran the sign-off command on the tile and then on the top, and
+ran the project's own checks on the routed layouts. Both levels gave SIGNOFF PASS again, with the
+``record`` check comparing the figures against ``signoff.csv``, and every check passed. The whole
+target took 29 min 13 s, and the routed DEF and GDS came out byte for byte equal to those of the
+runs above.
+
 A trial whole run of the tile before the outline change (on tile-r4) also passed every check, and
 failed only ``record``, because ``signoff.csv`` had no row for the tile yet.
 
