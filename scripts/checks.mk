@@ -142,3 +142,39 @@ measure: $(TOP_BUILD)/$(CHECK_DB) $(TILE_BUILD)/$(CHECK_DB)
 	    then echo "measure: the moved tile passed"; exit 1; fi
 	@grep 'FAIL channel 1 (u_tile1 to u_tile2)' $(MEASURE)/moved_tile.log
 	$(PYTHON) scripts/measure.py $(MEASURE_ARGS) --def $(TOP_BUILD)/$(CHECK_DEF) --out $(MEASURE)/figures.txt
+
+# Antenna check of each level's GDS by a variant of the kit's deck that counts a diffusion only where the metal
+# up to each layer joins it to the gate, which catches gates at the top whose driver lies inside a tile. First a
+# small layout that the kit's deck passes and this check must fail.
+ANTENNA       := $(CHECKS)/antenna
+ANTENNA_DECK  := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/antenna.drc
+KLAYOUT       ?= klayout
+LAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
+ANTENNA_THREADS ?= 4
+
+# $(1) name, $(2) GDS, $(3) top cell
+define antenna_run
+	@mkdir -p $(ANTENNA)/$(1)
+	@echo "antenna: $(1), $(2)"
+	@$(KLAYOUT) -b -r $(ANTENNA)/strict.drc -rd input=$(abspath $(2)) -rd topcell=$(3) \
+	    -rd report=$(abspath $(ANTENNA)/$(1)/antenna.lyrdb) -rd threads=$(ANTENNA_THREADS) > $(ANTENNA)/$(1)/run.log 2>&1 \
+	    || { tail -20 $(ANTENNA)/$(1)/run.log; exit 1; }
+endef
+
+.PHONY: antenna-strict
+antenna-strict: $(TILE_BUILD)/dpp_tile.gds $(TOP_BUILD)/dpp_top.gds
+	@rm -rf $(ANTENNA)
+	@mkdir -p $(ANTENNA)
+	$(PYTHON) scripts/strict_antenna.py deck --kit-deck $(ANTENNA_DECK) --out $(ANTENNA)/strict.drc
+	$(LAYOUT_PYTHON) scripts/strict_antenna.py bad --out $(ANTENNA)/bad.gds
+	$(call antenna_run,bad,$(ANTENNA)/bad.gds,antenna_bad)
+	@echo "antenna: the bad layout, which must fail"
+	@if $(PYTHON) scripts/strict_antenna.py report --lyrdb $(ANTENNA)/bad/antenna.lyrdb --level bad \
+	    > $(ANTENNA)/bad/report.txt; then echo "antenna: the bad layout passed"; exit 1; fi
+	@grep 'Ant.b_Metal1 .* 1 markers' $(ANTENNA)/bad/report.txt
+	$(call antenna_run,dpp_tile,$(TILE_BUILD)/dpp_tile.gds,dpp_tile)
+	@set -o pipefail; $(PYTHON) scripts/strict_antenna.py report --lyrdb $(ANTENNA)/dpp_tile/antenna.lyrdb --level dpp_tile \
+	    | tee $(ANTENNA)/dpp_tile/report.txt | grep -v ' 0 markers'
+	$(call antenna_run,dpp_top,$(TOP_BUILD)/dpp_top.gds,dpp_top)
+	@set -o pipefail; $(PYTHON) scripts/strict_antenna.py report --lyrdb $(ANTENNA)/dpp_top/antenna.lyrdb --level dpp_top \
+	    | tee $(ANTENNA)/dpp_top/report.txt | grep -v ' 0 markers'
