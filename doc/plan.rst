@@ -777,10 +777,13 @@ routed cells of the top                236,511 um2, 50.6% of the free core
 
 The notch in the die starts one core margin east and north of the core's notch, because the die's
 edge strip runs around the L-shaped core. Its obstructions start one Metal2 track (0.42 um) above
-the die's notch edge, where the ADC pins of tiles 1 to 3 end. The routed top lands 1.4 points
-below the target because the rows are whole and the allowance was measured before the rows were
-stopped 2.40 um short of each SRAM. The channels and the readout gap count as free core but hold few
-cells, so the bands themselves run above 52%.
+the die's notch edge, where the ADC pins of tiles 1 to 3 end. The routed top lands 1.4 points below
+the target. One row of the core is 1.3 points of the top's utilization, and the area that timing
+repair leaves varies by about 3% with the floorplan: run top-r10, one row lower with the 24.3%
+growth that top-r9 measured, routed at 53.3%, since its repair kept 567 buffers that top-r9's repair
+had taken out. The outline of top-r9 stands, and the 52% target is an open point with 50.6% as its
+best figure. The channels and the readout gap count as free core but hold few cells, so the bands
+themselves run above 52%.
 
 RTL freeze
 ----------

@@ -191,6 +191,18 @@ parasitics. The record named in the last column explains each run's cause and fi
      - 10,804
      - 236,511
      - ``top_routing.rst``
+   * - top-r10
+     - 864c18c
+     - top, one row fewer (not kept)
+     - routed
+     - +0.507
+     - 0
+     - +0.083
+     - 0
+     - 0
+     - 11,387
+     - 243,191
+     - ``top_routing.rst``
    * - flat-2
      - 864c18c
      - top with four tiles
