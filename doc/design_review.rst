@@ -6,7 +6,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
 statement of work and the plan. Each finding below is a case that failed on the plan as it stood,
 with the change that the plan took and the test or run that covers it. Findings R1 to R12 come from
 that review, R13 to R15 from a second reading of the plan, R16 to R21 were found while the
-specification was written, R22 and R23 by the protocol models, and R24 to R28 by runs of the
+specification was written, R22 and R23 by the protocol models, and R24 to R30 by runs of the
 benches, the mutant check and the flow.
 
 A test is named by its bench and run (``test=NAME`` of the tile bench or the top bench), by its unit
@@ -277,3 +277,28 @@ target, and a sign-off check by its group (for example the slack check of the to
      - The tile's repair also runs with its ``nw_*`` inputs held at 0 and then with its ``ne_*``
        inputs held at 0, and its routed report gives the slack in both states.
      - setup of ``make flat-timing`` on the routed layouts
+   * - R29
+     - The mutant check of the top (``make signoff`` at commit 3363750) left the lost reset of a
+       threshold staging register (``g_threshold_word[1].staging_pair`` of pixel 1 in ``u_tile2``)
+       alive. No bench run can see it: the calibration table raises the apply token only after a
+       copy has finished (R13), every copy writes all six staging words of every pixel, and
+       ``rst_adc_n`` clears a pending token and an unfinished copy. A stale staging word is therefore
+       always overwritten before any marker moves it into a shadow register.
+     - minor
+     - None needed; the survivor stays listed in the mutant check's notes, and the argument rests on
+       the apply rule that R13 tests. The same check run with the bench of commit 1d7d772 gave the
+       same survivors, so no bench change lost it.
+     - top ``test=calibration`` (no apply before a finished copy), the mutant check of the top
+   * - R30
+     - The mutant check of the top left the bank arbiter's round-robin pointer stuck out of use
+       (``upper_request`` of ``u_bank3`` held at 0), which turns the arbiter into a fixed priority
+       for the lowest lane. Each lane gets at most one event in eight cycles, since peaks of one
+       pixel are at least eight samples apart, and a bank grants one lane a cycle, so with four
+       lanes every event is still counted within three cycles, in the slot stored with it (R5).
+       Counts of one address add up in any order through the read-modify-write forwarding, so no
+       output changes.
+     - minor
+     - None needed; the order of grants within those cycles is free, and the survivor stays listed
+       in the mutant check's notes.
+     - top ``test=workload`` and ``test=rates`` (every record exact at the highest event rate), the
+       mutant check of the top
