@@ -19,22 +19,28 @@ connect the block. [runs/index.rst](runs/index.rst) lists the runs that decided 
 
 ## Status
 
-Both levels pass sign-off: `signoff run` gave SIGNOFF PASS for `dpp_tile` and then for `dpp_top`
-(with the tile's pass as its hardened block), on the layouts that the committed scripts build at
-commit 5718a57, and the project's own checks pass on them (`make signoff`: floorplan and scan
-targets of the routed layouts, scan shift through all 20 chains, reset from X at the top, flat
-timing with the loop-slack report, and the utilization, channel and skew measurements). The verdict
-lines are in `runs/signoff/`, and `runs/signoff.csv` holds the recorded figures.
+Both levels pass sign-off: `make signoff` at commit 3363750, from an empty build folder, built both
+levels to GDS (byte for byte the layouts of commit 5718a57), and `signoff run` gave SIGNOFF PASS for
+`dpp_tile` and then for `dpp_top` (with the tile's pass as its hardened block). The project's own
+checks passed on the same layouts: floorplan and scan targets of the routed layouts, scan shift
+through all 20 chains, reset from X at the top, flat timing with the loop-slack report, the
+utilization, channel and skew measurements, and a stricter antenna check of both GDS files (`make
+antenna-strict`, added after that run and run on its layouts). The verdict lines are in
+`runs/signoff/`, and `runs/signoff.csv` holds the recorded figures.
 
 The RTL is frozen at commit 864c18c. A later RTL change needs a reason from a report, a review
 finding or a failing test, given in its commit and in `runs/`.
 
-Open points, none of which the sign-off command or the targets judge:
+Open points:
 
+* The top's routed utilization is 50.6% against the specification's 52% (run top-r9). One row of
+  the core moves it by 1.3 points, and one row fewer (run top-r10) gave 53.3%, because timing repair
+  kept more buffers there; `doc/plan.rst` gives the derivation.
 * The metal density rules and metal fill were not run (the sign-off DRC notes "density was not
   checked"); the chip's fill flow is expected to cover them.
-* Four mutant survivors are argued unreachable rather than caught; the mutant check passes at
-  both levels (tile 30 of 30 and 19 of 20 in control, top 30 of 30 and 19 of 20).
+* Mutant survivors are argued unreachable rather than caught (review findings R26, R29 and R30);
+  the mutant check passes at both levels (tile 30 of 30 and 19 of 20 in control, top 28 of 30 and
+  19 of 20).
 * The top's vertical routing has little room in channel 0 and the strip west of tile 0.
 * Skew between the top's registers and the tiles' port registers is about 0.2 ns at the slow corner.
   The specification bounds only tile-to-tile skew (0.15 ns, measured 0.105 ns); flat timing meets
@@ -57,7 +63,7 @@ the run table (`runs/index.rst`) or a project check.
 | modes | `func` and `shift` | both timed at every corner | sign-off |
 | full scan, clock gating | throughout | 14,801 scan flops in 20 chains of at most 808; every enabled register group gated | `make scan-sim-top` |
 | outline | L-shaped, notch for the front-end in the north-east | 3,046.08 x 1,164.24 um die with a 2,260.80 um wide notch | top-r9 |
-| top utilization | 52% | 50.6% (routed) | `make measure` |
+| top utilization | 52% | 50.6% (routed), open | `make measure`; top-r9, top-r10 |
 | tile utilization | 58%, rectangular | 57.7%, 740.16 x 740.88 um | `make measure` |
 | channels between tiles | at most 25 um | 15.36 um | `make measure` |
 | pin edges | ADC north, readout south, APB, clocks and scan west | met | `make check-layout-top` |
@@ -67,6 +73,7 @@ the run table (`runs/index.rst`) or a project check.
 | throughput | 125 counted events per pixel per 1,000 cycles | 125.00 | top bench, `test=workload` |
 | size | about 75,000 placed cells | 70,384 (4 x 14,895 + 10,804) at 4 pixels per row | sign-off placement |
 | DRC, LVS | no violation | 0 at both levels | sign-off |
+| antennas across the tile edge | no violation | 0 markers in both GDS files with a diffusion counted only where its metal joins the gate | `make antenna-strict` |
 
 ## Using the repository
 
@@ -81,6 +88,7 @@ router, the simulator and equivalence checking.
 |---|---|
 | `make test` | the CI checks: model unit tests, specification lock, benches, coverage and mutants at both levels, the tile through detailed placement, equivalence of that netlist with the RTL, early sign-off of both levels, and the floorplan and scan check |
 | `make signoff` | rebuilds both levels from a clean checkout to GDS and runs the sign-off command and the project's own checks |
+| `make antenna-strict` | the stricter antenna check of both GDS files (part of `make signoff`), after a small bad layout that it must fail |
 | `make cases` | regenerates the bench cases in `tests/cases/` from the reference model |
 | `make bench-tile`, `make bench-top` | every run of a bench |
 | `make place-tile`, `make place-top` | a level through detailed placement |
