@@ -178,3 +178,26 @@ antenna-strict: $(TILE_BUILD)/dpp_tile.gds $(TOP_BUILD)/dpp_top.gds
 	$(call antenna_run,dpp_top,$(TOP_BUILD)/dpp_top.gds,dpp_top)
 	@set -o pipefail; $(PYTHON) scripts/strict_antenna.py report --lyrdb $(ANTENNA)/dpp_top/antenna.lyrdb --level dpp_top \
 	    | tee $(ANTENNA)/dpp_top/report.txt | grep -v ' 0 markers'
+
+# Layer densities of each level's GDS by the kit's density deck, for the chip's fill. The block carries no
+# metal fill and the deck's rules hold for the whole chip, so this reports and judges nothing; it fails only
+# when the deck does not run or does not print a density for each of its ten layers.
+DENSITY      := $(CHECKS)/density
+DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/density.drc
+
+define density_run
+	@mkdir -p $(DENSITY)/$(1)
+	@echo "density: $(1), $(2)"
+	@$(KLAYOUT) -b -r $(DENSITY_DECK) -rd input=$(abspath $(2)) -rd topcell=$(1) -rd report=$(abspath $(DENSITY)/$(1)/density.lyrdb) \
+	    -rd log=$(abspath $(DENSITY)/$(1)/deck.log) -rd threads=$(ANTENNA_THREADS) > $(DENSITY)/$(1)/run.log 2>&1 \
+	    || { tail -20 $(DENSITY)/$(1)/run.log; exit 1; }
+	@sed -n 's/.*: \([A-Za-z0-9]*\) *Density % = *\([0-9.]*%\) *\(.*\)/\1 \2 \3/p' $(DENSITY)/$(1)/run.log > $(DENSITY)/$(1)/density.txt
+	@test $$(wc -l < $(DENSITY)/$(1)/density.txt) -eq 10 || { echo "density: $(1): expected 10 layer densities"; exit 1; }
+	@sed 's/^/density: $(1) /' $(DENSITY)/$(1)/density.txt
+endef
+
+.PHONY: density
+density: $(TILE_BUILD)/dpp_tile.gds $(TOP_BUILD)/dpp_top.gds
+	@rm -rf $(DENSITY)
+	$(call density_run,dpp_tile,$(TILE_BUILD)/dpp_tile.gds)
+	$(call density_run,dpp_top,$(TOP_BUILD)/dpp_top.gds)
