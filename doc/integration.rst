@@ -26,8 +26,8 @@ as they stand in ``build/flow/`` and only collects and writes the views. Both en
    * - file
      - contents
    * - ``dpp_top.gds``
-     - Layout of the block, with the tile, SRAM and standard-cell layouts merged in. Metal fill is
-       not included.
+     - Layout of the block, with the tile, SRAM and standard-cell layouts merged in. Active and
+       metal fill are not included (see What the chip provides).
    * - ``dpp_top.lef``
      - Abstract with the L-shaped outline, the pins and the obstructions (see Outline).
    * - ``dpp_top.v``
@@ -235,8 +235,27 @@ What the chip provides
 
 * TopMetal2 over the block, for your supply grid and routing. The block routes on Metal1 to
   TopMetal1 only.
-* Metal fill and the density rules. The block's GDS holds no metal fill, and density was not
-  checked at either level.
+* Active and metal fill, and the density rules. The block's GDS holds no fill. The kit's density
+  deck, run on both levels' GDS of commit 3363750 (``make density``), gives these global densities,
+  against minimums of 35% for Activ and Metal1 to Metal5 and 25% for TopMetal1 and TopMetal2:
+
+  =========  =========  =========
+  layer      dpp_tile   dpp_top
+  =========  =========  =========
+  Activ      35.5%      31.2%
+  GatPoly    23.2%      19.4%
+  Metal1     28.3%      25.6%
+  Metal2     7.0%       10.1%
+  Metal3     9.1%       13.1%
+  Metal4     13.0%      14.2%
+  Metal5     15.0%      14.1%
+  TopMetal1  0.0%       6.3%
+  =========  =========  =========
+
+  The top's GDS also has local windows below the minimum on Metal1 to Metal5 (M1Fil.h 5 windows,
+  M2Fil.h to M5Fil.h 14 each). The deck's rules hold for the whole chip, and TopMetal2 is the
+  chip's, so the block can't meet them alone; the chip's fill covers Activ and Metal1 to TopMetal1
+  inside the block's outline as well.
 * The front-end's bias and reference block in the notch, abutting the block, with its ADC outputs
   routed to the pins on the notch edge.
 * Supply connections to the TopMetal1 straps, within the IR budget above.

@@ -56,12 +56,18 @@ tiles merged in, none either (4 min 44 s), which shows the diodes that the flow 
 tile pin and every gate that a tile drives at work. A small layout with a 246:1 Metal1 plate on a gate
 and a diffusion joined only on Metal2 passes the kit's deck and fails this check, as it must.
 
+The kit's density deck ran on the same two GDS files (``make density``, which reports and judges
+nothing). Without fill, every metal layer lies below its global minimum at both levels (Metal2 7.0%
+in the tile and 10.1% at the top, against 35%), Activ at the top is at 31.2% against 35%, and the
+top has local windows below the minimum on Metal1 to Metal5. The figures are in the integration
+notes; fill is left to the chip, whose rules these are.
+
 A trial whole run of the tile before the outline change (on tile-r4) also passed every check, and
 failed only ``record``, because ``signoff.csv`` had no row for the tile yet.
 
 What the command did not check, by its own notes:
 
-* metal density and fill (``density was not checked``),
+* metal density and fill (``density was not checked``); ``make density`` reports them, see above,
 * the inside of the kit's SRAMs and of the tile at the top's DRC and LVS (the tile passed its own),
 * glitch power, because the activity comes from a run without cell delays,
 * the scan shift itself, which ``make scan-sim-tile`` and ``make scan-sim-top`` cover.

@@ -36,8 +36,10 @@ Open points:
 * The top's routed utilization is 50.6% against the specification's 52% (run top-r9). One row of
   the core moves it by 1.3 points, and one row fewer (run top-r10) gave 53.3%, because timing repair
   kept more buffers there; `doc/plan.rst` gives the derivation.
-* The metal density rules and metal fill were not run (the sign-off DRC notes "density was not
-  checked"); the chip's fill flow is expected to cover them.
+* The block carries no active or metal fill, and the sign-off DRC notes that density was not
+  checked. The kit's density deck (`make density`) finds every metal layer below its global minimum
+  at both levels (Metal2 7.0% in the tile, 10.1% at the top, against 35%); the densities are in
+  `doc/integration.rst`, and the fill is left to the chip, whose rules these are.
 * Mutant survivors are argued unreachable rather than caught (review findings R26, R29 and R30);
   the mutant check passes at both levels (tile 30 of 30 and 19 of 20 in control, top 28 of 30 and
   19 of 20).
@@ -89,6 +91,7 @@ router, the simulator and equivalence checking.
 | `make test` | the CI checks: model unit tests, specification lock, benches, coverage and mutants at both levels, the tile through detailed placement, equivalence of that netlist with the RTL, early sign-off of both levels, and the floorplan and scan check |
 | `make signoff` | rebuilds both levels from a clean checkout to GDS and runs the sign-off command and the project's own checks |
 | `make antenna-strict` | the stricter antenna check of both GDS files (part of `make signoff`), after a small bad layout that it must fail |
+| `make density` | the kit's density deck on both GDS files, a report for the chip's fill |
 | `make cases` | regenerates the bench cases in `tests/cases/` from the reference model |
 | `make bench-tile`, `make bench-top` | every run of a bench |
 | `make place-tile`, `make place-top` | a level through detailed placement |
