@@ -56,6 +56,11 @@ tiles merged in, none either (4 min 44 s), which shows the diodes that the flow 
 tile pin and every gate that a tile drives at work. A small layout with a 246:1 Metal1 plate on a gate
 and a diffusion joined only on Metal2 passes the kit's deck and fails this check, as it must.
 
+``make signoff`` ran last in a fresh clone of commit 056a2c7, with the strict antenna check in it.
+It built the same layouts byte for byte, gave SIGNOFF PASS at both levels and passed every check of
+the project's own, in 20 min 19 s. The clone stood outside the project's folder, so the
+specification lock had nothing to compare there (N/A); the lock passed in the runs above.
+
 The kit's density deck ran on the same two GDS files (``make density``, which reports and judges
 nothing). Without fill, every metal layer lies below its global minimum at both levels (Metal2 7.0%
 in the tile and 10.1% at the top, against 35%), Activ at the top is at 31.2% against 35%, and the

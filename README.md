@@ -25,7 +25,8 @@ levels to GDS (byte for byte the layouts of commit 5718a57), and `signoff run` g
 checks passed on the same layouts: floorplan and scan targets of the routed layouts, scan shift
 through all 20 chains, reset from X at the top, flat timing with the loop-slack report, the
 utilization, channel and skew measurements, and a stricter antenna check of both GDS files (`make
-antenna-strict`, added after that run and run on its layouts). The verdict lines are in
+antenna-strict`). A last `make signoff` in a fresh clone of commit 056a2c7, with the antenna check
+in it, passed the same way in 20 minutes. The verdict lines are in
 `runs/signoff/`, and `runs/signoff.csv` holds the recorded figures.
 
 The RTL is frozen at commit 864c18c. A later RTL change needs a reason from a report, a review
