@@ -27,3 +27,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.21]
+
+# outline at RTL freeze: 58% utilization of the routed tile, 740.16 x 740.88 um
+[[goal]]
+figure = "die_area_um2"
+max = 548400

@@ -84,3 +84,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_events_per_pixel_kcycle"
 min = 125
+
+# outline at RTL freeze: bounding box of the L-shaped die sized for 52% utilization, 3,046.08 x 1,164.24 um
+[[goal]]
+figure = "die_area_um2"
+max = 3546400
