@@ -44,6 +44,9 @@ test: model-tests signoff-func-tile signoff-func-top place-tile equiv-tile early
 # own checks on the routed layouts. Every step runs, and the target fails if any of them failed.
 SIGNOFF_CHECKS := check-layout-tile check-layout-top scan-sim-tile scan-sim-top xcheck-top flat-timing measure antenna-strict
 
+# SIGNOFF_FLAGS=--release for a release, --record to renew runs/signoff.csv after figures moved
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff layouts
 layouts: gds-tile views-tile-final gds-top
 
@@ -51,7 +54,8 @@ signoff: layouts
 	@failed=""; \
 	for level in dpp_tile dpp_top; do \
 	    echo "signoff: $$level"; \
-	    signoff run signoff/$$level.toml || failed="$$failed $$level"; \
+	    set -o pipefail; signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff-$$level.txt \
+	        || failed="$$failed $$level"; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
 	    echo "signoff: $$check"; \
