@@ -16,7 +16,9 @@ write_timing_model -library_name ${level}_$corner $env(VIEWS)/$level.$corner.lib
 
 # Write the mean clock latency of the registers behind the ports, which the level above balances its own
 # registers against. The view's clock tree arcs give the mean of every register, and the port registers at
-# the tile's edges sit later than that.
+# the tile's edges sit later than that. Each clock gets its own mean, because the APB tree is far shorter
+# than the compute clock's. The first line names the level, as the level above reads it, and holds the
+# first clock. Every further clock follows under its own name.
 set port_clock_pins {}
 foreach pin [get_fanout -from [all_inputs -no_clocks] -endpoints_only] {
     lappend port_clock_pins {*}[get_pins -of_objects [$pin instance] -filter "name == CLK"]
@@ -26,19 +28,29 @@ foreach pin [get_fanin -to [all_outputs] -startpoints_only] {
         lappend port_clock_pins $pin
     }
 }
-set latencies {}
+set latencies [dict create]
 foreach pin [lsort -unique $port_clock_pins] {
     with_output_to_variable text [list report_arrival -digits 4 $pin]
-    if {[regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        lappend latencies [expr {($early + $late) / 2}]
+    if {[regexp {\((\S+) \^\) r ([-0-9.]+):([-0-9.]+)} $text -> clock early late]} {
+        dict lappend latencies $clock [expr {($early + $late) / 2}]
     }
 }
-if {![llength $latencies]} {
+set lines {}
+set summary {}
+foreach clock [all_clocks] {
+    set name [get_full_name $clock]
+    if {![dict exists $latencies $name]} {
+        continue
+    }
+    set values [dict get $latencies $name]
+    set latency [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    lappend lines [format "%s %.4f" [expr {[llength $lines] ? $name : $level}] $latency]
+    lappend summary [format "%.3f ns behind %s" $latency $name]
+}
+if {![llength $lines]} {
     error "handoff: no clock arrival at the port registers"
 }
-set latency [expr {[tcl::mathop::+ {*}$latencies] / [llength $latencies]}]
 set channel [open $env(VIEWS)/$level.$corner.latency w]
-puts $channel [format "%s %.4f" $level $latency]
+puts $channel [join $lines "\n"]
 close $channel
-puts [format "flow: %s routed views written for the %s corner, port registers %.3f ns behind the clock pin" \
-    $level $corner $latency]
+puts "flow: $level routed views written for the $corner corner, port registers [join $summary {, }]"
