@@ -14,6 +14,7 @@ include tb/tb.mk
 -include flow/back.mk
 -include scripts/checks.mk
 -include flow/handoff.mk
+-include scripts/views.mk
 
 .PHONY: help test model-tests lint signoff-func-tile signoff-func-top
 
@@ -42,7 +43,7 @@ test: model-tests signoff-func-tile signoff-func-top place-tile equiv-tile early
 
 # Whole sign-off: both levels to GDS, the sign-off command on the tile and then the top, and the project's
 # own checks on the routed layouts. Every step runs, and the target fails if any of them failed.
-SIGNOFF_CHECKS := check-layout-tile check-layout-top scan-sim-tile scan-sim-top xcheck-top flat-timing measure antenna-strict
+SIGNOFF_CHECKS := check-layout-tile check-layout-top scan-sim-tile scan-sim-top xcheck-top flat-timing measure antenna-strict check-views chip-side
 
 .PHONY: signoff layouts
 layouts: gds-tile views-tile-final gds-top

@@ -1,0 +1,6 @@
+# Chip side, functional mode
+
+set clk_adc_period 7.142
+set apb_pclk_period 20.0
+set scan_state 0
+source tests/cases/chip_side/chip_side.sdc

@@ -1,0 +1,6 @@
+# Chip side, scan shift mode
+
+set clk_adc_period 40.0
+set apb_pclk_period 40.0
+set scan_state 1
+source tests/cases/chip_side/chip_side.sdc
