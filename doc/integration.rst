@@ -21,40 +21,87 @@ as they stand in ``build/flow/`` and only collects and writes the views. Both en
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 25 40 35
 
    * - file
      - contents
+     - checked by
    * - ``dpp_top.gds``
      - Layout of the block, with the tile, SRAM and standard-cell layouts merged in. Active and
        metal fill are not included (see What the chip provides).
+     - DRC and LVS of the sign-off run signoff-top
    * - ``dpp_top.lef``
      - Abstract with the L-shaped outline, the pins and the obstructions (see Outline).
+     - ``make check-abstract``
    * - ``dpp_top.v``
      - Routed netlist without filler cells. The four tiles are instances of ``dpp_tile``.
+     - flat timing, the scan shift simulation and the reset check, which read it
    * - ``dpp_top.{slow,typ,fast}.spef``
      - Parasitics of the top's own nets. The slow and fast files scale the typical capacitance by
        1.12 and 0.88.
+     - flat timing and ``make check-views``, which read it
    * - ``dpp_top.{func,shift}.sdc``
      - Constraints of each mode, written from the routed layout (see Constraints).
+     - ``make handoff``, which fails on a line that matches nothing
    * - ``dpp_top.{slow,typ,fast}.lib``
      - Timing view of the block at each corner, with the tiles by their own views.
+     - ``make check-views`` and ``make chip-side`` (see Timing views)
    * - ``dpp_tile.*``
      - The same set for the tile, which the top was routed against: GDS, LEF, netlist, SPEF,
        constraints and Liberty at each corner.
+     - the sign-off runs signoff-tile and signoff-top, and ``make check-views``
 
 The corners are those of the PDK's standard-cell libraries: slow (1.08 V, 125 C), typical (1.20 V,
-25 C) and fast (1.32 V, -40 C). The SRAM views at the fast corner are those for -55 C. Each timing
-view was written in a session that held only its own corner, from the functional constraints
-without input drivers, so a view's arcs contain no driver from another corner.
+25 C) and fast (1.32 V, -40 C). The SRAM views at the fast corner are those for -55 C.
 
 You need the tile's views only for a flat timing run of the whole block. For flat timing, read
 ``dpp_top.v`` and ``dpp_tile.v``, link ``dpp_top``, read the top's SPEF and each tile's SPEF with
 ``-path u_tile0`` to ``u_tile3``, and read ``dpp_top.func.sdc``.
 
-Note that ``dpp_top.{slow,typ,fast}.lib`` has not been compared with flat timing or used in a
-sign-off run. The block was signed off with the tile's views and flat timing across the levels
-(run flat-2, worst setup +0.167 ns at the slow corner).
+
+Timing views
+------------
+
+Each timing view was written in a session that held only its own corner, from the functional
+constraints without input drivers, so a view's arcs contain no driver from another corner. A view
+gives every data port its setup and hold, or its clock-to-output delays, against the edge at the
+block's own clock pin. Read it as follows:
+
+* The setup and hold arcs already hold the block's 5% on-chip variation. The clock-to-output
+  delays hold none, so apply your own derate to them as to any cell.
+* The capacitance of an output pin is the wire inside the block, and the delay tables count it in
+  their load. A timer that adds the pin's capacitance to your net's load reads them correctly.
+* The views hold the functional mode. The scan ports' arcs are the same paths at the 25 MHz shift
+  clock. ``scan_en`` and ``scan_mode`` carry no arcs, because both are constant in each mode.
+* The clock tree arcs are not the latency of the registers behind the ports (1.16 ns for
+  ``clk_adc`` at the slow corner, against 2.16 ns in the table below), and they were not compared
+  with flat timing.
+
+``make check-views`` compares every arc of both levels' views at each corner with flat timing of
+the routed netlists and parasitics, port by port, at input slews of 0 and 0.15 ns and at the
+specification's loads. It fails when a figure differs by more than 20 ps, or when an arc or a
+path is missing on either side. It first checks a copy of the top's slow view with one output
+0.5 ns late, which must fail. On the signed-off layouts (run views-1), the tile's views and the
+top's functional ports agree within 3 ps. The top's scan ports, whose paths run into the tiles,
+agree within 16 ps.
+
+The port budgets count from the registers behind the ports. Clock the chip's registers that face
+the block this much later than the block's clock pin (run views-1):
+
+=========  =============  ==============
+corner     ``clk_adc``    ``apb_pclk``
+=========  =============  ==============
+slow       2.156 ns       0.417 ns
+typical    1.346 ns       0.265 ns
+fast       0.893 ns       0.179 ns
+=========  =============  ==============
+
+``make chip-side`` times ``dpp_top`` from its LEF and Liberty alone, inside a netlist that brings
+every port out, with the specification's budgets counted from chip registers clocked at these
+latencies, in both modes at the slow and fast corners. In run views-1 every port group met its
+budget, with at least +1.768 ns of setup (``rdo_ready``) and +0.089 ns of hold (APB inputs, fast
+corner). These registers have no clock variation of their own in that run, so add your tree's
+variation to the latencies.
 
 
 Outline
