@@ -113,8 +113,10 @@ def parse_liberty(path):
                 arguments.append(value)
         kind, mark = take()
         if mark == ";":
-            parent.attributes.setdefault(name, []).append(arguments) if name in ("index_1", "index_2", "values") \
-                else parent.attributes.__setitem__(name, arguments)
+            if name in ("index_1", "index_2", "values"):
+                parent.attributes.setdefault(name, []).append(arguments)
+            else:
+                parent.attributes[name] = arguments
             return
         if mark != "{":
             raise ValueError(f"{path}: unexpected '{mark}' after {name}(...)")
@@ -280,8 +282,8 @@ def compare(level, corner, view, figures, slews, tolerance, derates):
                     if flat[bound] is None and lib[bound] is None:
                         continue
                     if flat[bound] is None or lib[bound] is None:
-                        side = "view" if flat[bound] is None else "flat timing"
-                        failures.append(f"{port} {bound} figure missing in {'flat timing' if side == 'view' else 'the view'}")
+                        missing = "flat timing" if flat[bound] is None else "the view"
+                        failures.append(f"{port} {label(direction, bound)} missing in {missing}")
                         continue
                     difference = lib[bound] - flat[bound]
                     count += 1
