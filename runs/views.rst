@@ -187,7 +187,7 @@ file and its views byte for byte.
 Chip side
 =========
 
-``tests/cases/chip_side/chip_side.v`` instantiates ``dpp_top`` with every port brought out. It is
+``tests/chip_side/chip_side.v`` instantiates ``dpp_top`` with every port brought out. It is
 read with the technology and cell LEFs, the top's LEF, the cell library and the top's view of
 the corner, and no part of the block's netlist. Its constraints give the specification's clocks,
 uncertainty, derates, drivers, loads and port budgets. The budgets count from virtual clocks with

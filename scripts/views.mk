@@ -81,7 +81,7 @@ check-views: $(VIEW_FIGURES) $(foreach corner,$(CORNERS),$(call VIEW_LIB_dpp_til
 # corners beside the top with the tile's views and flat timing. A copy of the top's view whose rdo_valid is
 # 3 ns late must fail first.
 CHIP_SIDE    := $(VIEWS_CHECK)/chip_side
-CHIP_CASE    := tests/cases/chip_side
+CHIP_CASE    := tests/chip_side
 CHIP_CORNERS := slow fast
 
 CHIP_VARS_chip_side  = TOP=chip_side LEFS="$(TECH_LEF) $(STD_LEF) $(HANDOFF_TOP)/dpp_top.lef" LIBS="$(LIB_$(2)) $(3)" \

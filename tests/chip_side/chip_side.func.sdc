@@ -3,4 +3,4 @@
 set clk_adc_period 7.142
 set apb_pclk_period 20.0
 set scan_state 0
-source tests/cases/chip_side/chip_side.sdc
+source tests/chip_side/chip_side.sdc
