@@ -216,11 +216,11 @@ clock              frequency  notes
 both, scan shift   25 MHz     both clock pins carry the scan clock
 =================  =========  ===========================================================
 
-The block has its own clock trees, and every port meets a register inside the block. The
-registers behind the ports are clocked about 1.72 ns after the ``clk_adc`` pin at the slow corner
-(1.07 ns typical, 0.71 ns fast). The port budgets below count from that arrival, so clock the
-chip's registers that face the block that much later than the block's clock pin, or take the
-difference from the budgets.
+The block has its own clock trees, and every port meets a register inside the block. The port
+budgets below count from the arrival of the clock at those registers, which the table in Timing
+views gives for each clock and corner (2.156 ns behind ``clk_adc`` and 0.417 ns behind
+``apb_pclk`` at the slow corner). Clock the chip's registers that face the block that much later
+than the block's clock pin, or take the difference from the budgets.
 
 ``rst_adc_n`` and ``apb_presetn`` are active low. Each asserts asynchronously and is released
 through a two-flop synchronizer in its own domain. You must hold each reset low for at least 4
