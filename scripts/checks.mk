@@ -66,8 +66,9 @@ xcheck-top: $(TOP_BUILD)/$(CHECK_DB) $(TILE_BUILD)/$(CHECK_DB)
 	    > $(CHECKS)/xcheck/tied.log 2>&1; then echo "xcheck: the copy passed"; exit 1; fi
 	@grep '^xcheck: reset without a clock.*rdo_valid x' $(CHECKS)/xcheck/tied.log
 
-# Flat timing of the top with the four tiles' netlists and parasitics, in both modes. Before routing, the
-# parasitics are the router's estimates from each level's placement and the clocks are ideal.
+# Flat timing of the top with the four tiles' netlists and parasitics, in both modes, and the worst path of
+# each class of path by its ends. Before routing, the parasitics are the router's estimates from each level's
+# placement and the clocks are ideal.
 FLAT := $(CHECKS)/flat
 FLAT_LIBS_slow := $(STD_LIB_SLOW) $(SRAM_LIBS_SLOW)
 FLAT_LIBS_fast := $(LIB_fast) $(SRAMS:%=$(KIT)/sg13g2_sram/lib/%_fast_1p32V_m55C.lib)
@@ -99,7 +100,7 @@ endef
 
 flat-timing: $(TOP_BUILD)/$(CHECK_DB) $(TILE_BUILD)/$(CHECK_DB)
 	@mkdir -p $(FLAT)
-	@rm -rf $(FLAT)/func $(FLAT)/shift $(FLAT)/short_spef
+	@rm -rf $(FLAT)/func $(FLAT)/shift $(FLAT)/short_spef $(FLAT)/bad_paths.*
 ifneq ($(CHECK_LAYOUT),routed)
 	$(call estimate_spef,dpp_tile,$(TILE_BUILD))
 	$(call estimate_spef,dpp_top,$(TOP_BUILD))
@@ -113,7 +114,13 @@ endif
 	    echo "flat: $$mode mode, $(CHECK_LAYOUT) netlists, $(FLAT_PARASITICS) parasitics"; \
 	    set -o pipefail; $(call flat_run,$$mode,$(FLAT)/$$mode,$(call FLAT_SPEF,$(TILE_BUILD),slow),$(call FLAT_SPEF,$(TILE_BUILD),fast)) \
 	        2>&1 | tee $(FLAT)/$$mode.log | { grep --line-buffered '^flat:\|^Pole loop\|^pixel \|^ *[0-9]\+  u_tile' || true; } || status=1; \
+	    $(PYTHON) scripts/flat_paths.py $(FLAT)/$$mode/paths.txt --out $(FLAT)/$$mode/classes.txt || status=1; \
 	done; exit $$status
+	awk '!broken && /^path / { $$4 = "n/a"; broken = 1 } { print }' $(FLAT)/func/paths.txt > $(FLAT)/bad_paths.txt
+	@echo "flat: path list with an unreadable slack, which must fail"
+	@if $(PYTHON) scripts/flat_paths.py $(FLAT)/bad_paths.txt --out $(FLAT)/bad_paths.classes > $(FLAT)/bad_paths.log 2>&1; \
+	    then echo "flat: the bad path list passed"; exit 1; fi
+	@grep 'unparsed line' $(FLAT)/bad_paths.log
 
 # Utilization of both levels by the placed report, channel widths, and skew and insertion delay at the port
 # registers from flat timing; then a copy of the top with a tile moved 20 um east must fail

@@ -159,6 +159,70 @@ foreach {name slack} [list "setup at slow" $setup_slow "hold at slow" $hold_slow
     }
 }
 
+# Group the start points: the data inputs, and the registers of each top-level instance by clock. Each group
+# is searched on its own, so that a path of one class is not hidden behind a worse path of another class
+# that ends at the same register.
+set start_groups [dict create inputs [all_inputs -no_clocks]]
+foreach clock [all_clocks] {
+    foreach cell [all_registers -cells -clock $clock] {
+        set owner [lindex [split [get_full_name $cell] /.] 0]
+        dict lappend start_groups "$owner [get_name $clock]" $cell
+    }
+}
+
+# List the tiles and the input buses that the top ties off
+set listing [open $out/paths.txt w]
+puts $listing "mode $mode"
+foreach tile $tiles {
+    puts $listing "tile $tile"
+    set tied {}
+    foreach pin [get_pins $tile/* -filter "direction == input"] {
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            if {[regexp {/L_(HI|LO)$} [get_full_name $driver]]} {
+                dict set tied [regsub {\[\d+\]$} [get_name $pin] ""] 1
+            }
+        }
+    }
+    foreach bus [dict keys $tied] {
+        puts $listing "tied $tile $bus"
+    }
+}
+
+# Write the worst path to every endpoint from every start group, for each check that the run makes. The
+# list must hold the check's worst path.
+foreach {check corner delay} {setup slow max hold slow min hold fast min} {
+    set worst [worst_slack -$delay -scene $corner]
+    puts $listing [format "worst %s %s %.4f" $check $corner $worst]
+    set listed ""
+    dict for {group starts} $start_groups {
+        set paths [find_timing_paths -from $starts -path_delay $delay -scene $corner -group_path_count 1000000 \
+            -endpoint_path_count 1]
+        foreach path $paths {
+            set slack [get_property $path slack]
+            set ends {}
+            foreach side {startpoint_clock endpoint_clock} {
+                set clock [get_property $path $side]
+                lappend ends [expr {$clock eq "" ? "none" : [get_name $clock]}]
+            }
+            puts $listing [format "path %s %s %.4f %s %s %s %s" $check $corner $slack \
+                [get_full_name [get_property $path startpoint]] [lindex $ends 0] \
+                [get_full_name [get_property $path endpoint]] [lindex $ends 1]]
+            if {$listed eq "" || $slack < $listed} {
+                set listed $slack
+            }
+        }
+    }
+    if {$listed eq "" || abs($listed - $worst) > 0.0005} {
+        error "flat: the path list misses the worst $check path at the $corner corner ($worst ns)"
+    }
+}
+close $listing
+puts "flat: worst path to every endpoint from each of [dict size $start_groups] start groups written to $out/paths.txt"
+
 # Clock arrival at both ends of every data path that crosses a tile's edge, as the late rise at each
 # register's clock pin. Reset recovery paths are left out, since their far ends are every register of a tile.
 proc arrival {pin corner} {
