@@ -13,6 +13,7 @@ include tb/tb.mk
 -include formal/formal.mk
 -include flow/back.mk
 -include scripts/checks.mk
+-include scripts/records.mk
 -include flow/handoff.mk
 
 .PHONY: help test model-tests lint signoff-func-tile signoff-func-top
