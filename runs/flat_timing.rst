@@ -1,0 +1,358 @@
+=============================
+Flat timing paths and routing
+=============================
+
+Flat timing times the top with the four tiles' routed netlists and parasitics in place of the
+tile's timing views. It finds paths that neither level's sign-off can see: the tile's sign-off
+stops at its ports with budgets, and the top's sign-off sees the tile only as its Liberty view.
+This record names the worst path of each class of path in run flat-2 (tile-r5 and top-r9) and
+gives the routing room that top-r9's global route left beside the tiles.
+
+You get the path classes from ``make CHECK_LAYOUT=routed flat-timing``, which writes
+``build/checks/flat/<mode>/classes.txt``, and the routing room from ``make route-room``, which
+writes ``build/checks/room/room.txt``. The tables below keep one column or one table per run, so
+that a later run's figures can be set beside those of flat-2 and top-r9.
+
+Path classes
+============
+
+The start points are searched in groups (the top's inputs, or the registers of one top-level
+instance on one clock), and the worst path to every endpoint from every group is listed. Each path
+is then classed by the names of its two ends, in this order:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - paths
+   * - ``reset``
+     - recovery and removal checks at ``RESET_B`` or ``SET_B``
+   * - ``port``
+     - from a top input or to a top output
+   * - ``apb_crossing``
+     - launched and captured on different clocks
+   * - ``inside_tied_tile``
+     - both ends in one tile, in tile 0 or tile 3, whose outer exchange inputs the top ties off
+   * - ``inside_tile``
+     - both ends in one tile, in tile 1 or tile 2
+   * - ``channel``
+     - from a tile to its neighbour
+   * - ``feeder_to_tile``
+     - from ``u_feeder*`` into a tile
+   * - ``tile_to_bank``
+     - from a tile into ``u_bank*``
+   * - ``bank_to_readout``
+     - from ``u_bank*`` into ``u_readout``
+   * - ``other``
+     - every other path, such as calibration into a tile or a bank's write data into its SRAM
+
+A class without a path is printed as ``none``. The listing fails when one of its lines can't be
+read, when a check has no path, or when its worst path is not the timer's worst slack. The target
+first runs the classifier on a copy of the listing with one slack made unreadable, which must fail.
+
+Overall figures
+===============
+
+``make flat-timing`` ran again on the layouts of flat-2 in a build folder of its own and gave the
+figures that flat-2 recorded.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - flat-2 (ns)
+   * - func setup, slow
+     - +0.167
+   * - func hold, slow
+     - +0.225
+   * - func hold, fast
+     - +0.071
+   * - shift setup, slow
+     - +1.790
+   * - shift hold, slow
+     - +0.225
+   * - shift hold, fast
+     - +0.071
+   * - worst pole loop, func
+     - +0.671
+
+Worst paths of flat-2
+=====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, check
+     - slack (ns)
+     - class
+     - copy
+     - path
+   * - func, setup at slow
+     - +0.167
+     - ``inside_tied_tile``
+     - ``u_tile3``
+     - ``below_amp[1]`` to ``u_cluster.row_sum[2][1][16]``
+   * - func, hold at slow
+     - +0.225
+     - ``port``
+     - top
+     - ``u_readout.rdo_data[29]`` to the port ``rdo_data[29]``
+   * - func, hold at fast
+     - +0.071
+     - ``port``
+     - top
+     - ``u_readout.rdo_data[29]`` to the port ``rdo_data[29]``
+   * - shift, setup at slow
+     - +1.790
+     - ``reset``
+     - port into ``u_tile0``
+     - ``rst_adc_n`` to ``u_cluster.history[0][1][32]`` (recovery)
+   * - shift, hold at slow
+     - +0.225
+     - ``port``
+     - top
+     - ``u_readout.rdo_data[29]`` to the port ``rdo_data[29]``
+   * - shift, hold at fast
+     - +0.071
+     - ``port``
+     - top
+     - ``u_readout.rdo_data[29]`` to the port ``rdo_data[29]``
+
+The worst slack of each class in the functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - flat-2 setup, slow (ns)
+     - flat-2 hold, slow (ns)
+     - flat-2 hold, fast (ns)
+   * - ``inside_tied_tile``
+     - +0.167
+     - +0.365
+     - +0.120
+   * - ``inside_tile``
+     - +0.609
+     - +0.365
+     - +0.120
+   * - ``channel``
+     - +4.346
+     - +0.732
+     - +0.278
+   * - ``feeder_to_tile``
+     - +4.251
+     - +0.504
+     - +0.190
+   * - ``tile_to_bank``
+     - +4.881
+     - +0.505
+     - +0.170
+   * - ``bank_to_readout``
+     - +2.088
+     - +0.359
+     - +0.112
+   * - ``apb_crossing``
+     - +5.991
+     - none
+     - none
+   * - ``reset``
+     - +2.124
+     - +1.039
+     - +0.375
+   * - ``port``
+     - +1.445
+     - +0.225
+     - +0.071
+   * - ``other``
+     - +1.641
+     - +0.259
+     - +0.091
+
+The crossings between ``apb_pclk`` and ``clk_adc`` have no hold check, because the constraints drop
+it. In the shift mode the resets come straight from their pins, whose hold the constraints also
+drop, and the register-to-register classes on ``clk_adc`` gain the 32.9 ns of the longer period.
+
+Why flat setup is lower than either sign-off
+--------------------------------------------
+
+The worst setup path lies inside tile 3, from the register that takes the east neighbour's
+amplitude into the cluster's row sum. The same path in tiles 1 and 2 has +0.761 ns. Tile 3's
+``ne_*`` inputs, like tile 0's ``nw_*``, are tied to "no event" at the top, and with these constants
+the router's timer reads the cells of the row-sum adder slower. The data path takes 5.997 ns
+instead of 5.404 ns, with the same slews and loads at every pin, and ``report_dcalc`` gives the
+same arc delays for both tiles. Timing the tile alone with its routed parasitics and ``ne_*`` held
+at 0 by case analysis gives exactly +0.167 ns again, and with ``nw_*`` held at 0 it gives
++0.265 ns, which is tile 0's worst path in flat timing. The loss therefore comes from the tied
+inputs and not from the top's wires or clocks. Why the timer reads the arcs slower was not found.
+
+The tile's own sign-off (+0.702 ns) times its exchange inputs as free ports with a 3.4 ns budget,
+so it never sees the tied state. Its worst path is the pole section's shift select
+(``g_pixel[3].u_cal_regs.k1_select[4]`` to ``u_pole.y[20]``). The same path is the worst of
+``inside_tile`` in flat timing, at +0.609 ns, as in tile-r5's own routed report. The 0.093 ns
+between the two figures comes from the sign-off command's own extraction: the router's timer
+gives +0.701 ns on that path with the sign-off's parasitics.
+
+The top's sign-off (+1.503 ns) sees no path inside a tile, because the tile's Liberty view only
+holds the arcs at its ports. Its worst path is ``rdo_ready`` to ``u_readout.bank_ready[3]``. In
+flat timing that path has +1.445 ns, because the port budgets count from the clock arrival at the
+register nearest the mean arrival of all ``clk_adc`` registers. The 12,292 tile registers sit
+deeper in the tree than the top's own, so the reference arrives 0.052 ns later at the slow corner.
+A session of the top with the tile's views and the flow's parasitics gives +1.497 ns on this path.
+
+Why flat hold is lower than either sign-off
+-------------------------------------------
+
+The worst hold path in both modes ends at the output ``rdo_data[29]``, whose minimum output delay
+is 0 ns from the same mean-arrival reference. At the fast corner the reference arrives at 1.021 ns
+in flat timing against 0.961 ns with the tile's views, so the path has +0.071 ns in flat timing and
++0.131 ns at the top alone. The top's sign-off gives +0.090 ns at fast on a path inside a bank.
+The tile's sign-off gives +0.075 ns at fast at its inputs (``rst_adc_n``, then ``cal_word`` and
+``ne_amp``), whose minimum input delay is 0 ns. In flat timing real registers drive those inputs:
+no reset removal check has less than +0.375 ns, the exchange inputs have +0.278 ns (``channel``) and
+the sample inputs +0.190 ns (``feeder_to_tile``). The worst hold inside a tile is +0.120 ns, on a
+scan input.
+
+The shift mode's worst setup
+----------------------------
+
+In the shift mode ``scan_mode`` takes ``rst_adc_n`` straight from its pin to every register, within
+the 7.0 ns bound of the constraints that ignores clock latency. The worst path reaches tile 0 at
+2.77 ns and takes 2.2 ns more through the tile's reset buffers to ``RESET_B``, which leaves
++1.790 ns after the recovery time. The tile's Liberty view folds the tile's clock latency into its
+check at ``rst_adc_n`` (1.482 ns), which is a credit that the bound does not give, so the top
+with the tile's views reads +2.752 ns on the same path and +2.012 ns as its worst. The tile's
+own sign-off times ``rst_adc_n`` against its 3.4 ns budget in the 40 ns period (+33.56 ns).
+
+The same bound also ends at the input pins of the antenna diodes beside the tiles, which the timer
+takes as endpoints. These paths (``port``, +4.235 ns in shift) are not real checks.
+
+Routing room beside the tiles
+=============================
+
+``make route-room`` reads the top's global-routed database and counts, on each vertical layer of
+the top (Metal2, Metal4 and TopMetal1, as the technology LEF gives them; Metal3 and Metal5 run
+horizontally), the tracks that the global route used and the tracks that it had in each row of
+global-route cells (7.20 um). A cell's capacity less its blocked tracks is available, and the net
+guides that cross the cell's upper edge are used. The rows are grouped into the tile row
+(230.58 to 971.46 um) and the feeder band (the 22.68 um above it). The columns are every cell
+column that touches the gap, so channel 0 (15.36 um) is counted over 21.60 um and the west strip
+(the 9.60 um strip and the 10.08 um core margin) over 0 to 21.60 um. The tiles block Metal2 and
+Metal4 over the extra width, but TopMetal1 over the tiles is counted. The figures of the worst row
+name the row's lower edge.
+
+Vertical room of top-r9 (tracks per row of cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - gap, band
+     - layer
+     - tracks in the gap
+     - available, mean
+     - used, mean / most
+     - use, mean
+     - worst row
+   * - channel 0, tile row
+     - Metal2
+     - 32
+     - 21.9
+     - 7.6 / 16
+     - 35%
+     - 73% at 921.6 um
+   * - channel 0, tile row
+     - Metal4
+     - 32
+     - 21.4
+     - 9.0 / 14
+     - 42%
+     - 78% at 936.0 um
+   * - channel 0, tile row
+     - TopMetal1
+     - 7
+     - 3.0
+     - 1.0 / 2
+     - 35%
+     - 67% at 936.0 um
+   * - channel 0, feeder band
+     - Metal2
+     - 32
+     - 45.0
+     - 11.7 / 12
+     - 26%
+     - 27% at 972.0 um
+   * - channel 0, feeder band
+     - Metal4
+     - 32
+     - 41.0
+     - 12.0 / 13
+     - 29%
+     - 32% at 979.2 um
+   * - channel 0, feeder band
+     - TopMetal1
+     - 7
+     - 6.0
+     - 1.3 / 2
+     - 22%
+     - 33% at 972.0 um
+   * - west strip, tile row
+     - Metal2
+     - 40
+     - 27.1
+     - 8.3 / 20
+     - 31%
+     - 74% at 871.2 um
+   * - west strip, tile row
+     - Metal4
+     - 40
+     - 26.6
+     - 9.2 / 19
+     - 35%
+     - 76% at 864.0 um
+   * - west strip, tile row
+     - TopMetal1
+     - 8
+     - 2.0
+     - 0.3 / 1
+     - 14%
+     - 50% at 756.0 um
+   * - west strip, feeder band
+     - Metal2
+     - 40
+     - 44.0
+     - 8.3 / 14
+     - 19%
+     - 32% at 972.0 um
+   * - west strip, feeder band
+     - Metal4
+     - 40
+     - 42.0
+     - 8.7 / 12
+     - 21%
+     - 29% at 972.0 um
+   * - west strip, feeder band
+     - TopMetal1
+     - 8
+     - 6.0
+     - 1.0 / 1
+     - 17%
+     - 17% at 972.0 um
+
+The global route offers about 22 of the 32 Metal2 and Metal4 tracks of channel 0 in each row, and
+only 2 or 3 TopMetal1 tracks between the straps. The rest is blocked. Over most of the tile row the channel uses about a third of that. The use rises to 73%
+on Metal2 and 78% on Metal4 in the top 50 um of the tile row, where tile 1's clock, reset,
+``scan_mode`` and scan pins and the clock tree's trunk climb to the feeder band, together with the frame control's ``record_frame`` bus, which runs down the
+channel to the bank band. The west strip carries the scan ports of all four tiles, ``clk_adc``,
+``rst_adc_n`` and the ``scan_en`` buffers, and reaches 74% and 76% in the rows from 864 to 878 um.
+The feeder band itself is less crowded, because there the whole 21.60 um is open. Channels 1 and 2
+use 10% to 16% of their Metal2 and Metal4 tracks on average, and at most 52% in one row.
+
+What was not checked
+====================
+
+* Setup at the fast corner is not part of flat timing, and the shift mode's classes were read only
+  for the worst paths given above.
+* The cause of the slower arcs in the tiles with tied exchange inputs was not found. The
+  experiment shows only that it follows the case value of ``nw_*`` and ``ne_*``.
+* The routing room counts each guide as one track. Clock nets with a wider rule take more than one
+  track, and the router's own totals differ from the guide counts by 1.5% on Metal2 and 4.7% on
+  Metal4 over the whole die (equal on TopMetal1). The detailed routes were not counted.
