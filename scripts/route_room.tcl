@@ -186,8 +186,8 @@ foreach gap $gaps {
 }
 
 # Print the table and keep it
-set header {gap cells_x_um band layer gap_tracks rows avail_mean avail_least used_mean used_most use_mean worst_row}
-set widths {11 16 12 10 10 5 10 11 9 9 8 18}
+set header {gap cells_um band layer gap_tracks rows available_mean available_least used_mean used_most use_mean worst_row}
+set widths {11 16 12 10 10 5 14 15 9 9 8 18}
 set text "Vertical routing room by row of global-route cells in $env(IN_DB)\n\n"
 foreach line [linsert $table 0 $header] {
     set cells {}
