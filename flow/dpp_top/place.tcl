@@ -68,6 +68,13 @@ foreach inst [$block getInsts] {
             $tie setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
             $tie setPlacementStatus PLACED
         }
+
+        # Keep a net into an SRAM whole, since the repairs would otherwise give each of its pins a tie cell of
+        # its own, 1,000 cells that no limit asks for. The tiles' nets stay open for the diodes at their pins.
+        set owner_master [[[lindex $group 0 2] getInst] getMaster]
+        if {[$owner_master isBlock] && [$owner_master getName] ne $tile_master} {
+            $tie_net setDoNotTouch 1
+        }
         incr ties
     }
     odb::dbNet_destroy $net
