@@ -43,7 +43,13 @@ if {[llength $tiles] != 4 || [llength $bank_srams] != 4 || [llength $table_srams
     error "macros: expected 4 tiles, 4 bank SRAMs and 1 table SRAM, found [llength $tiles], [llength $bank_srams], [llength $table_srams]"
 }
 
-# Tiles in one row west to east, all in the same orientation, below the feeder band
+# Tiles in one row west to east, all in the same orientation, below the feeder band and the control band whose
+# rows the floorplan chose
+set control_rows [odb::dbIntProperty_find $block control_rows]
+if {$control_rows eq "NULL"} {
+    error "macros: the floorplan left no row count of the control band"
+}
+set control_height [expr {[$control_rows getValue] * $row_height}]
 set notch_y [expr {$core_y1 - $control_height}]
 set tile_y [expr {$notch_y - $feeder_height - $tile_rows * $row_height}]
 foreach inst $tiles column {0 1 2 3} {

@@ -15,9 +15,12 @@ set channel_width 15.36
 set edge_strip 9.60
 set sram_pair_gap 2.40
 set feeder_rows 6
-set control_rows 42
 set core_margin_x 10.08
 set core_margin_y 11.34
+
+# Least rows of the control band, to which the floorplan adds up to four. The calibration SRAM and its halo
+# take 33 rows, and the rest holds the control logic of run top-r9 at about 60%.
+set control_rows_least 40
 
 # Gap between the notch pins' outer ends and the notch obstructions, one Metal2 track
 set notch_pin_gap 0.42
@@ -38,5 +41,4 @@ lassign [master_size $table_sram_master] table_sram_width table_sram_height
 set row_width [expr {4 * $tile_width + 3 * $channel_width + 2 * $edge_strip}]
 set tile_rows [expr {int(ceil($tile_height / $row_height - 1e-6))}]
 set feeder_height [expr {$feeder_rows * $row_height}]
-set control_height [expr {$control_rows * $row_height}]
 set control_width [expr {$edge_strip + $tile_width + $channel_width}]
