@@ -21,7 +21,7 @@ proc microns {value} {
 set targets {
     dpp_tile {
         width {735.0 745.0}
-        utilization {56.0 60.0}
+        utilization {57.0 59.0}
         top_layer Metal5
         supply_pin_layer Metal5
         sides {
@@ -33,7 +33,7 @@ set targets {
         chain_limit 1000
     }
     dpp_top {
-        utilization {50.0 54.0}
+        utilization {51.0 53.0}
         top_layer TopMetal1
         supply_pin_layer TopMetal1
         sides {
@@ -106,7 +106,7 @@ if {$unplaced} {
     fail "$unplaced cells are not placed"
 }
 # Judge a placed layout by the window's top alone, with room below it for what is still to come: the clock
-# tree, repair and hold buffers add about 2 points at the tile and 3 at the top (runs tile-r5 and top-r9)
+# tree, repair and hold buffers add about 2 points at the tile and 5 at the top (runs tile-r5 and top-r12)
 set routed 0
 foreach net [$block getNets] {
     if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL" && [$net getWire] ne ""} {
@@ -116,7 +116,7 @@ foreach net [$block getNets] {
 }
 set aim_window [expr {($least + $most) / 2}]
 if {!$routed} {
-    set least [expr {$least - 4.0}]
+    set least [expr {$least - 6.0}]
 }
 if {$percent < $least || $percent > $most} {
     fail [format "utilization %.1f%%, target %.0f to %.0f%% (%s)" $percent $least $most [expr {$routed ? "routed" : "placed"}]]
