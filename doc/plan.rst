@@ -688,8 +688,16 @@ layout.
 * **Top.** The placed standard-cell area of the top level itself, over the L-shaped core less the
   footprints of the four tiles and the five SRAMs. The target is 52%.
 
+The check accepts a routed layout within one point of the target, 57 to 59% at the tile and 51 to
+53% at the top. The outline moves in steps of about 0.3 points at both levels (one row of the tile,
+one row of the top's control band), and the top's routed area spreads by about 1.4% from one outline
+to the next (runs top-r11 and top-r12), which is 0.7 points. A routed layout outside the window
+therefore points to a wrong growth allowance rather than to the spread of the repairs. A placed
+layout may lie up to 6 points below the window, because the clock trees, repair and hold buffers
+still add about 2 points at the tile and 5 at the top (runs tile-r5 and top-r12).
+
 The flow derives both outlines from the synthesized netlist at every run. The growth allowances
-below were measured on the routed layouts of the frozen RTL (runs tile-r4 and top-r8), so the
+below were measured on the routed layouts of the frozen RTL (runs tile-r4 and top-r11), so the
 outline holds as long as the RTL does.
 
 Tile die
@@ -722,8 +730,11 @@ A_2P     RM_IHPSG13_2P_256x32_c2_bm_bist, 702.83 x 136.97 um              96,266
 A_1P     RM_IHPSG13_1P_256x32_c2_bm_bist, 416.64 x 118.78 um              49,488.5 um2
 c        channel between tiles (32 sites)                                 15.36 um
 s        strip west of tile 0 and east of tile 3 (20 sites)               9.60 um
-h_f      feeder band, 6 rows                                              22.68 um
-h_k      control region and notch, 42 rows                                158.76 um
+r        row height                                                       3.78 um
+n_t      rows of the tile band, h_t rounded up                            196
+n_f      rows of the feeder band                                          6
+n_k      rows of the control band, 40 at least                            41 in top-r12
+n_s      rows of the SRAM and bank bands below the tiles                  56 in top-r12
 m_x      core margin at the west and east edges                           10.08 um
 m_y      core margin at the north and south edges                         11.34 um
 =======  ===============================================================  ==============
@@ -734,56 +745,64 @@ The core is as wide as the tile row:
 
     W = 4 w_t + 3 c + 2 s = 3,025.92 um            die width = W + 2 m_x = 3,046.08 um
 
-The control region covers tile 0, its strip and channel 0, so ``w_k = s + w_t + c = 765.12 um``,
-and the notch is the rest of that band:
+The control region covers tile 0, its strip and channel 0, so ``w_k = s + w_t + c = 765.12 um``.
+The notch takes the rest of the control band, so a row of that band adds only
+``w_k r = 2,892.2 um2`` of free core, against ``W r = 11,438.0 um2`` for a full row. The free core
+of a core with n_s rows below the tiles and n_k rows in the control band is
 
 ::
 
-    notch (core) = (W - w_k) h_k = 2,260.80 x 158.76 = 358,924.6 um2
+    F(n_s, n_k) = W r (n_s + n_t + n_f) + w_k r n_k - (4 A_t + 4 A_2P + A_1P)
 
 The top's own cell area A_o is the synthesized netlist's standard cells plus the growth of the scan
-swap, 153,807 + 36,419 = 190,226 um2 in run top-r9. Placement, the clock trees, repair and hold
-buffers and the diodes at the tiles' pins add 27% behind that (measured on run top-r8). The free
-core that 52% needs is therefore
+swap, 153,807 + 36,419 = 190,226 um2. Placement, the clock trees, repair and hold buffers and the
+diodes at the tiles' pins add 20% behind that (20.1% measured on run top-r11). The free core that
+52% needs is therefore
 
 ::
 
-    F = 1.27 A_o / 0.52 = 464,589 um2
+    F_52 = 1.20 A_o / 0.52 = 438,982 um2
 
-and the core height H follows from
+The flow takes the largest n_s for which ``F(n_s, 40)`` stays below F_52, and then gives the control
+band as many rows above 40 as make up the rest. The control band therefore has 40 to 44 rows, and
+the free core moves in steps of one control row, 0.3 points of the top's utilization. Forty rows
+hold the calibration SRAM with its halo (33 rows) and the control logic of run top-r9 at about 60%.
+The die's north edge and the notch's lower edge move with the control band, and the bands below
+keep the places that n_s gives them. The floorplan keeps n_k on the block for the macro placement.
+For run top-r12:
 
 ::
 
-    W H - (W - w_k) h_k = F + 4 A_t + 4 A_2P + A_1P
+    F(56, 40) = 438,650 um2  <  F_52  <=  F(56, 41) = 441,543 um2
 
-Below the tiles this leaves room, rounded up to whole rows, for the SRAM band and a bank band of
-82.27 um. The core is 302 rows (1,141.56 um) tall and the die ``1,141.56 + 2 m_y = 1,164.24 um``.
+The core is 299 rows (1,130.22 um) tall and the die ``1,130.22 + 2 m_y = 1,152.90 um``. Its
+bounding box of 3,511,825.6 um2 lies within the specification's 3,546,400 um2.
 
 =====================================  =====================================================
-figure (run top-r9)                    value
+figure (run top-r12)                   value
 =====================================  =====================================================
-die (bounding box)                     3,046.08 x 1,164.24 um, 3,546,368.2 um2
-core                                   3,025.92 x 1,141.56 um
-notch in the die                       (785.28, 1,005.48) to (3,046.08, 1,164.24) um,
-                                       358,924.6 um2
-L-shaped die                           3,187,443.6 um2
-free core                              467,311 um2
-bands from the south                   SRAM 136.97, bank 82.27, tiles 740.88, feeders 22.68,
-                                       control 158.76 um
+die (bounding box)                     3,046.08 x 1,152.90 um, 3,511,825.6 um2
+core                                   3,025.92 x 1,130.22 um, 299 rows
+notch in the die                       (785.28, 997.92) to (3,046.08, 1,152.90) um,
+                                       350,378.8 um2
+L-shaped die                           3,161,446.8 um2
+free core                              441,543 um2
+bands from the south                   SRAM 136.97, bank 74.71, tiles 740.88, feeders 22.68,
+                                       control 154.98 um (41 rows)
 channels between tiles                 15.36 um
 readout gap between SRAMs 1 and 2      209.80 um (x = 1,418.14 to 1,627.94 um)
-routed cells of the top                236,511 um2, 50.6% of the free core
+routed cells of the top                9,772 cells, 231,552 um2, 52.4% of the free core
 =====================================  =====================================================
 
 The notch in the die starts one core margin east and north of the core's notch, because the die's
 edge strip runs around the L-shaped core. Its obstructions start one Metal2 track (0.42 um) above
-the die's notch edge, where the ADC pins of tiles 1 to 3 end. The routed top lands 1.4 points below
-the target. One row of the core is 1.3 points of the top's utilization, and the area that timing
-repair leaves varies by about 3% with the floorplan: run top-r10, one row lower with the 24.3%
-growth that top-r9 measured, routed at 53.3%, since its repair kept 567 buffers that top-r9's repair
-had taken out. The outline of top-r9 stands, and the 52% target is an open point with 50.6% as its
-best figure. The channels and the readout gap count as free core but hold few cells, so the bands
-themselves run above 52%.
+the die's notch edge, where the ADC pins of tiles 1 to 3 end. The routed area follows the netlist
+from one outline to the next within about 1.4%, because tie nets into the SRAMs stay whole and the
+buffers of timing-driven global placement are taken out at detailed placement, so that the repairs
+add only what the limits and setup need. Run top-r11, on an outline with 301 rows and 43 in the
+control band, routed at 228,400 um2 (51.1%). The Top routing runs record gives the buffer counts.
+The channels and the readout gap count as free core but hold few cells, so the bands themselves run
+above 52%.
 
 RTL freeze
 ----------

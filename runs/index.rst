@@ -203,6 +203,30 @@ parasitics. The record named in the last column explains each run's cause and fi
      - 11,387
      - 243,191
      - ``top_routing.rst``
+   * - top-r11
+     - 864c18c
+     - top, outline in control-band rows (not kept)
+     - routed
+     - +1.051
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 9,695
+     - 228,400
+     - ``top_routing.rst``
+   * - top-r12
+     - 864c18c
+     - top
+     - routed
+     - +1.150
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 9,772
+     - 231,552
+     - ``top_routing.rst``
    * - flat-2
      - 864c18c
      - top with four tiles

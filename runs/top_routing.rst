@@ -65,6 +65,20 @@ of the registers around them, as the specification's memory timing section asks.
      - 0
      - 0
      - 10,804
+   * - top-r11
+     - SRAM tie nets kept whole, placement buffers taken out, outline in control-band rows
+     - +1.051
+     - 0.228 / 0.087
+     - 0
+     - 0
+     - 9,695
+   * - top-r12
+     - growth allowance 20% measured on top-r11
+     - +1.150
+     - 0.263 / 0.100
+     - 0
+     - 0
+     - 9,772
 
 Congestion at global route sat in the feeder band above tile 1 (horizontal) and at the top of
 channel 0 and the west strip (vertical), where tile 1's clock, reset and scan pins and the scan
@@ -105,3 +119,175 @@ measured on the routed top-r8) and top-r10 (24.3%, measured on top-r9).
 Flat timing of top-r9 with tile-r5 (run flat-2) gives +0.167 ns of setup in func and +1.790 ns in
 shift, with hold +0.225 ns at slow and +0.071 ns at fast. Its worst pole loop is +0.671 ns, in
 pixel 1 of every tile.
+
+Routed area that follows the netlist (top-r11 and top-r12)
+----------------------------------------------------------
+
+The fourth attempt at 52% looked first at where the routed area of top-r9 and top-r10 differed. The
+buffers, inverters and delay cells that the flow adds after the floorplan were counted on the
+checkpoints after detailed placement and after the finish stage, with a short script outside the
+project. Each one is classed by the first driver behind it that is not a buffer: a tie cell, a
+clock, reset or scan-enable port, a reset synchronizer or another input port, or else by the step
+that named it. Tie cells are counted beside them. top-r10 was rerun in a scratch build for the
+counts, and its cells and area came out exactly as in its first run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class (detailed placement / routed)
+     - top-r9
+     - top-r10
+     - top-r11
+     - top-r12
+   * - tie cells
+     - 1,467 / 1,603
+     - 1,467 / 1,603
+     - 488 / 624
+     - 488 / 624
+   * - input port buffers
+     - 247 / 247
+     - 247 / 247
+     - 247 / 247
+     - 247 / 247
+   * - output port buffers
+     - 88 / 88
+     - 88 / 88
+     - 88 / 88
+     - 88 / 88
+   * - reset
+     - 21 / 10
+     - 13 / 16
+     - 15 / 10
+     - 12 / 10
+   * - scan enable
+     - 463 / 456
+     - 435 / 470
+     - 436 / 466
+     - 432 / 462
+   * - clock
+     - 0 / 578
+     - 0 / 610
+     - 0 / 521
+     - 0 / 581
+   * - slew, capacitance and fanout repair
+     - 139 / 130
+     - 123 / 184
+     - 1,041 / 906
+     - 1,047 / 861
+   * - global placement and setup repair
+     - 1,335 / 887
+     - 1,339 / 1,261
+     - 0 / 113
+     - 0 / 125
+   * - hold
+     - 2 / 204
+     - 7 / 316
+     - 27 / 152
+     - 19 / 204
+   * - area of all these (um2)
+     - 34,757 / 40,897
+     - 31,306 / 47,626
+     - 20,544 / 32,657
+     - 20,833 / 35,375
+
+Two causes stood out. Timing-driven global placement adds about 1,760 buffers (the scan-enable tree
+and the wide nets of the calibration table and the frame control among them), and the repair behind
+the clock tree takes out whichever of these it finds unneeded, but only where its buffering pass
+improves the slack. In top-r9 that pass stood and removed 709 buffers. In top-r10 it was taken back,
+and 1,261 placement and setup buffers stayed against 887, which with 112 more hold buffers and 32
+more clock buffers made most of the 6,680 um2 between the two runs. The second cause is the tie
+cells. The top's placement step shares each tie cell among at most eight neighbouring pins, but the
+repair at detailed placement gave every tied SRAM and tile pin a tie cell of its own, 1,101 cells
+(8,000 um2) in both runs that no limit asks for. The port buffers were the same 247 and 88 in every
+run. They stay, because sign-off's electrical check asks for a buffer at every digital port, and 192
+of the input buffers are sized into the delay cells that the ADC inputs need for hold.
+
+The fix keeps each tie net into an SRAM whole (the nets into the tiles stay open for the diodes at
+the tile pins), and takes the buffers of global placement out at the start of the top's own detailed
+placement step. The slew, capacitance and fanout repair then puts back about 1,040 buffers, and the
+setup repair on the placement follows. Both changes are in the top's own scripts, so the tile's
+layout is untouched. The outline is now solved in rows of the control band on top of whole south
+rows, as the specification's Top die section derives, so the free core moves in steps of 2,892 um2
+(0.3 points) instead of 11,438 um2. top-r11 used a 21.5% growth allowance (301 rows, 43 of them in
+the control band) and routed at 51.1%, a growth of 20.1%. top-r12 uses 20%, which gives 299 rows
+with 41 in the control band::
+
+    flow: top die 3046.08 x 1152.90 um (3511826 um2), core 3025.92 x 1130.22 um in 299 rows
+    flow: 1814 buffers of global placement taken out
+    flow: global route overflows on 0 gcell edges
+    flow: routed func, setup WNS 1.150 ns, TNS 0.000 ns, hold WNS 0.263 ns slow, 0.100 ns fast, 0 limit violations
+    check: ok   utilization 52.4% on the routed layout (placed cells without fill over the core less macros and blockages)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-r9
+     - top-r10
+     - top-r11
+     - top-r12
+   * - core rows (south / control)
+     - 302 (58 / 42)
+     - 301 (57 / 42)
+     - 301 (56 / 43)
+     - 299 (56 / 41)
+   * - die (um), bounding box (um2)
+     - 3,046.08 x 1,164.24, 3,546,368
+     - 3,046.08 x 1,160.46, 3,534,854
+     - 3,046.08 x 1,160.46, 3,534,854
+     - 3,046.08 x 1,152.90, 3,511,826
+   * - free core (um2)
+     - 467,311
+     - 455,873
+     - 447,327
+     - 441,543
+   * - placed utilization
+     - 48.0%
+     - 48.4%
+     - 47.0%
+     - 47.7%
+   * - routed cells, area (um2)
+     - 10,804, 236,511
+     - 11,387, 243,191
+     - 9,695, 228,400
+     - 9,772, 231,552
+   * - routed utilization
+     - 50.6%
+     - 53.3%
+     - 51.1%
+     - 52.4%
+   * - setup WNS, global route / routed (ns)
+     - +1.500 / +1.486
+     - +0.812 / +0.507
+     - +1.106 / +1.051
+     - +1.352 / +1.150
+   * - hold WNS at fast, routed (ns)
+     - +0.091
+     - +0.083
+     - +0.087
+     - +0.100
+
+Every run had no global-route overflow and no router marker. The floorplan check's window is now 51
+to 53% at the top, and run on the routed top-r9 it fails with ``check: FAIL utilization 50.6%,
+target 51 to 53% (routed)``, while top-r12 passes every item of the check. top-r12 is the layout
+that the later runs build on. One whole run of the sign-off command on top-r12 passed 29 groups, DRC
+and LVS among them (setup +1.150 ns, hold +0.079 ns, die 3,511,826 um2 against the goal's 3,546,400
+um2), and ended in SIGNOFF FAIL on its record group alone, because the recorded figures of the last
+whole sign-off are still top-r9's::
+
+    fail cell_area_um2: 2.3155e+05, recorded as 2.3651e+05 (within 4.73e+03)
+    fail setup_slack_ns: 1.1504, recorded as 1.5035 (within 0.143)
+
+top-r12 is therefore not signed off until a whole run passes against recorded figures of its own.
+
+Flat timing with tile-r5 (``make flat-timing``) gives +0.167 ns of setup in func and +2.101 ns in
+shift, hold +0.218 ns at slow and +0.085 ns at fast, and a worst pole loop of +0.671 ns, all as in
+flat-2, since the worst paths lie inside the tiles. ``make measure`` finds the channels at 15.36 um
+and tile-to-tile skew of 0.083 ns at slow.
+
+The routed area still moves by about 1.4% from one outline to the next. Between top-r11 and
+top-r12 the clock tree grew by 60 buffers (2,573 um2) and hold repair by 52 buffers, both of which
+follow the placement. The tie nets into the tiles (123 tie cells) and 136 standard-cell tie nets
+at the global route are still split into a tie cell a pin. The buffers of global placement are
+removed after the placement has used them, since the placement step that adds them is shared with
+the tile.
