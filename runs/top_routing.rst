@@ -289,5 +289,16 @@ The routed area still moves by about 1.4% from one outline to the next. Between 
 top-r12 the clock tree grew by 60 buffers (2,573 um2) and hold repair by 52 buffers, both of which
 follow the placement. The tie nets into the tiles (123 tie cells) and 136 standard-cell tie nets
 at the global route are still split into a tie cell a pin. The buffers of global placement are
-removed after the placement has used them, since the placement step that adds them is shared with
-the tile.
+removed after the placement has used them.
+
+A further run, top-r13, tried to keep global placement from adding these buffers at all
+(``global_placement -keep_resize_below_overflow 0`` at the top only). Placement then spread the
+cells without the buffered nets in view, the detailed placement's repairs put in 1,389 buffers, and
+the global route stopped with overflow that its extra iterations did not clear::
+
+    [INFO GRT-9038] Overflow of the first routes: 4466 tracks on 1635 gcell edges, 1048 edges short of tracks.
+    flow: global route overflows on 4 gcell edges
+
+It was not routed further, and the flow keeps top-r12's removal at the start of detailed placement,
+which now calls ``remove_buffers`` only with a list that holds names, since with none it would take
+out every buffer.

@@ -8,7 +8,7 @@ from collections import defaultdict
 from pathlib import Path
 
 # Targets of the specification, with the floorplan check's window on utilization
-UTILIZATION = {"dpp_tile": (58.0, 2.0), "dpp_top": (52.0, 2.0)}
+UTILIZATION = {"dpp_tile": (58.0, 1.0), "dpp_top": (52.0, 1.0)}
 CHANNEL_MOST_UM = 25.0
 SKEW_MOST_NS = 0.15
 TILES = ["u_tile0", "u_tile1", "u_tile2", "u_tile3"]

@@ -6,7 +6,10 @@
 set placement_buffers [lmap inst [$block getInsts] {
     if {[string match rebuffer* [$inst getName]]} { get_cells [$inst getName] } else { continue }
 }]
-remove_buffers $placement_buffers
+# Remove only a list that holds names: with none, remove_buffers takes out every buffer
+if {[llength $placement_buffers]} {
+    remove_buffers $placement_buffers
+}
 puts "flow: [llength $placement_buffers] buffers of global placement taken out"
 estimate_parasitics -placement
 repair_design
