@@ -107,16 +107,16 @@ variation to the latencies.
 Outline
 =======
 
-The die is a rectangle of 3,046.08 x 1,164.24 um with its origin at the south-west corner. The
-notch takes the north-east corner from (785.28, 1,005.48) to (3,046.08, 1,164.24) um, which is
-2,260.80 x 158.76 um. The block itself covers the remaining L-shaped area of 3,187,443.6 um2.
+The die is a rectangle of 3,046.08 x 1,152.90 um with its origin at the south-west corner. The
+notch takes the north-east corner from (785.28, 997.92) to (3,046.08, 1,152.90) um, which is
+2,260.80 x 154.98 um. The block itself covers the remaining L-shaped area of 3,161,446.8 um2.
 
 The LEF gives the outline in the usual way for a block that is not rectangular. ``SIZE`` is the
 bounding rectangle, and the L-shaped body is given as two rectangles on the technology's
 ``OVERLAP`` layer:
 
-* ``(0, 0)`` to ``(3,046.08, 1,005.48)`` across the full width,
-* ``(0, 1,005.48)`` to ``(785.28, 1,164.24)`` in the north-west.
+* ``(0, 0)`` to ``(3,046.08, 997.92)`` across the full width,
+* ``(0, 997.92)`` to ``(785.28, 1,152.90)`` in the north-west.
 
 The same two rectangles are obstructions on Metal1, Metal2, Metal3, Metal4, Metal5 and
 TopMetal1, so your router stays out of the block on every layer that the block uses. The notch

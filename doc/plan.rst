@@ -457,12 +457,12 @@ Floorplan
 =========
 
 Data flows from north to south and the exchange runs east and west. The top is a rectangular die
-of 3,046.08 x 1,164.24 um with the north-east notch closed to cells and wires. Its LEF gives the
+of 3,046.08 x 1,152.90 um with the north-east notch closed to cells and wires. Its LEF gives the
 L-shaped outline. The derivation of these sizes is given under Sizes and margins.
 
 From north to south the top has these bands.
 
-#. **Control region and notch** (158.76 um, 42 rows). The control region lies in the north-west
+#. **Control region and notch** (154.98 um, 41 rows). The control region lies in the north-west
    corner above tile 0 and channel 0, against the west edge. It holds the APB slave, the
    ``apb_pclk`` synchronizers, the registers, the frame control, the copy engine and the
    calibration SRAM, which stands in its north-east corner with its pins facing south. The rest of
@@ -475,7 +475,7 @@ From north to south the top has these bands.
    Global placement is kept out of the channels, which still take clock and repair buffers. A strip
    of 9.60 um west of tile 0 and east of tile 3 holds the cells that tie the group's outer exchange
    inputs to "no event".
-#. **Bank band** (82.27 um). The logic of each counter bank lies below its tile, with the capture
+#. **Bank band** (74.71 um). The logic of each counter bank lies below its tile, with the capture
    registers placed against the pins of its SRAM.
 #. **SRAM band** (136.97 um). The four RM_IHPSG13_2P_256x32_c2_bm_bist macros are mirrored (MX) so
    that their pins (Metal2, along one long edge) face the bank logic. SRAMs 0 and 1 are pushed west
