@@ -27,6 +27,18 @@ BACK_LIBS_dpp_top_slow  := $(STD_LIB_SLOW) $(SRAM_LIBS_SLOW) $(TILE_FINAL)/dpp_t
 BACK_LIBS_dpp_top_fast  := $(LIB_fast) $(SRAM_LIBS_FAST) $(TILE_FINAL)/dpp_tile.fast.lib
 BACK_GDS_dpp_top        := $(STD_GDS) $(SRAM_GDS) $(TILE_FINAL)/dpp_tile.gds
 
+# Fill of each level's GDS by the kit's fill rules and the platform's fill shapes. The tile fills Metal1 to Metal5
+# and the top Metal1 to TopMetal1, the top's lower layers around the tiles and SRAMs; TopMetal2 is the chip's.
+# Metal fill keeps 0.8 um from other metal below TopMetal1, less than the platform's 1.0 um, which leaves the tile's
+# Metal2 and Metal3 below the kit's 35% minimum. The notch's die edge lies the top's pin gap below its obstructions.
+FILL_RULES       := $(PLATFORM)/fill.json
+FILL_KIT_RULES   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+FILL_METAL_SPACE := 0.8
+NOTCH_PIN_GAP    := $(shell sed -n 's/^set notch_pin_gap *\([0-9.]*\).*/\1/p' flow/dpp_top/settings.tcl)
+FILL_ARGS_dpp_tile := --metals Metal1 Metal2 Metal3 Metal4 Metal5
+FILL_ARGS_dpp_top  := --metals Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 --blocks dpp_tile 'RM_IHPSG13_*' \
+                      --over-blocks TopMetal1 --notch-gap $(NOTCH_PIN_GAP)
+
 # Clock latency of each hardened block's port registers at the slow corner, which the level's tree balances
 BACK_LATENCY_dpp_tile :=
 BACK_LATENCY_dpp_top  := $(TILE_FINAL)/dpp_tile.slow.latency
@@ -70,12 +82,20 @@ $(2)/reports/final/summary.txt: $(2)/final.stamp
 	done
 	cat $(MODES:%=$(2)/reports/final/%/summary.txt) > $$@
 
-$(2)/$(1).gds: $(2)/finish.odb $(BACK_GDS_$(1)) scripts/merge_gds.py
+$(2)/$(1).unfilled.gds: $(2)/finish.odb $(BACK_GDS_$(1)) scripts/merge_gds.py
 	@echo "flow: $(1) GDS"
 	@rm -f $$@
 	@set -o pipefail; $(PYTHON) scripts/merge_gds.py --def $(2)/final.def --map $(LAYER_MAP) \
 	    --lef $(LEVEL_LEFS_$(1)) $(filter %.lef,$(LEVEL_VIEWS_$(1))) --gds $(BACK_GDS_$(1)) --out $$@ 2>&1 | \
 	    tee $(2)/logs/gds.log
+	@test -s $$@
+
+$(2)/$(1).gds: $(2)/$(1).unfilled.gds scripts/fill.py $(FILL_RULES) $(FILL_KIT_RULES)
+	@echo "flow: $(1) fill"
+	@rm -f $$@
+	@set -o pipefail; $(PYTHON) scripts/fill.py insert --gds $$< --top $(1) --def $(2)/final.def --out $$@ \
+	    --kit-rules $(FILL_KIT_RULES) --fill-rules $(FILL_RULES) --metal-space $(FILL_METAL_SPACE) $(FILL_ARGS_$(1)) 2>&1 | \
+	    tee $(2)/logs/fill.log
 	@test -s $$@
 endef
 

@@ -179,9 +179,8 @@ antenna-strict: $(TILE_BUILD)/dpp_tile.gds $(TOP_BUILD)/dpp_top.gds
 	@set -o pipefail; $(PYTHON) scripts/strict_antenna.py report --lyrdb $(ANTENNA)/dpp_top/antenna.lyrdb --level dpp_top \
 	    | tee $(ANTENNA)/dpp_top/report.txt | grep -v ' 0 markers'
 
-# Layer densities of each level's GDS by the kit's density deck, for the chip's fill. The block carries no
-# metal fill and the deck's rules hold for the whole chip, so this reports and judges nothing; it fails only
-# when the deck does not run or does not print a density for each of its ten layers.
+# Layer densities of each level's filled GDS by the kit's density deck. The sign-off DRC judges the deck's rules,
+# so this only reports; it fails when the deck does not run or does not print a density for each of its ten layers.
 DENSITY      := $(CHECKS)/density
 DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/density.drc
 
