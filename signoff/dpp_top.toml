@@ -12,6 +12,10 @@ synth = "build/flow/dpp_top/synth/netlist.v"
 def = "build/flow/dpp_top/final.def"
 gds = "build/flow/dpp_top/dpp_top.gds"
 
+# The kit's density rules, on the GDS with its fill
+[decks]
+density = true
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dpp_top.func.sdc"]
