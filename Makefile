@@ -13,6 +13,7 @@ include tb/tb.mk
 -include formal/formal.mk
 -include flow/back.mk
 -include scripts/checks.mk
+-include scripts/fill.mk
 -include flow/handoff.mk
 
 .PHONY: help test model-tests lint signoff-func-tile signoff-func-top
@@ -42,7 +43,8 @@ test: model-tests signoff-func-tile signoff-func-top place-tile equiv-tile early
 
 # Whole sign-off: both levels to GDS, the sign-off command on the tile and then the top, and the project's
 # own checks on the routed layouts. Every step runs, and the target fails if any of them failed.
-SIGNOFF_CHECKS := check-layout-tile check-layout-top scan-sim-tile scan-sim-top xcheck-top flat-timing measure antenna-strict
+SIGNOFF_CHECKS := check-layout-tile check-layout-top scan-sim-tile scan-sim-top xcheck-top flat-timing measure antenna-strict \
+    fill-check flat-timing-filled
 
 .PHONY: signoff layouts
 layouts: gds-tile views-tile-final gds-top
