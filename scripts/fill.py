@@ -22,10 +22,6 @@ METAL_FILL_WIDTH = 1.0
 METAL_FILL_SPACE = 0.42
 
 
-def microns(value):
-    return round(value, 6)
-
-
 def read_def(path):
     """Die box, routing obstructions and component masters of a DEF, in microns."""
     with open(path) as text:
@@ -75,7 +71,7 @@ class Level:
             sys.exit(f"fill: no cell {arguments.top} in {arguments.gds}")
         self.dbu = self.layout.dbu
         die, obstructions, masters = read_def(arguments.def_file)
-        outline, self.notch = body_of(die, obstructions, arguments.notch_gap)
+        outline, _ = body_of(die, obstructions, arguments.notch_gap)
         self.body = db.Region(outline.to_itype(self.dbu))
         self.outlines = db.Region()
         self.blocks = db.Region()
@@ -223,7 +219,7 @@ def check(arguments):
     level = Level(arguments)
     dbu = level.dbu
     failures = []
-    boundary = level.shapes(*BOUNDARY[:1], [BOUNDARY[1]], top_only=True)
+    boundary = level.shapes(BOUNDARY[0], [BOUNDARY[1]], top_only=True)
     if boundary.is_empty() or not (boundary ^ level.body).is_empty():
         failures.append("the placement boundary is missing or is not the outline")
     layers = [("Activ", ACTIV[0]), ("GatPoly", GATPOLY[0])] + [(name, platform[name]["layer"]) for name in arguments.metals]
