@@ -26,8 +26,8 @@ as they stand in ``build/flow/`` and only collects and writes the views. Both en
    * - file
      - contents
    * - ``dpp_top.gds``
-     - Layout of the block, with the tile, SRAM and standard-cell layouts merged in. Active and
-       metal fill are not included (see What the chip provides).
+     - Layout of the block, with the tile, SRAM and standard-cell layouts merged in, and with its
+       active, gate and metal fill (see Fill).
    * - ``dpp_top.lef``
      - Abstract with the L-shaped outline, the pins and the obstructions (see Outline).
    * - ``dpp_top.v``
@@ -230,32 +230,67 @@ run both clocks at 25 MHz. The chains shift through in ``make scan-sim-top``. No
 delivered.
 
 
+Fill
+====
+
+Both levels carry their own fill, so you place the block as it is and add no fill inside its
+outline below TopMetal2. The fill is drawn in the top cell of each level on the kit's filler
+datatype (22) and is left floating:
+
+* Activ and GatPoly fill lie only outside every cell, SRAM and tile outline, clear of the
+  Metal1 wires of the level's top cell.
+* Metal fill keeps 0.8 um from other metal on Metal1 to Metal5 and 4.9 um on TopMetal1. Its
+  pieces are at most 5 um wide (10 um on TopMetal1).
+* The tile fills Metal1 to Metal5. The top fills Metal1 to Metal5 around the tiles and SRAMs and
+  TopMetal1 over the whole block, the tiles included.
+* No fill lies in the notch or within the layer's distance of the die edge.
+
+The top cell of each level also carries its outline on the prBoundary layer (189/0), the L-shaped
+body at the top. The kit's density deck takes its area from that layer, so it judges the block
+over its own 3,187,443.6 um2 and not over the bounding rectangle.
+
+The kit's density deck gives these global densities on the filled GDS files of run fill-1 (``make
+density``). The minimums are 35% for Activ and Metal1 to Metal5, 15% for GatPoly and 25% for
+TopMetal1 and TopMetal2. The maximums are 55% for Activ, 60% for Metal1 to Metal5 and 70% for
+TopMetal1 and TopMetal2.
+
+=========  ==============  =============  ==============  =============
+layer      dpp_tile,       dpp_tile,      dpp_top,        dpp_top,
+           without fill    with fill      without fill    with fill
+=========  ==============  =============  ==============  =============
+Activ      35.5%           36.1%          31.2%           36.9%
+GatPoly    23.2%           23.3%          19.4%           21.8%
+Metal1     28.3%           41.9%          25.6%           42.4%
+Metal2     7.0%            39.5%          10.1%           40.9%
+Metal3     9.1%            37.8%          13.1%           39.3%
+Metal4     13.0%           52.5%          14.2%           52.9%
+Metal5     15.0%           54.2%          14.1%           48.6%
+TopMetal1  0.0%            0.0%           6.3%            45.9%
+TopMetal2  0.0%            0.0%           0.0%            0.0%
+=========  ==============  =============  ==============  =============
+
+The densities without fill are over the bounding rectangle, as the deck measured them before the
+boundary was added. No 800 x 800 um window breaks a local rule at either level.
+
+TopMetal2 is yours, so the block's GDS fails the global TopMetal2 minimum (TM2.c) at both levels,
+and the tile's alone fails the TopMetal1 minimum (TM1.c), which the top's TopMetal1 fill meets.
+The block has no TopMetal2, so your TopMetal2 fill over it needs the kit's spacing only to your own
+TopMetal2. That fill adds capacitance to the block's TopMetal1 wires, which the block's timing does
+not include.
+
+The block's timing was signed off with parasitics extracted without the fill. The fill adds
+capacitance to the block's wires, and an upper bound on it, with the fill taken as grounded,
+breaks flat timing (run fill-1: setup -3.394 ns and pole loop -0.691 ns at the slow corner). The
+fill's real effect on timing has not been extracted.
+
+
 What the chip provides
 ======================
 
 * TopMetal2 over the block, for your supply grid and routing. The block routes on Metal1 to
   TopMetal1 only.
-* Active and metal fill, and the density rules. The block's GDS holds no fill. The kit's density
-  deck, run on both levels' GDS of commit 3363750 (``make density``), gives these global densities,
-  against minimums of 35% for Activ and Metal1 to Metal5 and 25% for TopMetal1 and TopMetal2:
-
-  =========  =========  =========
-  layer      dpp_tile   dpp_top
-  =========  =========  =========
-  Activ      35.5%      31.2%
-  GatPoly    23.2%      19.4%
-  Metal1     28.3%      25.6%
-  Metal2     7.0%       10.1%
-  Metal3     9.1%       13.1%
-  Metal4     13.0%      14.2%
-  Metal5     15.0%      14.1%
-  TopMetal1  0.0%       6.3%
-  =========  =========  =========
-
-  The top's GDS also has local windows below the minimum on Metal1 to Metal5 (M1Fil.h 5 windows,
-  M2Fil.h to M5Fil.h 14 each). The deck's rules hold for the whole chip, and TopMetal2 is the
-  chip's, so the block can't meet them alone; the chip's fill covers Activ and Metal1 to TopMetal1
-  inside the block's outline as well.
+* TopMetal2 fill over the block, and over the tiles TopMetal1 fill where the block leaves room
+  (see Fill).
 * The front-end's bias and reference block in the notch, abutting the block, with its ADC outputs
   routed to the pins on the notch edge.
 * Supply connections to the TopMetal1 straps, within the IR budget above.
