@@ -14,6 +14,7 @@ include tb/tb.mk
 -include flow/back.mk
 -include scripts/checks.mk
 -include scripts/records.mk
+-include scripts/fill.mk
 -include flow/handoff.mk
 -include scripts/views.mk
 
@@ -44,7 +45,8 @@ test: model-tests signoff-func-tile signoff-func-top place-tile equiv-tile early
 
 # Whole sign-off: both levels to GDS, the sign-off command on the tile and then the top, and the project's
 # own checks on the routed layouts. Every step runs, and the target fails if any of them failed.
-SIGNOFF_CHECKS := check-layout-tile check-layout-top scan-sim-tile scan-sim-top xcheck-top flat-timing measure antenna-strict check-views chip-side
+SIGNOFF_CHECKS := check-layout-tile check-layout-top scan-sim-tile scan-sim-top xcheck-top flat-timing measure antenna-strict \
+    check-views chip-side fill-check flat-timing-filled route-room
 
 # SIGNOFF_FLAGS=--release for a release, --record to renew runs/signoff.csv after figures moved
 SIGNOFF_FLAGS ?=
