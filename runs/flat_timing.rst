@@ -5,13 +5,14 @@ Flat timing paths and routing
 Flat timing times the top with the four tiles' routed netlists and parasitics in place of the
 tile's timing views. It finds paths that neither level's sign-off can see: the tile's sign-off
 stops at its ports with budgets, and the top's sign-off sees the tile only as its Liberty view.
-This record names the worst path of each class of path in run flat-2 (tile-r5 and top-r9) and
-gives the routing room that top-r9's global route left beside the tiles.
+This record names the worst path of each class of path in runs flat-2 (tile-r5 and top-r9) and
+flat-3 (tile-r5 and top-r12), and gives the routing room that the global routes of top-r9 and
+top-r12 left beside the tiles.
 
 You get the path classes from ``make CHECK_LAYOUT=routed flat-timing``, which writes
 ``build/checks/flat/<mode>/classes.txt``, and the routing room from ``make route-room``, which
 writes ``build/checks/room/room.txt``. The tables below keep one column or one table per run, so
-that a later run's figures can be set beside those of flat-2 and top-r9.
+that a later run's figures can be set beside those of flat-2 and flat-3.
 
 Path classes
 ============
@@ -54,26 +55,37 @@ Overall figures
 ===============
 
 ``make flat-timing`` ran again on the layouts of flat-2 in a build folder of its own and gave the
-figures that flat-2 recorded.
+figures that flat-2 recorded. flat-3 is ``make CHECK_LAYOUT=routed flat-timing`` on tile-r5 and
+top-r12, the top floorplanned again to 52.4% routed utilization in 299 rows on a die of
+3,046.08 x 1,152.90 um. In flat-3 the classifier's copy with an unreadable line failed as it must
+(``unparsed line 11``), and both modes met setup and hold with a total negative slack of 0 ns.
 
 .. list-table::
    :header-rows: 1
 
    * - check
      - flat-2 (ns)
+     - flat-3 (ns)
    * - func setup, slow
+     - +0.167
      - +0.167
    * - func hold, slow
      - +0.225
+     - +0.218
    * - func hold, fast
      - +0.071
+     - +0.085
    * - shift setup, slow
      - +1.790
+     - +2.101
    * - shift hold, slow
      - +0.225
+     - +0.218
    * - shift hold, fast
      - +0.071
+     - +0.085
    * - worst pole loop, func
+     - +0.671
      - +0.671
 
 Worst paths of flat-2
@@ -118,6 +130,68 @@ Worst paths of flat-2
      - top
      - ``u_readout.rdo_data[29]`` to the port ``rdo_data[29]``
 
+Worst paths of flat-3
+=====================
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, check
+     - slack (ns)
+     - class
+     - copy
+     - path
+   * - func, setup at slow
+     - +0.167
+     - ``inside_tied_tile``
+     - ``u_tile3``
+     - ``below_amp[1]`` to ``u_cluster.row_sum[2][1][16]``
+   * - func, hold at slow
+     - +0.218
+     - ``port``
+     - top
+     - ``u_readout.rdo_data[31]`` to the port ``rdo_data[31]``
+   * - func, hold at fast
+     - +0.085
+     - ``port``
+     - top
+     - ``u_readout.rdo_data[31]`` to the port ``rdo_data[31]``
+   * - shift, setup at slow
+     - +2.101
+     - ``reset``
+     - port into ``u_tile0``
+     - ``rst_adc_n`` to ``u_cluster.history[0][1][32]`` (recovery)
+   * - shift, hold at slow
+     - +0.218
+     - ``port``
+     - top
+     - ``u_readout.rdo_data[31]`` to the port ``rdo_data[31]``
+   * - shift, hold at fast
+     - +0.085
+     - ``port``
+     - top
+     - ``u_readout.rdo_data[31]`` to the port ``rdo_data[31]``
+
+The worst func setup path is the same path in tile 3 in both runs, because tile-r5 is unchanged
+and the path lies inside it. For the same reason the ``inside_tile`` and ``inside_tied_tile``
+classes, the pole loops (+0.671 ns in pixel 1 of every tile) and the worst hold inside a tile
+(+0.365 ns at slow, +0.120 ns at fast) are equal in flat-2 and flat-3.
+
+The hold and shift figures moved with top-r12's placement, buffers and clock tree. The worst hold
+path is still an output of the readout, now ``rdo_data[31]``, and its reference register
+(``u_tile1/xe_amp[2]``) is clocked at 0.981 ns at the fast corner in flat-3 against 1.021 ns in
+flat-2, which leaves +0.085 ns instead of +0.071 ns. The shift mode's worst setup is the same
+recovery path from ``rst_adc_n`` into tile 0, but top-r12's buffers bring the reset to the tile's
+edge by 2.38 ns instead of 2.77 ns, which leaves +2.101 ns instead of +1.790 ns.
+
+The classes with top registers or wires on their paths moved by up to 0.5 ns. The worst func setup
+of ``other`` fell to +1.143 ns (``u_cal_table.cal_data[11]`` to ``u_tile3/cal_data_in[11]``) and
+that of ``port`` to +1.334 ns (``rdo_ready`` to ``u_readout.bank_ready[0]``), while
+``feeder_to_tile`` gained 0.393 ns.
+
+Worst slack of each class
+=========================
+
 The worst slack of each class in the functional mode:
 
 .. list-table::
@@ -125,48 +199,81 @@ The worst slack of each class in the functional mode:
 
    * - class
      - flat-2 setup, slow (ns)
+     - flat-3 setup, slow (ns)
      - flat-2 hold, slow (ns)
+     - flat-3 hold, slow (ns)
      - flat-2 hold, fast (ns)
+     - flat-3 hold, fast (ns)
    * - ``inside_tied_tile``
      - +0.167
+     - +0.167
      - +0.365
+     - +0.365
+     - +0.120
      - +0.120
    * - ``inside_tile``
      - +0.609
+     - +0.609
      - +0.365
+     - +0.365
+     - +0.120
      - +0.120
    * - ``channel``
      - +4.346
+     - +4.370
      - +0.732
+     - +0.794
      - +0.278
+     - +0.297
    * - ``feeder_to_tile``
      - +4.251
+     - +4.644
      - +0.504
+     - +0.503
+     - +0.190
      - +0.190
    * - ``tile_to_bank``
      - +4.881
+     - +5.041
      - +0.505
+     - +0.571
      - +0.170
+     - +0.204
    * - ``bank_to_readout``
      - +2.088
+     - +1.982
      - +0.359
+     - +0.454
      - +0.112
+     - +0.151
    * - ``apb_crossing``
      - +5.991
+     - +6.001
+     - none
+     - none
      - none
      - none
    * - ``reset``
      - +2.124
+     - +2.494
      - +1.039
+     - +0.781
      - +0.375
+     - +0.280
    * - ``port``
      - +1.445
+     - +1.334
      - +0.225
+     - +0.218
      - +0.071
+     - +0.085
    * - ``other``
      - +1.641
+     - +1.143
      - +0.259
+     - +0.263
      - +0.091
+     - +0.105
 
 The crossings between ``apb_pclk`` and ``clk_adc`` have no hold check, because the constraints drop
 it. In the shift mode the resets come straight from their pins, whose hold the constraints also
@@ -175,26 +282,26 @@ drop, and the register-to-register classes on ``clk_adc`` gain the 32.9 ns of th
 Why flat setup is lower than either sign-off
 --------------------------------------------
 
-The worst setup path lies inside tile 3, from the register that takes the east neighbour's
-amplitude into the cluster's row sum. The same path in tiles 1 and 2 has +0.761 ns. Tile 3's
+The worst setup path lies inside tile 3, from the register that takes the east neighbour's amplitude
+into the cluster's row sum. The same path in tiles 1 and 2 has +0.761 ns in flat-2. Tile 3's
 ``ne_*`` inputs, like tile 0's ``nw_*``, are tied to "no event" at the top, and with these constants
-the router's timer reads the cells of the row-sum adder slower. The data path takes 5.997 ns
-instead of 5.404 ns, with the same slews and loads at every pin, and ``report_dcalc`` gives the
-same arc delays for both tiles. Timing the tile alone with its routed parasitics and ``ne_*`` held
-at 0 by case analysis gives exactly +0.167 ns again, and with ``nw_*`` held at 0 it gives
-+0.265 ns, which is tile 0's worst path in flat timing. The loss therefore comes from the tied
-inputs and not from the top's wires or clocks. Why the timer reads the arcs slower was not found.
+the router's timer reads the cells of the row-sum adder slower. The data path takes 5.997 ns instead
+of 5.404 ns, with the same slews and loads at every pin, and ``report_dcalc`` gives the same arc
+delays for both tiles. Timing the tile alone with its routed parasitics and ``ne_*`` held at 0 by
+case analysis gives exactly +0.167 ns again, and with ``nw_*`` held at 0 it gives +0.265 ns, which
+is tile 0's worst path in flat-2 and flat-3. The loss therefore comes from the tied inputs and not
+from the top's wires or clocks. Why the timer reads the arcs slower was not found.
 
 The tile's own sign-off (+0.702 ns) times its exchange inputs as free ports with a 3.4 ns budget,
 so it never sees the tied state. Its worst path is the pole section's shift select
 (``g_pixel[3].u_cal_regs.k1_select[4]`` to ``u_pole.y[20]``). The same path is the worst of
-``inside_tile`` in flat timing, at +0.609 ns, as in tile-r5's own routed report. The 0.093 ns
+``inside_tile`` in flat-2 and flat-3, at +0.609 ns, as in tile-r5's own routed report. The 0.093 ns
 between the two figures comes from the sign-off command's own extraction: the router's timer
 gives +0.701 ns on that path with the sign-off's parasitics.
 
-The top's sign-off (+1.503 ns) sees no path inside a tile, because the tile's Liberty view only
+The sign-off of top-r9 (+1.503 ns) sees no path inside a tile, because the tile's Liberty view only
 holds the arcs at its ports. Its worst path is ``rdo_ready`` to ``u_readout.bank_ready[3]``. In
-flat timing that path has +1.445 ns, because the port budgets count from the clock arrival at the
+flat-2 that path has +1.445 ns, because the port budgets count from the clock arrival at the
 register nearest the mean arrival of all ``clk_adc`` registers. The 12,292 tile registers sit
 deeper in the tree than the top's own, so the reference arrives 0.052 ns later at the slow corner.
 A session of the top with the tile's views and the flow's parasitics gives +1.497 ns on this path.
@@ -202,29 +309,30 @@ A session of the top with the tile's views and the flow's parasitics gives +1.49
 Why flat hold is lower than either sign-off
 -------------------------------------------
 
-The worst hold path in both modes ends at the output ``rdo_data[29]``, whose minimum output delay
-is 0 ns from the same mean-arrival reference. At the fast corner the reference arrives at 1.021 ns
-in flat timing against 0.961 ns with the tile's views, so the path has +0.071 ns in flat timing and
-+0.131 ns at the top alone. The top's sign-off gives +0.090 ns at fast on a path inside a bank.
-The tile's sign-off gives +0.075 ns at fast at its inputs (``rst_adc_n``, then ``cal_word`` and
-``ne_amp``), whose minimum input delay is 0 ns. In flat timing real registers drive those inputs:
-no reset removal check has less than +0.375 ns, the exchange inputs have +0.278 ns (``channel``) and
-the sample inputs +0.190 ns (``feeder_to_tile``). The worst hold inside a tile is +0.120 ns, on a
-scan input.
+In flat-2 the worst hold path in both modes ends at the output ``rdo_data[29]``, whose minimum
+output delay is 0 ns from the same mean-arrival reference. At the fast corner the reference arrives
+at 1.021 ns in flat-2 against 0.961 ns with the tile's views, so the path has +0.071 ns in flat-2
+and +0.131 ns at the top alone. The sign-off of top-r9 gives +0.090 ns at fast on a path inside a
+bank. The tile's sign-off gives +0.075 ns at fast at its inputs (``rst_adc_n``, then ``cal_word``
+and ``ne_amp``), whose minimum input delay is 0 ns. In flat-2 real registers drive those inputs: no
+reset removal check has less than +0.375 ns, the exchange inputs have +0.278 ns (``channel``) and
+the sample inputs +0.190 ns (``feeder_to_tile``). The worst hold inside a tile is +0.120 ns in both
+runs, on a scan input.
 
 The shift mode's worst setup
 ----------------------------
 
 In the shift mode ``scan_mode`` takes ``rst_adc_n`` straight from its pin to every register, within
-the 7.0 ns bound of the constraints that ignores clock latency. The worst path reaches tile 0 at
-2.77 ns and takes 2.2 ns more through the tile's reset buffers to ``RESET_B``, which leaves
-+1.790 ns after the recovery time. The tile's Liberty view folds the tile's clock latency into its
-check at ``rst_adc_n`` (1.482 ns), which is a credit that the bound does not give, so the top
-with the tile's views reads +2.752 ns on the same path and +2.012 ns as its worst. The tile's
+the 7.0 ns bound of the constraints that ignores clock latency. In flat-2 the worst path reaches
+tile 0 at 2.77 ns and takes 2.2 ns more through the tile's reset buffers to ``RESET_B``, which
+leaves +1.790 ns after the recovery time. The tile's Liberty view folds the tile's clock latency
+into its check at ``rst_adc_n`` (1.482 ns), which is a credit that the bound does not give, so
+top-r9 with the tile's views reads +2.752 ns on the same path and +2.012 ns as its worst. The tile's
 own sign-off times ``rst_adc_n`` against its 3.4 ns budget in the 40 ns period (+33.56 ns).
 
 The same bound also ends at the input pins of the antenna diodes beside the tiles, which the timer
-takes as endpoints. These paths (``port``, +4.235 ns in shift) are not real checks.
+takes as endpoints. These paths (``port`` in shift, +4.235 ns in flat-2 and +4.611 ns in flat-3) are
+not real checks.
 
 Routing room beside the tiles
 =============================
@@ -234,7 +342,8 @@ the top (Metal2, Metal4 and TopMetal1, as the technology LEF gives them; Metal3 
 horizontally), the tracks that the global route used and the tracks that it had in each row of
 global-route cells (7.20 um). A cell's capacity less its blocked tracks is available, and the net
 guides that cross the cell's upper edge are used. The rows are grouped into the tile row
-(230.58 to 971.46 um) and the feeder band (the 22.68 um above it). The columns are every cell
+(230.58 to 971.46 um in top-r9, 223.02 to 963.90 um in top-r12) and the feeder band (the 22.68 um
+above it), 103 and 3 rows of cells in top-r12. The columns are every cell
 column that touches the gap, so channel 0 (15.36 um) is counted over 21.60 um and the west strip
 (the 9.60 um strip and the 10.08 um core margin) over 0 to 21.60 um. The tiles block Metal2 and
 Metal4 over the extra width, but TopMetal1 over the tiles is counted. The figures of the worst row
@@ -337,20 +446,130 @@ Vertical room of top-r9 (tracks per row of cells):
      - 17%
      - 17% at 972.0 um
 
-The global route offers about 22 of the 32 Metal2 and Metal4 tracks of channel 0 in each row, and
-only 2 or 3 TopMetal1 tracks between the straps. The rest is blocked. Over most of the tile row the channel uses about a third of that. The use rises to 73%
-on Metal2 and 78% on Metal4 in the top 50 um of the tile row, where tile 1's clock, reset,
-``scan_mode`` and scan pins and the clock tree's trunk climb to the feeder band, together with the frame control's ``record_frame`` bus, which runs down the
-channel to the bank band. The west strip carries the scan ports of all four tiles, ``clk_adc``,
-``rst_adc_n`` and the ``scan_en`` buffers, and reaches 74% and 76% in the rows from 864 to 878 um.
-The feeder band itself is less crowded, because there the whole 21.60 um is open. Channels 1 and 2
-use 10% to 16% of their Metal2 and Metal4 tracks on average, and at most 52% in one row.
+In top-r9 the global route offers about 22 of the 32 Metal2 and Metal4 tracks of channel 0 in each
+row, and only 2 or 3 TopMetal1 tracks between the straps. The rest is blocked. Over most of the tile
+row the channel uses about a third of that. The use rises to 73% on Metal2 and 78% on Metal4 in the
+top 50 um of the tile row, where tile 1's clock, reset, ``scan_mode`` and scan pins and the clock
+tree's trunk climb to the feeder band, together with the frame control's ``record_frame`` bus, which
+runs down the channel to the bank band. The west strip carries the scan ports of all four tiles,
+``clk_adc``, ``rst_adc_n`` and the ``scan_en`` buffers, and reaches 74% and 76% in the rows from 864
+to 878 um. The feeder band itself is less crowded, because there the whole 21.60 um is open.
+Channels 1 and 2 use 10% to 16% of their Metal2 and Metal4 tracks on average, and at most 52% in one
+row.
+
+Vertical room of top-r12 (tracks per row of cells):
+
+.. list-table::
+   :header-rows: 1
+
+   * - gap, band
+     - layer
+     - tracks in the gap
+     - available, mean
+     - used, mean / most
+     - use, mean
+     - worst row
+   * - channel 0, tile row
+     - Metal2
+     - 32
+     - 21.8
+     - 12.7 / 17
+     - 58%
+     - 77% at 907.2 um
+   * - channel 0, tile row
+     - Metal4
+     - 32
+     - 21.8
+     - 14.7 / 20
+     - 67%
+     - 86% at 921.6 um
+   * - channel 0, tile row
+     - TopMetal1
+     - 7
+     - 3.0
+     - 1.7 / 2
+     - 58%
+     - 67% at 223.2 um
+   * - channel 0, feeder band
+     - Metal2
+     - 32
+     - 45.0
+     - 9.0 / 10
+     - 20%
+     - 22% at 964.8 um
+   * - channel 0, feeder band
+     - Metal4
+     - 32
+     - 45.0
+     - 13.0 / 17
+     - 29%
+     - 38% at 964.8 um
+   * - channel 0, feeder band
+     - TopMetal1
+     - 7
+     - 6.0
+     - 2.0 / 2
+     - 33%
+     - 33% at 964.8 um
+   * - west strip, tile row
+     - Metal2
+     - 40
+     - 27.1
+     - 10.1 / 21
+     - 37%
+     - 78% at 878.4 um
+   * - west strip, tile row
+     - Metal4
+     - 40
+     - 26.7
+     - 11.6 / 21
+     - 43%
+     - 84% at 907.2 um
+   * - west strip, tile row
+     - TopMetal1
+     - 8
+     - 2.0
+     - 0.2 / 1
+     - 12%
+     - 50% at 777.6 um
+   * - west strip, feeder band
+     - Metal2
+     - 40
+     - 44.0
+     - 5.3 / 11
+     - 12%
+     - 25% at 964.8 um
+   * - west strip, feeder band
+     - Metal4
+     - 40
+     - 43.3
+     - 9.7 / 14
+     - 22%
+     - 33% at 964.8 um
+   * - west strip, feeder band
+     - TopMetal1
+     - 8
+     - 6.0
+     - 1.0 / 1
+     - 17%
+     - 17% at 964.8 um
+
+In top-r12 the tracks available in channel 0 and the west strip are those of top-r9 within one track
+a row, but channel 0 carries more over the whole tile row. Its mean use rose from 7.6 to 12.7 tracks
+on Metal2 (58% of what is available) and from 9.0 to 14.7 on Metal4 (67%), and on TopMetal1 from 1.0
+to 1.7. The busiest rows are still in the top 60 um of the tile row, at 77% on Metal2 and 86% on
+Metal4. The west strip rose less, to 37% and 43% on average and to 78% and 84% in its worst rows.
+The feeder band stays at 38% or less in both gaps. Channels 1 and 2 use 8% to 21% of their Metal2
+and Metal4 tracks on average in top-r12, and at most 57% in one row (channel 1, Metal4 at 957.6 um).
+``make route-room`` on top-r12 first ran on the placed top, which failed as it must.
 
 What was not checked
 ====================
 
-* Setup at the fast corner is not part of flat timing, and the shift mode's classes were read only
-  for the worst paths given above.
+* Setup at the fast corner is not part of flat timing, and the shift mode's classes are recorded
+  only for the worst paths given above.
+* flat-3 was not repeated in a second build folder, as flat-2 was.
+* The nets that make up channel 0's higher use in top-r12 were not identified.
 * The cause of the slower arcs in the tiles with tied exchange inputs was not found. The
   experiment shows only that it follows the case value of ``nw_*`` and ``ne_*``.
 * The routing room counts each guide as one track. Clock nets with a wider rule take more than one

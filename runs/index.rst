@@ -227,6 +227,18 @@ parasitics. The record named in the last column explains each run's cause and fi
      - 9,772
      - 231,552
      - ``top_routing.rst``
+   * - top-r13
+     - 864c18c
+     - top, placement without buffers (not kept)
+     - global route, overflow
+     - n/a
+     - n/a
+     - n/a
+     - 4 edges
+     - n/a
+     - n/a
+     - n/a
+     - ``top_routing.rst``
    * - flat-2
      - 864c18c
      - top with four tiles
@@ -239,6 +251,42 @@ parasitics. The record named in the last column explains each run's cause and fi
      - n/a
      - n/a
      - ``top_routing.rst``
+   * - flat-3
+     - 864c18c
+     - top with four tiles
+     - flat timing of tile-r5 and top-r12
+     - +0.167
+     - n/a
+     - +0.085
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``flat_timing.rst``
+   * - fill-1
+     - 864c18c
+     - tile and top
+     - fill of tile-r5 and top-r9, flat timing under the grounded-fill bound
+     - -3.394
+     - -478.5
+     - -0.005
+     - n/a
+     - 0 (main and extra rules)
+     - n/a
+     - n/a
+     - ``fill.rst``
+   * - views-1
+     - 864c18c
+     - tile and top
+     - timing views against flat timing, chip-side timing
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``views.rst``
    * - signoff-tile
      - 864c18c
      - tile

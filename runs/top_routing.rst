@@ -280,9 +280,10 @@ whole sign-off are still top-r9's::
 
 top-r12 is therefore not signed off until a whole run passes against recorded figures of its own.
 
-Flat timing with tile-r5 (``make flat-timing``) gives +0.167 ns of setup in func and +2.101 ns in
-shift, hold +0.218 ns at slow and +0.085 ns at fast, and a worst pole loop of +0.671 ns, all as in
-flat-2, since the worst paths lie inside the tiles. ``make measure`` finds the channels at 15.36 um
+Flat timing with tile-r5 (``make flat-timing``, run flat-3) gives +0.167 ns of setup in func and
++2.101 ns in shift, hold +0.218 ns at slow and +0.085 ns at fast, and a worst pole loop of +0.671 ns.
+Setup in func and the loops are flat-2's, since their worst paths lie inside the tiles. Shift setup
+and hold moved with the top's new clock tree and reset buffers (flat-2: +1.790, +0.225 and +0.071 ns). ``make measure`` finds the channels at 15.36 um
 and tile-to-tile skew of 0.083 ns at slow.
 
 The routed area still moves by about 1.4% from one outline to the next. Between top-r11 and
