@@ -194,7 +194,7 @@ DENSITY_DECK := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/den
 define density_run
 	@mkdir -p $(DENSITY)/$(1)
 	@echo "density: $(1), $(2)"
-	@$(KLAYOUT) -b -r $(DENSITY_DECK) -rd input=$(abspath $(2)) -rd topcell=$(1) -rd report=$(abspath $(DENSITY)/$(1)/density.lyrdb) \
+	@$(KLAYOUT) -b -r $(DENSITY_DECK) -rd input=$(abspath $(2)) -rd topcell=$(or $(3),$(1)) -rd report=$(abspath $(DENSITY)/$(1)/density.lyrdb) \
 	    -rd log=$(abspath $(DENSITY)/$(1)/deck.log) -rd threads=$(ANTENNA_THREADS) > $(DENSITY)/$(1)/run.log 2>&1 \
 	    || { tail -20 $(DENSITY)/$(1)/run.log; exit 1; }
 	@sed -n 's/.*: \([A-Za-z0-9]*\) *Density % = *\([0-9.]*%\) *\(.*\)/\1 \2 \3/p' $(DENSITY)/$(1)/run.log > $(DENSITY)/$(1)/density.txt
@@ -203,7 +203,19 @@ define density_run
 endef
 
 .PHONY: density
+# Layers that each level owns: the tile routes to Metal5, the top to TopMetal1, and the chip holds TopMetal2
+DENSITY_OWNED_dpp_tile := Activ GatPoly Metal1 Metal2 Metal3 Metal4 Metal5
+DENSITY_OWNED_dpp_top  := $(DENSITY_OWNED_dpp_tile) TopMetal1
+density_judge = $(PYTHON) scripts/density_judge.py --level $(1) --densities $(DENSITY)/$(1)/density.txt \
+    --markers $(DENSITY)/$(1)/density.lyrdb --owned $(DENSITY_OWNED_$(2))
+
 density: $(TILE_BUILD)/dpp_tile.gds $(TOP_BUILD)/dpp_top.gds
 	@rm -rf $(DENSITY)
+	$(call density_run,unfilled,$(TILE_BUILD)/dpp_tile.unfilled.gds,dpp_tile)
+	@echo "density: the tile without its fill, which must fail"
+	@if $(call density_judge,unfilled,dpp_tile) > $(DENSITY)/unfilled/judge.log; then echo "density: the unfilled tile passed"; exit 1; fi
+	@grep 'FAIL Metal2' $(DENSITY)/unfilled/judge.log
 	$(call density_run,dpp_tile,$(TILE_BUILD)/dpp_tile.gds)
+	@$(call density_judge,dpp_tile,dpp_tile)
 	$(call density_run,dpp_top,$(TOP_BUILD)/dpp_top.gds)
+	@$(call density_judge,dpp_top,dpp_top)
