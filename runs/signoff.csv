@@ -12,16 +12,16 @@ dpp_tile,synth_cells,12545
 dpp_tile,timed_endpoints,18090
 dpp_tile,wire_length_um,677736
 dpp_top,bench_events_per_pixel_kcycle,125
-dpp_top,cell_area_um2,236511
-dpp_top,core_area_um2,3.45427e+06
-dpp_top,die_area_um2,3.54637e+06
+dpp_top,cell_area_um2,231552
+dpp_top,core_area_um2,3.41996e+06
+dpp_top,die_area_um2,3.51183e+06
 dpp_top,excepted_endpoints,2250
 dpp_top,exceptions,7
-dpp_top,hold_slack_ns,0.089775
+dpp_top,hold_slack_ns,0.078585
 dpp_top,max_delays_ns,7
 dpp_top,period_ns,7.142
-dpp_top,power_mw,89.5826
-dpp_top,setup_slack_ns,1.50348
+dpp_top,power_mw,90.124
+dpp_top,setup_slack_ns,1.15038
 dpp_top,synth_cells,5558
 dpp_top,timed_endpoints,14255
-dpp_top,wire_length_um,902688
+dpp_top,wire_length_um,910058
