@@ -13,70 +13,83 @@ the readout and the APB slave.
 ![The routed top level](runs/pictures/dpp_top.png)
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
-[doc/interface.rst](doc/interface.rst), and [doc/design_review.rst](doc/design_review.rst) keeps the
+[doc/interface.rst](doc/interface.rst), [doc/design_review.rst](doc/design_review.rst) keeps the
 review table, and [doc/integration.rst](doc/integration.rst) tells the chip team how to place and
 connect the block. [runs/index.rst](runs/index.rst) lists the runs that decided something.
 
-## Status
-
-Both levels pass sign-off: `make signoff` at commit 3363750, from an empty build folder, built both
-levels to GDS (byte for byte the layouts of commit 5718a57), and `signoff run` gave SIGNOFF PASS for
-`dpp_tile` and then for `dpp_top` (with the tile's pass as its hardened block). The project's own
-checks passed on the same layouts: floorplan and scan targets of the routed layouts, scan shift
-through all 20 chains, reset from X at the top, flat timing with the loop-slack report, the
-utilization, channel and skew measurements, and a stricter antenna check of both GDS files (`make
-antenna-strict`). A last `make signoff` in a fresh clone of commit 056a2c7, with the antenna check
-in it, passed the same way in 20 minutes. The verdict lines are in
-`runs/signoff/`, and `runs/signoff.csv` holds the recorded figures.
-
-The RTL is frozen at commit 864c18c. A later RTL change needs a reason from a report, a review
-finding or a failing test, given in its commit and in `runs/`.
-
-Open points:
-
-* The top's routed utilization is 50.6% against the specification's 52% (run top-r9). One row of
-  the core moves it by 1.3 points, and one row fewer (run top-r10) gave 53.3%, because timing repair
-  kept more buffers there; `doc/plan.rst` gives the derivation.
-* The block carries no active or metal fill, and the sign-off DRC notes that density was not
-  checked. The kit's density deck (`make density`) finds every metal layer below its global minimum
-  at both levels (Metal2 7.0% in the tile, 10.1% at the top, against 35%); the densities are in
-  `doc/integration.rst`, and the fill is left to the chip, whose rules these are.
-* Mutant survivors are argued unreachable rather than caught (review findings R26, R29 and R30);
-  the mutant check passes at both levels (tile 30 of 30 and 19 of 20 in control, top 28 of 30 and
-  19 of 20).
-* The top's vertical routing has little room in channel 0 and the strip west of tile 0.
-* Skew between the top's registers and the tiles' port registers is about 0.2 ns at the slow corner.
-  The specification bounds only tile-to-tile skew (0.15 ns, measured 0.105 ns); flat timing meets
-  setup and hold across the levels.
-
 ## Targets and results
 
-Figures come from the whole sign-off runs (`runs/signoff/`) unless the last column names a run of
-the run table (`runs/index.rst`) or a project check.
+Figures come from the whole sign-off runs signoff-tile-2 and signoff-top-2 on the final layouts
+(tile-r5 and top-r12, with fill) unless the last column names another run of the run table
+(`runs/index.rst`) or a project check.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| compute clock `clk_adc` | 140 MHz (7.142 ns), setup at slow 1.08 V 125 C with 5% OCV and 210 ps | tile +0.702 ns, top +1.503 ns, flat +0.167 ns | sign-off; flat-2 |
-| pole loop | one cycle, no timing exception | worst +0.671 ns (pixel 1 of each tile), all 16 pixels reported | flat-2 (`make flat-timing`) |
+| compute clock `clk_adc` | 140 MHz (7.142 ns), setup at slow 1.08 V 125 C with 5% OCV and 210 ps | tile +0.702 ns, top +1.150 ns, flat +0.167 ns | sign-off; flat-3 |
+| pole loop | one cycle, no timing exception | worst +0.671 ns (pixel 1 of each tile), all 16 pixels reported | flat-3 (`make flat-timing`) |
 | peak event to adjacent summers | at most 4 cycles, registered at both tile edges | 2 cycles | specification, tile bench |
 | APB clock `apb_pclk` | 50 MHz, asynchronous, crossings bounded at 7.0 ns | met, 7 exceptions each with a reason | sign-off |
-| scan shift | 25 MHz on both clocks | tile +33.56 ns, top +2.00 ns setup; 20 chains shift through | sign-off; `make scan-sim-top` |
-| hold | slow and fast, 50 ps uncertainty | tile +0.075 ns, top +0.090 ns (fast) | sign-off |
-| port budgets | ADC 2.5 ns, readout 3.6 ns, APB 9 ns, scan 25% | in the constraints, sdc check passed | sign-off |
+| scan shift | 25 MHz on both clocks | tile +33.56 ns, top +2.67 ns setup; 20 chains shift through | sign-off; `make scan-sim-top` |
+| hold | slow and fast, 50 ps uncertainty | tile +0.075 ns, top +0.079 ns (fast), flat +0.085 ns | sign-off; flat-3 |
+| port budgets | ADC 2.5 ns, readout 3.6 ns, APB 9 ns, scan 25% | in the constraints, sdc check passed; the top's Liberty views agree with flat timing within 20 ps, and a chip-side netlist meets every budget from them | sign-off; views-2 (`make check-views chip-side`) |
 | modes | `func` and `shift` | both timed at every corner | sign-off |
 | full scan, clock gating | throughout | 14,801 scan flops in 20 chains of at most 808; every enabled register group gated | `make scan-sim-top` |
-| outline | L-shaped, notch for the front-end in the north-east | 3,046.08 x 1,164.24 um die with a 2,260.80 um wide notch | top-r9 |
-| top utilization | 52% | 50.6% (routed), open | `make measure`; top-r9, top-r10 |
-| tile utilization | 58%, rectangular | 57.7%, 740.16 x 740.88 um | `make measure` |
+| outline | L-shaped, notch for the front-end in the north-east; bounding box at most 548,400 um2 (tile) and 3,546,400 um2 (top) | tile 740.16 x 740.88 um (548,370 um2); top 3,046.08 x 1,152.90 um (3,511,826 um2) with a 2,260.80 x 154.98 um notch | sign-off goals; top-r12 |
+| top utilization | 52% (51 to 53%) | 52.4% (routed) | `make measure`; top-r12 |
+| tile utilization | 58% (57 to 59%), rectangular | 57.7% | `make measure`; tile-r5 |
 | channels between tiles | at most 25 um | 15.36 um | `make measure` |
 | pin edges | ADC north, readout south, APB, clocks and scan west | met | `make check-layout-top` |
 | layers | top to TopMetal1, tiles to Metal5 | met | sign-off routing, `make check-layout-tile` |
-| static IR drop | 3% per rail, 1.5% at each level | tile 0.053%, top 0.092% | sign-off |
+| static IR drop | 3% per rail, 1.5% at each level | tile 0.053%, top 0.117% | sign-off |
 | bit-exact results | pulses, events and counters | both benches pass against the reference model | sign-off bench, gatesim |
 | throughput | 125 counted events per pixel per 1,000 cycles | 125.00 | top bench, `test=workload` |
-| size | about 75,000 placed cells | 70,384 (4 x 14,895 + 10,804) at 4 pixels per row | sign-off placement |
-| DRC, LVS | no violation | 0 at both levels | sign-off |
+| size | about 75,000 placed cells | 69,352 (4 x 14,895 + 9,772) at 4 pixels per row | sign-off placement |
+| DRC, LVS | no violation | main and extra rules: 0 at both levels; LVS of the tile and of the top's own nets clean; see the open points | sign-off |
+| density | the kit's density rules | every layer that a level owns within its bounds, no local window failing; TopMetal1 and TopMetal2 of the tile and TopMetal2 of the top, which the level above owns, below their minimums | sign-off drc; `make density`, fill-2 |
 | antennas across the tile edge | no violation | 0 markers in both GDS files with a diffusion counted only where its metal joins the gate | `make antenna-strict` |
+
+## Release 1.0
+
+Version 1.0 is commit 7bf0780: RTL frozen at 864c18c, layouts tile-r5 and top-r12 with fill, and
+the hand-off views that `make handoff` writes from them. It is **not signed off**. The release run
+(`make signoff SIGNOFF_FLAGS=--release` in a clean checkout of 7bf0780, runs signoff-tile-3 and
+signoff-top-3) is recorded in [runs/signoff.rst](runs/signoff.rst), and its verdict lines in
+`runs/signoff/`. What stays open is listed in `signoff/pending`:
+
+* The kit's density deck holds each level to the global minimums of every layer, and the sign-off
+  command judges them on a block as on a chip. The tile fails the TopMetal1 and TopMetal2 minimums
+  and the top the TopMetal2 minimum, although the specification gives TopMetal1 over the tiles to
+  the top and TopMetal2 to the chip. These rows start with `tool:`, and `make density` stands in:
+  it holds every layer that a level owns to its bounds and local windows, and passes at both levels.
+* Because the tile's whole run is open on those rows, the command doesn't accept the tile's GDS as
+  clean inside the top's LVS (`inside/dpp_tile`). The tile's own LVS passed on the same GDS.
+* The fill's effect on timing is not extracted: the flow's extraction doesn't read fill, and an
+  upper bound with the fill taken as grounded (`make flat-timing-filled`) fails flat timing by
+  4.744 ns (run fill-2). The check stays in `make signoff` as a listed miss.
+* Mutant survivors are argued unreachable rather than caught (review findings R26, R29 and R30);
+  the mutant check passes at both levels.
+
+Everything else passed in those runs: every other group of the sign-off command at both levels,
+and the project's own checks on the same layouts (floorplan and scan targets, scan shift through
+all 20 chains, reset from X, flat timing with the loop-slack report and the path classes, the
+timing views against flat timing and the chip-side run, the fill check, the density judgement, the
+measurements and the stricter antenna check).
+
+## Status and open points
+
+The RTL is frozen at commit 864c18c. A later RTL change needs a reason from a report, a review
+finding or a failing test, given in its commit and in `runs/`. Besides the release's open rows
+above:
+
+* The top's routed area still moves by about 1.4% from one outline to the next (clock tree and
+  hold buffers follow the placement), and 259 tie nets are split into a tie cell a pin
+  (`runs/top_routing.rst`).
+* Skew between the top's registers and the tiles' port registers is about 0.2 ns at the slow
+  corner. The specification bounds only tile-to-tile skew (0.15 ns, measured 0.083 ns); flat
+  timing meets setup and hold across the levels.
+* Channel 0 and the strip west of tile 0 carry most of the top's vertical wiring: in top-r12's
+  global route, channel 0 uses 58% of its Metal2 and 67% of its Metal4 tracks on average over the
+  tile row, up to 86% in one row (`make route-room`, `runs/flat_timing.rst`).
 
 ## Using the repository
 
@@ -90,9 +103,13 @@ router, the simulator and equivalence checking.
 | command | what it does |
 |---|---|
 | `make test` | the CI checks: model unit tests, specification lock, benches, coverage and mutants at both levels, the tile through detailed placement, equivalence of that netlist with the RTL, early sign-off of both levels, and the floorplan and scan check |
-| `make signoff` | rebuilds both levels from a clean checkout to GDS and runs the sign-off command and the project's own checks |
+| `make signoff` | rebuilds both levels from a clean checkout to GDS with fill and runs the sign-off command and the project's own checks; `SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv` |
 | `make antenna-strict` | the stricter antenna check of both GDS files (part of `make signoff`), after a small bad layout that it must fail |
-| `make density` | the kit's density deck on both GDS files, a report for the chip's fill |
+| `make density` | the kit's density deck on both GDS files, judged on the layers that each level owns, after the unfilled tile that must fail |
+| `make fill-check` | holds the fill of both GDS files to its rules, after a spoiled copy that must fail |
+| `make flat-timing`, `make flat-timing-filled` | flat timing of the whole block with the path classes and the loop-slack report, with extracted parasitics or under the fill's grounded bound |
+| `make check-views`, `make chip-side` | the timing views of both levels against flat timing, and a chip-side netlist timed from the top's LEF and Liberty |
+| `make route-room` | tracks used and available on the top's vertical layers beside the tiles, from the global route |
 | `make cases` | regenerates the bench cases in `tests/cases/` from the reference model |
 | `make bench-tile`, `make bench-top` | every run of a bench |
 | `make place-tile`, `make place-top` | a level through detailed placement |
@@ -109,12 +126,12 @@ use and runs `make test`.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/`, `tests/cases/` | testbenches and the cases that the reference model writes |
+| `tb/`, `tests/` | testbenches, the cases that the reference model writes, and the chip-side timing case |
 | `model/` | the Python reference model and its unit tests |
 | `formal/` | Murphi models of the APB handshake and the counter bank pipeline |
 | `constraints/` | SDC by level and mode |
 | `flow/` | stage scripts and settings by level, and the make rules |
-| `scripts/` | the project's own checks: floorplan and scan, scan shift, reset from X, flat timing, measurements |
+| `scripts/` | fill, and the project's own checks: floorplan and scan, scan shift, reset from X, flat timing, timing views, density, measurements |
 | `signoff/` | sign-off configurations and the specification's locked limits |
 | `tools/` | everything that names the tools |
 | `doc/`, `runs/` | documents and run records |
