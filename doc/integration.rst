@@ -74,33 +74,32 @@ block's own clock pin. Read it as follows:
 * The views hold the functional mode. The scan ports' arcs are the same paths at the 25 MHz shift
   clock. ``scan_en`` and ``scan_mode`` carry no arcs, because both are constant in each mode.
 * The clock tree arcs are not the latency of the registers behind the ports (1.16 ns for
-  ``clk_adc`` at the slow corner, against 2.16 ns in the table below), and they were not compared
+  ``clk_adc`` at the slow corner in run views-1, against 2.16 ns), and they were not compared
   with flat timing.
 
 ``make check-views`` compares every arc of both levels' views at each corner with flat timing of
 the routed netlists and parasitics, port by port, at input slews of 0 and 0.15 ns and at the
 specification's loads. It fails when a figure differs by more than 20 ps, or when an arc or a
 path is missing on either side. It first checks a copy of the top's slow view with one output
-0.5 ns late, which must fail. On the signed-off layouts (run views-1), the tile's views and the
-top's functional ports agree within 3 ps. The top's scan ports, whose paths run into the tiles,
-agree within 16 ps.
+0.5 ns late, which must fail. On the final layouts (run views-2), the tile's views and the top's
+functional ports agree within 3 ps. The top's scan ports, whose paths run into the tiles, agree
+within 14 ps.
 
 The port budgets count from the registers behind the ports. Clock the chip's registers that face
-the block this much later than the block's clock pin (run views-1):
+the block this much later than the block's clock pin (run views-2):
 
 =========  =============  ==============
 corner     ``clk_adc``    ``apb_pclk``
 =========  =============  ==============
-slow       2.156 ns       0.417 ns
-typical    1.346 ns       0.265 ns
-fast       0.893 ns       0.179 ns
+slow       2.139 ns       0.426 ns
+typical    1.329 ns       0.270 ns
+fast       0.871 ns       0.182 ns
 =========  =============  ==============
 
 ``make chip-side`` times ``dpp_top`` from its LEF and Liberty alone, inside a netlist that brings
 every port out, with the specification's budgets counted from chip registers clocked at these
-latencies, in both modes at the slow and fast corners. In run views-1 every port group met its
-budget, with at least +1.768 ns of setup (``rdo_ready``) and +0.089 ns of hold (APB inputs, fast
-corner). These registers have no clock variation of their own in that run, so add your tree's
+latencies, in both modes at the slow and fast corners. In run views-2 every port group met its
+budget, with at least +1.678 ns of setup and +0.085 ns of hold (both on ``rdo_ready``). These registers have no clock variation of their own in that run, so add your tree's
 variation to the latencies.
 
 
@@ -218,7 +217,7 @@ both, scan shift   25 MHz     both clock pins carry the scan clock
 
 The block has its own clock trees, and every port meets a register inside the block. The port
 budgets below count from the arrival of the clock at those registers, which the table in Timing
-views gives for each clock and corner (2.156 ns behind ``clk_adc`` and 0.417 ns behind
+views gives for each clock and corner (2.139 ns behind ``clk_adc`` and 0.426 ns behind
 ``apb_pclk`` at the slow corner). Clock the chip's registers that face the block that much later
 than the block's clock pin, or take the difference from the budgets.
 

@@ -273,6 +273,54 @@ chip's own registers see their own tree's variation, which the chip adds to this
 timing and the top with the tile's views pick different reference registers, because the flat run
 counts the tiles' registers into the mean, and that moves their figures by up to 0.05 ns.
 
+Run views-2 on the final layouts
+================================
+
+``make check-views chip-side`` ran again on the final layouts (tile-r5 and top-r12, views written by
+``make handoff`` from them) and passed. The top's functional ports agree within 1.5 ps at every
+corner and its scan ports within 13.9 ps (slow), 11.3 ps (typical) and 8.4 ps (fast). The tile's
+views agree within 2.3 ps. The port registers now lie 2.139 ns behind ``clk_adc`` and 0.426 ns behind
+``apb_pclk`` at slow (1.329 and 0.270 ns typical, 0.871 and 0.182 ns fast).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group (views-2)
+     - chip side setup / hold (ns)
+     - top with tile views setup / hold (ns)
+     - flat setup / hold (ns)
+   * - ``adc_*``
+     - +3.124 / +0.107
+     - +2.820 / +0.121
+     - +2.779 / +0.132
+   * - ``rdo_ready``
+     - +1.678 / +0.085
+     - +1.375 / +0.099
+     - +1.333 / +0.110
+   * - ``rdo_*`` outputs
+     - +2.401 / +0.179
+     - +2.600 / +0.096
+     - +2.573 / +0.113
+   * - APB inputs
+     - +9.461 / +0.090
+     - +9.378 / +0.100
+     - +9.378 / +0.100
+   * - APB outputs
+     - +10.069 / +0.146
+     - +10.106 / +0.131
+     - +10.106 / +0.131
+   * - ``scan_in*``
+     - +26.712 / +0.114
+     - +26.416 / +0.128
+     - +26.367 / +0.131
+   * - ``scan_out*``
+     - +26.292 / +0.193
+     - +26.461 / +0.162
+     - +26.473 / +0.162
+
+The views of views-2 come from the routed layouts without the fill's capacitance, as the sign-off
+did (see the fill record).
+
 Not checked
 ===========
 
