@@ -293,10 +293,11 @@ datatype (22) and is left floating:
 
 The top cell of each level also carries its outline on the prBoundary layer (189/0), the L-shaped
 body at the top. The kit's density deck takes its area from that layer, so it judges the block
-over its own 3,187,443.6 um2 and not over the bounding rectangle.
+over its own 3,161,446.8 um2 and not over the bounding rectangle.
 
-The kit's density deck gives these global densities on the filled GDS files of run fill-1 (``make
-density``). The minimums are 35% for Activ and Metal1 to Metal5, 15% for GatPoly and 25% for
+The kit's density deck gives these global densities on the filled GDS files of the final layouts
+(run fill-2, ``make density``), beside those of the unfilled tile-r5 and top-r9. The minimums
+are 35% for Activ and Metal1 to Metal5, 15% for GatPoly and 25% for
 TopMetal1 and TopMetal2. The maximums are 55% for Activ, 60% for Metal1 to Metal5 and 70% for
 TopMetal1 and TopMetal2.
 
@@ -304,14 +305,14 @@ TopMetal1 and TopMetal2.
 layer      dpp_tile,       dpp_tile,      dpp_top,        dpp_top,
            without fill    with fill      without fill    with fill
 =========  ==============  =============  ==============  =============
-Activ      35.5%           36.1%          31.2%           36.9%
-GatPoly    23.2%           23.3%          19.4%           21.8%
+Activ      35.5%           36.1%          31.2%           37.2%
+GatPoly    23.2%           23.3%          19.4%           21.6%
 Metal1     28.3%           41.9%          25.6%           42.4%
-Metal2     7.0%            39.5%          10.1%           40.9%
-Metal3     9.1%            37.8%          13.1%           39.3%
+Metal2     7.0%            39.5%          10.1%           40.8%
+Metal3     9.1%            37.8%          13.1%           39.0%
 Metal4     13.0%           52.5%          14.2%           52.9%
-Metal5     15.0%           54.2%          14.1%           48.6%
-TopMetal1  0.0%            0.0%           6.3%            45.9%
+Metal5     15.0%           54.2%          14.1%           48.5%
+TopMetal1  0.0%            0.0%           6.3%            46.4%
 TopMetal2  0.0%            0.0%           0.0%            0.0%
 =========  ==============  =============  ==============  =============
 
@@ -324,9 +325,9 @@ The block has no TopMetal2, so your TopMetal2 fill over it needs the kit's spaci
 TopMetal2. That fill adds capacitance to the block's TopMetal1 wires, which the block's timing does
 not include.
 
-The block's timing was signed off with parasitics extracted without the fill. The fill adds
+The block's timing was checked with parasitics extracted without the fill. The fill adds
 capacitance to the block's wires, and an upper bound on it, with the fill taken as grounded,
-breaks flat timing (run fill-1: setup -3.394 ns and pole loop -0.691 ns at the slow corner). The
+breaks flat timing (run fill-2: setup -4.744 ns and pole loop -0.691 ns at the slow corner). The
 fill's real effect on timing has not been extracted.
 
 

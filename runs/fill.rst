@@ -144,6 +144,39 @@ otherwise alone, so it is far above the fill's real effect. It shows that the fi
 proven harmless this way. It is not a measurement of the fill's effect.
 
 
+Run fill-2 on the final layouts
+===============================
+
+The same stage filled the final layouts (tile-r5 and top-r12) in ``make layouts``. The tile's fill
+is unchanged. The top's prBoundary now covers 3,161,446.8 um2. ``make density`` judged the layers
+that each level owns and passed at both levels, after the unfilled tile failed as it must
+(``density: unfilled: FAIL Metal2 7.02% outside its bounds``):
+
+=========  ======================  ======================
+layer      dpp_tile (fill-2)       dpp_top (fill-2)
+=========  ======================  ======================
+Activ      36.1%                   37.2%
+GatPoly    23.3%                   21.6%
+Metal1     41.9%                   42.4%
+Metal2     39.5%                   40.8%
+Metal3     37.8%                   39.0%
+Metal4     52.5%                   52.9%
+Metal5     54.2%                   48.5%
+TopMetal1  0.0% (the top's)        46.4%
+TopMetal2  0.0% (the chip's)       0.0% (the chip's)
+=========  ======================  ======================
+
+The whole sign-off runs on these layouts (signoff-tile-2 and signoff-top-2) gave ``OPEN drc`` at
+both levels on the TopMetal1 and TopMetal2 minimums alone, which ``signoff/pending`` lists with a
+``tool:`` reason, and ``ERROR lvs`` at the top on ``inside/dpp_tile``::
+
+    error inside/dpp_tile: nothing shows that this macro is clean: give its SPICE as netlist, or give its gds and sign that off first
+
+``make fill-check`` passed. ``make flat-timing-filled`` failed with -4.744 ns of setup in func and
+-0.691 ns on the worst pole loop, hold +0.033 ns at slow and +0.052 ns at fast, and +0.088 ns of
+setup in shift. The worst func path is the recovery check of the reset synchronizer's release at a
+register of tile 3, whose long reset net takes the most from the bound.
+
 What failed or was not checked
 ==============================
 
@@ -158,4 +191,5 @@ What failed or was not checked
   which the chip adds, is not in the allowance.
 * Wires wider than the minimum, and the clock nets' non-default rules, have larger area terms than
   the factor's minimum-width tables.
-* A whole ``make signoff`` was not run with the fill.
+* The tile's SPICE netlist was not given to the top's LVS, which would let it compare inside the
+  tile without a clean tile run.
