@@ -7,8 +7,8 @@ chip, once for each 4 x 4 pixel group. Each copy contains four copies of the har
 ``dpp_tile``, four counter SRAMs and the calibration SRAM. The block is L-shaped. Its north-east
 notch is left free for the front-end's bias and reference block, which abuts it. The ports and
 registers are given in the Zizania-DPP interface description, and the function and budgets in the
-Zizania-DPP specification. The figures here come from the routed runs tile-r5 and top-r9 and the
-whole sign-off runs signoff-tile and signoff-top of the run table.
+Zizania-DPP specification. The figures here come from the routed runs tile-r5 and top-r12 and the
+release sign-off runs signoff-tile-3 and signoff-top-3 of the run table.
 
 
 Views
@@ -131,10 +131,10 @@ below and places the block in a test chip. It also checks a copy of the LEF whos
 rectangle runs over the notch, and requires that copy to fail.
 
 =================================================  ===========================================
-check                                              result on top-r9
+check                                              result on top-r12
 =================================================  ===========================================
-overlap shapes leave a notch in the north-east     (785.28, 1,005.48) to (3,046.08, 1,164.24)
-overlap shapes tile the L-shaped outline           3,187,443.6 um2
+overlap shapes leave a notch in the north-east     (785.28, 997.92) to (3,046.08, 1,152.90)
+overlap shapes tile the L-shaped outline           3,161,446.8 um2
 obstructions equal the body, Metal1 to TopMetal1   6 of 6 layers
 no obstruction or pin shape on TopMetal2           none
 signal pins on their edge                          355 of 355

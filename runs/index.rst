@@ -311,6 +311,54 @@ parasitics. The record named in the last column explains each run's cause and fi
      - 10,804
      - 236,511
      - ``signoff.rst``
+   * - signoff-tile-2
+     - 864c18c
+     - tile, with fill
+     - whole sign-off, SIGNOFF OPEN (density rows)
+     - +0.702
+     - 0
+     - +0.075
+     - 0
+     - 0 (main and extra rules)
+     - 14,895
+     - 309,087
+     - ``signoff.rst``
+   * - signoff-top-2
+     - 864c18c
+     - top-r12, with fill
+     - whole sign-off, SIGNOFF FAIL (lvs inside the tile; density rows)
+     - +1.150
+     - 0
+     - +0.079
+     - 0
+     - 0 (main and extra rules)
+     - 9,772
+     - 231,552
+     - ``signoff.rst``
+   * - signoff-tile-3
+     - 864c18c
+     - tile, release 7bf0780
+     - release sign-off, SIGNOFF FAIL (density rows)
+     - +0.702
+     - 0
+     - +0.075
+     - 0
+     - 0 (main rules)
+     - 14,895
+     - 309,087
+     - ``signoff.rst``
+   * - signoff-top-3
+     - 864c18c
+     - top, release 7bf0780
+     - release sign-off, SIGNOFF FAIL (density rows, lvs inside the tile, levels)
+     - +1.150
+     - 0
+     - +0.079
+     - 0
+     - 0 (main rules)
+     - 9,772
+     - 231,552
+     - ``signoff.rst``
 
 In the top's rows, cells and area are the top's own standard cells, without the tiles and SRAMs.
 The shift mode met timing in every placed run from top-pD on (top-pG +1.260 ns, tile-p2 +33.5 ns).

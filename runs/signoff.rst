@@ -2,6 +2,93 @@
 Whole sign-off runs
 ===================
 
+Release 1.0
+===========
+
+``make signoff SIGNOFF_FLAGS=--release`` ran in a clean checkout of commit 7bf0780, with an empty
+build folder, on the final layouts (tile-r5 and top-r12 with fill, the RTL frozen at 864c18c). It
+built both levels (the DEF and GDS byte for byte those of the runs signoff-tile-2 and
+signoff-top-2 in the project folder), ran the sign-off command with its release bars on the tile
+(signoff-tile-3) and the top (signoff-top-3), and then the project's own checks. The target took
+42 min 39 s and failed:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dpp_tile (not signed off): 28 passed; failed: drc; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF FAIL dpp_top (not signed off): 28 passed; failed: drc, lvs, levels; not applicable: frozen, rebuilt, faults
+   signoff: failed: dpp_tile dpp_top flat-timing-filled
+
+A release allows no open row, so each row of ``signoff/pending`` counts as a failure there. The
+tile's drc failed only on ``rule/TM1.c`` and ``rule/TM2.c`` and the top's only on ``rule/TM2.c``,
+the global density minimums of layers that the level above owns. The top's levels check failed
+because the tile's run failed, and its lvs gave an error on ``inside/dpp_tile`` for the same
+reason. Every other group passed at both levels, ``record`` included. Of the project's own checks
+only ``flat-timing-filled`` failed (-4.744 ns, the grounded-fill bound); ``density``, the stand-in
+for the density rows, passed. The verdict lines are in ``signoff/dpp_tile.txt`` and
+``signoff/dpp_top.txt``.
+
+The runs signoff-tile-2 and signoff-top-2 in the project folder, without the release bars, renewed
+``signoff.csv`` and gave ``SIGNOFF OPEN dpp_tile`` (drc open on the two density rows) and
+``SIGNOFF FAIL dpp_top`` (lvs error on ``inside/dpp_tile``, drc and levels open):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup (ns)
+     - hold, fast (ns)
+     - power (mW)
+     - IR drop
+     - DRC, main and extra rules
+   * - tile
+     - +0.702
+     - +0.075
+     - 18.3
+     - 0.053%
+     - 0
+   * - top
+     - +1.150
+     - +0.079
+     - 90.1
+     - 0.117%
+     - 0
+
+``make handoff`` then ran in the same checkout and wrote ``build/handoff/SHA256SUMS``::
+
+    edc434c232e37845fc46281aa2429f14613204778b50f165198583ebc1608d99  dpp_tile/dpp_tile.gds
+    3a59889a3d1ac6264156b6a80039d09ac4cca60cf917e6198983e40cdf407598  dpp_tile/dpp_tile.lef
+    9544f45c3ac34d991fe26646565dcbe7e4c971e604d337ed5c76896902879b49  dpp_tile/dpp_tile.v
+    e96e94a18a2116c7c4e4476aca65d0acaf4f7a3ebd41011e1ded433be90e25bf  dpp_tile/dpp_tile.slow.spef
+    5887b0be74cb9c8a03e12a14ab2cf064ab88c7f1c42de704143c68a3be72ff45  dpp_tile/dpp_tile.typ.spef
+    25d38ed5aeae02cd6f4720a3e9cc586fd661c27db21e5b0583983029f45a77c4  dpp_tile/dpp_tile.fast.spef
+    b3de86a4028f1fec137d67d54456d3dca4d8ab4f093198aedac619111a69d3d7  dpp_tile/dpp_tile.func.sdc
+    3894939c0ff6e4d769d7cb450d8fa76e10f58510739a8bad7362548e3ca8a26b  dpp_tile/dpp_tile.shift.sdc
+    48ee240324fe39f181ed1a5e4f3fb1e5a783c76abe3991c910d4b6b5eabd440c  dpp_top/dpp_top.gds
+    e8e12ac1909d98d6333501cc550c9ca02c55614fc939896e1e0d1aa4376b187c  dpp_top/dpp_top.lef
+    a4ab8ff5856c80d76e27c09a623bd015e6973fae2b8e753fd9f3bde6c707c5c6  dpp_top/dpp_top.v
+    5c46f589194fd1e73b7c697a464157085534989892bf6a1664dba2de7adf1a6e  dpp_top/dpp_top.slow.spef
+    9100dbf03d32c43ab726fdcfe3e2e79d43aa90999f8bb1b2660085fc22f245b3  dpp_top/dpp_top.typ.spef
+    c85631ee1572d69040a8671fc1f86d8bf37dcf55e3f2cda7c76270c7312629d1  dpp_top/dpp_top.fast.spef
+    ef0caab8b9b6d956f017ca2750b2b52d24ae637f4dd86669c5ecde65657ac972  dpp_top/dpp_top.func.sdc
+    b632a1e6016bb23b8b2ce7d1806169aa173988619ab639945b5c2712a7b86d71  dpp_top/dpp_top.shift.sdc
+    ff4cc90b68ccdc01e461838c81b8007da1d16a633ede8642f6f0b49670b2c817  dpp_tile/dpp_tile.slow.lib
+    2fc4dc676caa55f1486d38958d01d66f1184675b2cf512c2ce617a9215fe9e78  dpp_tile/dpp_tile.typ.lib
+    9a23413570e4bb2da0eb1972ab7f90f4bf3451b95a1120f94ced6939b8f20611  dpp_tile/dpp_tile.fast.lib
+    074dd116cc0c64bf0f02e187fe74e854bdb7dd4293f8aaf99015d7b81baca73f  dpp_top/dpp_top.slow.lib
+    e07e75e61be23798daf21d4f7edc4e36e5db0ef95841db999b6f17b8a55f686f  dpp_top/dpp_top.typ.lib
+    13d7081a3232934c4dc8eb7051f7b5f651ccf5816ab3e3106aa488f4c3e3b791  dpp_top/dpp_top.fast.lib
+
+Its abstract check passed on top-r12 (notch (785.28, 997.92) to (3,046.08, 1,152.90) um, L-shaped
+outline 3,161,446.8 um2, 45 supply shapes for each net on TopMetal1) and failed, as it must, on the
+copy with the notch closed.
+
+Earlier runs
+============
+
+The runs below signed off the unfilled layouts of tile-r5 and top-r9 before the fill, the outline
+goals and the release bars were added.
+
+
 The sign-off command ran whole on the tile (tile-r5) and then on the top (top-r9), both built from
 the committed scripts at commit 5718a57 with the RTL frozen at 864c18c. Both gave SIGNOFF PASS.
 The top's run found the tile's pass under the build folder, which its levels check needs, and
