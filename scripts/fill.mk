@@ -1,4 +1,4 @@
-# Fill checks and timing with the fill's allowance
+# Fill checks and timing with fill
 
 .PHONY: fill-check flat-timing-filled
 
@@ -19,41 +19,39 @@ fill-check: $(TILE_BUILD)/dpp_tile.gds $(TOP_BUILD)/dpp_top.gds
 	$(PYTHON) scripts/fill.py check --gds $(TILE_BUILD)/dpp_tile.gds $(call FILL_CHECK_ARGS,dpp_tile,$(TILE_BUILD))
 	$(PYTHON) scripts/fill.py check --gds $(TOP_BUILD)/dpp_top.gds $(call FILL_CHECK_ARGS,dpp_top,$(TOP_BUILD))
 
-# Wire layers of each level and the fill around them. The top's TopMetal1 fill runs over the tiles.
-ALLOWANCE := $(FILL_CHECKS)/allowance
-ALLOWANCE_WIRES_dpp_tile  := Metal1 Metal2 Metal3 Metal4 Metal5
-ALLOWANCE_FILLED_dpp_tile := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
-ALLOWANCE_WIRES_dpp_top   := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
-ALLOWANCE_FILLED_dpp_top  := Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+# Grounded metal for each level's extraction with fill: its own fill, and the other level's metal that lies
+# over or under it. A copy of each level's database draws it as wires of a grounded net.
+FILLED := $(FILL_CHECKS)/filled
+FILLED_ARGS_dpp_tile := --fill Metal1 Metal2 Metal3 Metal4 Metal5 --above TopMetal1
+FILLED_ARGS_dpp_top  := --fill Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 --below Metal5
 
-# Derive a level's factor and scale its slow and fast parasitics by it: $(1) level, $(2) folder
-define allowance_level
-	$(PYTHON) scripts/spef_allowance.py derive --rules $(RCX_RULES) --level $(1) --wires $(ALLOWANCE_WIRES_$(1)) \
-	    --filled $(ALLOWANCE_FILLED_$(1)) --fill-rules $(FILL_RULES) --metal-space $(FILL_METAL_SPACE) \
-	    --out $(ALLOWANCE)/$(1).factor
-	for corner in slow fast; do \
-	    $(PYTHON) scripts/spef_allowance.py scale --spef $(2)/final.$$corner.spef --factor $(ALLOWANCE)/$(1).factor \
-	        --out $(ALLOWANCE)/$(1).$$corner.spef && \
-	    $(PYTHON) scripts/spef_allowance.py verify --spef $(2)/final.$$corner.spef --scaled $(ALLOWANCE)/$(1).$$corner.spef \
-	        --factor $(ALLOWANCE)/$(1).factor || exit 1; \
-	done
+# Extract one level with its fill grounded and hold the result to the parasitics without fill: $(1) level, $(2) folder
+define filled_level
+	$(PYTHON) scripts/fill_shapes.py --level $(1) --gds $(2)/$(1).gds --top-gds $(TOP_BUILD)/dpp_top.gds \
+	    $(FILLED_ARGS_$(1)) --out $(FILLED)/$(1).boxes
+	@set -o pipefail; IN_DB=$(2)/finish.odb BOXES=$(FILLED)/$(1).boxes OUT=$(FILLED)/$(1) RCX_RULES=$(RCX_RULES) \
+	    $(PNR) $(PNR_FLAGS) scripts/fill_extract.tcl 2>&1 | tee $(FILLED)/$(1).extract.log | \
+	    { grep --line-buffered '^fill extract:' || true; }
+	$(PYTHON) scripts/fill_spef.py --unfilled $(2)/final.spef --filled $(FILLED)/$(1).spef
 endef
 
-# Flat timing with every capacitance of both levels scaled by its level's factor, in both modes. The parasitics
-# are checked against the extracted ones first, and the unscaled tile parasitics must fail that check.
-flat-timing-filled: FLAT_SPEF = $(ALLOWANCE)/$(notdir $(1)).$(2).spef
-flat-timing-filled: $(TOP_BUILD)/$(CHECK_DB) $(TILE_BUILD)/$(CHECK_DB)
-	@test "$(CHECK_LAYOUT)" = routed || { echo "flat: the fill allowance needs the routed layouts"; exit 1; }
-	@rm -rf $(ALLOWANCE)
-	@mkdir -p $(ALLOWANCE)
-	$(call allowance_level,dpp_tile,$(TILE_BUILD))
-	$(call allowance_level,dpp_top,$(TOP_BUILD))
-	@echo "allowance: unscaled tile parasitics, which must fail"
-	@if $(PYTHON) scripts/spef_allowance.py verify --spef $(TILE_BUILD)/final.slow.spef --scaled $(TILE_BUILD)/final.slow.spef \
-	    --factor $(ALLOWANCE)/dpp_tile.factor > $(ALLOWANCE)/unscaled.log 2>&1; then echo "allowance: the unscaled file passed"; exit 1; fi
-	@grep 'FAIL capacitance unit' $(ALLOWANCE)/unscaled.log
+# Flat timing of the filled layouts in both modes, with the loop-slack report. The fill is floating, and
+# grounding it can only add capacitance, so these parasitics bound those of the filled layout from above.
+# Parasitics without fill, given as filled, must fail the comparison.
+flat-timing-filled: FLAT_SPEF = $(FILLED)/$(notdir $(1)).$(2).spef
+flat-timing-filled: $(TOP_BUILD)/$(CHECK_DB) $(TILE_BUILD)/$(CHECK_DB) $(TOP_BUILD)/dpp_top.gds $(TILE_BUILD)/dpp_tile.gds
+	@test "$(CHECK_LAYOUT)" = routed || { echo "flat: extraction with fill needs the routed layouts"; exit 1; }
+	@rm -rf $(FILLED)
+	@mkdir -p $(FILLED)
+	$(call filled_level,dpp_tile,$(TILE_BUILD))
+	$(call filled_level,dpp_top,$(TOP_BUILD))
+	@echo "fill spef: parasitics without fill given as filled, which must fail"
+	@if $(PYTHON) scripts/fill_spef.py --unfilled $(TILE_BUILD)/final.spef --filled $(TILE_BUILD)/final.spef \
+	    > $(FILLED)/unfilled.log 2>&1; then echo "fill spef: the parasitics without fill passed"; exit 1; fi
+	@grep 'FAIL no net gained capacitance' $(FILLED)/unfilled.log
 	@status=0; for mode in func shift; do \
-	    echo "flat: $$mode mode, routed netlists, extracted parasitics with the fill allowance"; \
-	    set -o pipefail; $(call flat_run,$$mode,$(ALLOWANCE)/$$mode,$(ALLOWANCE)/dpp_tile.slow.spef,$(ALLOWANCE)/dpp_tile.fast.spef) \
-	        2>&1 | tee $(ALLOWANCE)/$$mode.log | { grep --line-buffered '^flat:\|^Pole loop\|^pixel \|^ *[0-9]\+  u_tile' || true; } || status=1; \
+	    echo "flat: $$mode mode, routed netlists, parasitics extracted with the fill grounded"; \
+	    set -o pipefail; $(call flat_run,$$mode,$(FILLED)/$$mode,$(FILLED)/dpp_tile.slow.spef,$(FILLED)/dpp_tile.fast.spef) \
+	        2>&1 | tee $(FILLED)/$$mode.log | { grep --line-buffered '^flat:\|^Pole loop\|^pixel \|^ *[0-9]\+  u_tile' || true; } || status=1; \
+	    $(PYTHON) scripts/flat_paths.py $(FILLED)/$$mode/paths.txt --out $(FILLED)/$$mode/classes.txt || status=1; \
 	done; exit $$status
