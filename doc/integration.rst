@@ -325,11 +325,13 @@ The block has no TopMetal2, so your TopMetal2 fill over it needs the kit's spaci
 TopMetal2. That fill adds capacitance to the block's TopMetal1 wires, which the block's timing does
 not include.
 
-The block's timing was checked with parasitics extracted without the fill. The fill adds
-capacitance to the block's wires, and an upper bound on it, with the fill taken as grounded,
-breaks flat timing (run fill-2: setup -4.744 ns and pole loop -0.691 ns at the slow corner). The
-fill's real effect on timing has not been extracted.
-
+The block's sign-off timing reads parasitics extracted without the fill. Flat timing of the
+whole block was also run with the fill in the extraction, each fill box drawn as grounded metal,
+which bounds the floating fill's capacitance from above on every net (run fill-3: +10.7% of the
+top's wire capacitance and +15.9% of the tile's). It meets setup and hold in both modes, with
++0.088 ns of setup and +0.603 ns on the worst pole loop at the slow corner, and +0.078 ns of hold
+at the fast corner. Your TopMetal2 over the block is in neither extraction, so keep its effect on
+the block's TopMetal1 wires within those margins.
 
 What the chip provides
 ======================

@@ -177,19 +177,58 @@ both levels on the TopMetal1 and TopMetal2 minimums alone, which ``signoff/pendi
 setup in shift. The worst func path is the recovery check of the reset synchronizer's release at a
 register of tile 3, whose long reset net takes the most from the bound.
 
+Run fill-3: extraction with the fill grounded
+=============================================
+
+The plane bound of fill-2 put grounded planes over and under every wire, wherever the fill lay.
+``make flat-timing-filled`` now extracts each level again with the fill it really has. A copy of
+the routed database gets every fill box of the filled GDS as a wire of one grounded net
+(``scripts/fill_shapes.py``, then ``scripts/fill_extract.tcl``), and the router's extractor runs
+with the kit's nominal rules, scaled to the slow and fast corners as the flow scales its own
+parasitics. The tile's copy also gets the top's TopMetal1 over the tiles (straps, wires and fill
+of all four copies merged into the tile's frame), and the top's copy gets the tiles' Metal5. Fill
+is floating, and grounding a floating conductor can only add capacitance to every other net, so
+these parasitics bound the filled layout's capacitance from above, net by net.
+``scripts/fill_spef.py`` compares them with the parasitics without fill. It fails when the nets
+differ, when any net loses capacitance, or when none gains any, and the parasitics without fill
+given as filled fail it (``FAIL no net gained capacitance with fill``).
+
+=========  ========  ==============  =============  ===========  =======
+level      boxes     total C         median ratio   99% ratio    largest
+=========  ========  ==============  =============  ===========  =======
+dpp_tile   106,921   +15.9%          1.089          1.619        1.901
+dpp_top    207,466   +10.7%          1.084          1.598        1.862
+=========  ========  ==============  =============  ===========  =======
+
+Flat timing of the routed layouts (tile-r5 and top-r12), both modes, setup at the slow corner:
+
+=====================  ======================  ====================
+figure                 without fill (flat-3)   fill grounded (fill-3)
+=====================  ======================  ====================
+func setup             +0.167 ns               +0.088 ns
+func pole loop, worst  +0.671 ns               +0.603 ns
+func hold, slow        +0.218 ns               +0.183 ns
+func hold, fast        +0.085 ns               +0.078 ns
+shift setup            +2.101 ns               +1.856 ns
+=====================  ======================  ====================
+
+The worst setup path is the same in both runs, inside tile 3 with its ``ne_*`` inputs tied, from
+``below_amp[1]`` to a row sum of the cluster. Every class of path meets. Hold is not bounded by
+the same argument, since more capacitance on a clock branch can take hold margin away, but the
+layout without fill and the layout with the fill grounded bracket the real one, and both meet.
+A box list with an unknown layer stops the extraction (``no layer Metal9``), and the unfilled
+tile's GDS stops the box list (``dpp_tile has no Metal1 fill``).
+
 What failed or was not checked
 ==============================
 
-* ``make flat-timing-filled`` fails, so ``make signoff`` fails while it is one of its checks.
-  The next step is an extraction that sees the fill, or fill kept off the loop's and the reset
-  tree's wires, and then a tighter allowance.
+* The plane bound of fill-2 failed flat timing (-4.744 ns). It is replaced by the extraction of
+  fill-3, which passes, so ``make flat-timing-filled`` no longer fails ``make signoff``.
 * The tile's DRC fails TM1.c and TM2.c and the top's TM2.c, as the specification's layers make
-  unavoidable. The top's LVS could not accept the filled tile for the same reason.
-* The levels' own routed timing (``flow/scripts/final.tcl``) was not rerun with the allowance,
-  since it extracts afresh. The flat runs time every path of both levels.
-* Fill under the top cell's Metal1 wires is left out rather than bounded. TopMetal2 over the block,
-  which the chip adds, is not in the allowance.
-* Wires wider than the minimum, and the clock nets' non-default rules, have larger area terms than
-  the factor's minimum-width tables.
-* The tile's SPICE netlist was not given to the top's LVS, which would let it compare inside the
-  tile without a clean tile run.
+  unavoidable.
+* The levels' own routed timing and the sign-off command's timing read parasitics without fill.
+  Only the flat runs time the layout with its fill.
+* TopMetal2 over the block, which the chip adds, is in neither extraction. The tile's extraction
+  takes the top's TopMetal1 over all four copies at once, which bounds each copy.
+* The extractor's pattern rules stand in for a field solver. They see the grounded boxes through
+  the same tables that give every other wire its coupling.

@@ -275,6 +275,30 @@ parasitics. The record named in the last column explains each run's cause and fi
      - n/a
      - n/a
      - ``fill.rst``
+   * - fill-2
+     - 864c18c
+     - tile and top
+     - fill of tile-r5 and top-r12, flat timing under the grounded-fill bound
+     - -4.744
+     - n/a
+     - +0.052
+     - n/a
+     - 0 (main and extra rules)
+     - n/a
+     - n/a
+     - ``fill.rst``
+   * - fill-3
+     - 864c18c
+     - tile and top
+     - flat timing of tile-r5 and top-r12 with the fill extracted as grounded metal
+     - +0.088
+     - 0
+     - +0.078
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``fill.rst``
    * - views-1
      - 864c18c
      - tile and top

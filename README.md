@@ -25,8 +25,8 @@ Figures come from the whole sign-off runs signoff-tile-2 and signoff-top-2 on th
 
 | target | specification | measured | source |
 |---|---|---|---|
-| compute clock `clk_adc` | 140 MHz (7.142 ns), setup at slow 1.08 V 125 C with 5% OCV and 210 ps | tile +0.702 ns, top +1.150 ns, flat +0.167 ns | sign-off; flat-3 |
-| pole loop | one cycle, no timing exception | worst +0.671 ns (pixel 1 of each tile), all 16 pixels reported | flat-3 (`make flat-timing`) |
+| compute clock `clk_adc` | 140 MHz (7.142 ns), setup at slow 1.08 V 125 C with 5% OCV and 210 ps | tile +0.702 ns, top +1.150 ns, flat +0.167 ns, flat with the fill extracted as grounded metal +0.088 ns | sign-off; flat-3; fill-3 |
+| pole loop | one cycle, no timing exception | worst +0.671 ns (pixel 1 of each tile), all 16 pixels reported; +0.603 ns with the fill grounded | flat-3 (`make flat-timing`); fill-3 (`make flat-timing-filled`) |
 | peak event to adjacent summers | at most 4 cycles, registered at both tile edges | 2 cycles | specification, tile bench |
 | APB clock `apb_pclk` | 50 MHz, asynchronous, crossings bounded at 7.0 ns | met, 7 exceptions each with a reason | sign-off |
 | scan shift | 25 MHz on both clocks | tile +33.56 ns, top +2.67 ns setup; 20 chains shift through | sign-off; `make scan-sim-top` |
@@ -63,9 +63,6 @@ signoff-top-3) is recorded in [runs/signoff.rst](runs/signoff.rst), and its verd
   it holds every layer that a level owns to its bounds and local windows, and passes at both levels.
 * Because the tile's whole run is open on those rows, the command doesn't accept the tile's GDS as
   clean inside the top's LVS (`inside/dpp_tile`). The tile's own LVS passed on the same GDS.
-* The fill's effect on timing is not extracted: the flow's extraction doesn't read fill, and an
-  upper bound with the fill taken as grounded (`make flat-timing-filled`) fails flat timing by
-  4.744 ns (run fill-2). The check stays in `make signoff` as a listed miss.
 * Mutant survivors are argued unreachable rather than caught (review findings R26, R29 and R30);
   the mutant check passes at both levels.
 
@@ -107,7 +104,7 @@ router, the simulator and equivalence checking.
 | `make antenna-strict` | the stricter antenna check of both GDS files (part of `make signoff`), after a small bad layout that it must fail |
 | `make density` | the kit's density deck on both GDS files, judged on the layers that each level owns, after the unfilled tile that must fail |
 | `make fill-check` | holds the fill of both GDS files to its rules, after a spoiled copy that must fail |
-| `make flat-timing`, `make flat-timing-filled` | flat timing of the whole block with the path classes and the loop-slack report, with extracted parasitics or under the fill's grounded bound |
+| `make flat-timing`, `make flat-timing-filled` | flat timing of the whole block with the path classes and the loop-slack report, with parasitics extracted without the fill, or with the fill drawn as grounded metal |
 | `make check-views`, `make chip-side` | the timing views of both levels against flat timing, and a chip-side netlist timed from the top's LEF and Liberty |
 | `make route-room` | tracks used and available on the top's vertical layers beside the tiles, from the global route |
 | `make cases` | regenerates the bench cases in `tests/cases/` from the reference model |
