@@ -46,7 +46,7 @@ test: model-tests signoff-func-tile signoff-func-top place-tile equiv-tile early
 # Whole sign-off: both levels to GDS, the sign-off command on the tile and then the top, and the project's
 # own checks on the routed layouts. Every step runs, and the target fails if any of them failed.
 SIGNOFF_CHECKS := check-layout-tile check-layout-top scan-sim-tile scan-sim-top xcheck-top flat-timing measure antenna-strict \
-    check-views chip-side fill-check flat-timing-filled route-room density
+    check-views chip-side fill-check flat-timing-filled route-room density tile-spice-check
 
 # SIGNOFF_FLAGS=--release for a release, --record to renew runs/signoff.csv after figures moved
 SIGNOFF_FLAGS ?=

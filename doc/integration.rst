@@ -48,7 +48,9 @@ as they stand in ``build/flow/`` and only collects and writes the views. Both en
      - ``make check-views`` and ``make chip-side`` (see Timing views)
    * - ``dpp_tile.*``
      - The same set for the tile, which the top was routed against: GDS, LEF, netlist, SPEF,
-       constraints and Liberty at each corner.
+       constraints and Liberty at each corner. ``dpp_tile.spice`` adds the routed netlist as a
+       SPICE subcircuit, with each cell's nets in the order of the PDK's CDL and the cells' supplies
+       on ``VDD`` and ``VSS``. It refers to the PDK's cell subcircuits and does not include them.
      - the sign-off runs signoff-tile and signoff-top, and ``make check-views``
 
 The corners are those of the PDK's standard-cell libraries: slow (1.08 V, 125 C), typical (1.20 V,

@@ -141,9 +141,16 @@ $(TILE_FINAL)/dpp_tile.v: $(TILE_BUILD)/finish.odb
 $(TILE_FINAL)/dpp_tile.%.spef: $(TILE_BUILD)/finish.odb
 	cp $(TILE_SPEF_$*) $@
 
+# SPICE netlist of the routed tile, each cell's nets in the kit's pin order, for the top's LVS of the tile
+STD_CDL = $(KIT)/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl
+TILE_SPICE_ARGS = --top dpp_tile --cdl $(STD_CDL) --lef $(TILE_FINAL)/dpp_tile.lef
+
+$(TILE_FINAL)/dpp_tile.spice: $(TILE_FINAL)/dpp_tile.v $(TILE_FINAL)/dpp_tile.lef $(STD_CDL) scripts/tile_spice.py
+	$(PYTHON) scripts/tile_spice.py --netlist $< $(TILE_SPICE_ARGS) --out $@
+
 views-tile-final: $(CORNERS:%=$(TILE_FINAL)/dpp_tile.%.lib) $(CORNERS:%=$(TILE_FINAL)/dpp_tile.%.latency) \
     $(TILE_FINAL)/dpp_tile.lef $(TILE_FINAL)/dpp_tile.gds \
-    $(TILE_FINAL)/dpp_tile.v $(CORNERS:%=$(TILE_FINAL)/dpp_tile.%.spef)
+    $(TILE_FINAL)/dpp_tile.v $(TILE_FINAL)/dpp_tile.spice $(CORNERS:%=$(TILE_FINAL)/dpp_tile.%.spef)
 
 picture-route-tile: $(TILE_BUILD)/finish.odb
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEVEL_LEFS_dpp_tile)" DEF=$(TILE_BUILD)/final.def RESOLUTION=1.0 \

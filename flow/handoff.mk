@@ -25,7 +25,7 @@ HANDOFF_LIBS_dpp_tile = $(LIB_$(1))
 HANDOFF_VIEWS := \
     $(foreach level,dpp_tile dpp_top,$(foreach kind,gds lef v,$(HANDOFF)/$(level)/$(level).$(kind)) \
         $(CORNERS:%=$(HANDOFF)/$(level)/$(level).%.spef) $(MODES:%=$(HANDOFF)/$(level)/$(level).%.sdc)) \
-    $(CORNERS:%=$(HANDOFF_TILE)/dpp_tile.%.lib) $(CORNERS:%=$(HANDOFF_TOP)/dpp_top.%.lib)
+    $(HANDOFF_TILE)/dpp_tile.spice $(CORNERS:%=$(HANDOFF_TILE)/dpp_tile.%.lib) $(CORNERS:%=$(HANDOFF_TOP)/dpp_top.%.lib)
 
 handoff: $(HANDOFF)/SHA256SUMS check-abstract
 	@echo "handoff: views of dpp_tile and dpp_top in $(HANDOFF)"

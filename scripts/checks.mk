@@ -219,3 +219,22 @@ density: $(TILE_BUILD)/dpp_tile.gds $(TOP_BUILD)/dpp_top.gds
 	@$(call density_judge,dpp_tile,dpp_tile)
 	$(call density_run,dpp_top,$(TOP_BUILD)/dpp_top.gds)
 	@$(call density_judge,dpp_top,dpp_top)
+
+# SPICE netlist of the routed tile. A copy of its netlist with one instance of a cell that the kit lacks must
+# fail first, then the netlist itself must map.
+TILE_SPICE := $(CHECKS)/spice
+
+.PHONY: tile-spice-check
+tile-spice-check: $(TILE_FINAL)/dpp_tile.v $(TILE_FINAL)/dpp_tile.lef $(STD_CDL) scripts/tile_spice.py
+	@rm -rf $(TILE_SPICE)
+	@mkdir -p $(TILE_SPICE)
+	@sed '0,/^ sg13g2_nor2_1 /s// sg13g2_nor2_unknown /' $< > $(TILE_SPICE)/unknown_cell.v
+	@! cmp -s $< $(TILE_SPICE)/unknown_cell.v
+	@echo "spice: copy of the tile's netlist with one instance of an unknown cell, which must fail"
+	@if $(PYTHON) scripts/tile_spice.py --netlist $(TILE_SPICE)/unknown_cell.v $(TILE_SPICE_ARGS) \
+	    --out $(TILE_SPICE)/unknown_cell.spice > $(TILE_SPICE)/unknown_cell.log 2>&1; then \
+	    echo "spice: the copy passed"; exit 1; fi
+	@grep "spice: FAIL .* is a sg13g2_nor2_unknown, which the CDL doesn't define" $(TILE_SPICE)/unknown_cell.log
+	@test ! -e $(TILE_SPICE)/unknown_cell.spice
+	@echo "spice: the routed tile's netlist"
+	$(PYTHON) scripts/tile_spice.py --netlist $< $(TILE_SPICE_ARGS) --out $(TILE_SPICE)/dpp_tile.spice

@@ -115,7 +115,8 @@ router, the simulator and equivalence checking.
 | `make place-tile`, `make place-top` | a level through detailed placement |
 | `make route-tile`, `make route-top` | a level through routing |
 | `make gds-tile`, `make gds-top` | a level's GDS |
-| `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, LEF (the top's with its L-shaped outline), netlist, SPEF and SDC by mode, and Liberty for each corner |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, LEF (the top's with its L-shaped outline), netlist, SPEF and SDC by mode, Liberty for each corner, and the tile's SPICE netlist |
+| `make tile-spice-check` | the routed tile's SPICE netlist from its Verilog netlist and the PDK's CDL, after a copy with a cell that the PDK lacks, which must fail |
 | `make model` | the protocol models (outside CI; needs the rumur package) |
 
 Build output goes to `build/`. CI runs `.ci/run`, which installs the Python packages that the checks
