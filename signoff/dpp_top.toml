@@ -37,11 +37,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
 
-# The hardened tile, four copies; its views come from its own flow
+# The hardened tile, four copies; its views come from its own flow. The SPICE netlist lets LVS compare the
+# tile's layout inside the top at transistor level. A macro with a netlist is no longer a hardened block to the
+# levels check, and the top's power no longer counts the tile's own run.
 [[macro]]
 name = "dpp_tile"
 lef = "$tile_views/dpp_tile.lef"
 gds = "$tile_views/dpp_tile.gds"
+netlist = "$tile_views/dpp_tile.spice"
 lib = { slow = "$tile_views/dpp_tile.slow.lib", typical = "$tile_views/dpp_tile.typ.lib", fast = "$tile_views/dpp_tile.fast.lib" }
 
 # Word-aligned APB: the two low address bits are ignored, and a transfer starts at its setup phase and
