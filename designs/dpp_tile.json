@@ -39,7 +39,8 @@
       "tests/cases/tile_ties",
       "tests/cases/tile_bins",
       "tests/cases/tile_deadtime",
-      "tests/cases/tile_reset"
+      "tests/cases/tile_reset",
+      "tests/cases/tile_reset_words"
     ],
     "seconds": 10,
     "plusargs": [
@@ -50,7 +51,8 @@
       "+test=ties",
       "+test=bins",
       "+test=deadtime",
-      "+test=reset"
+      "+test=reset",
+      "+test=reset_words"
     ]
   },
   "spec": "doc/plan.rst",

@@ -713,6 +713,72 @@ def tile_reset(P):
     return case
 
 
+def tile_reset_words(P):
+    case = TileCase("reset_words", P, 1400, tile_row=2, seed=909)
+    row = 2
+    group = [dm.Calibration()] * case.pixel_count
+    stale = dm.Calibration(b=700, k1=9, k2=11, enable=True, trigger=4000,
+                           thresholds=tuple(50000 + 1000 * index for index in range(8)))
+    heights = (120, 480, 900, 1400, 2000, 640)
+
+    # fill staging, reset, then rewrite all but one word
+    cycle = 10
+    for round_index in range(5):
+        case.write_calibration(cycle, [stale] * P)
+        cycle += dm.TILE_WORDS * P + 10
+
+        # alternate running and stopped resets
+        if round_index % 2 == 0:
+            case.reset(cycle, 12)
+            cycle += 12
+        else:
+            case.stopped_reset(cycle)
+
+        # leave out a different word of each pixel in each round
+        # thresholds of 65535 in the written words leave the bin to the left-out pair, and the old trigger lies
+        # above every spike, so any word that the reset missed changes that pixel's peaks or bins
+        for column in range(P):
+            left_out = 1 + (column + round_index) % 5
+            calibration = dm.Calibration(b=0, k1=1, k2=1, enable=True, trigger=10,
+                                         thresholds=(50,) + (0xFFFF,) * 7)
+            image = calibration.to_words()
+            for word in range(dm.TILE_WORDS):
+                if word != left_out:
+                    case.write(cycle, column, word, image[word])
+                    cycle += 1
+        case.apply(cycle, group, with_frame=round_index == 0)
+
+        # space the columns three samples apart
+        beat = cycle + 10
+        for index in range(len(heights)):
+            for column in range(P):
+                case.wave.spike(beat + 3 * column, case.pixel(row, column), heights[(index + column) % len(heights)])
+            beat += 14
+        cycle = beat + 20
+
+    # peak seven samples before a stopped reset
+    # that leaves the longest dead time at the release, and the first sample that can be enabled after it must
+    # still give its peak
+    enabled = dm.Calibration(b=0, k1=1, k2=1, enable=True).to_words()[0]
+    for column in range(P):
+        for other in range(P):
+            case.write(cycle + other, other, 0, enabled)
+        case.apply(cycle + P, group, with_frame=False)
+        stop = cycle + P + 30
+        for other in range(P):
+            case.wave.spike(stop - 7, case.pixel(row, other), 1800)
+        case.stopped_reset(stop)
+
+        # enable one pixel at release, apply with sample 1
+        case.write(stop, column, 0, enabled)
+        case.apply(stop + 1, group, with_frame=True)
+        case.wave.spike(stop + 1, case.pixel(row, column), 1000 + 200 * column)
+        cycle = stop + 40
+    if cycle > case.length - TAIL:
+        raise ValueError(f"{case.name}: rounds end at cycle {cycle}")
+    return case
+
+
 TILE_CASES = {
     "random": tile_random,
     "calibration": tile_calibration,
@@ -722,6 +788,7 @@ TILE_CASES = {
     "bins": tile_bins,
     "deadtime": tile_deadtime,
     "reset": tile_reset,
+    "reset_words": tile_reset_words,
 }
 
 
