@@ -843,6 +843,11 @@ test=reset        reset in mid-traffic with nonzero values in every staging fiel
                   the first cycle after release, a token with no staging write after reset,
                   and two resets with ``clk_adc`` stopped while peaks of every pixel are in
                   flight
+test=reset_words  staging fields left nonzero before five resets, after each of which every
+                  pixel rewrites all words but one of words 1 to 5 (each pixel leaves out
+                  each word once), then a reset with ``clk_adc`` stopped seven samples after
+                  a peak of every pixel, with one pixel enabled in the first cycle after
+                  release and its peak at sample 1
 ================  ==========================================================================
 
 **Top bench** (``tb/dpp_top_tb.sv``). Each run checks all frame records bit for bit, the link
