@@ -255,9 +255,14 @@ target, and a sign-off check by its group (for example the slack check of the to
      - tile ``test=reset`` (two resets with the clock stopped and peaks of every pixel in flight),
        top ``test=reset_adc`` (clock stopped while a record is held in the output stage and its
        skid entry), top ``test=reset_apb`` (``apb_presetn`` with ``apb_pclk`` stopped while an
-       acknowledge is in its synchronizer, with ``scan_mode`` = 1 and 0). The lost reset of the
-       dead-time counter still survives, because every pixel stays disabled after a reset until the
-       count has run out.
+       acknowledge is in its synchronizer, with ``scan_mode`` = 1 and 0), tile ``test=reset_words``
+       (a pixel enabled in the first cycle after a stopped reset that follows a peak by seven
+       samples). The lost reset of the dead-time counter still survives, and no port sequence can
+       catch it. The counter holds at most 7 and counts down at every edge while the pixel is
+       disabled, and the reset clears the enable. The first staging write comes with sample 0, and
+       the calibration bus's rule puts its apply token a cycle later at the earliest, so sample 1 is
+       the first that can be enabled. Its peak test comes 7 edges after release, when the count has
+       run out. The margin is zero, and rests on that rule.
    * - R27
      - The ADC pins of tiles 1 to 3 end on the notch's lower edge, and the notch's Metal2
        obstruction started on that same edge, so every pin touched it. The router's own check
@@ -285,16 +290,20 @@ target, and a sign-off check by its group (for example the slack check of the to
        ``rst_adc_n`` clears a pending token and an unfinished copy. A stale staging word is therefore
        always overwritten before any marker moves it into a shadow register.
      - minor
-     - None needed; the survivor stays listed in the mutant check's notes, and the argument rests on
-       the apply rule that R13 tests. The same check run with the bench of commit 1d7d772 gave the
-       same survivors, so no bench change lost it.
-     - top ``test=calibration`` (no apply before a finished copy), the mutant check of the top
+     - At the tile, whose calibration bus is a port, a reset can leave a staging word stale ahead of
+       an apply. The tile bench's ``reset_words`` run leaves the staging words nonzero before five
+       resets and then rewrites all words but one of each pixel, so a lost reset of threshold words 1
+       to 5 or the trigger word changes that pixel's peaks or bins. At the top the survivor stays
+       listed in the mutant check's notes, and the argument rests on the apply rule that R13 tests.
+     - top ``test=calibration`` (no apply before a finished copy), tile ``test=reset_words``, the
+       mutant check of both levels
    * - R30
-     - The mutant check of the top left the bank arbiter's round-robin pointer stuck out of use
-       (``upper_request`` of ``u_bank3`` held at 0), which turns the arbiter into a fixed priority
-       for the lowest lane. Each lane gets at most one event in eight cycles, since peaks of one
-       pixel are at least eight samples apart, and a bank grants one lane a cycle, so with four
-       lanes every event is still counted within three cycles, in the slot stored with it (R5).
+     - The mutant check of the top left one bit of the bank arbiter's round-robin mask stuck at 0
+       (lane 1 of ``upper_request`` in ``u_bank3``), which takes lane 1 out of the lanes at or above
+       the pointer. The grant order changes, but a waiting event is still granted every cycle. Each
+       lane gets at most one event in eight cycles, since peaks of one pixel are at least eight
+       samples apart, and a bank grants one lane a cycle, so with four lanes every event is still
+       counted within three cycles, in the slot stored with it (R5).
        Counts of one address add up in any order through the read-modify-write forwarding, so no
        output changes.
      - minor
