@@ -29,7 +29,8 @@ as they stand in ``build/flow/`` and only collects and writes the views. Both en
    * - ``dpp_top.gds``
      - Layout of the block, with the tile, SRAM and standard-cell layouts merged in, and with its
        active, gate and metal fill (see Fill).
-     - DRC and LVS of the sign-off run signoff-top
+     - DRC and LVS of the release run signoff-top-4, whose LVS compares the tiles' layouts
+       at transistor level with ``dpp_tile.spice``
    * - ``dpp_top.lef``
      - Abstract with the L-shaped outline, the pins and the obstructions (see Outline).
      - ``make check-abstract``
@@ -51,7 +52,7 @@ as they stand in ``build/flow/`` and only collects and writes the views. Both en
        constraints and Liberty at each corner. ``dpp_tile.spice`` adds the routed netlist as a
        SPICE subcircuit, with each cell's nets in the order of the PDK's CDL and the cells' supplies
        on ``VDD`` and ``VSS``. It refers to the PDK's cell subcircuits and does not include them.
-     - the sign-off runs signoff-tile and signoff-top, and ``make check-views``
+     - the sign-off runs signoff-tile-4 and signoff-top-4, and ``make check-views``
 
 The corners are those of the PDK's standard-cell libraries: slow (1.08 V, 125 C), typical (1.20 V,
 25 C) and fast (1.32 V, -40 C). The SRAM views at the fast corner are those for -55 C.

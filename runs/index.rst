@@ -383,6 +383,30 @@ parasitics. The record named in the last column explains each run's cause and fi
      - 9,772
      - 231,552
      - ``signoff.rst``
+   * - signoff-tile-4
+     - 864c18c
+     - tile, release 4e0e95b
+     - release sign-off, SIGNOFF FAIL (density rows)
+     - +0.702
+     - 0
+     - +0.075
+     - 0
+     - 0 (main rules)
+     - 14,895
+     - 309,087
+     - ``signoff.rst``
+   * - signoff-top-4
+     - 864c18c
+     - top, release 4e0e95b, tile LVS by its SPICE netlist
+     - release sign-off, SIGNOFF FAIL (density row)
+     - +1.150
+     - 0
+     - +0.079
+     - 0
+     - 0 (main rules)
+     - 9,772
+     - 231,552
+     - ``signoff.rst``
 
 In the top's rows, cells and area are the top's own standard cells, without the tiles and SRAMs.
 The shift mode met timing in every placed run from top-pD on (top-pG +1.260 ns, tile-p2 +33.5 ns).

@@ -5,6 +5,69 @@ Whole sign-off runs
 Release 1.0
 ===========
 
+``make signoff SIGNOFF_FLAGS=--release`` ran in a clean checkout of commit 4e0e95b, with an empty
+build folder, on the final layouts (tile-r5 and top-r12 with fill, the RTL frozen at 864c18c). It
+built both levels, ran the sign-off command with its release bars on the tile (signoff-tile-4) and
+the top (signoff-top-4), and then the project's own checks. The target took 42 min 35 s and
+failed only on the two levels:
+
+.. code-block:: text
+
+   SIGNOFF FAIL dpp_tile (not signed off): 28 passed; failed: drc; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF FAIL dpp_top (not signed off): 29 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults
+   signoff: failed: dpp_tile dpp_top
+
+A release allows no open row, so each row of ``signoff/pending`` counts as a failure there. The
+tile's drc failed only on ``rule/TM1.c`` and ``rule/TM2.c`` and the top's only on ``rule/TM2.c``,
+the global density minimums of layers that the level above owns. Every other group passed at both
+levels, ``record`` included, and every check of the project's own passed, ``flat-timing-filled``
+(run fill-3) and the new ``tile-spice-check`` among them. The verdict lines are in
+``signoff/dpp_tile.txt`` and ``signoff/dpp_top.txt``. The extra rules are not run in a release of
+over 10,000 cells; the runs signoff-tile-2 and signoff-top-2 ran them on the same GDS files and
+found nothing.
+
+Two things changed against the run of commit 7bf0780 below. The top's configuration gives the
+tile's SPICE netlist (``dpp_tile.spice``, written from the routed netlist), so the top's lvs
+compares the tile's layout inside the top at transistor level: ``inside/dpp_tile`` matched (195,788
+devices and 101,019 nets) and lvs passed 13 of 13 items in 579 s. A macro with a netlist is no
+longer a hardened block to the command, so ``levels`` is N/A, the fast-against-slow check of the
+tile's views leaves the ``corners`` group, and the top's power counts each tile copy by
+``power.macro_mw`` (18.331 mW, the tile's own run's figure, which the tile's ``record`` holds).
+The top's power stays 90.124 mW. Its notes say that this power is an estimate. Flat timing with
+the fill extracted as grounded metal replaced the plane bound (``fill.rst``).
+
+The layouts and every hand-off view but the new SPICE netlist came out byte for byte those of the
+run of 7bf0780. ``make handoff`` then ran in the same checkout and wrote
+``build/handoff/SHA256SUMS``::
+
+    edc434c232e37845fc46281aa2429f14613204778b50f165198583ebc1608d99  dpp_tile/dpp_tile.gds
+    3a59889a3d1ac6264156b6a80039d09ac4cca60cf917e6198983e40cdf407598  dpp_tile/dpp_tile.lef
+    9544f45c3ac34d991fe26646565dcbe7e4c971e604d337ed5c76896902879b49  dpp_tile/dpp_tile.v
+    e96e94a18a2116c7c4e4476aca65d0acaf4f7a3ebd41011e1ded433be90e25bf  dpp_tile/dpp_tile.slow.spef
+    5887b0be74cb9c8a03e12a14ab2cf064ab88c7f1c42de704143c68a3be72ff45  dpp_tile/dpp_tile.typ.spef
+    25d38ed5aeae02cd6f4720a3e9cc586fd661c27db21e5b0583983029f45a77c4  dpp_tile/dpp_tile.fast.spef
+    b3de86a4028f1fec137d67d54456d3dca4d8ab4f093198aedac619111a69d3d7  dpp_tile/dpp_tile.func.sdc
+    3894939c0ff6e4d769d7cb450d8fa76e10f58510739a8bad7362548e3ca8a26b  dpp_tile/dpp_tile.shift.sdc
+    48ee240324fe39f181ed1a5e4f3fb1e5a783c76abe3991c910d4b6b5eabd440c  dpp_top/dpp_top.gds
+    e8e12ac1909d98d6333501cc550c9ca02c55614fc939896e1e0d1aa4376b187c  dpp_top/dpp_top.lef
+    a4ab8ff5856c80d76e27c09a623bd015e6973fae2b8e753fd9f3bde6c707c5c6  dpp_top/dpp_top.v
+    5c46f589194fd1e73b7c697a464157085534989892bf6a1664dba2de7adf1a6e  dpp_top/dpp_top.slow.spef
+    9100dbf03d32c43ab726fdcfe3e2e79d43aa90999f8bb1b2660085fc22f245b3  dpp_top/dpp_top.typ.spef
+    c85631ee1572d69040a8671fc1f86d8bf37dcf55e3f2cda7c76270c7312629d1  dpp_top/dpp_top.fast.spef
+    ef0caab8b9b6d956f017ca2750b2b52d24ae637f4dd86669c5ecde65657ac972  dpp_top/dpp_top.func.sdc
+    b632a1e6016bb23b8b2ce7d1806169aa173988619ab639945b5c2712a7b86d71  dpp_top/dpp_top.shift.sdc
+    7df3cc34707aa3e072cb8920a67b018d3ceae27ca58a68be561a0038e57ff8f5  dpp_tile/dpp_tile.spice
+    ff4cc90b68ccdc01e461838c81b8007da1d16a633ede8642f6f0b49670b2c817  dpp_tile/dpp_tile.slow.lib
+    2fc4dc676caa55f1486d38958d01d66f1184675b2cf512c2ce617a9215fe9e78  dpp_tile/dpp_tile.typ.lib
+    9a23413570e4bb2da0eb1972ab7f90f4bf3451b95a1120f94ced6939b8f20611  dpp_tile/dpp_tile.fast.lib
+    074dd116cc0c64bf0f02e187fe74e854bdb7dd4293f8aaf99015d7b81baca73f  dpp_top/dpp_top.slow.lib
+    e07e75e61be23798daf21d4f7edc4e36e5db0ef95841db999b6f17b8a55f686f  dpp_top/dpp_top.typ.lib
+    13d7081a3232934c4dc8eb7051f7b5f651ccf5816ab3e3106aa488f4c3e3b791  dpp_top/dpp_top.fast.lib
+
+
+Earlier release run of commit 7bf0780
+=====================================
+
 ``make signoff SIGNOFF_FLAGS=--release`` ran in a clean checkout of commit 7bf0780, with an empty
 build folder, on the final layouts (tile-r5 and top-r12 with fill, the RTL frozen at 864c18c). It
 built both levels (the DEF and GDS byte for byte those of the runs signoff-tile-2 and
@@ -24,8 +87,8 @@ the global density minimums of layers that the level above owns. The top's level
 because the tile's run failed, and its lvs gave an error on ``inside/dpp_tile`` for the same
 reason. Every other group passed at both levels, ``record`` included. Of the project's own checks
 only ``flat-timing-filled`` failed (-4.744 ns, the grounded-fill bound); ``density``, the stand-in
-for the density rows, passed. The verdict lines are in ``signoff/dpp_tile.txt`` and
-``signoff/dpp_top.txt``.
+for the density rows, passed. Its verdict lines stood in ``signoff/`` at commit 63dd24a, and the
+run above replaced them.
 
 The runs signoff-tile-2 and signoff-top-2 in the project folder, without the release bars, renewed
 ``signoff.csv`` and gave ``SIGNOFF OPEN dpp_tile`` (drc open on the two density rows) and

@@ -19,9 +19,10 @@ connect the block. [runs/index.rst](runs/index.rst) lists the runs that decided 
 
 ## Targets and results
 
-Figures come from the whole sign-off runs signoff-tile-2 and signoff-top-2 on the final layouts
-(tile-r5 and top-r12, with fill) unless the last column names another run of the run table
-(`runs/index.rst`) or a project check.
+Figures come from the release runs signoff-tile-4 and signoff-top-4 on the final layouts (tile-r5
+and top-r12, with fill), whose figures equal those of the whole runs signoff-tile-2 and
+signoff-top-2, unless the last column names another run of the run table (`runs/index.rst`) or a
+project check.
 
 | target | specification | measured | source |
 |---|---|---|---|
@@ -44,33 +45,43 @@ Figures come from the whole sign-off runs signoff-tile-2 and signoff-top-2 on th
 | bit-exact results | pulses, events and counters | both benches pass against the reference model | sign-off bench, gatesim |
 | throughput | 125 counted events per pixel per 1,000 cycles | 125.00 | top bench, `test=workload` |
 | size | about 75,000 placed cells | 69,352 (4 x 14,895 + 9,772) at 4 pixels per row | sign-off placement |
-| DRC, LVS | no violation | main and extra rules: 0 at both levels; LVS of the tile and of the top's own nets clean; see the open points | sign-off |
+| DRC, LVS | no violation | main rules: 0 at both levels, extra rules: 0 in signoff-tile-2 and signoff-top-2; LVS clean at both levels, with the tiles inside the top compared at transistor level against the tile's SPICE netlist | sign-off |
 | density | the kit's density rules | every layer that a level owns within its bounds, no local window failing; TopMetal1 and TopMetal2 of the tile and TopMetal2 of the top, which the level above owns, below their minimums | sign-off drc; `make density`, fill-2 |
 | antennas across the tile edge | no violation | 0 markers in both GDS files with a diffusion counted only where its metal joins the gate | `make antenna-strict` |
 
 ## Release 1.0
 
-Version 1.0 is commit 7bf0780: RTL frozen at 864c18c, layouts tile-r5 and top-r12 with fill, and
+Version 1.0 is commit 4e0e95b: RTL frozen at 864c18c, layouts tile-r5 and top-r12 with fill, and
 the hand-off views that `make handoff` writes from them. It is **not signed off**. The release run
-(`make signoff SIGNOFF_FLAGS=--release` in a clean checkout of 7bf0780, runs signoff-tile-3 and
-signoff-top-3) is recorded in [runs/signoff.rst](runs/signoff.rst), and its verdict lines in
-`runs/signoff/`. What stays open is listed in `signoff/pending`:
+(`make signoff SIGNOFF_FLAGS=--release` in a clean checkout of 4e0e95b, runs signoff-tile-4 and
+signoff-top-4) is recorded in [runs/signoff.rst](runs/signoff.rst) with the hand-off's checksums,
+and its verdict lines are in `runs/signoff/`. An earlier release run of commit 7bf0780, with the
+same layouts and views, is recorded there too. What stays open:
 
 * The kit's density deck holds each level to the global minimums of every layer, and the sign-off
   command judges them on a block as on a chip. The tile fails the TopMetal1 and TopMetal2 minimums
   and the top the TopMetal2 minimum, although the specification gives TopMetal1 over the tiles to
-  the top and TopMetal2 to the chip. These rows start with `tool:`, and `make density` stands in:
-  it holds every layer that a level owns to its bounds and local windows, and passes at both levels.
-* Because the tile's whole run is open on those rows, the command doesn't accept the tile's GDS as
-  clean inside the top's LVS (`inside/dpp_tile`). The tile's own LVS passed on the same GDS.
-* Mutant survivors are argued unreachable rather than caught (review findings R26, R29 and R30);
-  the mutant check passes at both levels.
+  the top and TopMetal2 to the chip. These three rows of `signoff/pending` start with `tool:`, and
+  `make density` stands in: it holds every layer that a level owns to its bounds and local
+  windows, and passes at both levels. They are the only failures of the release run.
+* The top's configuration gives the tile's SPICE netlist, so that its LVS compares the tiles'
+  layouts at transistor level. The command then treats the tile as a macro with a netlist: the
+  `levels` check is N/A, the `corners` group no longer compares the tile's fast and slow views
+  (`make check-views` still does, against flat timing), and the top's power counts each tile copy
+  by the tile's own run's figure (18.331 mW), given in the configuration, so the command notes
+  the top's power as an estimate.
+* Three mutant survivors stay alive: the dead-time counter's lost reset (R26, at both levels),
+  a threshold staging register's lost reset at the top (R29) and one bit of a bank arbiter's
+  round-robin mask (R30). The review table gives, for each, why no sequence at the ports can
+  catch it. The tile bench's `reset_words` run now catches the staging registers' lost resets at
+  the tile. The mutant check passes at both levels.
 
-Everything else passed in those runs: every other group of the sign-off command at both levels,
-and the project's own checks on the same layouts (floorplan and scan targets, scan shift through
-all 20 chains, reset from X, flat timing with the loop-slack report and the path classes, the
-timing views against flat timing and the chip-side run, the fill check, the density judgement, the
-measurements and the stricter antenna check).
+Everything else passed in that run: every other group of the sign-off command at both levels, and
+the project's own checks on the same layouts (floorplan and scan targets, scan shift through all
+20 chains, reset from X, flat timing with the loop-slack report and the path classes, flat timing
+with the fill extracted as grounded metal, the timing views against flat timing and the chip-side
+run, the fill check, the density judgement, the tile's SPICE netlist, the measurements and the
+stricter antenna check).
 
 ## Status and open points
 
