@@ -407,6 +407,30 @@ parasitics. The record named in the last column explains each run's cause and fi
      - 9,772
      - 231,552
      - ``signoff.rst``
+   * - signoff-tile-5
+     - 864c18c
+     - tile, 497a025
+     - whole sign-off, SIGNOFF OPEN (density rows)
+     - +0.702
+     - 0
+     - +0.075
+     - 0
+     - 0 (main and extra rules)
+     - 14,895
+     - 309,087
+     - ``signoff.rst``
+   * - signoff-top-5
+     - 864c18c
+     - top, 497a025, tile LVS by its SPICE netlist
+     - whole sign-off, SIGNOFF OPEN (density row)
+     - +1.150
+     - 0
+     - +0.079
+     - 0
+     - 0 (main and extra rules)
+     - 9,772
+     - 231,552
+     - ``signoff.rst``
 
 In the top's rows, cells and area are the top's own standard cells, without the tiles and SRAMs.
 The shift mode met timing in every placed run from top-pD on (top-pG +1.260 ns, tile-p2 +33.5 ns).

@@ -65,6 +65,20 @@ run of 7bf0780. ``make handoff`` then ran in the same checkout and wrote
     13d7081a3232934c4dc8eb7051f7b5f651ccf5816ab3e3106aa488f4c3e3b791  dpp_top/dpp_top.fast.lib
 
 
+``make signoff`` without the release bars then ran in a clean checkout of commit 497a025, whose
+changes after 4e0e95b are records only (signoff-tile-5 and signoff-top-5). It took 56 min 17 s,
+ran the kit's extra rules as well, and passed as a make target, since each open item is on
+``signoff/pending``:
+
+.. code-block:: text
+
+   SIGNOFF OPEN dpp_tile (not signed off): 28 passed; open: drc; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF OPEN dpp_top (not signed off): 29 passed; open: drc; not applicable: frozen, rebuilt, levels, faults
+   signoff: every level and check passed
+
+The drc groups are open on the same three density rows and on nothing else, with the extra rules
+in (225 s at the tile, 2,090 s at the top).
+
 Earlier release run of commit 7bf0780
 =====================================
 

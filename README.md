@@ -56,7 +56,9 @@ the hand-off views that `make handoff` writes from them. It is **not signed off*
 (`make signoff SIGNOFF_FLAGS=--release` in a clean checkout of 4e0e95b, runs signoff-tile-4 and
 signoff-top-4) is recorded in [runs/signoff.rst](runs/signoff.rst) with the hand-off's checksums,
 and its verdict lines are in `runs/signoff/`. An earlier release run of commit 7bf0780, with the
-same layouts and views, is recorded there too. What stays open:
+same layouts and views, is recorded there too. Without the release bars, `make signoff` in a clean
+checkout of 497a025 (runs signoff-tile-5 and signoff-top-5) gives SIGNOFF OPEN at both levels, on
+the density rows alone, and every project check passes. What stays open:
 
 * The kit's density deck holds each level to the global minimums of every layer, and the sign-off
   command judges them on a block as on a chip. The tile fails the TopMetal1 and TopMetal2 minimums
