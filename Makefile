@@ -18,7 +18,10 @@ include tb/tb.mk
 -include flow/handoff.mk
 -include scripts/views.mk
 -include eco/eco.mk
+# The ECO of revision 1.1 is a 140 MHz stage; the 150 MHz grade implements revision 1.1 anew
+ifeq ($(GRADE),)
 -include flow/eco.mk
+endif
 -include eco/bench.mk
 
 .PHONY: help test model-tests lint signoff-func-tile signoff-func-top signoff-func-eco eco-model-tests

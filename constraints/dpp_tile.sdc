@@ -35,8 +35,12 @@ set_load 0.010 [all_outputs]
 # Port budgets: every tile port meets a register of the top or of the next tile on the same tree, and the
 # exchange between two tiles is shared out as 3.9 ns outside an output and 3.4 ns outside an input
 set outside [at_mean_arrival clk_adc]
-set input_budget 3.4
-set output_budget 3.9
+if {![info exists input_budget]} {
+    set input_budget 3.4
+}
+if {![info exists output_budget]} {
+    set output_budget 3.9
+}
 
 # Reset from the top's synchronizer
 set_input_delay {*}$outside -max $input_budget [get_ports rst_adc_n]

@@ -70,11 +70,14 @@ set_output_delay {*}$on_apb -max [expr {0.25 * $apb_pclk_period}] [get_ports "sc
 set_output_delay {*}$on_apb -min 0.0 [get_ports "scan_out\[$apb_chain\]"]
 
 # Crossings between the clocks
+if {![info exists crossing_bound]} {
+    set crossing_bound 7.0
+}
 # Bound every path between clk_adc and apb_pclk to one clk_adc period, and drop hold on them. Each such path
 # is the request or acknowledge of the APB handshake into its two-flop synchronizer, or the address, data and
 # direction registers that the request holds still until the far side has taken them.
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks apb_pclk]
-set_max_delay 7.0 -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk_adc]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks apb_pclk]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk_adc]
 set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks apb_pclk]
 set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk_adc]
 
@@ -82,5 +85,5 @@ set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks clk_adc]
 # Bound each reset pin's assertion paths to one clk_adc period and drop hold on them: the pins assert
 # asynchronously and release only through the reset synchronizers, except in shift, where scan_mode
 # takes each domain's reset straight from its pin.
-set_max_delay 7.0 -ignore_clock_latency -from [get_ports {rst_adc_n apb_presetn}]
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports {rst_adc_n apb_presetn}]
 set_false_path -hold -from [get_ports {rst_adc_n apb_presetn}]

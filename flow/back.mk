@@ -47,14 +47,14 @@ BACK_LATENCY_dpp_top  := $(TILE_FINAL)/dpp_tile.slow.latency
 # $(4) checkpoint it starts from
 define back_stage
 $(2)/$(3).stamp: flow-always | $(4) $(BACK_LIBS_$(1)_slow) $(BACK_LIBS_$(1)_fast) $(BACK_LATENCY_$(1))
-	$$(call content_stamp,$(4) $(BACK_LIBS_$(1)_slow) $(BACK_LIBS_$(1)_fast) $(BACK_LATENCY_$(1)) flow/scripts/open.tcl flow/scripts/corners.tcl flow/scripts/early.tcl flow/kit.tcl flow/scripts/$(3).tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/cts.tcl flow/$(1)/route.tcl) constraints/$(1).sdc $(PNR_HOOK),$(PNR_VERSION) $(BACK_THREADS))
+	$$(call content_stamp,$(4) $(BACK_LIBS_$(1)_slow) $(BACK_LIBS_$(1)_fast) $(BACK_LATENCY_$(1)) flow/scripts/open.tcl flow/scripts/corners.tcl flow/scripts/early.tcl flow/kit.tcl flow/scripts/$(3).tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/cts.tcl flow/$(1)/route.tcl) $(call level_sdc,$(1)) $(if $(GRADE),constraints/$(1).sdc) $(GRADE_SETTINGS) $(PNR_HOOK),$(PNR_VERSION) $(BACK_THREADS))
 
 $(2)/$(3).odb: $(2)/$(3).stamp
 	@mkdir -p $(2)/logs $(2)/reports
 	@rm -f $(2)/$(3).odb
 	@echo "flow: $(1) $(3)"
 	@set -o pipefail; LEVEL=$(1) STAGE=$(3) RESULTS=$(2) IN_DB=$(4) OUT_DB=$(2)/$(3).odb LIBS= \
-	    LIBS_slow="$(BACK_LIBS_$(1)_slow)" LIBS_fast="$(BACK_LIBS_$(1)_fast)" FLOW_SDC=constraints/$(1).sdc \
+	    LIBS_slow="$(BACK_LIBS_$(1)_slow)" LIBS_fast="$(BACK_LIBS_$(1)_fast)" FLOW_SDC=$(call level_sdc,$(1)) \
 	    LATENCY_FILES="$(BACK_LATENCY_$(1))" RCX_RULES=$(RCX_RULES) $(PNR) $(BACK_FLAGS) flow/scripts/$(3).tcl 2>&1 | tee $(2)/logs/$(3).log | \
 	    { grep --line-buffered '^flow:' || true; }
 	@test -s $(2)/$(3).odb
@@ -69,14 +69,14 @@ define back_rules
 $(call back_chain,$(1),$(2),$(2)/detail.odb,$(BACK_STAGES))
 
 $(2)/final.stamp: flow-always | $(2)/finish.odb
-	$$(call content_stamp,$(2)/finish.odb $(BACK_LIBS_$(1)_slow) $(BACK_LIBS_$(1)_fast) $(BACK_LATENCY_$(1)) flow/scripts/open.tcl flow/scripts/corners.tcl flow/scripts/final.tcl flow/scripts/early.tcl flow/$(1)/report.tcl flow/$(1)/cts.tcl flow/$(1)/route.tcl $(wildcard constraints/$(1)*.sdc),$(PNR_VERSION))
+	$$(call content_stamp,$(2)/finish.odb $(BACK_LIBS_$(1)_slow) $(BACK_LIBS_$(1)_fast) $(BACK_LATENCY_$(1)) flow/scripts/open.tcl flow/scripts/corners.tcl flow/scripts/final.tcl flow/scripts/early.tcl flow/$(1)/report.tcl flow/$(1)/cts.tcl flow/$(1)/route.tcl $(LEVEL_SDCS) $(GRADE_SETTINGS),$(PNR_VERSION))
 
 $(2)/reports/final/summary.txt: $(2)/final.stamp
 	@for mode in $(MODES); do \
 	    echo "flow: $(1) routed timing, $$$$mode mode"; \
 	    set -o pipefail; MODE=$$$$mode LEVEL=$(1) RESULTS=$(2) IN_DB=$(2)/finish.odb LIBS= \
 	    LIBS_slow="$(BACK_LIBS_$(1)_slow)" LIBS_fast="$(BACK_LIBS_$(1)_fast)" LATENCY_FILES="$(BACK_LATENCY_$(1))" \
-	    FLOW_SDC=constraints/$(1).$$$$mode.sdc $(PNR) $(BACK_FLAGS) flow/scripts/final.tcl 2>&1 | \
+	    FLOW_SDC=constraints/$(1)$(GRADE_SUFFIX).$$$$mode.sdc $(PNR) $(BACK_FLAGS) flow/scripts/final.tcl 2>&1 | \
 	    tee $(2)/logs/final_$$$$mode.log | { grep --line-buffered '^flow:' || true; } || exit 1; \
 	    ! grep -E "$(PNR_SDC_MISSES)" $(2)/logs/final_$$$$mode.log || exit 1; \
 	done
@@ -115,13 +115,13 @@ TILE_SPEF_typ  := $(TILE_BUILD)/final.spef
 TILE_SPEF_fast := $(TILE_BUILD)/final.fast.spef
 
 $(TILE_FINAL)/views.stamp: flow-always | $(TILE_BUILD)/finish.odb
-	$(call content_stamp,$(TILE_BUILD)/finish.odb $(TILE_BUILD)/final.spef flow/scripts/open.tcl flow/scripts/handoff.tcl constraints/dpp_tile.sdc constraints/dpp_tile.view.sdc,$(PNR_VERSION) $(LIB_slow) $(LIB_typ) $(LIB_fast))
+	$(call content_stamp,$(TILE_BUILD)/finish.odb $(TILE_BUILD)/final.spef flow/scripts/open.tcl flow/scripts/handoff.tcl $(if $(GRADE),$(call level_sdc,dpp_tile)) constraints/dpp_tile.sdc $(call level_sdc,dpp_tile,view) $(call GRADE_SETTINGS,dpp_tile),$(PNR_VERSION) $(LIB_slow) $(LIB_typ) $(LIB_fast))
 
 $(TILE_FINAL)/dpp_tile.%.lib: $(TILE_FINAL)/views.stamp
 	@echo "flow: dpp_tile routed views, $* corner"
 	@mkdir -p $(TILE_BUILD)/logs
 	@set -o pipefail; LEVEL=dpp_tile RESULTS=$(TILE_BUILD) IN_DB=$(TILE_BUILD)/finish.odb CORNER=$* \
-	    LIBS="$(LIB_$*)" SPEF=$(TILE_SPEF_$*) VIEWS=$(TILE_FINAL) FLOW_SDC=constraints/dpp_tile.view.sdc \
+	    LIBS="$(LIB_$*)" SPEF=$(TILE_SPEF_$*) VIEWS=$(TILE_FINAL) FLOW_SDC=$(call level_sdc,dpp_tile,view) \
 	    $(PNR) $(BACK_FLAGS) flow/scripts/handoff.tcl 2>&1 | tee $(TILE_BUILD)/logs/handoff_$*.log | \
 	    { grep --line-buffered '^flow:' || true; }
 	@test -s $@

@@ -79,7 +79,7 @@ $(ECO_BUILD)/finish.odb: $(ECO_BUILD)/finish.stamp
 
 # Routed timing in each mode
 $(ECO_BUILD)/final.stamp: flow-always | $(ECO_BUILD)/finish.odb
-	$(call content_stamp,$(ECO_BUILD)/finish.odb $(BACK_LIBS_dpp_top_slow) $(BACK_LIBS_dpp_top_fast) flow/scripts/final.tcl $(ECO_SCRIPTS) $(wildcard constraints/dpp_top*.sdc),$(PNR_VERSION))
+	$(call content_stamp,$(ECO_BUILD)/finish.odb $(BACK_LIBS_dpp_top_slow) $(BACK_LIBS_dpp_top_fast) flow/scripts/final.tcl $(ECO_SCRIPTS) $(filter-out $(wildcard constraints/dpp_top_[0-9]*.sdc),$(wildcard constraints/dpp_top*.sdc)),$(PNR_VERSION))
 
 $(ECO_BUILD)/reports/final/summary.txt: $(ECO_BUILD)/final.stamp
 	@for mode in $(MODES); do \

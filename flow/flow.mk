@@ -3,6 +3,36 @@
 FLOW_BUILD     := $(BUILD)/flow
 PIXELS_PER_ROW ?= 4
 
+# Speed grade: empty for the 140 MHz design, 150 for the grade at 150 MHz, which has its own build folders,
+# constraints and settings files and implements revision 1.1's RTL
+GRADE ?=
+ifeq ($(GRADE),)
+GRADE_SUFFIX :=
+else ifeq ($(GRADE),150)
+GRADE_SUFFIX := _150
+else
+$(error GRADE=$(GRADE) names no speed grade; use 150 or leave it empty)
+endif
+export GRADE
+
+# Constraints of a level and mode in this grade, the files they source, and the grade's own settings files
+level_sdc      = constraints/$(1)$(GRADE_SUFFIX)$(if $(2),.$(2)).sdc
+LEVEL_SDCS     = $(if $(GRADE),$(wildcard constraints/$(1)$(GRADE_SUFFIX)*.sdc) constraints/$(1).sdc,$(filter-out \
+                     $(wildcard constraints/$(1)_[0-9]*.sdc),$(wildcard constraints/$(1)*.sdc)))
+GRADE_SETTINGS = $(if $(GRADE),$(wildcard flow/$(1)/grade$(GRADE_SUFFIX).tcl))
+
+# Copy a level's constraints without the input drivers, as its timing views are written: each file that a mode's
+# file sources is copied beside it with its set_driving_cell lines left out. $(1) level, $(2) mode's file, $(3) copy
+define undriven_sdc
+	@for file in $(filter-out $(2),$(call LEVEL_SDCS,$(1))); do \
+	    sed -e '/set_driving_cell/d' -e 's|constraints/\($(1)[_0-9]*\)\.sdc|$(dir $(3))\1.undriven.sdc|' $$file \
+	        > $(dir $(3))$$(basename $$file .sdc).undriven.sdc || exit 1; \
+	done
+	sed 's|constraints/\($(1)[_0-9]*\)\.sdc|$(dir $(3))\1.undriven.sdc|' $(2) > $(3)
+	grep -q '$(1)[_0-9]*.undriven.sdc' $(3)
+	! grep -q set_driving_cell $(dir $(3))$(1).undriven.sdc
+endef
+
 .PHONY: synth-tile place-tile views-tile equiv-tile early-tile synth-top place-top early-top check-floorplan check-floorplan-top picture-tile picture-top flow-always
 
 # Kit views: the standard cells as the sign-off command reads them, the SRAMs from the kit
@@ -55,7 +85,7 @@ define run_stage
 	@echo "flow: $(1) $(3)"
 	@set -o pipefail; LEVEL=$(1) STAGE=$(3) RESULTS=$(2) IN_DB=$(4) OUT_DB=$(2)/$(3).odb \
 	    LIBS="$(LEVEL_LIBS_$(1)) $(filter %.lib,$(LEVEL_VIEWS_$(1)))" \
-	    LEF_FILES="$(LEVEL_LEFS_$(1)) $(filter %.lef,$(LEVEL_VIEWS_$(1)))" FLOW_SDC=constraints/$(1).sdc \
+	    LEF_FILES="$(LEVEL_LEFS_$(1)) $(filter %.lef,$(LEVEL_VIEWS_$(1)))" FLOW_SDC=$(call level_sdc,$(1)) \
 	    $(PNR) $(PNR_FLAGS) flow/scripts/$(3).tcl 2>&1 | tee $(2)/logs/$(3).log | { grep --line-buffered '^flow:' || true; }
 	@test -s $(2)/$(3).odb
 	@if grep -E "$(PNR_SDC_MISSES)" $(2)/logs/$(3).log; then rm $(2)/$(3).odb; exit 1; fi
@@ -63,14 +93,14 @@ endef
 
 # Synthesis and layout stages of a level: $(1) level, $(2) folder, $(3) RTL, $(4) layout stages in order
 define level_rules
-$(2)/synth.stamp: flow-always $(filter $(FLOW_BUILD)/%,$(3))
-	$$(call content_stamp,$(3) constraints/$(1).sdc $(SYNTH_SCRIPT),$(SYNTH_VERSION) $(SYNTH_EFFORT) $(LEVEL_BLACKBOX_$(1)) $(LEVEL_LIBS_$(1)) $(LEVEL_LEFS_$(1)))
+$(2)/synth.stamp: flow-always $(filter $(BUILD)/%,$(3))
+	$$(call content_stamp,$(3) $(call level_sdc,$(1)) $(SYNTH_SCRIPT),$(SYNTH_VERSION) $(SYNTH_EFFORT) $(LEVEL_BLACKBOX_$(1)) $(LEVEL_LIBS_$(1)) $(LEVEL_LEFS_$(1)))
 
 $(2)/synth/netlist.v: $(2)/synth.stamp
 	@echo "flow: $(1) synthesis"
 	@mkdir -p $(2)/logs
 	@rm -f $$@
-	@set -o pipefail; SYNTH_TOP=$(1) SYNTH_OUT=$(2)/synth SYNTH_SOURCES="$(3)" SYNTH_SDC=constraints/$(1).sdc \
+	@set -o pipefail; SYNTH_TOP=$(1) SYNTH_OUT=$(2)/synth SYNTH_SOURCES="$(3)" SYNTH_SDC=$(call level_sdc,$(1)) \
 	    SYNTH_BLACKBOX="$(LEVEL_BLACKBOX_$(1))" LIB_SLOW="$(LEVEL_LIBS_$(1))" LEF_FILES="$(LEVEL_LEFS_$(1))" \
 	    $(SYNTH) $(SYNTH_SCRIPT) 2>&1 | tee $(2)/logs/synth.log | { grep --line-buffered -E '^synth:|FLOW-040' || true; }
 	@test -s $$@
@@ -79,14 +109,14 @@ $(2)/synth/netlist.v: $(2)/synth.stamp
 $(call chain_stages,$(1),$(2),$(2)/synth/netlist.v,$(4))
 
 $(2)/report.stamp: flow-always | $(2)/$(lastword $(4)).odb
-	$$(call content_stamp,$(2)/$(lastword $(4)).odb $(LEVEL_VIEWS_$(1)) flow/scripts/open.tcl flow/kit.tcl flow/scripts/report.tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/report.tcl) $(wildcard constraints/$(1)*.sdc),$(PNR_VERSION))
+	$$(call content_stamp,$(2)/$(lastword $(4)).odb $(LEVEL_VIEWS_$(1)) flow/scripts/open.tcl flow/kit.tcl flow/scripts/report.tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/report.tcl) $(LEVEL_SDCS) $(GRADE_SETTINGS),$(PNR_VERSION))
 
 $(2)/reports/summary.txt: $(2)/report.stamp
 	@for mode in func shift; do \
 	    echo "flow: $(1) timing report, $$$$mode mode"; \
 	    set -o pipefail; MODE=$$$$mode LEVEL=$(1) RESULTS=$(2) IN_DB=$(2)/$(lastword $(4)).odb \
 	    LIBS="$(LEVEL_LIBS_$(1)) $(filter %.lib,$(LEVEL_VIEWS_$(1)))" \
-	    LEF_FILES="$(LEVEL_LEFS_$(1)) $(filter %.lef,$(LEVEL_VIEWS_$(1)))" FLOW_SDC=constraints/$(1).$$$$mode.sdc \
+	    LEF_FILES="$(LEVEL_LEFS_$(1)) $(filter %.lef,$(LEVEL_VIEWS_$(1)))" FLOW_SDC=constraints/$(1)$(GRADE_SUFFIX).$$$$mode.sdc \
 	    $(STA) $(STA_FLAGS) flow/scripts/report.tcl 2>&1 | tee $(2)/logs/report_$$$$mode.log | \
 	    { grep --line-buffered '^flow:' || true; } || exit 1; \
 	    ! grep -E "$(PNR_SDC_MISSES)" $(2)/logs/report_$$$$mode.log || exit 1; \
@@ -99,15 +129,15 @@ chain_stages = $(if $(4),$(eval $(call stage_rules,$(1),$(2),$(firstword $(4)),$
 
 define stage_rules
 $(2)/$(3).stamp: flow-always | $(4) $(LEVEL_VIEWS_$(1))
-	$$(call content_stamp,$(4) $(LEVEL_VIEWS_$(1)) flow/scripts/open.tcl flow/kit.tcl flow/scripts/$(3).tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/$(3).tcl) constraints/$(1).sdc,$(PNR_VERSION) $(LEVEL_LIBS_$(1)) $(LEVEL_LEFS_$(1)))
+	$$(call content_stamp,$(4) $(LEVEL_VIEWS_$(1)) flow/scripts/open.tcl flow/kit.tcl flow/scripts/$(3).tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/$(3).tcl) $(call level_sdc,$(1)) $(if $(GRADE),constraints/$(1).sdc) $(GRADE_SETTINGS),$(PNR_VERSION) $(LEVEL_LIBS_$(1)) $(LEVEL_LEFS_$(1)))
 
 $(2)/$(3).odb: $(2)/$(3).stamp
 	$$(call run_stage,$(1),$(2),$(3),$(4))
 endef
 
 # Levels: their folders, views, black boxes and stages
-TILE_BUILD := $(FLOW_BUILD)/dpp_tile$(SIZE_SUFFIX)
-TOP_BUILD  := $(FLOW_BUILD)/dpp_top$(SIZE_SUFFIX)
+TILE_BUILD := $(FLOW_BUILD)/dpp_tile$(SIZE_SUFFIX)$(GRADE_SUFFIX)
+TOP_BUILD  := $(FLOW_BUILD)/dpp_top$(SIZE_SUFFIX)$(GRADE_SUFFIX)
 TILE_VIEWS := $(TILE_BUILD)/views/dpp_tile.lef $(TILE_BUILD)/views/dpp_tile.slow.lib
 
 # Routed top of revision 1.1, which the ECO stage makes from the routed top of 1.0.1. What reads it depends on
@@ -128,7 +158,7 @@ TILE_STAGES := floorplan scan pins grid place stitch detail
 TOP_STAGES  := floorplan scan macros pins grid place stitch detail
 
 $(eval $(call level_rules,dpp_tile,$(TILE_BUILD),$(TILE_RTL),$(TILE_STAGES)))
-$(eval $(call level_rules,dpp_top,$(TOP_BUILD),$(TOP_RTL),$(TOP_STAGES)))
+$(eval $(call level_rules,dpp_top,$(TOP_BUILD),$(if $(GRADE),$(TOP_RTL:rtl/%=$(BUILD)/eco1/src/rtl/%),$(TOP_RTL)),$(TOP_STAGES)))
 
 export TECH_LEF STD_LEF RC_SETTINGS
 
@@ -146,12 +176,12 @@ LIB_typ  := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 LIB_fast := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 $(TILE_BUILD)/views.stamp: flow-always | $(TILE_BUILD)/detail.odb
-	$(call content_stamp,$(TILE_BUILD)/detail.odb flow/scripts/open.tcl flow/scripts/views.tcl constraints/dpp_tile.sdc constraints/dpp_tile.view.sdc,$(PNR_VERSION))
+	$(call content_stamp,$(TILE_BUILD)/detail.odb flow/scripts/open.tcl flow/scripts/views.tcl $(if $(GRADE),$(call level_sdc,dpp_tile)) constraints/dpp_tile.sdc $(call level_sdc,dpp_tile,view),$(PNR_VERSION))
 
 $(TILE_BUILD)/dpp_tile.%.lib: $(TILE_BUILD)/views.stamp
 	@echo "flow: dpp_tile views, $* corner"
 	@set -o pipefail; LEVEL=dpp_tile RESULTS=$(TILE_BUILD) IN_DB=$(TILE_BUILD)/detail.odb CORNER=$* \
-	    LIBS="$(LIB_$*)" LEF_FILES="$(LEVEL_LEFS_dpp_tile)" FLOW_SDC=constraints/dpp_tile.view.sdc \
+	    LIBS="$(LIB_$*)" LEF_FILES="$(LEVEL_LEFS_dpp_tile)" FLOW_SDC=$(call level_sdc,dpp_tile,view) \
 	    $(PNR) $(PNR_FLAGS) flow/scripts/views.tcl 2>&1 | tee $(TILE_BUILD)/logs/views_$*.log | \
 	    { grep --line-buffered '^flow:' || true; }
 	@test -s $@ && test -s $(TILE_BUILD)/dpp_tile.lef
@@ -191,7 +221,7 @@ picture-tile: $(TILE_BUILD)/detail.odb
 
 # Constraints and taps before routing, at the level's own sign-off limits
 early-tile: $(TILE_BUILD)/detail.odb
-	signoff run signoff/dpp_tile.toml --early $(TILE_BUILD)/detail.def
+	signoff run signoff/dpp_tile$(GRADE_SUFFIX).toml --early $(TILE_BUILD)/detail.def
 
 # Top
 synth-top: $(TOP_BUILD)/synth/netlist.v
@@ -210,4 +240,4 @@ picture-top: $(TOP_BUILD)/detail.odb
 
 # The top's synthesized netlist against the placed tile's views, which CI builds
 early-top: $(TOP_BUILD)/synth/netlist.v $(CORNERS:%=$(TILE_BUILD)/dpp_tile.%.lib)
-	signoff run signoff/dpp_top.toml --early $(TOP_BUILD)/synth/netlist.v -D tile_views=$(TILE_BUILD)
+	signoff run signoff/dpp_top$(GRADE_SUFFIX).toml --early $(TOP_BUILD)/synth/netlist.v -D tile_views=$(TILE_BUILD)

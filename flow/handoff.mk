@@ -3,9 +3,10 @@
 .PHONY: handoff handoff-as-built check-abstract
 
 HANDOFF      := $(BUILD)/handoff
-HANDOFF_TILE := $(HANDOFF)/dpp_tile
-HANDOFF_TOP  := $(HANDOFF)/dpp_top
-HANDOFF_WORK := $(HANDOFF)/work
+HANDOFF_TILE := $(HANDOFF)/dpp_tile$(GRADE_SUFFIX)
+HANDOFF_TOP  := $(HANDOFF)/dpp_top$(GRADE_SUFFIX)
+HANDOFF_WORK := $(HANDOFF)/work$(GRADE_SUFFIX)
+HANDOFF_SUMS := $(HANDOFF)/SHA256SUMS$(GRADE_SUFFIX:_%=.%)
 HANDOFF_ECO      := $(HANDOFF)/dpp_top_eco1
 HANDOFF_ECO_WORK := $(HANDOFF_WORK)/dpp_top_eco1
 
@@ -29,17 +30,23 @@ HANDOFF_LIBS_dpp_top = $(LIB_$(1)) $(SRAM_LIBS_$(1)) $(TILE_FINAL)/dpp_tile.$(1)
 HANDOFF_LIBS_dpp_tile = $(LIB_$(1))
 
 HANDOFF_VIEWS := \
-    $(foreach level,dpp_tile dpp_top,$(foreach kind,gds lef v,$(HANDOFF)/$(level)/$(level).$(kind)) \
-        $(CORNERS:%=$(HANDOFF)/$(level)/$(level).%.spef) $(MODES:%=$(HANDOFF)/$(level)/$(level).%.sdc)) \
+    $(foreach level,dpp_tile dpp_top,$(foreach kind,gds lef v,$(HANDOFF)/$(level)$(GRADE_SUFFIX)/$(level).$(kind)) \
+        $(CORNERS:%=$(HANDOFF)/$(level)$(GRADE_SUFFIX)/$(level).%.spef) \
+        $(MODES:%=$(HANDOFF)/$(level)$(GRADE_SUFFIX)/$(level).%.sdc)) \
     $(HANDOFF_TILE)/dpp_tile.spice $(CORNERS:%=$(HANDOFF_TILE)/dpp_tile.%.lib) $(CORNERS:%=$(HANDOFF_TOP)/dpp_top.%.lib)
 
 # Views of the ECO's top beside them, each written from the ECO's layout as the top's are
 HANDOFF_ECO_VIEWS := $(foreach kind,gds lef v,$(HANDOFF_ECO)/dpp_top.$(kind)) $(CORNERS:%=$(HANDOFF_ECO)/dpp_top.%.spef) \
     $(MODES:%=$(HANDOFF_ECO)/dpp_top.%.sdc) $(CORNERS:%=$(HANDOFF_ECO)/dpp_top.%.lib)
 
-handoff: $(HANDOFF)/SHA256SUMS check-abstract $(ECO_LAYOUT) $(HANDOFF)/SHA256SUMS.eco1
+ifeq ($(GRADE),)
+handoff: $(HANDOFF_SUMS) check-abstract $(ECO_LAYOUT) $(HANDOFF)/SHA256SUMS.eco1
 	@echo "handoff: views of dpp_tile and dpp_top in $(HANDOFF)"
 	@echo "handoff: views of the revision 1.1 top in $(HANDOFF_ECO)"
+else
+handoff: $(HANDOFF_SUMS) check-abstract
+	@echo "handoff: views of the $(GRADE) MHz grade in $(HANDOFF_TILE) and $(HANDOFF_TOP)"
+endif
 
 # Collect the views from the layouts as they stand, without bringing the layouts up to date first
 handoff-as-built:
@@ -107,11 +114,11 @@ $(HANDOFF_ECO)/dpp_top.lef: $(ECO_BUILD)/finish.odb $(HANDOFF_TOP)/dpp_top.lef f
 # Constraints of each mode, written from the routed layout with the port budgets resolved: $(1) level,
 # $(2) layout folder, $(3) view folder's name where it is not the level's
 define handoff_constraints
-$(HANDOFF)/$(or $(3),$(1))/$(1).%.sdc: $(2)/finish.odb constraints/$(1).%.sdc constraints/$(1).sdc flow/scripts/constraints.tcl $(call HANDOFF_LIBS_$(1),slow)
+$(HANDOFF)/$(or $(3),$(1)$(GRADE_SUFFIX))/$(1).%.sdc: $(2)/finish.odb $(call level_sdc,$(1),%) $(call LEVEL_SDCS,$(1)) flow/scripts/constraints.tcl $(call HANDOFF_LIBS_$(1),slow)
 	@mkdir -p $$(@D) $(HANDOFF_WORK)
 	@rm -f $$@
 	@set -o pipefail; LEVEL=$(1) MODE=$$* IN_DB=$(2)/finish.odb LIBS="$(call HANDOFF_LIBS_$(1),slow)" \
-	    SPEF=$(2)/final.slow.spef FLOW_SDC=constraints/$(1).$$*.sdc OUT_SDC=$$@ \
+	    SPEF=$(2)/final.slow.spef FLOW_SDC=$(call level_sdc,$(1),$$*) OUT_SDC=$$@ \
 	    $(PNR) $(PNR_FLAGS) flow/scripts/constraints.tcl 2>&1 | tee $(HANDOFF_WORK)/$(or $(3),$(1))_$$*_sdc.log | \
 	    { grep --line-buffered '^flow:' || true; }
 	@test -s $$@
@@ -123,12 +130,9 @@ $(eval $(call handoff_constraints,dpp_top,$(TOP_BUILD)))
 $(eval $(call handoff_constraints,dpp_top,$(ECO_BUILD),dpp_top_eco1))
 
 # Functional constraints of the top without its input drivers, for its timing views
-$(HANDOFF_WORK)/dpp_top.view.sdc: constraints/dpp_top.func.sdc constraints/dpp_top.sdc
+$(HANDOFF_WORK)/dpp_top.view.sdc: $(call level_sdc,dpp_top,func) $(call LEVEL_SDCS,dpp_top)
 	@mkdir -p $(@D)
-	sed '/set_driving_cell/d' constraints/dpp_top.sdc > $(@D)/dpp_top.undriven.sdc
-	sed 's|constraints/dpp_top.sdc|$(@D)/dpp_top.undriven.sdc|' constraints/dpp_top.func.sdc > $@
-	grep -q 'dpp_top.undriven.sdc' $@
-	! grep -q set_driving_cell $(@D)/dpp_top.undriven.sdc
+	$(call undriven_sdc,dpp_top,$<,$@)
 
 # Timing views of a top, one corner a session, as the tile's are written: $(1) view folder, $(2) layout folder,
 # $(3) its SPEF by corner, $(4) work folder, $(5) name in the log
@@ -149,8 +153,8 @@ $(eval $(call top_timing_views,$(HANDOFF_TOP),$(TOP_BUILD),TOP_SPEF,$(HANDOFF_WO
 $(eval $(call top_timing_views,$(HANDOFF_ECO),$(ECO_BUILD),ECO_SPEF,$(HANDOFF_ECO_WORK),dpp_top_eco1))
 
 # Checksums of every view
-$(HANDOFF)/SHA256SUMS: $(HANDOFF_VIEWS)
-	cd $(HANDOFF) && sha256sum $(HANDOFF_VIEWS:$(HANDOFF)/%=%) > SHA256SUMS
+$(HANDOFF_SUMS): $(HANDOFF_VIEWS)
+	cd $(HANDOFF) && sha256sum $(HANDOFF_VIEWS:$(HANDOFF)/%=%) > $(notdir $@)
 	@echo "handoff: $(words $(HANDOFF_VIEWS)) views listed in $@"
 
 # Checksums of the ECO's views in a file of their own, so that the list of 1.0.1 stays as it was released

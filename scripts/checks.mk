@@ -5,11 +5,13 @@ include tools/gatesim.mk
 .PHONY: check-layout-tile check-layout-top scan-sim-tile scan-sim-top xcheck-top flat-timing measure
 
 # Top that the checks read: the 1.0.1 top by default, or CHECK_TOP=$(ECO_BUILD) for the routed ECO, whose
-# results go to a checks folder of their own
+# results go to a checks folder of their own; with GRADE=150, the grade's top
 CHECK_TOP ?= $(TOP_BUILD)
 ifeq ($(abspath $(CHECK_TOP)),$(abspath $(TOP_BUILD)))
-CHECKS    := $(BUILD)/checks
+CHECKS    := $(BUILD)/checks$(GRADE_SUFFIX)
 CHECK_ECO :=
+else ifneq ($(GRADE),)
+$(error CHECK_TOP=$(CHECK_TOP): a speed grade's checks read its own top, so leave CHECK_TOP unset)
 else ifeq ($(abspath $(CHECK_TOP)),$(abspath $(ECO_BUILD)))
 CHECKS       := $(BUILD)/checks-eco1
 CHECK_ECO    := 1
@@ -123,13 +125,13 @@ endif
 # Estimate one placed level's wires: $(1) level, $(2) folder
 define estimate_spef
 	@set -o pipefail; LEVEL=$(1) RESULTS=$(FLAT) IN_DB=$(2)/detail.odb LIBS="$(LEVEL_LIBS_$(1))" \
-	    FLOW_SDC=constraints/$(1).sdc SPEF=$(FLAT)/$(notdir $(2)).spef $(STA) $(STA_FLAGS) scripts/estimate_spef.tcl \
+	    FLOW_SDC=$(call level_sdc,$(1)) SPEF=$(FLAT)/$(notdir $(2)).spef $(STA) $(STA_FLAGS) scripts/estimate_spef.tcl \
 	    2>&1 | tee $(FLAT)/estimate_$(1).log | { grep --line-buffered '^flat:' || true; }
 endef
 
 # Run flat timing in one mode: $(1) mode, $(2) report folder, $(3) tile SPEF at slow, $(4) at fast
 define flat_run
-	MODE=$(1) OUT=$(2) PARASITICS=$(FLAT_PARASITICS) CLOCK_TREE=$(FLAT_CLOCK_TREE) \
+	MODE=$(1) SDC=constraints/dpp_top$(GRADE_SUFFIX).$(1).sdc OUT=$(2) PARASITICS=$(FLAT_PARASITICS) CLOCK_TREE=$(FLAT_CLOCK_TREE) \
 	    TOP_NETLIST=$(TOP_NETLIST) TILE_NETLIST=$(TILE_NETLIST) \
 	    LIBS_slow="$(FLAT_LIBS_slow)" LIBS_fast="$(FLAT_LIBS_fast)" \
 	    SPEF_TOP_slow=$(call FLAT_SPEF,$(CHECK_TOP),slow) SPEF_TOP_fast=$(call FLAT_SPEF,$(CHECK_TOP),fast) \
@@ -167,7 +169,7 @@ MEASURE := $(CHECKS)/measure
 define level_report
 	@mkdir -p $(MEASURE)/$(1)
 	@set -o pipefail; MODE=func LEVEL=$(1) RESULTS=$(MEASURE)/$(1) IN_DB=$(2)/$(CHECK_DB) LIBS="$(LEVEL_LIBS_$(1))" \
-	    FLOW_SDC=constraints/$(1).func.sdc $(STA) $(STA_FLAGS) flow/scripts/report.tcl 2>&1 | \
+	    FLOW_SDC=$(call level_sdc,$(1),func) $(STA) $(STA_FLAGS) flow/scripts/report.tcl 2>&1 | \
 	    tee $(MEASURE)/$(1)/report.log | { grep --line-buffered '^flow:' || true; }
 endef
 

@@ -43,7 +43,7 @@ read_parasitics
 # count from the clock arrivals, so the parasitics come first; they are read again after the SDC because
 # the timer mistimes a port load that is set after them.
 set ::clock_tree_built $env(CLOCK_TREE)
-read_sdc constraints/dpp_top.$mode.sdc
+read_sdc $env(SDC)
 if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
     set clocks "propagated clocks"

@@ -42,16 +42,13 @@ VIEW_DB_dpp_tile     := $(TILE_BUILD)/finish.odb
 VIEW_DB_dpp_top      := $(CHECK_TOP)/finish.odb $(TILE_BUILD)/finish.odb
 
 # Constraints of each mode without the input drivers, as the views were written
-$(VIEWS_CHECK)/dpp_top.%.sdc: constraints/dpp_top.%.sdc constraints/dpp_top.sdc
+$(VIEWS_CHECK)/dpp_top.%.sdc: $(call level_sdc,dpp_top,%) $(call LEVEL_SDCS,dpp_top)
 	@mkdir -p $(@D)
-	sed '/set_driving_cell/d' constraints/dpp_top.sdc > $(@D)/dpp_top.undriven.sdc
-	sed 's|constraints/dpp_top.sdc|$(@D)/dpp_top.undriven.sdc|' $< > $@
-	grep -q 'dpp_top.undriven.sdc' $@
-	! grep -q set_driving_cell $(@D)/dpp_top.undriven.sdc
+	$(call undriven_sdc,dpp_top,$<,$@)
 
-$(VIEWS_CHECK)/dpp_tile.%.sdc: constraints/dpp_tile.%.sdc constraints/dpp_tile.sdc
+$(VIEWS_CHECK)/dpp_tile.%.sdc: $(call level_sdc,dpp_tile,%) $(call LEVEL_SDCS,dpp_tile)
 	@mkdir -p $(@D)
-	sed 's|^source constraints/dpp_tile.sdc|set timing_view 1\n&|' $< > $@
+	sed 's|^source constraints/dpp_tile[_0-9]*\.sdc|set timing_view 1\n&|' $< > $@
 	grep -q '^set timing_view 1' $@
 
 # Flat timing figures of every port of one level in one mode at one corner: $(1) level, $(2) mode, $(3) corner
@@ -99,10 +96,10 @@ CHIP_VARS_chip_side  = TOP=chip_side LEFS="$(TECH_LEF) $(STD_LEF) $(CHECK_VIEWS)
     NETLISTS=$(CHIP_CASE)/chip_side.v SPEF= BLOCK_SPEFS= LATENCY=$(CHECK_VIEWS_WORK)/top_$(2)/dpp_top.$(2).latency \
     SDC=$(CHIP_CASE)/chip_side.$(1).sdc
 CHIP_VARS_block = TOP=dpp_top LEFS= LIBS="$(LIB_$(2)) $(SRAM_LIBS_$(2)) $(TILE_FINAL)/dpp_tile.$(2).lib" \
-    NETLISTS=$(CHECK_TOP)/final.v SPEF=$(call CHECK_TOP_SPEF,$(2)) BLOCK_SPEFS= LATENCY= SDC=constraints/dpp_top.$(1).sdc
+    NETLISTS=$(CHECK_TOP)/final.v SPEF=$(call CHECK_TOP_SPEF,$(2)) BLOCK_SPEFS= LATENCY= SDC=$(call level_sdc,dpp_top,$(1))
 CHIP_VARS_flat = TOP=dpp_top LEFS= LIBS="$(LIB_$(2)) $(SRAM_LIBS_$(2))" \
     NETLISTS="$(CHECK_TOP)/final.v $(TILE_BUILD)/final.v" SPEF=$(call CHECK_TOP_SPEF,$(2)) \
-    BLOCK_SPEFS="dpp_tile $(TILE_SPEF_$(2))" LATENCY= SDC=constraints/dpp_top.$(1).sdc
+    BLOCK_SPEFS="dpp_tile $(TILE_SPEF_$(2))" LATENCY= SDC=$(call level_sdc,dpp_top,$(1))
 
 # Port slack of one design: $(1) design, $(2) mode, $(3) corner, $(4) name in the reports, $(5) the top's view
 define port_slack

@@ -18,3 +18,8 @@ set early_pin_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_dlygate4sd1_
 set latency_masters {}
 set latency_pin {}
 set latency_cells {}
+
+# Settings of a speed grade other than 140 MHz
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    source flow/dpp_tile/grade_$::env(GRADE).tcl
+}

@@ -11,6 +11,11 @@ set placement_growth 0.085
 set core_width [expr {$die_width - 2 * $core_margin_x}]
 set needed [expr {($cell_area + $scan_growth) * (1 + $placement_growth) / $utilization}]
 set rows [expr {int(ceil($needed / ($core_width * $row_height)))}]
+
+# Keep the rows of a released outline where a grade must drop into its place
+if {[info exists outline_rows]} {
+    set rows $outline_rows
+}
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $core_margin_y}]
 

@@ -22,3 +22,8 @@ set early_aim 0.85
 set latency_masters {dpp_tile}
 set latency_pin clk_adc
 set latency_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1}
+
+# Settings of a speed grade other than 140 MHz
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    source flow/dpp_top/grade_$::env(GRADE).tcl
+}

@@ -28,6 +28,11 @@ proc free_core {south_rows control_rows} {
 set south_rows [expr {int(floor(($free_needed - [free_core 0 $control_rows_least]) / $full_row))}]
 set short [expr {$free_needed - [free_core $south_rows $control_rows_least]}]
 set control_rows [expr {$control_rows_least + int(ceil($short / $control_row))}]
+
+# Keep the rows of a released outline where a grade must drop into its place
+if {[info exists outline_rows]} {
+    lassign $outline_rows south_rows control_rows
+}
 if {$south_rows * $row_height < $bank_sram_height + 2 * $row_height} {
     error "floorplan: the bank band has no room above the SRAMs"
 }

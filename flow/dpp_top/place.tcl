@@ -108,3 +108,8 @@ foreach inst $reset_cells {
     $group addInst $inst
 }
 puts [format "flow: reset synchronizer held at x %.2f um in the feeder band" [ord::dbu_to_microns $middle_x]]
+
+# Settings of a speed grade other than 140 MHz
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    source flow/dpp_top/grade_$::env(GRADE).tcl
+}

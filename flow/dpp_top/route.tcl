@@ -25,3 +25,8 @@ set route_seed 1
 
 # Fill
 set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# Settings of a speed grade other than 140 MHz
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    source flow/dpp_top/grade_$::env(GRADE).tcl
+}

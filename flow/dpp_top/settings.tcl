@@ -42,3 +42,8 @@ set row_width [expr {4 * $tile_width + 3 * $channel_width + 2 * $edge_strip}]
 set tile_rows [expr {int(ceil($tile_height / $row_height - 1e-6))}]
 set feeder_height [expr {$feeder_rows * $row_height}]
 set control_width [expr {$edge_strip + $tile_width + $channel_width}]
+
+# Settings of a speed grade other than 140 MHz
+if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+    source flow/dpp_top/grade_$::env(GRADE).tcl
+}

@@ -1,0 +1,35 @@
+# Zizania-DPP tile, 150 MHz grade: limits from the specification
+
+kind = "block"
+kit = "ihp-sg13g2"
+
+# planned size of one tile is 16,000 cells; the bar is twice that
+cells = 32000
+
+[limits]
+# 3% static drop per rail, shared out as 1.5% in the tile and 1.5% at the top
+ir_drop_pct = 1.5
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "Metal5"
+
+# compute clock, 150 MHz
+[[timing.clock]]
+name = ["clk_adc"]
+modes = ["func"]
+period_ns = 6.666
+uncertainty_ns = [0.05, 0.21]
+
+# scan shift, 25 MHz on every clock port
+[[timing.clock]]
+name = ["*"]
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 0.21]
+
+# outline of release 1.1's tile, which the grade keeps: 740.16 x 740.88 um
+[[goal]]
+figure = "die_area_um2"
+min = 548360
+max = 548400
