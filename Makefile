@@ -17,6 +17,7 @@ include tb/tb.mk
 -include scripts/fill.mk
 -include flow/handoff.mk
 -include scripts/views.mk
+-include scripts/dropin.mk
 -include eco/eco.mk
 # The ECO of revision 1.1 is a 140 MHz stage; the 150 MHz grade implements revision 1.1 anew
 ifeq ($(GRADE),)
