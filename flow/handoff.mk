@@ -161,3 +161,21 @@ $(HANDOFF_SUMS): $(HANDOFF_VIEWS)
 $(HANDOFF)/SHA256SUMS.eco1: $(HANDOFF_ECO_VIEWS)
 	cd $(HANDOFF) && sha256sum $(HANDOFF_ECO_VIEWS:$(HANDOFF)/%=%) > SHA256SUMS.eco1
 	@echo "handoff: $(words $(HANDOFF_ECO_VIEWS)) views listed in $@"
+
+# Hold the released hand-offs of 1.0.1 and 1.1 to their recorded checksums, after a record with one sum changed,
+# which must fail
+.PHONY: handoff-records
+HANDOFF_RECORDS := runs/handoff/SHA256SUMS runs/handoff/SHA256SUMS.eco1
+
+handoff-records: $(if $(GRADE),,handoff)
+	@test -z "$(GRADE)" || { echo "handoff: the records hold the 140 MHz hand-offs; run without GRADE"; exit 1; }
+	@mkdir -p $(HANDOFF_WORK)
+	@sed '1s/^./0/; 1s/^00/10/' runs/handoff/SHA256SUMS > $(HANDOFF_WORK)/changed.SHA256SUMS
+	@! cmp -s runs/handoff/SHA256SUMS $(HANDOFF_WORK)/changed.SHA256SUMS
+	@echo "handoff: a record with one checksum changed, which must fail"
+	@if cmp -s $(HANDOFF_WORK)/changed.SHA256SUMS $(HANDOFF)/SHA256SUMS; then echo "handoff: the changed record passed"; exit 1; fi
+	@for record in $(HANDOFF_RECORDS); do \
+	    echo "handoff: $(HANDOFF)/$$(basename $$record) against $$record"; \
+	    diff $$record $(HANDOFF)/$$(basename $$record) || { echo "handoff: FAIL $$(basename $$record) differs from its record"; exit 1; }; \
+	done
+	@echo "handoff: 1.0.1 and 1.1 equal their records"
