@@ -133,12 +133,15 @@ $(TILE_FINAL)/dpp_tile.%.latency: $(TILE_FINAL)/dpp_tile.%.lib
 	@test -s $@
 
 $(TILE_FINAL)/dpp_tile.gds: $(TILE_BUILD)/dpp_tile.gds
+	@mkdir -p $(@D)
 	cp $< $@
 
 $(TILE_FINAL)/dpp_tile.v: $(TILE_BUILD)/finish.odb
+	@mkdir -p $(@D)
 	cp $(TILE_BUILD)/final.v $@
 
 $(TILE_FINAL)/dpp_tile.%.spef: $(TILE_BUILD)/finish.odb
+	@mkdir -p $(@D)
 	cp $(TILE_SPEF_$*) $@
 
 # SPICE netlist of the routed tile, each cell's nets in the kit's pin order, for the top's LVS of the tile
