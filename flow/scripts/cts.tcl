@@ -154,7 +154,7 @@ dict for {name group} $early_groups {
 # the registers of this level that face them
 dict for {name group} [latency_groups] {
     lassign $group iterm want
-    set neighbours [neighbours $name]
+    set neighbours [latency_neighbours $name]
     set net [$iterm getNet]
     set best {}
     foreach cell $latency_cells {

@@ -42,6 +42,24 @@ proc neighbours {name} {
     return $found
 }
 
+# Registers that a hardened block's clock pin is balanced against: those facing the block itself, or with
+# latency_reference set to shared, those facing every hardened block, so that the blocks' port registers are
+# clocked together however the level's own tree spreads between their regions
+proc latency_neighbours {name} {
+    global latency_reference
+    if {![info exists latency_reference] || $latency_reference eq "own"} {
+        return [neighbours $name]
+    }
+    if {$latency_reference ne "shared"} {
+        error "early: latency_reference is $latency_reference, not own or shared"
+    }
+    set found {}
+    foreach block [dict keys [latency_groups]] {
+        lappend found {*}[neighbours $block]
+    }
+    return $found
+}
+
 # Latency from a hardened block's clock pin to its port registers at the slow corner, as its views give it
 proc block_latency {master} {
     foreach file $::env(LATENCY_FILES) {

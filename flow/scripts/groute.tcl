@@ -111,7 +111,7 @@ foreach inst [$block getInsts] {
 # Choose the cell in front of each hardened block's clock pin again on the routes
 dict for {name group} [latency_groups] {
     lassign $group iterm want
-    set neighbours [neighbours $name]
+    set neighbours [latency_neighbours $name]
     set cell_inst [lindex [lmap term [[$iterm getNet] getITerms] { if {[$term isOutputSignal]} { $term getInst } else { continue } }] 0]
     if {[[$cell_inst getMaster] getName] ni $latency_cells} {
         error "groute: the clock pin of $name has no cell of its own"
