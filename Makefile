@@ -53,13 +53,25 @@ eco-model-tests: eco-sources
 signoff-func-eco: eco-sources
 	signoff run signoff/dpp_top_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-func/dpp_top_eco1
 
+# Lock and design checks of the 150 MHz grade's levels, whose benches and runs are those of 1.0.1's tile and
+# 1.1's top, and the grade's early sign-off: its tile placed and its top synthesized at 6.666 ns
+.PHONY: signoff-func-grade early-grade
+signoff-func-grade: eco-sources
+	signoff run signoff/dpp_tile_150.toml --only lock,design --out $(BUILD)/signoff-func/dpp_tile_150
+	signoff run signoff/dpp_top_150.toml --only lock,design --out $(BUILD)/signoff-func/dpp_top_150
+
+early-grade: eco-sources
+	$(MAKE) --no-print-directory GRADE=150 place-tile early-tile early-top
+
 # CI entry point
-test: model-tests eco-model-tests signoff-func-tile signoff-func-top signoff-func-eco eco-old-bench place-tile equiv-tile early-tile early-top check-floorplan
+test: model-tests eco-model-tests signoff-func-tile signoff-func-top signoff-func-eco eco-old-bench place-tile equiv-tile early-tile early-top check-floorplan signoff-func-grade early-grade
 	@echo "make test: every step passed"
 
 # Whole sign-off: both levels to GDS, the sign-off command on the tile and then the top, and the project's
 # own checks on the routed layouts; then the ECO's top of revision 1.1, its sign-off and the checks on its
-# layout. Every step runs, and the target fails if any of them failed.
+# layout, the released hand-offs against their records, and the 150 MHz grade's levels, their sign-off, the
+# checks on their layouts and the drop-in check of their abstracts. Every step runs, and the target fails if
+# any of them failed.
 SIGNOFF_CHECKS := check-layout-tile check-layout-top scan-sim-tile scan-sim-top xcheck-top flat-timing measure antenna-strict \
     check-views chip-side fill-check flat-timing-filled route-room density tile-spice-check
 
@@ -69,6 +81,10 @@ SIGNOFF_CHECKS := check-layout-tile check-layout-top scan-sim-tile scan-sim-top 
 # read the tile alone, which the ECO leaves as it is, so they are not repeated. The routing room is a figure of
 # the top's first global route: the ECO routes only its own nets incrementally on that route, and the global
 # route that its database keeps mixes both runs, whose guides and usage map don't agree, so 1.0.1's figures stand.
+# The 150 MHz grade is built and checked as the 140 MHz levels are, and its abstracts must drop in for both
+# releases'
+GRADE_CHECKS := $(SIGNOFF_CHECKS)
+
 TILE_CHECKS := check-layout-tile scan-sim-tile tile-spice-check
 ECO_CHECKS  := $(filter-out $(TILE_CHECKS) route-room,$(SIGNOFF_CHECKS))
 
@@ -103,8 +119,28 @@ signoff: layouts
 	    rm -f $(BUILD)/signoff-dpp_top_eco1.txt; \
 	    failed="$$failed eco-top"; \
 	fi; \
+	echo "signoff: handoff-records"; \
+	$(MAKE) --no-print-directory handoff-records || failed="$$failed handoff-records"; \
+	echo "signoff: 150 MHz grade layouts"; \
+	if $(MAKE) --no-print-directory GRADE=150 layouts; then \
+	    for level in dpp_tile_150 dpp_top_150; do \
+	        echo "signoff: $$level"; \
+	        set -o pipefail; signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff-$$level.txt \
+	            || failed="$$failed $$level"; \
+	    done; \
+	    for check in $(GRADE_CHECKS); do \
+	        echo "signoff: $$check on the 150 MHz grade"; \
+	        $(MAKE) --no-print-directory GRADE=150 CHECK_LAYOUT=routed $$check || failed="$$failed 150/$$check"; \
+	    done; \
+	    echo "signoff: lef-dropin"; \
+	    { $(MAKE) --no-print-directory GRADE=150 handoff && $(MAKE) --no-print-directory lef-dropin; } \
+	        || failed="$$failed lef-dropin"; \
+	else \
+	    rm -f $(BUILD)/signoff-dpp_tile_150.txt $(BUILD)/signoff-dpp_top_150.txt; \
+	    failed="$$failed 150/layouts"; \
+	fi; \
 	verdicts=""; \
-	for level in dpp_tile dpp_top dpp_top_eco1; do \
+	for level in dpp_tile dpp_top dpp_top_eco1 dpp_tile_150 dpp_top_150; do \
 	    verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(BUILD)/signoff-$$level.txt | tail -n 1); \
 	    verdicts="$$verdicts $$level: $${verdict:-SIGNOFF ERROR (no verdict)};"; \
 	    [ "$$verdict" = "SIGNOFF PASS" ] || level_open=1; \

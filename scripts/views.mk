@@ -94,7 +94,7 @@ CHIP_CORNERS := slow fast
 
 CHIP_VARS_chip_side  = TOP=chip_side LEFS="$(TECH_LEF) $(STD_LEF) $(CHECK_VIEWS)/dpp_top.lef" LIBS="$(LIB_$(2)) $(3)" \
     NETLISTS=$(CHIP_CASE)/chip_side.v SPEF= BLOCK_SPEFS= LATENCY=$(CHECK_VIEWS_WORK)/top_$(2)/dpp_top.$(2).latency \
-    SDC=$(CHIP_CASE)/chip_side.$(1).sdc
+    SDC=$(CHIP_CASE)/chip_side$(if $(filter func,$(1)),$(GRADE_SUFFIX)).$(1).sdc
 CHIP_VARS_block = TOP=dpp_top LEFS= LIBS="$(LIB_$(2)) $(SRAM_LIBS_$(2)) $(TILE_FINAL)/dpp_tile.$(2).lib" \
     NETLISTS=$(CHECK_TOP)/final.v SPEF=$(call CHECK_TOP_SPEF,$(2)) BLOCK_SPEFS= LATENCY= SDC=$(call level_sdc,dpp_top,$(1))
 CHIP_VARS_flat = TOP=dpp_top LEFS= LIBS="$(LIB_$(2)) $(SRAM_LIBS_$(2))" \
@@ -111,7 +111,7 @@ define port_slack
 endef
 
 chip-side: $(if $(CHECK_ECO),$(CHECK_TOP_ROUTED)) $(foreach corner,$(CHIP_CORNERS),$(call VIEW_LIB_dpp_top,$(corner))) $(CHECK_VIEWS)/dpp_top.lef \
-    $(CHECK_TOP_ROUTED) $(TILE_BUILD)/finish.odb $(CHIP_CASE)/chip_side.v $(MODES:%=$(CHIP_CASE)/chip_side.%.sdc) \
+    $(CHECK_TOP_ROUTED) $(TILE_BUILD)/finish.odb $(CHIP_CASE)/chip_side.v $(MODES:%=$(CHIP_CASE)/chip_side.%.sdc) $(if $(GRADE),$(CHIP_CASE)/chip_side$(GRADE_SUFFIX).func.sdc) \
     $(CHIP_CASE)/chip_side.sdc scripts/port_slack.tcl
 	@rm -rf $(CHIP_SIDE)
 	@mkdir -p $(CHIP_SIDE)
