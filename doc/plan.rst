@@ -26,6 +26,9 @@ sources still build revision 1.0.1, and a scripted stage adds the new logic to t
 1.0.1. The tile, the ports and the outline do not change. Everything in this document holds for
 both revisions unless it is marked revision 1.1.
 
+A second speed grade at 150 MHz implements revision 1.1 anew. It is given in the section 150 MHz
+grade, and every other section describes the 140 MHz design of releases 1.0.1 and 1.1.
+
 
 Function
 ========
@@ -869,6 +872,127 @@ RTL freeze
 The RTL is frozen at commit 864c18c. The outline above was derived from the routed areas of that
 RTL. A later RTL change needs a reason from a report, a review finding or a failing test, given in
 its commit and in the run records.
+
+
+150 MHz grade
+=============
+
+The front-end's next version samples at 150 MHz, so the block has a second speed grade. The grade
+is the function of revision 1.1 implemented anew at ``clk_adc`` = 6.666 ns. Its tile is built from
+the RTL of 1.0.1 and its top from the RTL with the revision 1.1 patches, and both are synthesized,
+placed and routed for the shorter period in release 1.1's outline. The grade has no patch of its
+own. The pole section is unchanged, because the tile's placed trial showed that the loop closes by
+layout (runs tile150-p1 to tile150-p3). Releases 1.0.1 and 1.1 stay as released and keep building
+from the same sources.
+
+The grade's levels are ``dpp_tile_150`` and ``dpp_top_150``. ``make GRADE=150`` builds them in
+folders of their own, and each is signed off on its own configuration (``signoff/dpp_tile_150.toml``
+and ``signoff/dpp_top_150.toml``), the top on the grade's tile views and tile run. Modules,
+instances, clocks, modes, ports and pins keep their names. The benches of revision 1.1 run on the
+grade's RTL and netlists as they are, at the grade's period.
+
+Clocks and port budgets
+-----------------------
+
+============  =========  ==========
+clock         frequency  period
+============  =========  ==========
+``clk_adc``   150 MHz    6.666 ns
+``apb_pclk``  50 MHz     20 ns
+scan shift    25 MHz     40 ns
+============  =========  ==========
+
+The ``clk_adc`` period is that of 150 MHz rounded down. Uncertainty (0.21 ns setup, 0.05 ns hold),
+the 5% derate and the corners are those of 140 MHz. The crossings between the clocks and the
+assertion of the resets are bounded by one ``clk_adc`` period less margin, 6.5 ns in place of
+7.0 ns. The minimum length of each reset stays 4 ``apb_pclk`` cycles (80 ns), which is 12
+``clk_adc`` cycles.
+
+The external delays belong to the chip and do not change. The budgets inside the block follow from
+them as at 140 MHz (Port budgets).
+
+==================  ==============  ====================================================================
+ports               external delay  budget inside the block (slow)
+==================  ==============  ====================================================================
+``adc_*``           2.5 ns in       6.666 - 2.5 - 0.21 = 3.956 ns to the register's setup
+``rdo_*`` outputs   3.6 ns out      6.666 - 3.6 - 0.21 = 2.856 ns from the clock pin to the port
+``rdo_ready``       3.6 ns in       2.856 ns to the output stage's load enable
+``apb_*``           9 ns each way   20 - 9 - 0.21 = 10.79 ns
+``scan_*``          10 ns each way  29.79 ns to the end of a chain
+tile inputs         3.16 ns in      6.666 - 3.16 - 0.21 = 3.296 ns to the tile's input registers
+tile outputs        3.66 ns out     6.666 - 3.66 - 0.21 = 2.796 ns from the tile's clock pin to the port
+==================  ==============  ====================================================================
+
+The scan ports keep a quarter of each chain clock's period, and shift still runs at 40 ns.
+``adc_frame`` carries its wire to the other three feeders within 3.956 ns.
+
+The period is 0.476 ns shorter than at 140 MHz. The tile's own budgets take half of that from each
+side of an exchange between two tiles, so 0.238 ns comes off the 3.4 ns outside an input and off
+the 3.9 ns outside an output. An exchange path then leaves
+
+::
+
+    6.666 - 0.21 - 3.296 - 2.796 = 0.364 ns
+
+for the channel wire and the skew of at most 0.15 ns between the tiles' clock pins, against 0.37 ns
+at 140 MHz. Minimum input and output delays stay at 0 ns on every port of both levels.
+
+Margins
+-------
+
+The pole loop's logic budget (see Pole loop) becomes
+
+::
+
+    (6.666 - 0.21 - 0.35) / 1.05 - 0.45 = 5.37 ns
+
+which leaves about 0.12 ns for wires beside the stage estimates of 5.25 ns. The placed tile keeps
+far more, because synthesis at the shorter period builds a faster loop. Over three placement seeds
+every loop kept at least +0.515 ns, and no pixel's loop moved by more than 0.095 ns from one seed to
+another (runs tile150-p1 to tile150-p3). The loop carries no timing exception.
+
+A register that captures SRAM data has ``6.666 - 0.21 - 0.35 - 5.85 = 0.26 ns`` for its wire with
+ideal clocks, and 1.06 to 1.26 ns with the SRAM clocked 0.8 to 1.0 ns early. The registers that
+drive the SRAM pins have ``6.666 - 0.21 - 0.97 - 1.0 = 4.49 ns`` less their clock-to-output.
+
+Outline, pins and area
+----------------------
+
+The grade keeps release 1.1's outline and pins, so that the chip can place either grade in the same
+spot. The tile is 740.16 x 740.88 um (194 rows). The top is 3,046.08 x 1,152.90 um with the notch
+from (785.28, 997.92) to (3,046.08, 1,152.90) um, and has 56 rows below the tiles and 41 in the
+control band. The flow takes these row counts as given and does not derive the outline from the
+netlist. The locked die-area goals hold each level from below and from above (tile 548,360 to
+548,400 um2, top 3,511,800 to 3,511,850 um2). Pin names, directions, layers, shapes and positions
+are those of release 1.1. Obstructions and antenna figures of the abstracts may differ, and the
+integration notes give them.
+
+The utilization windows (tile 57 to 59%, top 51 to 53%), the channels, the routing layers (tile
+Metal1 to Metal5, top Metal1 to TopMetal1), the IR-drop share of 1.5% per level, fill, scan chains
+and clock gating are those of 140 MHz.
+
+Because the outline can't grow, the top's routed cells must fit within 53% of its free core:
+
+::
+
+    0.53 * 441,543 = 234,018 um2
+
+Release 1.0.1 routed at 231,552 um2 and revision 1.1's ECO at 233,602 um2, and routed area spreads
+by about 1.4% between runs, so the placed top is measured before it is routed. Run top150-p1 placed
+at 212,129 um2 (48.0%), which the growth of 1.0.1 from placement to routing (9.9%) takes to about
+233,100 um2. Run top150-r5 routed at 230,913 um2 (52.3%).
+
+Flat timing
+-----------
+
+Flat timing at 6.666 ns, with and without fill, judges every path across a tile edge and gives the
+loop slack of all 16 pixels. The top ties tile 0's ``nw_*`` and tile 3's ``ne_*`` inputs to "no
+event", so some registers of those tiles load 0 in every ``func`` cycle after reset (tile 0's
+``above_*`` registers and the upper row of its cluster window, tile 3's ``below_*`` registers and
+the lower row). Flat timing may hold such registers at 0 by case analysis in ``func``, each with its
+reason and a proof that it stays 0 after reset. A path that still switches is timed, and repaired
+where it fails, with the inputs tied.
+
 
 Verification
 ============
