@@ -8,7 +8,8 @@ chip, once for each 4 x 4 pixel group. Each copy contains four copies of the har
 notch is left free for the front-end's bias and reference block, which abuts it. The ports and
 registers are given in the Zizania-DPP interface description, and the function and budgets in the
 Zizania-DPP specification. The figures here come from the routed runs tile-r5 and top-r12 and the
-release sign-off runs signoff-tile-3 and signoff-top-3 of the run table.
+release sign-off runs signoff-tile-3 and signoff-top-3 of the run table. A second speed grade at
+150 MHz takes the same place on the chip, and Speed grades at the end tells the two apart.
 
 
 Views
@@ -399,3 +400,114 @@ the LEF are those of 1.0.1, and ``make handoff`` fails if the ECO's abstract dif
   view.
 * The top's scan chain 18 holds 824 flops in place of 808; the other chains are unchanged
   (``runs/eco.rst``).
+
+
+Speed grades
+============
+
+The block comes in two speed grades, which take the same place on the chip. The 140 MHz grade is
+releases 1.0.1 and 1.1, and every section above describes it. The 150 MHz grade is revision 1.1
+laid out anew at ``clk_adc`` = 150 MHz (6.666 ns) for the front-end's next version. Its function,
+registers, ports and pins are those of revision 1.1, and ``ID`` reads 0x5A445002 as in release 1.1.
+Choose one grade for the chip and take every view from that grade's folders.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 50 26
+
+   * - grade
+     - revision
+     - views and checksums
+     - written by
+   * - 140 MHz
+     - 1.0.1
+     - ``build/handoff/dpp_tile/`` and ``build/handoff/dpp_top/``, listed in ``SHA256SUMS``
+     - ``make handoff``
+   * - 140 MHz
+     - 1.1
+     - ``build/handoff/dpp_tile/`` and ``build/handoff/dpp_top_eco1/``, listed in ``SHA256SUMS`` and
+       ``SHA256SUMS.eco1``
+     - ``make handoff``
+   * - 150 MHz
+     - 1.1
+     - ``build/handoff/dpp_tile_150/`` and ``build/handoff/dpp_top_150/``, listed in
+       ``SHA256SUMS.150``
+     - ``make GRADE=150 handoff``
+
+The folders of both grades hold the same set of files under the same names (``dpp_tile.*`` and
+``dpp_top.*``), so only the folder tells you the grade of a view. ``make GRADE=150 handoff`` writes
+23 views and checks the top's abstract as ``make handoff`` does (see Outline).
+
+The grade's top was routed, timed and signed off with the grade's tile inside it, and each 140 MHz
+top with the 140 MHz tile. A top of one grade with the tiles of the other is not a signed-off
+combination, although their abstracts match, so never mix the tile views of the two grades. For a
+flat timing run of the 150 MHz block, read ``dpp_top.v``, ``dpp_tile.v`` and their SPEF files from
+the grade's two folders and check them against ``SHA256SUMS.150``.
+
+Same place
+----------
+
+At both levels the two grades have the same outline and notch, the same pin names, directions and
+uses, and the same pin shapes on the same layers at the same positions. ``make lef-dropin`` holds
+the grade to this. It compares the grade's tile with the tile of releases 1.0.1 and 1.1, and the
+grade's top with the tops of both releases, and fails on any difference in these items. It first
+checks a copy of the grade's top with ``adc_data[0]`` moved by two Metal2 tracks (0.96 um), which
+must fail. It reads the abstracts as they stand, so run ``make handoff`` and ``make GRADE=150
+handoff`` first. Its logs are in ``build/checks_150/dropin/``.
+
+The obstructions and the antenna figures are reported but not judged. The obstructions follow the
+outline and are equal in both grades. The antenna figures describe the wires, gates and diffusion
+behind each pin, which the grade has routed and sized anew, so they differ on most pins, and many
+pins now give them on another layer (the gate area of ``cal_data[0]`` moved from Metal3 to Metal2).
+Run your antenna check with the LEF of the grade that you place. The figures below are from
+``make lef-dropin`` and the abstracts, on the hand-offs of runs tile150-r1 and top150-r5 and of
+releases 1.0.1 and 1.1.
+
+==========================================  ==========================  ==========================
+item                                        ``dpp_tile``                ``dpp_top``
+==========================================  ==========================  ==========================
+obstructions                                equal, one rectangle on     equal, the L-shaped body
+                                            each of Metal1 to Metal5    on each of Metal1 to
+                                                                        TopMetal1 (12 rectangles)
+pins whose antenna figures differ           383 of 391                  340 of 357
+pins with gate area, with diffusion area    231 and 158 in both         264 and 90 in both
+largest gate area, 140 and 150 MHz          1.664 and 1.451 um2         1.110 um2 in both
+largest diffusion area                      2.015 um2 in both           2.015 um2 in both
+largest cumulative area ratio, 140 and 150  192.7 and 195.5             1,166.4 and 1,536.2
+==========================================  ==========================  ==========================
+
+The top of release 1.1 has the same antenna figures as that of 1.0.1.
+
+Timing, clocks and power
+------------------------
+
+The grade's Liberty views (``dpp_top.{slow,typ,fast}.lib`` and the tile's) are written from its
+layouts in the same way as the 140 MHz views (see Timing views), from functional constraints with
+``clk_adc`` at 6.666 ns. The external delays, drivers and loads are those of Constraints. The
+crossings between the clocks and the paths from the reset pins are bounded at 6.5 ns. Each reset
+must still be held low for 80 ns, which is 12 ``clk_adc`` cycles. ``apb_pclk`` and the scan clock
+are unchanged.
+
+The grade's clock tree reaches the port registers later than the 140 MHz tree does. Clock the
+chip's registers that face the block this much later than the block's clock pin (``make GRADE=150
+handoff`` on the layout of run top150-r5):
+
+=========  ======================  ======================  =======================
+corner     ``clk_adc``, 150 MHz    ``clk_adc``, 140 MHz    ``apb_pclk``, 150 MHz
+=========  ======================  ======================  =======================
+slow       2.274 ns                2.139 ns                0.421 ns
+typical    1.399 ns                1.329 ns                0.267 ns
+fast       0.905 ns                0.871 ns                0.180 ns
+=========  ======================  ======================  =======================
+
+The ``apb_pclk`` latencies are within 5 ps of those of the 140 MHz block.
+
+``make GRADE=150 check-views`` and ``make GRADE=150 chip-side`` compare the grade's views with flat
+timing and time the block from its abstract, as they do at 140 MHz. Their figures for the grade are
+not recorded yet.
+
+The grade's tile draws 19.81 mW at 150 MHz on the sign-off workload (typical corner, run
+signoff-tile150-1), against 18.331 mW at 140 MHz. The block's figure, with the four tile copies
+taken from that run, comes from the grade top's sign-off and is recorded in ``runs/signoff.csv``
+(``dpp_top_150``, ``power_mw``). The IR-drop shares are those of 140 MHz. The fill follows the
+rules of Fill, and the densities given there are those of the 140 MHz layouts.
