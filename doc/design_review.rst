@@ -7,7 +7,8 @@ statement of work and the plan. Each finding below is a case that failed on the 
 with the change that the plan took and the test or run that covers it. Findings R1 to R12 come from
 that review, R13 to R15 from a second reading of the plan, R16 to R21 were found while the
 specification was written, R22 and R23 by the protocol models, and R24 to R30 by runs of the
-benches, the mutant check and the flow. R31 to R36 are the review cases of the revision 1.1 ECO.
+benches, the mutant check and the flow. R31 to R36 are the review cases of the revision 1.1 ECO,
+and G1 to G5 those of the 150 MHz grade.
 
 A test is named by its bench and run (``test=NAME`` of the tile bench or the top bench), by its unit
 test in the reference model, or by its protocol model and variant in ``make model``. A flow run is
@@ -379,3 +380,54 @@ target, and a sign-off check by its group (for example the slack check of the to
        with a margin for the router's neighbours taken from the first routed run.
      - goals check of the ECO (275 cells added, 137 removed, 0 moved, 620 nets rerouted, against
        bounds of 353, 137, 0 and 780), ``runs/eco.rst``
+   * - G1
+     - The grade must take release 1.1's place on the chip, 3,046.08 x 1,152.90 um. The draft limits
+       of the grade's top bounded the die from above only, at the RTL-freeze box of 3,046.08 x
+       1,164.24 um, so a taller top (1,160.46 um, as in run top-r10) would have passed.
+     - serious
+     - The locked die-area goals of both grade levels have a minimum and a maximum around release
+       1.1's outline (tile 548,360 to 548,400 um2, top 3,511,800 to 3,511,850 um2). The grade's tile
+       and top LEFs are compared with those of releases 1.0.1 and 1.1 in outline, notch and pins.
+     - die-area goals of the sign-off of ``dpp_tile_150`` and ``dpp_top_150``; ``make lef-dropin``,
+       which failed on a copy of the grade's top with ``adc_data[0]`` moved by two Metal2 tracks
+   * - G2
+     - Flat timing at 140 MHz had its worst path in tile 3, from ``below_amp[1]`` into the cluster's
+       row sum, at +0.167 ns (+0.088 ns filled). At 6.666 ns that is about -0.31 ns (-0.39 ns
+       filled). The tile's own sign-off never sees the top's tied inputs, and the register that
+       starts the path loads 0 in every ``func`` cycle after reset.
+     - serious
+     - Flat timing holds at 0, by case analysis in ``func``, the registers that provably never
+       switch there, which the tied outer exchange inputs feed in tiles 0 and 3. Each case carries
+       its reason, and a proof on the tile netlist shows that those registers reset to 0 and load 0
+       in every ``func`` cycle with the inputs tied. A path that still switches is repaired with the
+       inputs tied.
+     - ``make GRADE=150 flat-timing`` and ``make GRADE=150 flat-timing-filled`` at 6.666 ns, with the
+       proof ``make tied-registers``
+   * - G3
+     - The plan quoted about +0.2 ns on the pole loop at 6.666 ns. Taken from filled flat timing it
+       is about +0.13 ns, and the tile's path from a shift select register into ``y[20]`` about
+       +0.06 ns. One pixel's loop moved by 0.18 ns between two placements of the same RTL, more than
+       either margin.
+     - moderate
+     - Margins are taken from the filled figures. The tile was placed at 6.666 ns with three seeds
+       before any routed run. Every loop kept at least +0.515 ns, and no loop moved by more than
+       0.095 ns between seeds, so the loop closes by layout and the grade has no pole change. Had it
+       not closed, a function-equivalent pole change would have gone in as the grade's own patch set.
+     - runs tile150-p1 to tile150-p3 (``runs/grade_150.rst``), and the loop-slack report of
+       ``make GRADE=150 flat-timing`` and ``flat-timing-filled``
+   * - G4
+     - The plan took the top's margin at 6.666 ns from 1.0.1's sign-off (+1.150 ns). Revision 1.1
+       signed off at +0.892 ns, on the increment of ``next_frame``, which leaves about +0.42 ns.
+     - moderate
+     - The grade's figures for the top are taken from revision 1.1's runs.
+     - setup slack of the grade top's sign-off (signoff-top150, ``runs/signoff.rst``)
+   * - G5
+     - With the outline fixed, 53% of the top's free core allows 234,018 um2. Release 1.0.1 routed
+       at 231,552 um2, and routed area moved by about 1.4% between runs, so the grade's routed top
+       could leave the window, and the outline can no longer be derived again to take it in.
+     - moderate
+     - The specification states the area budget, and the top is measured after placement, before it
+       is routed. Run top150-p1 placed at 212,129 um2, which 1.0.1's growth from placement to routing
+       takes to about 233,100 um2.
+     - ``make GRADE=150 measure`` on the placed and the routed top (top150-p1 at 48.0%, top150-r5 at
+       52.3%, 230,913 um2)
