@@ -286,3 +286,25 @@ tile-spice-check: $(TILE_FINAL)/dpp_tile.v $(TILE_FINAL)/dpp_tile.lef $(STD_CDL)
 	@test ! -e $(TILE_SPICE)/unknown_cell.spice
 	@echo "spice: the routed tile's netlist"
 	$(PYTHON) scripts/tile_spice.py --netlist $< $(TILE_SPICE_ARGS) --out $(TILE_SPICE)/dpp_tile.spice
+
+# Prove the routed tile's netlist equal to the RTL in functional mode, register by register, as the placed one is
+# in CI, so that the clock tree, repair and hold buffers are proven too. A copy with one nand2 made a nor2 must
+# be found different first.
+.PHONY: equiv-routed
+EQUIV_ROUTED := $(CHECKS)/equiv_routed
+EQUIV_TILE_ENV := LIB=$(STD_LIB_SLOW) CLOCKS=clk_adc HOLD="scan_en=0 scan_mode=0" REMOVED_PORTS=scan_out \
+    HINTS=$(TILE_BUILD)/synth/stages REGISTERS=$(TILE_BUILD)/synth/registers.tsv
+
+equiv-routed: $(TILE_BUILD)/finish.odb $(EQUIV)
+	@rm -rf $(EQUIV_ROUTED)
+	@mkdir -p $(EQUIV_ROUTED)
+	@sed '0,/^ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $(TILE_BUILD)/final.v > $(EQUIV_ROUTED)/changed.v
+	@! cmp -s $(TILE_BUILD)/final.v $(EQUIV_ROUTED)/changed.v
+	@echo "equiv: copy of the routed tile with one nand2 made a nor2, which must fail"
+	@status=0; $(EQUIV_TILE_ENV) $(EQUIV) dpp_tile $(EQUIV_ROUTED)/changed.v $(EQUIV_ROUTED)/changed $(TILE_RTL) \
+	    > $(EQUIV_ROUTED)/changed.log 2>&1 || status=$$?; \
+	if [ $$status != 1 ]; then tail -5 $(EQUIV_ROUTED)/changed.log; echo "equiv: the changed copy gave exit $$status, not a difference"; exit 1; fi
+	@grep '^equiv: FAIL, the netlist differs' $(EQUIV_ROUTED)/changed.log
+	@echo "equiv: the routed tile, $(TILE_BUILD)/final.v"
+	@set -o pipefail; $(EQUIV_TILE_ENV) $(EQUIV) dpp_tile $(TILE_BUILD)/final.v $(EQUIV_ROUTED)/routed $(TILE_RTL) 2>&1 | \
+	    tee $(EQUIV_ROUTED)/routed.log | grep '^equiv:'
