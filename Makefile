@@ -60,15 +60,16 @@ test: model-tests eco-model-tests signoff-func-tile signoff-func-top signoff-fun
 # own checks on the routed layouts; then the ECO's top of revision 1.1, its sign-off and the checks on its
 # layout. Every step runs, and the target fails if any of them failed.
 SIGNOFF_CHECKS := check-layout-tile check-layout-top scan-sim-tile scan-sim-top xcheck-top flat-timing measure antenna-strict \
-    check-views chip-side fill-check flat-timing-filled route-room density tile-spice-check
+    check-views chip-side fill-check flat-timing-filled route-room density tile-spice-check tied-registers
 
 # Every check that reads the top runs again on the ECO's layout: the floorplan check, scan shift, reset from X,
 # flat timing with the loop slack, the measured targets, antennas, the views against flat timing, the chip side,
-# the fill, flat timing with fill and the densities. The tile's floorplan check, scan shift and SPICE netlist
-# read the tile alone, which the ECO leaves as it is, so they are not repeated. The routing room is a figure of
-# the top's first global route: the ECO routes only its own nets incrementally on that route, and the global
-# route that its database keeps mixes both runs, whose guides and usage map don't agree, so 1.0.1's figures stand.
-TILE_CHECKS := check-layout-tile scan-sim-tile tile-spice-check
+# the fill, flat timing with fill and the densities. The tile's floorplan check, scan shift, SPICE netlist and
+# tied registers read the tile alone, which the ECO leaves as it is, so they are not repeated. The routing room
+# is a figure of the top's first global route: the ECO routes only its own nets incrementally on that route, and
+# the global route that its database keeps mixes both runs, whose guides and usage map don't agree, so 1.0.1's
+# figures stand.
+TILE_CHECKS := check-layout-tile scan-sim-tile tile-spice-check tied-registers
 ECO_CHECKS  := $(filter-out $(TILE_CHECKS) route-room,$(SIGNOFF_CHECKS))
 
 # SIGNOFF_FLAGS=--release for a release, --record to renew runs/signoff.csv after figures moved

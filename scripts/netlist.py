@@ -198,10 +198,23 @@ def read(paths):
     return modules
 
 
+def _escaped(name):
+    return "\\" + name + " " if re.search(r"[^A-Za-z0-9_$]", name) else name
+
+
 def tie_pin(source, target, instance_name, pin, value):
     """Copy a netlist with one instance pin tied to a constant."""
+    _replace_pin(source, target, instance_name, pin, f"1'b{value}")
+
+
+def connect_pin(source, target, instance_name, pin, net):
+    """Copy a netlist with one instance pin moved to another net."""
+    _replace_pin(source, target, instance_name, pin, _escaped(net))
+
+
+def _replace_pin(source, target, instance_name, pin, connection):
     text = Path(source).read_text()
-    escaped = "\\" + instance_name + " " if re.search(r"[^A-Za-z0-9_$]", instance_name) else instance_name
+    escaped = _escaped(instance_name)
     start = text.find(f" {escaped} (")
     if start < 0:
         start = text.find(f" {escaped}(")
@@ -209,7 +222,7 @@ def tie_pin(source, target, instance_name, pin, value):
         raise NetlistError(f"no instance {instance_name} in {source}")
     end = text.index(";", start)
     statement = text[start:end]
-    changed, count = re.subn(rf"\.{pin}\((?:[^()]*)\)", f".{pin}(1'b{value})", statement)
+    changed, count = re.subn(rf"\.{pin}\((?:[^()]*)\)", lambda match: f".{pin}({connection})", statement)
     if count != 1:
         raise NetlistError(f"{instance_name} has no pin {pin} in {source}")
     Path(target).write_text(text[:start] + changed + text[end:])
