@@ -52,6 +52,18 @@ if {$::clock_tree_built} {
 }
 read_parasitics " again"
 
+# Hold tile 3's below_* and tile 0's above_* registers at 0 in func. The top ties the exchange inputs
+# beyond the group's edge to "no event", so these registers load 0 in every cycle after reset, which
+# make tied-registers proves on the tile's netlist.
+if {$mode eq "func"} {
+    set held [get_pins -of_objects [get_cells {u_tile3/below_* u_tile0/above_*}] -filter "name == Q"]
+    if {[llength $held] != 128} {
+        error "flat: [llength $held] outer exchange registers to hold at 0, 128 expected"
+    }
+    set_case_analysis 0 $held
+    puts "flat: [llength $held] outer exchange registers held at 0"
+}
+
 # Count the drivers without parasitics in each level, leaving out tie cells and drivers that nothing reads.
 # Extracted parasitics must cover every other driver. The placement estimate leaves out the ideal clock nets
 # and a few nets of the reset and scan trees, so there a level fails only if more than 5% of its nets lack them.
