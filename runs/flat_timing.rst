@@ -7,7 +7,8 @@ tile's timing views. It finds paths that neither level's sign-off can see: the t
 stops at its ports with budgets, and the top's sign-off sees the tile only as its Liberty view.
 This record names the worst path of each class of path in runs flat-2 (tile-r5 and top-r9) and
 flat-3 (tile-r5 and top-r12), and gives the routing room that the global routes of top-r9 and
-top-r12 left beside the tiles.
+top-r12 left beside the tiles. Runs flat-5 and fill-5 explain why the row sums of tiles 0 and 3,
+whose outer exchange inputs the top ties, time slower than in the other tiles.
 
 You get the path classes from ``make CHECK_LAYOUT=routed flat-timing``, which writes
 ``build/checks/flat/<mode>/classes.txt``, and the routing room from ``make route-room``, which
@@ -290,7 +291,8 @@ of 5.404 ns, with the same slews and loads at every pin, and ``report_dcalc`` gi
 delays for both tiles. Timing the tile alone with its routed parasitics and ``ne_*`` held at 0 by
 case analysis gives exactly +0.167 ns again, and with ``nw_*`` held at 0 it gives +0.265 ns, which
 is tile 0's worst path in flat-2 and flat-3. The loss therefore comes from the tied inputs and not
-from the top's wires or clocks. Why the timer reads the arcs slower was not found.
+from the top's wires or clocks. The section on the row sums behind the tied inputs gives the
+cause.
 
 The tile's own sign-off (+0.702 ns) times its exchange inputs as free ports with a 3.4 ns budget,
 so it never sees the tied state. Its worst path is the pole section's shift select
@@ -563,6 +565,193 @@ The feeder band stays at 38% or less in both gaps. Channels 1 and 2 use 8% to 21
 and Metal4 tracks on average in top-r12, and at most 57% in one row (channel 1, Metal4 at 957.6 um).
 ``make route-room`` on top-r12 first ran on the placed top, which failed as it must.
 
+Row sums behind the tied inputs (flat-5 and fill-5)
+===================================================
+
+The top ties tile 3's ``ne_*`` and tile 0's ``nw_*`` inputs to "no event". You can see the effect
+on the routed tile alone: open ``finish.odb`` with the slow Liberty, ``constraints/dpp_tile.func.sdc``
+with propagated clocks and ``final.slow.spef``, and report the path from ``below_amp[1]`` to
+``u_cluster.row_sum[2][1][16]`` with ``-fields {slew cap input_pins}``, once with ``ne_*`` free and
+once with ``set_case_analysis 0`` on ``ne_valid*`` and ``ne_amp*``. Both reports pass the same 30
+cells on the same edges, with the same loads. In the tied one 13 cells are slower by 0.02 ns or
+more:
+
+.. code-block:: text
+
+   inputs free
+      0.016    0.272    0.265    3.187 v _15553_/Y (sg13g2_a22oi_1)
+      0.009    0.086    0.270    5.031 v _16229_/X (sg13g2_mux2_1)
+                                 6.925   data arrival time
+                                 0.761   slack (MET)
+   ne_valid* and ne_amp* at 0
+      0.016    0.280    0.361    3.306 v _15553_/Y (sg13g2_a22oi_1)
+      0.009    0.094    0.353    5.424 v _16229_/X (sg13g2_mux2_1)
+                                 7.517   data arrival time
+                                 0.167   slack (MET)
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells of the path
+     - arc
+     - free (ns)
+     - tied (ns)
+   * - ``_15553_`` (a22oi)
+     - A1 rise to Y fall
+     - 0.265
+     - 0.361
+   * - ``_16229_`` (mux2)
+     - A1 fall to X fall
+     - 0.270
+     - 0.353
+   * - ``_16231_`` (a22oi)
+     - A1 fall to Y rise
+     - 0.177
+     - 0.232
+   * - five a21oi and ``_16224_`` (o21ai)
+     - B1 or A2 to Y
+     - 0.151 to 0.217
+     - 0.190 to 0.252
+   * - three xnor2 and ``_16235_`` (a22oi)
+     - A or B to Y
+     - 0.198 to 0.248
+     - 0.221 to 0.269
+   * - the other 17 cells, the launching register included
+     - their arcs on the path, added
+     - 3.163
+     - 3.178
+   * - all 30 cells and their wires
+     - clock pin of ``below_amp[1]`` to ``row_sum[2][1][16]``
+     - 5.800
+     - 6.392
+
+The timer picks the same Liberty arcs in both states. None of these cells has a constant input,
+because the case values stop at the ``below_amp`` registers, so no ``when`` condition or unateness
+changes, and the delay calculation reads the same table values (0.252 ns for ``_15553_`` A1 to Y).
+The difference is an addition that the router's timer makes when it takes two inputs of a gate to
+switch together (``tools/README.rst``, log excerpt ``tools/logs/dpp_tile_joint_inputs.txt``). With
+``ne_*`` and ``scan_en`` at 0 the ``below_amp`` registers load a constant, the timer takes them as
+carrying one signal, and every gate of the row-sum adder with inputs from two of them gets up to
+0.096 ns more (0.59 ns over this path). The slews grow by up to 0.015 ns with it. With that model off, the
+tied tile gives +0.761 ns again, and with ``ne_*`` at 0 but ``scan_en`` left free, so that the
+registers' next state is not fixed, it gives +0.760 ns. Tile 0 behaves the same way with ``nw_*``
+(+0.754 ns free, +0.265 ns tied, on ``u_cluster.history[0][1][32]`` to ``row_sum[0][2][16]``).
+
+A path that still switches is hardly touched. Against the free tile, with the inputs tied, the
+worst path into every endpoint from any register other than the outer row's window (``below_amp``
+and ``u_cluster.history[2]``, or ``above_amp`` and ``u_cluster.history[0]``) changes at three
+endpoints only, through the output slew of a gate whose other input comes from the window:
+``history[1][0][33]`` to ``candidate[1]`` in tile 3 loses 0.001 ns (+1.351 ns), and
+``candidate[2]`` and ``candidate[3]`` in tile 0 lose 0.002 ns (+1.609 and +1.784 ns). These are
+real, and far from critical. The cells that take a tied input directly, the gates in front of the
+``below_amp`` and ``above_amp`` data pins, carry only paths from the tied ports.
+
+``make tied-registers`` proves on the checked tile netlist that the 64 ``below_*`` registers, with
+``ne_*``, ``scan_en`` and ``scan_mode`` at 0, load 0 from any state, and read 0 while ``rst_adc_n``
+is asserted, and the same for the 64 ``above_*`` registers with ``nw_*``. It reads the cells from the
+slow Liberty and fails when a proof fails or can't run, or when it finds other than 128 registers.
+A copy of the netlist whose ``below_amp[1]`` loads ``sample[0]`` must fail first:
+
+.. code-block:: text
+
+   tied: FAIL next state of below_*: below_amp[1]$_DFF_PN0_ (below_amp[1]) can be 1
+   tied: next state of below_*: 64 registers at 0
+   tied: reset value of below_*: 64 registers at 0
+   tied: next state of above_*: 64 registers at 0
+   tied: reset value of above_*: 64 registers at 0
+   tied: 128 of 128 registers load 0 and reset to 0
+
+``scripts/flat_timing.tcl`` now holds the Q pins of those 128 registers at 0 in the func mode. This
+removes their paths, but it does not remove the addition. The ``u_cluster.history`` registers that
+shift the outer row's amplitudes now load a constant themselves, so the timer moves the joint
+inputs one stage down the window. In tile 0 this reaches cells near the start of the adder
+(``_15942_``, a mux2, goes from 0.252 to 0.389 ns), and the worst func path is now
+``u_tile0/u_cluster.history[0][1][32]`` to ``row_sum[0][2][16]`` at +0.029 ns, or -0.095 ns with
+the fill grounded, which fails ``make flat-timing-filled``. In tile 3 the worst path moves to
+``history[2][1][16]`` at +0.166 ns. Both start at registers that load 0 in every func cycle as
+well, but neither the proof nor the exception covers them. The hold, shift and loop figures are
+unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - flat-3 (ns)
+     - flat-5 (ns)
+     - fill-3 (ns)
+     - fill-5 (ns)
+   * - func setup, slow
+     - +0.167
+     - +0.029
+     - +0.088
+     - -0.095
+   * - worst func path
+     - ``u_tile3/below_amp[1]`` to ``row_sum[2][1][16]``
+     - ``u_tile0/u_cluster.history[0][1][32]`` to ``row_sum[0][2][16]``
+     - as flat-3
+     - as flat-5
+   * - func setup TNS, slow
+     - 0
+     - 0
+     - 0
+     - -0.158
+   * - func hold, slow
+     - +0.218
+     - +0.218
+     - +0.183
+     - +0.183
+   * - func hold, fast
+     - +0.085
+     - +0.085
+     - +0.078
+     - +0.078
+   * - shift setup, slow
+     - +2.101
+     - +2.101
+     - +1.856
+     - +1.856
+   * - shift hold, slow and fast
+     - +0.218, +0.085
+     - +0.218, +0.085
+     - +0.183, +0.078
+     - +0.183, +0.078
+
+The pole loops are the same in all four runs, and the same in every tile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - pixels
+     - column
+     - without fill (ns)
+     - fill grounded (ns)
+   * - 0, 4, 8, 12
+     - 0
+     - +0.793
+     - +0.684
+   * - 1, 5, 9, 13
+     - 1
+     - +0.671
+     - +0.609
+   * - 2, 6, 10, 14
+     - 2
+     - +0.685
+     - +0.633
+   * - 3, 7, 11, 15
+     - 3
+     - +0.702
+     - +0.603
+
+flat-5 and fill-5 are ``make CHECK_LAYOUT=routed flat-timing`` and ``make CHECK_LAYOUT=routed
+flat-timing-filled`` on tile-r5 and top-r12, rebuilt in a build folder of their own, where the same
+targets without the exception gave the figures of flat-3 and fill-3 first. As a trial, not kept,
+the exception was widened to the whole window of the outer row in both tiles (``below_amp`` and
+``u_cluster.history[2]`` in tile 3, ``above_amp`` and ``u_cluster.history[0]`` in tile 0, 384
+registers). Flat timing then gave +0.609 ns without fill and +0.586 ns with it, on the pole
+section's shift select in tile 0 (``g_pixel[3].u_cal_regs.k1_select[4]`` to ``u_pole.y[20]``),
+which is the ``inside_tile`` figure of every run. Keeping it needs the proof to cover the 256
+history registers too, which load 0 only because the registers before them do.
+
 What was not checked
 ====================
 
@@ -570,8 +759,10 @@ What was not checked
   only for the worst paths given above.
 * flat-3 was not repeated in a second build folder, as flat-2 was.
 * The nets that make up channel 0's higher use in top-r12 were not identified.
-* The cause of the slower arcs in the tiles with tied exchange inputs was not found. The
-  experiment shows only that it follows the case value of ``nw_*`` and ``ne_*``.
+* The timer's rule for inputs that carry one signal is taken from the experiments above and its
+  own short description. The sign-off command's timer was not run on a tile with tied inputs.
+* ``make tied-registers`` ran on the routed 140 MHz tile only, not on the placed one nor with
+  ``GRADE=150``.
 * The routing room counts each guide as one track. Clock nets with a wider rule take more than one
   track, and the router's own totals differ from the guide counts by 1.5% on Metal2 and 4.7% on
   Metal4 over the whole die (equal on TopMetal1). The detailed routes were not counted.

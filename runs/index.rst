@@ -299,6 +299,30 @@ parasitics. The record named in the last column explains each run's cause and fi
      - n/a
      - n/a
      - ``fill.rst``
+   * - flat-5
+     - 864c18c
+     - top with four tiles
+     - flat timing of tile-r5 and top-r12 with tile 3's ``below_*`` and tile 0's ``above_*`` held at 0
+     - +0.029
+     - 0
+     - +0.085
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``flat_timing.rst``
+   * - fill-5
+     - 864c18c
+     - tile and top
+     - flat timing of flat-5 with the fill extracted as grounded metal, which fails
+     - -0.095
+     - -0.158
+     - +0.078
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``flat_timing.rst``
    * - views-1
      - 864c18c
      - tile and top
