@@ -162,14 +162,15 @@ endif
 	    then echo "flat: the bad path list passed"; exit 1; fi
 	@grep 'unparsed line' $(FLAT)/bad_paths.log
 
-# Outer exchange registers that hold 0 in func: tile 3's below_* with ne_* tied at the top and tile 0's
-# above_* with nw_* tied, all PIXELS_PER_ROW x AMP_WIDTH of each, which flat timing holds at 0. Each must load
-# 0 from any state with those inputs, scan_en and scan_mode at 0, and read 0 while rst_adc_n is asserted. A
-# copy whose below_amp[1] loads a sample register must fail first.
+# Window of the outer row that holds 0 in func, which flat timing holds at 0: in tile 3, with ne_* tied at the
+# top, below_* and the two ages of history behind it (u_cluster.history[2]), and in tile 0, with nw_* tied,
+# above_* and u_cluster.history[0], 3 x PIXELS_PER_ROW x AMP_WIDTH registers in each. With those inputs,
+# scan_en and scan_mode at 0, each window must load 0 while it holds 0, and read 0 while rst_adc_n is asserted.
+# A copy whose below_amp[1] loads a sample register must fail first.
 TIED_CHECKS   := $(CHECKS)/tied
-TIED_EXPECTED := 128
-TIED_ARGS      = --liberty $(STD_LIB_SLOW) --case below_:ne_valid,ne_amp --case above_:nw_valid,nw_amp \
-    --expect $(TIED_EXPECTED)
+TIED_EXPECTED := 384
+TIED_ARGS      = --liberty $(STD_LIB_SLOW) --case 'below_,u_cluster.history[2]:ne_valid,ne_amp' \
+    --case 'above_,u_cluster.history[0]:nw_valid,nw_amp' --expect $(TIED_EXPECTED)
 
 .PHONY: tied-registers
 tied-registers: $(TILE_BUILD)/$(CHECK_DB) scripts/tied_registers.py
@@ -181,7 +182,7 @@ tied-registers: $(TILE_BUILD)/$(CHECK_DB) scripts/tied_registers.py
 	@echo "tied: copy whose below_amp[1] loads a sample register, which must fail"
 	@if $(PYTHON) scripts/tied_registers.py prove --netlist $(TIED_CHECKS)/rewired.v $(TIED_ARGS) \
 	    --log $(TIED_CHECKS)/rewired.log > $(TIED_CHECKS)/rewired.txt 2>&1; then echo "tied: the copy passed"; exit 1; fi
-	@grep 'FAIL next state of below_\*: below_amp\[1\]' $(TIED_CHECKS)/rewired.txt
+	@grep 'FAIL next state of below_\* .*: below_amp\[1\]' $(TIED_CHECKS)/rewired.txt
 	$(PYTHON) scripts/tied_registers.py prove --netlist $(TILE_NETLIST) $(TIED_ARGS) --log $(TIED_CHECKS)/proof.log
 
 # Utilization of both levels by the placed report, channel widths, and skew and insertion delay at the port

@@ -62,8 +62,9 @@ def proof_script(netlist_path, liberty, top, parts):
     ]
     # Cells without a model (the clock gates' latches, antenna diodes) are left out, so their
     # outputs are free, which can only make a proof harder
-    for name, steps, held, targets in parts:
+    for name, steps, held, assumed, targets in parts:
         fixed = " ".join(f"-set {port} {value}" for port, value in held)
+        fixed += "".join(f" -set-at 1 {net} 0" for _, net in assumed)
         goals = " ".join(f"-prove {net} 0 -show {net}" for _, net in targets)
         skip = f"-prove-skip {steps - 1} " if steps > 1 else ""
         lines.append(f"log {MARKER} {name}")
@@ -100,7 +101,7 @@ def run_parts(netlist_path, liberty, top, parts, log_path):
             if match and int(match.group(3)) != 0:
                 verdicts[current][1].add((int(match.group(1)), match.group(2)))
     answers = {}
-    for name, steps, _, targets in parts:
+    for name, steps, _, _, targets in parts:
         if name not in verdicts or verdicts[name][0] is None:
             raise ProofError(f"no verdict for {name}")
         proven, shown = verdicts[name]
@@ -121,39 +122,46 @@ def prove(args):
     log_path.parent.mkdir(parents=True, exist_ok=True)
     log_path.write_text("")
 
-    # Two parts for each group: the next state with the group's inputs and scan at 0, from any state,
-    # and the value while the tile's reset is asserted
+    # Two parts for each group, which together make an induction: with the group's inputs and scan at 0,
+    # the group loads 0 in the next cycle while it holds 0, and it reads 0 while the tile's reset is
+    # asserted. The registers of a later stage of the window load 0 only because the earlier ones hold it.
     parts = {}
     total = 0
     for group in args.case:
-        prefix, ports = group.split(":")
-        targets = registers(module, prefix, masters)
+        prefixes, ports = group.split(":")
+        label = " ".join(f"{prefix}*" for prefix in prefixes.split(","))
+        targets = []
+        for prefix in prefixes.split(","):
+            found = registers(module, prefix, masters)
+            print(f"tied: {len(found)} {prefix}* registers")
+            if not found:
+                raise ProofError(f"no {prefix}* registers in {args.netlist}")
+            targets += found
         total += len(targets)
-        print(f"tied: {len(targets)} {prefix}* registers, with {ports.replace(',', ' ')} at 0")
-        if not targets:
-            raise ProofError(f"no {prefix}* registers in {args.netlist}")
+        print(f"tied: {len(targets)} registers of {label}, with {ports.replace(',', ' ')} at 0")
         held = [(port, 0) for port in ports.split(",")] + [("scan_en", 0), ("scan_mode", 0)]
-        parts[f"next state of {prefix}*"] = (2, held, targets)
-        parts[f"reset value of {prefix}*"] = (1, [("rst_adc_n", 0), ("scan_mode", 0)], targets)
+        parts[f"next state of {label}"] = (2, held, targets, targets)
+        parts[f"reset value of {label}"] = (1, [("rst_adc_n", 0), ("scan_mode", 0)], [], targets)
 
-    # Take registers that the solver shows at 1 out of a failed part and prove the rest again
+    # Take the registers that the solver shows at 1 out of a failed part and prove the rest again
     failed = {}
     open_parts = dict(parts)
     while open_parts:
-        batch = [(name, steps, held, targets) for name, (steps, held, targets) in open_parts.items()]
+        batch = [(name, *part) for name, part in open_parts.items()]
         print(f"tied: solving {', '.join(name for name, *_ in batch)}")
         answers = run_parts(args.netlist, args.liberty, args.top, batch, log_path)
         for name, (proven, failing) in answers.items():
-            steps, held, targets = open_parts.pop(name)
+            steps, held, assumed, targets = open_parts.pop(name)
             if proven:
                 print(f"tied: {name}: {len(targets)} registers at 0")
                 continue
             for register, net in failing:
                 print(f"tied: FAIL {name}: {register} ({net}) can be 1")
                 failed.setdefault(register, []).append(name)
+            # The rest hold 0 only if they do without the failed registers
             rest = [target for target in targets if target not in failing]
             if rest:
-                open_parts[name] = (steps, held, rest)
+                open_parts[name] = (steps, held, rest if assumed else [], rest)
 
     proven = total - len(failed)
     print(f"tied: {proven} of {total} registers load 0 and reset to 0")
@@ -182,7 +190,7 @@ def main():
     check.add_argument("--netlist", required=True)
     check.add_argument("--liberty", required=True)
     check.add_argument("--top", default="dpp_tile")
-    check.add_argument("--case", action="append", required=True, help="PREFIX:PORT,PORT")
+    check.add_argument("--case", action="append", required=True, help="PREFIX,PREFIX:PORT,PORT")
     check.add_argument("--expect", type=int, required=True)
     check.add_argument("--log", required=True)
     copy = sub.add_parser("rewire")

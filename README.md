@@ -175,7 +175,7 @@ router, the simulator and equivalence checking.
 | `make gds-tile`, `make gds-top` | a level's GDS |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, LEF (the top's with its L-shaped outline), netlist, SPEF and SDC by mode, Liberty for each corner, and the tile's SPICE netlist; the top's 1.1 views in `build/handoff/dpp_top_eco1/` with their own `SHA256SUMS.eco1` |
 | `make tile-spice-check` | the routed tile's SPICE netlist from its Verilog netlist and the PDK's CDL, after a copy with a cell that the PDK lacks, which must fail |
-| `make tied-registers` | proves on the tile's netlist that tile 3's `below_*` and tile 0's `above_*` registers load 0 in every `func` cycle with the outer exchange inputs tied and read 0 in reset, which flat timing relies on, after a copy with one of them loading a live net, which must fail |
+| `make tied-registers` | proves on the tile's netlist that the outer row's window (tile 3's `below_*` and `u_cluster.history[2]`, tile 0's `above_*` and `u_cluster.history[0]`) loads 0 in every `func` cycle with the outer exchange inputs tied and reads 0 in reset, which flat timing relies on, after a copy with one of them loading a live net, which must fail |
 | `make eco-sources` | applies the revision 1.1 patches of `eco/eco1/` to a copy of the RTL, model, benches and cases in `build/eco1/src`, and regenerates the top's cases |
 | `make eco-dry-run`, `make eco-groute`, `make eco-top` | the ECO on the routed top of 1.0.1: the cone copy and sweep alone, then through incremental global route, then to GDS with fill |
 | `make eco-frozen` | writes the ECO's frozen-layout exceptions from the start and final DEF |
