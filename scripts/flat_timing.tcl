@@ -52,16 +52,18 @@ if {$::clock_tree_built} {
 }
 read_parasitics " again"
 
-# Hold tile 3's below_* and tile 0's above_* registers at 0 in func. The top ties the exchange inputs
-# beyond the group's edge to "no event", so these registers load 0 in every cycle after reset, which
-# make tied-registers proves on the tile's netlist.
+# Hold the outer row's window at 0 in func: tile 3's below_* and the history behind it, and tile 0's
+# above_* and its history. The top ties the exchange inputs beyond the group's edge to "no event", so these
+# registers load 0 in every cycle after reset, which make tied-registers proves on the tile's netlist. Left
+# free, they load a constant, and the timer takes the row-sum gates behind them as switching together.
 if {$mode eq "func"} {
-    set held [get_pins -of_objects [get_cells {u_tile3/below_* u_tile0/above_*}] -filter "name == Q"]
-    if {[llength $held] != 128} {
-        error "flat: [llength $held] outer exchange registers to hold at 0, 128 expected"
+    set window {u_tile3/below_* u_tile3/u_cluster.history\[2\]* u_tile0/above_* u_tile0/u_cluster.history\[0\]*}
+    set held [get_pins -of_objects [get_cells $window] -filter "name == Q"]
+    if {[llength $held] != 384} {
+        error "flat: [llength $held] registers of the outer windows to hold at 0, 384 expected"
     }
     set_case_analysis 0 $held
-    puts "flat: [llength $held] outer exchange registers held at 0"
+    puts "flat: [llength $held] registers of the outer windows held at 0"
 }
 
 # Count the drivers without parasitics in each level, leaving out tie cells and drivers that nothing reads.
