@@ -8,7 +8,8 @@ stops at its ports with budgets, and the top's sign-off sees the tile only as it
 This record names the worst path of each class of path in runs flat-2 (tile-r5 and top-r9) and
 flat-3 (tile-r5 and top-r12), and gives the routing room that the global routes of top-r9 and
 top-r12 left beside the tiles. Runs flat-5 and fill-5 explain why the row sums of tiles 0 and 3,
-whose outer exchange inputs the top ties, time slower than in the other tiles.
+whose outer exchange inputs the top ties, time slower than in the other tiles, and flat-6 and
+fill-6 give the figures with the whole window of each outer row held at 0.
 
 You get the path classes from ``make CHECK_LAYOUT=routed flat-timing``, which writes
 ``build/checks/flat/<mode>/classes.txt``, and the routing room from ``make route-room``, which
@@ -751,6 +752,62 @@ registers). Flat timing then gave +0.609 ns without fill and +0.586 ns with it, 
 section's shift select in tile 0 (``g_pixel[3].u_cal_regs.k1_select[4]`` to ``u_pole.y[20]``),
 which is the ``inside_tile`` figure of every run. Keeping it needs the proof to cover the 256
 history registers too, which load 0 only because the registers before them do.
+
+Whole window held (flat-6 and fill-6)
+-------------------------------------
+
+flat-6 and fill-6 keep that trial. ``make tied-registers`` now proves each outer row's window, 192
+registers in each tile, as an induction: with the tied inputs, ``scan_en`` and ``scan_mode`` at 0, a
+window that holds 0 loads 0 in the next cycle, and it reads 0 while ``rst_adc_n`` is asserted. The
+copy whose ``below_amp[1]`` loads ``sample[0]`` fails on that register, and then, without it, on the
+two history registers behind it:
+
+.. code-block:: text
+
+   tied: FAIL next state of below_* u_cluster.history[2]*: below_amp[1]$_DFF_PN0_ (below_amp[1]) can be 1
+   tied: FAIL next state of below_* u_cluster.history[2]*: u_cluster.history[2][0][1]$_DFF_PN0_ (u_cluster.history[2][0][1]) can be 1
+   tied: FAIL next state of below_* u_cluster.history[2]*: u_cluster.history[2][1][1]$_DFF_PN0_ (u_cluster.history[2][1][1]) can be 1
+   tied: 381 of 384 registers load 0 and reset to 0
+
+The netlist itself passes with 384 of 384. Flat timing holds the Q pins of all 384 registers at 0
+in the func mode. No path inside tile 0 or tile 3 is then slower than the same path in tile 1 by
+more than 0.002 ns, and the worst func path is the pole section's shift select in tile 0
+(``g_pixel[3].u_cal_regs.k1_select[4]`` to ``u_pole.y[20]``), at the ``inside_tile`` figure of
+every run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - flat-5 (ns)
+     - flat-6 (ns)
+     - fill-5 (ns)
+     - fill-6 (ns)
+   * - func setup, slow
+     - +0.029
+     - +0.609
+     - -0.095
+     - +0.586
+   * - func hold, slow and fast
+     - +0.218, +0.085
+     - +0.218, +0.085
+     - +0.183, +0.078
+     - +0.183, +0.078
+   * - shift setup, slow
+     - +2.101
+     - +2.101
+     - +1.856
+     - +1.856
+   * - shift hold, slow and fast
+     - +0.218, +0.085
+     - +0.218, +0.085
+     - +0.183, +0.078
+     - +0.183, +0.078
+   * - worst pole loop, func
+     - +0.671
+     - +0.671
+     - +0.603
+     - +0.603
 
 What was not checked
 ====================

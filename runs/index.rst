@@ -323,6 +323,30 @@ parasitics. The record named in the last column explains each run's cause and fi
      - n/a
      - n/a
      - ``flat_timing.rst``
+   * - flat-6
+     - 864c18c
+     - top with four tiles
+     - flat timing of tile-r5 and top-r12 with the windows of tile 3's and tile 0's outer rows held at 0
+     - +0.609
+     - 0
+     - +0.085
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``flat_timing.rst``
+   * - fill-6
+     - 864c18c
+     - tile and top
+     - flat timing of flat-6 with the fill extracted as grounded metal
+     - +0.586
+     - 0
+     - +0.078
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``flat_timing.rst``
    * - views-1
      - 864c18c
      - tile and top
