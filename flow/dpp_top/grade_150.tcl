@@ -6,9 +6,9 @@ set outline_rows {56 41}
 # Reset assertion into the tiles, bounded as in the constraints
 set block_bounds {rst_adc_n u_tile*/rst_adc_n dpp_tile 6.5}
 
-# Offer Metal3 a little more of its capacity: a column of gcells over tile 0's feeders, where the calibration
-# table's and 1.1's frame-number buses cross the feeders' eastward, overflowed by a track on 4 edges (runs
-# top150-r1 and top150-r2, the second with a routability-driven placement)
+# Offer Metal3 and Metal5 more of their capacity. Over tile 0's feeders, where the calibration table's and the
+# frame numbers' buses cross the feeders' eastward, a TopMetal1 strap pair's via stacks take horizontal tracks
+# in every row, and 4 gcell edges of that column overflowed by a track (runs top150-r1 to r3).
 set layer_adjustments {Metal2 0.0 Metal3 0.10 Metal4 0.0 Metal5 0.05 TopMetal1 0.0}
 
 # Balance the tiles' clock pins against the registers facing all four tiles. Against each tile's own, the top's
