@@ -659,6 +659,162 @@ parasitics. The record named in the last column explains each run's cause and fi
      - 9,910
      - 233,602
      - ``signoff.rst``
+   * - tile150-p1
+     - 864c18c
+     - tile, 150 MHz
+     - detailed placement
+     - +0.549
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 14,630
+     - 300,882
+     - ``grade_150.rst``
+   * - tile150-p2
+     - 864c18c
+     - tile, 150 MHz, placement seed 2
+     - detailed placement
+     - +0.332
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 14,649
+     - 301,098
+     - ``grade_150.rst``
+   * - tile150-p3
+     - 864c18c
+     - tile, 150 MHz, placement seed 3
+     - detailed placement
+     - +0.450
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 14,597
+     - 300,521
+     - ``grade_150.rst``
+   * - tile150-r1
+     - 864c18c
+     - tile, 150 MHz
+     - GDS with fill and views
+     - +0.532
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 15,022
+     - 310,413
+     - ``grade_150.rst``
+   * - top150-p1
+     - 864c18c and the 1.1 patches
+     - top, 150 MHz
+     - detailed placement
+     - +0.596
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - 7,818
+     - 212,129
+     - ``grade_150.rst``
+   * - top150-r1
+     - 864c18c and the 1.1 patches
+     - top, 150 MHz
+     - global route (4 edges over)
+     - n/a
+     - n/a
+     - n/a
+     - 4 edges
+     - n/a
+     - n/a
+     - n/a
+     - ``grade_150.rst``
+   * - top150-r2
+     - 864c18c and the 1.1 patches
+     - top, 150 MHz, routability-driven placement
+     - global route (4 edges over)
+     - n/a
+     - n/a
+     - n/a
+     - 4 edges
+     - n/a
+     - n/a
+     - n/a
+     - ``grade_150.rst``
+   * - top150-r3
+     - 864c18c and the 1.1 patches
+     - top, 150 MHz, Metal3 adjustment 0.15
+     - global route (3 edges over)
+     - n/a
+     - n/a
+     - n/a
+     - 3 edges
+     - n/a
+     - n/a
+     - n/a
+     - ``grade_150.rst``
+   * - top150-r4
+     - 864c18c and the 1.1 patches
+     - top, 150 MHz, Metal3 0.10 and Metal5 0.05
+     - GDS with fill; tile-to-tile skew 0.239 ns
+     - +0.673
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - ``grade_150.rst``
+   * - top150-r5
+     - 864c18c and the 1.1 patches
+     - top, 150 MHz, tiles clocked on a shared reference
+     - GDS with fill and views
+     - +0.610
+     - 0
+     - +0.085
+     - 0
+     - 0
+     - 9,710
+     - 230,913
+     - ``grade_150.rst``
+   * - flat150-1
+     - 864c18c and the 1.1 patches
+     - 150 MHz top with four tiles
+     - flat timing of tile150-r1 and top150-r5, nothing held
+     - -0.201
+     - n/a
+     - +0.054
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``grade_150.rst``
+   * - flat150-2
+     - 864c18c and the 1.1 patches
+     - 150 MHz top with four tiles
+     - flat timing with the outer rows' windows held at 0
+     - +0.532
+     - 0
+     - +0.054
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``grade_150.rst``
+   * - fill150-1
+     - 864c18c and the 1.1 patches
+     - 150 MHz tile and top
+     - flat timing of flat150-2 with the fill extracted as grounded metal
+     - +0.458
+     - 0
+     - +0.062
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``grade_150.rst``
 
 In the top's rows, cells and area are the top's own standard cells, without the tiles and SRAMs.
 The shift mode met timing in every placed run from top-pD on (top-pG +1.260 ns, tile-p2 +33.5 ns).
