@@ -1,7 +1,9 @@
 # Zizania-DPP
 
 Zizania-DPP is the deconvolution pulse processor of one 4 x 4 pixel group of a photon-counting CT
-detector ASIC, implemented on IHP SG13G2 at 140 MHz. Every cycle it takes one 12-bit sample per
+detector ASIC on IHP SG13G2, in two speed grades that take the same place on the chip: 140 MHz
+(releases 1.0.1 and 1.1) and 150 MHz (release 1.2, revision 1.1's function implemented anew in
+release 1.1's outline, with the same pins). Every cycle it takes one 12-bit sample per
 pixel, restores the pulse with a zero-cancelling stage and a one-cycle pole section, finds peaks,
 sums the charge that neighbouring pixels share, bins each summed energy against eight thresholds and
 counts it in SRAM, one set of counters per frame. Counts leave over a 32-bit valid/ready link, and a
@@ -19,6 +21,8 @@ connect the block. [runs/index.rst](runs/index.rst) lists the runs that decided 
 
 ## Targets and results
 
+### 140 MHz (releases 1.0.1 and 1.1)
+
 Figures come from the release runs signoff-tile-7 and signoff-top-7 of release 1.0.1 on the final
 layouts (tile-r5 and top-r12, with fill), unless the last column names another run of the run table
 (`runs/index.rst`) or a project check. Rows marked 1.1 give the figures of revision 1.1, the ECO on
@@ -27,12 +31,12 @@ the routed top (runs eco-3 and signoff-eco-2); elsewhere 1.1 equals 1.0.1 or is 
 
 | target | specification | measured | source |
 |---|---|---|---|
-| compute clock `clk_adc` | 140 MHz (7.142 ns), setup at slow 1.08 V 125 C with 5% OCV and 210 ps | tile +0.702 ns, top +1.150 ns, flat +0.167 ns, flat with the fill extracted as grounded metal +0.088 ns | sign-off; flat-3; fill-3 |
+| compute clock `clk_adc` | 140 MHz (7.142 ns), setup at slow 1.08 V 125 C with 5% OCV and 210 ps | tile +0.702 ns, top +1.150 ns, flat +0.609 ns, flat with the fill extracted as grounded metal +0.586 ns, with the outer rows' windows, which never switch, held at 0 (+0.167 and +0.088 ns in flat-3 and fill-3 before) | sign-off; flat-6; fill-6 |
 | pole loop | one cycle, no timing exception | worst +0.671 ns (pixel 1 of each tile), all 16 pixels reported; +0.603 ns with the fill grounded | flat-3 (`make flat-timing`); fill-3 (`make flat-timing-filled`) |
 | peak event to adjacent summers | at most 4 cycles, registered at both tile edges | 2 cycles | specification, tile bench |
 | APB clock `apb_pclk` | 50 MHz, asynchronous, crossings bounded at 7.0 ns | met, 7 exceptions each with a reason | sign-off |
 | scan shift | 25 MHz on both clocks | tile +33.56 ns, top +2.67 ns setup; 20 chains shift through | sign-off; `make scan-sim-top` |
-| hold | slow and fast, 50 ps uncertainty | tile +0.075 ns, top +0.079 ns (fast), flat +0.085 ns | sign-off; flat-3 |
+| hold | slow and fast, 50 ps uncertainty | tile +0.075 ns, top +0.079 ns (fast), flat +0.085 ns | sign-off; flat-6 |
 | port budgets | ADC 2.5 ns, readout 3.6 ns, APB 9 ns, scan 25% | in the constraints, sdc check passed; the top's Liberty views agree with flat timing within 20 ps, and a chip-side netlist meets every budget from them | sign-off; views-2 (`make check-views chip-side`) |
 | modes | `func` and `shift` | both timed at every corner | sign-off |
 | full scan, clock gating | throughout | 14,801 scan flops in 20 chains of at most 808; every enabled register group gated | `make scan-sim-top` |
@@ -51,6 +55,36 @@ the routed top (runs eco-3 and signoff-eco-2); elsewhere 1.1 equals 1.0.1 or is 
 | density | the kit's minimum and maximum densities and local windows on every layer that a level owns; the die's global density is the chip's | owned layers within their bounds at both levels: Metal1 to Metal5 from 37.8% to 54.2% over each level, 36.3% to 54.5% in the top's 800 um windows, TopMetal1 of the top 46.4% | `make density`; density-1 |
 | power | measured at the signed-off period | 90.124 mW for the block, each tile copy measured by the tile's own run (18.331 mW); 1.1: 90.137 mW | sign-off power; 1.1: signoff-eco-2 |
 | antennas across the tile edge | no violation | 0 markers in both GDS files with a diffusion counted only where its metal joins the gate | `make antenna-strict` |
+
+### 150 MHz grade (release 1.2)
+
+Figures come from the grade's sign-off runs signoff-tile150-2 and signoff-top150-3 on the layouts
+tile150-r1 and top150-r5 (with fill), unless the last column names another run or a project check
+run with `GRADE=150`. The grade is revision 1.1's RTL; [runs/grade_150.rst](runs/grade_150.rst)
+records its runs.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| compute clock `clk_adc` | 150 MHz (6.666 ns), setup at slow 1.08 V 125 C with 5% OCV and 210 ps | tile +0.594 ns, top +0.591 ns, flat +0.532 ns, flat with the fill grounded +0.458 ns | sign-off; flat150-2; fill150-1 |
+| pole loop | one cycle, no timing exception | worst +0.599 ns (pixel 1 of each tile), all 16 pixels reported; +0.498 ns with the fill grounded | flat150-2; fill150-1 |
+| tile's shift select into `y[20]` | one cycle | +0.606 ns, +0.562 ns with the fill grounded | flat150-2; fill150-1 |
+| APB clock `apb_pclk` | 50 MHz, asynchronous, crossings and reset assertion bounded at 6.5 ns | met, 7 exceptions each with a reason, the same as at 140 MHz | sign-off |
+| scan shift | 25 MHz on both clocks | tile +33.93 ns, top +2.15 ns setup; 20 chains shift through | sign-off; `make GRADE=150 scan-sim-top` |
+| hold | slow and fast, 50 ps uncertainty | tile +0.080 ns, top +0.079 ns (fast), flat +0.054 ns | sign-off; flat150-2 |
+| port budgets | ADC 2.5 ns, readout 3.6 ns, APB 9 ns, scan 25%; tile 3.16 ns in, 3.66 ns out | in the constraints, sdc check passed; every path across a tile's edge meets in flat timing (channels +3.766 ns); the views agree with flat timing within 20 ps, and the chip-side netlist meets every budget | sign-off; flat150-2; `make GRADE=150 check-views chip-side` |
+| outline and pins | release 1.1's: tile 740.16 x 740.88 um, top 3,046.08 x 1,152.90 um with its notch, the same pins | tile 548,370 um2 and top 3,511,826 um2 within both bounds of the goals; outline, notch, pin names, layers, shapes and positions equal to 1.0.1's and 1.1's | sign-off goals; `make lef-dropin` |
+| top utilization | 51 to 53%, at most 234,018 um2 routed | 52.3% (230,913 um2) | `make GRADE=150 measure`; top150-r5 |
+| tile utilization | 57 to 59% | 57.9% | `make GRADE=150 measure`; tile150-r1 |
+| skew between tiles | at most 0.15 ns | 0.084 ns at slow | `make GRADE=150 measure`; top150-r5 |
+| static IR drop | 1.5% at each level | tile 0.051%, top 0.130% | sign-off |
+| bit-exact results | 1.1's benches, runs and cases | pass on the RTL and on the synthesized and routed netlists | sign-off bench, gatesim |
+| throughput | 125 counted events per pixel per 1,000 cycles | 125.00 | top bench, `test=workload` |
+| size | about 75,000 placed cells | 69,798 (4 x 15,022 + 9,710) | tile150-r1; top150-r5 |
+| DRC, LVS | no violation | 0 markers, LVS clean at both levels | sign-off |
+| density | the owned layers within the kit's bounds and windows | within their bounds at both levels | `make GRADE=150 density` |
+| antennas across the tile edge | no violation | 0 markers in both GDS files | `make GRADE=150 antenna-strict` |
+| power | measured at 6.666 ns | 96.774 mW for the block, each tile copy measured by the tile's own run (19.81 mW), against 90.137 mW for 1.1 at 140 MHz | sign-off power |
+| equivalence | the layouts equal the RTL | the routed tile and the routed top pass the sign-off check; the project's own proof of the routed tile passes register by register | sign-off equiv and rtl; `make GRADE=150 equiv-routed` |
 
 ## Release 1.1
 
@@ -128,6 +162,19 @@ The RTL is frozen at commit 864c18c. A later change of function is an ECO: a pat
 and a scripted stage on the routed top, as revision 1.1 is. `signoff/pending` is empty. Open
 points, none of which fails a check:
 
+* The sign-off command's equivalence of the routed tile leaves 62 of 9,366 compare points at
+  140 MHz and 60 at 150 MHz, the zero-cancelling stage's `part_high` products, to 20,000 random
+  cycles rather than a proof. The project's own equivalence run (`make equiv-routed`, with the
+  synthesis's stages as hints) proves the routed tile of each grade equal to its RTL register by
+  register in functional mode, those registers included, and its certificate is checked; it holds
+  `scan_en` and `scan_mode` at 0 and does not look for glitches on clocks and resets.
+* Flat timing holds the windows of the outer rows (tile 3's `below_*` and `u_cluster.history[2]`,
+  tile 0's `above_*` and `u_cluster.history[0]`, 384 registers) at 0 in `func` at both grades.
+  `make tied-registers` proves on each routed tile that they load 0 in every `func` cycle with the
+  outer exchange inputs tied and read 0 in reset. Without the hold the router's timer times the
+  row sums behind them as if constant inputs switched together (`runs/flat_timing.rst`).
+* `--record` writes no IR-drop figure to `runs/signoff.csv`; the drops of each run are in
+  [runs/signoff.rst](runs/signoff.rst).
 * Three mutant survivors stay alive at 1.0.1 and 1.1: the dead-time counter's lost reset (R26),
   a threshold staging register's lost reset at the top (R29) and one bit of a bank arbiter's
   round-robin mask (R30). The review table gives, for each, why no sequence at the ports catches
@@ -160,8 +207,8 @@ router, the simulator and equivalence checking.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: model unit tests, specification lock, benches, coverage and mutants at both levels and for revision 1.1, the 1.0.1 bench on the 1.1 RTL, the tile through detailed placement, equivalence of that netlist with the RTL, early sign-off of both levels, and the floorplan and scan check |
-| `make signoff` | rebuilds both levels and the 1.1 ECO from a clean checkout to GDS with fill and runs the sign-off command and the project's own checks on each; its last line gives each level's verdict; `SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv` |
+| `make test` | the CI checks: model unit tests, specification lock, benches, coverage and mutants at both levels and for revision 1.1, the 1.0.1 bench on the 1.1 RTL, the tile through detailed placement, equivalence of that netlist with the RTL, early sign-off of both levels, the floorplan and scan check, and for the 150 MHz grade the lock and design checks and the early sign-off of its placed tile and synthesized top |
+| `make signoff` | rebuilds both levels, the 1.1 ECO and the 150 MHz grade's two levels from a clean checkout to GDS with fill, runs the sign-off command and the project's own checks on each, holds the released hand-offs to their records and the grade's LEFs to theirs; its last line gives the five verdicts; `SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv` |
 | `make antenna-strict` | the stricter antenna check of both GDS files (part of `make signoff`), after a small bad layout that it must fail |
 | `make density` | the kit's density deck on both GDS files, judged on the layers that each level owns, after the unfilled tile that must fail |
 | `make fill-check` | holds the fill of both GDS files to its rules, after a spoiled copy that must fail |
@@ -175,6 +222,10 @@ router, the simulator and equivalence checking.
 | `make gds-tile`, `make gds-top` | a level's GDS |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, LEF (the top's with its L-shaped outline), netlist, SPEF and SDC by mode, Liberty for each corner, and the tile's SPICE netlist; the top's 1.1 views in `build/handoff/dpp_top_eco1/` with their own `SHA256SUMS.eco1` |
 | `make tile-spice-check` | the routed tile's SPICE netlist from its Verilog netlist and the PDK's CDL, after a copy with a cell that the PDK lacks, which must fail |
+| `make GRADE=150 ...` | the same targets for the 150 MHz grade, in `build/flow/dpp_tile_150`, `build/flow/dpp_top_150`, `build/checks_150` and `build/handoff/*_150` |
+| `make lef-dropin` | holds the 150 MHz grade's tile and top LEF to 1.0.1's and 1.1's in outline, notch and pins, after a copy with one pin moved, which must fail |
+| `make handoff-records` | holds the hand-offs of 1.0.1 and 1.1 to their recorded checksums in `runs/handoff/`, after a changed record, which must fail |
+| `make equiv-routed` | proves the routed tile's netlist equal to its RTL, after a copy with one gate changed, which must fail |
 | `make tied-registers` | proves on the tile's netlist that the outer row's window (tile 3's `below_*` and `u_cluster.history[2]`, tile 0's `above_*` and `u_cluster.history[0]`) loads 0 in every `func` cycle with the outer exchange inputs tied and reads 0 in reset, which flat timing relies on, after a copy with one of them loading a live net, which must fail |
 | `make eco-sources` | applies the revision 1.1 patches of `eco/eco1/` to a copy of the RTL, model, benches and cases in `build/eco1/src`, and regenerates the top's cases |
 | `make eco-dry-run`, `make eco-groute`, `make eco-top` | the ECO on the routed top of 1.0.1: the cone copy and sweep alone, then through incremental global route, then to GDS with fill |
