@@ -400,7 +400,10 @@ target, and a sign-off check by its group (for example the slack check of the to
        switch there, which the tied outer exchange inputs feed in tiles 0 and 3. Each case carries
        its reason, and a proof on the tile netlist shows that those registers reset to 0 and load 0
        in every ``func`` cycle with the inputs tied. A path that still switches is repaired with the
-       inputs tied.
+       inputs tied. The proof covers the outer rows' whole windows, 384 registers a tile, since the
+       history registers behind ``below_*`` and ``above_*`` load the same constant and the timer
+       otherwise moves the same slow reading one stage down. The grade meets at +0.532 ns flat and
+       +0.458 ns filled (flat150-2, fill150-1), and 140 MHz at +0.609 and +0.586 ns (flat-6, fill-6).
      - ``make GRADE=150 flat-timing`` and ``make GRADE=150 flat-timing-filled`` at 6.666 ns, with the
        proof ``make tied-registers``
    * - G3
@@ -419,8 +422,9 @@ target, and a sign-off check by its group (for example the slack check of the to
      - The plan took the top's margin at 6.666 ns from 1.0.1's sign-off (+1.150 ns). Revision 1.1
        signed off at +0.892 ns, on the increment of ``next_frame``, which leaves about +0.42 ns.
      - moderate
-     - The grade's figures for the top are taken from revision 1.1's runs.
-     - setup slack of the grade top's sign-off (signoff-top150, ``runs/signoff.rst``)
+     - The grade's figures for the top are taken from revision 1.1's runs. The grade's top signed off
+       at +0.591 ns, on the calibration data into tile 3, and +0.079 ns hold.
+     - setup slack of the grade top's sign-off (signoff-top150-3, ``runs/signoff.rst``)
    * - G5
      - With the outline fixed, 53% of the top's free core allows 234,018 um2. Release 1.0.1 routed
        at 231,552 um2, and routed area moved by about 1.4% between runs, so the grade's routed top

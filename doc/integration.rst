@@ -503,11 +503,12 @@ fast       0.905 ns                0.871 ns                0.180 ns
 The ``apb_pclk`` latencies are within 5 ps of those of the 140 MHz block.
 
 ``make GRADE=150 check-views`` and ``make GRADE=150 chip-side`` compare the grade's views with flat
-timing and time the block from its abstract, as they do at 140 MHz. Their figures for the grade are
-not recorded yet.
+timing and time the block from its abstract, as they do at 140 MHz. Every view of the grade is
+within 20 ps of flat timing, and the chip-side netlist meets every port budget at 6.666 ns.
 
 The grade's tile draws 19.81 mW at 150 MHz on the sign-off workload (typical corner, run
-signoff-tile150-1), against 18.331 mW at 140 MHz. The block's figure, with the four tile copies
-taken from that run, comes from the grade top's sign-off and is recorded in ``runs/signoff.csv``
-(``dpp_top_150``, ``power_mw``). The IR-drop shares are those of 140 MHz. The fill follows the
-rules of Fill, and the densities given there are those of the 140 MHz layouts.
+signoff-tile150-2), against 18.331 mW at 140 MHz, and the block 96.774 mW (signoff-top150-3, each
+tile copy from the tile's run), against 90.137 mW for 1.1 at 140 MHz. ``runs/signoff.csv`` keeps
+both (``dpp_tile_150`` and ``dpp_top_150``, ``power_mw``). The static IR drop is 0.051% in the
+tile and 0.130% at the top, within the 1.5% of each level. The fill follows the rules of Fill, and
+``make GRADE=150 density`` holds every owned layer of the grade within its bounds and windows.
