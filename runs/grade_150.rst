@@ -101,7 +101,9 @@ Top
 top150-p1 placed 1.1's top in 1.1's outline: 7,818 cells, 212,129 um2, 48.0% of the free core of
 441,543 um2, with +0.596 ns. 1.0.1's top placed in the same checkout has 7,714 cells and 210,684
 um2 (47.7%) and routed at 231,552 um2 (52.4%), 9.9% more. The same growth puts the grade at about
-233,100 um2, under the 234,018 um2 that 53% allows.
+233,100 um2, under the 234,018 um2 that 53% allows. ``make GRADE=150 CHECK_LAYOUT=placed measure`` read the
+placed top at 48.0% and the tile at 56.2%, under their windows as every placed run is, and failed,
+as it must before the clock trees exist, on the skew that ideal clocks can't give.
 
 top150-r1 stopped at global routing with 4 gcell edges over capacity by one or two tracks, all in
 one column of gcells from x = 403.2 to 410.4 um and y = 964.8 to 1,022.4 um::
