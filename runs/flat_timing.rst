@@ -745,7 +745,7 @@ The pole loops are the same in all four runs, and the same in every tile:
 
 flat-5 and fill-5 are ``make CHECK_LAYOUT=routed flat-timing`` and ``make CHECK_LAYOUT=routed
 flat-timing-filled`` on tile-r5 and top-r12, rebuilt in a build folder of their own, where the same
-targets without the exception gave the figures of flat-3 and fill-3 first. As a trial, not kept,
+targets without the exception gave the figures of flat-3 and fill-3 first. As a trial, which flat-6 keeps,
 the exception was widened to the whole window of the outer row in both tiles (``below_amp`` and
 ``u_cluster.history[2]`` in tile 3, ``above_amp`` and ``u_cluster.history[0]`` in tile 0, 384
 registers). Flat timing then gave +0.609 ns without fill and +0.586 ns with it, on the pole

@@ -238,3 +238,23 @@ The loops of all 16 pixels are in ``build/checks_150/flat/func/loops.txt``: colu
 the fill grounded, so the fill takes 0.03 to 0.15 ns of the grade's loops. The placed trial
 tile150-p1 read +0.598 ns for the shift select into ``y[20]``. Every path across a tile's edge
 meets with room: channel +3.766 ns, feeder to tile +3.562 ns, tile to bank +4.536 ns.
+
+Sign-off runs of the grade
+==========================
+
+signoff-tile150-1, the first whole run of ``signoff/dpp_tile_150.toml`` on tile150-r1, passed every
+group but ``record``, which wants a row of the level in ``runs/signoff.csv``. signoff-tile150-2 ran
+again with ``--record`` and passed (+0.594 ns setup, +0.080 ns hold, 19.81 mW, IR drop 0.051%).
+
+signoff-top150-1 and signoff-top150-2 on top150-r5 failed in the bench, coverage, mutant and gate
+simulation groups: another make of the project regenerated the copy of the 1.1 sources in
+``build/eco1/src`` while the runs read its cases, and two makes doing so at once left some cases
+missing and some of 1.0.1. The first run was stopped; the second failed on those groups, on
+``levels`` (the tile's report still said FAIL) and on ``record``, and passed every other group.
+After the copy was made again on its own, signoff-top150-3 ran with ``--record`` and passed (+0.591
+ns setup on ``u_cal_table.cal_data[11]`` into tile 3, +0.079 ns hold, 96.774 mW with each tile copy
+from the tile's run, IR drop 0.130%). A whole sign-off runs its steps one after another, so the
+copy can't change under it there.
+
+signoff-tile150-3 and signoff-top150-4 are the grade's runs inside ``make signoff`` of release 1.2
+(``signoff.rst``).

@@ -815,6 +815,126 @@ parasitics. The record named in the last column explains each run's cause and fi
      - n/a
      - n/a
      - ``grade_150.rst``
+   * - signoff-tile-10
+     - 864c18c
+     - tile, release 1.2 (427c1ae)
+     - sign-off, SIGNOFF PASS
+     - +0.702
+     - 0
+     - +0.075
+     - 0
+     - 0 (main rules)
+     - 14,895
+     - 309,087
+     - ``signoff.rst``
+   * - signoff-top-10
+     - 864c18c
+     - top 1.0.1, release 1.2 (427c1ae)
+     - sign-off, SIGNOFF PASS
+     - +1.150
+     - 0
+     - +0.079
+     - 0
+     - 0 (main rules)
+     - 9,772
+     - 231,552
+     - ``signoff.rst``
+   * - signoff-eco-4
+     - 864c18c and the 1.1 patches
+     - top 1.1, release 1.2 (427c1ae)
+     - sign-off, SIGNOFF PASS
+     - +0.892
+     - 0
+     - +0.080
+     - 0
+     - 0 (main rules)
+     - 9,910
+     - 233,602
+     - ``signoff.rst``
+   * - signoff-tile150-1
+     - 864c18c
+     - tile, 150 MHz (tile150-r1)
+     - sign-off, FAIL on record alone (no row yet)
+     - +0.594
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 15,022
+     - 310,413
+     - ``grade_150.rst``
+   * - signoff-tile150-2
+     - 864c18c
+     - tile, 150 MHz (tile150-r1)
+     - sign-off with --record, SIGNOFF PASS
+     - +0.594
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 15,022
+     - 310,413
+     - ``grade_150.rst``
+   * - signoff-top150-1
+     - 864c18c and the 1.1 patches
+     - top, 150 MHz (top150-r5)
+     - stopped: the 1.1 cases were regenerated during the run
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``grade_150.rst``
+   * - signoff-top150-2
+     - 864c18c and the 1.1 patches
+     - top, 150 MHz (top150-r5)
+     - sign-off, FAIL on bench, coverage, mutants and gatesim (cases regenerated during the run), levels and record
+     - +0.591
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 9,710
+     - 230,913
+     - ``grade_150.rst``
+   * - signoff-top150-3
+     - 864c18c and the 1.1 patches
+     - top, 150 MHz (top150-r5)
+     - sign-off with --record, SIGNOFF PASS
+     - +0.591
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 9,710
+     - 230,913
+     - ``grade_150.rst``
+   * - signoff-tile150-3
+     - 864c18c
+     - tile, 150 MHz, release 1.2 (427c1ae)
+     - sign-off, SIGNOFF PASS
+     - +0.594
+     - 0
+     - +0.080
+     - 0
+     - 0
+     - 15,022
+     - 310,413
+     - ``signoff.rst``
+   * - signoff-top150-4
+     - 864c18c and the 1.1 patches
+     - top, 150 MHz, release 1.2 (427c1ae)
+     - sign-off, SIGNOFF PASS
+     - +0.591
+     - 0
+     - +0.079
+     - 0
+     - 0
+     - 9,710
+     - 230,913
+     - ``signoff.rst``
 
 In the top's rows, cells and area are the top's own standard cells, without the tiles and SRAMs.
 The shift mode met timing in every placed run from top-pD on (top-pG +1.260 ns, tile-p2 +33.5 ns).

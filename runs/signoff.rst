@@ -2,6 +2,67 @@
 Whole sign-off runs
 ===================
 
+Release 1.2
+===========
+
+Release 1.2 is commit 427c1ae: releases 1.0.1 and 1.1 as they were, and the 150 MHz grade of
+revision 1.1, ``dpp_tile_150`` and ``dpp_top_150`` (``grade_150.rst``). ``make signoff`` ran in a
+clean checkout of 427c1ae with an empty build folder. It rebuilt both 140 MHz levels and the ECO,
+ran the sign-off command on each with the project's checks on its layout, held the hand-offs of
+1.0.1 and 1.1 to their records (``make handoff-records``), then built the grade's tile and top, ran
+the sign-off command on each (runs signoff-tile-10, signoff-top-10, signoff-eco-4,
+signoff-tile150-3 and signoff-top150-4), every project check on the grade's layouts, ``make GRADE=150
+handoff`` and the drop-in check of the grade's abstracts. It took 103 min 33 s:
+
+.. code-block:: text
+
+   SIGNOFF PASS dpp_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS dpp_top: 31 passed; not applicable: frozen, rebuilt, faults
+   SIGNOFF PASS dpp_top_eco1: 32 passed; not applicable: rebuilt, faults
+   SIGNOFF PASS dpp_tile_150: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+   SIGNOFF PASS dpp_top_150: 31 passed; not applicable: frozen, rebuilt, faults
+   signoff: dpp_tile: SIGNOFF PASS; dpp_top: SIGNOFF PASS; dpp_top_eco1: SIGNOFF PASS; dpp_tile_150: SIGNOFF PASS; dpp_top_150: SIGNOFF PASS; every project check passed
+
+The grade's ``levels`` check passed on the grade's own tile run, its ``goals`` on both bounds of
+the die area and on the workload's 125 events per pixel per 1,000 cycles, and its ``record``
+against the rows that signoff-tile150-2 and signoff-top150-3 wrote with ``--record``. The grade's
+figures: setup +0.594 ns (tile) and +0.591 ns (top), hold +0.080 and +0.079 ns, power 19.81 mW
+(tile) and 96.774 mW (block), and static IR drop 0.051% (tile, VDD) and 0.130% (top, VDD) in
+signoff-tile150-2 and signoff-top150-3 on the same layouts, a figure that ``--record`` does not
+write to ``runs/signoff.csv``. Flat timing gave +0.609 ns (1.0.1), +0.609 ns
+(1.1) and +0.532 ns (grade), and +0.586, +0.587 and +0.458 ns with the fill grounded. The 140 MHz
+levels' verdicts and figures are those of release 1.1; the lines of the grade are in
+``signoff/dpp_tile_150.txt`` and ``signoff/dpp_top_150.txt``.
+
+``make handoff-records`` found ``SHA256SUMS`` and ``SHA256SUMS.eco1`` equal to the records of 1.0.1
+and 1.1 (``handoff/``), so the 140 MHz layouts and views rebuilt byte for byte. The grade's views
+went to ``build/handoff/dpp_tile_150/`` and ``build/handoff/dpp_top_150/``, listed in
+``SHA256SUMS.150`` (kept in ``handoff/SHA256SUMS.150``)::
+
+    aa6ccdd7f24e59c8add03c3b0af5d24f5b9a3d8a476a55b1969007d3e21aa09b  dpp_tile_150/dpp_tile.gds
+    5836e6b1fb96a4a7b120acf9ca736a44b976909f08ddaebe5e27d9eaa540b233  dpp_tile_150/dpp_tile.lef
+    34f7451f1a790b2a6aabd5c71e6289503d0ef68551d90ed4e9998bb4552c0b2e  dpp_tile_150/dpp_tile.v
+    c66ef9a24371d6964b2d8284fb800b5e33142969f14a857188596c16f96ec7ba  dpp_tile_150/dpp_tile.slow.spef
+    69af567a3197b93c851347f6d31d5932a6e808a6f7776d17abd4feb82dc6ce76  dpp_tile_150/dpp_tile.typ.spef
+    781f6d7f4e8cec0722e5ddb7e73602fa304a0312a8b626bd24704bbaed2cf331  dpp_tile_150/dpp_tile.fast.spef
+    cdf2f0782998ba2c8d183868ab9c1766ddcee7a9e3443294891d3692ab649a4f  dpp_tile_150/dpp_tile.func.sdc
+    69fa5b0e50a3079f416e24df79fc2aac4401d9fcb2d833665a6cf97c1629f7de  dpp_tile_150/dpp_tile.shift.sdc
+    9805421b28e8f0c541add48b54c27642c82b11af8303e0cbe97273012876763f  dpp_top_150/dpp_top.gds
+    9a2848c148886bb99f8fdd33153c6492bd99e351f6d5db874f08cd7fab8c78fc  dpp_top_150/dpp_top.lef
+    04029b1b0b82428f04159183cd2e6cdccd8bc05681972dc60a58e59c5645c867  dpp_top_150/dpp_top.v
+    cd46f260a21b499445774d4c09e5a7b39f40e7498a0675bc3cff580bcd2a4f42  dpp_top_150/dpp_top.slow.spef
+    34a1164bab1b1fa0030186e6ebf6cc1e6b3f0ea33f63f74a88c06604406a4e32  dpp_top_150/dpp_top.typ.spef
+    aa5996ab8f3da6e6ae35d0cef1bfc1dfd5fb3390baeba33971bdf5eb84a7be7d  dpp_top_150/dpp_top.fast.spef
+    60421a9946366270d5cd0d14bf500aecf7b8fe9d89738f66e9ce61cf2d04f3b8  dpp_top_150/dpp_top.func.sdc
+    9216278209439a9b9560933f544261767daf67d726b704a5d440836d9a200aed  dpp_top_150/dpp_top.shift.sdc
+    aa679e10e04e3038374a11df7c59a1bc26c9818d5261e3433e90d50ad8325112  dpp_tile_150/dpp_tile.spice
+    baaa3fcd3cf59379e07e68c85ec50bc13b2467c64bcad609e4c489e0fde4f5d4  dpp_tile_150/dpp_tile.slow.lib
+    8eb344fa1b6b8d431635d023386c51d120f8a6932bde0d7551d245192ba32fce  dpp_tile_150/dpp_tile.typ.lib
+    1b7a83c88f613aaab9ab6fb938dc6404c3c9483ecca052264155b80796bd0252  dpp_tile_150/dpp_tile.fast.lib
+    82b6b0f47512373edccd49f77eaf44fc27aea63f4b57e67c6f66beaa43baba9c  dpp_top_150/dpp_top.slow.lib
+    56e472ac2193fa8218e7cf5f602e724ce714818e5e312f8783b264a48ad49554  dpp_top_150/dpp_top.typ.lib
+    6ea847fedbe28e45f5813c2f24fee026ae46f35fe0b1a207626f4e8ccc806306  dpp_top_150/dpp_top.fast.lib
+
 Release 1.1
 ===========
 

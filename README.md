@@ -86,6 +86,32 @@ records its runs.
 | power | measured at 6.666 ns | 96.774 mW for the block, each tile copy measured by the tile's own run (19.81 mW), against 90.137 mW for 1.1 at 140 MHz | sign-off power |
 | equivalence | the layouts equal the RTL | the routed tile and the routed top pass the sign-off check; the project's own proof of the routed tile passes register by register | sign-off equiv and rtl; `make GRADE=150 equiv-routed` |
 
+## Release 1.2
+
+Release 1.2 is commit 427c1ae. It adds the 150 MHz grade, `dpp_tile_150` and `dpp_top_150`:
+revision 1.1's function synthesized, placed and routed anew at 6.666 ns in release 1.1's outline,
+with the same pins, so that the chip can place either grade in the same spot
+([runs/grade_150.rst](runs/grade_150.rst)). The 140 MHz releases stay as they were: `make` still
+rebuilds 1.0.1 and the 1.1 ECO byte for byte, which `make handoff-records` checks against their
+recorded checksums. The grade is **signed off**. `make signoff` in a clean checkout of 427c1ae
+with an empty build folder (103 min 33 s) gave:
+
+```
+SIGNOFF PASS dpp_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+SIGNOFF PASS dpp_top: 31 passed; not applicable: frozen, rebuilt, faults
+SIGNOFF PASS dpp_top_eco1: 32 passed; not applicable: rebuilt, faults
+SIGNOFF PASS dpp_tile_150: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+SIGNOFF PASS dpp_top_150: 31 passed; not applicable: frozen, rebuilt, faults
+signoff: dpp_tile: SIGNOFF PASS; dpp_top: SIGNOFF PASS; dpp_top_eco1: SIGNOFF PASS; dpp_tile_150: SIGNOFF PASS; dpp_top_150: SIGNOFF PASS; every project check passed
+```
+
+Every project check passed on each layout, the grade's included, and the grade's abstracts drop in
+for 1.0.1's and 1.1's (`make lef-dropin`). `make GRADE=150 handoff` writes the grade's views to
+`build/handoff/dpp_tile_150/` and `build/handoff/dpp_top_150/` with their checksums in
+`SHA256SUMS.150`, which [runs/handoff/SHA256SUMS.150](runs/handoff/SHA256SUMS.150) and
+[runs/signoff.rst](runs/signoff.rst) keep. Use the grade's tile views with the grade's top only.
+The verdict lines are in `runs/signoff/`.
+
 ## Release 1.1
 
 Release 1.1 is commit 9f6c32f: revision 1.1 of the top, with the writable frame number
