@@ -34,6 +34,12 @@ write to ``runs/signoff.csv``. Flat timing gave +0.609 ns (1.0.1), +0.609 ns
 levels' verdicts and figures are those of release 1.1; the lines of the grade are in
 ``signoff/dpp_tile_150.txt`` and ``signoff/dpp_top_150.txt``.
 
+``make signoff SIGNOFF_FLAGS=--release`` then ran in a new clean checkout of 427c1ae with an empty
+build folder (runs signoff-tile-11, signoff-top-11, signoff-eco-5, signoff-tile150-4 and
+signoff-top150-5, 97 min 16 s). Its verdict lines and last line are those above, word for word, the
+grade's in ``signoff/dpp_tile_150.release.txt`` and ``signoff/dpp_top_150.release.txt``, and its
+``SHA256SUMS.150`` equals the one below.
+
 ``make handoff-records`` found ``SHA256SUMS`` and ``SHA256SUMS.eco1`` equal to the records of 1.0.1
 and 1.1 (``handoff/``), so the 140 MHz layouts and views rebuilt byte for byte. The grade's views
 went to ``build/handoff/dpp_tile_150/`` and ``build/handoff/dpp_top_150/``, listed in

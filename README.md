@@ -105,6 +105,9 @@ SIGNOFF PASS dpp_top_150: 31 passed; not applicable: frozen, rebuilt, faults
 signoff: dpp_tile: SIGNOFF PASS; dpp_top: SIGNOFF PASS; dpp_top_eco1: SIGNOFF PASS; dpp_tile_150: SIGNOFF PASS; dpp_top_150: SIGNOFF PASS; every project check passed
 ```
 
+`make signoff SIGNOFF_FLAGS=--release` in a new clean checkout of 427c1ae with an empty build
+folder (97 min 16 s) gave the same five `SIGNOFF PASS` lines and the same last line.
+
 Every project check passed on each layout, the grade's included, and the grade's abstracts drop in
 for 1.0.1's and 1.1's (`make lef-dropin`). `make GRADE=150 handoff` writes the grade's views to
 `build/handoff/dpp_tile_150/` and `build/handoff/dpp_top_150/` with their checksums in
