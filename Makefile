@@ -78,7 +78,7 @@ SIGNOFF_CHECKS := check-layout-tile check-layout-top scan-sim-tile scan-sim-top 
 
 # The 150 MHz grade is built and checked as the 140 MHz levels are, and its abstracts must drop in for both
 # releases'
-GRADE_CHECKS := $(SIGNOFF_CHECKS)
+GRADE_CHECKS := $(SIGNOFF_CHECKS) spares
 
 # Every check that reads the top runs again on the ECO's layout: the floorplan check, scan shift, reset from X,
 # flat timing with the loop slack, the measured targets, antennas, the views against flat timing, the chip side,

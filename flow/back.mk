@@ -146,7 +146,7 @@ $(TILE_FINAL)/dpp_tile.%.spef: $(TILE_BUILD)/finish.odb
 
 # SPICE netlist of the routed tile, each cell's nets in the kit's pin order, for the top's LVS of the tile
 STD_CDL = $(KIT)/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl
-TILE_SPICE_ARGS = --top dpp_tile --cdl $(STD_CDL) --lef $(TILE_FINAL)/dpp_tile.lef
+TILE_SPICE_ARGS = --top dpp_tile --cdl $(STD_CDL) --lef $(TILE_FINAL)/dpp_tile.lef --cell-lef $(STD_LEF)
 
 $(TILE_FINAL)/dpp_tile.spice: $(TILE_FINAL)/dpp_tile.v $(TILE_FINAL)/dpp_tile.lef $(STD_CDL) scripts/tile_spice.py
 	$(PYTHON) scripts/tile_spice.py --netlist $< $(TILE_SPICE_ARGS) --out $@

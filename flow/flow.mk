@@ -154,8 +154,10 @@ LEVEL_LEFS_dpp_top      := $(TECH_LEF) $(STD_LEF) $(SRAM_LEFS)
 LEVEL_BLACKBOX_dpp_top  := dpp_tile
 LEVEL_VIEWS_dpp_top     := $(TILE_VIEWS)
 
-TILE_STAGES := floorplan scan pins grid place stitch detail
-TOP_STAGES  := floorplan scan macros pins grid place stitch detail
+# The 150 MHz grade inserts spare groups after scan stitching, at the start of detailed placement
+SPARE_STAGE := $(if $(GRADE),spares)
+TILE_STAGES := floorplan scan pins grid place stitch $(SPARE_STAGE) detail
+TOP_STAGES  := floorplan scan macros pins grid place stitch $(SPARE_STAGE) detail
 
 $(eval $(call level_rules,dpp_tile,$(TILE_BUILD),$(TILE_RTL),$(TILE_STAGES)))
 $(eval $(call level_rules,dpp_top,$(TOP_BUILD),$(if $(GRADE),$(TOP_RTL:rtl/%=$(BUILD)/eco1/src/rtl/%),$(TOP_RTL)),$(TOP_STAGES)))

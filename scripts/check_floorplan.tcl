@@ -449,9 +449,16 @@ proc through_buffers {net} {
     return $reached
 }
 
+# Spare flops carry no function and stay out of the chains, so they are counted apart
 set scan_flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} {
+    if {[$inst findITerm SCD] eq "NULL"} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        lappend spare_flops [$inst getName]
+    } else {
         dict set scan_flops [$inst getName] 0
     }
 }
@@ -485,6 +492,10 @@ foreach bterm [$block getBTerms] {
                     lappend next [$iterm getInst]
                 }
             }
+        }
+        if {[llength $next] == 1 && [[lindex $next 0] getName] in $spare_flops} {
+            fail "chain $index reaches the spare flop [[lindex $next 0] getName]"
+            break
         }
         if {[llength $next] != 1 || [dict get $scan_flops [[lindex $next 0] getName]]} {
             break
@@ -544,6 +555,9 @@ if {$loose} {
     fail "no scan chain"
 } else {
     pass "all $chained scan flops are in chains"
+}
+if {[llength $spare_flops]} {
+    pass "[llength $spare_flops] spare flops (spare_*) are in no chain"
 }
 
 if {$failures} {

@@ -307,6 +307,14 @@ tile-spice-check: $(TILE_FINAL)/dpp_tile.v $(TILE_FINAL)/dpp_tile.lef $(STD_CDL)
 	    echo "spice: the copy passed"; exit 1; fi
 	@grep "spice: FAIL .* is a sg13g2_nor2_unknown, which the CDL doesn't define" $(TILE_SPICE)/unknown_cell.log
 	@test ! -e $(TILE_SPICE)/unknown_cell.spice
+	@$(PYTHON) -c 'import re, sys; open(sys.argv[2], "w").write(re.sub(r"( sg13g2_nand2_1 [^ ]+ \()\.Y\([^)]*\),\s*", \
+	    r"\1", open(sys.argv[1]).read(), count=1))' $< $(TILE_SPICE)/open_output.v
+	@! cmp -s $< $(TILE_SPICE)/open_output.v
+	@echo "spice: copy of the tile's netlist with one nand2's output left open, which must fail"
+	@if $(PYTHON) scripts/tile_spice.py --netlist $(TILE_SPICE)/open_output.v $(TILE_SPICE_ARGS) \
+	    --out $(TILE_SPICE)/open_output.spice > $(TILE_SPICE)/open_output.log 2>&1; then \
+	    echo "spice: the copy passed"; exit 1; fi
+	@grep "spice: FAIL .* leaves the pin Y of sg13g2_nand2_1 unconnected" $(TILE_SPICE)/open_output.log
 	@echo "spice: the routed tile's netlist"
 	$(PYTHON) scripts/tile_spice.py --netlist $< $(TILE_SPICE_ARGS) --out $(TILE_SPICE)/dpp_tile.spice
 
@@ -331,3 +339,27 @@ equiv-routed: $(TILE_BUILD)/finish.odb $(EQUIV)
 	@echo "equiv: the routed tile, $(TILE_BUILD)/final.v"
 	@set -o pipefail; $(EQUIV_TILE_ENV) $(EQUIV) dpp_tile $(TILE_BUILD)/final.v $(EQUIV_ROUTED)/routed $(TILE_RTL) 2>&1 | \
 	    tee $(EQUIV_ROUTED)/routed.log | grep '^equiv:'
+
+# Spare groups of the 150 MHz grade: cells, ties, clocks, outputs and scan at each level, and the distance from
+# each block of logic to the nearest group. Copies of the tile with a spare input on a live net, and with a
+# group's tie net split onto a tie cell of its own, must fail first.
+.PHONY: spares
+SPARES := $(CHECKS)/spares
+
+spares: $(TILE_BUILD)/$(CHECK_DB) $(CHECK_TOP_DB)
+	@if [ -z "$(GRADE)" ]; then echo "spares: only the 150 MHz grade has spare groups (GRADE=150)"; exit 1; fi
+	@rm -rf $(SPARES)
+	@mkdir -p $(SPARES)
+	@for spoil in live split; do \
+	    echo "spares: copy of dpp_tile with the spoiling '$$spoil', which must fail"; \
+	    if SPOIL=$$spoil IN_DB=$(TILE_BUILD)/$(CHECK_DB) $(STA) $(STA_FLAGS) scripts/check_spares.tcl \
+	        > $(SPARES)/spoiled_$$spoil.log 2>&1; then echo "spares: the copy passed"; exit 1; fi; \
+	    grep '^spares: FAIL' $(SPARES)/spoiled_$$spoil.log || exit 1; \
+	done
+	@grep -q 'FAIL spare_g0_nand2_0/A is on .*, not spare_g0_lo' $(SPARES)/spoiled_live.log
+	@grep -q 'FAIL spare_g0_nand2_0/A is on repair_tie_split_net, not spare_g0_lo' $(SPARES)/spoiled_split.log
+	@for db in $(TILE_BUILD)/$(CHECK_DB) $(CHECK_TOP)/$(CHECK_DB); do \
+	    echo "spares: $$db"; \
+	    set -o pipefail; SPOIL= IN_DB=$$db $(STA) $(STA_FLAGS) scripts/check_spares.tcl 2>&1 | \
+	        tee -a $(SPARES)/spares.log | grep '^spares:' || exit 1; \
+	done

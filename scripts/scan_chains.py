@@ -155,12 +155,18 @@ def main():
         found = chains(level)
         chained = [name for _, flops, _ in found for name in flops]
         every = all_scan_flops(level)
+        spares = [name for name in every if name.split("/")[-1].startswith("spare_")]
+        every = [name for name in every if name not in spares]
         twice = len(chained) - len(set(chained))
         missing = sorted(set(every) - set(chained))
         for index, flops, inverted in found:
             print(f"scan: chain {index:2d} holds {len(flops):4d} flops{', inverted' if inverted else ''}, "
                   f"{flops[0]} to {flops[-1]}")
-        print(f"scan: {len(chained)} of {len(every)} scan flops on {len(found)} chains")
+        print(f"scan: {len(chained)} of {len(every)} scan flops on {len(found)} chains, "
+              f"{len(spares)} spare flops (spare_*) apart")
+        chained_spares = sorted(set(spares) & set(chained))
+        if chained_spares:
+            raise ChainError(f"{len(chained_spares)} spare flops stand on a chain, such as {chained_spares[0]}")
         if twice:
             raise ChainError(f"{twice} flops stand on more than one chain")
         if missing:

@@ -63,6 +63,23 @@ def read_abstract(path):
     return pins - set(supplies.values()), supplies
 
 
+def read_outputs(path):
+    """Output pins of every cell in the kit's cell abstracts."""
+    outputs, macro, pin = {}, None, None
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if words[:1] == ["MACRO"] and len(words) > 1:
+            macro, pin = words[1], None
+            outputs[macro] = set()
+        elif macro and words[:1] == ["PIN"] and len(words) > 1:
+            pin = words[1]
+        elif macro and pin and words[:2] == ["DIRECTION", "OUTPUT"]:
+            outputs[macro].add(pin)
+    if not outputs:
+        raise MappingError(f"no cell in {path}")
+    return outputs
+
+
 def statements(path):
     """Each statement of a netlist with its first line number."""
     pending, start = [], 0
@@ -190,9 +207,11 @@ def check_ports(module, pins):
     return bits
 
 
-def instance_lines(module, cells, supplies):
-    """One X line for each instance, nets in the CDL's pin order."""
-    lines = []
+def instance_lines(module, cells, supplies, outputs):
+    """One X line for each instance, nets in the CDL's pin order. An open output of a spare cell gets a node of
+    its own, named after the instance and pin; any other open pin is refused."""
+    lines, opened = [], 0
+    taken = {bit.lower() for name in module.ranges for bit in module.bits(name)}
     for where, master, name, pins in module.instances:
         if master not in cells:
             raise MappingError(f"{where}: {name} is a {master}, which the CDL doesn't define")
@@ -208,10 +227,17 @@ def instance_lines(module, cells, supplies):
                 nets.append(pins[pin])
             elif pin in CELL_SUPPLIES:
                 nets.append(supplies[CELL_SUPPLIES[pin]])
+            elif name.startswith("spare_") and pin in outputs.get(master, ()):
+                node = f"{name}_{pin}_open"
+                if node.lower() in taken:
+                    raise MappingError(f"{where}: the node {node} for the open pin {pin} of {name} is a net already")
+                taken.add(node.lower())
+                nets.append(node)
+                opened += 1
             else:
                 raise MappingError(f"{where}: {name} leaves the pin {pin} of {master} unconnected")
         lines.append(f"X{name} {' '.join(nets)} {master}")
-    return lines
+    return lines, opened
 
 
 def main():
@@ -221,6 +247,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--cdl", required=True)
     parser.add_argument("--lef", required=True)
+    parser.add_argument("--cell-lef", required=True)
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     try:
@@ -238,8 +265,9 @@ def main():
         ports = check_ports(module, pins)
 
         # Map every instance
-        lines = instance_lines(module, cells, supplies)
-        print(f"spice: {len(lines)} instances mapped on {len({line.split()[-1] for line in lines})} cells")
+        lines, opened = instance_lines(module, cells, supplies, read_outputs(arguments.cell_lef))
+        print(f"spice: {len(lines)} instances mapped on {len({line.split()[-1] for line in lines})} cells, "
+              f"{opened} open outputs of spare cells on nodes of their own")
     except (MappingError, OSError) as error:
         print(f"spice: FAIL {error}")
         sys.exit(1)

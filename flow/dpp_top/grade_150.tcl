@@ -15,3 +15,8 @@ set layer_adjustments {Metal2 0.0 Metal3 0.10 Metal4 0.0 Metal5 0.05 TopMetal1 0
 # tree put tile 1's port registers 0.24 ns behind tile 2's at the slow corner (run top150-r4), over the 0.15 ns
 # that the specification allows between tiles.
 set latency_reference shared
+
+# Build the scan enable's buffer tree again behind the clock tree. Its tree from detailed placement kept about
+# 450 small buffers where timing met from the start of repair, so that repair took none of them out (run
+# top150-s1, 234,183 um2 routed, over the 234,018 um2 that 53% allows).
+set rebuffer_nets {scan_en}

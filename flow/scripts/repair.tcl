@@ -14,6 +14,32 @@ foreach {from to master limit} $block_bounds {
     set_max_delay [expr {$limit - [block_latency $master]}] -ignore_clock_latency -from [get_ports $from] -to [get_pins $to]
 }
 
+# Take out the buffer trees of the nets that the level names, so that the repair below builds them again on the
+# placed clock tree
+if {[info exists rebuffer_nets]} {
+    set tree_buffers {}
+    foreach name $rebuffer_nets {
+        set nets [list [[$block findBTerm $name] getNet]]
+        while {[llength $nets]} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[$iterm isInputSignal] && [regexp {^sg13g2_buf_} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+                    lappend tree_buffers [$inst getName]
+                    lappend nets [[$inst findITerm X] getNet]
+                }
+            }
+        }
+    }
+    # Remove only a list that holds names: with none, remove_buffers takes out every buffer
+    if {[llength $tree_buffers]} {
+        remove_buffers [get_cells $tree_buffers]
+    }
+    puts "flow: [llength $tree_buffers] buffers taken off $rebuffer_nets"
+    estimate_parasitics -placement
+}
+
 # Mend limits, then setup with a margin for the wires to come
 repair_design
 repair_timing -setup -setup_margin $setup_margin

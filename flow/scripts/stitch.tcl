@@ -26,6 +26,9 @@ foreach clock [all_clocks] {
     set flops {}
     foreach cell [all_registers -clock $clock -cells -edge_triggered] {
         set inst [sta::sta_to_db_inst $cell]
+        if {[string match spare_* [$inst getName]]} {
+            error "stitch: [$inst getName] is a spare flop, which must stay out of the chains"
+        }
         if {[$inst findITerm SCD] ne "NULL"} {
             lappend flops $inst
         }
