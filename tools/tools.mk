@@ -27,6 +27,9 @@ EQUIV         := tools/hooks/equiv.sh
 EQUIV_WALL_S  ?= 900
 EQUIV_VERSION := $(shell eqcheck --version 2>&1 | head -1)
 
+# Equivalence from reset with inputs held, against a copy that holds the same registers at 0
+EQUIV_TIED := tools/hooks/tied.sh
+
 # Layout viewer for pictures and DEF checks
 VIEWER       := openroad
 VIEWER_FLAGS := -no_init -no_splash -exit -threads $(THREADS)
