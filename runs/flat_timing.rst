@@ -809,6 +809,46 @@ every run.
      - +0.603
      - +0.603
 
+Tied registers by the equivalence checker (tied-eq-1 and tied-eq-2)
+--------------------------------------------------------------------
+
+``make tied-registers`` now runs on the equivalence checker. For each window it compares a copy of
+the tile's netlist whose window registers drive output ports of their own (``window_below_amp_1``
+for ``below_amp[1]``) against a reference copy in which the same registers load 0. Both start from
+one clock of ``rst_adc_n`` at 0, with the window's exchange inputs, ``scan_en`` and ``scan_mode``
+held at 0, and every output is compared in every cycle after that. A pass therefore means that
+the 192 registers of the window read 0 in every ``func`` cycle from the reset on. Glitches on
+clocks and resets are not looked for. The copy whose ``below_amp[1]`` loads ``sample[0]`` must
+be found different first.
+
+tied-eq-1 is ``make GRADE=150 CHECK_LAYOUT=routed tied-registers`` on the release 1.2 routed tile
+of the 150 MHz grade (``dpp_tile_150/dpp_tile.v`` of ``runs/handoff/SHA256SUMS.150``), and
+tied-eq-2 is ``make CHECK_LAYOUT=routed tied-registers`` on tile-r5 (``dpp_tile/dpp_tile.v`` of
+``runs/handoff/SHA256SUMS``). Each make call took about half a minute with 4 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - netlist
+     - tied-eq-1 (150 MHz)
+     - tied-eq-2 (140 MHz)
+   * - rewired copy, ``below_*`` window
+     - differs at ``window_below_amp_1`` after 6 cycles
+     - differs at ``window_below_amp_1`` after 6 cycles
+   * - ``below_*`` and ``u_cluster.history[2]``, 192 registers
+     - equivalent (11.5 s)
+     - equivalent (13.7 s)
+   * - ``above_*`` and ``u_cluster.history[0]``, 192 registers
+     - equivalent (11.7 s)
+     - equivalent (14.9 s)
+
+A first trial, tied-eq-0, compared the ``below_*`` window of the 150 MHz tile register by
+register against the same reference, without the ports. It failed on the 128 history registers,
+because a paired comparison takes the state of ``below_amp`` as free and so cannot see that it
+stays at 0. The 64 ``below_amp`` registers passed it. The comparison from reset has no such gap,
+so the open prover that gave the earlier results of this section is no longer run. Unlike that
+proof, the check says nothing of states that the tile can't reach from its reset.
+
 What was not checked
 ====================
 
@@ -818,8 +858,8 @@ What was not checked
 * The nets that make up channel 0's higher use in top-r12 were not identified.
 * The timer's rule for inputs that carry one signal is taken from the experiments above and its
   own short description. The sign-off command's timer was not run on a tile with tied inputs.
-* ``make tied-registers`` ran on the routed 140 MHz tile only, not on the placed one nor with
-  ``GRADE=150``.
+* ``make tied-registers`` ran on the routed tiles of both grades (tied-eq-1, tied-eq-2), not on
+  the placed ones.
 * The routing room counts each guide as one track. Clock nets with a wider rule take more than one
   track, and the router's own totals differ from the guide counts by 1.5% on Metal2 and 4.7% on
   Metal4 over the whole die (equal on TopMetal1). The detailed routes were not counted.

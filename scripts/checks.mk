@@ -164,26 +164,48 @@ endif
 
 # Window of the outer row that holds 0 in func, which flat timing holds at 0: in tile 3, with ne_* tied at the
 # top, below_* and the two ages of history behind it (u_cluster.history[2]), and in tile 0, with nw_* tied,
-# above_* and u_cluster.history[0], 3 x PIXELS_PER_ROW x AMP_WIDTH registers in each. With those inputs,
-# scan_en and scan_mode at 0, each window must load 0 while it holds 0, and read 0 while rst_adc_n is asserted.
-# A copy whose below_amp[1] loads a sample register must fail first.
-TIED_CHECKS   := $(CHECKS)/tied
-TIED_EXPECTED := 384
-TIED_ARGS      = --liberty $(STD_LIB_SLOW) --case 'below_,u_cluster.history[2]:ne_valid,ne_amp' \
-    --case 'above_,u_cluster.history[0]:nw_valid,nw_amp' --expect $(TIED_EXPECTED)
+# above_* and u_cluster.history[0], 3 x PIXELS_PER_ROW x AMP_WIDTH registers in each. The equivalence checker
+# compares the tile, with those inputs, scan_en and scan_mode held at 0, against a copy whose window loads 0,
+# both from the reset on and with the window's Q nets brought out on ports. A copy whose below_amp[1] loads
+# a sample register must be found different first.
+TIED_CHECKS          := $(CHECKS)/tied
+TIED_WINDOW          := 192
+TIED_REGISTERS_below := below_,u_cluster.history[2]
+TIED_INPUTS_below    := ne_valid ne_amp
+TIED_REGISTERS_above := above_,u_cluster.history[0]
+TIED_INPUTS_above    := nw_valid nw_amp
+TIED_ENV = LIB=$(STD_LIB_SLOW) CLOCKS=clk_adc RESET=rst_adc_n=0 HOLD="$(patsubst %,%=0,$(TIED_INPUTS_$(1))) scan_en=0 scan_mode=0"
+
+# Write the observed netlist and its reference: $(1) window, $(2) netlist, $(3) name
+define tied_copies
+	$(PYTHON) scripts/tied_registers.py observe --netlist $(2) --liberty $(STD_LIB_SLOW) \
+	    --registers '$(TIED_REGISTERS_$(1))' --expect $(TIED_WINDOW) \
+	    --candidate $(TIED_CHECKS)/$(3).v --reference $(TIED_CHECKS)/$(3).reference.v
+endef
+
+# Check one window of the tile's netlist: $(1) window
+define tied_window
+	@echo "tied: $(1) window, $(CHECK_LAYOUT) netlist"
+	$(call tied_copies,$(1),$(TILE_NETLIST),$(1))
+	@set -o pipefail; $(call TIED_ENV,$(1)) $(EQUIV_TIED) dpp_tile $(TIED_CHECKS)/$(1).reference.v $(TIED_CHECKS)/$(1).v \
+	    $(TIED_CHECKS)/$(1) 2>&1 | tee $(TIED_CHECKS)/$(1).log | grep '^tied:'
+endef
 
 .PHONY: tied-registers
-tied-registers: $(TILE_BUILD)/$(CHECK_DB) scripts/tied_registers.py
+tied-registers: $(TILE_BUILD)/$(CHECK_DB) scripts/tied_registers.py $(EQUIV_TIED)
 	@rm -rf $(TIED_CHECKS)
 	@mkdir -p $(TIED_CHECKS)
 	@echo "tied: dpp_tile, $(CHECK_LAYOUT) netlist"
 	$(PYTHON) scripts/tied_registers.py rewire --netlist $(TILE_NETLIST) --register 'below_amp[1]' --pin D \
-	    --net 'sample[0]' --out $(TIED_CHECKS)/rewired.v
+	    --net 'sample[0]' --out $(TIED_CHECKS)/rewired_source.v
+	$(call tied_copies,below,$(TIED_CHECKS)/rewired_source.v,rewired)
 	@echo "tied: copy whose below_amp[1] loads a sample register, which must fail"
-	@if $(PYTHON) scripts/tied_registers.py prove --netlist $(TIED_CHECKS)/rewired.v $(TIED_ARGS) \
-	    --log $(TIED_CHECKS)/rewired.log > $(TIED_CHECKS)/rewired.txt 2>&1; then echo "tied: the copy passed"; exit 1; fi
-	@grep 'FAIL next state of below_\* .*: below_amp\[1\]' $(TIED_CHECKS)/rewired.txt
-	$(PYTHON) scripts/tied_registers.py prove --netlist $(TILE_NETLIST) $(TIED_ARGS) --log $(TIED_CHECKS)/proof.log
+	@status=0; $(call TIED_ENV,below) $(EQUIV_TIED) dpp_tile $(TIED_CHECKS)/rewired.reference.v $(TIED_CHECKS)/rewired.v \
+	    $(TIED_CHECKS)/rewired > $(TIED_CHECKS)/rewired.log 2>&1 || status=$$?; \
+	if [ $$status != 1 ]; then tail -5 $(TIED_CHECKS)/rewired.log; echo "tied: the copy gave exit $$status, not a difference"; exit 1; fi
+	@grep '^tied: differs at window_below_amp_1 ' $(TIED_CHECKS)/rewired.log
+	$(call tied_window,below)
+	$(call tied_window,above)
 
 # Utilization of both levels by the placed report, channel widths, and skew and insertion delay at the port
 # registers from flat timing; then a copy of the top with a tile moved 20 um east must fail

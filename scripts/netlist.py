@@ -204,16 +204,38 @@ def _escaped(name):
 
 def tie_pin(source, target, instance_name, pin, value):
     """Copy a netlist with one instance pin tied to a constant."""
-    _replace_pin(source, target, instance_name, pin, f"1'b{value}")
+    tie_pins(source, target, [instance_name], pin, value)
+
+
+def tie_pins(source, target, instance_names, pin, value):
+    """Copy a netlist with one pin of each of several instances tied to a constant."""
+    text = Path(source).read_text()
+    for name in instance_names:
+        text = _replace_pin(text, source, name, pin, f"1'b{value}")
+    Path(target).write_text(text)
 
 
 def connect_pin(source, target, instance_name, pin, net):
     """Copy a netlist with one instance pin moved to another net."""
-    _replace_pin(source, target, instance_name, pin, _escaped(net))
+    text = _replace_pin(Path(source).read_text(), source, instance_name, pin, _escaped(net))
+    Path(target).write_text(text)
 
 
-def _replace_pin(source, target, instance_name, pin, connection):
+def add_outputs(source, target, top, outputs):
+    """Copy a netlist with new output ports of the top, each driven by an existing net."""
     text = Path(source).read_text()
+    header = re.search(rf"\bmodule\s+{re.escape(top)}\s*\(", text)
+    if header is None:
+        raise NetlistError(f"no module {top} in {source}")
+    end = text.index("endmodule", header.end())
+    names = [port for port, _ in outputs]
+    lines = [f" output {port};" for port in names] + [f" assign {port} = {_escaped(net)};" for port, net in outputs]
+    text = (text[:header.end()] + "".join(f"{port},\n    " for port in names) + text[header.end():end]
+            + "\n".join(lines) + "\n" + text[end:])
+    Path(target).write_text(text)
+
+
+def _replace_pin(text, source, instance_name, pin, connection):
     escaped = _escaped(instance_name)
     start = text.find(f" {escaped} (")
     if start < 0:
@@ -225,4 +247,4 @@ def _replace_pin(source, target, instance_name, pin, connection):
     changed, count = re.subn(rf"\.{pin}\((?:[^()]*)\)", lambda match: f".{pin}({connection})", statement)
     if count != 1:
         raise NetlistError(f"{instance_name} has no pin {pin} in {source}")
-    Path(target).write_text(text[:start] + changed + text[end:])
+    return text[:start] + changed + text[end:]

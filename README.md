@@ -199,9 +199,10 @@ points, none of which fails a check:
   `scan_en` and `scan_mode` at 0 and does not look for glitches on clocks and resets.
 * Flat timing holds the windows of the outer rows (tile 3's `below_*` and `u_cluster.history[2]`,
   tile 0's `above_*` and `u_cluster.history[0]`, 384 registers) at 0 in `func` at both grades.
-  `make tied-registers` proves on each routed tile that they load 0 in every `func` cycle with the
-  outer exchange inputs tied and read 0 in reset. Without the hold the router's timer times the
-  row sums behind them as if constant inputs switched together (`runs/flat_timing.rst`).
+  `make tied-registers` proves on each routed tile, with the equivalence checker, that they read 0
+  in every `func` cycle from the reset on with the outer exchange inputs tied. Without the hold the
+  router's timer times the row sums behind them as if constant inputs switched together
+  (`runs/flat_timing.rst`).
 * `--record` writes no IR-drop figure to `runs/signoff.csv`; the drops of each run are in
   [runs/signoff.rst](runs/signoff.rst).
 * Three mutant survivors stay alive at 1.0.1 and 1.1: the dead-time counter's lost reset (R26),
@@ -255,7 +256,7 @@ router, the simulator and equivalence checking.
 | `make lef-dropin` | holds the 150 MHz grade's tile and top LEF to 1.0.1's and 1.1's in outline, notch and pins, after a copy with one pin moved, which must fail |
 | `make handoff-records` | holds the hand-offs of 1.0.1 and 1.1 to their recorded checksums in `runs/handoff/`, after a changed record, which must fail |
 | `make equiv-routed` | proves the routed tile's netlist equal to its RTL, after a copy with one gate changed, which must fail |
-| `make tied-registers` | proves on the tile's netlist that the outer row's window (tile 3's `below_*` and `u_cluster.history[2]`, tile 0's `above_*` and `u_cluster.history[0]`) loads 0 in every `func` cycle with the outer exchange inputs tied and reads 0 in reset, which flat timing relies on, after a copy with one of them loading a live net, which must fail |
+| `make tied-registers` | proves on the tile's netlist that the outer row's window (tile 3's `below_*` and `u_cluster.history[2]`, tile 0's `above_*` and `u_cluster.history[0]`) reads 0 in every `func` cycle from the reset on with the outer exchange inputs tied, which flat timing relies on, after a copy with one of them loading a live net, which must fail |
 | `make eco-sources` | applies the revision 1.1 patches of `eco/eco1/` to a copy of the RTL, model, benches and cases in `build/eco1/src`, and regenerates the top's cases |
 | `make eco-dry-run`, `make eco-groute`, `make eco-top` | the ECO on the routed top of 1.0.1: the cone copy and sweep alone, then through incremental global route, then to GDS with fill |
 | `make eco-frozen` | writes the ECO's frozen-layout exceptions from the start and final DEF |
