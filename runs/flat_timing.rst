@@ -824,7 +824,8 @@ be found different first.
 tied-eq-1 is ``make GRADE=150 CHECK_LAYOUT=routed tied-registers`` on the release 1.2 routed tile
 of the 150 MHz grade (``dpp_tile_150/dpp_tile.v`` of ``runs/handoff/SHA256SUMS.150``), and
 tied-eq-2 is ``make CHECK_LAYOUT=routed tied-registers`` on tile-r5 (``dpp_tile/dpp_tile.v`` of
-``runs/handoff/SHA256SUMS``). Each make call took about half a minute with 4 threads:
+``runs/handoff/SHA256SUMS``). Each make call took 44 s with 4 threads, and the checker's own times
+are in the table:
 
 .. list-table::
    :header-rows: 1
@@ -833,14 +834,14 @@ tied-eq-2 is ``make CHECK_LAYOUT=routed tied-registers`` on tile-r5 (``dpp_tile/
      - tied-eq-1 (150 MHz)
      - tied-eq-2 (140 MHz)
    * - rewired copy, ``below_*`` window
-     - differs at ``window_below_amp_1`` after 6 cycles
-     - differs at ``window_below_amp_1`` after 6 cycles
+     - differs at ``window_below_amp_1`` after 6 cycles (1.1 s)
+     - differs at ``window_below_amp_1`` after 6 cycles (1.1 s)
    * - ``below_*`` and ``u_cluster.history[2]``, 192 registers
-     - equivalent (11.5 s)
-     - equivalent (13.7 s)
+     - equivalent (19.0 s)
+     - equivalent (19.2 s)
    * - ``above_*`` and ``u_cluster.history[0]``, 192 registers
-     - equivalent (11.7 s)
-     - equivalent (14.9 s)
+     - equivalent (18.3 s)
+     - equivalent (17.7 s)
 
 A first trial, tied-eq-0, compared the ``below_*`` window of the 150 MHz tile register by
 register against the same reference, without the ports. It failed on the 128 history registers,
