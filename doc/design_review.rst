@@ -8,7 +8,8 @@ with the change that the plan took and the test or run that covers it. Findings 
 that review, R13 to R15 from a second reading of the plan, R16 to R21 were found while the
 specification was written, R22 and R23 by the protocol models, and R24 to R30 by runs of the
 benches, the mutant check and the flow. R31 to R36 are the review cases of the revision 1.1 ECO,
-and G1 to G5 those of the 150 MHz grade.
+and G1 to G5 those of the 150 MHz grade. S1 to S5, in Spare cells of the 150 MHz grade below, are
+those of release 1.3.
 
 A test is named by its bench and run (``test=NAME`` of the tile bench or the top bench), by its unit
 test in the reference model, or by its protocol model and variant in ``make model``. A flow run is
@@ -435,3 +436,83 @@ target, and a sign-off check by its group (for example the slack check of the to
        takes to about 233,100 um2.
      - ``make GRADE=150 measure`` on the placed and the routed top (top150-p1 at 48.0%, top150-r5 at
        52.3%, 230,913 um2)
+
+
+Spare cells of the 150 MHz grade
+================================
+
+The plan's spare cells for release 1.3 were reviewed in the same way, by reading, against the
+statement of work, the whole plan and the grade's run records, flow scripts and checks. The sign-off
+of release 1.3 has not been run yet, so the checks that run only inside ``make signoff`` are named
+below as pending.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - S1
+     - The draft put five of the top's groups in the control band and one in the west edge strip.
+       The bank logic lies in the bank band, at least one tile height (741 um) from the control
+       band, and the readout in the gap between SRAMs 1 and 2. A nand2 driving such a leg (about
+       78 fF) takes 0.5 to 0.9 ns at slow, more than a bank's capture margin, and the 9.60 um strip
+       can't hold a 16.80 um scan flop.
+     - serious
+     - Three groups in the control band, one in the bank band below each tile and one in the readout
+       gap, none in the edge strip or the channels. The specification states that the feeders above
+       tiles 1 to 3 have no group within 250 um.
+     - ``make GRADE=150 spares`` (run spares-s1) on the routed top of run top150-s2: three groups in
+       the control band, four in the bank band and one in the readout gap, each bank's group 14 to
+       106 um from its registers, the readout's 95 um, and the feeders above tiles 1 to 3 at 726 to
+       815 um
+   * - S2
+     - The tile's SPICE netlist refused any open instance pin, so a spare with an unconnected output
+       would have stopped the tile's views, the hand-off and ``make signoff``.
+     - serious
+     - The SPICE netlist gives each open output of a ``spare_`` instance a node of its own, named
+       after the instance and pin, and still refuses any other open pin.
+     - ``make GRADE=150 tile-spice-check``, whose copy of the tile with one nand2's output left open
+       must fail, and sign-off LVS of ``dpp_tile_150``, both pending in 1.3's sign-off. The hand-off
+       of run tile150-s1 wrote the tile's netlist with the 126 open outputs of its nine groups on
+       nodes of their own.
+   * - S3
+     - Groups inserted at the end of global placement come before scan stitching, which takes every
+       ``clk_adc`` flop with a scan data pin. A spare with its scan enable tied low then loads 0 in
+       shift and the rest of its chain shifts zeros, while chain traces that follow only the scan
+       data links still pass.
+     - serious
+     - The groups are inserted after stitching, at the start of detailed placement, and the stitch
+       stage stops with an error on a ``spare_`` flop. The floorplan-and-scan check and the
+       scan-shift simulation count spare flops apart and fail on one in a chain.
+     - ``make GRADE=150 scan-sim-tile`` and ``scan-sim-top`` through every chain of both levels, and
+       the floorplan-and-scan check of both levels, pending in 1.3's sign-off. ``make GRADE=150
+       spares`` (spares-s1) finds the scan data of every spare flop on its group's low tie net. No
+       layout has inserted groups before stitching, so the stitch stage's error has not been seen.
+   * - S4
+     - A ``dont_touch`` clock gate with its clock input on the tree stops the clock tree builder, as
+       a ``dont_touch`` flop does.
+     - moderate
+     - The spare clock gate's ``CLK`` is tied low and the gate stays ``dont_touch``. A fix wires
+       ``CLK`` to a leaf in metal. The spare flops are left free and go on the nearest leaf.
+     - routed layouts of runs tile150-s1 and top150-s2, whose clock trees were built with every
+       group in place. ``make GRADE=150 spares`` (spares-s1) finds each clock gate's ``CLK`` on its
+       group's low tie net and each spare flop on a ``clk_adc`` leaf.
+   * - S5
+     - Repair at detailed placement split the top's tie nets into a tie cell a pin, except nets
+       marked do-not-touch. A group would gain up to 30 tie cells (218 um2), the top would reach
+       about 234,860 um2, over 53%, and the new tie cells would lose the group's names.
+     - moderate
+     - Each group's two tie nets are do-not-touch, and the spare check counts exactly two tie cells
+       a group. It fails on a copy of the tile whose tie net is split onto a tie cell of its own.
+     - ``make GRADE=150 spares`` (spares-s1: two tie cells and 33 tied pins in each of the 17
+       groups, the split copy failing), and ``make GRADE=150 measure`` on the routed top of run
+       top150-s2 (231,913 um2, 52.5%)
+
+The review also restated the tile's 59% bound from its 535,734 um2 core (316,083 um2). Whether the
+register-by-register proof of the routed tile accepts spare flops that nothing reads could not be
+shown by reading. Run trial-eq-1 tried it on a routed trial tile with all nine groups, and the proof
+passed.

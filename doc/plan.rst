@@ -27,7 +27,8 @@ sources still build revision 1.0.1, and a scripted stage adds the new logic to t
 both revisions unless it is marked revision 1.1.
 
 A second speed grade at 150 MHz implements revision 1.1 anew. It is given in the section 150 MHz
-grade, and every other section describes the 140 MHz design of releases 1.0.1 and 1.1.
+grade, and its release 1.3, which adds spare cells, in Spare cells of the 150 MHz grade. Every other
+section describes the 140 MHz design of releases 1.0.1 and 1.1.
 
 
 Function
@@ -992,6 +993,228 @@ event", so some registers of those tiles load 0 in every ``func`` cycle after re
 the lower row). Flat timing may hold such registers at 0 by case analysis in ``func``, each with its
 reason and a proof that it stays 0 after reset. A path that still switches is timed, and repaired
 where it fails, with the inputs tied.
+
+
+Spare cells of the 150 MHz grade
+================================
+
+Release 1.3 is the 150 MHz grade laid out again with groups of spare cells at both levels, so that a
+later fix of the grade can be made in metal alone. It replaces release 1.2 as the grade and is
+otherwise 1.2: the same RTL, constraints, limits, benches and checks, in release 1.1's outline,
+notch and pins. Release 1.2 still builds from its release commit 427c1ae. The 140 MHz releases have
+no spare cells.
+
+``make GRADE=150`` runs the stage ``spares`` between scan stitching and detailed placement at both
+levels, and no other build does. The tile holds nine groups and the top eight. The four tile copies
+carry 36 groups more, so the block holds 44.
+
+A group
+-------
+
+A group holds what a small fix needs: a register, gates of both polarities, a select, a parity and a
+clock gate. The flops are the design's own scan flop type, and the clock gate is the cell behind the
+clock-gate wrapper. Areas are those of the slow Liberty.
+
+=======================================  ==================================================  ==========
+cells                                    masters                                             area (um2)
+=======================================  ==================================================  ==========
+2 scan flops with reset                  ``sg13g2_sdfrbpq_1``                                127.0
+1 clock gate                             ``sg13g2_slgcp_1``                                  30.8
+2 nand2, 2 nor2, 2 inverters             ``sg13g2_nand2_1``, ``sg13g2_nor2_1``,              43.5
+                                         ``sg13g2_inv_2``
+1 mux2, 1 xor2                           ``sg13g2_mux2_1``, ``sg13g2_xor2_1``                32.7
+1 a21oi, 1 o21ai, 1 buffer               ``sg13g2_a21oi_1``, ``sg13g2_o21ai_1``,             27.2
+                                         ``sg13g2_buf_2``
+1 tie low, 1 tie high                    ``sg13g2_tielo``, ``sg13g2_tiehi``                  14.5
+16 cells                                                                                     275.7
+=======================================  ==================================================  ==========
+
+Each spare is named ``spare_g<group>_<function>_<number>`` at its level's top, with the functions
+``dff``, ``icg``, ``nand2``, ``nor2``, ``inv``, ``mux2``, ``xor2``, ``a21oi``, ``o21ai`` and ``buf``
+(for example ``spare_g3_nand2_0``). The tie cells are ``spare_g<group>_tielo`` and
+``spare_g<group>_tiehi``, and they drive the group's nets ``spare_g<group>_lo`` and
+``spare_g<group>_hi``. Scripts, checks and the ``[frozen]`` table of a later fix find the spares by
+the prefix ``spare_``.
+
+Connections
+-----------
+
+Every input of a spare is tied to its own group's tie nets, 33 pins a group. The flops' data, scan
+data and scan enable are low and their resets (``RESET_B``) high. The clock gate's ``GATE``,
+``SCE`` and ``CLK`` are low, and so is every gate input. The outputs are left open. In the tile's
+SPICE netlist each open output of a spare gets a node of its own, named after the instance and pin
+(``spare_g0_nand2_0_Y_open``), and any other open pin still stops the netlist.
+
+The flops' clock pins join ``clk_adc`` when the group is inserted, and the clock tree builder then
+puts each on the nearest leaf, so that a flop taken into use already has a balanced clock. The gates,
+the clock gate and the tie cells are ``dont_touch``, so repair neither sizes nor removes them. The
+flops are left free, because a ``dont_touch`` flop stops the clock tree builder. A ``dont_touch``
+clock gate on the tree stops it too, which is why the clock gate's ``CLK`` is tied low rather than
+put on a leaf. The two tie nets of a group are do-not-touch. Repair at detailed placement would
+otherwise split each into a tie cell a pin, which adds up to 30 tie cells (218 um2) to a group and
+loses the group's names, so every group keeps exactly two tie cells.
+
+Spare flops carry no function and stay out of the scan chains. The groups are inserted after the
+chains are stitched, and the stitch stage stops with an error if it meets a ``spare_`` flop. The
+floorplan-and-scan check and the scan-shift simulation count spare flops apart from the chained
+flops and fail on a spare flop in a chain.
+
+Places
+------
+
+Each group is placed in a window of four rows and 38.4 um, the least occupied one within a search
+radius of its aim, inside its region, on whole rows (never on a macro, its halo or the notch) and
+clear of the keep-out boxes. Every 50 um from the aim counts as a tenth of the window occupied. The
+cells of a group are spread over the window's rows and legalized with the rest of the design at
+detailed placement.
+
+* Tile: nine groups aimed at a 3 by 3 grid over the core, searched within 60 um. Group
+  ``3 * line + column`` is at column 0 to 2 from west to east and line 0 to 2 from south to north.
+  Each pixel's pole loop is kept clear. The keep-out box of a pixel covers the cells that lie both
+  behind a ``y`` register's output and ahead of a ``y`` register's data pin, widened by 5 um (641
+  cells of pixel 3 lie in 468.97, 588.46 to 583.59, 717.61 um in run tile150-s1).
+* Top: three groups in the control band (APB registers, frame control and calibration-table
+  control), one in the bank band below each tile and one in the readout gap between SRAMs 1 and 2,
+  each aimed at the centre of its block's registers and searched within 100 um. A wire between
+  bands crosses a tile on TopMetal1 only, and a leg of one tile height (741 um) is too slow for a
+  bank's capture or the readout, so each band has its own group. None is placed in the channels,
+  which carry the exchange routes, or in the 9.60 um edge strip, which is narrower than a scan flop
+  (16.80 um).
+
+``make GRADE=150 spares`` checks the groups on the routed layouts. For each group it checks the
+cells by function, the ``dont_touch`` of every spare but the flops, the do-not-touch tie nets and
+exactly two tie cells on them, every input on its group's tie net, each flop's clock on a leaf of
+the ``clk_adc`` tree, open outputs and scan data from the low tie net. It then
+gives the distance from each block of logic to the nearest group. It first runs on two copies of
+the tile, one with an input of ``spare_g0_nand2_0`` on a live net and one with its tie net split
+onto a tie cell of its own, and both must fail. The places below are from that check in run
+spares-s1, on the routed layouts of runs tile150-s1 and top150-s2 (lower-left to upper-right
+corner).
+
+=====  =====  ============================  ====================================
+level  group  aim                           place (um)
+=====  =====  ============================  ====================================
+tile   0      grid 0, 0                     106.56, 64.26 to 138.72, 79.38
+tile   1      grid 1, 0                     353.76, 117.18 to 382.08, 136.08
+tile   2      grid 2, 0                     659.04, 52.92 to 685.92, 71.82
+tile   3      grid 0, 1                     138.72, 412.02 to 163.68, 427.14
+tile   4      grid 1, 1                     295.68, 381.78 to 323.52, 400.68
+tile   5      grid 2, 1                     558.24, 412.02 to 584.16, 434.70
+tile   6      grid 0, 2                     47.04, 559.44 to 70.08, 574.56
+tile   7      grid 1, 2                     327.84, 604.80 to 357.12, 619.92
+tile   8      grid 2, 2                     537.60, 574.56 to 571.20, 589.68
+top    0      APB registers                 42.24, 1,126.44 to 75.84, 1,141.56
+top    1      frame control                 281.28, 1,013.04 to 314.88, 1,031.94
+top    2      calibration-table control     402.72, 994.14 to 440.16, 1,016.82
+top    3      bank 0                        617.28, 170.10 to 642.72, 189.00
+top    4      bank 1                        1,020.00, 154.98 to 1,044.00, 173.88
+top    5      bank 2                        1,903.68, 154.98 to 1,937.28, 170.10
+top    6      bank 3                        2,412.48, 204.12 to 2,437.44, 219.24
+top    7      readout                       1,428.00, 49.14 to 1,452.96, 64.26
+=====  =====  ============================  ====================================
+
+Each block of logic is served by the group nearest to the centre of its registers. The last column
+gives, over the block's registers, the largest distance from a register to the nearest group of any
+kind. A fix that needs a spare beyond that distance uses a group farther away and pays for the
+longer wire in timing.
+
+=====  ===========================================  =========  =====  =============  =============
+level  block                                        registers  group  distance (um)  farthest (um)
+=====  ===========================================  =========  =====  =============  =============
+tile   pixel 0 channel                              138        3      115            148
+tile   pixel 1 channel                              138        3      58             196
+tile   pixel 2 channel                              138        7      77             166
+tile   pixel 3 channel                              138        8      61             190
+tile   cluster                                      744        4      150            208
+tile   binning                                      40         1      95             176
+tile   pixel 0 staging and shadow registers         334        1      67             150
+tile   pixel 1 staging and shadow registers         334        4      89             183
+tile   pixel 2 staging and shadow registers         334        1      159            183
+tile   pixel 3 staging and shadow registers         334        5      82             143
+top    APB registers                                167        0      88             162
+top    frame control                                203        1      13             160
+top    calibration-table control                    126        2      31             704
+top    feeder 0                                     99         1      65             770
+top    bank 0                                       381        3      14             595
+top    feeder 1                                     99         2      726            929
+top    bank 1                                       381        4      106            233
+top    feeder 2                                     99         5      815            883
+top    bank 2                                       381        5      64             267
+top    feeder 3                                     99         6      790            933
+top    bank 3                                       381        6      83             599
+top    readout                                      103        7      95             278
+=====  ===========================================  =========  =====  =============  =============
+
+Every register of the tile lies within 208 um of a group. The feeders above tiles 1 to 3 have no
+group within 250 um (the nearest lies 726 to 815 um from their registers), so a fix there needs a
+long wire from the control band or the bank band.
+
+Area and timing
+---------------
+
+The groups add 2,481 um2 to the tile and 2,206 um2 to the top. Run tile150-s1 routed the tile at
+314,584 um2 (58.7%), under the 316,083 um2 that 59% of its 535,734 um2 core allows, against 310,413
+um2 (57.9%) in release 1.2. The first routed top with spares, run top150-s1, reached 234,183 um2,
+over the 234,018 um2 of 53%. Repair found setup met from its start, so it never took out the
+roughly 450 small buffers of the ``scan_en`` tree that detailed placement had built. The repair
+stage of the grade's top now takes that tree out and builds it again behind the clock tree, and run
+top150-s2 routed at 231,913 um2 (52.5%), against 230,913 um2 in release 1.2.
+
+The spares add 88 clock sinks (18 in each tile copy and 16 in the top) and no timing path, since
+their outputs are unread. Placement and the clock tree change, so timing was run again on 1.3's
+layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.2
+     - release 1.3
+   * - tile, routed setup in ``func``
+     - +0.532 ns (tile150-r1)
+     - +0.536 ns (tile150-s1)
+   * - tile, routed hold, slow and fast
+     - +0.313 and +0.087 ns
+     - +0.266 and +0.071 ns
+   * - tile, loops of pixels 0 to 3
+     - +0.673, +0.599, +0.648, +0.600 ns
+     - +0.724, +0.635, +0.584, +0.634 ns
+   * - top, routed setup in ``func``
+     - +0.610 ns (top150-r5)
+     - +0.827 ns (top150-s2)
+   * - top, routed hold at fast
+     - +0.085 ns
+     - +0.060 ns
+   * - flat timing, setup and worst loop
+     - +0.532 and +0.599 ns (flat150-2)
+     - +0.536 and +0.584 ns (flat150-s1)
+
+Flat timing of release 1.3 with the fill grounded has not been run.
+
+The equivalence check of the routed tile takes the outputs of the spare flops and clock gates as
+free, since no compare point reads them. Run trial-eq-1 showed this on a routed trial tile with all
+nine groups, which was found equivalent and also passed the sign-off command's equivalence groups. The sign-off of release 1.3
+(``make signoff``, with the grade's project checks) has not been run yet, so release 1.3 is not
+signed off.
+
+Metal-only fixes
+----------------
+
+A fix of release 1.3 keeps the base layers and changes only the wiring. It may change Metal1 to
+TopMetal1 and the vias between them. TopMetal2 is the chip's. Everything below Metal1 stays: the
+wells, implants, Activ, GatPoly and contacts, and with them every cell and fill cell in its place,
+the Activ and GatPoly fill included. The fix's own sign-off configuration keeps ``base_layers`` in
+its ``[frozen]`` table. The tile is one macro, so a fix of the tile changes all four copies.
+
+A fix that uses a spare flop finds its clock already on a leaf of ``clk_adc``. In metal, its
+``RESET_B`` moves from the ``spare_g<group>_hi`` net to the reset net, and its ``D`` from the
+``spare_g<group>_lo`` net to the logic that drives it. A flop left out of the chains is not covered by
+the scan tests. If it must be tested, it is stitched into a chain in metal (``SCD`` from the
+previous flop, ``SCE`` to ``scan_en``, and its ``Q`` to the next flop's ``SCD``), which lengthens
+that chain by one, so the chain lengths of the scan tests change with it. A fix that uses the clock
+gate wires its ``CLK`` to a ``clk_adc`` leaf in metal, its ``GATE`` to the enable and its ``SCE`` to
+``scan_en``. Inputs that a fix doesn't use stay on their tie nets.
 
 
 Verification
