@@ -409,14 +409,16 @@ The block comes in two speed grades, which take the same place on the chip. The 
 releases 1.0.1 and 1.1, and every section above describes it. The 150 MHz grade is revision 1.1
 laid out anew at ``clk_adc`` = 150 MHz (6.666 ns) for the front-end's next version. Its function,
 registers, ports and pins are those of revision 1.1, and ``ID`` reads 0x5A445002 as in release 1.1.
-Choose one grade for the chip and take every view from that grade's folders.
+The grade's current release is 1.3, which adds spare cells for fixes in metal alone. Its views
+replace those of release 1.2 in the 150 MHz place (From 1.2 to 1.3). Choose one grade for the chip
+and take every view from that grade's folders.
 
 .. list-table::
    :header-rows: 1
    :widths: 12 12 50 26
 
    * - grade
-     - revision
+     - release
      - views and checksums
      - written by
    * - 140 MHz
@@ -429,7 +431,7 @@ Choose one grade for the chip and take every view from that grade's folders.
        ``SHA256SUMS.eco1``
      - ``make handoff``
    * - 150 MHz
-     - 1.1
+     - 1.3
      - ``build/handoff/dpp_tile_150/`` and ``build/handoff/dpp_top_150/``, listed in
        ``SHA256SUMS.150``
      - ``make GRADE=150 handoff``
@@ -459,9 +461,9 @@ The obstructions and the antenna figures are reported but not judged. The obstru
 outline and are equal in both grades. The antenna figures describe the wires, gates and diffusion
 behind each pin, which the grade has routed and sized anew, so they differ on most pins, and many
 pins now give them on another layer (the gate area of ``cal_data[0]`` moved from Metal3 to Metal2).
-Run your antenna check with the LEF of the grade that you place. The figures below are from
-``make lef-dropin`` and the abstracts, on the hand-offs of runs tile150-r1 and top150-r5 and of
-releases 1.0.1 and 1.1.
+Run your antenna check with the LEF of the grade and release that you place. The figures below are
+from ``make lef-dropin`` and the abstracts, on the hand-offs of release 1.2 (runs tile150-r1 and
+top150-r5) and of releases 1.0.1 and 1.1. Those of release 1.3 are in From 1.2 to 1.3.
 
 ==========================================  ==========================  ==========================
 item                                        ``dpp_tile``                ``dpp_top``
@@ -512,3 +514,45 @@ tile copy from the tile's run), against 90.137 mW for 1.1 at 140 MHz. ``runs/sig
 both (``dpp_tile_150`` and ``dpp_top_150``, ``power_mw``). The static IR drop is 0.051% in the
 tile and 0.130% at the top, within the 1.5% of each level. The fill follows the rules of Fill, and
 ``make GRADE=150 density`` holds every owned layer of the grade within its bounds and windows.
+
+
+From 1.2 to 1.3
+---------------
+
+Release 1.3 is the 150 MHz grade laid out again with groups of spare cells, nine in the tile and
+eight in the top, so that a later fix of the grade can be made on Metal1 to TopMetal1 and their vias
+alone. The Zizania-DPP specification gives the groups, their places and the blocks that each serves
+(Spare cells of the 150 MHz grade). The function, registers, ports, constraints and limits are those
+of release 1.2. The spares' outputs are unconnected, and nothing at the block's boundary reads them.
+
+Replace every view of both levels of release 1.2 with those that ``make GRADE=150 handoff`` writes
+for 1.3, from the layouts of runs tile150-s1 and top150-s2, into the same folders. The outline,
+notch, pin names, directions and uses, layers, pin shapes and positions are those of 1.2, and ``make
+lef-dropin`` passes on 1.3's abstracts against releases 1.0.1 and 1.1. The checksums recorded in
+``runs/handoff/SHA256SUMS.150`` are still those of 1.2. The sign-off of release 1.3 has not been run
+yet, so 1.3 is not signed off, and the figures in Timing, clocks and power are those of release 1.2.
+
+The obstructions of 1.3's abstracts equal 1.2's. The antenna figures differ on most pins, because the
+grade was placed and routed anew, and on some pins they are given on another layer. The figures
+below compare the LEF files of the two hand-offs.
+
+==========================================  ==========================  ==========================
+item                                        ``dpp_tile``, 1.2 and 1.3   ``dpp_top``, 1.2 and 1.3
+==========================================  ==========================  ==========================
+obstructions                                equal, one rectangle on     equal, two rectangles on
+                                            each of Metal1 to Metal5    each of Metal1 to
+                                                                        TopMetal1
+pins whose antenna figures differ           380 of 391                  345 of 357
+pins with an area now on another layer      55                          98
+pins with gate area                         231 in both                 264 in both
+pins with diffusion area                    158 and 159                 90 in both
+largest gate area                           1.451 and 1.632 um2         1.110 um2 in both
+largest diffusion area                      2.015 um2 in both           2.015 um2 in both
+largest cumulative area ratio               195.5 and 232.3             1,536.2 and 1,236.8
+largest cumulative side-area ratio          883.1 and 1,047.2           4,763.0 and 3,242.8
+largest cumulative cut ratio                1.322 in both               1.775 and 1.505
+==========================================  ==========================  ==========================
+
+The tile's largest gate area moved from ``clk_adc`` to ``rst_adc_n``, and its largest area ratio
+from ``smp_data[16]`` to ``smp_data[17]``. At the top the largest area ratio is on ``clk_adc`` in
+both releases.
