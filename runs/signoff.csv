@@ -11,18 +11,18 @@ dpp_tile,setup_slack_ns,0.70152
 dpp_tile,synth_cells,12545
 dpp_tile,timed_endpoints,18090
 dpp_tile,wire_length_um,677736
-dpp_tile_150,cell_area_um2,310413
+dpp_tile_150,cell_area_um2,314584
 dpp_tile_150,core_area_um2,535734
 dpp_tile_150,die_area_um2,548370
 dpp_tile_150,excepted_endpoints,0
 dpp_tile_150,exceptions,1
-dpp_tile_150,hold_slack_ns,0.07952
+dpp_tile_150,hold_slack_ns,0.069091
 dpp_tile_150,period_ns,6.666
-dpp_tile_150,power_mw,19.8102
-dpp_tile_150,setup_slack_ns,0.593942
+dpp_tile_150,power_mw,19.9897
+dpp_tile_150,setup_slack_ns,0.60936
 dpp_tile_150,synth_cells,12695
 dpp_tile_150,timed_endpoints,18090
-dpp_tile_150,wire_length_um,684920
+dpp_tile_150,wire_length_um,684331
 dpp_top,bench_events_per_pixel_kcycle,125
 dpp_top,cell_area_um2,231552
 dpp_top,core_area_um2,3.41996e+06
@@ -38,19 +38,19 @@ dpp_top,synth_cells,5558
 dpp_top,timed_endpoints,14255
 dpp_top,wire_length_um,910058
 dpp_top_150,bench_events_per_pixel_kcycle,125
-dpp_top_150,cell_area_um2,230913
+dpp_top_150,cell_area_um2,231913
 dpp_top_150,core_area_um2,3.41996e+06
 dpp_top_150,die_area_um2,3.51183e+06
 dpp_top_150,excepted_endpoints,2282
 dpp_top_150,exceptions,7
-dpp_top_150,hold_slack_ns,0.079497
+dpp_top_150,hold_slack_ns,0.087029
 dpp_top_150,max_delays_ns,6.5
 dpp_top_150,period_ns,6.666
-dpp_top_150,power_mw,96.7745
-dpp_top_150,setup_slack_ns,0.591207
+dpp_top_150,power_mw,97.6187
+dpp_top_150,setup_slack_ns,0.902006
 dpp_top_150,synth_cells,5613
 dpp_top_150,timed_endpoints,14353
-dpp_top_150,wire_length_um,906239
+dpp_top_150,wire_length_um,913366
 dpp_top_eco1,bench_events_per_pixel_kcycle,125
 dpp_top_eco1,cell_area_um2,233602
 dpp_top_eco1,core_area_um2,3.41996e+06
