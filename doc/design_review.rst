@@ -443,8 +443,9 @@ Spare cells of the 150 MHz grade
 
 The plan's spare cells for release 1.3 were reviewed in the same way, by reading, against the
 statement of work, the whole plan and the grade's run records, flow scripts and checks. The sign-off
-of release 1.3 has not been run yet, so the checks that run only inside ``make signoff`` are named
-below as pending.
+of each level of release 1.3 passed on its own (signoff-tile150-s1, signoff-tile150-s2 and
+signoff-top150-s1), and every project check of the grade passed on the routed layouts (checks150-s1).
+The whole ``make signoff`` of release 1.3 is given in the README.
 
 .. list-table::
    :header-rows: 1
@@ -476,7 +477,7 @@ below as pending.
      - The SPICE netlist gives each open output of a ``spare_`` instance a node of its own, named
        after the instance and pin, and still refuses any other open pin.
      - ``make GRADE=150 tile-spice-check``, whose copy of the tile with one nand2's output left open
-       must fail, and sign-off LVS of ``dpp_tile_150``, both pending in 1.3's sign-off. The hand-off
+       must fail (checks150-s1), and sign-off LVS of ``dpp_tile_150`` (signoff-tile150-s2). The hand-off
        of run tile150-s1 wrote the tile's netlist with the 126 open outputs of its nine groups on
        nodes of their own.
    * - S3
@@ -489,9 +490,11 @@ below as pending.
        stage stops with an error on a ``spare_`` flop. The floorplan-and-scan check and the
        scan-shift simulation count spare flops apart and fail on one in a chain.
      - ``make GRADE=150 scan-sim-tile`` and ``scan-sim-top`` through every chain of both levels, and
-       the floorplan-and-scan check of both levels, pending in 1.3's sign-off. ``make GRADE=150
-       spares`` (spares-s1) finds the scan data of every spare flop on its group's low tie net. No
-       layout has inserted groups before stitching, so the stitch stage's error has not been seen.
+       the floorplan-and-scan check of both levels (checks150-s1: 18 spare flops apart in the tile,
+       16 at the top's own level and 88 in the top's scan simulation). ``make GRADE=150 spares``
+       (spares-s1) finds the scan data of every spare flop on its group's low tie net. The stitch
+       stage, run by hand on the tile's checkpoint after the spare stage (stitch-guard-1), stopped
+       on ``spare_g0_dff_0``.
    * - S4
      - A ``dont_touch`` clock gate with its clock input on the tree stops the clock tree builder, as
        a ``dont_touch`` flop does.

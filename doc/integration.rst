@@ -528,9 +528,11 @@ of release 1.2. The spares' outputs are unconnected, and nothing at the block's 
 Replace every view of both levels of release 1.2 with those that ``make GRADE=150 handoff`` writes
 for 1.3, from the layouts of runs tile150-s1 and top150-s2, into the same folders. The outline,
 notch, pin names, directions and uses, layers, pin shapes and positions are those of 1.2, and ``make
-lef-dropin`` passes on 1.3's abstracts against releases 1.0.1 and 1.1. The checksums recorded in
-``runs/handoff/SHA256SUMS.150`` are still those of 1.2. The sign-off of release 1.3 has not been run
-yet, so 1.3 is not signed off, and the figures in Timing, clocks and power are those of release 1.2.
+lef-dropin`` passes on 1.3's abstracts against releases 1.0.1 and 1.1. The checksums of 1.3's
+views are recorded in ``runs/handoff/SHA256SUMS.150-1.3``, beside 1.2's in
+``runs/handoff/SHA256SUMS.150``. The figures in Timing, clocks and power are those of release 1.2.
+Release 1.3's sign-off gives +0.609 ns setup and 19.99 mW for the tile and +0.902 ns setup and
+97.619 mW for the block.
 
 The obstructions of 1.3's abstracts equal 1.2's. The antenna figures differ on most pins, because the
 grade was placed and routed anew, and on some pins they are given on another layer. The figures

@@ -1190,13 +1190,14 @@ layouts.
      - +0.532 and +0.599 ns (flat150-2)
      - +0.536 and +0.584 ns (flat150-s1)
 
-Flat timing of release 1.3 with the fill grounded has not been run.
+Flat timing of release 1.3 with the fill grounded (checks150-s1) gives +0.457 ns setup, +0.061 ns
+hold at fast and +0.487 ns on the worst loop.
 
 The equivalence check of the routed tile takes the outputs of the spare flops and clock gates as
 free, since no compare point reads them. Run trial-eq-1 showed this on a routed trial tile with all
-nine groups, which was found equivalent and also passed the sign-off command's equivalence groups. The sign-off of release 1.3
-(``make signoff``, with the grade's project checks) has not been run yet, so release 1.3 is not
-signed off.
+nine groups, which was found equivalent and also passed the sign-off command's equivalence groups.
+Each level of release 1.3 passed its own sign-off (signoff-tile150-s2, signoff-top150-s1), and the
+README gives the whole ``make signoff``.
 
 Metal-only fixes
 ----------------

@@ -995,6 +995,114 @@ parasitics. The record named in the last column explains each run's cause and fi
      - 9,710
      - 230,913
      - ``signoff.rst``
+   * - tile150-s1
+     - 864c18c
+     - tile, 150 MHz, release 1.3
+     - GDS with fill and views, nine spare groups
+     - +0.536
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 15,399
+     - 314,584
+     - ``spares_150.rst``
+   * - top150-s1
+     - 864c18c and the 1.1 patches
+     - top, 150 MHz, release 1.3
+     - GDS with fill, eight spare groups, 53.04% (over 53%)
+     - +0.823 (repair)
+     - 0
+     - +0.081 (global route)
+     - 0
+     - 0
+     - 10,045
+     - 234,183
+     - ``spares_150.rst``
+   * - top150-s2
+     - 864c18c and the 1.1 patches
+     - top, 150 MHz, release 1.3
+     - GDS with fill, scan_en tree rebuilt behind the clock tree
+     - +0.827
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 9,818
+     - 231,913
+     - ``spares_150.rst``
+   * - trial-eq-1
+     - 864c18c
+     - tile, 150 MHz (tile150-s1)
+     - equiv-routed and sign-off equiv, rtl with spare flops unread, PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 15,399
+     - 314,584
+     - ``spares_150.rst``
+   * - flat150-s1
+     - 864c18c and the 1.1 patches
+     - flat, 150 MHz (tile150-s1, top150-s2), outer windows held
+     - flat timing, worst loop +0.584 ns
+     - +0.536
+     - 0
+     - +0.060
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``spares_150.rst``
+   * - checks150-s1
+     - 864c18c and the 1.1 patches
+     - tile and top, 150 MHz (tile150-s1, top150-s2)
+     - all 18 project checks of the grade, make spares among them, PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``spares_150.rst``
+   * - signoff-tile150-s1
+     - 864c18c
+     - tile, 150 MHz (tile150-s1)
+     - sign-off, SIGNOFF PASS
+     - +0.609
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 15,399
+     - 314,584
+     - ``spares_150.rst``
+   * - signoff-tile150-s2
+     - 864c18c
+     - tile, 150 MHz (tile150-s1)
+     - sign-off with --record, SIGNOFF PASS
+     - +0.609
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 15,399
+     - 314,584
+     - ``spares_150.rst``
+   * - signoff-top150-s1
+     - 864c18c and the 1.1 patches
+     - top, 150 MHz (top150-s2)
+     - sign-off with --record, SIGNOFF PASS
+     - +0.902
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 9,818
+     - 231,913
+     - ``spares_150.rst``
 
 In the top's rows, cells and area are the top's own standard cells, without the tiles and SRAMs.
 The shift mode met timing in every placed run from top-pD on (top-pG +1.260 ns, tile-p2 +33.5 ns).

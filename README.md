@@ -2,8 +2,8 @@
 
 Zizania-DPP is the deconvolution pulse processor of one 4 x 4 pixel group of a photon-counting CT
 detector ASIC on IHP SG13G2, in two speed grades that take the same place on the chip: 140 MHz
-(releases 1.0.1 and 1.1) and 150 MHz (release 1.2, revision 1.1's function implemented anew in
-release 1.1's outline, with the same pins). Every cycle it takes one 12-bit sample per
+(releases 1.0.1 and 1.1) and 150 MHz (release 1.3, revision 1.1's function implemented anew in
+release 1.1's outline, with the same pins, and with spare cells for metal-only fixes). Every cycle it takes one 12-bit sample per
 pixel, restores the pulse with a zero-cancelling stage and a one-cycle pole section, finds peaks,
 sums the charge that neighbouring pixels share, bins each summed energy against eight thresholds and
 counts it in SRAM, one set of counters per frame. Counts leave over a 32-bit valid/ready link, and a
@@ -56,44 +56,73 @@ the routed top (runs eco-3 and signoff-eco-2); elsewhere 1.1 equals 1.0.1 or is 
 | power | measured at the signed-off period | 90.124 mW for the block, each tile copy measured by the tile's own run (18.331 mW); 1.1: 90.137 mW | sign-off power; 1.1: signoff-eco-2 |
 | antennas across the tile edge | no violation | 0 markers in both GDS files with a diffusion counted only where its metal joins the gate | `make antenna-strict` |
 
-### 150 MHz grade (release 1.2)
+### 150 MHz grade (release 1.3)
 
-Figures come from the grade's sign-off runs signoff-tile150-2 and signoff-top150-3 on the layouts
-tile150-r1 and top150-r5 (with fill), unless the last column names another run or a project check
-run with `GRADE=150`. The grade is revision 1.1's RTL; [runs/grade_150.rst](runs/grade_150.rst)
-records its runs.
+Figures come from the grade's sign-off runs signoff-tile150-s2 and signoff-top150-s1 on the layouts
+tile150-s1 and top150-s2 (with fill), unless the last column names another run or a project check
+run with `GRADE=150` (checks150-s1). The grade is revision 1.1's RTL with 17 spare groups;
+[runs/spares_150.rst](runs/spares_150.rst) records the runs of release 1.3 and
+[runs/grade_150.rst](runs/grade_150.rst) those of release 1.2.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| compute clock `clk_adc` | 150 MHz (6.666 ns), setup at slow 1.08 V 125 C with 5% OCV and 210 ps | tile +0.594 ns, top +0.591 ns, flat +0.532 ns, flat with the fill grounded +0.458 ns | sign-off; flat150-2; fill150-1 |
-| pole loop | one cycle, no timing exception | worst +0.599 ns (pixel 1 of each tile), all 16 pixels reported; +0.498 ns with the fill grounded | flat150-2; fill150-1 |
-| tile's shift select into `y[20]` | one cycle | +0.606 ns, +0.562 ns with the fill grounded | flat150-2; fill150-1 |
+| compute clock `clk_adc` | 150 MHz (6.666 ns), setup at slow 1.08 V 125 C with 5% OCV and 210 ps | tile +0.609 ns, top +0.902 ns, flat +0.536 ns, flat with the fill grounded +0.457 ns | sign-off; flat150-s1; checks150-s1 |
+| pole loop | one cycle, no timing exception | worst +0.584 ns, all 16 pixels reported; +0.487 ns with the fill grounded | flat150-s1; checks150-s1 |
 | APB clock `apb_pclk` | 50 MHz, asynchronous, crossings and reset assertion bounded at 6.5 ns | met, 7 exceptions each with a reason, the same as at 140 MHz | sign-off |
-| scan shift | 25 MHz on both clocks | tile +33.93 ns, top +2.15 ns setup; 20 chains shift through | sign-off; `make GRADE=150 scan-sim-top` |
-| hold | slow and fast, 50 ps uncertainty | tile +0.080 ns, top +0.079 ns (fast), flat +0.054 ns | sign-off; flat150-2 |
-| port budgets | ADC 2.5 ns, readout 3.6 ns, APB 9 ns, scan 25%; tile 3.16 ns in, 3.66 ns out | in the constraints, sdc check passed; every path across a tile's edge meets in flat timing (channels +3.766 ns); the views agree with flat timing within 20 ps, and the chip-side netlist meets every budget | sign-off; flat150-2; `make GRADE=150 check-views chip-side` |
-| outline and pins | release 1.1's: tile 740.16 x 740.88 um, top 3,046.08 x 1,152.90 um with its notch, the same pins | tile 548,370 um2 and top 3,511,826 um2 within both bounds of the goals; outline, notch, pin names, layers, shapes and positions equal to 1.0.1's and 1.1's | sign-off goals; `make lef-dropin` |
-| top utilization | 51 to 53%, at most 234,018 um2 routed | 52.3% (230,913 um2) | `make GRADE=150 measure`; top150-r5 |
-| tile utilization | 57 to 59% | 57.9% | `make GRADE=150 measure`; tile150-r1 |
-| skew between tiles | at most 0.15 ns | 0.084 ns at slow | `make GRADE=150 measure`; top150-r5 |
-| static IR drop | 1.5% at each level | tile 0.051%, top 0.130% | sign-off |
+| scan shift | 25 MHz on both clocks | 20 chains shift through, the 88 spare flops counted apart | sign-off; `make GRADE=150 scan-sim-top` |
+| hold | slow and fast, 50 ps uncertainty | tile +0.069 ns, top +0.087 ns (fast), flat +0.060 ns | sign-off; flat150-s1 |
+| port budgets | ADC 2.5 ns, readout 3.6 ns, APB 9 ns, scan 25%; tile 3.16 ns in, 3.66 ns out | in the constraints, sdc check passed; the views agree with flat timing and the chip-side netlist meets every budget | sign-off; `make GRADE=150 check-views chip-side` |
+| outline and pins | release 1.1's: tile 740.16 x 740.88 um, top 3,046.08 x 1,152.90 um with its notch, the same pins | within both bounds of the goals; outline, notch, pin names, layers, shapes and positions equal to 1.0.1's and 1.1's | sign-off goals; `make lef-dropin` |
+| top utilization | 51 to 53%, at most 234,018 um2 routed | 52.5% (231,913 um2) | `make GRADE=150 measure`; top150-s2 |
+| tile utilization | 57 to 59%, at most 316,083 um2 | 58.7% (314,584 um2) | `make GRADE=150 measure`; tile150-s1 |
+| spare groups | 9 in the tile on a 3 by 3 grid, 8 at the top (3 in the control band, one in the bank band below each tile, one in the readout gap), two tie cells each, clear of the pole loops | as specified; every input on its group's do-not-touch tie nets, outputs open, flops on `clk_adc` leaves and in no chain | `make GRADE=150 spares` (spares-s1) |
+| static IR drop | 1.5% at each level | tile 0.051%, top 0.099% | sign-off |
 | bit-exact results | 1.1's benches, runs and cases | pass on the RTL and on the synthesized and routed netlists | sign-off bench, gatesim |
-| throughput | 125 counted events per pixel per 1,000 cycles | 125.00 | top bench, `test=workload` |
-| size | about 75,000 placed cells | 69,798 (4 x 15,022 + 9,710) | tile150-r1; top150-r5 |
+| size | about 75,000 placed cells | 71,414 (4 x 15,399 + 9,818) | tile150-s1; top150-s2 |
 | DRC, LVS | no violation | 0 markers, LVS clean at both levels | sign-off |
 | density | the owned layers within the kit's bounds and windows | within their bounds at both levels | `make GRADE=150 density` |
 | antennas across the tile edge | no violation | 0 markers in both GDS files | `make GRADE=150 antenna-strict` |
-| power | measured at 6.666 ns | 96.774 mW for the block, each tile copy measured by the tile's own run (19.81 mW), against 90.137 mW for 1.1 at 140 MHz | sign-off power |
-| equivalence | the layouts equal the RTL | the routed tile and the routed top pass the sign-off check; the project's own proof of the routed tile passes register by register | sign-off equiv and rtl; `make GRADE=150 equiv-routed` |
+| power | measured at 6.666 ns | 97.619 mW for the block, each tile copy measured by the tile's own run (19.99 mW) | sign-off power |
+| equivalence | the layouts equal the RTL | the routed tile and the routed top pass the sign-off check; the project's own proof of the routed tile passes register by register, with the spare flops unread | sign-off equiv and rtl; `make GRADE=150 equiv-routed` |
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 427c1ae. It adds the 150 MHz grade, `dpp_tile_150` and `dpp_top_150`:
+Release 1.3 is the 150 MHz grade laid out again with spare cells, so that later fixes of the grade
+can be made on Metal1 to TopMetal1 and their vias alone. It supersedes release 1.2 as the grade and
+takes the same place: the same RTL, constraints, limits, benches, outline and pins. The tile holds
+nine spare groups and the top eight, each with two scan flops, a clock gate, gates of both
+polarities, a mux, an xor and its own two tie cells (`spare_g<group>_...`); the specification gives
+their places and the logic each serves. `make GRADE=150 spares` checks them.
+
+Release 1.3 is commit 46b2596. Each of its levels passed its own sign-off with `--record`
+(signoff-tile150-s2, signoff-top150-s1):
+
+```
+SIGNOFF PASS dpp_tile_150: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+SIGNOFF PASS dpp_top_150: 30 passed; not applicable: frozen, rebuilt, faults, record
+```
+
+The whole sign-off of release 1.3, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
+46b2596 with an empty build folder, runs all five levels and the project's checks; until its
+verdict lines are recorded here, release 1.3 is not released as signed off and release 1.2 stays
+the grade's signed-off release.
+
+`make GRADE=150 handoff` writes 1.3's views with their checksums in `SHA256SUMS.150`, which
+[runs/handoff/SHA256SUMS.150-1.3](runs/handoff/SHA256SUMS.150-1.3) keeps beside 1.2's.
+
+Release 1.2 is superseded. Its records, verdict lines and checksums stay in `runs/`. To rebuild it,
+check out its release commit and build the grade there: `git checkout 427c1ae`, then `make
+GRADE=150 handoff` (or `make signoff` for the whole sign-off), in an empty build folder; its views
+match [runs/handoff/SHA256SUMS.150](runs/handoff/SHA256SUMS.150).
+
+## Release 1.2 (superseded)
+
+Release 1.2 is commit 427c1ae, superseded by release 1.3. It added the 150 MHz grade, `dpp_tile_150` and `dpp_top_150`:
 revision 1.1's function synthesized, placed and routed anew at 6.666 ns in release 1.1's outline,
 with the same pins, so that the chip can place either grade in the same spot
 ([runs/grade_150.rst](runs/grade_150.rst)). The 140 MHz releases stay as they were: `make` still
 rebuilds 1.0.1 and the 1.1 ECO byte for byte, which `make handoff-records` checks against their
-recorded checksums. The grade is **signed off**. `make signoff` in a clean checkout of 427c1ae
+recorded checksums. Release 1.2 was **signed off**. `make signoff` in a clean checkout of 427c1ae
 with an empty build folder (103 min 33 s) gave:
 
 ```
@@ -203,6 +232,13 @@ points, none of which fails a check:
   in every `func` cycle from the reset on with the outer exchange inputs tied. Without the hold the
   router's timer times the row sums behind them as if constant inputs switched together
   (`runs/flat_timing.rst`).
+* Release 1.3's spare groups have not been used by a fix yet, so no metal-only change has been
+  made or judged by the sign-off command's `[frozen]` table (`base_layers`).
+* The trial of the equivalence checks with unread spare flops (trial-eq-1) was made on the routed
+  tile with all nine groups, not on a copy with one group. The stitch stage's stop on a spare flop
+  was seen on one hand run (stitch-guard-1), not in a make target.
+* The feeders above tiles 1 to 3 have no spare group within 250 um (726 to 815 um), as the
+  specification states; a fix there needs a long wire or a spare in the control band.
 * `--record` writes no IR-drop figure to `runs/signoff.csv`; the drops of each run are in
   [runs/signoff.rst](runs/signoff.rst).
 * Three mutant survivors stay alive at 1.0.1 and 1.1: the dead-time counter's lost reset (R26),
@@ -253,6 +289,8 @@ router, the simulator and equivalence checking.
 | `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, LEF (the top's with its L-shaped outline), netlist, SPEF and SDC by mode, Liberty for each corner, and the tile's SPICE netlist; the top's 1.1 views in `build/handoff/dpp_top_eco1/` with their own `SHA256SUMS.eco1` |
 | `make tile-spice-check` | the routed tile's SPICE netlist from its Verilog netlist and the PDK's CDL, after a copy with a cell that the PDK lacks, which must fail |
 | `make GRADE=150 ...` | the same targets for the 150 MHz grade, in `build/flow/dpp_tile_150`, `build/flow/dpp_top_150`, `build/checks_150` and `build/handoff/*_150` |
+| `make GRADE=150 spares` | lists each spare group of the grade's routed layouts with its place, cells and the distance to each block of logic, and fails unless every group is whole and tied as specified, after copies with a spare input on a live net and with a tie net split, which must fail |
+| `make GRADE=150 picture-spares` | pictures of the grade's routed tile and top with the spare groups marked |
 | `make lef-dropin` | holds the 150 MHz grade's tile and top LEF to 1.0.1's and 1.1's in outline, notch and pins, after a copy with one pin moved, which must fail |
 | `make handoff-records` | holds the hand-offs of 1.0.1 and 1.1 to their recorded checksums in `runs/handoff/`, after a changed record, which must fail |
 | `make equiv-routed` | proves the routed tile's netlist equal to its RTL, after a copy with one gate changed, which must fail |
