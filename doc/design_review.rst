@@ -517,5 +517,6 @@ The whole ``make signoff`` of release 1.3 is given in the README.
 
 The review also restated the tile's 59% bound from its 535,734 um2 core (316,083 um2). Whether the
 register-by-register proof of the routed tile accepts spare flops that nothing reads could not be
-shown by reading. Run trial-eq-1 tried it on a routed trial tile with all nine groups, and the proof
-passed.
+shown by reading. Runs trial-eq-1 (all nine groups) and trial-eq-2 (a copy with one group) tried it
+on the routed tile after the layouts were rebuilt, and the proof and the sign-off command's ``equiv``
+and ``rtl`` checks passed on both.

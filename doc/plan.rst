@@ -1193,9 +1193,9 @@ layouts.
 Flat timing of release 1.3 with the fill grounded (checks150-s1) gives +0.457 ns setup, +0.061 ns
 hold at fast and +0.487 ns on the worst loop.
 
-The equivalence check of the routed tile takes the outputs of the spare flops and clock gates as
-free, since no compare point reads them. Run trial-eq-1 showed this on a routed trial tile with all
-nine groups, which was found equivalent and also passed the sign-off command's equivalence groups.
+No compare point of the routed tile's equivalence check reads a spare's output, so the spares need
+no entry there. Runs trial-eq-1 (all nine groups) and trial-eq-2 (one group) found the routed tile
+equivalent, and both passed the sign-off command's ``equiv`` and ``rtl`` checks.
 Each level of release 1.3 passed its own sign-off (signoff-tile150-s2, signoff-top150-s1), and the
 README gives the whole ``make signoff``.
 

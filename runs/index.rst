@@ -1043,6 +1043,18 @@ parasitics. The record named in the last column explains each run's cause and fi
      - 15,399
      - 314,584
      - ``spares_150.rst``
+   * - trial-eq-2
+     - 864c18c
+     - tile, 150 MHz (tile150-s1 with groups 1 to 8 taken out)
+     - equiv-routed and sign-off equiv, rtl with one spare group, PASS
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``spares_150.rst``
    * - flat150-s1
      - 864c18c and the 1.1 patches
      - flat, 150 MHz (tile150-s1, top150-s2), outer windows held

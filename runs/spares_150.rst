@@ -36,6 +36,14 @@ not on one. Both accept flops that nothing reads:
     PASS  rtl          6 of 6 items passed, 91 s
             note: not a full proof: 62 of 9366 compare points rest on 20000 random cycles
 
+trial-eq-2 repeated both on one group, as the plan asks, but after the layouts were rebuilt rather
+than before: a copy of tile150-s1's routed tile with groups 1 to 8 and their tie nets taken out, so
+that only ``spare_g0_*`` remains. ``make equiv-routed`` on the copy passed (exit 0, 21 s; the
+candidate had 3,116 sequential outputs against the reference's 3,117, and the checker reports
+22,204 candidate instances dropped, fill and diodes among them), and the sign-off command passed
+``equiv`` (5 of 5) and ``rtl`` (6 of 6, the same 62 points on random cycles). Neither check needs
+an entry for flops that nothing reads.
+
 Placed trials
 =============
 
@@ -226,7 +234,8 @@ are read from the reports, since ``--record`` writes none.
 Not checked
 ===========
 
-* The trial of the proofs used nine groups, not one.
+* The trial of the proofs came after the layouts were rebuilt: first on nine groups (trial-eq-1),
+  then on one (trial-eq-2).
 * The stitch stage's error was seen on one hand run, not in a make target.
 * No fix has used a spare yet, so the metal-only path (wiring a spare on Metal1 to TopMetal1 and
   the sign-off command's ``[frozen]`` table with ``base_layers``) has not been run.

@@ -234,9 +234,10 @@ points, none of which fails a check:
   (`runs/flat_timing.rst`).
 * Release 1.3's spare groups have not been used by a fix yet, so no metal-only change has been
   made or judged by the sign-off command's `[frozen]` table (`base_layers`).
-* The trial of the equivalence checks with unread spare flops (trial-eq-1) was made on the routed
-  tile with all nine groups, not on a copy with one group. The stitch stage's stop on a spare flop
-  was seen on one hand run (stitch-guard-1), not in a make target.
+* The trial of the equivalence checks with unread spare flops was made after the layouts were
+  rebuilt, on the routed tile with all nine groups (trial-eq-1) and on a copy with one group
+  (trial-eq-2), rather than before. The stitch stage's stop on a spare flop was seen on one hand
+  run (stitch-guard-1), not in a make target.
 * The feeders above tiles 1 to 3 have no spare group within 250 um (726 to 815 um), as the
   specification states; a fix there needs a long wire or a spare in the control band.
 * `--record` writes no IR-drop figure to `runs/signoff.csv`; the drops of each run are in
