@@ -30,12 +30,15 @@ def read_summary(path):
 
 def utilization(level, summary):
     values = read_summary(summary)
-    if "utilization_pct" not in values:
-        raise MeasureError(f"{summary} gives no utilization")
-    measured = float(values["utilization_pct"])
+    missing = [key for key in ("cell_area_um2", "free_core_area_um2") if key not in values]
+    if missing:
+        raise MeasureError(f"{summary} gives no {', '.join(missing)}")
+
+    # Judge the areas themselves, since the report rounds the percentage to a tenth
+    measured = 100.0 * float(values["cell_area_um2"]) / float(values["free_core_area_um2"])
     aim, window = UTILIZATION[level]
     passed = abs(measured - aim) <= window
-    return [(f"utilization {level}", f"{measured:.1f}%", f"{aim - window:.0f} to {aim + window:.0f}%", passed)]
+    return [(f"utilization {level}", f"{measured:.2f}%", f"{aim - window:.0f} to {aim + window:.0f}%", passed)]
 
 
 def tile_width(def_path):
