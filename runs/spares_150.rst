@@ -105,6 +105,11 @@ repair behind the clock tree started from a -0.368 ns miss on ``u_tile2/rst_adc_
 buffers out while it mended it. In top150-s1 timing met from the start of that repair, so it took
 none out.
 
+``make measure`` passed top150-s1 all the same, because it judged the report's percentage, which is
+rounded to a tenth (53.0%). It now judges the cell and free core areas (bebd540, after the release
+commit 46b2596), and a summary with top150-s1's areas fails at 53.04%. Release 1.3's top passes
+either way (52.52%).
+
 top150-s2 takes ``scan_en``'s buffer tree out at the start of that repair, 450 buffers, and lets the
 design repair build it again on the placed clock tree (``rebuffer_nets`` in the grade's top
 settings). It routed at 231,913 um2 (52.5%) with no overflow and no marker.
