@@ -364,11 +364,11 @@ equiv-routed: $(TILE_BUILD)/finish.odb $(EQUIV)
 
 # Spare groups of the 150 MHz grade: cells, ties, clocks, outputs and scan at each level, and the distance from
 # each block of logic to the nearest group. Copies of the tile with a spare input on a live net, and with a
-# group's tie net split onto a tie cell of its own, must fail first.
+# group's tie net split onto a tie cell of its own, must fail first, and stitching must stop on the spare flops.
 .PHONY: spares
 SPARES := $(CHECKS)/spares
 
-spares: $(TILE_BUILD)/$(CHECK_DB) $(CHECK_TOP_DB)
+spares: $(TILE_BUILD)/$(CHECK_DB) $(CHECK_TOP_DB) $(TILE_BUILD)/spares.odb
 	@if [ -z "$(GRADE)" ]; then echo "spares: only the 150 MHz grade has spare groups (GRADE=150)"; exit 1; fi
 	@rm -rf $(SPARES)
 	@mkdir -p $(SPARES)
@@ -380,6 +380,13 @@ spares: $(TILE_BUILD)/$(CHECK_DB) $(CHECK_TOP_DB)
 	done
 	@grep -q 'FAIL spare_g0_nand2_0/A is on .*, not spare_g0_lo' $(SPARES)/spoiled_live.log
 	@grep -q 'FAIL spare_g0_nand2_0/A is on repair_tie_split_net, not spare_g0_lo' $(SPARES)/spoiled_split.log
+	@echo "spares: stitching the tile's checkpoint after the spare stage, which must stop on a spare flop"
+	@mkdir -p $(SPARES)/stitch/reports
+	@if LEVEL=dpp_tile STAGE=stitch RESULTS=$(SPARES)/stitch IN_DB=$(TILE_BUILD)/spares.odb \
+	    OUT_DB=$(SPARES)/stitch/stitch.odb LIBS="$(LEVEL_LIBS_dpp_tile)" LEF_FILES="$(LEVEL_LEFS_dpp_tile)" \
+	    FLOW_SDC=$(call level_sdc,dpp_tile) $(PNR) $(PNR_FLAGS) flow/scripts/stitch.tcl > $(SPARES)/stitch.log 2>&1; then \
+	    echo "spares: stitching passed over the spare flops"; exit 1; fi
+	@grep 'stitch: spare_g[0-9]*_dff_[0-9]* is a spare flop' $(SPARES)/stitch.log
 	@for db in $(TILE_BUILD)/$(CHECK_DB) $(CHECK_TOP)/$(CHECK_DB); do \
 	    echo "spares: $$db"; \
 	    set -o pipefail; SPOIL= IN_DB=$$db $(STA) $(STA_FLAGS) scripts/check_spares.tcl 2>&1 | \
