@@ -493,8 +493,8 @@ The whole ``make signoff`` of release 1.3 is given in the README.
        the floorplan-and-scan check of both levels (checks150-s1: 18 spare flops apart in the tile,
        16 at the top's own level and 88 in the top's scan simulation). ``make GRADE=150 spares``
        (spares-s1) finds the scan data of every spare flop on its group's low tie net. The stitch
-       stage, run by hand on the tile's checkpoint after the spare stage (stitch-guard-1), stopped
-       on ``spare_g0_dff_0``.
+       stage, run on the tile's checkpoint after the spare stage, stops on ``spare_g0_dff_0``
+       (stitch-guard-1 by hand; ``make GRADE=150 spares`` runs it after release 1.3).
    * - S4
      - A ``dont_touch`` clock gate with its clock input on the tree stops the clock tree builder, as
        a ``dont_touch`` flop does.

@@ -236,8 +236,9 @@ points, none of which fails a check:
   made or judged by the sign-off command's `[frozen]` table (`base_layers`).
 * The trial of the equivalence checks with unread spare flops was made after the layouts were
   rebuilt, on the routed tile with all nine groups (trial-eq-1) and on a copy with one group
-  (trial-eq-2), rather than before. The stitch stage's stop on a spare flop was seen on one hand
-  run (stitch-guard-1), not in a make target.
+  (trial-eq-2), rather than before. The stitch stage's stop on a spare flop is part of `make
+  spares` since ec58324, after the release commit; at 46b2596 it was seen on a hand run
+  (stitch-guard-1).
 * The feeders above tiles 1 to 3 have no spare group within 250 um (726 to 815 um), as the
   specification states; a fix there needs a long wire or a spare in the control band.
 * `--record` writes no IR-drop figure to `runs/signoff.csv`; the drops of each run are in
