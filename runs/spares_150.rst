@@ -242,6 +242,6 @@ Not checked
 * The trial of the proofs came after the layouts were rebuilt: first on nine groups (trial-eq-1),
   then on one (trial-eq-2).
 * The stitch stage's error was seen on a hand run at the release commit. ``make spares`` runs it
-  since a later commit (see the run table).
+  since commit ec58324.
 * No fix has used a spare yet, so the metal-only path (wiring a spare on Metal1 to TopMetal1 and
   the sign-off command's ``[frozen]`` table with ``base_layers``) has not been run.
