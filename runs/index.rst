@@ -1115,6 +1115,66 @@ parasitics. The record named in the last column explains each run's cause and fi
      - 9,818
      - 231,913
      - ``spares_150.rst``
+   * - signoff-tile-12
+     - 864c18c
+     - tile, release 1.3 (46b2596)
+     - release sign-off, SIGNOFF PASS
+     - +0.702
+     - 0
+     - +0.075
+     - 0
+     - 0 (main rules)
+     - 14,895
+     - 309,087
+     - ``signoff.rst``
+   * - signoff-top-12
+     - 864c18c
+     - top 1.0.1, release 1.3 (46b2596)
+     - release sign-off, SIGNOFF PASS
+     - +1.150
+     - 0
+     - +0.079
+     - 0
+     - 0 (main rules)
+     - 9,772
+     - 231,552
+     - ``signoff.rst``
+   * - signoff-eco-6
+     - 864c18c and the 1.1 patches
+     - top 1.1, release 1.3 (46b2596)
+     - release sign-off, SIGNOFF PASS
+     - +0.892
+     - 0
+     - +0.080
+     - 0
+     - 0 (main rules)
+     - 9,910
+     - 233,602
+     - ``signoff.rst``
+   * - signoff-tile150-s3
+     - 864c18c
+     - tile, 150 MHz, release 1.3 (46b2596)
+     - release sign-off, SIGNOFF PASS
+     - +0.609
+     - 0
+     - +0.069
+     - 0
+     - 0
+     - 15,399
+     - 314,584
+     - ``spares_150.rst``
+   * - signoff-top150-s2
+     - 864c18c and the 1.1 patches
+     - top, 150 MHz, release 1.3 (46b2596)
+     - release sign-off, SIGNOFF PASS
+     - +0.902
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 9,818
+     - 231,913
+     - ``spares_150.rst``
 
 In the top's rows, cells and area are the top's own standard cells, without the tiles and SRAMs.
 The shift mode met timing in every placed run from top-pD on (top-pG +1.260 ns, tile-p2 +33.5 ns).

@@ -233,6 +233,13 @@ grade's rows of ``runs/signoff.csv`` and passed::
      - 96.774, 0.130%
      - 97.619, 0.099%
 
+``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of the release commit 46b2596 with an
+empty build folder took 96 min 31 s and gave SIGNOFF PASS at all five levels, the grade's in
+signoff-tile150-s3 and signoff-top150-s2 with the figures above, and every project check passed.
+Its hand-off checksums of the grade equal ``runs/handoff/SHA256SUMS.150-1.3``::
+
+    signoff: dpp_tile: SIGNOFF PASS; dpp_top: SIGNOFF PASS; dpp_top_eco1: SIGNOFF PASS; dpp_tile_150: SIGNOFF PASS; dpp_top_150: SIGNOFF PASS; every project check passed
+
 The tile's power rose by 0.9% and the block's by 0.9%; neither was broken down by cell. The IR drops
 are read from the reports, since ``--record`` writes none.
 

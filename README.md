@@ -102,13 +102,27 @@ SIGNOFF PASS dpp_tile_150: 28 passed; not applicable: frozen, macros, rebuilt, l
 SIGNOFF PASS dpp_top_150: 30 passed; not applicable: frozen, rebuilt, faults, record
 ```
 
-The whole sign-off of release 1.3, `make signoff SIGNOFF_FLAGS=--release` from a clean checkout of
-46b2596 with an empty build folder, runs all five levels and the project's checks; until its
-verdict lines are recorded here, release 1.3 is not released as signed off and release 1.2 stays
-the grade's signed-off release.
+Release 1.3 is **signed off**. `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of
+46b2596 with an empty build folder (96 min 31 s; runs signoff-tile-12, signoff-top-12,
+signoff-eco-6, signoff-tile150-s3 and signoff-top150-s2) gave:
+
+```
+SIGNOFF PASS dpp_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+SIGNOFF PASS dpp_top: 31 passed; not applicable: frozen, rebuilt, faults
+SIGNOFF PASS dpp_top_eco1: 32 passed; not applicable: rebuilt, faults
+SIGNOFF PASS dpp_tile_150: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+SIGNOFF PASS dpp_top_150: 31 passed; not applicable: frozen, rebuilt, faults
+signoff: dpp_tile: SIGNOFF PASS; dpp_top: SIGNOFF PASS; dpp_top_eco1: SIGNOFF PASS; dpp_tile_150: SIGNOFF PASS; dpp_top_150: SIGNOFF PASS; every project check passed
+```
+
+Every project check passed on each layout, `make spares` among the grade's, the hand-offs of 1.0.1
+and 1.1 equal their records (`make handoff-records`), and the grade's abstracts drop in for 1.0.1's
+and 1.1's. A plain `make signoff` (without `--release`) of 46b2596 was not run. The grade's verdict
+lines are in `runs/signoff/*.r13*.txt`.
 
 `make GRADE=150 handoff` writes 1.3's views with their checksums in `SHA256SUMS.150`, which
-[runs/handoff/SHA256SUMS.150-1.3](runs/handoff/SHA256SUMS.150-1.3) keeps beside 1.2's.
+[runs/handoff/SHA256SUMS.150-1.3](runs/handoff/SHA256SUMS.150-1.3) keeps beside 1.2's; the release
+run's checksums equal it.
 
 Release 1.2 is superseded. Its records, verdict lines and checksums stay in `runs/`. To rebuild it,
 check out its release commit and build the grade there: `git checkout 427c1ae`, then `make
