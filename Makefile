@@ -23,6 +23,8 @@ include tb/tb.mk
 # The ECO of revision 1.1 is a 140 MHz stage; the 150 MHz grade implements revision 1.1 anew
 ifeq ($(GRADE),)
 -include flow/eco.mk
+else
+-include flow/eco2.mk
 endif
 -include eco/bench.mk
 
