@@ -48,3 +48,72 @@ $(ECO2_BUILD)/connect.odb: $(ECO2_BUILD)/connect.stamp
 	$(call eco2_stage,flow/scripts/eco2.tcl,$(TOP_BUILD)/finish.odb,$@,connect)
 
 eco2-connect: $(ECO2_BUILD)/connect.odb
+
+# Route the changed nets in a scratch design from the DEF, with every other net held as special wiring, since the
+# router would also move the wires of their neighbours and the clock trunks; then splice their wiring into the
+# fixed DEF, so that every other net keeps release 1.3's wiring
+ECO2_LEFS := $(LEVEL_LEFS_dpp_top) $(filter %.lef,$(LEVEL_VIEWS_dpp_top))
+
+$(ECO2_BUILD)/scratch.def: $(ECO2_BUILD)/connect.odb scripts/eco_wiring.py
+	$(PYTHON) scripts/eco_wiring.py hold --def $(ECO2_BUILD)/connected.def --changed $(ECO2_BUILD)/changed_nets.txt \
+	    --lef $(TECH_LEF) --out $@
+
+$(ECO2_BUILD)/scratch_routed.def: $(ECO2_BUILD)/scratch.def flow/scripts/eco2_route.tcl flow/dpp_top/settings.tcl flow/dpp_top/route.tcl $(GRADE_SETTINGS)
+	@echo "flow: dpp_top revision 1.2 route of the changed nets"
+	@rm -f $@
+	@set -o pipefail; LEF_FILES="$(ECO2_LEFS)" IN_DEF=$< OUT_DEF=$@ RESULTS=$(ECO2_BUILD) \
+	    $(PNR) $(BACK_FLAGS) flow/scripts/eco2_route.tcl 2>&1 | tee $(ECO2_BUILD)/logs/eco2_route.log | \
+	    { grep --line-buffered '^flow:' || true; }
+	@test -s $@
+
+$(ECO2_BUILD)/fixed.def: $(ECO2_BUILD)/scratch_routed.def scripts/eco_wiring.py
+	$(PYTHON) scripts/eco_wiring.py splice --def $(ECO2_BUILD)/connected.def --routed $< \
+	    --changed $(ECO2_BUILD)/changed_nets.txt --out $@
+
+$(ECO2_BUILD)/route.odb: $(ECO2_BUILD)/fixed.def flow/scripts/eco2_load.tcl
+	@rm -f $@
+	@set -o pipefail; LEF_FILES="$(ECO2_LEFS)" IN_DEF=$< OUT_DB=$@ $(PNR) $(BACK_FLAGS) flow/scripts/eco2_load.tcl 2>&1 | \
+	    tee $(ECO2_BUILD)/logs/eco2_load.log | { grep --line-buffered '^flow:' || true; }
+	@test -s $@
+
+# Check the whole layout, write its files and extract it
+$(ECO2_BUILD)/finish.odb: $(ECO2_BUILD)/route.odb flow/scripts/eco2_finish.tcl $(ECO2_SCRIPTS)
+	@echo "flow: dpp_top revision 1.2 checks, netlist and parasitics"
+	$(call eco2_stage,flow/scripts/eco2_finish.tcl,$<,$@,finish)
+
+# Routed timing in each mode
+$(ECO2_BUILD)/reports/final/summary.txt: $(ECO2_BUILD)/finish.odb flow/scripts/final.tcl
+	@for mode in $(MODES); do \
+	    echo "flow: dpp_top revision 1.2 routed timing, $$mode mode"; \
+	    set -o pipefail; MODE=$$mode LEVEL=dpp_top RESULTS=$(ECO2_BUILD) IN_DB=$(ECO2_BUILD)/finish.odb LIBS= \
+	    LIBS_slow="$(BACK_LIBS_dpp_top_slow)" LIBS_fast="$(BACK_LIBS_dpp_top_fast)" LATENCY_FILES="$(BACK_LATENCY_dpp_top)" \
+	    FLOW_SDC=constraints/dpp_top$(GRADE_SUFFIX).$$mode.sdc $(PNR) $(BACK_FLAGS) flow/scripts/final.tcl 2>&1 | \
+	    tee $(ECO2_BUILD)/logs/final_$$mode.log | { grep --line-buffered '^flow:' || true; } || exit 1; \
+	    ! grep -E "$(PNR_SDC_MISSES)" $(ECO2_BUILD)/logs/final_$$mode.log || exit 1; \
+	done
+	cat $(MODES:%=$(ECO2_BUILD)/reports/final/%/summary.txt) > $@
+
+# GDS by the same merge as release 1.3's, before its fill
+$(ECO2_BUILD)/dpp_top.unfilled.gds: $(ECO2_BUILD)/finish.odb $(BACK_GDS_dpp_top) scripts/merge_gds.py
+	@echo "flow: dpp_top revision 1.2 GDS"
+	@rm -f $@
+	@set -o pipefail; $(PYTHON) scripts/merge_gds.py --def $(ECO2_BUILD)/final.def --map $(LAYER_MAP) \
+	    --lef $(ECO2_LEFS) --gds $(BACK_GDS_dpp_top) --out $@ 2>&1 | tee $(ECO2_BUILD)/logs/gds.log
+	@test -s $@
+
+.PHONY: eco2-route eco2-final
+eco2-route: $(ECO2_BUILD)/finish.odb
+eco2-final: $(ECO2_BUILD)/reports/final/summary.txt $(ECO2_BUILD)/dpp_top.unfilled.gds
+
+# The control band's worst paths on release 1.3's top and on the fixed one, and the paths through each new net
+.PHONY: eco2-paths
+eco2-paths: $(ECO2_BUILD)/reports/final/summary.txt
+	@for folder in $(TOP_BUILD) $(ECO2_BUILD); do \
+	    echo "flow: control band paths of $$folder"; \
+	    set -o pipefail; MODE=func LEVEL=dpp_top RESULTS=$$folder IN_DB=$$folder/finish.odb LIBS= \
+	    LIBS_slow="$(BACK_LIBS_dpp_top_slow)" LIBS_fast="$(BACK_LIBS_dpp_top_fast)" LATENCY_FILES="$(BACK_LATENCY_dpp_top)" \
+	    FLOW_SDC=constraints/dpp_top$(GRADE_SUFFIX).func.sdc PATH_REPORTS=$(ECO2_BUILD)/reports/paths/$$(basename $$folder) \
+	    $(PNR) $(BACK_FLAGS) flow/scripts/eco2_paths.tcl 2>&1 | tee $(ECO2_BUILD)/logs/paths_$$(basename $$folder).log | \
+	    { grep --line-buffered '^flow:' || true; } || exit 1; \
+	done
+	cat $(ECO2_BUILD)/reports/paths/$(notdir $(ECO2_BUILD))/fix_nets.txt
