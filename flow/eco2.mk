@@ -1,7 +1,5 @@
 # Revision 1.2: metal-only fix of release 1.3's routed top in the 150 MHz grade
 
-ECO2_BUILD ?= $(FLOW_BUILD)/dpp_top_150_eco2
-
 .PHONY: eco2-synth
 
 # Synthesize the patched RTL at the grade's settings, the reference for equivalence
@@ -101,7 +99,7 @@ $(ECO2_BUILD)/dpp_top.unfilled.gds: $(ECO2_BUILD)/finish.odb $(BACK_GDS_dpp_top)
 	    --lef $(ECO2_LEFS) --gds $(BACK_GDS_dpp_top) --out $@ 2>&1 | tee $(ECO2_BUILD)/logs/gds.log
 	@test -s $@
 
-.PHONY: eco2-route eco2-final
+.PHONY: eco2-route eco2-final eco2-top
 eco2-route: $(ECO2_BUILD)/finish.odb
 eco2-final: $(ECO2_BUILD)/reports/final/summary.txt $(ECO2_BUILD)/dpp_top.unfilled.gds
 
@@ -117,3 +115,6 @@ eco2-paths: $(ECO2_BUILD)/reports/final/summary.txt
 	    { grep --line-buffered '^flow:' || true; } || exit 1; \
 	done
 	cat $(ECO2_BUILD)/reports/paths/$(notdir $(ECO2_BUILD))/fix_nets.txt
+
+# The fixed top: its layout, timing and GDS
+eco2-top: $(ECO2_BUILD)/reports/final/summary.txt $(ECO2_BUILD)/dpp_top.gds

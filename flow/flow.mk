@@ -145,6 +145,9 @@ TILE_VIEWS := $(TILE_BUILD)/views/dpp_tile.lef $(TILE_BUILD)/views/dpp_tile.slow
 ECO_BUILD  := $(FLOW_BUILD)/dpp_top_eco1
 ECO_LAYOUT := $(if $(wildcard flow/eco.mk),eco-top,$(ECO_BUILD)/finish.odb $(ECO_BUILD)/dpp_top.gds)
 
+# Routed top of revision 1.2 in the 150 MHz grade, a metal-only fix of release 1.3's top
+ECO2_BUILD := $(FLOW_BUILD)/dpp_top_150_eco2
+
 LEVEL_LIBS_dpp_tile     := $(STD_LIB_SLOW)
 LEVEL_LEFS_dpp_tile     := $(TECH_LEF) $(STD_LEF)
 LEVEL_BLACKBOX_dpp_tile :=

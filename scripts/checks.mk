@@ -5,13 +5,18 @@ include tools/gatesim.mk
 .PHONY: check-layout-tile check-layout-top scan-sim-tile scan-sim-top xcheck-top flat-timing measure
 
 # Top that the checks read: the 1.0.1 top by default, or CHECK_TOP=$(ECO_BUILD) for the routed ECO, whose
-# results go to a checks folder of their own; with GRADE=150, the grade's top
+# results go to a checks folder of their own; with GRADE=150, the grade's top, or CHECK_TOP=$(ECO2_BUILD) for
+# its metal-only fix
 CHECK_TOP ?= $(TOP_BUILD)
 ifeq ($(abspath $(CHECK_TOP)),$(abspath $(TOP_BUILD)))
 CHECKS    := $(BUILD)/checks$(GRADE_SUFFIX)
 CHECK_ECO :=
+else ifeq ($(GRADE)$(abspath $(CHECK_TOP)),150$(abspath $(ECO2_BUILD)))
+CHECKS       := $(BUILD)/checks-eco2
+CHECK_ECO    := 2
+CHECK_LAYOUT ?= routed
 else ifneq ($(GRADE),)
-$(error CHECK_TOP=$(CHECK_TOP): a speed grade's checks read its own top, so leave CHECK_TOP unset)
+$(error CHECK_TOP=$(CHECK_TOP): the 150 MHz grade's checks read its own top or CHECK_TOP=$(ECO2_BUILD))
 else ifeq ($(abspath $(CHECK_TOP)),$(abspath $(ECO_BUILD)))
 CHECKS       := $(BUILD)/checks-eco1
 CHECK_ECO    := 1
@@ -22,7 +27,7 @@ endif
 
 # Check the routed layout once the top is routed, the placed one before; CHECK_LAYOUT=placed forces it
 CHECK_LAYOUT ?= $(if $(wildcard $(TOP_BUILD)/finish.odb),routed,placed)
-ifeq ($(CHECK_ECO)$(CHECK_LAYOUT),1placed)
+ifeq ($(filter 1 2,$(CHECK_ECO))$(CHECK_LAYOUT),$(CHECK_ECO)placed)
 $(error the ECO has a routed layout only, so CHECK_TOP=$(CHECK_TOP) needs CHECK_LAYOUT=routed)
 endif
 ifeq ($(CHECK_LAYOUT),routed)
@@ -43,6 +48,10 @@ ifeq ($(CHECK_ECO),)
 CHECK_TOP_DB     := $(TOP_BUILD)/$(CHECK_DB)
 CHECK_TOP_ROUTED := $(TOP_BUILD)/finish.odb
 CHECK_TOP_GDS    := $(TOP_BUILD)/dpp_top.gds
+else ifeq ($(CHECK_ECO),2)
+CHECK_TOP_DB     := eco2-top
+CHECK_TOP_ROUTED := eco2-top
+CHECK_TOP_GDS    := eco2-top
 else
 CHECK_TOP_DB     := $(ECO_LAYOUT)
 CHECK_TOP_ROUTED := $(ECO_LAYOUT)
