@@ -68,9 +68,13 @@ $(ECO2_BUILD)/fixed.def: $(ECO2_BUILD)/scratch_routed.def scripts/eco_wiring.py
 	$(PYTHON) scripts/eco_wiring.py splice --def $(ECO2_BUILD)/connected.def --routed $< \
 	    --changed $(ECO2_BUILD)/changed_nets.txt --out $@
 
-$(ECO2_BUILD)/route.odb: $(ECO2_BUILD)/fixed.def flow/scripts/eco2_load.tcl
+$(ECO2_BUILD)/wiring.txt: $(ECO2_BUILD)/scratch_routed.def scripts/eco_wiring.py
+	$(PYTHON) scripts/eco_wiring.py paths --routed $< --changed $(ECO2_BUILD)/changed_nets.txt --out $@
+
+# Put the wiring into the connected checkpoint, which keeps every other property of release 1.3's database
+$(ECO2_BUILD)/route.odb: $(ECO2_BUILD)/wiring.txt $(ECO2_BUILD)/fixed.def flow/scripts/eco2_load.tcl
 	@rm -f $@
-	@set -o pipefail; LEF_FILES="$(ECO2_LEFS)" IN_DEF=$< OUT_DB=$@ $(PNR) $(BACK_FLAGS) flow/scripts/eco2_load.tcl 2>&1 | \
+	@set -o pipefail; IN_DB=$(ECO2_BUILD)/connect.odb WIRING=$< OUT_DB=$@ $(PNR) $(BACK_FLAGS) flow/scripts/eco2_load.tcl 2>&1 | \
 	    tee $(ECO2_BUILD)/logs/eco2_load.log | { grep --line-buffered '^flow:' || true; }
 	@test -s $@
 
@@ -118,3 +122,54 @@ eco2-paths: $(ECO2_BUILD)/reports/final/summary.txt
 
 # The fixed top: its layout, timing and GDS
 eco2-top: $(ECO2_BUILD)/reports/final/summary.txt $(ECO2_BUILD)/dpp_top.gds
+
+# Hand-off views of the fixed top in a folder of their own, each written as release 1.3's are; the tile's views
+# stay release 1.3's
+.PHONY: eco2-handoff
+HANDOFF_ECO2      := $(HANDOFF)/dpp_top_150_eco2
+HANDOFF_ECO2_WORK := $(HANDOFF_WORK)/dpp_top_150_eco2
+ECO2_SPEF_slow := $(ECO2_BUILD)/final.slow.spef
+ECO2_SPEF_typ  := $(ECO2_BUILD)/final.spef
+ECO2_SPEF_fast := $(ECO2_BUILD)/final.fast.spef
+HANDOFF_ECO2_VIEWS := $(foreach kind,gds lef v,$(HANDOFF_ECO2)/dpp_top.$(kind)) $(CORNERS:%=$(HANDOFF_ECO2)/dpp_top.%.spef) \
+    $(MODES:%=$(HANDOFF_ECO2)/dpp_top.%.sdc) $(CORNERS:%=$(HANDOFF_ECO2)/dpp_top.%.lib)
+
+$(eval $(call top_layout_views,$(HANDOFF_ECO2),$(ECO2_BUILD),ECO2_SPEF))
+$(eval $(call handoff_constraints,dpp_top,$(ECO2_BUILD),dpp_top_150_eco2))
+$(eval $(call top_timing_views,$(HANDOFF_ECO2),$(ECO2_BUILD),ECO2_SPEF,$(HANDOFF_ECO2_WORK),dpp_top_150_eco2))
+
+# Abstract of the fixed top by the same script, which must equal release 1.3's, since the fix keeps its outline,
+# pins and obstructions
+$(HANDOFF_ECO2)/dpp_top.lef: $(ECO2_BUILD)/finish.odb $(HANDOFF_TOP)/dpp_top.lef flow/scripts/abstract.tcl flow/dpp_top/settings.tcl flow/kit.tcl
+	@mkdir -p $(@D) $(HANDOFF_ECO2_WORK)
+	@rm -f $@ $(HANDOFF_ECO2_WORK)/dpp_top.lef
+	@set -o pipefail; LEVEL=dpp_top IN_DB=$< OUT_LEF=$(HANDOFF_ECO2_WORK)/dpp_top.lef $(PNR) $(PNR_FLAGS) \
+	    flow/scripts/abstract.tcl 2>&1 | tee $(HANDOFF_ECO2_WORK)/abstract.log | { grep --line-buffered '^flow:' || true; }
+	@test -s $(HANDOFF_ECO2_WORK)/dpp_top.lef
+	@echo "handoff: the fixed top's abstract against release 1.3's"
+	@if ! cmp $(HANDOFF_TOP)/dpp_top.lef $(HANDOFF_ECO2_WORK)/dpp_top.lef; then \
+	    diff $(HANDOFF_TOP)/dpp_top.lef $(HANDOFF_ECO2_WORK)/dpp_top.lef | head -20; \
+	    echo "handoff: FAIL the fixed top's abstract differs from release 1.3's"; exit 1; fi
+	cp $(HANDOFF_ECO2_WORK)/dpp_top.lef $@
+
+$(HANDOFF)/SHA256SUMS.150-eco2: $(HANDOFF_ECO2_VIEWS)
+	cd $(HANDOFF) && sha256sum $(HANDOFF_ECO2_VIEWS:$(HANDOFF)/%=%) > $(notdir $@)
+	@echo "handoff: $(words $(HANDOFF_ECO2_VIEWS)) views listed in $@"
+
+eco2-handoff: $(HANDOFF)/SHA256SUMS.150-eco2
+	@echo "handoff: views of the revision 1.2 top in $(HANDOFF_ECO2)"
+
+# Hold every other net's wiring to release 1.3's and the fix's nets to the splice, then see a copy of the start
+# with one held net's wire moved fail
+.PHONY: eco2-wiring
+eco2-wiring: $(ECO2_BUILD)/finish.odb $(TOP_BUILD)/finish.odb scripts/eco_wiring.py
+	$(PYTHON) scripts/eco_wiring.py compare --start $(TOP_BUILD)/final.def --final $(ECO2_BUILD)/final.def \
+	    --spliced $(ECO2_BUILD)/fixed.def --changed $(ECO2_BUILD)/changed_nets.txt
+	@sed -E '/^    - u_frame_ctrl.counting /,/;$$/ s/NEW Metal5 \( ([0-9]+) /NEW Metal5 ( 1\1 /' \
+	    $(TOP_BUILD)/final.def > $(ECO2_BUILD)/moved_wire.def
+	@! cmp -s $(TOP_BUILD)/final.def $(ECO2_BUILD)/moved_wire.def
+	@echo "eco-wiring: a start whose u_frame_ctrl.counting wire was moved, which must fail"
+	@if $(PYTHON) scripts/eco_wiring.py compare --start $(ECO2_BUILD)/moved_wire.def --final $(ECO2_BUILD)/final.def \
+	    --spliced $(ECO2_BUILD)/fixed.def --changed $(ECO2_BUILD)/changed_nets.txt > $(ECO2_BUILD)/moved_wire.log 2>&1; then \
+	    echo "eco-wiring: the moved wire passed"; exit 1; fi
+	@grep 'FAIL u_frame_ctrl.counting: its wiring differs' $(ECO2_BUILD)/moved_wire.log

@@ -156,6 +156,82 @@ def splice(arguments):
     print(f"eco-wiring: {spliced} nets spliced; without wiring: {', '.join(sorted(unrouted)) or 'none'}")
 
 
+def paths(arguments):
+    """List the routed nets' wiring as path, point, via and patch steps, for the router's database."""
+    routed = Path(arguments.routed).read_text()
+    changed = set(Path(arguments.changed).read_text().split())
+    _, routed_nets, _ = sections(routed, "NETS")
+    lines = []
+    for entry in routed_nets:
+        name = entry_name(entry).replace("\\", "")
+        if name not in changed:
+            raise SystemExit(f"eco-wiring: {name} is routed but not changed")
+        lines.append(f"net {name}")
+        _, _, wiring = entry.partition("+ ROUTED")
+        for statement in re.split(r"\bNEW\b", wiring.rstrip().rstrip(";")) if wiring else []:
+            words = re.findall(r"\(|\)|[^\s()]+", statement)
+            if not words:
+                continue
+            lines.append(f"path {words[0]}")
+            index = 1
+            point = None
+            while index < len(words):
+                word = words[index]
+                if word == "(":
+                    close = words.index(")", index)
+                    values = words[index + 1:close]
+                    if len(values) != 2:
+                        raise SystemExit(f"eco-wiring: {name}: point {values} not read")
+                    x = point[0] if values[0] == "*" else int(values[0])
+                    y = point[1] if values[1] == "*" else int(values[1])
+                    point = (x, y)
+                    lines.append(f"point {x} {y}")
+                    index = close + 1
+                elif word == "RECT":
+                    close = words.index(")", index)
+                    lines.append("rect " + " ".join(words[index + 2:close]))
+                    index = close + 1
+                elif re.fullmatch(r"[A-Za-z]\w*", word):
+                    lines.append(f"via {word}")
+                    index += 1
+                else:
+                    raise SystemExit(f"eco-wiring: {name}: '{word}' not read")
+    Path(arguments.out).write_text("\n".join(lines) + "\n")
+    print(f"eco-wiring: {len(routed_nets)} nets' wiring listed in {arguments.out}")
+
+
+def compare(arguments):
+    """Hold every net's wiring in the final DEF to the start DEF's, the changed nets aside, and the changed nets'
+    to the spliced DEF's."""
+    def wiring(path):
+        _, entries, _ = sections(Path(path).read_text(), "NETS")
+        return {entry_name(entry).replace("\\", ""): " ".join(entry.split()) for entry in entries}
+
+    start = wiring(arguments.start)
+    final = wiring(arguments.final)
+    spliced = wiring(arguments.spliced)
+    changed = set(Path(arguments.changed).read_text().split())
+    problems = []
+    for name in sorted(set(start) | set(final)):
+        if name in changed:
+            if final.get(name) != spliced.get(name):
+                problems.append(f"{name}: the final wiring differs from the spliced DEF's")
+        elif name not in final:
+            problems.append(f"{name}: in the start DEF only")
+        elif name not in start:
+            problems.append(f"{name}: a new net that the fix doesn't list")
+        elif final[name] != start[name]:
+            problems.append(f"{name}: its wiring differs from the start DEF's")
+    moved = sorted(name for name in changed & set(start) if start[name] != final.get(name))
+    print(f"eco-wiring: {len(final) - len(changed)} nets keep the start's wiring; {len(moved)} of the start's nets "
+          f"and {len(changed - set(start))} new nets carry the fix's wiring")
+    for problem in problems[:20]:
+        print(f"eco-wiring: FAIL {problem}")
+    if problems:
+        raise SystemExit(f"eco-wiring: {len(problems)} nets differ")
+    print("eco-wiring: pass")
+
+
 options = argparse.ArgumentParser(description=__doc__)
 commands = options.add_subparsers(dest="command", required=True)
 command = commands.add_parser("hold", help="make every other net special wiring, for the router")
@@ -170,5 +246,16 @@ command.add_argument("--routed", required=True)
 command.add_argument("--changed", required=True)
 command.add_argument("--out", required=True)
 command.set_defaults(run=splice)
+command = commands.add_parser("paths", help="list the routed nets' wiring for the router's database")
+command.add_argument("--routed", required=True)
+command.add_argument("--changed", required=True)
+command.add_argument("--out", required=True)
+command.set_defaults(run=paths)
+command = commands.add_parser("compare", help="hold the final wiring to the start's and the spliced DEF's")
+command.add_argument("--start", required=True)
+command.add_argument("--final", required=True)
+command.add_argument("--spliced", required=True)
+command.add_argument("--changed", required=True)
+command.set_defaults(run=compare)
 arguments = options.parse_args()
 arguments.run(arguments)
