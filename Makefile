@@ -72,9 +72,9 @@ test: model-tests eco-model-tests signoff-func-tile signoff-func-top signoff-fun
 
 # Whole sign-off: both levels to GDS, the sign-off command on the tile and then the top, and the project's
 # own checks on the routed layouts; then the ECO's top of revision 1.1, its sign-off and the checks on its
-# layout, the released hand-offs against their records, and the 150 MHz grade's levels, their sign-off, the
-# checks on their layouts and the drop-in check of their abstracts. Every step runs, and the target fails if
-# any of them failed.
+# layout, the released hand-offs against their records, the 150 MHz grade's levels, their sign-off, the
+# checks on their layouts and the drop-in check of their abstracts, and the grade's metal-only fix of revision
+# 1.2 with its sign-off and checks. Every step runs, and the target fails if any of them failed.
 SIGNOFF_CHECKS := check-layout-tile check-layout-top scan-sim-tile scan-sim-top xcheck-top flat-timing measure antenna-strict \
     check-views chip-side fill-check flat-timing-filled route-room density tile-spice-check tied-registers \
     equiv-routed
@@ -92,6 +92,10 @@ GRADE_CHECKS := $(SIGNOFF_CHECKS) spares
 # agree, so 1.0.1's figures stand.
 TILE_CHECKS := check-layout-tile scan-sim-tile tile-spice-check tied-registers equiv-routed
 ECO_CHECKS  := $(filter-out $(TILE_CHECKS) route-room,$(SIGNOFF_CHECKS))
+
+# The grade's metal-only fix of revision 1.2 is checked as the ECO is, and also against release 1.3's masks and
+# wiring and with its used spares; its abstract must equal 1.3's and drop in for both releases
+ECO2_CHECKS := $(ECO_CHECKS) spares eco2-wiring mask-check
 
 # SIGNOFF_FLAGS=--release for a release, --record to renew runs/signoff.csv after figures moved
 SIGNOFF_FLAGS ?=
@@ -144,8 +148,26 @@ signoff: layouts
 	    rm -f $(BUILD)/signoff-dpp_tile_150.txt $(BUILD)/signoff-dpp_top_150.txt; \
 	    failed="$$failed 150/layouts"; \
 	fi; \
+	echo "signoff: 150 MHz grade, revision 1.2 fix"; \
+	if $(MAKE) --no-print-directory GRADE=150 eco2-top; then \
+	    echo "signoff: dpp_top_150_eco2"; \
+	    set -o pipefail; signoff run signoff/dpp_top_150_eco2.toml $(SIGNOFF_FLAGS) 2>&1 | \
+	        tee $(BUILD)/signoff-dpp_top_150_eco2.txt || failed="$$failed dpp_top_150_eco2"; \
+	    for check in $(ECO2_CHECKS); do \
+	        echo "signoff: $$check on dpp_top_150_eco2"; \
+	        $(MAKE) --no-print-directory GRADE=150 CHECK_LAYOUT=routed CHECK_TOP=$(ECO2_BUILD) $$check \
+	            || failed="$$failed 150-eco2/$$check"; \
+	    done; \
+	    echo "signoff: lef-dropin of dpp_top_150_eco2"; \
+	    { $(MAKE) --no-print-directory GRADE=150 eco2-handoff && \
+	      $(MAKE) --no-print-directory lef-dropin DROPIN_TOP=$(HANDOFF)/dpp_top_150_eco2/dpp_top.lef \
+	          DROPIN=$(BUILD)/checks-eco2/dropin; } || failed="$$failed 150-eco2/lef-dropin"; \
+	else \
+	    rm -f $(BUILD)/signoff-dpp_top_150_eco2.txt; \
+	    failed="$$failed 150-eco2/layout"; \
+	fi; \
 	verdicts=""; \
-	for level in dpp_tile dpp_top dpp_top_eco1 dpp_tile_150 dpp_top_150; do \
+	for level in dpp_tile dpp_top dpp_top_eco1 dpp_tile_150 dpp_top_150 dpp_top_150_eco2; do \
 	    verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(BUILD)/signoff-$$level.txt | tail -n 1); \
 	    verdicts="$$verdicts $$level: $${verdict:-SIGNOFF ERROR (no verdict)};"; \
 	    [ "$$verdict" = "SIGNOFF PASS" ] || level_open=1; \
