@@ -413,6 +413,13 @@ Fields that are not listed read 0 and ignore writes. Reset values are those afte
      - RO
      - 0x5A445002
      - Revision 1.1, in place of the row above.
+   * - 0x000
+     - ID
+     - [31:0]
+     - ID
+     - RO
+     - 0x5A445003
+     - Revision 1.2 (release 1.4 of the 150 MHz grade), in place of the two rows above.
    * - 0x004
      - CTRL
      - [0]
@@ -429,6 +436,15 @@ Fields that are not listed read 0 and ignore writes. Reset values are those afte
      - Write 1 to copy the table into the tiles. Reads 1 until 20 cycles after the apply token has
        gone out. Writing 0, or 1 while it reads 1, does nothing. A write to CTRL always writes
        COUNT_EN too, so write both bits to load while counting runs.
+   * -
+     -
+     - [2]
+     - SINGLE
+     - W1S
+     - 0
+     - Revision 1.2. Write 1 to count exactly one frame. Reads 1 until the cycle after the marker at
+       which that frame begins or advances. Writing 0, or 1 while it reads 1, does nothing, and
+       ``rst_adc_n`` clears it. The specification gives the rules under Single frames.
    * - 0x008
      - STATUS
      - [0]
@@ -588,6 +604,9 @@ either order is correct and the testbench must accept both.
        marker is on ``adc_frame``. A write whose access completed before the marker was on
        ``adc_frame`` is seen by it. A write whose setup phase starts after the marker has reached
        the lane input is not. Anything between is free.
+   * - Revision 1.2. SINGLE write against a frame marker
+     - As for COUNT_EN. The marker uses SINGLE as it is when the marker reaches the lane input. A
+       request whose write reaches the ``clk_adc`` side in that cycle is taken by the next marker.
    * - Revision 1.1. ``NEXT_FRAME`` write (value W) against a marker that begins a frame, whose
        old number is F
      - As for COUNT_EN. The marker uses ``NEXT_FRAME`` as it is when the marker reaches the lane

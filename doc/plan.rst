@@ -27,8 +27,10 @@ sources still build revision 1.0.1, and a scripted stage adds the new logic to t
 both revisions unless it is marked revision 1.1.
 
 A second speed grade at 150 MHz implements revision 1.1 anew. It is given in the section 150 MHz
-grade, and its release 1.3, which adds spare cells, in Spare cells of the 150 MHz grade. Every other
-section describes the 140 MHz design of releases 1.0.1 and 1.1.
+grade, and its release 1.3, which adds spare cells, in Spare cells of the 150 MHz grade. Revision
+1.2 adds a single-frame request to the grade as a metal-only fix of release 1.3 (release 1.4). Its
+function is marked revision 1.2 below, and its layout is given in Metal-only fix of the 150 MHz
+grade. Every other section describes the 140 MHz design of releases 1.0.1 and 1.1.
 
 
 Function
@@ -218,6 +220,43 @@ write 0xFFFF, then a marker that starts        0xFFFF  0xFFFF  0
 The column "number" is the number that the marker gives its frame, and the last column the header's
 FRAME field of the slot that the row ends.
 
+**Revision 1.2: single frames.** Calibration scans need exactly one counted frame, such as a dark
+or a flat-field frame, which software can't get from COUNT_EN at short frame periods. In revision
+1.2 a write of 1 to ``CTRL.SINGLE`` requests one frame, counted in a slot of its own under the
+calibration in force once any load has gone out. A marker then takes the count enable as COUNT_EN,
+or as 1 when all of these hold:
+
+* SINGLE reads 1.
+* No load is on its way. A load counts from the cycle after the CTRL write that sets LOAD until
+  ``CTRL.LOAD`` reads 0, so a request made with the load (CTRL = 0x6) waits for the new table.
+* The marker opens a slot: it starts a frame with fewer than eight records waiting, or advances a
+  frame in progress with fewer than seven waiting.
+
+SINGLE clears in the cycle after the marker at which its frame begins or advances, whether COUNT_EN
+is 0 or 1. A marker that opens no slot for it leaves it set, and a later marker tries again: one
+before the block is ready, one during a load, or one that finds no free slot. SINGLE never makes a
+marker merge frames. With a frame in progress, COUNT_EN = 0 and seven records waiting, the marker
+stops the frame as it would without the request. Unless COUNT_EN is 1 by then, the marker after the
+single frame ends it, so exactly one frame is counted in one record with its own frame number and
+no MERGED flag. With COUNT_EN = 1 the request only marks the frame that begins next as the one it
+asked for, and counting goes on. A write of 0, or of 1 while SINGLE reads 1, does nothing, and
+``rst_adc_n`` clears the request. A write to CTRL still writes COUNT_EN, so a request is written as
+CTRL = 0x4 while counting is off and 0x5 while it runs. STATUS, the record and every other register
+are as in revision 1.1.
+
+For example, with the block ready and COUNT_EN = 0:
+
+===================================================  ==============================================
+marker                                               outcome
+===================================================  ==============================================
+SINGLE = 1, no frame, no load, fewer than 8 waiting  the single frame starts, SINGLE clears
+SINGLE = 1, frame in progress, fewer than 7 waiting  the frame ends, the single frame starts,
+                                                     SINGLE clears
+SINGLE = 1, frame in progress, 7 waiting             the frame stops, SINGLE stays set
+SINGLE = 1, a load on its way                        as without the request, SINGLE stays set
+SINGLE = 0, the single frame in progress             the single frame ends
+===================================================  ==============================================
+
 The readout of an ended slot starts two cycles after the marker that ended it. Each bank then reads
 only in cycles in which none of its lanes holds an event, so every event of the slot has issued
 before the first read of it. Records leave in frame order, one at a time, and reading clears each
@@ -284,7 +323,8 @@ address    name        use
 =========  ==========  ====================================================================
 0x000      ID          fixed identification, 0x5A44_5001
 0x000      ID          revision 1.1: 0x5A44_5002
-0x004      CTRL        COUNT_EN and LOAD
+0x000      ID          revision 1.2: 0x5A44_5003
+0x004      CTRL        COUNT_EN and LOAD, and in revision 1.2 SINGLE
 0x008      STATUS      clear done, counting, load busy, sticky overrun, slot, records waiting
 0x00C      FRAME       number of the frame in progress
 0x010      CONFIG      P and the number of rows
@@ -1216,6 +1256,75 @@ previous flop, ``SCE`` to ``scan_en``, and its ``Q`` to the next flop's ``SCD``)
 that chain by one, so the chain lengths of the scan tests change with it. A fix that uses the clock
 gate wires its ``CLK`` to a ``clk_adc`` leaf in metal, its ``GATE`` to the enable and its ``SCE`` to
 ``scan_en``. Inputs that a fix doesn't use stay on their tie nets.
+
+
+Metal-only fix of the 150 MHz grade
+===================================
+
+Release 1.4 is revision 1.2 of the 150 MHz grade, made on release 1.3's routed top in metal only,
+so that 1.3's masks below Metal1 are reused. The tile is not touched and stays 1.3's, views
+included. The function is given above under Revision 1.2: single frames, and the ``ID`` and
+``CTRL.SINGLE`` rows of the interface description.
+
+The patches of revision 1.2 lie in ``eco/eco2/`` and apply to revision 1.1's patched copy, as
+revision 1.1's do to the frozen sources (``make eco2-sources``). The patched RTL is synthesized at
+the grade's settings (``make GRADE=150 eco2-synth``), and that netlist is the reference of the
+fix's equivalence checks. Both changes lie in ``u_regs`` and ``u_frame_ctrl``, whose logic sits
+in the control band beside spare groups 0 (APB registers) and 1 (frame control).
+
+Mapping
+-------
+
+The fix is the table below, read from ``eco/eco2/spares.csv`` by the fix stage and by the checks.
+Each row moves one pin from the net in "was" to the net in "net". A spare's input leaves its tie net
+only where a row names it, and an output row names the net that the fix creates for it. The fix uses
+11 gates and one flop of groups 0 and 1, and group 2 stays whole. It makes 12 nets and moves pins on
+19 of release 1.3's, so 31 nets are routed anew.
+
+.. csv-table:: Spare pins and the nets they take
+   :file: ../eco/eco2/spares.csv
+   :header-rows: 1
+   :widths: 22 8 20 22 28
+
+The mapping widens the count enable in front of frame control's decisions rather than changing
+each decision. With the widened enable (COUNT_EN, or a ready request where the marker would not
+merge) in place of COUNT_EN at the frame-begin gate and at the counting flag's stop term, the
+start, advance, stop and slot-open terms of 1.3's netlist become revision 1.2's, and the merge term
+keeps COUNT_EN, so a request never merges. The request is taken where a ready request meets an open
+slot (``_01339_``, the inverted slot-open term, is a net of 1.3). The read-back of ``CTRL[2]``
+takes the free input of the CONFIG read term of bit 2 through a multiplexer, and ``ID[0]`` takes
+the CTRL read term of bit 0 through an OR-AND-invert, so the read multiplexer's other bits are
+untouched. Net names such as ``_01338_`` are 1.3's and hold only for its netlist.
+
+Scan
+----
+
+``SINGLE`` (``spare_g0_dff_0``) is stitched in metal into the nearest of the top's ``clk_adc``
+chains, between ``u_feeder0.smp_data[8]`` and ``u_feeder0.raw_north[4]``, 27 um away on the same
+clock leaf, and takes ``scan_en`` from the leaf buffer of ``net5227``. Neither neighbour is a
+synchronizer stage. That chain grows by one flop. The floorplan-and-scan check and the scan-shift
+simulation read the mapping table: the spare flop that it names stands on exactly one chain, and
+every other spare flop on none.
+
+Routing
+-------
+
+The router rips up the neighbours of the nets that it routes and the clock trunks, even where their
+wires are fixed. The changed nets are therefore routed in a scratch design read from the connected
+DEF, in which every other net is held as special wiring of the same shapes, and their wiring is then
+put into the connected checkpoint (``scripts/eco_wiring.py``, ``flow/scripts/eco2_route.tcl``).
+Every other net keeps release 1.3's wiring exactly, which ``make GRADE=150 eco2-wiring`` checks
+against 1.3's DEF. No cell is inserted: antenna violations would be mended by the wire's layers, and
+a hold or slew fix would take a spare buffer or inverter pair. None was needed.
+
+Masks
+-----
+
+The fixed GDS is merged as 1.3's is. 1.3's Activ and GatPoly fill are copied into it unchanged,
+since the fill script draws them clear of Metal1 and would move them around the new Metal1 wires,
+and only the metal fill is drawn again. The mask check compares every layer of the fixed GDS other
+than Metal1 to TopMetal1 and Via1 to TopVia1 with 1.3's, fill, implants and TopMetal2 included, and
+the tile's GDS with 1.3's byte for byte.
 
 
 Verification
