@@ -173,3 +173,9 @@ eco2-wiring: $(ECO2_BUILD)/finish.odb $(TOP_BUILD)/finish.odb scripts/eco_wiring
 	    --spliced $(ECO2_BUILD)/fixed.def --changed $(ECO2_BUILD)/changed_nets.txt > $(ECO2_BUILD)/moved_wire.log 2>&1; then \
 	    echo "eco-wiring: the moved wire passed"; exit 1; fi
 	@grep 'FAIL u_frame_ctrl.counting: its wiring differs' $(ECO2_BUILD)/moved_wire.log
+
+# Picture of the control band with the used spares and the fix's wiring marked
+.PHONY: picture-eco2
+picture-eco2: $(ECO2_BUILD)/dpp_top.unfilled.gds scripts/picture_fix.py eco/eco2/spares.csv
+	$(PYTHON) scripts/picture_fix.py --gds $< --def $(ECO2_BUILD)/final.def --table eco/eco2/spares.csv \
+	    --area 0 880 480 1153 --width 1600 --out $(ECO2_BUILD)/dpp_top_150_eco2_fix.png
