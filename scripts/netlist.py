@@ -221,6 +221,23 @@ def connect_pin(source, target, instance_name, pin, net):
     Path(target).write_text(text)
 
 
+def move_pins(source, target, top, moves, new_nets=()):
+    """Copy a netlist with instance pins of the top moved to other nets, some of them declared anew.
+    A pin that the instance leaves out, such as an open output, is added."""
+    text = Path(source).read_text()
+    header = re.search(rf"\bmodule\s+{re.escape(top)}\s*\(", text)
+    if header is None:
+        raise NetlistError(f"no module {top} in {source}")
+    body_start = text.index(";", header.end()) + 1
+    text = text[:body_start] + "".join(f"\n wire {_escaped(net)};" for net in new_nets) + text[body_start:]
+    for instance_name, pin, net in moves:
+        try:
+            text = _replace_pin(text, source, instance_name, pin, _escaped(net))
+        except NetlistError:
+            text = _add_pin(text, source, instance_name, pin, _escaped(net))
+    Path(target).write_text(text)
+
+
 def add_outputs(source, target, top, outputs):
     """Copy a netlist with new output ports of the top, each driven by an existing net."""
     text = Path(source).read_text()
@@ -248,3 +265,12 @@ def _replace_pin(text, source, instance_name, pin, connection):
     if count != 1:
         raise NetlistError(f"{instance_name} has no pin {pin} in {source}")
     return text[:start] + changed + text[end:]
+
+
+def _add_pin(text, source, instance_name, pin, connection):
+    escaped = _escaped(instance_name)
+    start = text.find(f" {escaped} (")
+    if start < 0:
+        raise NetlistError(f"no instance {instance_name} in {source}")
+    opening = text.index("(", start)
+    return text[:opening + 1] + f".{pin}({connection}),\n    " + text[opening + 1:]
