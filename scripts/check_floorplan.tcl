@@ -449,17 +449,45 @@ proc through_buffers {net} {
     return $reached
 }
 
-# Spare flops carry no function and stay out of the chains, so they are counted apart
+# Read the spare cells that a metal-only fix's mapping table uses
+set used_spares {}
+if {[info exists env(SPARE_TABLE)] && $env(SPARE_TABLE) ne ""} {
+    set table [open $env(SPARE_TABLE)]
+    set header [split [string trim [gets $table]] ,]
+    if {[lrange $header 0 3] ne {cell pin was net}} {
+        error "check: $env(SPARE_TABLE) starts with '$header', not cell,pin,was,net"
+    }
+    while {[gets $table line] >= 0} {
+        set cell [lindex [split $line ,] 0]
+        if {[string match spare_* $cell] && $cell ni $used_spares} {
+            lappend used_spares $cell
+        }
+    }
+    close $table
+    foreach cell $used_spares {
+        if {[$block findInst $cell] eq "NULL"} {
+            fail "$env(SPARE_TABLE) uses $cell, which $level doesn't hold"
+        }
+    }
+}
+
+# Spare flops carry no function and stay out of the chains, so they are counted apart. A spare flop that the
+# mapping table uses is a scan flop like any other.
 set scan_flops {}
 set spare_flops {}
+set used_flops {}
+set chained_spares {}
 foreach inst [$block getInsts] {
     if {[$inst findITerm SCD] eq "NULL"} {
         continue
     }
-    if {[string match spare_* [$inst getName]]} {
+    if {[string match spare_* [$inst getName]] && [$inst getName] ni $used_spares} {
         lappend spare_flops [$inst getName]
     } else {
         dict set scan_flops [$inst getName] 0
+    }
+    if {[$inst getName] in $used_spares} {
+        lappend used_flops [$inst getName]
     }
 }
 set chained 0
@@ -494,7 +522,8 @@ foreach bterm [$block getBTerms] {
             }
         }
         if {[llength $next] == 1 && [[lindex $next 0] getName] in $spare_flops} {
-            fail "chain $index reaches the spare flop [[lindex $next 0] getName]"
+            fail "chain $index reaches the spare flop [[lindex $next 0] getName][expr {[llength $used_spares] ? ", which the mapping table doesn't use" : ""}]"
+            lappend chained_spares [[lindex $next 0] getName]
             break
         }
         if {[llength $next] != 1 || [dict get $scan_flops [[lindex $next 0] getName]]} {
@@ -502,6 +531,9 @@ foreach bterm [$block getBTerms] {
         }
         set next [lindex $next 0]
         dict set scan_flops [$next getName] 1
+        if {[$next getName] in $used_flops} {
+            dict set used_on [$next getName] "chain $index as flop [expr {[llength $chain] + 1}]"
+        }
         lappend chain $next
         set net [[$next findITerm Q] getNet]
     }
@@ -548,6 +580,14 @@ if {[info exists block_chains]} {
     pass "$block_chains chains of blocks end at scan_out ports"
 }
 
+foreach name $used_flops {
+    if {![dict get $scan_flops $name]} {
+        fail "the spare flop $name, which the mapping table uses, is on no chain"
+    } else {
+        pass "the spare flop $name, which the mapping table uses, is on [dict get $used_on $name]"
+    }
+}
+
 set loose [llength [lsearch -all [dict values $scan_flops] 0]]
 if {$loose} {
     fail "$loose scan flops are in no chain"
@@ -556,8 +596,8 @@ if {$loose} {
 } else {
     pass "all $chained scan flops are in chains"
 }
-if {[llength $spare_flops]} {
-    pass "[llength $spare_flops] spare flops (spare_*) are in no chain"
+if {[llength $spare_flops] && ![llength $chained_spares]} {
+    pass "[llength $spare_flops] [expr {[llength $used_spares] ? "unused " : ""}]spare flops (spare_*) are in no chain"
 }
 
 if {$failures} {

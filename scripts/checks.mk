@@ -25,6 +25,9 @@ else
 $(error CHECK_TOP=$(CHECK_TOP) names neither $(TOP_BUILD) nor $(ECO_BUILD))
 endif
 
+# Mapping table of the metal-only fix, which the scan and spare checks read on its top alone
+SPARE_TABLE := $(if $(filter 2,$(CHECK_ECO)),eco/eco2/spares.csv)
+
 # Check the routed layout once the top is routed, the placed one before; CHECK_LAYOUT=placed forces it
 CHECK_LAYOUT ?= $(if $(wildcard $(TOP_BUILD)/finish.odb),routed,placed)
 ifeq ($(filter 1 2,$(CHECK_ECO))$(CHECK_LAYOUT),$(CHECK_ECO)placed)
@@ -64,10 +67,53 @@ check-layout-tile: $(TILE_BUILD)/finish.odb
 	LEVEL=dpp_tile DEF=$(TILE_BUILD)/final.def LEF_FILES="$(LEVEL_LEFS_dpp_tile)" \
 	    $(VIEWER) $(VIEWER_FLAGS) scripts/check_floorplan.tcl
 
-check-layout-top: $(CHECK_TOP_ROUTED)
+CHECK_TOP_ENV = SPARE_TABLE=$(SPARE_TABLE) LEVEL=dpp_top LEF_FILES="$(LEVEL_LEFS_dpp_top) $(filter %.lef,$(TILE_VIEWS))"
+
+check-layout-top: $(CHECK_TOP_ROUTED) $(if $(SPARE_TABLE),spare-chains-layout)
 	@echo "flow: floorplan check of the routed dpp_top"
-	LEVEL=dpp_top DEF=$(CHECK_TOP)/final.def LEF_FILES="$(LEVEL_LEFS_dpp_top) $(filter %.lef,$(TILE_VIEWS))" \
-	    $(VIEWER) $(VIEWER_FLAGS) scripts/check_floorplan.tcl
+	$(CHECK_TOP_ENV) DEF=$(CHECK_TOP)/final.def $(VIEWER) $(VIEWER_FLAGS) scripts/check_floorplan.tcl
+
+# Copies of the fixed top whose chains break the mapping table: the used spare flop taken off its chain ('off'),
+# the chain forked before it ('fork'), and an unused spare flop put on the chain after it ('unused'). The
+# floorplan check must fail each, and the scan chain trace each netlist copy.
+.PHONY: spare-chains-layout spare-chains-netlist
+SPARE_CHAINS := $(CHECKS)/spare_chains
+SPARE_CHAINS_FAIL_off    := check: FAIL the spare flop spare_g[0-9]+_dff_[0-9]+, which the mapping table uses, is on no chain
+SPARE_CHAINS_FAIL_fork   := check: FAIL chain [0-9]+: [0-9]+ flops, clocks clk_adc, ends at $$
+SPARE_CHAINS_FAIL_unused := check: FAIL chain [0-9]+ reaches the spare flop spare_g[0-9]+_dff_[0-9]+, which the mapping table doesn.t use
+SPARE_SCAN_FAIL_off      := scan: FAIL spare_g[0-9]+_dff_[0-9]+, which .* uses, stands on 0 chains, not 1
+SPARE_SCAN_FAIL_fork     := scan: FAIL dpp_top: chain from scan_in\[[0-9]+\] reaches scan flop .*, scan flop
+SPARE_SCAN_FAIL_unused   := scan: FAIL 1 spare flops stand on a chain, such as spare_g[0-9]+_dff_[0-9]+, which .* doesn.t use
+
+spare-chains-layout: $(CHECK_TOP_ROUTED)
+	@if [ -z "$(SPARE_TABLE)" ]; then echo "check: only the metal-only fix has a mapping table (GRADE=150 CHECK_TOP=$(ECO2_BUILD))"; exit 1; fi
+	@rm -rf $(SPARE_CHAINS)/layout
+	@mkdir -p $(SPARE_CHAINS)/layout
+	@for spoil in off fork unused; do \
+	    $(PYTHON) scripts/spare_chain_copies.py --table $(SPARE_TABLE) --spoil $$spoil --def $(CHECK_TOP)/final.def \
+	        --out $(SPARE_CHAINS)/layout/$$spoil.def || exit 1; \
+	    echo "check: copy of the fixed top with the spoiling '$$spoil', which must fail"; \
+	    if $(CHECK_TOP_ENV) DEF=$(SPARE_CHAINS)/layout/$$spoil.def $(VIEWER) $(VIEWER_FLAGS) scripts/check_floorplan.tcl \
+	        > $(SPARE_CHAINS)/layout/$$spoil.log 2>&1; then echo "check: the copy passed"; exit 1; fi; \
+	done
+	@grep -E '$(SPARE_CHAINS_FAIL_off)' $(SPARE_CHAINS)/layout/off.log
+	@grep -E '$(SPARE_CHAINS_FAIL_fork)' $(SPARE_CHAINS)/layout/fork.log
+	@grep -E '$(SPARE_CHAINS_FAIL_unused)' $(SPARE_CHAINS)/layout/unused.log
+
+spare-chains-netlist: $(CHECK_TOP_DB) $(TILE_BUILD)/$(CHECK_DB)
+	@if [ -z "$(SPARE_TABLE)" ]; then echo "scan: only the metal-only fix has a mapping table (GRADE=150 CHECK_TOP=$(ECO2_BUILD))"; exit 1; fi
+	@rm -rf $(SPARE_CHAINS)/netlist
+	@mkdir -p $(SPARE_CHAINS)/netlist
+	@for spoil in off fork unused; do \
+	    $(PYTHON) scripts/spare_chain_copies.py --table $(SPARE_TABLE) --spoil $$spoil --netlist $(TOP_NETLIST) \
+	        --out $(SPARE_CHAINS)/netlist/$$spoil.v || exit 1; \
+	    echo "scan: copy of the fixed top with the spoiling '$$spoil', which must fail"; \
+	    if $(PYTHON) scripts/scan_chains.py $(SPARE_CHAINS)/netlist/$$spoil.v $(TILE_NETLIST) --top dpp_top \
+	        --spare-table $(SPARE_TABLE) > $(SPARE_CHAINS)/netlist/$$spoil.log 2>&1; then echo "scan: the copy passed"; exit 1; fi; \
+	done
+	@grep -E '$(SPARE_SCAN_FAIL_off)' $(SPARE_CHAINS)/netlist/off.log
+	@grep -E '$(SPARE_SCAN_FAIL_fork)' $(SPARE_CHAINS)/netlist/fork.log
+	@grep -E '$(SPARE_SCAN_FAIL_unused)' $(SPARE_CHAINS)/netlist/unused.log
 
 # Simulation models of the kit's cells and memories
 CELL_MODELS := $(KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v $(KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v
@@ -77,12 +123,12 @@ SRAM_MODELS := $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
                $(KIT)/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v
 
 # Shift a pattern through every chain of a level, then see a copy with one chain cut fail:
-# $(1) level, $(2) its netlists, own first, $(3) extra models, $(4) chain to cut
+# $(1) level, $(2) its netlists, own first, $(3) extra models, $(4) chain to cut, $(5) more options of the trace
 define scan_sim
 	@mkdir -p $(CHECKS)/$(1)
 	@echo "scan: $(1), $(CHECK_LAYOUT) netlist"
 	$(PYTHON) scripts/scan_chains.py $(2) --top $(1) --table $(CHECKS)/$(1)/chains.hex --cut $(4) \
-	    --out $(CHECKS)/$(1)/cut.v
+	    --out $(CHECKS)/$(1)/cut.v $(5)
 	@set -o pipefail; $(call gatesim,$(CELL_MODELS) $(3) $(2) tb/scan/scan_shifter.sv tb/scan/$(1)_scan_tb.sv,$(1)_scan_tb,+chains=$(CHECKS)/$(1)/chains.hex) \
 	    2>&1 | tee $(CHECKS)/$(1)/scan.log | grep --line-buffered '^scan:\|^SCAN'
 	@grep -q '^SCAN PASS' $(CHECKS)/$(1)/scan.log
@@ -96,8 +142,10 @@ endef
 scan-sim-tile: $(TILE_BUILD)/$(CHECK_DB)
 	$(call scan_sim,dpp_tile,$(TILE_NETLIST),,1)
 
-scan-sim-top: $(CHECK_TOP_DB) $(TILE_BUILD)/$(CHECK_DB)
-	$(call scan_sim,dpp_top,$(TOP_NETLIST) $(TILE_NETLIST),$(SRAM_MODELS),17)
+# On the fixed top the chains are also held to release 1.3's: the chain of the used spare flop one flop longer,
+# every other chain as long as before
+scan-sim-top: $(CHECK_TOP_DB) $(TILE_BUILD)/$(CHECK_DB) $(if $(SPARE_TABLE),spare-chains-netlist $(TOP_BUILD)/$(CHECK_DB))
+	$(call scan_sim,dpp_top,$(TOP_NETLIST) $(TILE_NETLIST),$(SRAM_MODELS),17,$(if $(SPARE_TABLE),--spare-table $(SPARE_TABLE) --base $(TOP_BUILD)/$(CHECK_NETLIST)))
 
 # Both resets from X with the clocks stopped and then running: no control output of the top may be unknown.
 # A copy whose readout valid register never resets must fail.

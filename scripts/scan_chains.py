@@ -2,6 +2,7 @@
 """Scan chains of a netlist."""
 
 import argparse
+import csv
 import re
 import sys
 from collections import defaultdict
@@ -138,6 +139,40 @@ def all_scan_flops(level, prefix=""):
     return names
 
 
+def table_flops(path, level):
+    """Spare flops that a mapping table uses, which stand on a chain like any other scan flop."""
+    with open(path, newline="") as table:
+        rows = list(csv.reader(table))
+    if not rows or rows[0][:4] != ["cell", "pin", "was", "net"]:
+        raise ChainError(f"{path} does not start with cell,pin,was,net")
+    for number, row in enumerate(rows[1:], 2):
+        if row and len(row) < 4:
+            raise ChainError(f"{path} line {number} has {len(row)} fields, not 4 or more")
+    cells = {row[0] for row in rows[1:] if row and row[0].startswith("spare_")}
+    unknown = sorted(cells - {instance.name for instance in level.module.instances})
+    if unknown:
+        raise ChainError(f"{path} names {unknown[0]}, which {level.module.name} doesn't hold")
+    return sorted(cells & {instance.name for instance in level.scan_flops()})
+
+
+def compare_base(arguments, found, used):
+    """Hold each chain's length to the level before the fix, plus the used spare flops that it holds."""
+    base = Level(netlist.read([arguments.base] + arguments.netlists[1:]), arguments.top)
+    before = {index: len(flops) for index, flops, _ in chains(base)}
+    if set(before) != {index for index, _, _ in found}:
+        raise ChainError(f"{arguments.base} has chains {sorted(before)}, not those of the fix")
+    longer = []
+    for index, flops, _ in found:
+        added = [name for name in used if name in flops]
+        if len(flops) != before[index] + len(added):
+            raise ChainError(f"chain {index} holds {len(flops)} flops against {before[index]} in {arguments.base}, "
+                             f"with {len(added)} used spare flops added")
+        if added:
+            longer.append(f"chain {index} holds {len(flops)} against {before[index]} ({', '.join(added)})")
+    print(f"scan: against {arguments.base}: {'; '.join(longer) or 'no chain longer'}, "
+          f"the other {len(found) - len(longer)} chains as long as before")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Trace the scan chains of a netlist, or tie one pin in a copy.")
     parser.add_argument("netlists", nargs="+", help="structural Verilog, the level's own netlist first")
@@ -146,6 +181,10 @@ def main():
     parser.add_argument("--cut", type=int, metavar="CHAIN",
                         help="write a copy of the first netlist with the scan input of this chain's middle flop tied low")
     parser.add_argument("--out", help="the copy that --cut writes")
+    parser.add_argument("--spare-table", metavar="CSV",
+                        help="mapping table of a metal-only fix, whose spare flops stand on exactly one chain")
+    parser.add_argument("--base", metavar="NETLIST",
+                        help="netlist of the level before the fix, whose chains must be as long but for the used spare flops")
     arguments = parser.parse_args()
 
     try:
@@ -155,7 +194,8 @@ def main():
         found = chains(level)
         chained = [name for _, flops, _ in found for name in flops]
         every = all_scan_flops(level)
-        spares = [name for name in every if name.split("/")[-1].startswith("spare_")]
+        used = table_flops(arguments.spare_table, level) if arguments.spare_table else []
+        spares = [name for name in every if name.split("/")[-1].startswith("spare_") and name not in used]
         every = [name for name in every if name not in spares]
         twice = len(chained) - len(set(chained))
         missing = sorted(set(every) - set(chained))
@@ -164,9 +204,18 @@ def main():
                   f"{flops[0]} to {flops[-1]}")
         print(f"scan: {len(chained)} of {len(every)} scan flops on {len(found)} chains, "
               f"{len(spares)} spare flops (spare_*) apart")
+        for name in used:
+            places = [f"chain {index} as flop {flops.index(name) + 1} of {len(flops)}"
+                      for index, flops, _ in found if name in flops]
+            print(f"scan: {name}, used by {arguments.spare_table}, stands on {', '.join(places) or 'no chain'}")
+            if len(places) != 1:
+                raise ChainError(f"{name}, which {arguments.spare_table} uses, stands on {len(places)} chains, not 1")
+        if arguments.base:
+            compare_base(arguments, found, used)
         chained_spares = sorted(set(spares) & set(chained))
         if chained_spares:
-            raise ChainError(f"{len(chained_spares)} spare flops stand on a chain, such as {chained_spares[0]}")
+            raise ChainError(f"{len(chained_spares)} spare flops stand on a chain, such as {chained_spares[0]}"
+                             + (f", which {arguments.spare_table} doesn't use" if arguments.spare_table else ""))
         if twice:
             raise ChainError(f"{twice} flops stand on more than one chain")
         if missing:
