@@ -42,8 +42,76 @@ if {![info exists expected_groups($level)]} {
     error "spares: no groups are planned for $level"
 }
 
+# Read the mapping table of a metal-only fix: the net that each moved pin must be on
+set table_rows {}
+set used_spares {}
+if {[info exists env(SPARE_TABLE)] && $env(SPARE_TABLE) ne ""} {
+    set table [open $env(SPARE_TABLE)]
+    set header [split [string trim [gets $table]] ,]
+    if {[lrange $header 0 3] ne {cell pin was net}} {
+        error "spares: $env(SPARE_TABLE) starts with '$header', not cell,pin,was,net"
+    }
+    while {[gets $table line] >= 0} {
+        if {[string trim $line] eq ""} {
+            continue
+        }
+        set fields [split $line ,]
+        if {[llength $fields] < 4} {
+            error "spares: $env(SPARE_TABLE) holds the line '$line', not four fields or more"
+        }
+        lassign $fields cell pin was net
+        lappend table_rows [list $cell $pin $was $net [join [lrange $fields 4 end] ,]]
+        if {[string match spare_* $cell] && $cell ni $used_spares} {
+            lappend used_spares $cell
+        }
+    }
+    close $table
+    puts "spares: $env(SPARE_TABLE) moves [llength $table_rows] pins, [llength $used_spares] spares among them"
+}
+set table_nets {}
+foreach row $table_rows {
+    lassign $row cell pin was net
+    if {[dict exists $table_nets $cell/$pin]} {
+        fail "the mapping table moves $cell/$pin twice"
+    }
+    dict set table_nets $cell/$pin $net
+}
+
+# Names without the escapes of the database
+proc plain {name} {
+    string map {\\ {}} $name
+}
+set table_cells {}
+foreach inst [$block getInsts] {
+    set name [plain [$inst getName]]
+    if {[lsearch -exact -index 0 $table_rows $name] >= 0} {
+        dict set table_cells $name $inst
+    }
+}
+
 # Spoil a copy in memory where asked, to see the check fail
-if {[info exists env(SPOIL)] && $env(SPOIL) ne ""} {
+if {[info exists env(SPOIL)] && $env(SPOIL) eq "table"} {
+    if {![llength $table_rows]} {
+        error "spares: the spoiling 'table' needs a mapping table (SPARE_TABLE)"
+    }
+    # Move the first spare input that the table uses onto the net of the table's next other input
+    set moved ""
+    foreach row $table_rows {
+        lassign $row cell pin was net
+        if {$moved eq "" && [string match spare_* $cell] && $was ne ""} {
+            set moved [list $cell $pin $net]
+        } elseif {$moved ne "" && $was ne "" && $net ne [lindex $moved 2]} {
+            set other $net
+            break
+        }
+    }
+    lassign $moved cell pin net
+    set inst [dict get $table_cells $cell]
+    $inst setDoNotTouch 0
+    [$inst findITerm $pin] connect [$block findNet $other]
+    $inst setDoNotTouch 1
+    puts "spares: spoiled copy, $cell/$pin on $other, where the mapping table puts it on $net"
+} elseif {[info exists env(SPOIL)] && $env(SPOIL) ne ""} {
     set inst [$block findInst spare_g0_nand2_0]
     if {$inst eq "NULL"} {
         error "spares: no spare_g0_nand2_0 to spoil"
@@ -180,8 +248,11 @@ foreach group $groups {
         }
     }
 
-    # Hold every spare's inputs to its group's ties and its outputs open
+    # Hold every spare's inputs to its group's ties and its outputs open, except the pins that the mapping table
+    # moves, which it holds to their nets below
     set tied 0
+    set moved 0
+    set used 0
     foreach inst $members($group) {
         set name [$inst getName]
         if {[string match *_tie?? $name]} {
@@ -191,10 +262,17 @@ foreach group $groups {
         if {!$flop && ![$inst isDoNotTouch]} {
             fail "$name is not dont_touch"
         }
+        if {$name in $used_spares} {
+            incr used
+        }
         foreach iterm [$inst getITerms] {
             set pin [[$iterm getMTerm] getName]
             set net [$iterm getNet]
             if {[$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[dict exists $table_nets $name/$pin]} {
+                incr moved
                 continue
             }
             if {[$iterm isOutputSignal]} {
@@ -230,12 +308,84 @@ foreach group $groups {
     }
     set place [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
     lappend places $group $place
-    puts [format "spares: group %d at %.2f %.2f to %.2f %.2f, %d cells, %d tie cells, %d pins tied, outputs open" \
-        $group $x0 $y0 $x1 $y1 [llength $members($group)] $tie_cells $tied]
+    if {[llength $table_rows]} {
+        puts [format "spares: group %d at %.2f %.2f to %.2f %.2f, %d cells, %d used, %d tie cells, %d pins tied, %d pins on the table's nets, other outputs open" \
+            $group $x0 $y0 $x1 $y1 [llength $members($group)] $used $tie_cells $tied $moved]
+    } else {
+        puts [format "spares: group %d at %.2f %.2f to %.2f %.2f, %d cells, %d tie cells, %d pins tied, outputs open" \
+            $group $x0 $y0 $x1 $y1 [llength $members($group)] $tie_cells $tied]
+    }
 }
 
-# Refuse a spare flop in a scan chain: its scan data must be its group's low tie
+# Hold every pin of the mapping table to its net: a spare input left its group's tie for it, and a spare output
+# drives a net that is read
+foreach row $table_rows {
+    lassign $row cell pin was net
+    if {![dict exists $table_cells $cell]} {
+        fail "the mapping table moves $cell/$pin, but $level holds no $cell"
+        continue
+    }
+    set inst [dict get $table_cells $cell]
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        fail "the mapping table moves $cell/$pin, but [[$inst getMaster] getName] has no pin $pin"
+        continue
+    }
+    set on [expr {[$iterm getNet] eq "NULL" ? "no net" : [plain [[$iterm getNet] getName]]}]
+    if {$on ne $net} {
+        fail "$cell/$pin is on $on, not $net of the mapping table"
+        continue
+    }
+    if {![string match spare_* $cell]} {
+        continue
+    }
+    regexp {^spare_g(\d+)_} $cell -> group
+    if {[$iterm isOutputSignal]} {
+        set readers [expr {[llength [[$iterm getNet] getITerms]] - 1 + [llength [[$iterm getNet] getBTerms]]}]
+        if {$was ne ""} {
+            fail "the mapping table moves the output $cell/$pin from $was, not from no net"
+        } elseif {!$readers} {
+            fail "$cell/$pin drives $net, which nothing reads"
+        }
+    } elseif {$pin ne "CLK" && $was ne "spare_g${group}_[expr {$pin eq "RESET_B" ? "hi" : "lo"}]"} {
+        fail "the mapping table moves $cell/$pin from $was, not from its group's tie"
+    }
+}
+
+# List the used spares with their connections
+if {[llength $table_rows]} {
+    set others [llength [lsearch -all -not -glob -index 0 $table_rows spare_*]]
+    puts "spares: [expr {[llength $table_rows] - $others}] pins of [llength $used_spares] used spares and $others pins of other cells checked against the mapping table"
+}
+foreach cell $used_spares {
+    if {![dict exists $table_cells $cell]} {
+        continue
+    }
+    set inst [dict get $table_cells $cell]
+    set function ""
+    set pins {}
+    foreach row $table_rows {
+        if {[lindex $row 0] eq $cell} {
+            set iterm [$inst findITerm [lindex $row 1]]
+            lappend pins "[lindex $row 1] [expr {$iterm eq "NULL" || [$iterm getNet] eq "NULL" ? "open" : [plain [[$iterm getNet] getName]]}]"
+            if {$function eq ""} {
+                set function [lindex $row 4]
+            }
+        }
+    }
+    set clock ""
+    if {[$inst findITerm CLK] ne "NULL" && [[$inst findITerm CLK] getNet] ne "NULL"} {
+        set clock ", CLK on the clk_adc leaf [plain [[[$inst findITerm CLK] getNet] getName]]"
+    }
+    puts "spares: used $cell ([[$inst getMaster] getName], $function): [join $pins {, }]$clock"
+}
+
+# Refuse a spare flop in a scan chain: its scan data must be its group's low tie, unless the mapping table
+# stitches it in
 foreach inst [$block getInsts] {
+    if {[dict exists $table_nets [$inst getName]/SCD]} {
+        continue
+    }
     if {[string match spare_* [$inst getName]] && [$inst findITerm SCD] ne "NULL"} {
         set net [[$inst findITerm SCD] getNet]
         if {$net eq "NULL" || ![string match spare_g*_lo [$net getName]]} {

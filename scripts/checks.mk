@@ -422,6 +422,8 @@ equiv-routed: $(TILE_BUILD)/finish.odb $(EQUIV)
 # Spare groups of the 150 MHz grade: cells, ties, clocks, outputs and scan at each level, and the distance from
 # each block of logic to the nearest group. Copies of the tile with a spare input on a live net, and with a
 # group's tie net split onto a tie cell of its own, must fail first, and stitching must stop on the spare flops.
+# On the fixed top the pins that the mapping table moves are held to its nets instead, and a copy with one of
+# them on another net must fail too.
 .PHONY: spares
 SPARES := $(CHECKS)/spares
 
@@ -444,8 +446,16 @@ spares: $(TILE_BUILD)/$(CHECK_DB) $(CHECK_TOP_DB) $(TILE_BUILD)/spares.odb
 	    FLOW_SDC=$(call level_sdc,dpp_tile) $(PNR) $(PNR_FLAGS) flow/scripts/stitch.tcl > $(SPARES)/stitch.log 2>&1; then \
 	    echo "spares: stitching passed over the spare flops"; exit 1; fi
 	@grep 'stitch: spare_g[0-9]*_dff_[0-9]* is a spare flop' $(SPARES)/stitch.log
+ifneq ($(SPARE_TABLE),)
+	@echo "spares: copy of the fixed top with one used pin off the mapping table's net, which must fail"
+	@if SPOIL=table SPARE_TABLE=$(SPARE_TABLE) IN_DB=$(CHECK_TOP)/$(CHECK_DB) $(STA) $(STA_FLAGS) scripts/check_spares.tcl \
+	    > $(SPARES)/spoiled_table.log 2>&1; then echo "spares: the copy passed"; exit 1; fi
+	@grep '^spares: spoiled copy' $(SPARES)/spoiled_table.log
+	@grep -E '^spares: FAIL spare_g[0-9]+_[a-z0-9]+_[0-9]+/[A-Z0-9_]+ is on .*, not .* of the mapping table' $(SPARES)/spoiled_table.log
+endif
 	@for db in $(TILE_BUILD)/$(CHECK_DB) $(CHECK_TOP)/$(CHECK_DB); do \
 	    echo "spares: $$db"; \
-	    set -o pipefail; SPOIL= IN_DB=$$db $(STA) $(STA_FLAGS) scripts/check_spares.tcl 2>&1 | \
+	    table=; if [ $$db = $(CHECK_TOP)/$(CHECK_DB) ]; then table=$(SPARE_TABLE); fi; \
+	    set -o pipefail; SPOIL= SPARE_TABLE=$$table IN_DB=$$db $(STA) $(STA_FLAGS) scripts/check_spares.tcl 2>&1 | \
 	        tee -a $(SPARES)/spares.log | grep '^spares:' || exit 1; \
 	done
