@@ -1302,9 +1302,17 @@ Scan
 ``SINGLE`` (``spare_g0_dff_0``) is stitched in metal into the nearest of the top's ``clk_adc``
 chains, between ``u_feeder0.smp_data[8]`` and ``u_feeder0.raw_north[4]``, 27 um away on the same
 clock leaf, and takes ``scan_en`` from the leaf buffer of ``net5227``. Neither neighbour is a
-synchronizer stage. That chain grows by one flop. The floorplan-and-scan check and the scan-shift
-simulation read the mapping table: the spare flop that it names stands on exactly one chain, and
-every other spare flop on none.
+synchronizer stage. That chain (chain 18) grows from 813 to 814 flops.
+
+On the fixed top the checks read the mapping table, and the spares that it names are used spares.
+The floorplan-and-scan check and the scan-shift simulation treat a used spare flop as a scan flop,
+which must stand on exactly one chain, one flop longer than in release 1.3, while every other chain
+keeps its length and every other spare flop stays on no chain. The spare check lists each used
+spare with its connections and holds every pin that the table moves, on spares and on other cells,
+to the table's net. Every pin that the table does not move is checked as in release 1.3, so the
+used flop's clock stays on its ``clk_adc`` leaf. Each check is first seen to fail on copies of the
+fixed top with the used flop taken off its chain, its chain forked before it, an unused spare flop
+put on the chain, and one used pin on another net.
 
 Routing
 -------
