@@ -140,6 +140,52 @@ def rule(values, name):
     return float(values[name])
 
 
+def draw_base_fill(level, kit, trans, wires):
+    """Active fill outside every cell outline and gate fill beside it, clear of the first metal's wires."""
+    nofill = level.shapes(ACTIV[0], [23], top_only=True) + level.shapes(GATPOLY[0], [23], top_only=True)
+    keep_out = level.outlines + level.shapes(ACTIV[0], None, top_only=True) + level.shapes(GATPOLY[0], None, top_only=True)
+    activ_space = max(rule(kit, key) for key in ("AFil_c", "AFil_c1", "AFil_d", "AFil_e"))
+    clear = level.body.sized(-level.units(activ_space)) - keep_out.sized(level.units(activ_space)) - wires - nofill \
+        - trans.sized(level.units(rule(kit, "AFil_e")))
+    activ = fill(level, clear, rule(kit, "AFil_a"), rule(kit, "AFil_a1"), rule(kit, "AFil_b"))
+    gate_space = max(rule(kit, key) for key in ("GFil_d", "GFil_e", "GFil_f"))
+    clear = level.body.sized(-level.units(gate_space)) - keep_out.sized(level.units(gate_space)) - wires - nofill \
+        - trans.sized(level.units(rule(kit, "GFil_f"))) - activ.sized(level.units(rule(kit, "GFil_d")))
+    gate = fill(level, clear, rule(kit, "GFil_a"), rule(kit, "GFil_b"), rule(kit, "GFil_c"))
+    level.add(ACTIV[0], activ)
+    level.add(GATPOLY[0], gate)
+    return [("Activ", activ), ("GatPoly", gate)]
+
+
+def copy_base_fill(level, path, top_name, wires):
+    """Active and gate fill of an earlier filled GDS of the same level, copied unchanged. A metal-only fix keeps
+    the base masks, and fill drawn again would move around its new Metal1 wires."""
+    source = db.Layout()
+    source.read(path)
+    top = source.cell(top_name)
+    if top is None:
+        sys.exit(f"fill: no cell {top_name} in {path}")
+    if source.dbu != level.dbu:
+        sys.exit(f"fill: {path} has a database unit of {source.dbu}, not {level.dbu}")
+    report = []
+    for name, (number, _) in (("Activ", ACTIV), ("GatPoly", GATPOLY)):
+        index = source.find_layer(number, FILL_DATATYPE)
+        if index is None or top.shapes(index).is_empty():
+            sys.exit(f"fill: {path} has no {name} fill to copy")
+        copied = db.Region(top.shapes(index))
+        level.top.shapes(level.layout.layer(number, FILL_DATATYPE)).insert(top.shapes(index))
+        report.append((name, copied))
+
+        # Count the copied shapes that the fill's own distance would have kept from today's Metal1. No rule of the
+        # kit spaces this fill from metal, so they stand, but new wiring should keep off them.
+        near = copied.overlapping(wires)
+        print(f"fill: {name} fill copied from {path}, {copied.count()} shapes, {near.count()} within the "
+              f"fill's own distance of Metal1")
+        for polygon in list(near.each())[:5]:
+            print(f"fill: {name} fill near Metal1 at {polygon.bbox().to_dtype(level.dbu)}")
+    return report
+
+
 def run(arguments):
     start = time.time()
     with open(arguments.kit_rules) as text:
@@ -158,19 +204,10 @@ def run(arguments):
     # Active fill outside every cell outline, then gate fill beside it, both clear of the first metal's wires
     trans = level.shapes(TRANS[0], [TRANS[1]])
     wires = level.shapes(METAL1, None, top_only=True).sized(level.units(platform["Metal1"]["non-opc"]["space_to_non_fill"]))
-    nofill = level.shapes(ACTIV[0], [23], top_only=True) + level.shapes(GATPOLY[0], [23], top_only=True)
-    keep_out = level.outlines + level.shapes(ACTIV[0], None, top_only=True) + level.shapes(GATPOLY[0], None, top_only=True)
-    activ_space = max(rule(kit, key) for key in ("AFil_c", "AFil_c1", "AFil_d", "AFil_e"))
-    clear = level.body.sized(-level.units(activ_space)) - keep_out.sized(level.units(activ_space)) - wires - nofill \
-        - trans.sized(level.units(rule(kit, "AFil_e")))
-    activ = fill(level, clear, rule(kit, "AFil_a"), rule(kit, "AFil_a1"), rule(kit, "AFil_b"))
-    gate_space = max(rule(kit, key) for key in ("GFil_d", "GFil_e", "GFil_f"))
-    clear = level.body.sized(-level.units(gate_space)) - keep_out.sized(level.units(gate_space)) - wires - nofill \
-        - trans.sized(level.units(rule(kit, "GFil_f"))) - activ.sized(level.units(rule(kit, "GFil_d")))
-    gate = fill(level, clear, rule(kit, "GFil_a"), rule(kit, "GFil_b"), rule(kit, "GFil_c"))
-    level.add(ACTIV[0], activ)
-    level.add(GATPOLY[0], gate)
-    report = [("Activ", activ), ("GatPoly", gate)]
+    if arguments.copy_base_fill_from:
+        report = copy_base_fill(level, arguments.copy_base_fill_from, arguments.top, wires)
+    else:
+        report = draw_base_fill(level, kit, trans, wires)
     print(f"fill: Activ and GatPoly done ({time.time() - start:.0f} s)")
 
     # Metal fill of each layer, the kit's spacing apart and kept from other metal by the platform's distance, or by
@@ -294,6 +331,7 @@ for command in ("insert", "check"):
     if command == "insert":
         options.add_argument("--out", required=True)
         options.add_argument("--kit-rules", required=True)
+        options.add_argument("--copy-base-fill-from")
 options = commands.add_parser("spoil")
 options.add_argument("--gds", required=True)
 options.add_argument("--top", required=True)
