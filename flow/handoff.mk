@@ -163,7 +163,7 @@ $(HANDOFF)/SHA256SUMS.eco1: $(HANDOFF_ECO_VIEWS)
 	@echo "handoff: $(words $(HANDOFF_ECO_VIEWS)) views listed in $@"
 
 # Hold the released hand-offs of 1.0.1 and 1.1 to their recorded checksums, after a record with one sum changed,
-# which must fail
+# which must fail, and then release 1.3 of the 150 MHz grade in the same way
 .PHONY: handoff-records
 HANDOFF_RECORDS := runs/handoff/SHA256SUMS runs/handoff/SHA256SUMS.eco1
 
@@ -179,3 +179,4 @@ handoff-records: $(if $(GRADE),,handoff)
 	    diff $$record $(HANDOFF)/$$(basename $$record) || { echo "handoff: FAIL $$(basename $$record) differs from its record"; exit 1; }; \
 	done
 	@echo "handoff: 1.0.1 and 1.1 equal their records"
+	@$(MAKE) --no-print-directory handoff-records-150
