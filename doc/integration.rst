@@ -558,3 +558,57 @@ largest cumulative cut ratio                1.322 in both               1.775 an
 The tile's largest gate area moved from ``clk_adc`` to ``rst_adc_n``, and its largest area ratio
 from ``smp_data[16]`` to ``smp_data[17]``. At the top the largest area ratio is on ``clk_adc`` in
 both releases.
+
+Masks of a metal-only fix
+-------------------------
+
+Release 1.4 is a fix of release 1.3's top in metal alone, so it changes only these masks, on every
+datatype of their GDS layers (numbers from the PDK's layer map):
+
+=========================  ====================================
+masks                      GDS layers
+=========================  ====================================
+Metal1 to Metal5           8, 10, 30, 50, 67
+TopMetal1                  126
+Via1 to Via4               19, 29, 49, 66
+TopVia1                    125
+=========================  ====================================
+
+Every other layer is release 1.3's: wells, Activ, GatPoly, Cont, the implants, TopVia2 and
+TopMetal2, the prBoundary outline, and the Activ and GatPoly fill. The tile is not touched, and its
+GDS is 1.3's file. You can therefore keep the chip's masks below Metal1 when you change from 1.3 to
+1.4.
+
+The fixed top's GDS is merged from its layout as 1.3's was. Its fill copies 1.3's Activ and GatPoly
+fill unchanged and draws only the metal fill again, by the rules of Fill. The copied fill was drawn
+clear of 1.3's Metal1 wires, and the fill's log counts the copied shapes that a new Metal1 wire now
+passes within that distance. No rule of the PDK's DRC decks spaces Activ or GatPoly fill from
+Metal1.
+
+``make mask-check`` holds the fixed top to 1.3 on every layer that must stay. It first holds 1.3's
+rebuilt views, and the top and tile GDS files that it reads, to their recorded checksums
+(``runs/handoff/SHA256SUMS.150-1.3``), as ``make handoff-records`` does, and the fixed top.s GDS is
+filled only from a 1.3 that passed. It compares:
+
+* the tile's view ``dpp_tile.gds`` with its recorded checksum;
+* every cell below ``dpp_top``, shape for shape on each layer that must stay, with the placements
+  of every cell that draws on such a layer. ``dpp_tile`` and its cells are compared on every
+  layer, metal included. A via cell may be new, since it draws on metal masks alone;
+* each layer that must stay, flattened over the whole top, and each layer of ``dpp_tile``, by an
+  XOR that must be empty.
+
+It prints each layer that differs with a few places in microns, and notes which metal layers
+changed. It is first run on copies of 1.3's top, which must pass or fail as follows (about two
+and a half minutes on four threads):
+
+=====================================================  ===================  =========================
+copy of 1.3's top                                      must                 result
+=====================================================  ===================  =========================
+unchanged                                              pass                 passes
+unfilled GDS filled again, its base fill copied        pass on every layer  passes
+a Metal2 box on the top                                pass                 passes
+one cell moved by one site                             fail                 fails on its placement,
+                                                                            Activ, GatPoly, Cont, pSD
+one cell's pSD grown by 0.05 um                        fail                 fails on pSD
+a Metal2 box inside ``dpp_tile``                       fail                 fails on the tile's Metal2
+=====================================================  ===================  =========================
