@@ -41,7 +41,8 @@ ECO2_SCRIPTS := flow/scripts/open.tcl flow/scripts/corners.tcl flow/kit.tcl flow
 $(ECO2_BUILD)/connect.stamp: flow-always | $(TOP_BUILD)/finish.odb
 	$(call content_stamp,$(TOP_BUILD)/finish.odb eco/eco2/spares.csv flow/scripts/eco2.tcl $(ECO2_SCRIPTS) $(BACK_LIBS_dpp_top_slow) $(BACK_LIBS_dpp_top_fast),$(PNR_VERSION) $(BACK_THREADS))
 
-$(ECO2_BUILD)/connect.odb: $(ECO2_BUILD)/connect.stamp
+# The fix starts only from a release 1.3 top whose views equal their recorded checksums
+$(ECO2_BUILD)/connect.odb: $(ECO2_BUILD)/connect.stamp $(HANDOFF_150_13)
 	@echo "flow: dpp_top revision 1.2 connections"
 	$(call eco2_stage,flow/scripts/eco2.tcl,$(TOP_BUILD)/finish.odb,$@,connect)
 
