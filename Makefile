@@ -25,6 +25,7 @@ ifeq ($(GRADE),)
 -include flow/eco.mk
 endif
 -include eco/bench.mk
+-include eco/bench2.mk
 
 .PHONY: help test model-tests lint signoff-func-tile signoff-func-top signoff-func-eco eco-model-tests
 
@@ -53,6 +54,14 @@ eco-model-tests: eco-sources
 
 signoff-func-eco: eco-sources
 	signoff run signoff/dpp_top_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-func/dpp_top_eco1
+
+# The same checks of revision 1.2, on its patched copy
+.PHONY: eco2-model-tests signoff-func-eco2
+eco2-model-tests: eco2-sources
+	cd $(ECO2_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model
+
+signoff-func-eco2: eco2-sources
+	signoff run signoff/dpp_top_150_eco2.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-func/dpp_top_150_eco2
 
 # Lock and design checks of the 150 MHz grade's levels, whose benches and runs are those of 1.0.1's tile and
 # 1.1's top, and the grade's early sign-off: its tile placed and its top synthesized at 6.666 ns
