@@ -170,7 +170,7 @@
      return case
  
  
-@@ -1739,6 +1801,49 @@
+@@ -1739,6 +1801,71 @@
          case.write(dm.ADDR_CTRL, 0)
          stop = starting + FRAME
          case.marker(stop, False)
@@ -217,10 +217,32 @@
 +    ended = sweep + 2 * len(offsets) * FRAME
 +    case.marker(ended, False)
 +    case.random_traffic(fifth_set, sweep - 8, ended - 30, gap=(20, 90))
++
++    # CTRL = 0x7 in a counted frame: the next marker advances under COUNT_EN with the load on its way, so the
++    # request stays, and after COUNT_EN is cleared it takes one more frame
++    case.at(ended + 300)
++    case.set_count_enable(True)
++    loaded = [ended + (index + 1) * FRAME for index in range(4)]
++    case.marker(loaded[0], True)
++    case.marker(loaded[1], True)
++    case.marker(loaded[2], False)
++    case.marker(loaded[3], False)
++    case.held.add(loaded[1])
++    case.at(loaded[0] + 300)
++    case.write(dm.ADDR_CTRL, dm.CTRL_COUNT_EN | dm.CTRL_LOAD | dm.CTRL_SINGLE)
++    case.read(dm.ADDR_CTRL, dm.CTRL_COUNT_EN | dm.CTRL_LOAD | dm.CTRL_SINGLE)
++    case.at(loaded[1] + 300)
++    case.read(dm.ADDR_CTRL, dm.CTRL_COUNT_EN | dm.CTRL_SINGLE)
++    case.set_count_enable(False)
++    case.read(dm.ADDR_CTRL, dm.CTRL_SINGLE)
++    case.at(loaded[2] + 300)
++    case.read(dm.ADDR_CTRL, 0)
++    case.read(dm.ADDR_STATUS, status(counting=1), dm.STATUS_READY | dm.STATUS_COUNTING | dm.STATUS_LOAD_BUSY)
++    case.random_traffic(fifth_set, ended + 10, loaded[3] - 30, gap=(20, 90))
      return case
  
  
-@@ -1813,6 +1918,37 @@
+@@ -1813,6 +1940,37 @@
      case.at(markers[46] + 500)
      case.write(dm.ADDR_STATUS, dm.STATUS_OVERRUN)
      case.read(dm.ADDR_STATUS, status(counting=1, records=0), counted)
@@ -258,7 +280,7 @@
      return case
  
  
-@@ -1966,6 +2102,46 @@
+@@ -1966,6 +2124,46 @@
      case.at(case.segment_starts[-1] + 20)
      case.read(dm.ADDR_ID, dm.ID_VALUE)
      case.read_table(words[0])
