@@ -34,3 +34,19 @@ eco2-old-bench: eco2-sources
 	fi
 	@grep "unexpected" $(ECO2_OLD_BAD)/judge.txt
 	@echo "eco2-old-bench: pass, and the copy with an unexplained error fails"
+
+# Hand-written mutants of the new lines, each run on the runs that hold the single-frame sequences
+ECO2_MUTANTS := $(BUILD)/eco2/mutants
+
+.PHONY: eco2-mutants eco2-mutants-control
+
+eco2-mutants: eco2-sources
+	$(PYTHON) scripts/eco2_mutants.py --out $(ECO2_MUTANTS) --models $(BENCH_CELLS) $(BENCH_SRAMS)
+
+# A change with no effect must survive, so that the check is seen to fail
+eco2-mutants-control: eco2-sources
+	@if $(PYTHON) scripts/eco2_mutants.py --control --out $(ECO2_MUTANTS)-control --models $(BENCH_CELLS) \
+	    $(BENCH_SRAMS); then \
+	    echo "eco2-mutants: a change with no effect was reported caught"; exit 1; \
+	fi
+	@echo "eco2-mutants-control: pass, the change with no effect survives and fails the check"
