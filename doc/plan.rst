@@ -1344,6 +1344,78 @@ test=numbering       a write while idle and then several frames, a write in mid-
                      after
 ===================  =======================================================================
 
+**Revision 1.2 top bench.** Revision 1.2's model, case generator and bench are patches under
+``eco/eco2/`` on revision 1.1's copy, and the build runs them on 1.2's patched RTL at the 150 MHz
+grade's clocks (``designs/dpp_top_150_eco2.json``, ``make bench-eco2``). The model's unit tests
+(``make eco2-model-tests``) add hand-computed single frames: from idle, in a frame with and without
+``COUNT_EN``, ``CTRL`` = 0x6 with a marker during the copy, seven and eight records waiting, a
+marker before the block is ready, a second request while one waits, a write of 0, a request before
+``rst_adc_n``, the number a single frame takes and the ID. The new sequences are added to four of
+the twelve runs, which keep all of their 1.1 content. The bench checks every single frame as one
+record, header included, and reads ``CTRL`` and ``STATUS`` back around each marker that takes a
+request or holds it. Each ``SINGLE`` write in a case is kept clear of the markers, except where every
+outcome of the race gives the same records.
+
+===================  =======================================================================
+run                  what it adds in revision 1.2
+===================  =======================================================================
+test=registers       the write of 0xFFFFFFFC sets ``SINGLE``, which reads back through writes of
+                     ``COUNT_EN``, of 0 and of ``LOAD`` until the first counting marker takes
+                     it. Then ``CTRL`` = 0x5 in a counted frame (the advancing marker clears
+                     it), ``CTRL`` = 0x4 in a counted frame (the frame advances into one more,
+                     which the next marker stops), and from idle two requests and a write of 0
+                     before one frame, each with ``CTRL``, ``STATUS`` and ``FRAME`` read back
+test=calibration     ``CTRL`` = 0x6 from idle with a marker during the copy (design review M1),
+                     whose frame begins at the next marker under the new table. The same write
+                     18 times, 0 to 17 cycles after a marker, so that it crosses the cycle in
+                     which the marker reaches frame control, each frame beginning one marker
+                     later. Then ``CTRL`` = 0x7 in a counted frame, whose load keeps the request
+                     at the marker that carries the table, so it takes one more frame after
+                     ``COUNT_EN`` is cleared
+test=overrun         on a held link, a request that advances a counted frame into a single one
+                     with six records waiting, and a second request at whose marker seven
+                     wait (design review M2). That marker stops the frame with no merge and no
+                     ``OVERRUN``, and the next finds eight waiting and starts nothing. The
+                     request stays until the link is released, then takes exactly one frame
+test=reset_adc       ``rst_adc_n`` alone clears a waiting request, so a marker after ready
+                     starts nothing. A request written in the first cycles after a reset is
+                     held by a marker during the banks' clear and by the load that follows,
+                     then takes the next marker's frame
+===================  =======================================================================
+
+The 1.1 bench and cases run on 1.2's RTL at the grade's clocks in ``make eco2-old-bench``. It passes
+only if every error that it prints is one that 1.2 explains: an ID read (0x5A445003), or a ``CTRL``
+read in ``test=registers`` with bit 2 set between that run's write of 0xFFFFFFFC and its first
+marker. Every other run and read must match 1.1, and the target also shows its judge refusing a
+copy of the results with one ID read changed.
+
+``make eco2-mutants`` plants 16 hand-written mutants of the new RTL lines, each in its own copy of
+the patched RTL, and runs the runs that hold the single-frame sequences. Every mutant must make a run
+fail. ``make eco2-mutants-control`` plants a change with no effect, which must survive and fail the
+check. All 16 are caught.
+
+==========================  ===========================================================  ============
+mutant                      change                                                       caught by
+==========================  ===========================================================  ============
+load_request_ignored        a request is taken in the cycle of the load request          calibration
+load_busy_ignored           a request is taken while the copy and its guard run          calibration
+start_without_single        a request never starts a frame from idle                     registers
+start_into_eight_waiting    a request starts a frame with eight records waiting          overrun
+advance_without_single      a request never advances a running frame                     registers
+merge_for_single            a request merges frames with seven records waiting           overrun
+stop_ignores_single         a running frame stops although a request advances it         registers
+stop_ignores_seven_waiting  a running frame neither stops nor advances at seven waiting  overrun
+taken_only_at_start         an advancing marker leaves the request set                   registers
+taken_during_load           a marker that advances under ``COUNT_EN`` clears a reques     calibration
+                            whose load is still on its way
+set_from_load_bit           ``SINGLE`` is set by bit 1 of the write                      registers
+write_of_zero_clears        a write of 0 clears a waiting request                        registers
+never_cleared               ``SINGLE`` stays set after its frame begins                  registers
+reset_kept                  ``rst_adc_n`` leaves the request set                         reset_adc
+read_back_zero              ``CTRL`` bit 2 reads 0                                       registers
+old_id                      ``ID`` reads 0x5A445002                                      registers
+==========================  ===========================================================  ============
+
 **Protocol models.** Two Murphi models are checked with ``make model`` outside CI.
 ``formal/apb_handshake.m`` covers the APB request and acknowledge with both resets and the wait
 behind a copy. ``formal/bank_pipeline.m`` covers the counter bank's lanes, arbiter, issue, capture,
