@@ -28,6 +28,7 @@ else
 -include flow/eco2.mk
 endif
 -include eco/bench.mk
+-include eco/bench2.mk
 
 .PHONY: help test model-tests lint signoff-func-tile signoff-func-top signoff-func-eco eco-model-tests
 
@@ -57,6 +58,14 @@ eco-model-tests: eco-sources
 signoff-func-eco: eco-sources
 	signoff run signoff/dpp_top_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-func/dpp_top_eco1
 
+# The same checks of revision 1.2, on its patched copy
+.PHONY: eco2-model-tests signoff-func-eco2
+eco2-model-tests: eco2-sources
+	cd $(ECO2_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider model
+
+signoff-func-eco2: eco2-sources
+	signoff run signoff/dpp_top_150_eco2.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-func/dpp_top_150_eco2
+
 # Lock and design checks of the 150 MHz grade's levels, whose benches and runs are those of 1.0.1's tile and
 # 1.1's top, and the grade's early sign-off: its tile placed and its top synthesized at 6.666 ns
 .PHONY: signoff-func-grade early-grade
@@ -68,7 +77,7 @@ early-grade: eco-sources
 	$(MAKE) --no-print-directory GRADE=150 place-tile early-tile early-top
 
 # CI entry point
-test: model-tests eco-model-tests signoff-func-tile signoff-func-top signoff-func-eco eco-old-bench place-tile equiv-tile early-tile early-top check-floorplan signoff-func-grade early-grade
+test: model-tests eco-model-tests eco2-model-tests signoff-func-tile signoff-func-top signoff-func-eco eco-old-bench eco2-old-bench eco2-mutants place-tile equiv-tile early-tile early-top check-floorplan signoff-func-grade early-grade
 	@echo "make test: every step passed"
 
 # Whole sign-off: both levels to GDS, the sign-off command on the tile and then the top, and the project's
