@@ -73,11 +73,11 @@ signoff-func-grade: eco-sources
 	signoff run signoff/dpp_tile_150.toml --only lock,design --out $(BUILD)/signoff-func/dpp_tile_150
 	signoff run signoff/dpp_top_150.toml --only lock,design --out $(BUILD)/signoff-func/dpp_top_150
 
-early-grade: eco-sources
-	$(MAKE) --no-print-directory GRADE=150 place-tile early-tile early-top
+early-grade: eco-sources eco2-sources
+	$(MAKE) --no-print-directory GRADE=150 place-tile early-tile early-top early-eco2
 
 # CI entry point
-test: model-tests eco-model-tests eco2-model-tests signoff-func-tile signoff-func-top signoff-func-eco eco-old-bench eco2-old-bench eco2-mutants place-tile equiv-tile early-tile early-top check-floorplan signoff-func-grade early-grade
+test: model-tests eco-model-tests eco2-model-tests signoff-func-tile signoff-func-top signoff-func-eco signoff-func-eco2 eco-old-bench eco2-old-bench eco2-mutants place-tile equiv-tile early-tile early-top check-floorplan signoff-func-grade early-grade
 	@echo "make test: every step passed"
 
 # Whole sign-off: both levels to GDS, the sign-off command on the tile and then the top, and the project's

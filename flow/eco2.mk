@@ -180,3 +180,8 @@ eco2-wiring: $(ECO2_BUILD)/finish.odb $(TOP_BUILD)/finish.odb scripts/eco_wiring
 picture-eco2: $(ECO2_BUILD)/dpp_top.unfilled.gds scripts/picture_fix.py eco/eco2/spares.csv
 	$(PYTHON) scripts/picture_fix.py --gds $< --def $(ECO2_BUILD)/final.def --table eco/eco2/spares.csv \
 	    --area 0 880 480 1153 --width 1600 --out $(ECO2_BUILD)/dpp_top_150_eco2_fix.png
+
+# Early sign-off of revision 1.2's synthesized netlist against the placed tile's views
+.PHONY: early-eco2
+early-eco2: $(ECO2_BUILD)/synth/netlist.v $(CORNERS:%=$(TILE_BUILD)/dpp_tile.%.lib)
+	signoff run signoff/dpp_top_150_eco2.toml --early $(ECO2_BUILD)/synth/netlist.v -D tile_views=$(TILE_BUILD)
