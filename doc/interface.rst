@@ -444,7 +444,9 @@ Fields that are not listed read 0 and ignore writes. Reset values are those afte
      - 0
      - Revision 1.2. Write 1 to count exactly one frame. Reads 1 until the cycle after the marker at
        which that frame begins or advances. Writing 0, or 1 while it reads 1, does nothing, and
-       ``rst_adc_n`` clears it. The specification gives the rules under Single frames.
+       ``rst_adc_n`` clears it. A write of 1 performed in the cycle in which a marker takes the
+       waiting request is lost with it. Writing all ones to CTRL now requests a frame. The
+       specification gives the rules under Single frames.
    * - 0x008
      - STATUS
      - [0]
