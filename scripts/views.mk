@@ -16,11 +16,15 @@ VIEW_TOLERANCE := 0.020
 # Derates of the constraints, which a timer applies to a view's delays but not to its checks
 VIEW_DERATES := 0.95 1.05
 
-# Views and parasitics of the checked top, 1.0.1's or the ECO's
+# Views and parasitics of the checked top, 1.0.1's or the ECO's, or the 150 MHz grade's or its fix's
 ifeq ($(CHECK_ECO),)
 CHECK_VIEWS      := $(HANDOFF_TOP)
 CHECK_VIEWS_WORK := $(HANDOFF_WORK)
 CHECK_TOP_SPEF    = $(TOP_SPEF_$(1))
+else ifeq ($(CHECK_ECO),2)
+CHECK_VIEWS      := $(HANDOFF)/dpp_top_150_eco2
+CHECK_VIEWS_WORK := $(HANDOFF_WORK)/dpp_top_150_eco2
+CHECK_TOP_SPEF    = $(CHECK_TOP)/final$(if $(filter typ,$(1)),,.$(1)).spef
 else
 CHECK_VIEWS      := $(HANDOFF_ECO)
 CHECK_VIEWS_WORK := $(HANDOFF_ECO_WORK)
