@@ -9,7 +9,7 @@ that review, R13 to R15 from a second reading of the plan, R16 to R21 were found
 specification was written, R22 and R23 by the protocol models, and R24 to R30 by runs of the
 benches, the mutant check and the flow. R31 to R36 are the review cases of the revision 1.1 ECO,
 and G1 to G5 those of the 150 MHz grade. S1 to S5, in Spare cells of the 150 MHz grade below, are
-those of release 1.3.
+those of release 1.3, and M1 to M5, in Metal-only fix of the 150 MHz grade, those of release 1.4.
 
 A test is named by its bench and run (``test=NAME`` of the tile bench or the top bench), by its unit
 test in the reference model, or by its protocol model and variant in ``make model``. A flow run is
@@ -520,3 +520,87 @@ register-by-register proof of the routed tile accepts spare flops that nothing r
 shown by reading. Runs trial-eq-1 (all nine groups) and trial-eq-2 (a copy with one group) tried it
 on the routed tile after the layouts were rebuilt, and the proof and the sign-off command's ``equiv``
 and ``rtl`` checks passed on both.
+
+
+Metal-only fix of the 150 MHz grade
+===================================
+
+The plan's metal-only fix of release 1.3 (revision 1.2, release 1.4) was reviewed by reading, against
+the statement of work, the whole plan and the project's RTL, specification, flow scripts, checks and
+run records, and the plan was changed as the table states before any work on it. The runs named
+below are described in the run record of the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - M1
+     - Idle, ``CTRL`` = 0x6 and a marker during the 256-cycle copy. If ``SINGLE`` started the frame,
+       the apply token, which goes alone only with ``counting`` at 0, would go with the marker that
+       ends the frame, and the requested frame would be counted under the old table with no sign in
+       the record.
+     - serious
+     - ``SINGLE`` widens the count enable only while no load is on its way (from the cycle after the
+       CTRL write that sets LOAD until LOAD reads 0), so the single frame begins at the first marker
+       after the load has gone out.
+     - Unit tests ``test_single_waits_for_a_load`` and ``test_single_holds_while_the_block_is_not_ready``;
+       ``test=calibration`` of the revision 1.2 bench (the combined write with a marker during the
+       copy, swept over 18 offsets across the marker, and ``CTRL`` = 0x7 in a counted frame); the
+       mutants load_request_ignored, load_busy_ignored and taken_during_load of ``make eco2-mutants``,
+       each caught; ``equiv`` and ``rtl`` of the fixed top's sign-off (signoff-eco2-s1).
+   * - M2
+     - A single frame runs, seven records wait behind a stalled link and software requests the next.
+       If ``SINGLE`` widened the enable at that marker, ``frame_merge`` would fire, ``SINGLE`` would
+       clear, and both frames would land in one record with MERGED set.
+     - serious
+     - ``SINGLE`` widens the enable only at a marker that opens a slot. A running frame without
+       COUNT_EN stops, and ``SINGLE`` stays set until a marker finds a free slot. The mapping keeps
+       COUNT_EN at the merge term.
+     - Unit tests ``test_single_with_seven_records_waiting``, ``test_single_with_eight_records_waiting``
+       and ``test_single_with_count_en_merges_and_stays``; ``test=overrun`` of the revision 1.2
+       bench (a request with six and then seven records waiting on a held link); the mutants
+       merge_for_single, stop_ignores_seven_waiting and start_into_eight_waiting, each caught.
+   * - M3
+     - Stitching the used spare flop into a chain makes the project's scan checks fail, since the chain
+       trace stops on any spare flop in a chain and the floorplan-and-scan check fails on a chain
+       that reaches one.
+     - serious
+     - Both checks read the mapping table: a spare flop named there stands on exactly one chain, one
+       flop longer than in release 1.3, and every other spare flop on none. Each fails on copies with
+       the used flop taken off its chain, its chain forked and an unused spare flop put on a chain.
+     - ``make GRADE=150 CHECK_TOP=build/flow/dpp_top_150_eco2 check-layout-top scan-sim-top spares``
+       (checks-eco2-s1: chain 18 of 814 flops with ``spare_g0_dff_0`` as flop 797, 20 chains shifted
+       through, the failing copies failing)
+   * - M4
+     - The router rips up neighbours and clock trunks around fixed wires. Revision 1.1's ECO rerouted
+       733 nets against 466 in its trial and moved ``adc_data[80]``'s wire, which changed the LEF.
+       Group 0 stands beside the west-edge APB and scan pins, and a moved trunk meets +0.060 to
+       +0.087 ns of fast hold.
+     - serious
+     - The changed nets are routed in a scratch design from the connected DEF with every other net
+       held as special wiring, and their wiring is put into the connected checkpoint. The
+       ``nets_rerouted`` goal is bound by the mapping table's 31 nets.
+     - ``make GRADE=150 eco2-wiring`` (9,660 nets keep release 1.3's wiring, a moved wire failing);
+       the sign-off's ``nets_rerouted`` goal (19 of release 1.3's nets, at most 31), ``[frozen]``
+       ``clock_tree`` and ``pins`` (signoff-eco2-s1); the fixed top's abstract equal to 1.3's and
+       ``make lef-dropin`` on it
+   * - M5
+     - The ``[frozen]`` start and the mask check both read 1.3's top as make rebuilds it, and the
+       hand-off record check held only the 140 MHz records, so after a tool or script change both
+       would pass metal that doesn't fit the masks that were made. The fill script draws Activ and
+       GatPoly fill clear of Metal1, so fill drawn again around new Metal1 changes base layers.
+     - serious
+     - ``make handoff-records`` also holds the rebuilt 1.3 views to their recorded checksums after a
+       changed record that must fail, and the fix stage starts only from a top that passed it. 1.3's
+       Activ and GatPoly fill are copied into the fixed GDS and only the metal fill is drawn again.
+       The mask check compares every layer other than Metal1 to TopMetal1 and Via1 to TopVia1.
+     - ``make handoff-records`` (the 1.3 record with one checksum changed failing); ``make
+       mask-check`` (checks-eco2-s1) after ``mask-check-spoiled``, in which a cell moved by one site,
+       a pSD shape grown and a Metal2 box in the tile fail; the fill log (4,316 Activ and 2 GatPoly
+       shapes copied, none within the fill's distance of Metal1); ``drc`` of the fixed top's
+       sign-off with the copied fill (signoff-eco2-s1)
