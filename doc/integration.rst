@@ -559,6 +559,24 @@ The tile's largest gate area moved from ``clk_adc`` to ``rst_adc_n``, and its la
 from ``smp_data[16]`` to ``smp_data[17]``. At the top the largest area ratio is on ``clk_adc`` in
 both releases.
 
+From 1.3 to 1.4
+---------------
+
+Release 1.4 is revision 1.2 of the 150 MHz grade, a fix of release 1.3's top in metal alone. It adds
+``CTRL.SINGLE``, a request for exactly one counted frame, and ``ID`` reads 0x5A445003, so that your
+software can tell it from 1.3 (0x5A445002). The interface description gives the field, and the
+specification the single-frame rules. Firmware that writes all ones to ``CTRL`` now also requests a
+frame, and ``CTRL`` reads bit 2 back.
+
+Replace 1.3's top views with those that ``make GRADE=150 eco2-handoff`` writes into
+``dpp_top_150_eco2``: the GDS, the netlist, the SPEF of each corner, the SDC of each mode and the
+Liberty view of each corner. The tile's views stay 1.3's. The LEF is written by the same script and
+must equal 1.3's byte for byte, or the hand-off stops, so the outline, notch, pins, obstructions and
+antenna figures are 1.3's and your floorplan and routing at the chip need no change. The checksums of
+1.4's views are recorded in ``runs/handoff/SHA256SUMS.150-1.4``. The base masks, the outline and the
+pins are 1.3's, which the next section and the fix's sign-off (``[frozen]`` ``base_layers``,
+``outline``, ``pins`` and ``pin_order``) check.
+
 Masks of a metal-only fix
 -------------------------
 
@@ -587,7 +605,7 @@ Metal1.
 
 ``make mask-check`` holds the fixed top to 1.3 on every layer that must stay. It first holds 1.3's
 rebuilt views, and the top and tile GDS files that it reads, to their recorded checksums
-(``runs/handoff/SHA256SUMS.150-1.3``), as ``make handoff-records`` does, and the fixed top.s GDS is
+(``runs/handoff/SHA256SUMS.150-1.3``), as ``make handoff-records`` does, and the fixed top's GDS is
 filled only from a 1.3 that passed. It compares:
 
 * the tile's view ``dpp_tile.gds`` with its recorded checksum;
