@@ -30,7 +30,7 @@ SPARE_TABLE := $(if $(filter 2,$(CHECK_ECO)),eco/eco2/spares.csv)
 
 # Check the routed layout once the top is routed, the placed one before; CHECK_LAYOUT=placed forces it
 CHECK_LAYOUT ?= $(if $(wildcard $(TOP_BUILD)/finish.odb),routed,placed)
-ifeq ($(filter 1 2,$(CHECK_ECO))$(CHECK_LAYOUT),$(CHECK_ECO)placed)
+ifeq ($(if $(CHECK_ECO),eco)$(CHECK_LAYOUT),ecoplaced)
 $(error the ECO has a routed layout only, so CHECK_TOP=$(CHECK_TOP) needs CHECK_LAYOUT=routed)
 endif
 ifeq ($(CHECK_LAYOUT),routed)
