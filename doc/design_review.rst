@@ -586,7 +586,7 @@ below are described in the run record of the fix.
        held as special wiring, and their wiring is put into the connected checkpoint. The
        ``nets_rerouted`` goal is bound by the mapping table's 31 nets.
      - ``make GRADE=150 eco2-wiring`` (9,660 nets keep release 1.3's wiring, a moved wire failing);
-       the sign-off's ``nets_rerouted`` goal (19 of release 1.3's nets, at most 31), ``[frozen]``
+       the sign-off's ``nets_rerouted`` goal (31, at most 31: the 19 nets of release 1.3 whose pins moved and the 12 new ones), ``[frozen]``
        ``clock_tree`` and ``pins`` (signoff-eco2-s1); the fixed top's abstract equal to 1.3's and
        ``make lef-dropin`` on it
    * - M5

@@ -1175,6 +1175,54 @@ parasitics. The record named in the last column explains each run's cause and fi
      - 9,818
      - 231,913
      - ``spares_150.rst``
+   * - eco2-try-1
+     - 864c18c and the 1.1 and 1.2 patches
+     - top, 150 MHz, revision 1.2 fix
+     - connections, unrouted; frozen, equiv, rtl pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 9,818
+     - 231,913
+     - ``eco2_150.rst``
+   * - eco2-r1
+     - 864c18c and the 1.1 and 1.2 patches
+     - top, 150 MHz, revision 1.2 fix
+     - routed, spliced DEF read anew; abstract differs from 1.3's
+     - +0.511
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 9,818
+     - 231,913
+     - ``eco2_150.rst``
+   * - eco2-r2
+     - 864c18c and the 1.1 and 1.2 patches
+     - top, 150 MHz, revision 1.2 fix
+     - routed, wiring put into the checkpoint
+     - +0.511
+     - 0
+     - +0.060
+     - 0
+     - 0
+     - 9,818
+     - 231,913
+     - ``eco2_150.rst``
+   * - signoff-eco2-s1
+     - 864c18c and the 1.1 and 1.2 patches
+     - top, 150 MHz, release 1.4
+     - sign-off with --record, SIGNOFF PASS
+     - +0.563
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 9,818
+     - 231,913
+     - ``eco2_150.rst``
 
 In the top's rows, cells and area are the top's own standard cells, without the tiles and SRAMs.
 The shift mode met timing in every placed run from top-pD on (top-pG +1.260 ns, tile-p2 +33.5 ns).

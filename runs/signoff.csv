@@ -51,6 +51,20 @@ dpp_top_150,setup_slack_ns,0.902006
 dpp_top_150,synth_cells,5613
 dpp_top_150,timed_endpoints,14353
 dpp_top_150,wire_length_um,913366
+dpp_top_150_eco2,bench_events_per_pixel_kcycle,125
+dpp_top_150_eco2,cell_area_um2,231913
+dpp_top_150_eco2,core_area_um2,3.41996e+06
+dpp_top_150_eco2,die_area_um2,3.51183e+06
+dpp_top_150_eco2,excepted_endpoints,2284
+dpp_top_150_eco2,exceptions,7
+dpp_top_150_eco2,hold_slack_ns,0.087029
+dpp_top_150_eco2,max_delays_ns,6.5
+dpp_top_150_eco2,period_ns,6.666
+dpp_top_150_eco2,power_mw,97.6223
+dpp_top_150_eco2,setup_slack_ns,0.562797
+dpp_top_150_eco2,synth_cells,5626
+dpp_top_150_eco2,timed_endpoints,14359
+dpp_top_150_eco2,wire_length_um,917219
 dpp_top_eco1,bench_events_per_pixel_kcycle,125
 dpp_top_eco1,cell_area_um2,233602
 dpp_top_eco1,core_area_um2,3.41996e+06

@@ -3,7 +3,8 @@
 Zizania-DPP is the deconvolution pulse processor of one 4 x 4 pixel group of a photon-counting CT
 detector ASIC on IHP SG13G2, in two speed grades that take the same place on the chip: 140 MHz
 (releases 1.0.1 and 1.1) and 150 MHz (release 1.3, revision 1.1's function implemented anew in
-release 1.1's outline, with the same pins, and with spare cells for metal-only fixes). Every cycle it takes one 12-bit sample per
+release 1.1's outline, with the same pins, and with spare cells for metal-only fixes; release 1.4,
+revision 1.2 with a single-frame request, made on 1.3's top in metal only). Every cycle it takes one 12-bit sample per
 pixel, restores the pulse with a zero-cancelling stage and a one-cycle pole section, finds peaks,
 sums the charge that neighbouring pixels share, bins each summed energy against eight thresholds and
 counts it in SRAM, one set of counters per frame. Counts leave over a 32-bit valid/ready link, and a
@@ -84,6 +85,24 @@ run with `GRADE=150` (checks150-s1). The grade is revision 1.1's RTL with 17 spa
 | antennas across the tile edge | no violation | 0 markers in both GDS files | `make GRADE=150 antenna-strict` |
 | power | measured at 6.666 ns | 97.619 mW for the block, each tile copy measured by the tile's own run (19.99 mW) | sign-off power |
 | equivalence | the layouts equal the RTL | the routed tile and the routed top pass the sign-off check; the project's own proof of the routed tile passes register by register, with the spare flops unread | sign-off equiv and rtl; `make GRADE=150 equiv-routed` |
+
+### 150 MHz grade, release 1.4
+
+Release 1.4 is release 1.3 with the top fixed in metal only. Its tile is 1.3's, so every tile figure
+above stands. The fixed top's figures come from its sign-off run signoff-eco2-s1 and the checks
+checks-eco2-s1 on the layout eco2-r2 (`runs/eco2_150.rst`).
+
+| target | specification | measured | source |
+|---|---|---|---|
+| revision 1.2 | `CTRL.SINGLE` requests exactly one counted frame; `ID` 0x5A445003 | the 1.2 bench passes its 12 runs on the RTL and on the synthesized and routed netlists; 16 of 16 mutants of the new logic caught | sign-off bench, gatesim; `make eco2-mutants` |
+| metal only | no cell added, removed, moved or resized; masks below Metal1, TopMetal2 and the tile 1.3's | 0 cells added, removed, moved or resized; ports, pins, pin order, outline, base layers and clock tree unchanged; every held GDS layer equal to 1.3's | sign-off frozen and goals; `make GRADE=150 mask-check` |
+| rerouted nets | at most the mapping table's 31 | 31: the 19 nets of 1.3 whose pins moved and 12 new ones; 9,660 nets keep 1.3's wiring | sign-off goals; `make GRADE=150 eco2-wiring` |
+| compute clock `clk_adc` | 150 MHz (6.666 ns) | top +0.563 ns (1.3: +0.902 ns), flat +0.511 ns, flat with the fill grounded +0.311 ns | sign-off; checks-eco2-s1 |
+| pole loop | one cycle | worst +0.584 ns, +0.487 ns with the fill grounded, as in 1.3 | checks-eco2-s1 |
+| hold | slow and fast | top +0.087 ns (fast), flat +0.060 ns, as in 1.3 | sign-off; checks-eco2-s1 |
+| scan shift | 20 chains | shift through, chain 18 one flop longer with the `SINGLE` flop | `make GRADE=150 CHECK_TOP=build/flow/dpp_top_150_eco2 scan-sim-top` |
+| outline, pins, LEF | 1.3's | the abstract equals 1.3's byte for byte | the hand-off; `make lef-dropin` |
+| area | 1.3's | 9,818 cells, 231,913 um2 (52.5%) | `make measure` |
 
 ## Release 1.3
 
@@ -246,8 +265,10 @@ points, none of which fails a check:
   in every `func` cycle from the reset on with the outer exchange inputs tied. Without the hold the
   router's timer times the row sums behind them as if constant inputs switched together
   (`runs/flat_timing.rst`).
-* Release 1.3's spare groups have not been used by a fix yet, so no metal-only change has been
-  made or judged by the sign-off command's `[frozen]` table (`base_layers`).
+* Release 1.4 uses 11 gates and one flop of the top's spare groups 0 and 1. The tile's groups and
+  the top's groups 2 to 7 have not been used by a fix.
+* The fix's widened count enable costs 0.34 ns of the top's setup slack (+0.902 to +0.563 ns at
+  sign-off), with about 200 um of wire each way between frame control and group 1.
 * The trial of the equivalence checks with unread spare flops was made after the layouts were
   rebuilt, on the routed tile with all nine groups (trial-eq-1) and on a copy with one group
   (trial-eq-2), rather than before. The stitch stage's stop on a spare flop is part of `make
@@ -289,8 +310,8 @@ router, the simulator and equivalence checking.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: model unit tests, specification lock, benches, coverage and mutants at both levels and for revision 1.1, the 1.0.1 bench on the 1.1 RTL, the tile through detailed placement, equivalence of that netlist with the RTL, early sign-off of both levels, the floorplan and scan check, and for the 150 MHz grade the lock and design checks and the early sign-off of its placed tile and synthesized top |
-| `make signoff` | rebuilds both levels, the 1.1 ECO and the 150 MHz grade's two levels from a clean checkout to GDS with fill, runs the sign-off command and the project's own checks on each, holds the released hand-offs to their records and the grade's LEFs to theirs; its last line gives the five verdicts; `SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv` |
+| `make test` | the CI checks: model unit tests, specification lock, benches, coverage and mutants at both levels and for revisions 1.1 and 1.2, the 1.0.1 bench on the 1.1 RTL and the 1.1 bench on the 1.2 RTL, the mutants of revision 1.2's new logic, the tile through detailed placement, equivalence of that netlist with the RTL, early sign-off of both levels, the floorplan and scan check, and for the 150 MHz grade the lock and design checks and the early sign-off of its placed tile and synthesized tops of revisions 1.1 and 1.2 |
+| `make signoff` | rebuilds both levels, the 1.1 ECO, the 150 MHz grade's two levels and its metal-only fix of revision 1.2 from a clean checkout to GDS with fill, runs the sign-off command and the project's own checks on each, holds the released hand-offs to their records and the grade's LEFs to theirs; its last line gives the six verdicts; `SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv` |
 | `make antenna-strict` | the stricter antenna check of both GDS files (part of `make signoff`), after a small bad layout that it must fail |
 | `make density` | the kit's density deck on both GDS files, judged on the layers that each level owns, after the unfilled tile that must fail |
 | `make fill-check` | holds the fill of both GDS files to its rules, after a spoiled copy that must fail |
@@ -308,13 +329,19 @@ router, the simulator and equivalence checking.
 | `make GRADE=150 spares` | lists each spare group of the grade's routed layouts with its place, cells and the distance to each block of logic, and fails unless every group is whole and tied as specified, after copies with a spare input on a live net and with a tie net split, which must fail |
 | `make GRADE=150 picture-spares` | pictures of the grade's routed tile and top with the spare groups marked |
 | `make lef-dropin` | holds the 150 MHz grade's tile and top LEF to 1.0.1's and 1.1's in outline, notch and pins, after a copy with one pin moved, which must fail |
-| `make handoff-records` | holds the hand-offs of 1.0.1 and 1.1 to their recorded checksums in `runs/handoff/`, after a changed record, which must fail |
+| `make handoff-records` | holds the hand-offs of 1.0.1, 1.1 and the 150 MHz grade's 1.3 to their recorded checksums in `runs/handoff/`, after a changed record, which must fail |
 | `make equiv-routed` | proves the routed tile's netlist equal to its RTL, after a copy with one gate changed, which must fail |
 | `make tied-registers` | proves on the tile's netlist that the outer row's window (tile 3's `below_*` and `u_cluster.history[2]`, tile 0's `above_*` and `u_cluster.history[0]`) reads 0 in every `func` cycle from the reset on with the outer exchange inputs tied, which flat timing relies on, after a copy with one of them loading a live net, which must fail |
 | `make eco-sources` | applies the revision 1.1 patches of `eco/eco1/` to a copy of the RTL, model, benches and cases in `build/eco1/src`, and regenerates the top's cases |
 | `make eco-dry-run`, `make eco-groute`, `make eco-top` | the ECO on the routed top of 1.0.1: the cone copy and sweep alone, then through incremental global route, then to GDS with fill |
 | `make eco-frozen` | writes the ECO's frozen-layout exceptions from the start and final DEF |
 | `make eco-old-bench` | the 1.0.1 top bench and cases on the revision 1.1 RTL, which must fail only where 1.1 changes what a run sees |
+| `make eco2-sources` | applies the revision 1.2 patches of `eco/eco2/` to revision 1.1's copy in `build/eco2/src`, and regenerates the top's cases |
+| `make eco2-model-tests`, `make bench-eco2`, `make eco2-old-bench`, `make eco2-mutants` | revision 1.2's model unit tests, its bench, the 1.1 bench on its RTL (which must fail only at what 1.2 changes), and the mutants of its new logic, each of which must be caught |
+| `make GRADE=150 eco2-top` | the metal-only fix of release 1.3's top from the mapping table `eco/eco2/spares.csv`: connections, the route of the changed nets in a scratch design with every other net held, their wiring put into the checkpoint, timing, and the GDS with 1.3's base fill copied (stages `eco2-connect`, `eco2-route`, `eco2-final`) |
+| `make GRADE=150 eco2-wiring`, `make GRADE=150 mask-check` | the fixed top's wiring against 1.3's, and its GDS against 1.3's on every layer below Metal1 and above TopMetal1, each after copies that must fail |
+| `make GRADE=150 eco2-handoff`, `make GRADE=150 eco2-paths`, `make GRADE=150 picture-eco2` | the fixed top's views with their checksums, the control band's worst paths on 1.3's and the fixed top, and a picture of the used spares and the fix's wiring |
+| `make GRADE=150 CHECK_TOP=build/flow/dpp_top_150_eco2 ...` | the layout checks on the fixed top, which read the mapping table |
 | `make model` | the protocol models (outside CI; needs the rumur package) |
 
 Build output goes to `build/`. CI runs `.ci/run`, which installs the Python packages that the checks
@@ -325,7 +352,7 @@ use and runs `make test`.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `eco/` | revision 1.1: one patch a changed file of the RTL, model, case generator and top bench, and their make rules |
+| `eco/` | revisions 1.1 (`eco1/`) and 1.2 (`eco2/`, with the fix's mapping table `spares.csv`): one patch a changed file of the RTL, model, case generator and top bench, and their make rules |
 | `tb/`, `tests/` | testbenches, the cases that the reference model writes, and the chip-side timing case |
 | `model/` | the Python reference model and its unit tests |
 | `formal/` | Murphi models of the APB handshake and the counter bank pipeline |
