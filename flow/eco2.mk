@@ -121,8 +121,8 @@ eco2-paths: $(ECO2_BUILD)/reports/final/summary.txt
 	done
 	cat $(ECO2_BUILD)/reports/paths/$(notdir $(ECO2_BUILD))/fix_nets.txt
 
-# The fixed top: its layout, timing and GDS
-eco2-top: $(ECO2_BUILD)/reports/final/summary.txt $(ECO2_BUILD)/dpp_top.gds
+# The fixed top: its layout, timing and GDS, and the synthesis of revision 1.2 that its sign-off compares it with
+eco2-top: $(ECO2_BUILD)/synth/netlist.v $(ECO2_BUILD)/reports/final/summary.txt $(ECO2_BUILD)/dpp_top.gds
 
 # Hand-off views of the fixed top in a folder of their own, each written as release 1.3's are; the tile's views
 # stay release 1.3's
