@@ -176,6 +176,46 @@ A first whole run (eco2-try-2, before the bench patches were merged and with the
 bench, coverage, gatesim and mutants on the 1.1 bench and lvs and levels for want of the tile's own
 run, and passed drc in 2,012 s with every other group.
 
+Release runs
+============
+
+release14-1 ran ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of fc32519 with an empty
+build folder. The five levels of releases 1.0.1, 1.1 and 1.3 passed, the hand-offs of 1.0.1, 1.1
+and 1.3 equalled their records, and the fixed top was built and its project checks began to pass,
+but its sign-off failed:
+
+::
+
+    SIGNOFF FAIL dpp_top_150_eco2 (not signed off): 18 passed; failed: design, bench, coverage,
+    mutants, gatesim, size, equiv, rtl, macros, power, ir, levels, goals, record
+            error run: the design's bench: there is no file build/eco2/src/tb/dpp_top_tb.sv
+            error run: files.synth: there is no file build/flow/dpp_top_150_eco2/synth/netlist.v
+
+The fix's layout reads only release 1.3's top and the mapping table, so ``eco2-top`` never built
+revision 1.2's patched sources or its synthesis, which the sign-off reads as the design and the
+equivalence reference. The working build folder had both from earlier steps, so no run before
+showed it. 3a17ed2 makes ``eco2-top`` build them. The run was stopped during the fixed top's checks,
+after ``check-layout-top``, ``scan-sim-top``, ``xcheck-top``, ``flat-timing`` and ``measure`` had
+passed. In the same build folder, ``make GRADE=150 eco2-top`` then built both, and the sign-off
+command's function, logic, timing, layout and project groups (``--only``, own ``--out``) all
+passed on the fixed top.
+
+release14-2 ran ``make signoff SIGNOFF_FLAGS=--release`` in a clean checkout of 3a17ed2 with an
+empty build folder, in 133 min 15 s, and every level and project check passed:
+
+::
+
+    SIGNOFF PASS dpp_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS dpp_top: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS dpp_top_eco1: 32 passed; not applicable: rebuilt, faults
+    SIGNOFF PASS dpp_tile_150: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+    SIGNOFF PASS dpp_top_150: 31 passed; not applicable: frozen, rebuilt, faults
+    SIGNOFF PASS dpp_top_150_eco2: 32 passed; not applicable: rebuilt, faults
+    signoff: dpp_tile: SIGNOFF PASS; dpp_top: SIGNOFF PASS; dpp_top_eco1: SIGNOFF PASS; dpp_tile_150: SIGNOFF PASS; dpp_top_150: SIGNOFF PASS; dpp_top_150_eco2: SIGNOFF PASS; every project check passed
+
+Its checksums of 1.4's views equal ``runs/handoff/SHA256SUMS.150-1.4`` and those of 1.3 equal
+``runs/handoff/SHA256SUMS.150-1.3``. A plain ``make signoff`` without ``--release`` was not run.
+
 Open points
 ===========
 

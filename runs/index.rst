@@ -1223,6 +1223,18 @@ parasitics. The record named in the last column explains each run's cause and fi
      - 9,818
      - 231,913
      - ``eco2_150.rst``
+   * - release14-2
+     - 864c18c and the 1.1 and 1.2 patches
+     - all six levels, release 1.4 (3a17ed2)
+     - release sign-off, SIGNOFF PASS at every level
+     - +0.563
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - 9,818
+     - 231,913
+     - ``eco2_150.rst``
 
 In the top's rows, cells and area are the top's own standard cells, without the tiles and SRAMs.
 The shift mode met timing in every placed run from top-pD on (top-pG +1.260 ns, tile-p2 +33.5 ns).

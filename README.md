@@ -104,6 +104,55 @@ checks-eco2-s1 on the layout eco2-r2 (`runs/eco2_150.rst`).
 | outline, pins, LEF | 1.3's | the abstract equals 1.3's byte for byte | the hand-off; `make lef-dropin` |
 | area | 1.3's | 9,818 cells, 231,913 um2 (52.5%) | `make measure` |
 
+## Release 1.4
+
+Release 1.4 is revision 1.2 of the 150 MHz grade: `CTRL.SINGLE` requests exactly one counted frame
+and `ID` reads 0x5A445003. It is made on release 1.3's routed top in Metal1 to TopMetal1 and their
+vias alone, so 1.3's masks below Metal1 are reused, and 1.3 is its base: the fix starts only from a
+rebuilt 1.3 whose views equal `runs/handoff/SHA256SUMS.150-1.3`. The tile and its views are 1.3's.
+The mapping onto 11 gates and one flop of the top's spare groups 0 and 1 is the table
+`eco/eco2/spares.csv`, which the specification shows and the checks read.
+
+The fix's own sign-off passed with `--record` before the release run (signoff-eco2-s1):
+
+```
+SIGNOFF PASS dpp_top_150_eco2: 31 passed; not applicable: rebuilt, faults, record
+```
+
+The fixed top keeps 1.3's cells, places, base layers, outline, pins and clock tree (`[frozen]`, 0
+changes; 0 cells added, removed, moved or resized; 31 nets rerouted, the mapping table's bound), and
+its abstract equals 1.3's byte for byte. Setup slack is +0.563 ns at sign-off (1.3: +0.902 ns),
+hold +0.087 ns, power 97.622 mW. [runs/eco2_150.rst](runs/eco2_150.rst) records the mapping, the
+unrouted try, the routed runs, the checks and the comparison with 1.3.
+
+Release 1.4 is commit 3a17ed2. Release 1.4 is **signed off**. `make signoff SIGNOFF_FLAGS=--release` in a clean checkout of
+3a17ed2 with an empty build folder (133 min 15 s; run release14-2) gave:
+
+```
+SIGNOFF PASS dpp_tile: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+SIGNOFF PASS dpp_top: 31 passed; not applicable: frozen, rebuilt, faults
+SIGNOFF PASS dpp_top_eco1: 32 passed; not applicable: rebuilt, faults
+SIGNOFF PASS dpp_tile_150: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+SIGNOFF PASS dpp_top_150: 31 passed; not applicable: frozen, rebuilt, faults
+SIGNOFF PASS dpp_top_150_eco2: 32 passed; not applicable: rebuilt, faults
+signoff: dpp_tile: SIGNOFF PASS; dpp_top: SIGNOFF PASS; dpp_top_eco1: SIGNOFF PASS; dpp_tile_150: SIGNOFF PASS; dpp_top_150: SIGNOFF PASS; dpp_top_150_eco2: SIGNOFF PASS; every project check passed
+```
+
+Every project check passed on each layout, the fixed top's among them (mask check, wiring check,
+spare check, scan checks with the mapping table, the drop-in of its abstract), and the hand-offs of
+1.0.1, 1.1 and 1.3 equal their records. The release run's checksums of 1.4's views equal
+`runs/handoff/SHA256SUMS.150-1.4`. A first release run of fc32519 (release14-1) failed the fixed top's
+sign-off because `eco2-top` did not build revision 1.2's sources and synthesis; 3a17ed2 fixed that.
+A plain `make signoff` (without `--release`) of 3a17ed2 was not run: one whole run takes over two
+hours and only the release run fitted. The grade's verdict lines are in `runs/signoff/*.r14*.txt`.
+
+`make GRADE=150 eco2-handoff` writes the fixed top's views into `build/handoff/dpp_top_150_eco2` with
+their checksums in `SHA256SUMS.150-eco2`, which
+[runs/handoff/SHA256SUMS.150-1.4](runs/handoff/SHA256SUMS.150-1.4) keeps; the tile's views are
+1.3's ([runs/handoff/SHA256SUMS.150-1.3](runs/handoff/SHA256SUMS.150-1.3)). Release 1.3 stays
+buildable from the same commit (`make GRADE=150 handoff`), and `make handoff-records` holds it to its
+record.
+
 ## Release 1.3
 
 Release 1.3 is the 150 MHz grade laid out again with spare cells, so that later fixes of the grade
