@@ -318,6 +318,15 @@ points, none of which fails a check:
   the top's groups 2 to 7 have not been used by a fix.
 * The fix's widened count enable costs 0.34 ns of the top's setup slack (+0.902 to +0.563 ns at
   sign-off), with about 200 um of wire each way between frame control and group 1.
+* Release 1.4's scan checks follow scan data and outputs; the used flop's `SCE` is held by the spare
+  check's comparison with the mapping table and shown to work by the scan-shift simulation. The
+  failing copies of the chain trace are not simulated.
+* The mask check lets pin and text datatypes of Metal1 to TopMetal1 change (the sign-off's `pins`
+  holds the pins), accepts a via cell that only the fix draws, and does not compare unused cells at
+  the top level of the GDS file outside `dpp_top`. 1.3's GDS filled again with its base fill copied
+  has the same shapes on every layer but not the same bytes.
+* A `CTRL.SINGLE` write performed in the cycle in which a marker takes the waiting request is lost
+  with it, as the interface description states; no bench case times it.
 * The trial of the equivalence checks with unread spare flops was made after the layouts were
   rebuilt, on the routed tile with all nine groups (trial-eq-1) and on a copy with one group
   (trial-eq-2), rather than before. The stitch stage's stop on a spare flop is part of `make
