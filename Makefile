@@ -21,10 +21,11 @@ include tb/tb.mk
 -include eco/eco.mk
 -include eco/eco2.mk
 -include scripts/masks.mk
-# The ECO of revision 1.1 is a 140 MHz stage; the 150 MHz grade implements revision 1.1 anew
+# The ECO of revision 1.1 is a 140 MHz stage; the 150 MHz grade implements revision 1.1 anew, and its
+# metal-only fix of revision 1.2 belongs to that grade alone
 ifeq ($(GRADE),)
 -include flow/eco.mk
-else
+else ifeq ($(GRADE),150)
 -include flow/eco2.mk
 endif
 -include eco/bench.mk

@@ -47,7 +47,7 @@ BACK_LATENCY_dpp_top  := $(TILE_FINAL)/dpp_tile.slow.latency
 # $(4) checkpoint it starts from
 define back_stage
 $(2)/$(3).stamp: flow-always | $(4) $(BACK_LIBS_$(1)_slow) $(BACK_LIBS_$(1)_fast) $(BACK_LATENCY_$(1))
-	$$(call content_stamp,$(4) $(BACK_LIBS_$(1)_slow) $(BACK_LIBS_$(1)_fast) $(BACK_LATENCY_$(1)) flow/scripts/open.tcl flow/scripts/corners.tcl flow/scripts/early.tcl flow/kit.tcl flow/scripts/$(3).tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/cts.tcl flow/$(1)/route.tcl) $(call level_sdc,$(1)) $(if $(GRADE),constraints/$(1).sdc) $(GRADE_SETTINGS) $(PNR_HOOK),$(PNR_VERSION) $(BACK_THREADS))
+	$$(call content_stamp,$(4) $(BACK_LIBS_$(1)_slow) $(BACK_LIBS_$(1)_fast) $(BACK_LATENCY_$(1)) flow/scripts/open.tcl flow/scripts/corners.tcl flow/scripts/early.tcl flow/kit.tcl flow/scripts/$(3).tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/cts.tcl flow/$(1)/route.tcl) $(call level_sdc,$(1)) $(if $(GRADE),constraints/$(1).sdc) $(call GRADE_BASE_SDC,$(1)) $(GRADE_SETTINGS) $(PNR_HOOK),$(PNR_VERSION) $(BACK_THREADS))
 
 $(2)/$(3).odb: $(2)/$(3).stamp
 	@mkdir -p $(2)/logs $(2)/reports
@@ -115,7 +115,7 @@ TILE_SPEF_typ  := $(TILE_BUILD)/final.spef
 TILE_SPEF_fast := $(TILE_BUILD)/final.fast.spef
 
 $(TILE_FINAL)/views.stamp: flow-always | $(TILE_BUILD)/finish.odb
-	$(call content_stamp,$(TILE_BUILD)/finish.odb $(TILE_BUILD)/final.spef flow/scripts/open.tcl flow/scripts/handoff.tcl $(if $(GRADE),$(call level_sdc,dpp_tile)) constraints/dpp_tile.sdc $(call level_sdc,dpp_tile,view) $(call GRADE_SETTINGS,dpp_tile),$(PNR_VERSION) $(LIB_slow) $(LIB_typ) $(LIB_fast))
+	$(call content_stamp,$(TILE_BUILD)/finish.odb $(TILE_BUILD)/final.spef flow/scripts/open.tcl flow/scripts/handoff.tcl $(if $(GRADE),$(call level_sdc,dpp_tile)) $(call GRADE_BASE_SDC,dpp_tile) constraints/dpp_tile.sdc $(call level_sdc,dpp_tile,view) $(call GRADE_SETTINGS,dpp_tile),$(PNR_VERSION) $(LIB_slow) $(LIB_typ) $(LIB_fast))
 
 $(TILE_FINAL)/dpp_tile.%.lib: $(TILE_FINAL)/views.stamp
 	@echo "flow: dpp_tile routed views, $* corner"

@@ -4,32 +4,39 @@ FLOW_BUILD     := $(BUILD)/flow
 PIXELS_PER_ROW ?= 4
 
 # Speed grade: empty for the 140 MHz design, 150 for the grade at 150 MHz, which has its own build folders,
-# constraints and settings files and implements revision 1.1's RTL
+# constraints and settings files and implements revision 1.1's RTL, and 150_lp for that grade laid out for power
+# with revision 1.3's RTL, whose constraints and settings add to the grade's own
 GRADE ?=
 ifeq ($(GRADE),)
 GRADE_SUFFIX :=
 else ifeq ($(GRADE),150)
 GRADE_SUFFIX := _150
+GRADE_SDC_SUFFIXES := _150
+else ifeq ($(GRADE),150_lp)
+GRADE_SUFFIX := _150_lp
+GRADE_SDC_SUFFIXES := _150 _150_lp
 else
-$(error GRADE=$(GRADE) names no speed grade; use 150 or leave it empty)
+$(error GRADE=$(GRADE) names no speed grade; use 150 or 150_lp, or leave it empty)
 endif
 export GRADE
 
 # Constraints of a level and mode in this grade, the files they source, and the grade's own settings files
 level_sdc      = constraints/$(1)$(GRADE_SUFFIX)$(if $(2),.$(2)).sdc
-LEVEL_SDCS     = $(if $(GRADE),$(wildcard constraints/$(1)$(GRADE_SUFFIX)*.sdc) constraints/$(1).sdc,$(filter-out \
+LEVEL_SDCS     = $(if $(GRADE),$(sort $(wildcard $(foreach suffix,$(GRADE_SDC_SUFFIXES),constraints/$(1)$(suffix).sdc \
+                     constraints/$(1)$(suffix).*.sdc))) constraints/$(1).sdc,$(filter-out \
                      $(wildcard constraints/$(1)_[0-9]*.sdc),$(wildcard constraints/$(1)*.sdc)))
-GRADE_SETTINGS = $(if $(GRADE),$(wildcard flow/$(1)/grade$(GRADE_SUFFIX).tcl))
+GRADE_BASE_SDC = $(if $(filter 150_lp,$(GRADE)),constraints/$(1)_150.sdc)
+GRADE_SETTINGS = $(if $(GRADE),$(wildcard $(foreach suffix,$(GRADE_SDC_SUFFIXES),flow/$(1)/grade$(suffix).tcl)))
 
 # Copy a level's constraints without the input drivers, as its timing views are written: each file that a mode's
 # file sources is copied beside it with its set_driving_cell lines left out. $(1) level, $(2) mode's file, $(3) copy
 define undriven_sdc
 	@for file in $(filter-out $(2),$(call LEVEL_SDCS,$(1))); do \
-	    sed -e '/set_driving_cell/d' -e 's|constraints/\($(1)[_0-9]*\)\.sdc|$(dir $(3))\1.undriven.sdc|' $$file \
+	    sed -e '/set_driving_cell/d' -e 's|constraints/\($(1)[_0-9a-z]*\)\.sdc|$(dir $(3))\1.undriven.sdc|' $$file \
 	        > $(dir $(3))$$(basename $$file .sdc).undriven.sdc || exit 1; \
 	done
-	sed 's|constraints/\($(1)[_0-9]*\)\.sdc|$(dir $(3))\1.undriven.sdc|' $(2) > $(3)
-	grep -q '$(1)[_0-9]*.undriven.sdc' $(3)
+	sed 's|constraints/\($(1)[_0-9a-z]*\)\.sdc|$(dir $(3))\1.undriven.sdc|' $(2) > $(3)
+	grep -q '$(1)[_0-9a-z]*.undriven.sdc' $(3)
 	! grep -q set_driving_cell $(dir $(3))$(1).undriven.sdc
 endef
 
@@ -63,6 +70,19 @@ endif
 TILE_RTL := $(PACKAGE) $(patsubst %,rtl/%.sv,$(filter-out dpp_pkg,$(TILE_MODULES)))
 TOP_RTL  := $(TILE_RTL) $(TOP_MODULES:%=rtl/%.sv)
 
+# RTL that each level implements: revision 1.1's top in the 150 MHz grade, and revision 1.3's tile and top in
+# the grade laid out for power, each from its patched copy
+ifeq ($(GRADE),150_lp)
+LEVEL_RTL_dpp_tile := $(TILE_RTL:rtl/%=$(BUILD)/eco3/src/rtl/%)
+LEVEL_RTL_dpp_top  := $(TOP_RTL:rtl/%=$(BUILD)/eco3/src/rtl/%)
+else ifeq ($(GRADE),150)
+LEVEL_RTL_dpp_tile := $(TILE_RTL)
+LEVEL_RTL_dpp_top  := $(TOP_RTL:rtl/%=$(BUILD)/eco1/src/rtl/%)
+else
+LEVEL_RTL_dpp_tile := $(TILE_RTL)
+LEVEL_RTL_dpp_top  := $(TOP_RTL)
+endif
+
 $(FLOW_BUILD)/package$(SIZE_SUFFIX)/dpp_pkg.sv: rtl/dpp_pkg.sv
 	@mkdir -p $(@D)
 	sed -E 's/(PIXELS_PER_ROW *= *)[0-9]+/\1$(PIXELS_PER_ROW)/' $< > $@
@@ -94,7 +114,7 @@ endef
 # Synthesis and layout stages of a level: $(1) level, $(2) folder, $(3) RTL, $(4) layout stages in order
 define level_rules
 $(2)/synth.stamp: flow-always $(filter $(BUILD)/%,$(3))
-	$$(call content_stamp,$(3) $(call level_sdc,$(1)) $(SYNTH_SCRIPT),$(SYNTH_VERSION) $(SYNTH_EFFORT) $(LEVEL_BLACKBOX_$(1)) $(LEVEL_LIBS_$(1)) $(LEVEL_LEFS_$(1)))
+	$$(call content_stamp,$(3) $(call level_sdc,$(1)) $(call GRADE_BASE_SDC,$(1)) $(SYNTH_SCRIPT),$(SYNTH_VERSION) $(SYNTH_EFFORT) $(LEVEL_BLACKBOX_$(1)) $(LEVEL_LIBS_$(1)) $(LEVEL_LEFS_$(1)))
 
 $(2)/synth/netlist.v: $(2)/synth.stamp
 	@echo "flow: $(1) synthesis"
@@ -129,7 +149,7 @@ chain_stages = $(if $(4),$(eval $(call stage_rules,$(1),$(2),$(firstword $(4)),$
 
 define stage_rules
 $(2)/$(3).stamp: flow-always | $(4) $(LEVEL_VIEWS_$(1))
-	$$(call content_stamp,$(4) $(LEVEL_VIEWS_$(1)) flow/scripts/open.tcl flow/kit.tcl flow/scripts/$(3).tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/$(3).tcl) $(call level_sdc,$(1)) $(if $(GRADE),constraints/$(1).sdc) $(GRADE_SETTINGS),$(PNR_VERSION) $(LEVEL_LIBS_$(1)) $(LEVEL_LEFS_$(1)))
+	$$(call content_stamp,$(4) $(LEVEL_VIEWS_$(1)) flow/scripts/open.tcl flow/kit.tcl flow/scripts/$(3).tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/$(3).tcl) $(call level_sdc,$(1)) $(if $(GRADE),constraints/$(1).sdc) $(call GRADE_BASE_SDC,$(1)) $(GRADE_SETTINGS),$(PNR_VERSION) $(LEVEL_LIBS_$(1)) $(LEVEL_LEFS_$(1)))
 
 $(2)/$(3).odb: $(2)/$(3).stamp
 	$$(call run_stage,$(1),$(2),$(3),$(4))
@@ -162,8 +182,8 @@ SPARE_STAGE := $(if $(GRADE),spares)
 TILE_STAGES := floorplan scan pins grid place stitch $(SPARE_STAGE) detail
 TOP_STAGES  := floorplan scan macros pins grid place stitch $(SPARE_STAGE) detail
 
-$(eval $(call level_rules,dpp_tile,$(TILE_BUILD),$(TILE_RTL),$(TILE_STAGES)))
-$(eval $(call level_rules,dpp_top,$(TOP_BUILD),$(if $(GRADE),$(TOP_RTL:rtl/%=$(BUILD)/eco1/src/rtl/%),$(TOP_RTL)),$(TOP_STAGES)))
+$(eval $(call level_rules,dpp_tile,$(TILE_BUILD),$(LEVEL_RTL_dpp_tile),$(TILE_STAGES)))
+$(eval $(call level_rules,dpp_top,$(TOP_BUILD),$(LEVEL_RTL_dpp_top),$(TOP_STAGES)))
 
 export TECH_LEF STD_LEF RC_SETTINGS
 
@@ -181,7 +201,7 @@ LIB_typ  := $(PLATFORM)/lib/sg13g2_stdcell_typ_1p20V_25C.lib
 LIB_fast := $(PLATFORM)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 $(TILE_BUILD)/views.stamp: flow-always | $(TILE_BUILD)/detail.odb
-	$(call content_stamp,$(TILE_BUILD)/detail.odb flow/scripts/open.tcl flow/scripts/views.tcl $(if $(GRADE),$(call level_sdc,dpp_tile)) constraints/dpp_tile.sdc $(call level_sdc,dpp_tile,view),$(PNR_VERSION))
+	$(call content_stamp,$(TILE_BUILD)/detail.odb flow/scripts/open.tcl flow/scripts/views.tcl $(if $(GRADE),$(call level_sdc,dpp_tile)) $(call GRADE_BASE_SDC,dpp_tile) constraints/dpp_tile.sdc $(call level_sdc,dpp_tile,view),$(PNR_VERSION))
 
 $(TILE_BUILD)/dpp_tile.%.lib: $(TILE_BUILD)/views.stamp
 	@echo "flow: dpp_tile views, $* corner"
@@ -200,7 +220,7 @@ views-tile: $(CORNERS:%=$(TILE_BUILD)/dpp_tile.%.lib)
 $(TILE_BUILD)/equiv.pass: $(TILE_BUILD)/detail.odb $(EQUIV)
 	@rm -f $@
 	LIB=$(STD_LIB_SLOW) CLOCKS=clk_adc HOLD="scan_en=0 scan_mode=0" REMOVED_PORTS=scan_out \
-	    HINTS=$(TILE_BUILD)/synth/stages REGISTERS=$(TILE_BUILD)/synth/registers.tsv $(EQUIV) dpp_tile $(TILE_BUILD)/detail.v $(TILE_BUILD)/equiv $(TILE_RTL)
+	    HINTS=$(TILE_BUILD)/synth/stages REGISTERS=$(TILE_BUILD)/synth/registers.tsv $(EQUIV) dpp_tile $(TILE_BUILD)/detail.v $(TILE_BUILD)/equiv $(LEVEL_RTL_dpp_tile)
 	@touch $@
 
 equiv-tile: $(TILE_BUILD)/equiv.pass

@@ -411,12 +411,12 @@ equiv-routed: $(TILE_BUILD)/finish.odb $(EQUIV)
 	@sed '0,/^ sg13g2_nand2_1 /s// sg13g2_nor2_1 /' $(TILE_BUILD)/final.v > $(EQUIV_ROUTED)/changed.v
 	@! cmp -s $(TILE_BUILD)/final.v $(EQUIV_ROUTED)/changed.v
 	@echo "equiv: copy of the routed tile with one nand2 made a nor2, which must fail"
-	@status=0; $(EQUIV_TILE_ENV) $(EQUIV) dpp_tile $(EQUIV_ROUTED)/changed.v $(EQUIV_ROUTED)/changed $(TILE_RTL) \
+	@status=0; $(EQUIV_TILE_ENV) $(EQUIV) dpp_tile $(EQUIV_ROUTED)/changed.v $(EQUIV_ROUTED)/changed $(LEVEL_RTL_dpp_tile) \
 	    > $(EQUIV_ROUTED)/changed.log 2>&1 || status=$$?; \
 	if [ $$status != 1 ]; then tail -5 $(EQUIV_ROUTED)/changed.log; echo "equiv: the changed copy gave exit $$status, not a difference"; exit 1; fi
 	@grep '^equiv: FAIL, the netlist differs' $(EQUIV_ROUTED)/changed.log
 	@echo "equiv: the routed tile, $(TILE_BUILD)/final.v"
-	@set -o pipefail; $(EQUIV_TILE_ENV) $(EQUIV) dpp_tile $(TILE_BUILD)/final.v $(EQUIV_ROUTED)/routed $(TILE_RTL) 2>&1 | \
+	@set -o pipefail; $(EQUIV_TILE_ENV) $(EQUIV) dpp_tile $(TILE_BUILD)/final.v $(EQUIV_ROUTED)/routed $(LEVEL_RTL_dpp_tile) 2>&1 | \
 	    tee $(EQUIV_ROUTED)/routed.log | grep '^equiv:'
 
 # Spare groups of the 150 MHz grade: cells, ties, clocks, outputs and scan at each level, and the distance from

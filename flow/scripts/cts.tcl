@@ -21,9 +21,41 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Build the tree with leaves of at most eight registers, the library's fanout limit
+# Move each clock gate that the level names to the middle of its registers, so that the branch behind it stays
+# short and stops with it
+if {[info exists cts_gates_at_sinks]} {
+    set moved 0
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ni $cts_gates_at_sinks} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        if {[llength $xs]} {
+            $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+            incr moved
+        }
+    }
+    detailed_placement
+    check_placement
+    puts "flow: $moved clock gates moved to their registers"
+    estimate_parasitics -placement
+}
+
+# Build the tree with leaves of at most eight registers, the library's fanout limit, and with the level's own
+# leaf cells where its settings give them
+if {![info exists cts_options]} {
+    set cts_options {}
+}
 clock_tree_synthesis -buf_list $cts_buffers -sink_clustering_size $cts_cluster_size -max_skew $cts_max_skew \
-    -apply_ndr $cts_ndr
+    -apply_ndr $cts_ndr {*}$cts_options
 estimate_parasitics -placement
 
 # Hang the early pins on a buffer beside them, driven from a buffer beside the driver of a net of the tree, so

@@ -1,0 +1,68 @@
+# Zizania-DPP top sign-off, 150 MHz grade laid out for power (revision 1.3)
+
+include = "signoff/dpp_top_150_lp.limits.toml"
+design = "designs/dpp_top_150_lp.json"
+
+# The tile's views: the routed tile's hand-off views; an early run of the top may name the placed tile's
+[vars]
+tile_views = "build/flow/dpp_tile_150_lp/views"
+
+[files]
+synth = "build/flow/dpp_top_150_lp/synth/netlist.v"
+def = "build/flow/dpp_top_150_lp/final.def"
+gds = "build/flow/dpp_top_150_lp/dpp_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dpp_top_150_lp.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpp_top_150_lp.shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x32_c2_bm_bist"
+
+# Scan flops are swapped in and stitched after synthesis; the tiles bring their own chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched by location after global placement"
+
+# The hardened tile of the grade, four copies, judged on the grade's own tile run
+[[macro]]
+name = "dpp_tile"
+lef = "$tile_views/dpp_tile.lef"
+gds = "$tile_views/dpp_tile.gds"
+lib = { slow = "$tile_views/dpp_tile.slow.lib", typical = "$tile_views/dpp_tile.typ.lib", fast = "$tile_views/dpp_tile.fast.lib" }
+report = "build/signoff/dpp_tile_150_lp/report.json"
+
+# Word-aligned APB: the two low address bits are ignored, and a transfer starts at its setup phase and
+# completes when the clk_adc side answers, so PENABLE only checks the master in the slave's assertion
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "the interface ignores apb_paddr[1:0]; the slave takes an access at PSEL and raises PREADY only in its access phase"
+
+# The APB handshake: request and acknowledge each into a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_slave.req", "u_regs.ack"]
+reason = "request and acknowledge of the four-phase APB handshake"
+
+# Address, data and direction stay still while the request is up, and the response while the acknowledge is
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_slave.hold_address", "u_apb_slave.hold_write", "u_apb_slave.hold_wdata", "u_regs.resp_rdata", "u_regs.resp_error"]
+reason = "held by the handshake; the far side loads them through a clock gate that its own synchronized request or acknowledge opens"
+
+# Reset pins, released through the reset synchronizers in functional mode
+[[crossing]]
+scheme = "reset"
+from = ["rst_adc_n", "apb_presetn", "u_adc_reset_sync.released"]
+modes = ["func"]
+reason = "asynchronous resets; the clk_adc domain's synchronized reset also resets the synchronizer that tells the APB side it has ended"
