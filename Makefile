@@ -20,6 +20,7 @@ include tb/tb.mk
 -include scripts/dropin.mk
 -include eco/eco.mk
 -include eco/eco2.mk
+-include eco/eco3.mk
 -include scripts/masks.mk
 # The ECO of revision 1.1 is a 140 MHz stage; the 150 MHz grade implements revision 1.1 anew
 ifeq ($(GRADE),)
