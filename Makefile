@@ -109,6 +109,9 @@ ECO_CHECKS  := $(filter-out $(TILE_CHECKS) route-room,$(SIGNOFF_CHECKS))
 # wiring and with its used spares; its abstract must equal 1.3's and drop in for both releases
 ECO2_CHECKS := $(ECO_CHECKS) spares eco2-wiring mask-check
 
+# The grade laid out for power is checked as the grade is
+LP_CHECKS := $(GRADE_CHECKS)
+
 # SIGNOFF_FLAGS=--release for a release, --record to renew runs/signoff.csv after figures moved
 SIGNOFF_FLAGS ?=
 
@@ -178,8 +181,28 @@ signoff: layouts
 	    rm -f $(BUILD)/signoff-dpp_top_150_eco2.txt; \
 	    failed="$$failed 150-eco2/layout"; \
 	fi; \
+	echo "signoff: 150 MHz grade laid out for power, layouts"; \
+	if $(MAKE) --no-print-directory GRADE=150_lp layouts; then \
+	    for level in dpp_tile_150_lp dpp_top_150_lp; do \
+	        echo "signoff: $$level"; \
+	        set -o pipefail; signoff run signoff/$$level.toml $(SIGNOFF_FLAGS) 2>&1 | tee $(BUILD)/signoff-$$level.txt \
+	            || failed="$$failed $$level"; \
+	    done; \
+	    for check in $(LP_CHECKS); do \
+	        echo "signoff: $$check on the grade laid out for power"; \
+	        $(MAKE) --no-print-directory GRADE=150_lp CHECK_LAYOUT=routed $$check || failed="$$failed 150_lp/$$check"; \
+	    done; \
+	    echo "signoff: lef-dropin of the grade laid out for power"; \
+	    { $(MAKE) --no-print-directory GRADE=150_lp handoff && \
+	      $(MAKE) --no-print-directory lef-dropin DROPIN_TILE=$(HANDOFF)/dpp_tile_150_lp/dpp_tile.lef \
+	          DROPIN_TOP=$(HANDOFF)/dpp_top_150_lp/dpp_top.lef DROPIN=$(BUILD)/checks_150_lp/dropin; } \
+	        || failed="$$failed 150_lp/lef-dropin"; \
+	else \
+	    rm -f $(BUILD)/signoff-dpp_tile_150_lp.txt $(BUILD)/signoff-dpp_top_150_lp.txt; \
+	    failed="$$failed 150_lp/layouts"; \
+	fi; \
 	verdicts=""; \
-	for level in dpp_tile dpp_top dpp_top_eco1 dpp_tile_150 dpp_top_150 dpp_top_150_eco2; do \
+	for level in dpp_tile dpp_top dpp_top_eco1 dpp_tile_150 dpp_top_150 dpp_top_150_eco2 dpp_tile_150_lp dpp_top_150_lp; do \
 	    verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(BUILD)/signoff-$$level.txt | tail -n 1); \
 	    verdicts="$$verdicts $$level: $${verdict:-SIGNOFF ERROR (no verdict)};"; \
 	    [ "$$verdict" = "SIGNOFF PASS" ] || level_open=1; \

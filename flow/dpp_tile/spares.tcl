@@ -1,7 +1,10 @@
 # Tile spare groups
 
-# Nine groups on a 3 by 3 grid over the core, each searched for within 60 um of its grid point
-set search_radius 60.0
+# Nine groups on a 3 by 3 grid over the core, each searched for within 60 um of its grid point, or as far as
+# the grade's settings allow
+if {![info exists search_radius]} {
+    set search_radius 60.0
+}
 set spare_groups {}
 set index 0
 foreach line {0 1 2} {

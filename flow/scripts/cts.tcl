@@ -29,9 +29,13 @@ if {[info exists cts_gates_at_sinks]} {
         if {[[$inst getMaster] getName] ni $cts_gates_at_sinks} {
             continue
         }
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
         set xs {}
         set ys {}
-        foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+        foreach iterm [$net getITerms] {
             if {[$iterm isInputSignal]} {
                 lassign [[$iterm getInst] getLocation] x y
                 lappend xs $x
