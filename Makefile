@@ -21,6 +21,7 @@ include tb/tb.mk
 -include eco/eco.mk
 -include eco/eco2.mk
 -include scripts/masks.mk
+-include scripts/power.mk
 # The ECO of revision 1.1 is a 140 MHz stage; the 150 MHz grade implements revision 1.1 anew
 ifeq ($(GRADE),)
 -include flow/eco.mk
