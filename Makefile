@@ -22,6 +22,7 @@ include tb/tb.mk
 -include eco/eco2.mk
 -include eco/eco3.mk
 -include scripts/masks.mk
+-include scripts/power.mk
 # The ECO of revision 1.1 is a 140 MHz stage; the 150 MHz grade implements revision 1.1 anew, and its
 # metal-only fix of revision 1.2 belongs to that grade alone
 ifeq ($(GRADE),)
