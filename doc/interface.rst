@@ -287,8 +287,10 @@ tile's row.
 belongs to the new frame. Events from ``nw_*`` and ``ne_*`` are expected with the same timing, so a
 neighbour's event of sample m arrives in cycle t+8 of that sample. An amplitude lane of ``xw_amp``
 or ``xe_amp`` is 0 whenever its valid bit is 0, and the tile ignores an ``nw_amp`` or ``ne_amp``
-lane whose valid bit is 0. Sample 0 after reset, and the rules for staging writes around an apply
-token, are given in the specification (Resets, Calibration).
+lane whose valid bit is 0. A ``cnt_bin`` lane is defined only while its ``cnt_valid`` bit is 1,
+and in revision 1.3 it can differ from revision 1.2's in other cycles. Sample 0 after reset, and
+the rules for staging writes around an apply token, are given in the specification (Resets,
+Calibration).
 
 
 ADC input
@@ -420,6 +422,13 @@ Fields that are not listed read 0 and ignore writes. Reset values are those afte
      - RO
      - 0x5A445003
      - Revision 1.2 (release 1.4 of the 150 MHz grade), in place of the two rows above.
+   * - 0x000
+     - ID
+     - [31:0]
+     - ID
+     - RO
+     - 0x5A445004
+     - Revision 1.3 (release 1.5 of the 150 MHz grade), in place of the three rows above.
    * - 0x004
      - CTRL
      - [0]

@@ -30,7 +30,9 @@ A second speed grade at 150 MHz implements revision 1.1 anew. It is given in the
 grade, and its release 1.3, which adds spare cells, in Spare cells of the 150 MHz grade. Revision
 1.2 adds a single-frame request to the grade as a metal-only fix of release 1.3 (release 1.4). Its
 function is marked revision 1.2 below, and its layout is given in Metal-only fix of the 150 MHz
-grade. Every other section describes the 140 MHz design of releases 1.0.1 and 1.1.
+grade. Revision 1.3 gates the tile's event registers to lower the grade's power (release 1.5), as
+given in Clock gating of the 150 MHz grade. Every other section describes the 140 MHz design of
+releases 1.0.1 and 1.1.
 
 
 Function
@@ -324,6 +326,7 @@ address    name        use
 0x000      ID          fixed identification, 0x5A44_5001
 0x000      ID          revision 1.1: 0x5A44_5002
 0x000      ID          revision 1.2: 0x5A44_5003
+0x000      ID          revision 1.3: 0x5A44_5004
 0x004      CTRL        COUNT_EN and LOAD, and in revision 1.2 SINGLE
 0x008      STATUS      clear done, counting, load busy, sticky overrun, slot, records waiting
 0x00C      FRAME       number of the frame in progress
@@ -1333,6 +1336,124 @@ since the fill script draws them clear of Metal1 and would move them around the 
 and only the metal fill is drawn again. The mask check compares every layer of the fixed GDS other
 than Metal1 to TopMetal1 and Via1 to TopVia1 with 1.3's, fill, implants and TopMetal2 included, and
 the tile's GDS with 1.3's byte for byte.
+
+
+Clock gating of the 150 MHz grade
+=================================
+
+Revision 1.3 lowers the power of the 150 MHz grade at the same clock, outline and pins, and release
+1.5 lays it out. Its function at the ports is revision 1.2's. Only ``ID`` changes, to 0x5A44_5004,
+so that software can tell the parts apart. The patches lie in ``eco/eco3/`` and apply to revision
+1.2's patched copy, as 1.2's do to 1.1's (``make eco3-sources``). Apart from ``ID`` they change only
+the tile: ``dpp_tile`` and the cluster summer. The pole section, the calibration registers and the
+binner are not touched.
+
+In revision 1.2 most of the tile's ungated flops hold event data that is zero, or not read, while
+no event is present, and they are clocked in every cycle all the same. Revision 1.3 puts these
+words behind clock gates, one gate per pixel word, under two rules:
+
+- A register that is zero without an event loads only when an event enters it or while it holds
+  one. In every other cycle it would load 0, which it already holds, so it reads as in revision 1.2
+  in every cycle.
+- A register that is read only under a valid bit loads only under that bit. Its value in other
+  cycles is not specified.
+
+Every gate is a ``dpp_clock_gate`` with ``scan_en`` on its test input, as every gated group of the
+calibration registers is, so the gated flops keep their resets and stay on their scan chains. The
+exchange stays registered at both tile edges, and an event still reaches the adjacent summers in 2
+cycles.
+
+Gated registers
+---------------
+
+A peak amplitude is at least 1, so a nonzero word holds an event. Where a word has no valid bit, the
+OR of its 16 bits stands in for one (written "nonzero" below). Each gate opens for the events of one
+stream: ``own`` is a peak event of pixel c (``event_valid[c]``), ``north`` and ``south`` are the
+events on ``nw_valid[c]`` and ``ne_valid[c]``, and ``candidate`` is a local maximum of pixel c
+(``candidate[c]``). The bound is the number of cycles in which a gate opens for each event of its
+stream. A word that an event enters and later leaves has a bound of 2.
+
+========================  =====  ===============================================  =========  =====
+register                  flops  enable of pixel c's gate                         events     bound
+========================  =====  ===============================================  =========  =====
+``xw_amp``                64     ``event_valid[c]`` or ``xw_valid[c]``            own        2
+``xe_amp``                64     ``event_valid[c]`` or ``xe_valid[c]``            own        2
+``above_amp``             64     ``nw_valid[c]`` or its word nonzero              north      2
+``below_amp``             64     ``ne_valid[c]`` or its word nonzero              south      2
+``own_amp_aligned``       64     ``own_valid[c]`` or ``own_valid_aligned[c]``     own        2
+``history`` above, age 0  64     ``above_amp`` word or its own word nonzero       north      2
+``history`` above, age 1  64     age 0 word or its own word nonzero               north      2
+``history`` below, age 0  64     ``below_amp`` word or its own word nonzero       south      2
+``history`` below, age 1  64     age 0 word or its own word nonzero               south      2
+``history`` own, age 0    64     ``own_valid_aligned[c]`` or ``center_valid[c]``  own        2
+``history`` own, age 1    64     ``center_valid[c]`` or its own word nonzero      own        2
+``row_sum``, three rows   216    ``center_valid[c]``                              own        1
+``energy``                64     ``candidate[c]``                                 candidate  1
+========================  =====  ===============================================  =========  =====
+
+Each register has one gate per pixel, four in all. The first eleven are zero without an event and
+read as in revision 1.2 in every cycle. The exchange words load 0 from the channel while its event
+bit is 0, and ``center_valid`` is the own row's age 0 word delayed by one cycle. One gate serves a
+pixel's three row sums. They are read only when ``candidate[c]`` is set, which loads in the same
+cycle as they do, from ``center_valid[c]``. ``energy`` is read only under ``max_valid[c]``, which
+loads from ``candidate[c]``. In all, 52 gates stand in front of 984 flops, and no flop is added.
+While ``scan_en`` is 1 every gate is open.
+
+``eco/eco3/gates.csv`` lists the 52 gates, one a row, with the instance of each below ``dpp_tile``
+(``g_exchange[0].u_west_gate``, for example), its level, group, pixel, flops, enable as an RTL
+expression, events and bound.
+
+The calibration bus register ``cal_data_in`` (32 flops) stays ungated. Its only enable would be the
+``cal_valid`` port, and a gate's clock pin runs ahead of its flops, so the path from the calibration
+table into tile 3, which was the grade's tightest top path (+0.591 ns in run signoff-top150-3),
+would lose that lead. The register takes 0.21 mW of the tile's 19.99 mW in the grade's recorded
+tile sign-off.
+
+Outputs
+-------
+
+``xw_amp``, ``xe_amp``, every valid bit and ``cnt_frame`` are those of revision 1.2 in every cycle.
+``energy`` holds its last candidate's value where revision 1.2 loads the next window's sum, so the
+binner's ``bin`` register and ``cnt_bin`` differ from 1.2 while ``cnt_valid`` is 0. ``cnt_bin`` is
+read only while ``cnt_valid`` is 1, and there it equals 1.2's.
+
+Area
+----
+
+Each gate is one ``sg13g2_slgcp_1``. Each enable with two terms takes a two-input OR, and each of
+the 28 words without a valid bit takes a 16-bit OR of five four-input ORs. The areas are the
+typical Liberty's, so the totals are estimates before synthesis and layout.
+
+==================================  =====  ===============  ==========
+part                                count  area each (um2)  area (um2)
+==================================  =====  ===============  ==========
+clock gate (``sg13g2_slgcp_1``)     52     30.84            1,603.9
+16-bit OR (5 x ``sg13g2_or4_1``)    28     72.58            2,032.1
+two-input OR (``sg13g2_or2_1``)     44     9.07             399.2
+total                                                       4,035.2
+==================================  =====  ===============  ==========
+
+A word gated by one valid bit takes 30.8 um2, one with two valid bits 39.9 um2, and one with its
+own 16-bit OR 112.5 um2. Synthesis may build a 16-bit OR from four ``sg13g2_nor4_1`` and one
+``sg13g2_nand4_1`` (54.4 um2), which gives about 3,527 um2 in all.
+
+Power
+-----
+
+The tile bench's ``random`` run has about 38 own peaks and 73 neighbour peaks (both neighbour rows)
+per pixel per 1,000 cycles. A gate with a bound of 2 is then open in about 7.6% of the cycles for
+own events and about 7.3% for one neighbour row, the row sums in about 3.8% and ``energy`` in less,
+since only local maxima open it. The 984 flops, which revision 1.2 clocks in every cycle, are
+clocked in fewer than one cycle in ten.
+
+Benches
+-------
+
+``make eco3-model-tests`` runs the model's unit tests on the patched copy, which check the new
+``ID``. ``make bench-eco3`` runs every run of the tile bench on revision 1.3's tile
+(``designs/dpp_tile_150_lp.json``) and every run of revision 1.2's top bench with the cases
+regenerated from 1.3's model (``designs/dpp_top_150_lp.json``). The only change to the top bench is
+its default case folder, which moves to 1.3's cases as 1.2's patch did for its own.
 
 
 Verification
