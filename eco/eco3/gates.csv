@@ -51,3 +51,15 @@ u_cluster.g_energy[0].u_energy_gate,tile,energy,0,16,u_cluster.candidate[0],cand
 u_cluster.g_energy[1].u_energy_gate,tile,energy,1,16,u_cluster.candidate[1],candidate,1
 u_cluster.g_energy[2].u_energy_gate,tile,energy,2,16,u_cluster.candidate[2],candidate,1
 u_cluster.g_energy[3].u_energy_gate,tile,energy,3,16,u_cluster.candidate[3],candidate,1
+u_bank0.u_bin_gate,top,event_bin,,12,|u_bank0.cnt_valid,counted,1
+u_bank1.u_bin_gate,top,event_bin,,12,|u_bank1.cnt_valid,counted,1
+u_bank2.u_bin_gate,top,event_bin,,12,|u_bank2.cnt_valid,counted,1
+u_bank3.u_bin_gate,top,event_bin,,12,|u_bank3.cnt_valid,counted,1
+u_bank0.u_read_gate,top,read_index,,9,u_bank0.read_start | u_bank0.read_grant,record,33
+u_bank1.u_read_gate,top,read_index,,9,u_bank1.read_start | u_bank1.read_grant,record,33
+u_bank2.u_read_gate,top,read_index,,9,u_bank2.read_start | u_bank2.read_grant,record,33
+u_bank3.u_read_gate,top,read_index,,9,u_bank3.read_start | u_bank3.read_grant,record,33
+u_bank0.u_clear_gate,top,clear_address,,8,u_bank0.clearing,reset,256
+u_bank1.u_clear_gate,top,clear_address,,8,u_bank1.clearing,reset,256
+u_bank2.u_clear_gate,top,clear_address,,8,u_bank2.clearing,reset,256
+u_bank3.u_clear_gate,top,clear_address,,8,u_bank3.clearing,reset,256
