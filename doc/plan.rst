@@ -1344,9 +1344,9 @@ Clock gating of the 150 MHz grade
 Revision 1.3 lowers the power of the 150 MHz grade at the same clock, outline and pins, and release
 1.5 lays it out. Its function at the ports is revision 1.2's. Only ``ID`` changes, to 0x5A44_5004,
 so that software can tell the parts apart. The patches lie in ``eco/eco3/`` and apply to revision
-1.2's patched copy, as 1.2's do to 1.1's (``make eco3-sources``). Apart from ``ID`` they change only
-the tile: ``dpp_tile`` and the cluster summer. The pole section, the calibration registers and the
-binner are not touched.
+1.2's patched copy, as 1.2's do to 1.1's (``make eco3-sources``). Apart from ``ID`` they change the
+tile (``dpp_tile`` and the cluster summer) and the counter banks. The pole section, the calibration
+registers and the binner are not touched.
 
 In revision 1.2 most of the tile's ungated flops hold event data that is zero, or not read, while
 no event is present, and they are clocked in every cycle all the same. Revision 1.3 puts these
@@ -1399,8 +1399,9 @@ cycle as they do, from ``center_valid[c]``. ``energy`` is read only under ``max_
 loads from ``candidate[c]``. In all, 52 gates stand in front of 984 flops, and no flop is added.
 While ``scan_en`` is 1 every gate is open.
 
-``eco/eco3/gates.csv`` lists the 52 gates, one a row, with the instance of each below ``dpp_tile``
-(``g_exchange[0].u_west_gate``, for example), its level, group, pixel, flops, enable as an RTL
+``eco/eco3/gates.csv`` lists these 52 gates and the 12 of the counter banks below, one a row, with
+the instance of each below its level's top (``g_exchange[0].u_west_gate`` in ``dpp_tile``, for
+example), its level (``tile`` or ``top``), group, pixel (empty at the top), flops, enable as an RTL
 expression, events and bound.
 
 The calibration bus register ``cal_data_in`` (32 flops) stays ungated. Its only enable would be the
@@ -1408,6 +1409,31 @@ The calibration bus register ``cal_data_in`` (32 flops) stays ungated. Its only 
 table into tile 3, which was the grade's tightest top path (+0.591 ns in run signoff-top150-3),
 would lose that lead. The register takes 0.21 mW of the tile's 19.99 mW in the grade's recorded
 tile sign-off.
+
+Counter banks
+-------------
+
+Each bank's pipeline registers (``modify_count``, ``write_data``, ``written_data``, ``older_data``
+and their addresses) already stand behind gates that their stage's valid bit opens. Three groups of
+each bank were clocked in every cycle while they hold, and revision 1.3 gates them with enables from
+signals that exist in revision 1.2:
+
+========================  =====  ====================================  =======  =====
+register                  flops  enable of the bank's gate             events   bound
+========================  =====  ====================================  =======  =====
+``event_bin``             12     any bit of ``cnt_valid``              counted  1
+read sequence             9      ``read_start`` or ``read_grant``      record   33
+``clear_address``         8      ``clearing``                          reset    256
+========================  =====  ====================================  =======  =====
+
+A lane reads its word of ``event_bin`` only in the cycle after its own ``cnt_valid`` bit, so a word
+that loads while that bit is 0 is never read, and its value is not specified. The read sequence
+(``reading``, ``read_index`` and ``reading_slot``) changes only when a read starts or steps, and the
+clear address only while the clear runs, so both hold the same values as in revision 1.2 in every
+cycle. The ``clearing`` flag stays on the free clock, because a simulator that sees no falling edge
+of the reset sets it only at a clock edge in reset. A ``counted`` event is a ``cnt_valid`` bit of
+the bank's row, a ``record`` is one slot's readout (its start and 32 reads), and a ``reset`` is one
+release of ``rst_adc_n``. The clear gate is also open while the reset lasts. The 12 gates stand in front of 116 flops.
 
 Outputs
 -------
@@ -1435,7 +1461,8 @@ total                                                       4,035.2
 
 A word gated by one valid bit takes 30.8 um2, one with two valid bits 39.9 um2, and one with its
 own 16-bit OR 112.5 um2. Synthesis may build a 16-bit OR from four ``sg13g2_nor4_1`` and one
-``sg13g2_nand4_1`` (54.4 um2), which gives about 3,527 um2 in all.
+``sg13g2_nand4_1`` (54.4 um2), which gives about 3,527 um2 in all. At the top, the 12 gates, a
+four-input OR for each ``event_bin`` gate and a two-input OR for each read gate take about 464 um2.
 
 Power
 -----
@@ -1444,7 +1471,10 @@ The tile bench's ``random`` run has about 38 own peaks and 73 neighbour peaks (b
 per pixel per 1,000 cycles. A gate with a bound of 2 is then open in about 7.6% of the cycles for
 own events and about 7.3% for one neighbour row, the row sums in about 3.8% and ``energy`` in less,
 since only local maxima open it. The 984 flops, which revision 1.2 clocks in every cycle, are
-clocked in fewer than one cycle in ten.
+clocked in fewer than one cycle in ten. In the top bench's ``workload`` run a row counts at most 500
+events per 1,000 cycles, so the ``event_bin`` gate is open in at most half of the cycles, and in
+fewer where the row's pixels count in the same cycle. The read gate opens for 33 cycles a record,
+and the clear gate only around a reset.
 
 Benches
 -------
