@@ -1433,7 +1433,8 @@ clear address only while the clear runs, so both hold the same values as in revi
 cycle. The ``clearing`` flag stays on the free clock, because a simulator that sees no falling edge
 of the reset sets it only at a clock edge in reset. A ``counted`` event is a ``cnt_valid`` bit of
 the bank's row, a ``record`` is one slot's readout (its start and 32 reads), and a ``reset`` is one
-release of ``rst_adc_n``. The clear gate is also open while the reset lasts. The 12 gates stand in front of 116 flops.
+release of ``rst_adc_n``. The clear gate is also open while the reset lasts. The 12 gates stand in
+front of 116 flops.
 
 Outputs
 -------
