@@ -29,6 +29,7 @@ else
 endif
 -include eco/bench.mk
 -include eco/bench2.mk
+-include eco/verif3.mk
 
 .PHONY: help test model-tests lint signoff-func-tile signoff-func-top signoff-func-eco eco-model-tests
 
