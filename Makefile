@@ -20,6 +20,7 @@ include tb/tb.mk
 -include scripts/dropin.mk
 -include eco/eco.mk
 -include eco/eco2.mk
+-include eco/eco3.mk
 -include scripts/masks.mk
 # The ECO of revision 1.1 is a 140 MHz stage; the 150 MHz grade implements revision 1.1 anew
 ifeq ($(GRADE),)
@@ -29,6 +30,7 @@ else
 endif
 -include eco/bench.mk
 -include eco/bench2.mk
+-include eco/bench3.mk
 -include eco/verif3.mk
 
 .PHONY: help test model-tests lint signoff-func-tile signoff-func-top signoff-func-eco eco-model-tests
