@@ -23,34 +23,24 @@ FLOPS = 984
 COLUMNS = ("gate", "group", "pixel", "flops", "enable", "events", "bound")
 
 # Event stream and open cycles per event that the revision 1.3 design gives each group, with its gate count
-DESIGN = [
-    (r"xw_amp", "own", 2, 4),
-    (r"xe_amp", "own", 2, 4),
-    (r"above_amp", "north", 2, 4),
-    (r"below_amp", "south", 2, 4),
-    (r"own_amp_aligned", "own", 2, 4),
-    (r"history\[ABOVE\]", "north", 2, 8),
-    (r"history\[OWN\]", "own", 2, 8),
-    (r"history\[BELOW\]", "south", 2, 8),
-    (r"row_sum", "own", 1, 4),
-    (r"energy", "candidate", 1, 4),
-]
-
-# Spellings of the event streams in the gate table
-STREAMS = {
-    "own": "own", "own peaks": "own", "own events": "own", "peaks": "own",
-    "north": "north", "nw": "north", "nw_valid": "north", "north events": "north",
-    "south": "south", "ne": "south", "ne_valid": "south", "south events": "south",
-    "candidate": "candidate", "candidates": "candidate",
+DESIGN = {
+    "xw_amp": ("own", 2, 4),
+    "xe_amp": ("own", 2, 4),
+    "above_amp": ("north", 2, 4),
+    "below_amp": ("south", 2, 4),
+    "own_amp_aligned": ("own", 2, 4),
+    "history[ABOVE]": ("north", 2, 8),
+    "history[OWN]": ("own", 2, 8),
+    "history[BELOW]": ("south", 2, 8),
+    "row_sum": ("own", 1, 4),
+    "energy": ("candidate", 1, 4),
 }
+STREAMS = ("own", "north", "south", "candidate")
 
 
-def design_entry(group):
-    """Return (stream, bound) of a group as the design states it, or None."""
-    for pattern, stream, bound, _ in DESIGN:
-        if re.match(pattern, group):
-            return stream, bound
-    return None
+def design_group(group):
+    """Return the design's name of a table group, or None."""
+    return next((name for name in DESIGN if group == name or group.startswith(name + "[")), None)
 
 
 def read_table(path):
@@ -67,7 +57,7 @@ def read_table(path):
 
     # check each row against the design
     seen = set()
-    per_group = {pattern: 0 for pattern, *_ in DESIGN}
+    per_group = dict.fromkeys(DESIGN, 0)
     for row in rows:
         gate = row["gate"].strip()
         row["gate"] = gate
@@ -80,25 +70,27 @@ def read_table(path):
             row["bound"] = int(row["bound"])
         except ValueError:
             problems.append(f"{gate}: pixel, flops or bound is not a number")
+            row["flops"] = 0
             continue
-        row["stream"] = STREAMS.get(row["events"].strip().lower())
+        row["stream"] = row["events"].strip() if row["events"].strip() in STREAMS else None
         if row["stream"] is None:
             problems.append(f"{gate}: unknown event stream {row['events']!r}")
-        entry = design_entry(row["group"].strip())
-        if entry is None:
+        group = design_group(row["group"].strip())
+        if group is None:
             problems.append(f"{gate}: group {row['group']!r} is not one of the design's")
             continue
-        per_group[next(pattern for pattern, *_ in DESIGN if re.match(pattern, row["group"].strip()))] += 1
-        if row["stream"] and row["stream"] != entry[0]:
-            problems.append(f"{gate}: bounded by {row['stream']} events, the design bounds its group by {entry[0]}")
-        if row["bound"] > entry[1]:
-            problems.append(f"{gate}: bound {row['bound']} per event, looser than the design's {entry[1]}")
+        per_group[group] += 1
+        stream, bound, _ = DESIGN[group]
+        if row["stream"] and row["stream"] != stream:
+            problems.append(f"{gate}: bounded by {row['stream']} events, the design bounds {group} by {stream}")
+        if row["bound"] > bound:
+            problems.append(f"{gate}: bound {row['bound']} per event, looser than the design's {bound}")
 
     # check the counts
-    for pattern, _, _, count in DESIGN:
-        if per_group[pattern] != count:
-            problems.append(f"group {pattern.replace(chr(92), '')}: {per_group[pattern]} gates, the design has {count}")
-    total = sum(row["flops"] for row in rows if isinstance(row["flops"], int))
+    for group, (_, _, count) in DESIGN.items():
+        if per_group[group] != count:
+            problems.append(f"group {group}: {per_group[group]} gates, the design has {count}")
+    total = sum(row["flops"] for row in rows)
     if total != FLOPS:
         problems.append(f"the table puts {total} flops behind its gates, the design {FLOPS}")
     return rows, problems
@@ -120,7 +112,7 @@ def case_events(name):
     if len(lines) != length:
         raise ValueError(f"{folder}: stimulus holds {len(lines)} cycles, case.hex says {length}")
 
-    # own peaks and counted events from the expected outputs
+    # take own peaks and counted events from the expected outputs
     own = [0] * pixels
     peaks = []
     counted = set()
@@ -132,7 +124,7 @@ def case_events(name):
         elif kind == gen_cases.KIND_COUNT:
             counted.add((cycle, pixel))
 
-    # neighbour rows' peaks as the stimulus sends them, outside reset
+    # take the neighbour rows' peaks from the stimulus, outside reset
     north = [0] * pixels
     south = [0] * pixels
     reset_cycles = 0
@@ -148,7 +140,7 @@ def case_events(name):
                     amplitude = line >> (amp + 16 * pixel) & 0xFFFF
                     peaks.append(dm.PeakEvent(cycle - dm.L_PEAK, row * pixels + pixel, amplitude))
 
-    # local maxima of the own row: the model's clusters with every threshold at zero count each one
+    # find the own row's local maxima: with every threshold at 0 the model counts each one
     maxima = [event for event in dm.sum_clusters(peaks, pixels) if event.pixel // pixels == tile_row]
     candidate = [0] * pixels
     for event in maxima:
@@ -186,6 +178,9 @@ def judge(rows, counts, events):
     """Hold each gate's open cycles to its events; return (results, faults)."""
     results = []
     problems = []
+
+    # Allow the reset cycles, in which the case drives random bits on every input, nw_valid and ne_valid
+    # included, and the neighbour words' gates take those ports directly
     allowance = events["reset"]
     for row in rows:
         gate = row["gate"]
@@ -340,10 +335,11 @@ def main():
             writer = csv.DictWriter(handle, fieldnames=list(results[0]))
             writer.writeheader()
             writer.writerows(results)
-        opened = sum(result["open_cycles"] for result in results)
-        total = sum(result["cycles"] for result in results)
-        print(f"eco3-gating: mean open fraction {opened / total:.4f} over {len(results)} gates, "
-              f"written to {(out / 'open.csv').relative_to(ROOT)}")
+        flops = {row["gate"]: row["flops"] for row in rows}
+        opened = sum(flops[result["gate"]] * result["open_cycles"] for result in results)
+        total = sum(flops[result["gate"]] * result["cycles"] for result in results)
+        print(f"eco3-gating: {sum(flops[result['gate']] for result in results)} flops clocked in "
+              f"{opened / total:.4f} of their cycles, fractions written to {(out / 'open.csv').relative_to(ROOT)}")
 
     for problem in problems:
         print(f"eco3-gating: {problem}")

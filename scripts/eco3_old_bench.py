@@ -106,7 +106,8 @@ def main():
             if certain:
                 problems.append(f"{name}: passed, but its case reads ID {certain} times")
             else:
-                print(f"eco3-old-bench: {name}: pass, {either or 'no'} ID reads that may end in an error")
+                print(f"eco3-old-bench: {name}: pass, " + (f"its {either} ID reads may end in an error" if either
+                                                           else "its case reads no ID"))
             continue
 
         # every error of a failed run must be an ID read, and every ID read must fail
