@@ -80,7 +80,7 @@ early-grade: eco-sources eco2-sources
 	$(MAKE) --no-print-directory GRADE=150 place-tile early-tile early-top early-eco2
 
 # CI entry point
-test: model-tests eco-model-tests eco2-model-tests signoff-func-tile signoff-func-top signoff-func-eco signoff-func-eco2 eco-old-bench eco2-old-bench eco2-mutants place-tile equiv-tile early-tile early-top check-floorplan signoff-func-grade early-grade
+test: model-tests eco-model-tests eco2-model-tests signoff-func-tile signoff-func-top signoff-func-eco signoff-func-eco2 eco-old-bench eco2-old-bench eco2-mutants eco3-gating eco3-mutants eco3-old-bench place-tile equiv-tile early-tile early-top check-floorplan signoff-func-grade early-grade
 	@echo "make test: every step passed"
 
 # Whole sign-off: both levels to GDS, the sign-off command on the tile and then the top, and the project's
