@@ -13,11 +13,12 @@ ECO3_STUCK_GATE   ?= u_cluster.g_history[2].g_age[1].g_column[1].u_history_gate
 .PHONY: eco3-gating
 
 eco3-gating: eco3-sources
-	$(PYTHON) scripts/eco3_gating.py --design $(ECO3_TILE_DESIGN) --table $(ECO3_GATE_TABLE) --rtl $(ECO3_SRC)/rtl --out $(ECO3_GATING) \
-		--models $(BENCH_CELLS) --threads $(THREADS)
+	$(PYTHON) scripts/eco3_gating.py --design $(ECO3_TILE_DESIGN) --table $(ECO3_GATE_TABLE) --rtl $(ECO3_SRC)/rtl \
+		--out $(ECO3_GATING) --models $(BENCH_CELLS) --threads $(THREADS)
 	@echo "eco3-gating: the same check on a copy with the enable of $(ECO3_STUCK_GATE) held at 1"
-	@if $(PYTHON) scripts/eco3_gating.py --design $(ECO3_TILE_DESIGN) --table $(ECO3_GATE_TABLE) --rtl $(ECO3_SRC)/rtl --out $(ECO3_GATING_STUCK) \
-	    --models $(BENCH_CELLS) --threads $(THREADS) --stuck-one '$(ECO3_STUCK_GATE)' > $(ECO3_GATING_STUCK).txt; then \
+	@if $(PYTHON) scripts/eco3_gating.py --design $(ECO3_TILE_DESIGN) --table $(ECO3_GATE_TABLE) --rtl $(ECO3_SRC)/rtl \
+	    --out $(ECO3_GATING_STUCK) --models $(BENCH_CELLS) --threads $(THREADS) --stuck-one '$(ECO3_STUCK_GATE)' \
+	    > $(ECO3_GATING_STUCK).txt; then \
 	    cat $(ECO3_GATING_STUCK).txt; echo "eco3-gating: the check passed a copy with an enable stuck at 1"; exit 1; \
 	fi
 	@grep -e '-> ' -e 'FAIL' $(ECO3_GATING_STUCK).txt
@@ -25,14 +26,16 @@ eco3-gating: eco3-sources
 	@echo "eco3-gating: pass, and the copy with one enable stuck at 1 fails"
 
 # Each new gate's enable held at 0, which must fail a tile bench run, and at 1, which must fail the gating check,
-# from one bench build whose clock gate wrapper takes the gate and level from its plusargs
+# from one bench build whose clock gate wrapper takes the gate and level from its plusargs. A gate held at 0 runs
+# every tile run, since all nine take under half a second, so that the listing names each run that catches it.
+# One gate passed through unchanged must survive.
 ECO3_MUTANTS := $(BUILD)/eco3/mutants
 
 .PHONY: eco3-mutants
 
 eco3-mutants: eco3-sources
-	$(PYTHON) scripts/eco3_mutants.py --design $(ECO3_TILE_DESIGN) --table $(ECO3_GATE_TABLE) --out $(ECO3_MUTANTS) --models $(BENCH_CELLS) \
-		--jobs $(THREADS) --threads $(THREADS)
+	$(PYTHON) scripts/eco3_mutants.py --design $(ECO3_TILE_DESIGN) --table $(ECO3_GATE_TABLE) --out $(ECO3_MUTANTS) \
+		--models $(BENCH_CELLS) --jobs $(THREADS) --threads $(THREADS)
 
 # The 1.2 top bench and cases at the grade's clocks on the 1.3 RTL. A run may fail only at its ID reads, and each
 # of them must fail. The judge must refuse a copy whose registers run has one CONFIG read changed.

@@ -83,11 +83,15 @@ def main():
             print(f"eco3-mutants: {line}", flush=True)
     if "bench: built in" not in done.stdout or done.returncode:
         sys.exit("eco3-mutants: FAIL, the bench without a mutant did not build or pass")
+    log = out / "bench" / f"run.test-{gating.WORKLOAD}.log"
+    prefix = f"{design['bench']['top']}.dut."
+    missing = [row["gate"] for row in rows if row["gate"] not in gating.read_open(log.read_text(), prefix)]
+    if missing:
+        sys.exit(f"eco3-mutants: FAIL, the bench without a mutant counts no open cycles of {', '.join(missing)}")
     binary = out / "bench" / "obj" / "bench"
     runs = design["bench"]["plusargs"]
     workload = next(entry for entry in runs if f"+test={gating.WORKLOAD}" in shlex.split(entry))
     period = design["clocks"][0]["period_ns"]
-    prefix = f"{design['bench']['top']}.dut."
 
     # a stuck-at-0 mutant runs every run, a stuck-at-1 mutant the workload, the control both
     mutants = [(row["gate"], level) for row in rows for level in (0, 1)] + [(rows[0]["gate"], CONTROL)]
@@ -115,15 +119,17 @@ def main():
         planted = all(f"- mutant {prefix}{gate} level {level}" in output for _, _, output in outcomes)
         failing = [name for name, result, _ in outcomes if result != "BENCH PASS"]
         over = []
+        counted = True
         if level in (1, CONTROL):
             output = next(output for name, _, output in outcomes if name == f"test={gating.WORKLOAD}")
             counts = gating.read_open(output, prefix)
             _, faults = gating.judge(rows, counts, events)
             over = [fault for fault in faults if fault.startswith(gate + ":")]
-            if len(counts) < len(rows):
-                over = [f"only {len(counts)} gate counts"] if not over else over
+            counted = all(row["gate"] in counts for row in rows)
         if not planted:
             state, why = "NOT PLANTED", "no run reported the mutant"
+        elif not counted:
+            state, why = "NO COUNTS", f"the {gating.WORKLOAD} run reported no count of some gates"
         elif level == 0:
             state, why = ("caught", "by " + ", ".join(failing)) if failing else ("SURVIVED", "every run passed")
         elif level == 1:
@@ -138,8 +144,10 @@ def main():
         label = {0: "stuck at 0", 1: "stuck at 1", CONTROL: "unchanged "}[level]
         print(f"eco3-mutants: {label}  {gate:58s} {state:8s} {why}", flush=True)
         table.append({"gate": gate, "level": level, "result": state, "detail": why})
-        if level != CONTROL and state != "caught":
-            survivors.append(f"{gate} {label}")
+        if level == CONTROL and state not in ("caught", "survived"):
+            control_caught = True
+        elif level != CONTROL and state != "caught":
+            survivors.append(f"{gate} {label}: {state.lower()}")
 
     with (out / "mutants.csv").open("w", newline="") as handle:
         writer = csv.DictWriter(handle, fieldnames=["gate", "level", "result", "detail"])
@@ -156,7 +164,7 @@ def main():
     for survivor in survivors:
         print(f"eco3-mutants: survivor {survivor}")
     if control_caught:
-        print("eco3-mutants: FAIL, the control with its enable unchanged was reported caught")
+        print("eco3-mutants: FAIL, the control with its enable unchanged did not survive cleanly")
     sys.exit(1 if survivors or control_caught else 0)
 
 

@@ -20,16 +20,15 @@ FLAG_NUMBER = 32
 ID_ADDRESSES = (0x000, 0x001)
 
 
+def fields(word):
+    """Split a host step into (op, argument, flags, data, mask)."""
+    return word >> 96 & 0xFF, word >> 80 & 0xFFFF, word >> 64 & 0xFFFF, word >> 32 & 0xFFFFFFFF, word & 0xFFFFFFFF
+
+
 def actions(case_folder):
-    """Host steps of a top case as (op, argument, flags, data, mask)."""
-    steps = []
-    for line in (case_folder / "actions.hex").read_text().splitlines():
-        if line.startswith("//") or not line.strip():
-            continue
-        word = int(line, 16)
-        steps.append((word >> 96 & 0xFF, word >> 80 & 0xFFFF, word >> 64 & 0xFFFF, word >> 32 & 0xFFFFFFFF,
-                      word & 0xFFFFFFFF))
-    return steps
+    """Host steps of a top case."""
+    return [fields(int(line, 16)) for line in (case_folder / "actions.hex").read_text().splitlines()
+            if line.strip() and not line.startswith("//")]
 
 
 def id_reads(case_folder):
@@ -62,7 +61,7 @@ def change_read(case_folder, copy_folder, address):
         if line.startswith("//") or not line.strip():
             continue
         word = int(line, 16)
-        op, argument, flags, data = word >> 96 & 0xFF, word >> 80 & 0xFFFF, word >> 64 & 0xFFFF, word >> 32 & 0xFFFFFFFF
+        op, argument, flags, data, _ = fields(word)
         if op == OP_READ and argument == address and flags == 0:
             changed = (data + 1) & 0xFFFFFFFF
             lines[index] = f"{word & ~(0xFFFFFFFF << 32) | changed << 32:0{len(line)}x}"
@@ -74,7 +73,8 @@ def change_read(case_folder, copy_folder, address):
 def main():
     parser = argparse.ArgumentParser(description="Judge the 1.2 top bench's runs on revision 1.3's RTL.")
     parser.add_argument("folder", help="bench output with summary.txt and the run logs")
-    parser.add_argument("--design", default="designs/dpp_top_150_eco2.json", help="the 1.2 bench's design description")
+    parser.add_argument("--design", default="designs/dpp_top_150_eco2.json",
+                        help="the 1.2 bench's design description")
     parser.add_argument("--change-read", metavar="ADDRESS", help="only copy --case to --copy with one read changed")
     parser.add_argument("--case")
     parser.add_argument("--copy")
