@@ -1654,6 +1654,57 @@ read_back_zero              ``CTRL`` bit 2 reads 0                              
 old_id                      ``ID`` reads 0x5A445002                                      registers
 ==========================  ===========================================================  ============
 
+**Revision 1.3.** ``make eco3-gating`` runs the tile bench's ``random`` run on revision 1.3's tile
+with a counter bound to every ``dpp_clock_gate``, which counts the clock edges and the edges that
+pass the gate. The events come from the ``random`` case: own peaks from its expected outputs, north
+and south events from its stimulus, and local maxima from the model's cluster sums with every
+threshold at 0, which must hold each counted event of the case. A gate of ``eco/eco3/gates.csv``
+fails when it opens in more cycles than its bound times its events plus the case's reset cycles
+(4). The reset cycles are allowed because the case drives random bits on every input while
+``rst_adc_n`` is low, ``nw_valid`` and ``ne_valid`` included, and the neighbour words' gates take
+those ports directly. The check also fails on a gate that the run does not report, a clock gate in
+neither the table nor revision 1.2's tile, a failed run, and a table whose groups, event streams,
+bounds or flop total (984) differ from Gated registers above. It writes the open fractions to
+``build/eco3/gating/open.csv`` and then runs again on a copy of the RTL in which the enable of
+``u_cluster.g_history[2].g_age[1].g_column[1].u_history_gate`` is held at 1, which must fail at that
+gate.
+
+Every gate opens in exactly its bound times its events, plus reset cycles only where its enable
+takes a port. The fractions below are from ``make eco3-gating`` on revision 1.3's first RTL, and the
+984 flops are clocked in 6.31% of the run's 4,020 cycles.
+
+========================  ======  ======  ======  ======
+register                  c = 0   c = 1   c = 2   c = 3
+========================  ======  ======  ======  ======
+``xw_amp``, ``xe_amp``    7.71%   7.56%   7.76%   7.41%
+``above_amp``             7.76%   8.21%   7.79%   7.49%
+``below_amp``             6.19%   6.97%   6.94%   7.26%
+``own_amp_aligned``       7.71%   7.56%   7.76%   7.41%
+``history`` above         7.76%   8.11%   7.71%   7.46%
+``history`` own           7.71%   7.56%   7.76%   7.41%
+``history`` below         6.12%   6.92%   6.92%   7.21%
+``row_sum``               3.86%   3.78%   3.88%   3.71%
+``energy``                3.51%   2.01%   1.87%   2.31%
+========================  ======  ======  ======  ======
+
+``above_amp`` of pixel 1 opens in 330 cycles, exactly its limit of 2 x 163 + 4, because the case
+sets ``nw_valid[1]`` in all four of its reset cycles.
+
+``make eco3-mutants`` holds each of the 52 enables at 0 and at 1. One bench build replaces the
+clock gate wrapper with ``eco/verif3/clock_gate_stuck.sv``, which takes the gate's path and level
+from ``+stuck_gate`` and ``+stuck_level``. An enable held at 0 must fail a tile bench run. It runs
+all nine, which take under half a second together, so that the listing names every run that
+catches it. An enable held at 1 changes no output, so it runs ``random`` and must fail the gating
+check at its own gate. One gate passed through unchanged must survive both. All 104 mutants are
+caught in about 15 s on four threads, and ``random`` alone catches every enable held at 0.
+
+The 1.2 top bench and cases run on 1.3's RTL at the grade's clocks in ``make eco3-old-bench``. A
+run may fail only at ID reads that see 0x5A445004 where 0x5A445003 is expected, and each ID read of
+its case must fail (a read that may end in an error instead may pass). ``registers``, ``reset_adc``,
+``reset_apb`` and ``reset_both`` fail at 5, 1, 13 and 2 ID reads, and the other eight runs pass.
+The target also reruns ``registers`` from a copy of its case whose first ``CONFIG`` read expects
+0x45, and the judge must refuse that run.
+
 **Protocol models.** Two Murphi models are checked with ``make model`` outside CI.
 ``formal/apb_handshake.m`` covers the APB request and acknowledge with both resets and the wait
 behind a copy. ``formal/bank_pipeline.m`` covers the counter bank's lanes, arbiter, issue, capture,
