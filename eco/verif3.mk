@@ -1,41 +1,40 @@
 # Revision 1.3 verification: clock gate open cycles, stuck enables and the 1.2 bench
 
 ECO3_SRC ?= $(BUILD)/eco3/src
-ECO3_TILE_DESIGN := designs/dpp_tile_150_lp.json
-ECO3_GATE_TABLE  := eco/eco3/gates.csv
+ECO3_GATE_TABLE := eco/eco3/gates.csv
 
-# The tile's random run with a counter on every clock gate, each new gate held to its events in the model. A copy
-# of the RTL with one enable held at 1 must fail at that gate.
+# Each level's workload with a counter on every clock gate (the tile bench's random run and the top bench's
+# workload run), each new gate held to its events in the model. A copy of the RTL with one enable held at 1
+# must fail at that gate.
 ECO3_GATING       := $(BUILD)/eco3/gating
 ECO3_GATING_STUCK := $(BUILD)/eco3/gating-stuck
 ECO3_STUCK_GATE   ?= u_cluster.g_history[2].g_age[1].g_column[1].u_history_gate
+ECO3_GATING_FLAGS  = --table $(ECO3_GATE_TABLE) --src $(ECO3_SRC) --models $(BENCH_CELLS) --macros $(BENCH_SRAMS) \
+                     --threads $(THREADS)
 
 .PHONY: eco3-gating
 
 eco3-gating: eco3-sources
-	$(PYTHON) scripts/eco3_gating.py --design $(ECO3_TILE_DESIGN) --table $(ECO3_GATE_TABLE) --rtl $(ECO3_SRC)/rtl \
-		--out $(ECO3_GATING) --models $(BENCH_CELLS) --threads $(THREADS)
+	$(PYTHON) scripts/eco3_gating.py $(ECO3_GATING_FLAGS) --out $(ECO3_GATING)
 	@echo "eco3-gating: the same check on a copy with the enable of $(ECO3_STUCK_GATE) held at 1"
-	@if $(PYTHON) scripts/eco3_gating.py --design $(ECO3_TILE_DESIGN) --table $(ECO3_GATE_TABLE) --rtl $(ECO3_SRC)/rtl \
-	    --out $(ECO3_GATING_STUCK) --models $(BENCH_CELLS) --threads $(THREADS) --stuck-one '$(ECO3_STUCK_GATE)' \
-	    > $(ECO3_GATING_STUCK).txt; then \
+	@if $(PYTHON) scripts/eco3_gating.py $(ECO3_GATING_FLAGS) --out $(ECO3_GATING_STUCK) \
+	    --stuck-one '$(ECO3_STUCK_GATE)' > $(ECO3_GATING_STUCK).txt; then \
 	    cat $(ECO3_GATING_STUCK).txt; echo "eco3-gating: the check passed a copy with an enable stuck at 1"; exit 1; \
 	fi
 	@grep -e '-> ' -e 'FAIL' $(ECO3_GATING_STUCK).txt
 	@grep -F '$(ECO3_STUCK_GATE): open' $(ECO3_GATING_STUCK).txt
 	@echo "eco3-gating: pass, and the copy with one enable stuck at 1 fails"
 
-# Each new gate's enable held at 0, which must fail a tile bench run, and at 1, which must fail the gating check,
-# from one bench build whose clock gate wrapper takes the gate and level from its plusargs. A gate held at 0 runs
-# every tile run, since all nine take under half a second, so that the listing names each run that catches it.
-# One gate passed through unchanged must survive.
+# Each new gate's enable held at 0, which must fail a bench run of its level, and at 1, which must fail the gating
+# check, from one bench build a level whose clock gate wrapper takes the gate and value from its plusargs. The
+# listing names each run that catches a mutant. One gate a level passed through unchanged must survive.
 ECO3_MUTANTS := $(BUILD)/eco3/mutants
 
 .PHONY: eco3-mutants
 
 eco3-mutants: eco3-sources
-	$(PYTHON) scripts/eco3_mutants.py --design $(ECO3_TILE_DESIGN) --table $(ECO3_GATE_TABLE) --out $(ECO3_MUTANTS) \
-		--models $(BENCH_CELLS) --jobs $(THREADS) --threads $(THREADS)
+	$(PYTHON) scripts/eco3_mutants.py --table $(ECO3_GATE_TABLE) --src $(ECO3_SRC) --out $(ECO3_MUTANTS) \
+		--models $(BENCH_CELLS) --macros $(BENCH_SRAMS) --jobs $(THREADS) --threads $(THREADS)
 
 # The 1.2 top bench and cases at the grade's clocks on the 1.3 RTL. A run may fail only at its ID reads, and each
 # of them must fail. The judge must refuse a copy whose registers run has one CONFIG read changed.

@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
-"""Clock gate open cycles of revision 1.3's tile."""
+"""Clock gate open cycles of revision 1.3."""
 
 import argparse
 import csv
+import importlib
 import json
 import re
 import shutil
@@ -11,31 +12,46 @@ import sys
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parent.parent
-sys.path.insert(0, str(ROOT / "model"))
-
-import dpp_model as dm  # noqa: E402
-import gen_cases  # noqa: E402
-
 COUNTER = "eco/verif3/gate_open_count.sv"
-OLD_DESIGN = "designs/dpp_tile_150.json"
-WORKLOAD = "random"
-FLOPS = 984
-COLUMNS = ("gate", "group", "pixel", "flops", "enable", "events", "bound")
+RESET_COUNTER = "eco/verif3/reset_count.sv"
+COLUMNS = ("gate", "level", "group", "pixel", "flops", "enable", "events", "bound")
 
-# Event stream and open cycles per event that the revision 1.3 design gives each group, with its gate count
-DESIGN = {
-    "xw_amp": ("own", 2, 4),
-    "xe_amp": ("own", 2, 4),
-    "above_amp": ("north", 2, 4),
-    "below_amp": ("south", 2, 4),
-    "own_amp_aligned": ("own", 2, 4),
-    "history[ABOVE]": ("north", 2, 8),
-    "history[OWN]": ("own", 2, 8),
-    "history[BELOW]": ("south", 2, 8),
-    "row_sum": ("own", 1, 4),
-    "energy": ("candidate", 1, 4),
+# Each level's design description, workload run, monitors, revision 1.2's description and the flops behind its
+# new gates
+LEVELS = {
+    "tile": {"design": "designs/dpp_tile_150_lp.json", "run": "random", "monitors": [COUNTER],
+             "old": "designs/dpp_tile_150.json", "flops": 984},
+    "top": {"design": "designs/dpp_top_150_lp.json", "run": "workload", "monitors": [COUNTER, RESET_COUNTER],
+            "old": "designs/dpp_top_150_eco2.json", "flops": 116},
 }
-STREAMS = ("own", "north", "south", "candidate")
+
+# Level, event stream, open cycles per event and gate count that the revision 1.3 design gives each group
+DESIGN = {
+    "xw_amp": ("tile", "own", 2, 4),
+    "xe_amp": ("tile", "own", 2, 4),
+    "above_amp": ("tile", "north", 2, 4),
+    "below_amp": ("tile", "south", 2, 4),
+    "own_amp_aligned": ("tile", "own", 2, 4),
+    "history[ABOVE]": ("tile", "north", 2, 8),
+    "history[OWN]": ("tile", "own", 2, 8),
+    "history[BELOW]": ("tile", "south", 2, 8),
+    "row_sum": ("tile", "own", 1, 4),
+    "energy": ("tile", "candidate", 1, 4),
+    "event_bin": ("top", "counted", 1, 4),
+    "read_index": ("top", "record", 33, 4),
+    "clear_address": ("top", "reset", 256, 4),
+}
+
+dm = None
+gen_cases = None
+
+
+def load_model(folder):
+    """Import the reference model and case generator of a revision's copy."""
+    global dm, gen_cases
+    sys.path.insert(0, str(ROOT / folder))
+    dm = importlib.import_module("dpp_model")
+    gen_cases = importlib.import_module("gen_cases")
 
 
 def design_group(group):
@@ -58,45 +74,63 @@ def read_table(path):
     # check each row against the design
     seen = set()
     per_group = dict.fromkeys(DESIGN, 0)
+    good = []
     for row in rows:
         gate = row["gate"].strip()
         row["gate"] = gate
         if gate in seen:
             problems.append(f"{gate} is listed twice")
         seen.add(gate)
-        try:
-            row["pixel"] = int(row["pixel"])
-            row["flops"] = int(row["flops"])
-            row["bound"] = int(row["bound"])
-        except ValueError:
-            problems.append(f"{gate}: pixel, flops or bound is not a number")
-            row["flops"] = 0
-            continue
-        row["stream"] = row["events"].strip() if row["events"].strip() in STREAMS else None
-        if row["stream"] is None:
-            problems.append(f"{gate}: unknown event stream {row['events']!r}")
         group = design_group(row["group"].strip())
         if group is None:
             problems.append(f"{gate}: group {row['group']!r} is not one of the design's")
             continue
+        level, stream, bound, _ = DESIGN[group]
         per_group[group] += 1
-        stream, bound, _ = DESIGN[group]
-        if row["stream"] and row["stream"] != stream:
-            problems.append(f"{gate}: bounded by {row['stream']} events, the design bounds {group} by {stream}")
+        try:
+            row["flops"] = int(row["flops"])
+            row["bound"] = int(row["bound"])
+        except ValueError:
+            problems.append(f"{gate}: flops or bound is not a number")
+            continue
+
+        # name the pixel of a tile gate and the bank of a top gate
+        if level == "tile":
+            unit = row["pixel"].strip()
+        else:
+            found = re.match(r"u_bank(\d+)\.", gate)
+            unit = found.group(1) if found else ""
+        if not unit.isdigit():
+            problems.append(f"{gate}: no pixel or bank")
+            continue
+        row["unit"] = int(unit)
+
+        if row["level"].strip() != level:
+            problems.append(f"{gate}: level {row['level']!r}, the design puts {group} in the {level}")
+        if row["events"].strip() != stream:
+            problems.append(f"{gate}: bounded by {row['events']!r} events, the design bounds {group} by {stream}")
         if row["bound"] > bound:
             problems.append(f"{gate}: bound {row['bound']} per event, looser than the design's {bound}")
+        row["level"], row["stream"] = level, stream
+        good.append(row)
 
     # check the counts
-    for group, (_, _, count) in DESIGN.items():
+    for group, (_, _, _, count) in DESIGN.items():
         if per_group[group] != count:
             problems.append(f"group {group}: {per_group[group]} gates, the design has {count}")
-    total = sum(row["flops"] for row in rows)
-    if total != FLOPS:
-        problems.append(f"the table puts {total} flops behind its gates, the design {FLOPS}")
-    return rows, problems
+    for level, config in LEVELS.items():
+        total = sum(row["flops"] for row in good if row["level"] == level)
+        if total != config["flops"]:
+            problems.append(f"the table puts {total} flops behind the {level}'s gates, the design "
+                            f"{config['flops']}")
+    return good, problems
 
 
-def case_events(name):
+def read_words(path):
+    return [int(line, 16) for line in path.read_text().splitlines() if line.strip() and not line.startswith("//")]
+
+
+def tile_events(name):
     """Count each own pixel's events of a tile case, from its files and the reference model."""
     folder = ROOT / "tests" / "cases" / f"tile_{name}"
     header = read_words(folder / "case.hex")
@@ -149,12 +183,45 @@ def case_events(name):
     if not counted <= found:
         raise ValueError(f"{folder}: {len(counted - found)} counted events are no local maximum of the model")
 
-    return {"own": own, "north": north, "south": south, "candidate": candidate, "reset": reset_cycles,
-            "cycles": length, "counted": len(counted)}
+    summary = (f"tile_{name}: {length} cycles, {reset_cycles} in reset, own peaks {own}, north {north}, south "
+               f"{south}, local maxima {candidate} ({len(counted)} counted)")
+    return {"own": own, "north": north, "south": south, "candidate": candidate, "allowance": reset_cycles,
+            "summary": summary}
 
 
-def read_words(path):
-    return [int(line, 16) for line in path.read_text().splitlines() if line.strip() and not line.startswith("//")]
+def top_events(name, cases):
+    """Count each bank's events of a top case by building it again with the reference model."""
+    folder = ROOT / cases / f"top_{name}"
+    header = read_words(folder / "case.hex")
+    pixels = header[1]
+
+    # keep the model's result of each segment's first run
+    results = {}
+    original = gen_cases.TopCase.records_of_segment
+
+    def keep(case, start, end, epochs):
+        result = original(case, start, end, epochs)
+        results.setdefault(start, result[0])
+        return result
+
+    gen_cases.TopCase.records_of_segment = keep
+    try:
+        _, words, _ = gen_cases.TOP_CASES[name](pixels).build()
+    finally:
+        gen_cases.TopCase.records_of_segment = original
+    if words != read_words(folder / "records.hex"):
+        raise ValueError(f"{folder}: the model built again gives other records than records.hex")
+
+    # counted events of each row, records sent and resets released
+    counted = [0] * dm.ROWS
+    for result in results.values():
+        for event in result.group.counts:
+            counted[event.pixel // pixels] += 1
+    records = sum(1 for word in words if word >> 32 & 1 and not word >> 33 & 1)
+    resets = len(results)
+    summary = f"top_{name}: {header[2]} cycles, counted events by row {counted}, {records} records, {resets} resets"
+    return {"counted": counted, "record": [records] * dm.ROWS, "reset": [resets] * dm.ROWS, "allowance": None,
+            "summary": summary}
 
 
 def read_open(text, prefix):
@@ -167,21 +234,27 @@ def read_open(text, prefix):
     return found
 
 
-def old_gates():
-    """Return the instance names of revision 1.2's clock gates in the tile."""
-    files = json.loads((ROOT / OLD_DESIGN).read_text())["files"]
+def read_resets(text, prefix):
+    """Return {bank instance: cycles in reset} from a run's output."""
+    found = {}
+    for line in text.splitlines():
+        parsed = re.fullmatch(r"- reset (\S+)\.u_reset_count (\d+)", line.strip())
+        if parsed and parsed.group(1).startswith(prefix):
+            found[parsed.group(1)[len(prefix):]] = int(parsed.group(2))
+    return found
+
+
+def old_gates(design):
+    """Return the instance names of the clock gates in a design's files."""
+    files = json.loads((ROOT / design).read_text())["files"]
     return {name for path in files
             for name in re.findall(r"\bdpp_clock_gate\s+(\w+)\s*\(", (ROOT / path).read_text())}
 
 
-def judge(rows, counts, events):
+def judge(rows, counts, events, resets):
     """Hold each gate's open cycles to its events; return (results, faults)."""
     results = []
     problems = []
-
-    # Allow the reset cycles, in which the case drives random bits on every input, nw_valid and ne_valid
-    # included, and the neighbour words' gates take those ports directly
-    allowance = events["reset"]
     for row in rows:
         gate = row["gate"]
         if gate not in counts:
@@ -191,33 +264,51 @@ def judge(rows, counts, events):
         if not cycles:
             problems.append(f"{gate}: counted no clock edge")
             continue
-        happened = events[row["stream"]][row["pixel"]]
+
+        # Allow the cycles in reset. The tile's cases drive random bits on every input while rst_adc_n is low,
+        # nw_valid and ne_valid included, which the neighbour words' gates take directly, and a bank's clear
+        # gate stays open while its reset lasts.
+        allowance = events["allowance"]
+        if allowance is None:
+            allowance = resets.get(gate.split(".")[0])
+            if allowance is None:
+                problems.append(f"{gate}: no count of its bank's reset cycles")
+                continue
+
+        happened = events[row["stream"]][row["unit"]]
         limit = row["bound"] * happened + allowance
-        over = opened > limit
-        results.append({"gate": gate, "group": row["group"], "pixel": row["pixel"], "events": row["stream"],
-                        "open_cycles": opened, "cycles": cycles, "fraction": f"{opened / cycles:.4f}",
-                        "event_count": happened, "bound": row["bound"], "limit": limit})
-        if over:
+        results.append({"gate": gate, "level": row["level"], "group": row["group"], "unit": row["unit"],
+                        "events": row["stream"], "open_cycles": opened, "cycles": cycles,
+                        "fraction": f"{opened / cycles:.4f}", "event_count": happened, "bound": row["bound"],
+                        "allowance": allowance, "limit": limit})
+        if opened > limit:
             problems.append(f"{gate}: open {opened} cycles, over its bound of {limit}")
     return results, problems
 
 
-def bench_run(design, out, models, threads):
-    """Build the bench with the counter and run the workload; return its log and a fault or None."""
+def level_events(level, cases):
+    """Count the events of a level's workload run."""
+    run = LEVELS[level]["run"]
+    return tile_events(run) if level == "tile" else top_events(run, cases)
+
+
+def bench_run(design, out, models, threads, run, tag="eco3-gating"):
+    """Build a bench with the monitors and take one run; return its log and a fault or None."""
     command = [sys.executable, "tb/run_bench.py", str(design), "--out", str(out), "--threads", str(threads),
-               "--models", *models, COUNTER, "--only", f"test={WORKLOAD}"]
+               "--models", *models, "--only", f"test={run}"]
     done = subprocess.run(command, cwd=ROOT, capture_output=True, text=True)
+    out.mkdir(parents=True, exist_ok=True)
     (out / "bench.txt").write_text(done.stdout + done.stderr)
     for line in done.stdout.splitlines():
         if line.startswith("bench: "):
-            print(f"eco3-gating: {line}", flush=True)
-    log = out / f"run.test-{WORKLOAD}.log"
+            print(f"{tag}: {line}", flush=True)
+    log = out / f"run.test-{run}.log"
     if "bench: built in" not in done.stdout:
         return log, f"the bench did not build, see {out / 'bench.txt'}"
     if not log.exists():
-        return log, f"no log of the {WORKLOAD} run"
+        return log, f"no log of the {run} run"
     if done.returncode:
-        return log, f"the {WORKLOAD} run failed, so its counts are not the design's"
+        return log, f"the {run} run failed, so its counts are not the design's"
     return log, None
 
 
@@ -271,13 +362,29 @@ def plant_stuck_one(folder, gate):
     return files[0]
 
 
+def others_of_level(level, counts, rows):
+    """Return the clock gates of a run outside the level's table rows, and faults among them."""
+    own = {row["gate"] for row in rows if row["level"] == level}
+    tile = {row["gate"] for row in rows if row["level"] == "tile"}
+    known = old_gates(LEVELS[level]["old"])
+    others = sorted(set(counts) - own)
+    problems = []
+    for gate in others:
+        if gate.split(".")[-1] in known:
+            continue
+        if level == "top" and gate.split(".", 1)[-1] in tile:
+            continue
+        problems.append(f"{gate}: a clock gate in neither the table nor revision 1.2's {level}")
+    return others, problems
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Count each new clock gate's open cycles on the tile's workload.")
-    parser.add_argument("--design", default="designs/dpp_tile_150_lp.json")
+    parser = argparse.ArgumentParser(description="Count each new clock gate's open cycles on its level's workload.")
     parser.add_argument("--table", default="eco/eco3/gates.csv")
-    parser.add_argument("--rtl", default="build/eco3/src/rtl", help="revision 1.3's RTL")
+    parser.add_argument("--src", default="build/eco3/src", help="revision 1.3's copy")
     parser.add_argument("--out", default="build/eco3/gating")
-    parser.add_argument("--models", nargs="*", default=[])
+    parser.add_argument("--models", nargs="*", default=[], help="simulation models of kit cells")
+    parser.add_argument("--macros", nargs="*", default=[], help="simulation models of the top's macros")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--stuck-one", help="gate whose enable is held at 1 in a copy of the RTL")
     arguments = parser.parse_args()
@@ -285,62 +392,75 @@ def main():
     out = ROOT / arguments.out
     shutil.rmtree(out, ignore_errors=True)
     out.mkdir(parents=True)
-    design_path = ROOT / arguments.design
-    if not design_path.exists():
-        sys.exit(f"eco3-gating: FAIL, no design description {arguments.design}")
-    design = json.loads(design_path.read_text())
-
-    # read the gate table and the workload's events
+    load_model(Path(arguments.src) / "model")
     rows, problems = read_table(ROOT / arguments.table)
     print(f"eco3-gating: {len(rows)} gates in {arguments.table}", flush=True)
-    events = case_events(WORKLOAD)
-    print(f"eco3-gating: tile_{WORKLOAD}: {events['cycles']} cycles, {events['reset']} in reset, own peaks "
-          f"{events['own']}, north {events['north']}, south {events['south']}, local maxima {events['candidate']} "
-          f"({events['counted']} counted)", flush=True)
-
-    # plant the stuck enable in a copy
+    levels = list(LEVELS)
     if arguments.stuck_one:
-        if arguments.stuck_one not in [row["gate"] for row in rows]:
+        planted = [row for row in rows if row["gate"] == arguments.stuck_one]
+        if not planted:
             sys.exit(f"eco3-gating: FAIL, {arguments.stuck_one} is not in the gate table")
-        design_path = copy_design(design, Path(arguments.rtl), out / "copy")
-        plant_stuck_one(out / "copy" / "rtl", arguments.stuck_one)
+        levels = [planted[0]["level"]]
 
-    # run the workload with a counter on every clock gate
-    log, fault = bench_run(design_path.relative_to(ROOT), out / "bench", arguments.models, arguments.threads)
-    if fault:
-        problems.append(fault)
-    prefix = f"{design['bench']['top']}.dut."
-    counts = read_open(log.read_text(), prefix) if log.exists() else {}
-    if not counts and not fault:
-        problems.append(f"no gate counts in {log}")
-    results, faults = judge([row for row in rows if row.get("stream") and isinstance(row["bound"], int)],
-                            counts, events)
-    problems.extend(faults)
+    results = []
+    for level in levels:
+        config = LEVELS[level]
+        design_path = ROOT / config["design"]
+        if not design_path.exists():
+            problems.append(f"no design description {config['design']}")
+            continue
+        design = json.loads(design_path.read_text())
+        level_rows = [row for row in rows if row["level"] == level]
 
-    # report every gate
-    for result in results:
-        state = "OVER" if result["open_cycles"] > result["limit"] else "ok"
-        print(f"eco3-gating: {result['gate']:52s} open {result['open_cycles']:5d} of {result['cycles']} "
-              f"({100 * float(result['fraction']):5.2f}%)  {result['events']:9s} {result['event_count']:4d} "
-              f"x {result['bound']} + {events['reset']} = {result['limit']:5d}  {state}")
-    # every other gate must be one of revision 1.2's
-    others = sorted(set(counts) - {row["gate"] for row in rows})
-    known = old_gates()
-    print(f"eco3-gating: {len(others)} other clock gates in the run, revision 1.2's: "
-          f"{', '.join(sorted({gate.split('.')[-1] for gate in others} & known)) or 'none'}")
-    problems.extend(f"{gate}: a clock gate in neither the table nor revision 1.2's tile" for gate in others
-                    if gate.split(".")[-1] not in known)
+        # count the workload's events
+        events = level_events(level, Path(arguments.src) / "tests" / "cases")
+        print(f"eco3-gating: {events['summary']}", flush=True)
+
+        # plant the stuck enable in a copy
+        if arguments.stuck_one:
+            design_path = copy_design(design, Path(arguments.src) / "rtl", out / level / "copy")
+            plant_stuck_one(out / level / "copy" / "rtl", arguments.stuck_one)
+
+        # run the workload with a counter on every clock gate
+        models = arguments.models + (arguments.macros if level == "top" else []) + config["monitors"]
+        log, fault = bench_run(design_path.relative_to(ROOT), out / level, models, arguments.threads,
+                               config["run"])
+        if fault:
+            problems.append(fault)
+        prefix = f"{design['bench']['top']}.dut."
+        text = log.read_text() if log.exists() else ""
+        counts = read_open(text, prefix)
+        if not counts and not fault:
+            problems.append(f"no gate counts in {log}")
+        found, faults = judge(level_rows, counts, events, read_resets(text, prefix))
+        problems.extend(faults)
+        results.extend(found)
+
+        # report every gate
+        for result in found:
+            state = "OVER" if result["open_cycles"] > result["limit"] else "ok"
+            print(f"eco3-gating: {result['gate']:58s} open {result['open_cycles']:5d} of {result['cycles']} "
+                  f"({100 * float(result['fraction']):5.2f}%)  {result['events']:9s} {result['event_count']:4d} "
+                  f"x {result['bound']} + {result['allowance']} = {result['limit']:5d}  {state}")
+
+        # every other gate must be revision 1.2's, or at the top a tile's new one
+        others, faults = others_of_level(level, counts, rows)
+        problems.extend(faults)
+        print(f"eco3-gating: {len(others)} other clock gates in the {level}'s run, each revision 1.2's"
+              + (" or a tile's new one" if level == "top" else ""))
+        flops = {row["gate"]: row["flops"] for row in level_rows}
+        if found:
+            opened = sum(flops[result["gate"]] * result["open_cycles"] for result in found)
+            total = sum(flops[result["gate"]] * result["cycles"] for result in found)
+            print(f"eco3-gating: the {level}'s {sum(flops.values())} gated flops are clocked in {opened / total:.4f} "
+                  f"of the {config['run']} run's cycles")
+
     if results:
         with (out / "open.csv").open("w", newline="") as handle:
             writer = csv.DictWriter(handle, fieldnames=list(results[0]))
             writer.writeheader()
             writer.writerows(results)
-        flops = {row["gate"]: row["flops"] for row in rows}
-        opened = sum(flops[result["gate"]] * result["open_cycles"] for result in results)
-        total = sum(flops[result["gate"]] * result["cycles"] for result in results)
-        print(f"eco3-gating: {sum(flops[result['gate']] for result in results)} flops clocked in "
-              f"{opened / total:.4f} of their cycles, fractions written to {(out / 'open.csv').relative_to(ROOT)}")
-
+        print(f"eco3-gating: open fractions written to {(out / 'open.csv').relative_to(ROOT)}")
     for problem in problems:
         print(f"eco3-gating: {problem}")
     print(f"eco3-gating: {'FAIL' if problems else 'pass'}")
