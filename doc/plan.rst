@@ -1685,27 +1685,34 @@ read_back_zero              ``CTRL`` bit 2 reads 0                              
 old_id                      ``ID`` reads 0x5A445002                                      registers
 ==========================  ===========================================================  ============
 
-**Revision 1.3.** ``make eco3-gating`` runs the tile bench's ``random`` run on revision 1.3's tile
-with a counter bound to every ``dpp_clock_gate``, which counts the clock edges and the edges that
-pass the gate. The events come from the ``random`` case: own peaks from its expected outputs, north
-and south events from its stimulus, and local maxima from the model's cluster sums with every
-threshold at 0, which must hold each counted event of the case. A gate of ``eco/eco3/gates.csv``
-fails when it opens in more cycles than its bound times its events plus the case's reset cycles
-(4). The reset cycles are allowed because the case drives random bits on every input while
-``rst_adc_n`` is low, ``nw_valid`` and ``ne_valid`` included, and the neighbour words' gates take
-those ports directly. The check also fails on a gate that the run does not report, a clock gate in
-neither the table nor revision 1.2's tile, a failed run, and a table whose groups, event streams,
-bounds or flop total (984) differ from Gated registers above. It writes the open fractions to
+**Revision 1.3.** ``make eco3-gating`` runs each level's power workload on revision 1.3's RTL, the
+tile bench's ``random`` run and the top bench's ``workload`` run, with a counter bound to every
+``dpp_clock_gate`` that counts the clock edges and the edges that pass the gate. A gate of
+``eco/eco3/gates.csv`` fails when it opens in more cycles than its bound times its events, plus the
+cycles in reset. The tile's events come from the ``random`` case: own peaks from its expected
+outputs, north and south events from its stimulus, and local maxima from the model's cluster sums
+with every threshold at 0, which must hold each counted event of the case. The top's come from the
+model, which builds the ``workload`` case again and must give the records of ``records.hex``: the
+counted events of each bank's row, the records and the resets. The tile's allowance is the case's
+4 reset cycles, because the case drives random bits on every input while ``rst_adc_n`` is low,
+``nw_valid`` and ``ne_valid`` included, which the neighbour words' gates take directly. At the top
+it is each bank's cycles in reset (16), which a second monitor counts, because the clear gate stays
+open while the reset lasts.
+
+The check also fails on a gate that its run does not report, a clock gate in neither the table nor
+revision 1.2's level (at the top, the tiles' new gates are checked at the tile), a failed run, and a
+table whose levels, groups, event streams, bounds or flop totals (984 in the tile, 116 at the top)
+differ from Gated registers and Counter banks above. It writes the open fractions to
 ``build/eco3/gating/open.csv`` and then runs again on a copy of the RTL in which the enable of
 ``u_cluster.g_history[2].g_age[1].g_column[1].u_history_gate`` is held at 1, which must fail at that
 gate.
 
-Every gate opens in exactly its bound times its events, plus reset cycles only where its enable
-takes a port. The fractions below are from ``make eco3-gating`` on revision 1.3's first RTL, and the
-984 flops are clocked in 6.31% of the run's 4,020 cycles.
+Every tile gate opens in exactly its bound times its events, plus reset cycles only where its enable
+takes a port. The fractions below are from ``make eco3-gating`` on revision 1.3's RTL with the
+counter banks' gates. The tile's 984 flops are clocked in 6.31% of the ``random`` run's 4,020 cycles.
 
 ========================  ======  ======  ======  ======
-register                  c = 0   c = 1   c = 2   c = 3
+tile register             c = 0   c = 1   c = 2   c = 3
 ========================  ======  ======  ======  ======
 ``xw_amp``, ``xe_amp``    7.71%   7.56%   7.76%   7.41%
 ``above_amp``             7.76%   8.21%   7.79%   7.49%
@@ -1721,13 +1728,28 @@ register                  c = 0   c = 1   c = 2   c = 3
 ``above_amp`` of pixel 1 opens in 330 cycles, exactly its limit of 2 x 163 + 4, because the case
 sets ``nw_valid[1]`` in all four of its reset cycles.
 
-``make eco3-mutants`` holds each of the 52 enables at 0 and at 1. One bench build replaces the
-clock gate wrapper with ``eco/verif3/clock_gate_stuck.sv``, which takes the gate's path and level
-from ``+stuck_gate`` and ``+stuck_level``. An enable held at 0 must fail a tile bench run. It runs
-all nine, which take under half a second together, so that the listing names every run that
-catches it. An enable held at 1 changes no output, so it runs ``random`` and must fail the gating
-check at its own gate. One gate passed through unchanged must survive both. All 104 mutants are
-caught in about 15 s on four threads, and ``random`` alone catches every enable held at 0.
+In the top's ``workload`` run (10,451 cycles) every bank is alike. The read gate opens in 198
+cycles (6 records of 33), the clear gate in 271 (256 and 15 of the 16 reset cycles), and the
+``event_bin`` gate in about 1,700 cycles for 3,580 counted events, since a row's pixels often count
+in the same cycle. The top's 116 flops are clocked in 8.04% of the cycles.
+
+================  ======  ======  =====
+bank gate         open    limit   share
+================  ======  ======  =====
+``u_bin_gate``    1,700   3,596   16.3%
+``u_read_gate``   198     214     1.9%
+``u_clear_gate``  271     272     2.6%
+================  ======  ======  =====
+
+``make eco3-mutants`` holds each of the 64 enables at 0 and at 1. One bench build a level replaces
+the clock gate wrapper with ``eco/verif3/clock_gate_stuck.sv``, which takes the gate's path and value
+from ``+stuck_gate`` and ``+stuck_level``. An enable held at 0 must fail a run of its level. A tile
+gate takes all nine tile runs, which take under half a second together, and a bank gate takes
+``workload``, which counts in every bank, ``records``, which reads each slot's record in order, and
+``reset_adc``, which repeats the banks' clear after each reset. An enable held at 1 changes no output,
+so it takes its level's workload and must fail the gating check at its own gate. One gate a level
+passed through unchanged must survive both. All 128 mutants are caught in about 47 s on four
+threads, and each workload alone catches every enable of its level held at 0.
 
 The 1.2 top bench and cases run on 1.3's RTL at the grade's clocks in ``make eco3-old-bench``. A
 run may fail only at ID reads that see 0x5A445004 where 0x5A445003 is expected, and each ID read of
