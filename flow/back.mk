@@ -47,7 +47,7 @@ BACK_LATENCY_dpp_top  := $(TILE_FINAL)/dpp_tile.slow.latency
 # $(4) checkpoint it starts from
 define back_stage
 $(2)/$(3).stamp: flow-always | $(4) $(BACK_LIBS_$(1)_slow) $(BACK_LIBS_$(1)_fast) $(BACK_LATENCY_$(1))
-	$$(call content_stamp,$(4) $(BACK_LIBS_$(1)_slow) $(BACK_LIBS_$(1)_fast) $(BACK_LATENCY_$(1)) flow/scripts/open.tcl flow/scripts/corners.tcl flow/scripts/early.tcl flow/kit.tcl flow/scripts/$(3).tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/cts.tcl flow/$(1)/route.tcl) $(call level_sdc,$(1)) $(if $(GRADE),constraints/$(1).sdc) $(call GRADE_BASE_SDC,$(1)) $(GRADE_SETTINGS) $(PNR_HOOK),$(PNR_VERSION) $(BACK_THREADS))
+	$$(call content_stamp,$(4) $(BACK_LIBS_$(1)_slow) $(BACK_LIBS_$(1)_fast) $(BACK_LATENCY_$(1)) flow/scripts/open.tcl flow/scripts/corners.tcl flow/scripts/early.tcl flow/scripts/modes.tcl flow/kit.tcl flow/scripts/$(3).tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/cts.tcl flow/$(1)/route.tcl) $(call level_sdc,$(1)) $(if $(GRADE),constraints/$(1).sdc) $(call GRADE_BASE_SDC,$(1)) $(GRADE_SETTINGS) $(PNR_HOOK),$(PNR_VERSION) $(BACK_THREADS))
 
 $(2)/$(3).odb: $(2)/$(3).stamp
 	@mkdir -p $(2)/logs $(2)/reports

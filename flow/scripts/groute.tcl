@@ -6,6 +6,9 @@ source flow/scripts/early.tcl
 source flow/$level/cts.tcl
 source flow/$level/route.tcl
 set block [ord::get_db_block]
+if {[info exists tied_modes]} {
+    source flow/scripts/modes.tcl
+}
 
 # Put a diode beside every input pin of a hardened block and beside every gate that such a block drives, since
 # the block's abstract stands for gates that the antenna checks of this level can't see
@@ -148,6 +151,9 @@ estimate_parasitics -global_routing
 foreach corner {slow fast} {
     puts [format "flow: global route at %s, setup WNS %.3f ns, hold WNS %.3f ns" $corner \
         [worst_slack -max -scene $corner] [worst_slack -min -scene $corner]]
+}
+if {[info exists tied_modes]} {
+    report_tied_modes "global route"
 }
 
 write_db $env(OUT_DB)

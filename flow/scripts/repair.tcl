@@ -5,6 +5,9 @@ set ::clock_tree_built 1
 source flow/scripts/corners.tcl
 source flow/$level/route.tcl
 set block [ord::get_db_block]
+if {[info exists tied_modes]} {
+    source flow/scripts/modes.tcl
+}
 estimate_parasitics -placement
 
 # Hold the level's own bounds into hardened blocks to what flat timing sees: a block's view folds its clock
@@ -44,12 +47,27 @@ if {[info exists rebuffer_nets]} {
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 
-# Repair setup again with each set of inputs that the level above ties off held at 0
-foreach ports $tied_inputs {
-    set_case_analysis 0 [get_ports $ports]
-    repair_timing -setup -setup_margin $setup_margin
-    puts [format "flow: with %s tied, setup WNS %.3f ns" $ports [worst_slack -max -scene slow]]
-    unset_case_analysis [get_ports $ports]
+# Repair setup again with each set of inputs that the level above ties off held at 0, where these are no modes
+if {[info exists tied_modes]} {
+    report_tied_modes "after repair"
+} else {
+    foreach ports $tied_inputs {
+        set_case_analysis 0 [get_ports $ports]
+        repair_timing -setup -setup_margin $setup_margin
+        puts [format "flow: with %s tied, setup WNS %.3f ns" $ports [worst_slack -max -scene slow]]
+        unset_case_analysis [get_ports $ports]
+    }
+}
+
+# Give setup slack beyond the level's recovery margin back as smaller cells where its settings ask for it
+if {[info exists recover_margin]} {
+    for {set pass 1} {$pass <= $recover_passes} {incr pass} {
+        repair_timing -recover_power 100 -setup_margin $recover_margin
+        puts [format "flow: after power recovery pass %d, setup WNS %.3f ns" $pass [worst_slack -max -scene slow]]
+    }
+    if {[info exists tied_modes]} {
+        report_tied_modes "after power recovery"
+    }
 }
 
 # Repair hold at both corners, then legalize
