@@ -8,7 +8,7 @@
    input  logic [PIXELS_PER_ROW-1:0]             own_valid,
    input  logic [PIXELS_PER_ROW*AMP_WIDTH-1:0]   own_amp,
    input  logic [PIXELS_PER_ROW*AMP_WIDTH-1:0]   above_amp,
-@@ -21,28 +22,53 @@
+@@ -21,28 +22,55 @@
    localparam int ROW_SUM_WIDTH = AMP_WIDTH + 2;
    localparam int TOTAL_WIDTH = AMP_WIDTH + 4;
  
@@ -25,8 +25,11 @@
 +  logic [P-1:0] occupied [3][AGES];
    logic [AMP_WIDTH-1:0] coincident [3][P+2];
    logic [P-1:0] candidate;
+-  logic [ROW_SUM_WIDTH-1:0] row_sum [3][P];
++  // Each pixel's sums load on a gated clock of their own. A packed array keeps
++  // them registers, where an unpacked one reads as a memory with four clocks.
 +  // verilator lint_off MULTIDRIVEN
-   logic [ROW_SUM_WIDTH-1:0] row_sum [3][P];
++  logic [2:0][P-1:0][ROW_SUM_WIDTH-1:0] row_sum;
 +  // verilator lint_on MULTIDRIVEN
  
    // Delay the own row to meet the neighbours' input registers
@@ -64,7 +67,7 @@
    // Keep three samples of each row
    assign window[ABOVE][0] = above_amp;
    assign window[OWN][0] = own_amp_aligned;
-@@ -56,19 +82,52 @@
+@@ -56,19 +84,52 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -126,7 +129,7 @@
      end
    end
  
-@@ -92,6 +151,7 @@
+@@ -92,6 +153,7 @@
      localparam int RIGHT = column + 2;
      logic [AMP_WIDTH-1:0] center;
      logic [7:0] beaten;
@@ -134,7 +137,7 @@
  
      assign center = window[OWN][1][column*AMP_WIDTH +: AMP_WIDTH];
  
-@@ -113,7 +173,16 @@
+@@ -113,7 +175,16 @@
        end
      end
  
@@ -152,7 +155,7 @@
        row_sum[ABOVE][column] <= ROW_SUM_WIDTH'(coincident[ABOVE][LEFT]) + ROW_SUM_WIDTH'(coincident[ABOVE][SELF]) + ROW_SUM_WIDTH'(coincident[ABOVE][RIGHT]);
        row_sum[OWN][column] <= ROW_SUM_WIDTH'(coincident[OWN][LEFT]) + ROW_SUM_WIDTH'(center) + ROW_SUM_WIDTH'(coincident[OWN][RIGHT]);
        row_sum[BELOW][column] <= ROW_SUM_WIDTH'(coincident[BELOW][LEFT]) + ROW_SUM_WIDTH'(coincident[BELOW][SELF]) + ROW_SUM_WIDTH'(coincident[BELOW][RIGHT]);
-@@ -123,6 +192,7 @@
+@@ -123,6 +194,7 @@
    // Sum the rows and clip the energy to 16 bits
    for (genvar column = 0; column < P; column++) begin : g_energy
      logic [TOTAL_WIDTH-1:0] total;
@@ -160,7 +163,7 @@
  
      assign total = TOTAL_WIDTH'(row_sum[ABOVE][column]) + TOTAL_WIDTH'(row_sum[OWN][column]) + TOTAL_WIDTH'(row_sum[BELOW][column]);
  
-@@ -134,7 +204,15 @@
+@@ -134,7 +206,15 @@
        end
      end
  
