@@ -10,11 +10,14 @@ set cts_gates_at_sinks {sg13g2_slgcp_1}
 # and every window within 60 um (pixel 0's box from 42.9 to 169.0 um by 66.4 to 193.7 um in trial lp0)
 set search_radius 80.0
 
-# Time the tile with its west inputs tied and with its east inputs tied, as the top ties those of tiles 0 and 3,
-# each with the scan enable and scan mode at 0 as in the func mode. A repair of one state at a time undid what the
-# other's had done: the routed tile read -0.566 and -0.741 ns in these states while the untied one met (trial
-# lp-r2), since the cells of the exchange sums take slower timing arcs with these inputs held.
-set tied_modes {west {nw_valid* nw_amp* scan_en scan_mode} east {ne_valid* ne_amp* scan_en scan_mode}}
+# Time the tile with its west inputs tied and with its east inputs tied, as the top ties those of tiles 0 and 3, each
+# as a mode of its own, with the scan enable and scan mode at 0 as in the func mode. The registers of the tied
+# side's window then load 0 in every cycle after reset, which make tied-registers proves, so the modes hold them at
+# 0 as flat timing does. Left free, they load a constant, and the timer takes the row-sum gates behind them as
+# switching together: held at the ports alone, the states read -0.47 and -0.50 ns at repair (trial lp-a).
+set tied_modes {west east}
+set tied_modes_hold {scan_en scan_mode}
+set tied_registers {{above_* u_cluster.history\[0\]*} {below_* u_cluster.history\[2\]*}}
 
 # Give setup slack beyond 0.1 ns back as smaller cells after repair, in two passes, since the first pass's smaller
 # cells leave room for more. A margin of 0.2 ns left 316,606 um2, 0.1 ns left 316,123 um2, and a second pass

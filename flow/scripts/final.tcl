@@ -25,12 +25,24 @@ set tns [total_negative_slack -max -scene slow]
 set hold_slow [worst_slack -min -scene slow]
 set hold_fast [worst_slack -min -scene fast]
 
-# Setup with each set of inputs that the level above ties off held at 0
+# Setup with each set of inputs that the level above ties off held at 0, and the registers behind them where the
+# level names them
 source flow/$level/route.tcl
 set tied_slacks {}
-foreach ports $tied_inputs {
+if {![info exists tied_registers]} {
+    set tied_registers {}
+}
+foreach ports $tied_inputs registers $tied_registers {
     set_case_analysis 0 [get_ports $ports]
+    set held {}
+    if {[llength $registers]} {
+        set held [get_pins -of_objects [get_cells $registers] -filter "name == Q"]
+        set_case_analysis 0 $held
+    }
     lappend tied_slacks [lindex $ports 0] [worst_slack -max -scene slow]
+    if {[llength $held]} {
+        unset_case_analysis $held
+    }
     unset_case_analysis [get_ports $ports]
 }
 
