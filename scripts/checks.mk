@@ -231,6 +231,9 @@ TIED_REGISTERS_below := below_,u_cluster.history[2]
 TIED_INPUTS_below    := ne_valid ne_amp
 TIED_REGISTERS_above := above_,u_cluster.history[0]
 TIED_INPUTS_above    := nw_valid nw_amp
+# In the grade laid out for power below_amp[1] loads only through its word's clock gate, which the tied inputs keep
+# closed, so the failing copy opens that gate as well
+TIED_GATE := $(if $(filter 150_lp,$(GRADE)),g_neighbour[0].u_below_gate.u_cell)
 TIED_ENV = LIB=$(STD_LIB_SLOW) CLOCKS=clk_adc RESET=rst_adc_n=0 HOLD="$(patsubst %,%=0,$(TIED_INPUTS_$(1))) scan_en=0 scan_mode=0"
 
 # Write the observed netlist and its reference: $(1) window, $(2) netlist, $(3) name
@@ -255,6 +258,8 @@ tied-registers: $(TILE_BUILD)/$(CHECK_DB) scripts/tied_registers.py $(EQUIV_TIED
 	@echo "tied: dpp_tile, $(CHECK_LAYOUT) netlist"
 	$(PYTHON) scripts/tied_registers.py rewire --netlist $(TILE_NETLIST) --register 'below_amp[1]' --pin D \
 	    --net 'sample[0]' --out $(TIED_CHECKS)/rewired_source.v
+	$(if $(TIED_GATE),$(PYTHON) scripts/tied_registers.py rewire --netlist $(TIED_CHECKS)/rewired_source.v \
+	    --register '$(TIED_GATE)' --pin GATE --net 'sample[0]' --out $(TIED_CHECKS)/rewired_source.v)
 	$(call tied_copies,below,$(TIED_CHECKS)/rewired_source.v,rewired)
 	@echo "tied: copy whose below_amp[1] loads a sample register, which must fail"
 	@status=0; $(call TIED_ENV,below) $(EQUIV_TIED) dpp_tile $(TIED_CHECKS)/rewired.reference.v $(TIED_CHECKS)/rewired.v \
