@@ -55,10 +55,10 @@ u_bank0.u_bin_gate,top,event_bin,,12,|u_bank0.cnt_valid,counted,1
 u_bank1.u_bin_gate,top,event_bin,,12,|u_bank1.cnt_valid,counted,1
 u_bank2.u_bin_gate,top,event_bin,,12,|u_bank2.cnt_valid,counted,1
 u_bank3.u_bin_gate,top,event_bin,,12,|u_bank3.cnt_valid,counted,1
-u_bank0.u_read_gate,top,read_index,,9,u_bank0.read_start | u_bank0.read_grant,record,33
-u_bank1.u_read_gate,top,read_index,,9,u_bank1.read_start | u_bank1.read_grant,record,33
-u_bank2.u_read_gate,top,read_index,,9,u_bank2.read_start | u_bank2.read_grant,record,33
-u_bank3.u_read_gate,top,read_index,,9,u_bank3.read_start | u_bank3.read_grant,record,33
+u_bank0.u_read_gate,top,read_index,,9,u_bank0.read_start | u_bank0.read_grant | !u_bank0.rst_n,record,33
+u_bank1.u_read_gate,top,read_index,,9,u_bank1.read_start | u_bank1.read_grant | !u_bank1.rst_n,record,33
+u_bank2.u_read_gate,top,read_index,,9,u_bank2.read_start | u_bank2.read_grant | !u_bank2.rst_n,record,33
+u_bank3.u_read_gate,top,read_index,,9,u_bank3.read_start | u_bank3.read_grant | !u_bank3.rst_n,record,33
 u_bank0.u_clear_gate,top,clear_address,,8,u_bank0.clearing,reset,256
 u_bank1.u_clear_gate,top,clear_address,,8,u_bank1.clearing,reset,256
 u_bank2.u_clear_gate,top,clear_address,,8,u_bank2.clearing,reset,256

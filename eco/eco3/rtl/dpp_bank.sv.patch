@@ -33,15 +33,17 @@
  
    // Return a credit in the cycle of its pop, so that four entries keep a bank streaming one word per cycle
    assign credit_free = (credits != 3'd0) || fifo_pop;
-@@ -140,7 +150,15 @@
+@@ -140,7 +150,17 @@
    // Read only when no lane holds an event, so that every event of the slot has issued before the slot's first read
    assign read_grant = reading && !(|lane_valid) && credit_free;
  
 -  always_ff @(posedge clk or negedge rst_n) begin
-+  // Clock the read sequence only when it starts or steps
++  // Clock the read sequence only when it starts or steps, and in reset
++  // The gate stays open in reset so that reading and read_index take their
++  // reset at a clock edge in a simulator that sees no falling edge of rst_n.
 +  dpp_clock_gate u_read_gate (
 +    .clk      (clk),
-+    .enable   (read_start || read_grant),
++    .enable   (read_start || read_grant || !rst_n),
 +    .scan_en  (scan_en),
 +    .gated_clk(read_clk)
 +  );
@@ -50,7 +52,7 @@
      if (!rst_n) begin
        reading    <= 1'b0;
        read_index <= '0;
-@@ -153,7 +171,7 @@
+@@ -153,7 +173,7 @@
      end
    end
  
@@ -59,7 +61,7 @@
      if (read_start) begin
        reading_slot <= read_slot;
      end
-@@ -304,13 +322,30 @@
+@@ -304,13 +324,30 @@
    // Post-reset clear
    logic       clearing;
    logic [7:0] clear_address;
