@@ -1,6 +1,6 @@
 # Clock tree, routing, GDS and hand-off views
 
-.PHONY: route-tile gds-tile views-tile-final picture-route-tile route-top gds-top picture-route-top picture-spares
+.PHONY: route-tile gds-tile views-tile-final picture-route-tile route-top gds-top picture-route-top picture-spares picture-gates
 
 # Layout runs behind placement use eight threads, pinned so that they repeat
 BACK_THREADS := 8
@@ -168,6 +168,13 @@ picture-route-top: $(TOP_BUILD)/finish.odb
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEVEL_LEFS_dpp_top) $(filter %.lef,$(LEVEL_VIEWS_dpp_top))" \
 	    DEF=$(TOP_BUILD)/final.def RESOLUTION=4.0 PICTURE=$(TOP_BUILD)/dpp_top_routed.png $(VIEWER) $(VIEWER_FLAGS) \
 	    scripts/picture.tcl
+
+# Pictures of the routed levels with revision 1.3's clock gates marked
+picture-gates: $(TILE_BUILD)/dpp_tile.unfilled.gds $(TOP_BUILD)/dpp_top.unfilled.gds scripts/picture_gates.py eco/eco3/gates.csv
+	$(PYTHON) scripts/picture_gates.py --gds $(TILE_BUILD)/dpp_tile.unfilled.gds --def $(TILE_BUILD)/final.def \
+	    --table eco/eco3/gates.csv --level tile --out $(TILE_BUILD)/dpp_tile_gates.png --width 900
+	$(PYTHON) scripts/picture_gates.py --gds $(TOP_BUILD)/dpp_top.unfilled.gds --def $(TOP_BUILD)/final.def \
+	    --table eco/eco3/gates.csv --level top --out $(TOP_BUILD)/dpp_top_gates.png --width 1600
 
 # Pictures of the grade's routed levels with the spare groups marked
 picture-spares: $(TILE_BUILD)/dpp_tile.unfilled.gds $(TOP_BUILD)/dpp_top.unfilled.gds scripts/picture_spares.py
