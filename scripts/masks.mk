@@ -33,8 +33,22 @@ $(HANDOFF_150_13): flow-always
 	@{ cat $(MASKS_RECORD_SUMS); sha256sum $(MASKS_BASE)/finish.odb $(MASKS_BASE)/final.def $(MASKS_BASE)/dpp_top.gds; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "handoff: 1.3's checksums stamped in $@"; fi
 
+# Rebuild release 1.4's hand-off of the fixed top and hold it to its record in the same way
+HANDOFF_150_14_RECORD := runs/handoff/SHA256SUMS.150-1.4
+HANDOFF_150_14_SUMS   := $(HANDOFF)/SHA256SUMS.150-eco2
+
 handoff-records-150: $(HANDOFF_150_13)
 	@echo "handoff: 1.3 of the 150 MHz grade equals its record"
+	@$(MAKE) --no-print-directory GRADE=150 eco2-handoff
+	@mkdir -p $(MASKS)
+	@sed '1s/^./0/; 1s/^00/10/' $(HANDOFF_150_14_RECORD) > $(MASKS)/changed.SHA256SUMS.150-1.4
+	@! cmp -s $(HANDOFF_150_14_RECORD) $(MASKS)/changed.SHA256SUMS.150-1.4
+	@echo "handoff: a record of 1.4 with one checksum changed, which must fail"
+	@if diff -q $(MASKS)/changed.SHA256SUMS.150-1.4 $(HANDOFF_150_14_SUMS) > /dev/null; then \
+	    echo "handoff: the changed record passed"; exit 1; fi
+	@echo "handoff: $(HANDOFF_150_14_SUMS) against $(HANDOFF_150_14_RECORD)"
+	@diff $(HANDOFF_150_14_RECORD) $(HANDOFF_150_14_SUMS) || { echo "handoff: FAIL 1.4's views differ from their record"; exit 1; }
+	@echo "handoff: 1.4 of the 150 MHz grade equals its record"
 
 # Fixed top: 1.3's Activ and GatPoly fill copied, the metal fill drawn again by 1.3's rules
 $(ECO2_BUILD)/dpp_top.gds: $(ECO2_BUILD)/dpp_top.unfilled.gds $(HANDOFF_150_13) scripts/fill.py $(FILL_RULES) $(FILL_KIT_RULES)
