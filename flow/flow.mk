@@ -32,11 +32,11 @@ GRADE_SETTINGS = $(if $(GRADE),$(wildcard $(foreach suffix,$(GRADE_SDC_SUFFIXES)
 # file sources is copied beside it with its set_driving_cell lines left out. $(1) level, $(2) mode's file, $(3) copy
 define undriven_sdc
 	@for file in $(filter-out $(2),$(call LEVEL_SDCS,$(1))); do \
-	    sed -e '/set_driving_cell/d' -e 's|constraints/\($(1)[_0-9a-z]*\)\.sdc|$(dir $(3))\1.undriven.sdc|' $$file \
+	    sed -e '/set_driving_cell/d' -e 's|constraints/\($(1)[_0-9a-z.]*\)\.sdc|$(dir $(3))\1.undriven.sdc|' $$file \
 	        > $(dir $(3))$$(basename $$file .sdc).undriven.sdc || exit 1; \
 	done
-	sed 's|constraints/\($(1)[_0-9a-z]*\)\.sdc|$(dir $(3))\1.undriven.sdc|' $(2) > $(3)
-	grep -q '$(1)[_0-9a-z]*.undriven.sdc' $(3)
+	sed 's|constraints/\($(1)[_0-9a-z.]*\)\.sdc|$(dir $(3))\1.undriven.sdc|' $(2) > $(3)
+	grep -q '$(1)[_0-9a-z.]*.undriven.sdc' $(3)
 	! grep -q set_driving_cell $(dir $(3))$(1).undriven.sdc
 endef
 

@@ -52,7 +52,7 @@ $(VIEWS_CHECK)/dpp_top.%.sdc: $(call level_sdc,dpp_top,%) $(call LEVEL_SDCS,dpp_
 
 $(VIEWS_CHECK)/dpp_tile.%.sdc: $(call level_sdc,dpp_tile,%) $(call LEVEL_SDCS,dpp_tile)
 	@mkdir -p $(@D)
-	sed 's|^source constraints/dpp_tile[_0-9a-z]*\.sdc|set timing_view 1\n&|' $< > $@
+	sed 's|^source constraints/dpp_tile[_0-9a-z.]*\.sdc|set timing_view 1\n&|' $< > $@
 	grep -q '^set timing_view 1' $@
 
 # Flat timing figures of every port of one level in one mode at one corner: $(1) level, $(2) mode, $(3) corner
