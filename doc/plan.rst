@@ -1422,7 +1422,8 @@ signals that exist in revision 1.2:
 register                  flops  enable of the bank's gate             events   bound
 ========================  =====  ====================================  =======  =====
 ``event_bin``             12     any bit of ``cnt_valid``              counted  1
-read sequence             9      ``read_start`` or ``read_grant``      record   33
+read sequence             9      ``read_start``, ``read_grant``, or    record   33
+                                 ``rst_n`` low
 ``clear_address``         8      ``clearing``                          reset    256
 ========================  =====  ====================================  =======  =====
 
@@ -1430,8 +1431,9 @@ A lane reads its word of ``event_bin`` only in the cycle after its own ``cnt_val
 that loads while that bit is 0 is never read, and its value is not specified. The read sequence
 (``reading``, ``read_index`` and ``reading_slot``) changes only when a read starts or steps, and the
 clear address only while the clear runs, so both hold the same values as in revision 1.2 in every
-cycle. The ``clearing`` flag stays on the free clock, because a simulator that sees no falling edge
-of the reset sets it only at a clock edge in reset. A ``counted`` event is a ``cnt_valid`` bit of
+cycle. The ``clearing`` flag stays on the free clock, and the read gate is open while ``rst_n`` is
+low, because a simulator that sees no falling edge of the reset sets a register with an
+asynchronous reset only at a clock edge in reset. A ``counted`` event is a ``cnt_valid`` bit of
 the bank's row, a ``record`` is one slot's readout (its start and 32 reads), and a ``reset`` is one
 release of ``rst_adc_n``. The clear gate is also open while the reset lasts. The 12 gates stand in
 front of 116 flops.
@@ -1464,6 +1466,11 @@ A word gated by one valid bit takes 30.8 um2, one with two valid bits 39.9 um2, 
 own 16-bit OR 112.5 um2. Synthesis may build a 16-bit OR from four ``sg13g2_nor4_1`` and one
 ``sg13g2_nand4_1`` (54.4 um2), which gives about 3,527 um2 in all. At the top, the 12 gates, a
 four-input OR for each ``event_bin`` gate and a two-input OR for each read gate take about 464 um2.
+
+Synthesis of revision 1.3's tile gave 2,933 um2 more than revision 1.2's (244,988 against 242,055
+um2), so the gates and enables fit the estimate. The window is kept by the layout, not by dropping
+gates: the routed tile takes 315,793 um2 (58.95%) and the top 230,726 um2 (52.25%), in runs lp-h2
+and lp-top4 of the run table, and the run record of release 1.5 breaks both down by class.
 
 Power
 -----
@@ -1728,16 +1735,16 @@ tile register             c = 0   c = 1   c = 2   c = 3
 ``above_amp`` of pixel 1 opens in 330 cycles, exactly its limit of 2 x 163 + 4, because the case
 sets ``nw_valid[1]`` in all four of its reset cycles.
 
-In the top's ``workload`` run (10,451 cycles) every bank is alike. The read gate opens in 198
-cycles (6 records of 33), the clear gate in 271 (256 and 15 of the 16 reset cycles), and the
+In the top's ``workload`` run (10,451 cycles) every bank is alike. The read gate opens in 214
+cycles (6 records of 33 and the 16 reset cycles), which is its limit, the clear gate in 271 (256 and 15 of the 16 reset cycles), and the
 ``event_bin`` gate in about 1,700 cycles for 3,580 counted events, since a row's pixels often count
-in the same cycle. The top's 116 flops are clocked in 8.04% of the cycles.
+in the same cycle. The top's 116 flops are clocked in 8.09% of the cycles.
 
 ================  ======  ======  =====
 bank gate         open    limit   share
 ================  ======  ======  =====
 ``u_bin_gate``    1,700   3,596   16.3%
-``u_read_gate``   198     214     1.9%
+``u_read_gate``   214     214     2.0%
 ``u_clear_gate``  271     272     2.6%
 ================  ======  ======  =====
 
