@@ -34,6 +34,7 @@ endif
 -include eco/bench2.mk
 -include eco/bench3.mk
 -include eco/verif3.mk
+-include formal/proof3.mk
 
 .PHONY: help test model-tests lint signoff-func-tile signoff-func-top signoff-func-eco eco-model-tests
 
@@ -82,7 +83,7 @@ early-grade: eco-sources eco2-sources
 	$(MAKE) --no-print-directory GRADE=150 place-tile early-tile early-top early-eco2
 
 # CI entry point
-test: model-tests eco-model-tests eco2-model-tests signoff-func-tile signoff-func-top signoff-func-eco signoff-func-eco2 eco-old-bench eco2-old-bench eco2-mutants eco3-gating eco3-mutants eco3-old-bench place-tile equiv-tile early-tile early-top check-floorplan signoff-func-grade early-grade
+test: model-tests eco-model-tests eco2-model-tests signoff-func-tile signoff-func-top signoff-func-eco signoff-func-eco2 eco-old-bench eco2-old-bench eco2-mutants eco3-gating eco3-mutants eco3-old-bench eco3-proof place-tile equiv-tile early-tile early-top check-floorplan signoff-func-grade early-grade
 	@echo "make test: every step passed"
 
 # Whole sign-off: both levels to GDS, the sign-off command on the tile and then the top, and the project's

@@ -1,0 +1,157 @@
+#!/bin/bash
+# Revision 1.3 proof against revision 1.2
+
+set -u -o pipefail
+
+out=$1
+reference_rtl=$2
+candidate_rtl=$3
+cell_model=$4
+timeout=$5
+scope=${6:-parts}
+here=$(cd "$(dirname "$0")" && pwd)
+
+rm -rf "$out"
+mkdir -p "$out"
+export TMPDIR=/tmp
+
+# Copy revision 1.3 with one enable that misses an event
+# Pixel 1's aligned word no longer clocks when its event leaves, so it keeps
+# the old amplitude where 1.2 loads 0.
+missed_rtl=$out/missed/rtl
+mkdir -p "$missed_rtl"
+cp "$candidate_rtl"/*.sv "$missed_rtl"/
+sed -i 's/\.enable    (own_valid\[column\] | own_valid_aligned\[column\]),/.enable    (own_valid[column] | (own_valid_aligned[column] \&\& column != 1)),/' \
+    "$missed_rtl/dpp_cluster.sv"
+changed=$(diff "$candidate_rtl/dpp_cluster.sv" "$missed_rtl/dpp_cluster.sv" | grep -c '^>')
+if [ "$changed" -ne 1 ]; then
+    echo "eco3-proof: FAIL the missed copy changed $changed lines of dpp_cluster.sv, not 1"
+    exit 1
+fi
+echo "eco3-proof: missed copy: $(diff "$candidate_rtl/dpp_cluster.sv" "$missed_rtl/dpp_cluster.sv" | grep '^>' | sed 's/^> *//')"
+
+# Build each part's model with the clock gates as load enables
+model() {
+    local part=$1 name=$2 rtl=$3 defines=$4
+    shift 4
+    local sources="$cell_model"
+    for file in "$@"; do
+        sources="$sources $rtl/$file.sv"
+    done
+    GATE_TOP=${part}_masked GATE_CLOCK=${clock:-clk} GATE_CUT="${cut:-}" GATE_DEFINES="$defines" GATE_SOURCES="$sources" \
+        GATE_WRAPPER="$here/${part}_masked.sv" GATE_NAME="$name" GATE_OUTPUT="$out/$part/$name.il" \
+        yosys -q -l "$out/$part/$name.log" -y "$here/gate_enable.py" || exit 1
+}
+
+# Take the whole tile alone when asked
+# The channels and calibration registers are the same files in both revisions,
+# so the two copies share their outputs.
+if [ "$scope" = tile ]; then
+    mkdir -p "$out/tile"
+    for file in dpp_channel dpp_cal_regs dpp_zero_cancel dpp_pole dpp_peak; do
+        if ! cmp -s "$reference_rtl/$file.sv" "$candidate_rtl/$file.sv"; then
+            echo "eco3-proof: FAIL $file differs between the revisions and can't be shared"
+            exit 1
+        fi
+    done
+    tile_files="dpp_pkg dpp_clock_gate dpp_zero_cancel dpp_pole dpp_peak dpp_channel dpp_cal_regs dpp_cluster dpp_binner dpp_tile"
+    clock=clk_adc cut="dpp_channel dpp_cal_regs" model tile tile_reference "$reference_rtl" "" $tile_files
+    clock=clk_adc cut="dpp_channel dpp_cal_regs" model tile tile_candidate "$candidate_rtl" "" $tile_files
+    for list in powerup cut; do
+        if ! cmp -s "$out/tile/tile_reference.il.$list" "$out/tile/tile_candidate.il.$list"; then
+            echo "eco3-proof: FAIL the revisions' $list lists differ"
+            exit 1
+        fi
+    done
+fi
+
+mkdir -p "$out/cluster" "$out/binner"
+scan_define=""
+grep -q 'input  *logic  *scan_en' "$candidate_rtl/dpp_cluster.sv" && scan_define=CLUSTER_SCAN_EN
+model cluster cluster_reference "$reference_rtl" "" dpp_pkg dpp_clock_gate dpp_cluster
+model cluster cluster_candidate "$candidate_rtl" "$scan_define" dpp_pkg dpp_clock_gate dpp_cluster
+model cluster cluster_missed "$missed_rtl" "$scan_define" dpp_pkg dpp_clock_gate dpp_cluster
+model binner binner_reference "$reference_rtl" "" dpp_pkg dpp_binner
+model binner binner_candidate "$candidate_rtl" "" dpp_pkg dpp_binner
+
+# Pair the registers without a reset by name
+for part in cluster binner; do
+    for name in $(ls "$out/$part"/*.il.powerup); do
+        if ! cmp -s "$name" "$out/$part/${part}_reference.il.powerup"; then
+            echo "eco3-proof: FAIL $name lists other registers without a reset than revision 1.2"
+            exit 1
+        fi
+    done
+done
+sed -i 's/^module \\cluster_missed$/module \\cluster_candidate/' "$out/cluster/cluster_missed.il"
+
+# Write each proof's task file
+task() {
+    local part=$1 candidate=$2 task=$3
+    local bits cut_bits
+    bits=$(awk '{bits += $2} END {print bits}' "$out/$part/${part}_reference.il.powerup")
+    cut_bits=$(awk '{bits += $2} END {print bits ? bits : 1}' "$out/$part/${part}_reference.il.cut")
+    cat > "$out/$part/$task.sby" <<END
+[options]
+mode prove
+
+[engines]
+abc scorr; pdr
+
+[script]
+read_rtlil reference.il
+read_rtlil candidate.il
+read_slang -D POWERUP_BITS=$bits -D CUT_BITS=$cut_bits dpp_pkg.sv ${part}_proof.sv --top ${part}_proof
+prep -top ${part}_proof
+
+[files]
+reference.il $out/$part/${part}_reference.il
+candidate.il $out/$part/$candidate.il
+dpp_pkg.sv $candidate_rtl/dpp_pkg.sv
+${part}_proof.sv $here/${part}_proof.sv
+END
+}
+
+# Run a proof and read its verdict from the last line
+prove() {
+    local part=$1 task=$2 start verdict
+    start=$(date +%s)
+    echo "eco3-proof: $part $task"
+    timeout "$timeout" sby -f "$out/$part/$task.sby" > "$out/$part/$task.txt" 2>&1
+    verdict=$(grep -o 'DONE ([A-Z]*, rc=[0-9]*)' "$out/$part/$task.txt" | tail -1)
+    echo "eco3-proof: $part $task: ${verdict:-no verdict (time-out after $timeout s)} in $(( $(date +%s) - start )) s"
+    grep -h 'Assert failed' "$out/$part/$task.txt" | sed 's/^.*Assert failed in/eco3-proof:   assert failed in/' | head -4
+    echo "$verdict"
+}
+
+if [ "$scope" = tile ]; then
+    task tile tile_candidate proof
+    prove tile proof | tee "$out/tile/proof.verdict" | grep -v '^DONE'
+    if ! grep -q '^DONE (PASS, rc=0)$' "$out/tile/proof.verdict"; then
+        echo "eco3-proof: FAIL the whole tile was not proven"
+        exit 1
+    fi
+    echo "eco3-proof: pass on the whole tile"
+    exit 0
+fi
+
+task cluster cluster_candidate proof
+task cluster cluster_missed missed
+task binner binner_candidate proof
+
+failed=0
+prove cluster proof | tee "$out/cluster/proof.verdict" | grep -v '^DONE'
+grep -q '^DONE (PASS, rc=0)$' "$out/cluster/proof.verdict" || failed=1
+prove binner proof | tee "$out/binner/proof.verdict" | grep -v '^DONE'
+grep -q '^DONE (PASS, rc=0)$' "$out/binner/proof.verdict" || failed=1
+prove cluster missed | tee "$out/cluster/missed.verdict" | grep -v '^DONE'
+if ! grep -q '^DONE (FAIL, rc=2)$' "$out/cluster/missed.verdict"; then
+    echo "eco3-proof: FAIL the copy with a missed enable was not refuted"
+    failed=1
+fi
+
+if [ "$failed" -ne 0 ]; then
+    echo "eco3-proof: FAIL"
+    exit 1
+fi
+echo "eco3-proof: pass on the cluster summer and the binner apart, and the copy with a missed enable fails"
