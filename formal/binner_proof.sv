@@ -29,7 +29,8 @@ module binner_proof
     .bin           (reference_bin),
     .powerup       (powerup),
     .powerup_cycle (!started),
-    .cut           (1'b0)
+    .cut           (1'b0),
+    .returned      (1'b0)
   );
 
   // Revision 1.3, whose energy is free while max_valid is 0
@@ -44,7 +45,8 @@ module binner_proof
     .bin           (candidate_bin),
     .powerup       (powerup),
     .powerup_cycle (!started),
-    .cut           (1'b0)
+    .cut           (1'b0),
+    .returned      (1'b0)
   );
 
   // Start in reset

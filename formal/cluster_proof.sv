@@ -28,7 +28,8 @@ module cluster_proof
     .energy        (reference_energy),
     .powerup       (powerup),
     .powerup_cycle (!started),
-    .cut           (1'b0)
+    .cut           (1'b0),
+    .returned      (1'b0)
   );
 
   // Revision 1.3
@@ -42,7 +43,8 @@ module cluster_proof
     .energy        (candidate_energy),
     .powerup       (powerup),
     .powerup_cycle (!started),
-    .cut           (1'b0)
+    .cut           (1'b0),
+    .returned      (1'b0)
   );
 
   // Start in reset

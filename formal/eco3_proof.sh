@@ -30,6 +30,20 @@ if [ "$changed" -ne 1 ]; then
 fi
 echo "eco3-proof: missed copy: $(diff "$candidate_rtl/dpp_cluster.sv" "$missed_rtl/dpp_cluster.sv" | grep '^>' | sed 's/^> *//')"
 
+# Copy revision 1.3 with one exchange enable that misses an event
+# Pixel 2's west word no longer clocks when its event leaves.
+missed_tile_rtl=$out/missed-tile/rtl
+mkdir -p "$missed_tile_rtl"
+cp "$candidate_rtl"/*.sv "$missed_tile_rtl"/
+sed -i 's/\.enable    (event_valid\[column\] | xw_valid\[column\]),/.enable    (event_valid[column] | (xw_valid[column] \&\& column != 2)),/' \
+    "$missed_tile_rtl/dpp_tile.sv"
+changed=$(diff "$candidate_rtl/dpp_tile.sv" "$missed_tile_rtl/dpp_tile.sv" | grep -c '^>')
+if [ "$changed" -ne 1 ]; then
+    echo "eco3-proof: FAIL the missed tile copy changed $changed lines of dpp_tile.sv, not 1"
+    exit 1
+fi
+echo "eco3-proof: missed tile copy: $(diff "$candidate_rtl/dpp_tile.sv" "$missed_tile_rtl/dpp_tile.sv" | grep '^>' | sed 's/^> *//')"
+
 # Build each part's model with the clock gates as load enables
 model() {
     local part=$1 name=$2 rtl=$3 defines=$4
@@ -38,31 +52,41 @@ model() {
     for file in "$@"; do
         sources="$sources $rtl/$file.sv"
     done
-    GATE_TOP=${part}_masked GATE_CLOCK=${clock:-clk} GATE_CUT="${cut:-}" GATE_DEFINES="$defines" GATE_SOURCES="$sources" \
+    GATE_TOP=${part}_masked GATE_CLOCK=${clock:-clk} GATE_CUT="${cut:-}" GATE_EXPOSE="${expose:-}" GATE_DEFINES="$defines" GATE_SOURCES="$sources" \
         GATE_WRAPPER="$here/${part}_masked.sv" GATE_NAME="$name" GATE_OUTPUT="$out/$part/$name.il" \
         yosys -q -l "$out/$part/$name.log" -y "$here/gate_enable.py" || exit 1
 }
 
-# Take the whole tile alone when asked
-# The channels and calibration registers are the same files in both revisions,
-# so the two copies share their outputs.
-if [ "$scope" = tile ]; then
-    mkdir -p "$out/tile"
-    for file in dpp_channel dpp_cal_regs dpp_zero_cancel dpp_pole dpp_peak; do
-        if ! cmp -s "$reference_rtl/$file.sv" "$candidate_rtl/$file.sv"; then
-            echo "eco3-proof: FAIL $file differs between the revisions and can't be shared"
-            exit 1
-        fi
-    done
-    tile_files="dpp_pkg dpp_clock_gate dpp_zero_cancel dpp_pole dpp_peak dpp_channel dpp_cal_regs dpp_cluster dpp_binner dpp_tile"
-    clock=clk_adc cut="dpp_channel dpp_cal_regs" model tile tile_reference "$reference_rtl" "" $tile_files
-    clock=clk_adc cut="dpp_channel dpp_cal_regs" model tile tile_candidate "$candidate_rtl" "" $tile_files
-    for list in powerup cut; do
-        if ! cmp -s "$out/tile/tile_reference.il.$list" "$out/tile/tile_candidate.il.$list"; then
-            echo "eco3-proof: FAIL the revisions' $list lists differ"
-            exit 1
-        fi
-    done
+# Build the tile with the unchanged channels and calibration registers cut
+# They are the same files in both revisions, so the two copies share their
+# outputs. Outside the whole-tile run the cluster summer is exposed too: its
+# inputs are compared and its outputs shared, since its own proof covers it.
+for file in dpp_channel dpp_cal_regs dpp_zero_cancel dpp_pole dpp_peak; do
+    if ! cmp -s "$reference_rtl/$file.sv" "$candidate_rtl/$file.sv"; then
+        echo "eco3-proof: FAIL $file differs between the revisions and can't be shared"
+        exit 1
+    fi
+done
+mkdir -p "$out/tile"
+tile_files="dpp_pkg dpp_clock_gate dpp_zero_cancel dpp_pole dpp_peak dpp_channel dpp_cal_regs dpp_cluster dpp_binner dpp_tile"
+tile_expose=dpp_cluster
+[ "$scope" = tile ] && tile_expose=""
+clock=clk_adc cut="dpp_channel dpp_cal_regs" expose="$tile_expose" model tile tile_reference "$reference_rtl" "" $tile_files
+clock=clk_adc cut="dpp_channel dpp_cal_regs" expose="$tile_expose" model tile tile_candidate "$candidate_rtl" "" $tile_files
+clock=clk_adc cut="dpp_channel dpp_cal_regs" expose="$tile_expose" model tile tile_missed "$missed_tile_rtl" "" $tile_files
+sed -i 's/^module \\tile_missed$/module \\tile_candidate/' "$out/tile/tile_missed.il"
+for list in powerup cut exposed; do
+    if ! cmp -s "$out/tile/tile_reference.il.$list" "$out/tile/tile_candidate.il.$list"; then
+        echo "eco3-proof: FAIL the revisions' $list lists differ"
+        exit 1
+    fi
+done
+if [ -n "$tile_expose" ]; then
+    order=$(grep -v returned "$out/tile/tile_reference.il.exposed" | sed 's/^u_tile\.u_cluster\.//' | tr '\n' ' ')
+    if [ "$order" != "above_amp 64 below_amp 64 own_amp 64 own_valid 4 " ]; then
+        echo "eco3-proof: FAIL the cluster's inputs are exposed as $order"
+        exit 1
+    fi
 fi
 
 mkdir -p "$out/cluster" "$out/binner"
@@ -88,9 +112,12 @@ sed -i 's/^module \\cluster_missed$/module \\cluster_candidate/' "$out/cluster/c
 # Write each proof's task file
 task() {
     local part=$1 candidate=$2 task=$3
-    local bits cut_bits
+    local bits cut_bits exposed_bits returned_bits cluster=""
     bits=$(awk '{bits += $2} END {print bits}' "$out/$part/${part}_reference.il.powerup")
     cut_bits=$(awk '{bits += $2} END {print bits ? bits : 1}' "$out/$part/${part}_reference.il.cut")
+    exposed_bits=$(awk '$3 != "returned" {bits += $2} END {print bits ? bits : 1}' "$out/$part/${part}_reference.il.exposed")
+    returned_bits=$(awk '$3 == "returned" {bits += $2} END {print bits ? bits : 1}' "$out/$part/${part}_reference.il.exposed")
+    grep -q 'u_cluster.own_valid ' "$out/$part/${part}_reference.il.exposed" && cluster="-D EXPOSED_CLUSTER"
     cat > "$out/$part/$task.sby" <<END
 [options]
 mode prove
@@ -101,7 +128,7 @@ abc scorr; pdr
 [script]
 read_rtlil reference.il
 read_rtlil candidate.il
-read_slang -D POWERUP_BITS=$bits -D CUT_BITS=$cut_bits dpp_pkg.sv ${part}_proof.sv --top ${part}_proof
+read_slang -D POWERUP_BITS=$bits -D CUT_BITS=$cut_bits -D EXPOSED_BITS=$exposed_bits -D RETURNED_BITS=$returned_bits $cluster dpp_pkg.sv ${part}_proof.sv --top ${part}_proof
 prep -top ${part}_proof
 
 [files]
@@ -135,23 +162,29 @@ if [ "$scope" = tile ]; then
     exit 0
 fi
 
+task tile tile_candidate proof
+task tile tile_missed missed
 task cluster cluster_candidate proof
 task cluster cluster_missed missed
 task binner binner_candidate proof
 
 failed=0
+prove tile proof | tee "$out/tile/proof.verdict" | grep -v '^DONE'
+grep -q '^DONE (PASS, rc=0)$' "$out/tile/proof.verdict" || failed=1
 prove cluster proof | tee "$out/cluster/proof.verdict" | grep -v '^DONE'
 grep -q '^DONE (PASS, rc=0)$' "$out/cluster/proof.verdict" || failed=1
 prove binner proof | tee "$out/binner/proof.verdict" | grep -v '^DONE'
 grep -q '^DONE (PASS, rc=0)$' "$out/binner/proof.verdict" || failed=1
-prove cluster missed | tee "$out/cluster/missed.verdict" | grep -v '^DONE'
-if ! grep -q '^DONE (FAIL, rc=2)$' "$out/cluster/missed.verdict"; then
-    echo "eco3-proof: FAIL the copy with a missed enable was not refuted"
-    failed=1
-fi
+for part in tile cluster; do
+    prove $part missed | tee "$out/$part/missed.verdict" | grep -v '^DONE'
+    if ! grep -q '^DONE (FAIL, rc=2)$' "$out/$part/missed.verdict"; then
+        echo "eco3-proof: FAIL the $part copy with a missed enable was not refuted"
+        failed=1
+    fi
+done
 
 if [ "$failed" -ne 0 ]; then
     echo "eco3-proof: FAIL"
     exit 1
 fi
-echo "eco3-proof: pass on the cluster summer and the binner apart, and the copy with a missed enable fails"
+echo "eco3-proof: pass on the tile around its cluster summer, the cluster summer and the binner, and both copies with a missed enable fail"

@@ -200,10 +200,49 @@ def cut(module, kinds):
     return names
 
 
+def expose(module, kinds):
+    # Show each changed module's inputs as an output and take its outputs from a shared port
+    # The module is proven apart, so this proof needs only the values that
+    # reach it and gives both copies the same values back.
+    cells = sorted((cell for cell in module.cells_.values() if cell.type.str().lstrip("\\") in kinds),
+                   key=lambda cell: cell.name.str())
+    inputs = []
+    outputs = []
+    for cell in cells:
+        for name, signal in sorted(cell.connections().items(), key=lambda item: item[0].str()):
+            label = name.str().lstrip("\\")
+            if cell.output(name):
+                outputs.append((cell, label, signal))
+            elif label not in ("clk", "rst_n", "scan_en"):
+                inputs.append((cell, label, signal))
+    shown = module.addWire(ys.IdString("\\exposed"), max(sum(signal.size() for _, _, signal in inputs), 1))
+    shown.port_output = True
+    returned = module.addWire(ys.IdString("\\returned"), max(sum(signal.size() for _, _, signal in outputs), 1))
+    returned.port_input = True
+    module.fixup_ports()
+    names = []
+    offset = 0
+    for cell, label, signal in inputs:
+        module.connect(ys.SigSpec(shown, offset, signal.size()), signal)
+        names.append(f"{cell.name.str().lstrip(chr(92))}.{label} {signal.size()}")
+        offset += signal.size()
+    if not inputs:
+        module.connect(ys.SigSpec(shown), ys.SigSpec(ys.State.S0, 1))
+    offset = 0
+    for cell, label, signal in outputs:
+        module.connect(signal, ys.SigSpec(returned, offset, signal.size()))
+        names.append(f"{cell.name.str().lstrip(chr(92))}.{label} {signal.size()} returned")
+        offset += signal.size()
+    for cell in cells:
+        module.remove(cell)
+    return names
+
+
 sources = os.environ["GATE_SOURCES"].split()
 wrapper = os.environ["GATE_WRAPPER"]
 name = os.environ["GATE_NAME"]
 cut_kinds = os.environ.get("GATE_CUT", "").split()
+exposed_kinds = os.environ.get("GATE_EXPOSE", "").split()
 wrapper_top = os.environ.get("GATE_TOP", "tile_masked")
 clock = os.environ.get("GATE_CLOCK", "clk_adc")
 defines = " ".join(f"-D {define}" for define in os.environ.get("GATE_DEFINES", "").split())
@@ -214,7 +253,7 @@ output = os.environ["GATE_OUTPUT"]
 # keep, and the proof gives both copies the same free inputs.
 design = ys.Design()
 print(f"gate_enable: read {name} from {os.path.dirname(sources[-1])}", flush=True)
-blackboxes = " ".join(f"--blackboxed-module {kind}" for kind in ["dpp_clock_gate"] + cut_kinds)
+blackboxes = " ".join(f"--blackboxed-module {kind}" for kind in ["dpp_clock_gate"] + cut_kinds + exposed_kinds)
 ys.run_pass(f"read_slang --ignore-assertions --no-implicit-memories {defines} {blackboxes} "
             f"{' '.join(sources)} {wrapper} --top {wrapper_top}", design)
 ys.run_pass(f"hierarchy -check -top {wrapper_top}", design)
@@ -228,6 +267,12 @@ shared = cut(top, cut_kinds)
 print(f"gate_enable: {name}: {len(shared)} outputs of {' '.join(cut_kinds) or 'no module'} cut", flush=True)
 with open(output + ".cut", "w") as stream:
     stream.write("".join(f"{line}\n" for line in shared))
+
+# Leave the modules that are proven apart to their own proofs
+exposed = expose(top, exposed_kinds)
+print(f"gate_enable: {name}: {len(exposed)} ports of {' '.join(exposed_kinds) or 'no module'} exposed", flush=True)
+with open(output + ".exposed", "w") as stream:
+    stream.write("".join(f"{line}\n" for line in exposed))
 
 # Replace every clock gate by a load enable
 gates = convert(top, f"\\{clock}")

@@ -1,4 +1,4 @@
-# Revision 1.3 tile against revision 1.2, the cluster summer and the binner apart
+# Revision 1.3 tile against revision 1.2, part by part
 
 ECO3_PROOF         := $(BUILD)/eco3/proof
 ECO3_PROOF_TIMEOUT := 1200

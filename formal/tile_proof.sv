@@ -20,7 +20,8 @@ module tile_proof
   input  logic                                  scan_mode,
   input  logic [SCAN_CHAINS_TILE-1:0]           scan_in,
   input  logic [`POWERUP_BITS-1:0]              powerup,
-  input  logic [`CUT_BITS-1:0]                  cut
+  input  logic [`CUT_BITS-1:0]                  cut,
+  input  logic [`RETURNED_BITS-1:0]             returned
 );
 
   localparam int P = PIXELS_PER_ROW;
@@ -34,6 +35,7 @@ module tile_proof
     logic [P*BIN_WIDTH-1:0] cnt_bin;
     logic cnt_frame;
     logic [SCAN_CHAINS_TILE-1:0] scan_out;
+    logic [`EXPOSED_BITS-1:0] exposed;
   } ports_t;
 
   ports_t reference;
@@ -68,7 +70,9 @@ module tile_proof
     .scan_out  (reference.scan_out),
     .powerup       (powerup),
     .powerup_cycle (!started),
-    .cut           (cut)
+    .cut           (cut),
+    .returned      (returned),
+    .exposed       (reference.exposed)
   );
 
   // Revision 1.3
@@ -99,7 +103,9 @@ module tile_proof
     .scan_out  (candidate.scan_out),
     .powerup       (powerup),
     .powerup_cycle (!started),
-    .cut           (cut)
+    .cut           (cut),
+    .returned      (returned),
+    .exposed       (candidate.exposed)
   );
 
   // Start in reset and stay in functional mode
@@ -125,6 +131,19 @@ module tile_proof
     cnt_bin_equal : assert (candidate.cnt_bin == reference.cnt_bin);
     cnt_frame_equal : assert (candidate.cnt_frame == reference.cnt_frame);
     scan_out_equal : assert (candidate.scan_out == reference.scan_out);
+    exposed_equal : assert (candidate.exposed == reference.exposed);
   end
+
+`ifdef EXPOSED_CLUSTER
+  // Hold the cluster's own row to the rule that its proof takes
+  // The cluster's inputs are exposed in port order: above_amp, below_amp,
+  // own_amp, own_valid.
+  for (genvar column = 0; column < P; column++) begin : g_own_rule
+    always_comb begin
+      own_valid_rule : assert (reference.exposed[3*P*AMP_WIDTH + column]
+                               == |reference.exposed[2*P*AMP_WIDTH + column*AMP_WIDTH +: AMP_WIDTH]);
+    end
+  end
+`endif
 
 endmodule
