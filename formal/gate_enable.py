@@ -171,8 +171,7 @@ def start_in_reset(module):
 def cut(module, kinds):
     # Replace each unchanged module by a port that both copies share
     # A channel's valid bit is drawn as its amplitude's OR, which is the
-    # channel's own rule (a peak's amplitude is at least 1) that the channel
-    # proof shows from reset.
+    # channel's own rule, since a peak's amplitude is at least 1.
     cells = sorted((cell for cell in module.cells_.values() if cell.type.str().lstrip("\\") in kinds),
                    key=lambda cell: cell.name.str())
     outputs = []
