@@ -1758,6 +1758,61 @@ its case must fail (a read that may end in an error instead may pass). ``registe
 The target also reruns ``registers`` from a copy of its case whose first ``CONFIG`` read expects
 0x45, and the judge must refuse that run.
 
+``make eco3-proof`` proves revision 1.3's tile equal to revision 1.2's from reset with ``sby``
+(ABC's ``scorr`` and then ``pdr``), in three parts, because the whole tile in one proof stayed
+undecided. It reads both revisions from ``make eco2-sources`` and ``make eco3-sources``. Each copy
+stands in a wrapper that masks its data outputs by their valid bits, and a miter gives both
+wrappers the same inputs and reset and compares every output in every cycle.
+
+===========  ====================================================  ==================================
+part         compared in every cycle                               shared by both copies
+===========  ====================================================  ==================================
+tile         ``xw_valid``, ``xw_amp``, ``xe_valid``, ``xe_amp``,   the ports, the outputs of the
+             ``cnt_valid``, ``cnt_frame``, ``scan_out``,           channels and calibration
+             ``cnt_bin`` where ``cnt_valid`` is 1, and the         registers, and the cluster
+             cluster summer's four inputs                          summer's outputs
+cluster      ``max_valid``, and ``energy`` where ``max_valid``     ``own_amp``, ``above_amp``,
+             is 1                                                  ``below_amp``, ``rst_n``
+binner       ``count_valid``, and ``bin`` where ``count_valid``    ``max_valid``, ``thresholds``,
+             is 1                                                  and ``energy`` while
+                                                                   ``max_valid`` is 1
+===========  ====================================================  ==================================
+
+The tile part covers the 16 gates of ``dpp_tile`` and proves that the cluster summer sees the same
+inputs in both revisions, with the own row's valid bit equal to its amplitude's OR in every cycle.
+The cluster part takes that rule and covers the cluster's 36 gates. The binner is the same file in
+both revisions, and its part shows that the energy that the cluster part leaves unchecked while
+``max_valid`` is 0 changes neither ``count_valid`` nor a counted bin. The count pipeline behind the
+binner is the same in both revisions. The proofs rest on these assumptions:
+
+- Each clock gate is modelled as a load enable of the flops behind it, so that the proof has one
+  clock. The gate's latch is transparent while the clock is low and passes ``enable | scan_en``, so
+  at a rising edge the flops load exactly when that OR was 1 in the cycle before, which the enable
+  gives. This holds for one clock without delays and says nothing about glitches or the gate's
+  timing, which the clock-gating checks cover.
+- ``scan_en`` is 0. ``scan_mode`` and ``scan_in`` have no reader in the tile.
+- The first cycle is in reset. Flops with a reset start from their reset value. Flops without one
+  (``cal_data_in``, ``row_sum``, ``energy``, the bins and the count pipeline's bins) start from a
+  free value that is the same in both copies, paired by name. Independent start values were not
+  proven.
+- The channels (``dpp_channel`` with its stages) and ``dpp_cal_regs`` must be the same files in
+  both revisions, which the target checks. Their outputs are free in every cycle, which includes
+  every sequence they can give, except that each channel's valid bit is drawn as its amplitude's
+  OR. That is the channel's rule (a peak's amplitude is at least 1), which is not proven here.
+
+The target also runs the tile part on a copy of revision 1.3 whose west exchange gate of pixel 2
+no longer takes ``xw_valid``, and the cluster part on a copy whose ``u_aligned_gate`` of pixel 1
+no longer takes ``own_valid_aligned``, so that each word keeps its old amplitude after the event
+leaves. Both must fail with a counterexample. The first fails at ``xw_amp``, the second at
+``max_valid`` and ``energy``. The target fails on an undecided proof, a time-out (20 minutes a
+proof) or a copy that is not refuted. In its run on the ``proof`` branch the tile part passed in
+1 s, the cluster part in 8 s and the binner part in 68 s, and the copies failed in 1 s and 6 s,
+1 min 25 s in all once the patched sources exist. It is part of ``make test``.
+
+``make eco3-proof-tile`` tries the whole tile in one proof, with the channels and calibration
+registers shared as above but the cluster summer left in. It is kept out of ``make test`` because
+it stays undecided at ``cnt_valid`` and ``cnt_bin``.
+
 **Protocol models.** Two Murphi models are checked with ``make model`` outside CI.
 ``formal/apb_handshake.m`` covers the APB request and acknowledge with both resets and the wait
 behind a copy. ``formal/bank_pipeline.m`` covers the counter bank's lanes, arbiter, issue, capture,
