@@ -146,7 +146,7 @@ prove() {
     echo "eco3-proof: $part $task"
     timeout "$timeout" sby -f "$out/$part/$task.sby" > "$out/$part/$task.txt" 2>&1
     verdict=$(grep -o 'DONE ([A-Z]*, rc=[0-9]*)' "$out/$part/$task.txt" | tail -1)
-    echo "eco3-proof: $part $task: ${verdict:-no verdict (time-out after $timeout s)} in $(( $(date +%s) - start )) s"
+    echo "eco3-proof: $part $task: ${verdict:-no verdict (an error, or the time-out of $timeout s)} in $(( $(date +%s) - start )) s"
     grep -h 'Assert failed' "$out/$part/$task.txt" | sed 's/^.*Assert failed in/eco3-proof:   assert failed in/' | head -4
     echo "$verdict"
 }
@@ -168,13 +168,54 @@ task cluster cluster_candidate proof
 task cluster cluster_missed missed
 task binner binner_candidate proof
 
+# Write the channel's rule proof, on the channel and on a copy whose
+# amplitude is not cleared without a peak
+mkdir -p "$out/channel/bad-rtl"
+cp "$candidate_rtl/dpp_peak.sv" "$out/channel/bad-rtl/"
+sed -i "s/      event_amp <= peak ? amp_clipped : '0;/      event_amp <= amp_clipped;/" "$out/channel/bad-rtl/dpp_peak.sv"
+if cmp -s "$candidate_rtl/dpp_peak.sv" "$out/channel/bad-rtl/dpp_peak.sv"; then
+    echo "eco3-proof: FAIL the bad channel copy is unchanged"
+    exit 1
+fi
+for task in proof bad; do
+    peak=$candidate_rtl/dpp_peak.sv
+    [ "$task" = bad ] && peak=$out/channel/bad-rtl/dpp_peak.sv
+    cat > "$out/channel/$task.sby" <<END
+[options]
+mode prove
+
+[engines]
+abc pdr
+
+[script]
+read_slang --ignore-assertions dpp_pkg.sv dpp_zero_cancel.sv dpp_pole.sv dpp_peak.sv dpp_channel.sv
+read_slang dpp_pkg.sv channel_rule.sv --top channel_rule
+prep -top channel_rule
+
+[files]
+$candidate_rtl/dpp_pkg.sv
+$candidate_rtl/dpp_zero_cancel.sv
+$candidate_rtl/dpp_pole.sv
+$peak
+$candidate_rtl/dpp_channel.sv
+$here/channel_rule.sv
+END
+done
+
 failed=0
+prove channel proof | tee "$out/channel/proof.verdict" | grep -v '^DONE'
+grep -q '^DONE (PASS, rc=0)$' "$out/channel/proof.verdict" || failed=1
 prove tile proof | tee "$out/tile/proof.verdict" | grep -v '^DONE'
 grep -q '^DONE (PASS, rc=0)$' "$out/tile/proof.verdict" || failed=1
 prove cluster proof | tee "$out/cluster/proof.verdict" | grep -v '^DONE'
 grep -q '^DONE (PASS, rc=0)$' "$out/cluster/proof.verdict" || failed=1
 prove binner proof | tee "$out/binner/proof.verdict" | grep -v '^DONE'
 grep -q '^DONE (PASS, rc=0)$' "$out/binner/proof.verdict" || failed=1
+prove channel bad | tee "$out/channel/bad.verdict" | grep -v '^DONE'
+if ! grep -q '^DONE (FAIL, rc=2)$' "$out/channel/bad.verdict"; then
+    echo "eco3-proof: FAIL the channel copy with an amplitude left standing was not refuted"
+    failed=1
+fi
 for part in tile cluster; do
     prove $part missed | tee "$out/$part/missed.verdict" | grep -v '^DONE'
     if ! grep -q '^DONE (FAIL, rc=2)$' "$out/$part/missed.verdict"; then
@@ -187,4 +228,4 @@ if [ "$failed" -ne 0 ]; then
     echo "eco3-proof: FAIL"
     exit 1
 fi
-echo "eco3-proof: pass on the tile around its cluster summer, the cluster summer and the binner, and both copies with a missed enable fail"
+echo "eco3-proof: pass on the channel's rule, the tile around its cluster summer, the cluster summer and the binner, and every bad copy fails"
