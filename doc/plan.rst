@@ -1759,7 +1759,7 @@ The target also reruns ``registers`` from a copy of its case whose first ``CONFI
 0x45, and the judge must refuse that run.
 
 ``make eco3-proof`` proves revision 1.3's tile equal to revision 1.2's from reset with ``sby``
-(ABC's ``scorr`` and then ``pdr``), in three parts, because the whole tile in one proof stayed
+(ABC's ``scorr`` and then ``pdr``), in four parts, because the whole tile in one proof stayed
 undecided. It reads both revisions from ``make eco2-sources`` and ``make eco3-sources``. Each copy
 stands in a wrapper that masks its data outputs by their valid bits, and a miter gives both
 wrappers the same inputs and reset and compares every output in every cycle.
@@ -1767,6 +1767,8 @@ wrappers the same inputs and reset and compares every output in every cycle.
 ===========  ====================================================  ==================================
 part         compared in every cycle                               shared by both copies
 ===========  ====================================================  ==================================
+channel      a nonzero ``event_amp`` exactly with ``event_valid``  (one copy of 1.3's channel, free
+                                                                   samples and calibration)
 tile         ``xw_valid``, ``xw_amp``, ``xe_valid``, ``xe_amp``,   the ports, the outputs of the
              ``cnt_valid``, ``cnt_frame``, ``scan_out``,           channels and calibration
              ``cnt_bin`` where ``cnt_valid`` is 1, and the         registers, and the cluster
@@ -1778,7 +1780,8 @@ binner       ``count_valid``, and ``bin`` where ``count_valid``    ``max_valid``
                                                                    ``max_valid`` is 1
 ===========  ====================================================  ==================================
 
-The tile part covers the 16 gates of ``dpp_tile`` and proves that the cluster summer sees the same
+The channel part proves the rule that the tile part takes for each channel. The tile part covers
+the 16 gates of ``dpp_tile`` and proves that the cluster summer sees the same
 inputs in both revisions, with the own row's valid bit equal to its amplitude's OR in every cycle.
 The cluster part takes that rule and covers the cluster's 36 gates. The binner is the same file in
 both revisions, and its part shows that the energy that the cluster part leaves unchecked while
@@ -1798,16 +1801,17 @@ binner is the same in both revisions. The proofs rest on these assumptions:
 - The channels (``dpp_channel`` with its stages) and ``dpp_cal_regs`` must be the same files in
   both revisions, which the target checks. Their outputs are free in every cycle, which includes
   every sequence they can give, except that each channel's valid bit is drawn as its amplitude's
-  OR. That is the channel's rule (a peak's amplitude is at least 1), which is not proven here.
+  OR, which the channel part proves (a peak's amplitude is at least 1).
 
-The target also runs the tile part on a copy of revision 1.3 whose west exchange gate of pixel 2
+The target also runs the channel part on a copy whose peak amplitude is not cleared without a
+peak, the tile part on a copy of revision 1.3 whose west exchange gate of pixel 2
 no longer takes ``xw_valid``, and the cluster part on a copy whose ``u_aligned_gate`` of pixel 1
 no longer takes ``own_valid_aligned``, so that each word keeps its old amplitude after the event
-leaves. Both must fail with a counterexample. The first fails at ``xw_amp``, the second at
-``max_valid`` and ``energy``. The target fails on an undecided proof, a time-out (20 minutes a
-proof) or a copy that is not refuted. In its run on the ``proof`` branch the tile part passed in
-1 s, the cluster part in 8 s and the binner part in 68 s, and the copies failed in 1 s and 6 s,
-1 min 25 s in all once the patched sources exist. It is part of ``make test``.
+leaves. Each must fail with a counterexample. The channel copy fails its rule, the tile copy at
+``xw_amp`` and the cluster copy at ``max_valid`` and ``energy``. The target fails on an undecided proof, a time-out (20 minutes a
+proof) or a copy that is not refuted. In its run on the ``proof`` branch the channel and tile
+parts passed in 1 s each, the cluster part in 9 s and the binner part in 71 s, and the copies
+failed in 2 s, 1 s and 5 s, 1 min 32 s in all once the patched sources exist. It is part of ``make test``.
 
 ``make eco3-proof-tile`` tries the whole tile in one proof, with the channels and calibration
 registers shared as above but the cluster summer left in. It is kept out of ``make test`` because
