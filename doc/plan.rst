@@ -1810,12 +1810,14 @@ no longer takes ``own_valid_aligned``, so that each word keeps its old amplitude
 leaves. Each must fail with a counterexample. The channel copy fails its rule, the tile copy at
 ``xw_amp`` and the cluster copy at ``max_valid`` and ``energy``. The target fails on an undecided proof, a time-out (20 minutes a
 proof) or a copy that is not refuted. In its run on the ``proof`` branch the channel and tile
-parts passed in 1 s each, the cluster part in 9 s and the binner part in 71 s, and the copies
-failed in 2 s, 1 s and 5 s, 1 min 32 s in all once the patched sources exist. It is part of ``make test``.
+parts passed in 1 s each, the cluster part in 7 s and the binner part in 68 s, and the copies
+failed in 2 s, 1 s and 5 s, 1 min 50 s in all with the patched sources built again. It is part of ``make test``.
 
 ``make eco3-proof-tile`` tries the whole tile in one proof, with the channels and calibration
-registers shared as above but the cluster summer left in. It is kept out of ``make test`` because
-it stays undecided at ``cnt_valid`` and ``cnt_bin``.
+registers shared as above but the cluster summer left in. It is kept out of ``make test`` and
+fails, because it stays undecided. In its run on the ``proof`` branch, on revision 1.3 as patched
+before the row sums became one packed array, it proved ``xw_amp``, ``xe_amp`` and ``cnt_frame`` at
+once and left ``cnt_valid`` and ``cnt_bin`` undecided at its 20-minute time-out.
 
 **Protocol models.** Two Murphi models are checked with ``make model`` outside CI.
 ``formal/apb_handshake.m`` covers the APB request and acknowledge with both resets and the wait
