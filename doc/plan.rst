@@ -1811,7 +1811,8 @@ leaves. Each must fail with a counterexample. The channel copy fails its rule, t
 ``xw_amp`` and the cluster copy at ``max_valid`` and ``energy``. The target fails on an undecided proof, a time-out (20 minutes a
 proof) or a copy that is not refuted. In its run on the ``proof`` branch the channel and tile
 parts passed in 1 s each, the cluster part in 7 s and the binner part in 68 s, and the copies
-failed in 2 s, 1 s and 5 s, 1 min 50 s in all with the patched sources built again. It is part of ``make test``.
+failed in 2 s, 1 s and 5 s, 1 min 50 s in all with the patched sources built again.
+It is part of ``make test``.
 
 ``make eco3-proof-tile`` tries the whole tile in one proof, with the channels and calibration
 registers shared as above but the cluster summer left in. It is kept out of ``make test`` and
