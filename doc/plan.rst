@@ -1803,16 +1803,16 @@ binner is the same in both revisions. The proofs rest on these assumptions:
   every sequence they can give, except that each channel's valid bit is drawn as its amplitude's
   OR, which the channel part proves (a peak's amplitude is at least 1).
 
-The target also runs the channel part on a copy whose peak amplitude is not cleared without a
-peak, the tile part on a copy of revision 1.3 whose west exchange gate of pixel 2
-no longer takes ``xw_valid``, and the cluster part on a copy whose ``u_aligned_gate`` of pixel 1
-no longer takes ``own_valid_aligned``, so that each word keeps its old amplitude after the event
-leaves. Each must fail with a counterexample. The channel copy fails its rule, the tile copy at
-``xw_amp`` and the cluster copy at ``max_valid`` and ``energy``. The target fails on an undecided proof, a time-out (20 minutes a
-proof) or a copy that is not refuted. In its run on the ``proof`` branch the channel and tile
-parts passed in 1 s each, the cluster part in 7 s and the binner part in 68 s, and the copies
-failed in 2 s, 1 s and 5 s, 1 min 50 s in all with the patched sources built again.
-It is part of ``make test``.
+The target also runs the channel part on a copy whose peak amplitude is not cleared without a peak,
+the tile part on a copy of revision 1.3 whose west exchange gate of pixel 2 no longer takes
+``xw_valid``, and the cluster part on a copy whose ``u_aligned_gate`` of pixel 1 no longer takes
+``own_valid_aligned``, so that each word keeps its old amplitude after the event leaves. Each must
+fail with a counterexample. The channel copy fails its rule, the tile copy at ``xw_amp`` and the
+cluster copy at ``max_valid`` and ``energy``. The target fails on an undecided proof, a time-out (20
+minutes a proof) or a copy that is not refuted. In its run on the ``proof`` branch the channel and
+tile parts passed in 1 s each, the cluster part in 7 s and the binner part in 68 s, and the copies
+failed in 2 s, 1 s and 5 s, 1 min 50 s in all with the patched sources built again. It is part of
+``make test``.
 
 ``make eco3-proof-tile`` tries the whole tile in one proof, with the channels and calibration
 registers shared as above but the cluster summer left in. It is kept out of ``make test`` and
