@@ -604,3 +604,72 @@ below are described in the run record of the fix.
        a pSD shape grown and a Metal2 box in the tile fail; the fill log (4,316 Activ and 2 GatPoly
        shapes copied, none within the fill's distance of Metal1); ``drc`` of the fixed top's
        sign-off with the copied fill (signoff-eco2-s1)
+
+Power recovery of the 150 MHz grade
+===================================
+
+The plan's power recovery of the 150 MHz grade (revision 1.3, release 1.5) was reviewed in the same
+way, by reading, against the statement of work, the plan and release 1.3's sign-off power reports,
+and the plan was changed as the table states before any RTL was written. The runs named below are
+described in the run record ``runs/power_150.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - P1
+     - Release 1.3's routed tile takes 314,584 um2, 1,499 um2 below the 316,083 um2 that 59% of its
+       core allows. Gating each pixel word, which the estimate of one open cycle in ten needs, takes
+       52 clock gates (1,604 um2) and an enable for each of the 28 words without a valid bit, about
+       3,500 um2 in all, so the tile would leave its window.
+     - serious
+     - The plan counts the gates and enables and recovers area at its causes before any gate is
+       dropped: leaf buffers sized to their loads, repair buffers where slack allows, and 1.3's
+       growth broken down by class. Utilization is judged on placed and routed trials; the gates
+       with the least power per area go first if the window still can't be met.
+     - ``make measure`` and ``make check-layout-tile`` with ``GRADE=150_lp`` on the routed tile
+       (58.95%, 315,793 um2, run lp-h2); the breakdown and the trials in the run record, among them
+       the 16 outer-row history gates dropped (lp-e1d1, lp-e1d2); the tile's sign-off.
+   * - P2
+     - The draft's block estimate of 72 to 74 mW did not follow from its tile range. With the top's
+       own 17.66 mW, 13.5 to 14.5 mW a tile gives 71.7 to 75.7 mW; a block goal of 76.0 mW would
+       leave 0.34 mW at the upper tile estimate, and a tile at its 15.0 mW goal would give 77.66 mW.
+     - moderate
+     - The estimates are restated (13.9 to 14.5 mW a tile, 73.3 to 75.7 mW a block) and the block's
+       goal is 78.0 mW, four fifths of 1.3's, which a tile at its goal meets with the top's own
+       logic as it is.
+     - The ``power_mw`` goals of both levels' sign-off.
+   * - P3
+     - Sign-off holds the fanout limit of eight on clock nets too on this kit, so a leaf cluster of
+       more than eight sinks, which the draft allowed, fails the electrical check.
+     - moderate
+     - The tree keeps at most eight sinks a leaf. Its power comes from leaf buffers sized to their
+       loads (``sg13g2_buf_2`` and ``sg13g2_buf_4``) and from clock gates placed among their
+       registers.
+     - ``electrical`` of both levels' sign-off; the tree tables of the run record.
+   * - P4
+     - ``cal_data_in`` can only be gated by the ``cal_valid`` port, and a gate's clock pin runs about
+       0.49 ns ahead of its flops at the slow corner. ``cal_valid`` comes from the calibration table
+       over the grade's tightest top path (+0.591 ns into tile 3 in release 1.2), which the tile's
+       own sign-off, timed against its port budget, would not show.
+     - moderate
+     - ``cal_data_in`` stays clocked in every cycle (about 0.2 mW).
+     - Flat timing of the block at 6.666 ns (``make GRADE=150_lp flat-timing``).
+   * - P5
+     - With ``energy`` gated by ``candidate``, revision 1.3 holds the event's energy in the cycle
+       after a count while 1.2 loads the next window's total, so ``bin`` and ``cnt_bin`` differ
+       while ``cnt_valid`` is 0, and an equivalence run that compares every output in every cycle
+       fails.
+     - moderate
+     - The proof compares two wrappers whose data outputs are masked by their valid bits, with
+       ``xw_amp`` and ``xe_amp`` unmasked. If the tile stays undecided, the cluster summer and the
+       binner are proven apart. A copy with an enable that misses an event must fail.
+     - ``make eco3-proof`` (in ``make test``): the channel, the tile around the cluster summer, the
+       cluster summer and the binner proven apart, each failing copy refuted. The whole tile in one
+       proof stayed undecided at its 20-minute limit (``make eco3-proof-tile``, outside
+       ``make test``, fails).
