@@ -21,7 +21,7 @@ export TMPDIR=/tmp
 missed_rtl=$out/missed/rtl
 mkdir -p "$missed_rtl"
 cp "$candidate_rtl"/*.sv "$missed_rtl"/
-sed -i 's/\.enable    (own_valid\[column\] | own_valid_aligned\[column\]),/.enable    (own_valid[column] | (own_valid_aligned[column] \&\& column != 1)),/' \
+sed -i 's/\.enable    (own_valid\[column\] | own_valid_aligned\[column\] | !rst_n),/.enable    (own_valid[column] | (own_valid_aligned[column] \&\& column != 1) | !rst_n),/' \
     "$missed_rtl/dpp_cluster.sv"
 changed=$(diff "$candidate_rtl/dpp_cluster.sv" "$missed_rtl/dpp_cluster.sv" | grep -c '^>')
 if [ "$changed" -ne 1 ]; then
@@ -35,7 +35,7 @@ echo "eco3-proof: missed copy: $(diff "$candidate_rtl/dpp_cluster.sv" "$missed_r
 missed_tile_rtl=$out/missed-tile/rtl
 mkdir -p "$missed_tile_rtl"
 cp "$candidate_rtl"/*.sv "$missed_tile_rtl"/
-sed -i 's/\.enable    (event_valid\[column\] | xw_valid\[column\]),/.enable    (event_valid[column] | (xw_valid[column] \&\& column != 2)),/' \
+sed -i 's/\.enable    (event_valid\[column\] | xw_valid\[column\] | !rst_adc_n),/.enable    (event_valid[column] | (xw_valid[column] \&\& column != 2) | !rst_adc_n),/' \
     "$missed_tile_rtl/dpp_tile.sv"
 changed=$(diff "$candidate_rtl/dpp_tile.sv" "$missed_tile_rtl/dpp_tile.sv" | grep -c '^>')
 if [ "$changed" -ne 1 ]; then

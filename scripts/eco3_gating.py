@@ -22,7 +22,7 @@ LEVELS = {
     "tile": {"design": "designs/dpp_tile_150_lp.json", "run": "random", "monitors": [COUNTER],
              "old": "designs/dpp_tile_150.json", "flops": 984},
     "top": {"design": "designs/dpp_top_150_lp.json", "run": "workload", "monitors": [COUNTER, RESET_COUNTER],
-            "old": "designs/dpp_top_150_eco2.json", "flops": 116},
+            "old": "designs/dpp_top_150_eco2.json", "flops": 80},
 }
 
 # Level, event stream, open cycles per event and gate count that the revision 1.3 design gives each group
@@ -38,7 +38,6 @@ DESIGN = {
     "row_sum": ("tile", "own", 1, 4),
     "energy": ("tile", "candidate", 1, 4),
     "event_bin": ("top", "counted", 1, 4),
-    "read_index": ("top", "record", 33, 4),
     "clear_address": ("top", "reset", 256, 4),
 }
 
@@ -185,7 +184,8 @@ def tile_events(name):
 
     summary = (f"tile_{name}: {length} cycles, {reset_cycles} in reset, own peaks {own}, north {north}, south "
                f"{south}, local maxima {candidate} ({len(counted)} counted)")
-    return {"own": own, "north": north, "south": south, "candidate": candidate, "allowance": reset_cycles,
+    # the gates are open in reset, and also pass the clock edge that ends it
+    return {"own": own, "north": north, "south": south, "candidate": candidate, "allowance": reset_cycles + 1,
             "summary": summary}
 
 

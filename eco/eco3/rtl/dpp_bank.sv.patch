@@ -25,43 +25,7 @@
      event_bin <= cnt_bin;
    end
  
-@@ -133,6 +142,7 @@
-   logic                          credit_free;
-   logic                          fifo_pop;
-   logic                          read_grant;
-+  logic                          read_clk;
- 
-   // Return a credit in the cycle of its pop, so that four entries keep a bank streaming one word per cycle
-   assign credit_free = (credits != 3'd0) || fifo_pop;
-@@ -140,7 +150,17 @@
-   // Read only when no lane holds an event, so that every event of the slot has issued before the slot's first read
-   assign read_grant = reading && !(|lane_valid) && credit_free;
- 
--  always_ff @(posedge clk or negedge rst_n) begin
-+  // Clock the read sequence only when it starts or steps, and in reset
-+  // The gate stays open in reset so that reading and read_index take their
-+  // reset at a clock edge in a simulator that sees no falling edge of rst_n.
-+  dpp_clock_gate u_read_gate (
-+    .clk      (clk),
-+    .enable   (read_start || read_grant || !rst_n),
-+    .scan_en  (scan_en),
-+    .gated_clk(read_clk)
-+  );
-+
-+  always_ff @(posedge read_clk or negedge rst_n) begin
-     if (!rst_n) begin
-       reading    <= 1'b0;
-       read_index <= '0;
-@@ -153,7 +173,7 @@
-     end
-   end
- 
--  always_ff @(posedge clk) begin
-+  always_ff @(posedge read_clk) begin
-     if (read_start) begin
-       reading_slot <= read_slot;
-     end
-@@ -304,13 +324,30 @@
+@@ -304,13 +313,30 @@
    // Post-reset clear
    logic       clearing;
    logic [7:0] clear_address;

@@ -50,7 +50,7 @@
 +
 +    dpp_clock_gate u_aligned_gate (
 +      .clk       (clk),
-+      .enable    (own_valid[column] | own_valid_aligned[column]),
++      .enable    (own_valid[column] | own_valid_aligned[column] | !rst_n),
 +      .scan_en   (scan_en),
 +      .gated_clk (aligned_clk)
 +    );
@@ -67,7 +67,7 @@
    // Keep three samples of each row
    assign window[ABOVE][0] = above_amp;
    assign window[OWN][0] = own_amp_aligned;
-@@ -56,19 +84,52 @@
+@@ -56,19 +84,54 @@
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
@@ -104,7 +104,9 @@
 +
 +  // Clock each history word while an event enters or leaves it
 +  // A closed gate holds 0 where the word would load 0, so the window reads
-+  // as if every word were clocked in every cycle.
++  // as if every word were clocked in every cycle. The gates of the aligned
++  // and history words are also open in reset, so that the words take their
++  // reset at a clock edge in a simulator that sees no falling edge of rst_n.
 +  for (genvar row = 0; row < 3; row++) begin : g_history
 +    for (genvar age = 0; age < AGES - 1; age++) begin : g_age
 +      for (genvar column = 0; column < P; column++) begin : g_column
@@ -112,7 +114,7 @@
 +
 +        dpp_clock_gate u_history_gate (
 +          .clk       (clk),
-+          .enable    (occupied[row][age][column] | occupied[row][age+1][column]),
++          .enable    (occupied[row][age][column] | occupied[row][age+1][column] | !rst_n),
 +          .scan_en   (scan_en),
 +          .gated_clk (history_clk)
 +        );
@@ -129,7 +131,7 @@
      end
    end
  
-@@ -92,6 +153,7 @@
+@@ -92,6 +155,7 @@
      localparam int RIGHT = column + 2;
      logic [AMP_WIDTH-1:0] center;
      logic [7:0] beaten;
@@ -137,7 +139,7 @@
  
      assign center = window[OWN][1][column*AMP_WIDTH +: AMP_WIDTH];
  
-@@ -113,7 +175,16 @@
+@@ -113,7 +177,16 @@
        end
      end
  
@@ -155,7 +157,7 @@
        row_sum[ABOVE][column] <= ROW_SUM_WIDTH'(coincident[ABOVE][LEFT]) + ROW_SUM_WIDTH'(coincident[ABOVE][SELF]) + ROW_SUM_WIDTH'(coincident[ABOVE][RIGHT]);
        row_sum[OWN][column] <= ROW_SUM_WIDTH'(coincident[OWN][LEFT]) + ROW_SUM_WIDTH'(center) + ROW_SUM_WIDTH'(coincident[OWN][RIGHT]);
        row_sum[BELOW][column] <= ROW_SUM_WIDTH'(coincident[BELOW][LEFT]) + ROW_SUM_WIDTH'(coincident[BELOW][SELF]) + ROW_SUM_WIDTH'(coincident[BELOW][RIGHT]);
-@@ -123,6 +194,7 @@
+@@ -123,6 +196,7 @@
    // Sum the rows and clip the energy to 16 bits
    for (genvar column = 0; column < P; column++) begin : g_energy
      logic [TOTAL_WIDTH-1:0] total;
@@ -163,7 +165,7 @@
  
      assign total = TOTAL_WIDTH'(row_sum[ABOVE][column]) + TOTAL_WIDTH'(row_sum[OWN][column]) + TOTAL_WIDTH'(row_sum[BELOW][column]);
  
-@@ -134,7 +206,15 @@
+@@ -134,7 +208,15 @@
        end
      end
  

@@ -33,7 +33,7 @@
    logic [P-1:0] count_valid;
    logic [P*BIN_WIDTH-1:0] count_bin;
    logic [P-1:0] count_valid_delay [COUNT_ALIGN+1];
-@@ -99,14 +106,38 @@
+@@ -99,14 +106,40 @@
  
    // Register the neighbour rows' events
    // Amplitudes are cleared where no event is flagged, so that the cluster
@@ -46,20 +46,22 @@
 -      for (int column = 0; column < P; column++) begin
 +  // summer can treat a zero amplitude as no event. Each word is clocked only
 +  // while an event enters or holds it, so it still reads 0 in every other cycle.
++  // The gates are also open in reset, so that the words take their reset at a
++  // clock edge in a simulator that sees no falling edge of rst_adc_n.
 +  for (genvar column = 0; column < P; column++) begin : g_neighbour
 +    logic above_clk;
 +    logic below_clk;
 +
 +    dpp_clock_gate u_above_gate (
 +      .clk       (clk_adc),
-+      .enable    (nw_valid[column] | (|above_amp[column*AMP_WIDTH +: AMP_WIDTH])),
++      .enable    (nw_valid[column] | (|above_amp[column*AMP_WIDTH +: AMP_WIDTH]) | !rst_adc_n),
 +      .scan_en   (scan_en),
 +      .gated_clk (above_clk)
 +    );
 +
 +    dpp_clock_gate u_below_gate (
 +      .clk       (clk_adc),
-+      .enable    (ne_valid[column] | (|below_amp[column*AMP_WIDTH +: AMP_WIDTH])),
++      .enable    (ne_valid[column] | (|below_amp[column*AMP_WIDTH +: AMP_WIDTH]) | !rst_adc_n),
 +      .scan_en   (scan_en),
 +      .gated_clk (below_clk)
 +    );
@@ -79,7 +81,7 @@
          below_amp[column*AMP_WIDTH +: AMP_WIDTH] <= ne_valid[column] ? ne_amp[column*AMP_WIDTH +: AMP_WIDTH] : '0;
        end
      end
-@@ -172,14 +203,48 @@
+@@ -172,14 +205,48 @@
    always_ff @(posedge clk_adc or negedge rst_adc_n) begin
      if (!rst_adc_n) begin
        xw_valid <= '0;
@@ -96,21 +98,21 @@
 +
 +  // Clock each amplitude word while an event enters or leaves it
 +  // The channel clears its amplitude without an event, so a closed gate
-+  // holds the 0 that the word would load.
++  // holds the 0 that the word would load. The gates are open in reset too.
 +  for (genvar column = 0; column < P; column++) begin : g_exchange
 +    logic west_clk;
 +    logic east_clk;
 +
 +    dpp_clock_gate u_west_gate (
 +      .clk       (clk_adc),
-+      .enable    (event_valid[column] | xw_valid[column]),
++      .enable    (event_valid[column] | xw_valid[column] | !rst_adc_n),
 +      .scan_en   (scan_en),
 +      .gated_clk (west_clk)
 +    );
 +
 +    dpp_clock_gate u_east_gate (
 +      .clk       (clk_adc),
-+      .enable    (event_valid[column] | xe_valid[column]),
++      .enable    (event_valid[column] | xe_valid[column] | !rst_adc_n),
 +      .scan_en   (scan_en),
 +      .gated_clk (east_clk)
 +    );
@@ -132,7 +134,7 @@
      end
    end
  
-@@ -197,6 +262,7 @@
+@@ -197,6 +264,7 @@
    dpp_cluster u_cluster (
      .clk       (clk_adc),
      .rst_n     (rst_adc_n),
