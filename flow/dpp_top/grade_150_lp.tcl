@@ -2,12 +2,16 @@
 
 source flow/dpp_top/grade_150.tcl
 
-# Give setup slack beyond 0.2 ns back after repair. The enable of each bank's read gate fails its clock-gating
-# check by 0.654 ns before repair, so the repair works on that end and removes no buffers, where release 1.3's
-# repair, which found nothing failing, removed 362. One recovery pass removed 368 and 3,186 um2 at 0.497 ns of
-# setup slack (trial top-r4), and the routed top fell from 53.30% to 52.25% (run lp-top4).
+# Give setup slack beyond 0.2 ns back after repair. With revision 1.3's gates the top's repair starts from failing
+# ends and takes out fewer buffers than release 1.3's, which found nothing failing and removed 362. One recovery
+# pass removed 368 buffers and 3,186 um2 at 0.497 ns of setup slack (trial top-r4), and the routed top fell from
+# 53.30% to 52.25% (runs lp-top3 and lp-top4); on release 1.5's tile it removes 212 (run lp-top6, 52.52%).
 set recover_margin 0.2
 set recover_passes 1
+
+# Keep each port's buffer through the recovery. Without this it took out rst_adc_n's, and sign-off's electrical
+# check failed on a port that meets logic with no buffer (run signoff-lp-o2).
+set recover_keep_ports 1
 
 # Seed of a trial placement in a build folder of its own. The stage's stamp doesn't record it, so a folder must
 # never mix seeds.

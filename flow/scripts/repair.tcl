@@ -61,9 +61,33 @@ if {[info exists tied_modes]} {
 
 # Give setup slack beyond the level's recovery margin back as smaller cells where its settings ask for it
 if {[info exists recover_margin]} {
+    # Keep the buffers on the ports out of the recovery where the level asks for it, since sign-off wants a
+    # buffer between each port and its logic
+    set port_buffers {}
+    if {[info exists recover_keep_ports]} {
+        foreach bterm [$block getBTerms] {
+            set net [$bterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {[regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+                    lappend port_buffers $inst
+                }
+            }
+        }
+        foreach inst $port_buffers {
+            $inst setDoNotTouch 1
+        }
+        puts "flow: [llength $port_buffers] port buffers kept out of the recovery"
+    }
     for {set pass 1} {$pass <= $recover_passes} {incr pass} {
         repair_timing -recover_power 100 -setup_margin $recover_margin
         puts [format "flow: after power recovery pass %d, setup WNS %.3f ns" $pass [worst_slack -max -scene slow]]
+    }
+    foreach inst $port_buffers {
+        $inst setDoNotTouch 0
     }
     if {[info exists tied_modes]} {
         report_tied_modes "after power recovery"
