@@ -1397,9 +1397,12 @@ bit is 0, and ``center_valid`` is the own row's age 0 word delayed by one cycle.
 pixel's three row sums. They are read only when ``candidate[c]`` is set, which loads in the same
 cycle as they do, from ``center_valid[c]``. ``energy`` is read only under ``max_valid[c]``, which
 loads from ``candidate[c]``. In all, 52 gates stand in front of 984 flops, and no flop is added.
-While ``scan_en`` is 1 every gate is open.
+While ``scan_en`` is 1 every gate is open. The gates of the eleven registers with a reset are also
+open while ``rst_adc_n`` is low, because a simulator that sees no falling edge of the reset sets a
+register with an asynchronous reset only at a clock edge in reset. Behind a closed gate a word would
+keep its random start value past the reset in such a run.
 
-``eco/eco3/gates.csv`` lists these 52 gates and the 12 of the counter banks below, one a row, with
+``eco/eco3/gates.csv`` lists these 52 gates and the 8 of the counter banks below, one a row, with
 the instance of each below its level's top (``g_exchange[0].u_west_gate`` in ``dpp_tile``, for
 example), its level (``tile`` or ``top``), group, pixel (empty at the top), flops, enable as an RTL
 expression, events and bound.
@@ -1414,7 +1417,7 @@ Counter banks
 -------------
 
 Each bank's pipeline registers (``modify_count``, ``write_data``, ``written_data``, ``older_data``
-and their addresses) already stand behind gates that their stage's valid bit opens. Three groups of
+and their addresses) already stand behind gates that their stage's valid bit opens. Two groups of
 each bank were clocked in every cycle while they hold, and revision 1.3 gates them with enables from
 signals that exist in revision 1.2:
 
@@ -1422,21 +1425,22 @@ signals that exist in revision 1.2:
 register                  flops  enable of the bank's gate             events   bound
 ========================  =====  ====================================  =======  =====
 ``event_bin``             12     any bit of ``cnt_valid``              counted  1
-read sequence             9      ``read_start``, ``read_grant``, or    record   33
-                                 ``rst_n`` low
 ``clear_address``         8      ``clearing``                          reset    256
 ========================  =====  ====================================  =======  =====
 
 A lane reads its word of ``event_bin`` only in the cycle after its own ``cnt_valid`` bit, so a word
-that loads while that bit is 0 is never read, and its value is not specified. The read sequence
-(``reading``, ``read_index`` and ``reading_slot``) changes only when a read starts or steps, and the
-clear address only while the clear runs, so both hold the same values as in revision 1.2 in every
-cycle. The ``clearing`` flag stays on the free clock, and the read gate is open while ``rst_n`` is
-low, because a simulator that sees no falling edge of the reset sets a register with an
-asynchronous reset only at a clock edge in reset. A ``counted`` event is a ``cnt_valid`` bit of
-the bank's row, a ``record`` is one slot's readout (its start and 32 reads), and a ``reset`` is one
-release of ``rst_adc_n``. The clear gate is also open while the reset lasts. The 12 gates stand in
-front of 116 flops.
+that loads while that bit is 0 is never read, and its value is not specified. The clear address
+changes only while the clear runs, so it holds the same values as in revision 1.2 in every cycle.
+The ``clearing`` flag stays on the free clock, because a simulator that sees no falling edge of the
+reset sets a register with an asynchronous reset only at a clock edge in reset, and the gate would
+then never open. A ``counted`` event is a ``cnt_valid`` bit of the bank's row, and a ``reset`` is one
+release of ``rst_adc_n``. The clear gate is also open while the reset lasts. The 8 gates stand in
+front of 80 flops.
+
+The read sequence (``reading``, ``read_index`` and ``reading_slot``, 9 flops) stays on the free
+clock. Its registers have an asynchronous reset, so its gate would have to open in reset as the
+tile's do, and that term failed the gate's clock-gating check by 0.138 ns across the top's reset tree
+(run lp-top5). The four read gates saved about 0.24 mW, the least of the top's gates.
 
 Outputs
 -------
@@ -1465,7 +1469,8 @@ total                                                       4,035.2
 A word gated by one valid bit takes 30.8 um2, one with two valid bits 39.9 um2, and one with its
 own 16-bit OR 112.5 um2. Synthesis may build a 16-bit OR from four ``sg13g2_nor4_1`` and one
 ``sg13g2_nand4_1`` (54.4 um2), which gives about 3,527 um2 in all. At the top, the 12 gates, a
-four-input OR for each ``event_bin`` gate and a two-input OR for each read gate take about 464 um2.
+four-input OR for each ``event_bin`` gate and a two-input OR for each read gate take about 464 um2;
+the read gates were later dropped (Counter banks).
 
 Synthesis of revision 1.3's tile gave 2,933 um2 more than revision 1.2's (244,988 against 242,055
 um2), so the gates and enables fit the estimate. The window is kept by the layout, not by dropping
@@ -1481,8 +1486,7 @@ own events and about 7.3% for one neighbour row, the row sums in about 3.8% and 
 since only local maxima open it. The 984 flops, which revision 1.2 clocks in every cycle, are
 clocked in fewer than one cycle in ten. In the top bench's ``workload`` run a row counts at most 500
 events per 1,000 cycles, so the ``event_bin`` gate is open in at most half of the cycles, and in
-fewer where the row's pixels count in the same cycle. The read gate opens for 33 cycles a record,
-and the clear gate only around a reset.
+fewer where the row's pixels count in the same cycle. The clear gate opens only around a reset.
 
 Benches
 -------
@@ -1701,61 +1705,60 @@ outputs, north and south events from its stimulus, and local maxima from the mod
 with every threshold at 0, which must hold each counted event of the case. The top's come from the
 model, which builds the ``workload`` case again and must give the records of ``records.hex``: the
 counted events of each bank's row, the records and the resets. The tile's allowance is the case's
-4 reset cycles, because the case drives random bits on every input while ``rst_adc_n`` is low,
+4 reset cycles and the edge that ends the reset, 5 in all, because the gates are open in reset and the case drives random bits on every input while ``rst_adc_n`` is low,
 ``nw_valid`` and ``ne_valid`` included, which the neighbour words' gates take directly. At the top
 it is each bank's cycles in reset (16), which a second monitor counts, because the clear gate stays
 open while the reset lasts.
 
 The check also fails on a gate that its run does not report, a clock gate in neither the table nor
 revision 1.2's level (at the top, the tiles' new gates are checked at the tile), a failed run, and a
-table whose levels, groups, event streams, bounds or flop totals (984 in the tile, 116 at the top)
+table whose levels, groups, event streams, bounds or flop totals (984 in the tile, 80 at the top)
 differ from Gated registers and Counter banks above. It writes the open fractions to
 ``build/eco3/gating/open.csv`` and then runs again on a copy of the RTL in which the enable of
 ``u_cluster.g_history[2].g_age[1].g_column[1].u_history_gate`` is held at 1, which must fail at that
 gate.
 
-Every tile gate opens in exactly its bound times its events, plus reset cycles only where its enable
-takes a port. The fractions below are from ``make eco3-gating`` on revision 1.3's RTL with the
-counter banks' gates. The tile's 984 flops are clocked in 6.31% of the ``random`` run's 4,020 cycles.
+Every tile gate of a register with a reset opens in exactly its bound times its events plus the
+5 cycles of the reset and its end; the row sums' and ``energy``'s gates open in exactly their bound
+times their events. The fractions below are from ``make eco3-gating`` on revision 1.3's RTL. The
+tile's 984 flops are clocked in 6.40% of the ``random`` run's 4,020 cycles.
 
 ========================  ======  ======  ======  ======
 tile register             c = 0   c = 1   c = 2   c = 3
 ========================  ======  ======  ======  ======
-``xw_amp``, ``xe_amp``    7.71%   7.56%   7.76%   7.41%
-``above_amp``             7.76%   8.21%   7.79%   7.49%
-``below_amp``             6.19%   6.97%   6.94%   7.26%
-``own_amp_aligned``       7.71%   7.56%   7.76%   7.41%
-``history`` above         7.76%   8.11%   7.71%   7.46%
-``history`` own           7.71%   7.56%   7.76%   7.41%
-``history`` below         6.12%   6.92%   6.92%   7.21%
+``xw_amp``, ``xe_amp``    7.84%   7.69%   7.89%   7.54%
+``above_amp``             7.89%   8.23%   7.84%   7.59%
+``below_amp``             6.24%   7.04%   7.04%   7.34%
+``own_amp_aligned``       7.84%   7.69%   7.89%   7.54%
+``history`` above         7.89%   8.23%   7.84%   7.59%
+``history`` own           7.84%   7.69%   7.89%   7.54%
+``history`` below         6.24%   7.04%   7.04%   7.34%
 ``row_sum``               3.86%   3.78%   3.88%   3.71%
 ``energy``                3.51%   2.01%   1.87%   2.31%
 ========================  ======  ======  ======  ======
 
-``above_amp`` of pixel 1 opens in 330 cycles, exactly its limit of 2 x 163 + 4, because the case
-sets ``nw_valid[1]`` in all four of its reset cycles.
+``above_amp`` of pixel 1 opens in 331 cycles, exactly its limit of 2 x 163 + 5.
 
-In the top's ``workload`` run (10,451 cycles) every bank is alike. The read gate opens in 214
-cycles (6 records of 33 and the 16 reset cycles), which is its limit, the clear gate in 271 (256 and 15 of the 16 reset cycles), and the
-``event_bin`` gate in about 1,700 cycles for 3,580 counted events, since a row's pixels often count
-in the same cycle. The top's 116 flops are clocked in 8.09% of the cycles.
+In the top's ``workload`` run (10,451 cycles) every bank is alike. The clear gate opens in 271
+cycles (256 and 15 of the 16 reset cycles), and the ``event_bin`` gate in about 1,700 cycles for
+3,580 counted events, since a row's pixels often count in the same cycle. The top's 80 flops are
+clocked in 10.80% of the cycles.
 
 ================  ======  ======  =====
 bank gate         open    limit   share
 ================  ======  ======  =====
 ``u_bin_gate``    1,700   3,596   16.3%
-``u_read_gate``   214     214     2.0%
 ``u_clear_gate``  271     272     2.6%
 ================  ======  ======  =====
 
-``make eco3-mutants`` holds each of the 64 enables at 0 and at 1. One bench build a level replaces
+``make eco3-mutants`` holds each of the 60 enables at 0 and at 1. One bench build a level replaces
 the clock gate wrapper with ``eco/verif3/clock_gate_stuck.sv``, which takes the gate's path and value
 from ``+stuck_gate`` and ``+stuck_level``. An enable held at 0 must fail a run of its level. A tile
 gate takes all nine tile runs, which take under half a second together, and a bank gate takes
 ``workload``, which counts in every bank, ``records``, which reads each slot's record in order, and
 ``reset_adc``, which repeats the banks' clear after each reset. An enable held at 1 changes no output,
 so it takes its level's workload and must fail the gating check at its own gate. One gate a level
-passed through unchanged must survive both. All 128 mutants are caught in about 47 s on four
+passed through unchanged must survive both. All 120 mutants are caught in about 50 s on four
 threads, and each workload alone catches every enable of its level held at 0.
 
 The 1.2 top bench and cases run on 1.3's RTL at the grade's clocks in ``make eco3-old-bench``. A
