@@ -1235,6 +1235,174 @@ parasitics. The record named in the last column explains each run's cause and fi
      - 9,818
      - 231,913
      - ``eco2_150.rst``
+   * - lp-s1
+     - 7e31ccf and the 1.1 to 1.3 patches
+     - tile, 150 MHz laid out for power
+     - routed; tied states one at a time
+     - +0.363
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - 15,930
+     - 318,821
+     - ``power_150.rst``
+   * - lp-m2
+     - 2a99ad6 with recovery 0.2 ns
+     - tile, power grade
+     - routed; tied states as modes
+     - +0.316
+     - 0
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - 316,606
+     - ``power_150.rst``
+   * - lp-m1p2
+     - 2a99ad6
+     - tile, power grade
+     - routed; two recovery passes
+     - +0.190
+     - 0
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - 315,758
+     - ``power_150.rst``
+   * - signoff-lp-t1
+     - 2a99ad6
+     - tile, power grade
+     - sign-off of lp-m1p2, SIGNOFF FAIL on rtl (row sums read as a memory)
+     - +0.275
+     - 0
+     - +0.067
+     - 0
+     - 0
+     - n/a
+     - 315,758
+     - ``power_150.rst``
+   * - lp-d2
+     - 4d78366
+     - tile, power grade
+     - routed; row sums packed, draw 2
+     - +0.213
+     - 0
+     - n/a
+     - 0
+     - 0
+     - 15,824
+     - 316,640
+     - ``power_150.rst``
+   * - lp-e1d2
+     - 4d78366 with the outer history ungated
+     - tile, power grade
+     - routed; 16 gates dropped, draw 2
+     - +0.163
+     - 0
+     - +0.088
+     - 0
+     - 0
+     - n/a
+     - 315,221
+     - ``power_150.rst``
+   * - lp-h2
+     - 8fe93f5
+     - tile, power grade
+     - routed; tied window held in the modes, draw 2
+     - +0.129
+     - 0
+     - +0.076
+     - 0
+     - 0
+     - 15,710
+     - 315,793
+     - ``power_150.rst``
+   * - lp-top3
+     - 4b966fb on lp-h2
+     - top, power grade
+     - routed, 53.30%
+     - +0.520
+     - 0
+     - +0.095
+     - 0
+     - 0
+     - n/a
+     - 235,362
+     - ``power_150.rst``
+   * - lp-top4
+     - 96aa15b on lp-h2
+     - top, power grade
+     - routed with one recovery pass, 52.25%
+     - +0.507
+     - 0
+     - +0.087
+     - 0
+     - 0
+     - n/a
+     - 230,726
+     - ``power_150.rst``
+   * - signoff-lp-o1
+     - 4d78366 on lp-d2
+     - top, power grade
+     - sign-off, SIGNOFF FAIL on mutants (random read_index after reset)
+     - +0.682
+     - 0
+     - +0.092
+     - 0
+     - 0
+     - n/a
+     - 237,670
+     - ``power_150.rst``
+   * - signoff-lp-o2
+     - 96aa15b
+     - top, power grade
+     - sign-off of lp-top4, SIGNOFF FAIL on gatesim (window words kept past reset) and electrical (rst_adc_n unbuffered)
+     - +0.469
+     - 0
+     - +0.086
+     - 0
+     - 0
+     - n/a
+     - 230,726
+     - ``power_150.rst``
+   * - lp-top5
+     - 4b966fb's read gates on lp-g2
+     - top, power grade
+     - routed; read gates with a reset term, 53.9%
+     - -0.138
+     - n/a
+     - +0.087
+     - 0
+     - 0
+     - n/a
+     - 237,964
+     - ``power_150.rst``
+   * - lp-g2
+     - 6c2d051
+     - tile, power grade (release 1.5)
+     - routed; gates open in reset, draw 2
+     - +0.140
+     - 0
+     - +0.075
+     - 0
+     - 0
+     - 15,574
+     - 315,335
+     - ``power_150.rst``
+   * - lp-top6
+     - e090531 on lp-g2
+     - top, power grade (release 1.5)
+     - routed; read gates dropped, port buffers kept, 52.52%
+     - +0.188
+     - 0
+     - +0.089
+     - 0
+     - 0
+     - 9,921
+     - 231,879
+     - ``power_150.rst``
 
 In the top's rows, cells and area are the top's own standard cells, without the tiles and SRAMs.
 The shift mode met timing in every placed run from top-pD on (top-pG +1.260 ns, tile-p2 +33.5 ns).
