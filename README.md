@@ -368,8 +368,8 @@ router, the simulator and equivalence checking.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: model unit tests, specification lock, benches, coverage and mutants at both levels and for revisions 1.1 and 1.2, the 1.0.1 bench on the 1.1 RTL and the 1.1 bench on the 1.2 RTL, the mutants of revision 1.2's new logic, the tile through detailed placement, equivalence of that netlist with the RTL, early sign-off of both levels, the floorplan and scan check, and for the 150 MHz grade the lock and design checks and the early sign-off of its placed tile and synthesized tops of revisions 1.1 and 1.2 |
-| `make signoff` | rebuilds both levels, the 1.1 ECO, the 150 MHz grade's two levels and its metal-only fix of revision 1.2 from a clean checkout to GDS with fill, runs the sign-off command and the project's own checks on each, holds the released hand-offs to their records and the grade's LEFs to theirs; its last line gives the six verdicts; `SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv` |
+| `make test` | the CI checks: model unit tests, specification lock, benches, coverage and mutants at both levels and for revisions 1.1 and 1.2, the 1.0.1 bench on the 1.1 RTL and the 1.1 bench on the 1.2 RTL, the mutants of revision 1.2's new logic, the tile through detailed placement, equivalence of that netlist with the RTL, early sign-off of both levels, the floorplan and scan check, for the 150 MHz grade the lock and design checks and the early sign-off of its placed tile and synthesized tops of revisions 1.1 and 1.2, and revision 1.3's model tests, gating check, mutants, 1.2 bench and proof |
+| `make signoff` | rebuilds both levels, the 1.1 ECO, the 150 MHz grade's two levels and its metal-only fix of revision 1.2 from a clean checkout to GDS with fill, then the grade laid out for power (release 1.5), runs the sign-off command and the project's own checks on each, holds the released hand-offs to their records and the grade's LEFs to theirs; its last line gives the eight verdicts; `SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv` |
 | `make antenna-strict` | the stricter antenna check of both GDS files (part of `make signoff`), after a small bad layout that it must fail |
 | `make density` | the kit's density deck on both GDS files, judged on the layers that each level owns, after the unfilled tile that must fail |
 | `make fill-check` | holds the fill of both GDS files to its rules, after a spoiled copy that must fail |
@@ -387,7 +387,7 @@ router, the simulator and equivalence checking.
 | `make GRADE=150 spares` | lists each spare group of the grade's routed layouts with its place, cells and the distance to each block of logic, and fails unless every group is whole and tied as specified, after copies with a spare input on a live net and with a tie net split, which must fail |
 | `make GRADE=150 picture-spares` | pictures of the grade's routed tile and top with the spare groups marked |
 | `make lef-dropin` | holds the 150 MHz grade's tile and top LEF to 1.0.1's and 1.1's in outline, notch and pins, after a copy with one pin moved, which must fail |
-| `make handoff-records` | holds the hand-offs of 1.0.1, 1.1 and the 150 MHz grade's 1.3 to their recorded checksums in `runs/handoff/`, after a changed record, which must fail |
+| `make handoff-records` | holds the hand-offs of 1.0.1, 1.1 and the 150 MHz grade's 1.3 and 1.4 to their recorded checksums in `runs/handoff/`, after a changed record of each, which must fail |
 | `make equiv-routed` | proves the routed tile's netlist equal to its RTL, after a copy with one gate changed, which must fail |
 | `make tied-registers` | proves on the tile's netlist that the outer row's window (tile 3's `below_*` and `u_cluster.history[2]`, tile 0's `above_*` and `u_cluster.history[0]`) reads 0 in every `func` cycle from the reset on with the outer exchange inputs tied, which flat timing relies on, after a copy with one of them loading a live net, which must fail |
 | `make eco-sources` | applies the revision 1.1 patches of `eco/eco1/` to a copy of the RTL, model, benches and cases in `build/eco1/src`, and regenerates the top's cases |
@@ -400,6 +400,12 @@ router, the simulator and equivalence checking.
 | `make GRADE=150 eco2-wiring`, `make GRADE=150 mask-check` | the fixed top's wiring against 1.3's, and its GDS against 1.3's on every layer below Metal1 and above TopMetal1, each after copies that must fail |
 | `make GRADE=150 eco2-handoff`, `make GRADE=150 eco2-paths`, `make GRADE=150 picture-eco2` | the fixed top's views with their checksums, the control band's worst paths on 1.3's and the fixed top, and a picture of the used spares and the fix's wiring |
 | `make GRADE=150 CHECK_TOP=build/flow/dpp_top_150_eco2 ...` | the layout checks on the fixed top, which read the mapping table |
+| `make eco3-sources`, `make eco3-model-tests`, `make bench-eco3`, `make eco3-old-bench` | revision 1.3's patched copy in `build/eco3/src`, its model tests, both benches on it, and the 1.2 top bench on it, which must fail only at the ID reads |
+| `make eco3-gating`, `make eco3-mutants` | the open cycles of each new clock gate on the workload runs against the events that the model counts, after a copy with one enable held at 1; every new enable held at 0 and at 1, each of which must be caught |
+| `make eco3-proof` | revision 1.3's tile proven equal to 1.2's from reset with the data outputs masked by their valid bits, in four parts, each with a failing copy; `make eco3-proof-tile` tries the whole tile at once (undecided, outside `make test`) |
+| `make GRADE=150_lp ...` | the same layout targets and checks for the 150 MHz grade laid out for power (release 1.5), in `build/flow/dpp_tile_150_lp`, `build/flow/dpp_top_150_lp`, `build/checks_150_lp` and `build/handoff/*_150_lp` |
+| `make GRADE=150_lp picture-gates` | pictures of the routed tile and top with revision 1.3's clock gates marked by register group |
+| `make power-report` | each level's sign-off power by class (clock tree, gated and free-running flops, other logic, SRAMs) and by unit, from the sign-off runs of releases 1.3 to 1.5 |
 | `make model` | the protocol models (outside CI; needs the rumur package) |
 
 Build output goes to `build/`. CI runs `.ci/run`, which installs the Python packages that the checks
@@ -410,10 +416,10 @@ use and runs `make test`.
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `eco/` | revisions 1.1 (`eco1/`) and 1.2 (`eco2/`, with the fix's mapping table `spares.csv`): one patch a changed file of the RTL, model, case generator and top bench, and their make rules |
+| `eco/` | revisions 1.1 (`eco1/`), 1.2 (`eco2/`, with the fix's mapping table `spares.csv`) and 1.3 (`eco3/`, with the gate table `gates.csv`): one patch a changed file of the RTL, model, case generator and top bench, and their make rules and checks |
 | `tb/`, `tests/` | testbenches, the cases that the reference model writes, and the chip-side timing case |
 | `model/` | the Python reference model and its unit tests |
-| `formal/` | Murphi models of the APB handshake and the counter bank pipeline |
+| `formal/` | Murphi models of the APB handshake and the counter bank pipeline, and the proof of revision 1.3's tile against 1.2's |
 | `constraints/` | SDC by level and mode |
 | `flow/` | stage scripts and settings by level, and the make rules |
 | `scripts/` | fill, and the project's own checks: floorplan and scan, scan shift, reset from X, flat timing, timing views, density, measurements |
