@@ -187,7 +187,63 @@ buffers that the tied modes and the recovery passes took out pay for it. The top
 Power
 =====
 
-@@POWER@@
+The sign-off command measured 12.258 mW for the tile (goal 15.0 mW) and 65.775 mW for the block
+(goal 78.0 mW) on the release layouts lp-g2 and lp-top6, in the sign-off runs signoff-lp-t2 and
+signoff-lp-o3 (``make power-report``, excerpt ``runs/power/lp_150.txt``). The tile fell by 38.7%
+and the block by 32.6% against release 1.3.
+
+Tile by class:
+
+======================  ===========  ===========  ========
+class (mW)              release 1.3  release 1.5  change
+======================  ===========  ===========  ========
+clock buffers           4.313        2.672        -1.641
+clock gates             0.090        0.241        +0.151
+flops behind gates      0.075        0.826        +0.751
+free-running flops      13.009       6.326        -6.683
+other logic             2.501        2.193        -0.308
+total                   19.990       12.258       -7.732
+======================  ===========  ===========  ========
+
+The 984 event flops took 6.628 mW and 2.317 mW of clock share in release 1.3, and take 0.763 mW and
+0.572 mW. ``cal_data_in`` stays at 0.215 mW. By unit, the cluster summer fell from 7.017 to
+1.284 mW and the tile's own registers (exchange and neighbour words) from 4.056 to 2.111 mW; the
+channels (peak, pole and zero-cancelling stages, 8.05 mW against 7.95 mW) and the binner are about as
+they were.
+
+Block by class:
+
+======================  ===========  ===========  ========
+class (mW)              release 1.3  release 1.5  change
+======================  ===========  ===========  ========
+four tiles              79.959       49.032       -30.927
+top clock buffers       5.208        4.822        -0.386
+top clock gates         0.254        0.274        +0.020
+top flops behind gates  2.091        2.070        -0.021
+top free-running flops  5.182        4.645        -0.537
+top other logic         0.226        0.233        +0.007
+SRAMs                   4.698        4.698        0
+total                   97.619       65.775       -31.844
+======================  ===========  ===========  ========
+
+The top's own logic fell from 17.660 to 16.742 mW, most of it in the banks (10.943 to 10.196 mW),
+whose ``event_bin`` and clear gates stop 80 flops. The top's tree has 538 buffers against 536, and
+the tile clock pins' share of it fell from 0.425 to 0.305 mW.
+
+Clock trees
+-----------
+
+=====================  ==============  ==============  ==============  ==============
+tree                   1.3 buffers     1.3 mW          1.5 buffers     1.5 mW
+=====================  ==============  ==============  ==============  ==============
+tile                   515             4.403           691             2.913
+top                    536             5.463           538             5.095
+=====================  ==============  ==============  ==============  ==============
+
+The figures in mW include the clock gates. The tile's tree has more buffers, most of them 2x and 4x
+leaves behind the new gates, and takes a third less power because those leaves stop with their
+gates. Leaves by cell in release 1.5's tile: 304 ``sg13g2_buf_2``, 261 ``sg13g2_buf_4``, 14
+``sg13g2_buf_8`` and 11 ``sg13g2_buf_16`` (at clock gates and tree cells).
 
 Open fractions
 ==============
