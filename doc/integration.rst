@@ -630,3 +630,38 @@ one cell moved by one site                             fail                 fail
 one cell's pSD grown by 0.05 um                        fail                 fails on pSD
 a Metal2 box inside ``dpp_tile``                       fail                 fails on the tile's Metal2
 =====================================================  ===================  =========================
+
+From 1.4 to 1.5
+---------------
+
+Release 1.5 is revision 1.3 of the 150 MHz grade, laid out anew for lower power at the same clock,
+outline and pins. Its function at the ports is 1.4's. ``ID`` reads 0x5A445004, so that your software
+can tell it from 1.4 (0x5A445003). In the tile the event words, and in each counter bank the event
+bin, read index and clear address, load on clock gates that open only while their data moves, and
+every gated flop stays on its scan chain. The specification lists the gates and their rules (Clock
+gating of the 150 MHz grade).
+
+Replace every view of both levels with those that ``make GRADE=150_lp handoff`` writes into
+``dpp_tile_150_lp`` and ``dpp_top_150_lp``. Both levels were placed and routed anew, so every mask
+of both levels differs from 1.3's and 1.4's, the tile's included, and none of 1.3's masks can be
+kept. The outline, the notch, the pin names, directions and uses, layers, pin shapes and positions
+are 1.3's: ``make lef-dropin`` passes on 1.5's abstracts against 1.3's, 1.0.1's and 1.1's. The
+antenna figures of the pins differ, as they did from 1.2 to 1.3. The checksums of 1.5's views are
+recorded in ``runs/handoff/SHA256SUMS.150-1.5``.
+
+Release 1.5 draws less power at the same clock. At 6.666 ns and the typical corner, on the tile
+bench's ``random`` run and the top bench's ``workload`` run (the grade's sign-off workloads), the
+sign-off command gives:
+
+==================  ===========  ===========  ======
+level               release 1.3  release 1.5  goal
+==================  ===========  ===========  ======
+``dpp_tile``        19.990 mW    12.258 mW    15.0
+``dpp_top``, block  97.619 mW    65.775 mW    78.0
+top's own logic     17.660 mW    16.742 mW
+==================  ===========  ===========  ======
+
+The block's figure counts each tile copy at the tile's own figure. The saving comes from clocks
+that stop while no event is present, so a workload with more events per pixel and cycle draws more.
+The supply grid is 1.3's, and each level's sign-off measures its static IR drop again. The
+figures come from runs signoff-lp-t2 and signoff-lp-o3 of the run table.

@@ -1403,6 +1403,30 @@ parasitics. The record named in the last column explains each run's cause and fi
      - 9,921
      - 231,879
      - ``power_150.rst``
+   * - signoff-lp-t2
+     - a64343b
+     - tile, power grade (release 1.5)
+     - sign-off of lp-g2 without --record: every check passed but record (no row yet), 12.258 mW
+     - +0.213
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 15,574
+     - 315,335
+     - ``power_150.rst``
+   * - signoff-lp-o3
+     - a64343b
+     - top, power grade (release 1.5)
+     - sign-off of lp-top6, --only gatesim, electrical, mutants, power and slack: all passed, 65.775 mW
+     - +0.267
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 9,921
+     - 231,879
+     - ``power_150.rst``
 
 In the top's rows, cells and area are the top's own standard cells, without the tiles and SRAMs.
 The shift mode met timing in every placed run from top-pD on (top-pG +1.260 ns, tile-p2 +33.5 ns).
