@@ -633,7 +633,7 @@ described in the run record ``runs/power_150.rst``.
        growth broken down by class. Utilization is judged on placed and routed trials; the gates
        with the least power per area go first if the window still can't be met.
      - ``make measure`` and ``make check-layout-tile`` with ``GRADE=150_lp`` on the routed tile
-       (58.95%, 315,793 um2, run lp-h2); the breakdown and the trials in the run record, among them
+       (58.86%, 315,335 um2, run lp-g2); the breakdown and the trials in the run record, among them
        the 16 outer-row history gates dropped (lp-e1d1, lp-e1d2); the tile's sign-off.
    * - P2
      - The draft's block estimate of 72 to 74 mW did not follow from its tile range. With the top's
