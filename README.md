@@ -357,6 +357,25 @@ points, none of which fails a check:
   global route, channel 0 uses 58% of its Metal2 and 67% of its Metal4 tracks on average over the
   tile row, up to 86% in one row (`make route-room`, `runs/flat_timing.rst`).
 
+Open points of release 1.5 (the 150 MHz grade laid out for power):
+
+* The tile's routed area moves by about 1,000 um2 between placement draws of one netlist (clock
+  tree leaves and repair buffers). Release 1.5 uses draw 2, at 58.86%; draw 3 of the same netlist
+  routed at 59.23%, over the window (`runs/power_150.rst`).
+* The whole tile in one proof against revision 1.2 stayed undecided at its 20-minute limit (`make
+  eco3-proof-tile`, outside `make test`, fails). `make eco3-proof` proves the channel rule, the tile
+  around its cluster summer, the cluster summer and the binner apart. It models each clock gate as
+  its flops' load enable, and flops without a reset start from a free value that both copies share.
+* The tile's gates of words with a reset open in exactly their bound plus the reset and its end on
+  the random run, which the gating check allows and no more.
+* The 44 tile gates of words with a reset are open while the reset is low, for simulators that see
+  no falling edge of the reset. The banks' read gates were dropped for the same reason (their reset
+  term failed the top's clock-gating check), which leaves 36 flops of each block clocked in every
+  cycle (about 0.24 mW).
+* The sign-off command's mutant draw of the grade's top leaves the same three survivors as 1.0.1
+  (a dead-time counter and a threshold staging register without reset, one bit of a bank's lane
+  priority).
+
 ## Using the repository
 
 You need the machine's installed tools: the synthesis, place-and-route, simulation and equivalence
