@@ -664,4 +664,4 @@ top's own logic     17.660 mW    16.742 mW
 The block's figure counts each tile copy at the tile's own figure. The saving comes from clocks
 that stop while no event is present, so a workload with more events per pixel and cycle draws more.
 The supply grid is 1.3's, and each level's sign-off measures its static IR drop again. The
-figures come from runs signoff-lp-t2 and signoff-lp-o3 of the run table.
+figures come from runs signoff-lp-t3 and signoff-lp-o4 of the run table.

@@ -1427,6 +1427,42 @@ parasitics. The record named in the last column explains each run's cause and fi
      - 9,921
      - 231,879
      - ``power_150.rst``
+   * - signoff-lp-t3
+     - a64343b
+     - tile, power grade (release 1.5)
+     - sign-off of lp-g2 with --record, SIGNOFF PASS, 12.258 mW
+     - +0.213
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 15,574
+     - 315,335
+     - ``power_150.rst``
+   * - signoff-lp-o4
+     - a64343b
+     - top, power grade (release 1.5)
+     - sign-off of lp-top6 with --record, SIGNOFF PASS, 65.775 mW
+     - +0.267
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 9,921
+     - 231,879
+     - ``power_150.rst``
+   * - checks-lp-1
+     - a64343b
+     - both levels, power grade (release 1.5)
+     - every project check of make signoff with GRADE=150_lp passed; flat +0.140 ns, filled +0.006 ns, loop +0.245 ns
+     - +0.140
+     - 0
+     - +0.061
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - ``power_150.rst``
 
 In the top's rows, cells and area are the top's own standard cells, without the tiles and SRAMs.
 The shift mode met timing in every placed run from top-pD on (top-pG +1.260 ns, tile-p2 +33.5 ns).

@@ -188,8 +188,8 @@ Power
 =====
 
 The sign-off command measured 12.258 mW for the tile (goal 15.0 mW) and 65.775 mW for the block
-(goal 78.0 mW) on the release layouts lp-g2 and lp-top6, in the sign-off runs signoff-lp-t2 and
-signoff-lp-o3 (``make power-report``, excerpt ``runs/power/lp_150.txt``). The tile fell by 38.7%
+(goal 78.0 mW) on the release layouts lp-g2 and lp-top6, in the sign-off runs signoff-lp-t3 and
+signoff-lp-o4 (``make power-report``, excerpt ``runs/power/lp_150.txt``). The tile fell by 38.7%
 and the block by 32.6% against release 1.3.
 
 Tile by class:

@@ -23,6 +23,18 @@ dpp_tile_150,setup_slack_ns,0.60936
 dpp_tile_150,synth_cells,12695
 dpp_tile_150,timed_endpoints,18090
 dpp_tile_150,wire_length_um,684331
+dpp_tile_150_lp,cell_area_um2,315335
+dpp_tile_150_lp,core_area_um2,535734
+dpp_tile_150_lp,die_area_um2,548370
+dpp_tile_150_lp,excepted_endpoints,0
+dpp_tile_150_lp,exceptions,1
+dpp_tile_150_lp,hold_slack_ns,0.073654
+dpp_tile_150_lp,period_ns,6.666
+dpp_tile_150_lp,power_mw,12.2581
+dpp_tile_150_lp,setup_slack_ns,0.212729
+dpp_tile_150_lp,synth_cells,12891
+dpp_tile_150_lp,timed_endpoints,18194
+dpp_tile_150_lp,wire_length_um,714824
 dpp_top,bench_events_per_pixel_kcycle,125
 dpp_top,cell_area_um2,231552
 dpp_top,core_area_um2,3.41996e+06
@@ -65,6 +77,20 @@ dpp_top_150_eco2,setup_slack_ns,0.562797
 dpp_top_150_eco2,synth_cells,5626
 dpp_top_150_eco2,timed_endpoints,14359
 dpp_top_150_eco2,wire_length_um,917219
+dpp_top_150_lp,bench_events_per_pixel_kcycle,125
+dpp_top_150_lp,cell_area_um2,231879
+dpp_top_150_lp,core_area_um2,3.41996e+06
+dpp_top_150_lp,die_area_um2,3.51183e+06
+dpp_top_150_lp,excepted_endpoints,2284
+dpp_top_150_lp,exceptions,7
+dpp_top_150_lp,hold_slack_ns,0.098253
+dpp_top_150_lp,max_delays_ns,6.5
+dpp_top_150_lp,period_ns,6.666
+dpp_top_150_lp,power_mw,65.7746
+dpp_top_150_lp,setup_slack_ns,0.267296
+dpp_top_150_lp,synth_cells,5620
+dpp_top_150_lp,timed_endpoints,14375
+dpp_top_150_lp,wire_length_um,886220
 dpp_top_eco1,bench_events_per_pixel_kcycle,125
 dpp_top_eco1,cell_area_um2,233602
 dpp_top_eco1,core_area_um2,3.41996e+06

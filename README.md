@@ -4,7 +4,8 @@ Zizania-DPP is the deconvolution pulse processor of one 4 x 4 pixel group of a p
 detector ASIC on IHP SG13G2, in two speed grades that take the same place on the chip: 140 MHz
 (releases 1.0.1 and 1.1) and 150 MHz (release 1.3, revision 1.1's function implemented anew in
 release 1.1's outline, with the same pins, and with spare cells for metal-only fixes; release 1.4,
-revision 1.2 with a single-frame request, made on 1.3's top in metal only). Every cycle it takes one 12-bit sample per
+revision 1.2 with a single-frame request, made on 1.3's top in metal only; release 1.5, revision 1.3
+laid out anew with clock gates for a third less power). Every cycle it takes one 12-bit sample per
 pixel, restores the pulse with a zero-cancelling stage and a one-cycle pole section, finds peaks,
 sums the charge that neighbouring pixels share, bins each summed energy against eight thresholds and
 counts it in SRAM, one set of counters per frame. Counts leave over a 32-bit valid/ready link, and a
@@ -103,6 +104,60 @@ checks-eco2-s1 on the layout eco2-r2 (`runs/eco2_150.rst`).
 | scan shift | 20 chains | shift through, chain 18 one flop longer with the `SINGLE` flop | `make GRADE=150 CHECK_TOP=build/flow/dpp_top_150_eco2 scan-sim-top` |
 | outline, pins, LEF | 1.3's | the abstract equals 1.3's byte for byte | the hand-off; `make lef-dropin` |
 | area | 1.3's | 9,818 cells, 231,913 um2 (52.5%) | `make measure` |
+
+### 150 MHz grade laid out for power, release 1.5
+
+Figures come from the sign-off runs signoff-lp-t3 and signoff-lp-o4 of `dpp_tile_150_lp` and
+`dpp_top_150_lp` on the layouts lp-g2 and lp-top6, and from the project's checks run with
+`GRADE=150_lp` on the same layouts (checks-lp-1), all at commit a64343b.
+[runs/power_150.rst](runs/power_150.rst) records the runs, the trials and the power by class and unit.
+
+| target | specification | measured | source |
+|---|---|---|---|
+| power, tile | at most 15.0 mW on the tile bench's `random` run (1.3: 19.99 mW) | 12.258 mW | sign-off power |
+| power, block | at most 78.0 mW on the top bench's `workload` run, each tile at its own figure (1.3: 97.62 mW) | 65.775 mW; the top's own logic 16.742 mW (1.3: 17.660) | sign-off power |
+| revision 1.3 | 1.2's function at the ports, `ID` 0x5A445004 | both benches pass on the RTL and on the synthesized and routed netlists; the 1.2 top bench fails only at the ID reads; the tile proven equal to 1.2's in four parts, the whole tile undecided | sign-off bench, gatesim; `make eco3-old-bench`, `make eco3-proof` |
+| clock gates | per pixel word in the tile; at the top where registers are clocked while they hold | 52 gates in the tile before 984 flops, open in 6.40% of the random run's cycles; 8 at the top before 80 flops | `make eco3-gating`; each enable held at 0 and at 1 caught (`make eco3-mutants`, 120 of 120) |
+| compute clock `clk_adc` | 150 MHz (6.666 ns), setup at slow with 5% OCV and 210 ps | tile +0.213 ns, top +0.267 ns, flat +0.140 ns, flat with the fill grounded +0.006 ns | sign-off; `make flat-timing`, `make flat-timing-filled` |
+| pole loop | one cycle, all 16 pixels | worst +0.245 ns (pixel 0 of each tile), +0.171 ns with the fill grounded | `make flat-timing` |
+| hold | slow and fast | tile +0.074 ns, top +0.098 ns, flat +0.061 ns (fast) | sign-off; `make flat-timing` |
+| tile utilization | 57 to 59% | 58.86% (315,335 um2) | `make measure` |
+| top utilization | 51 to 53% | 52.52% (231,879 um2) | `make measure` |
+| skew | tile to tile at most 0.15 ns; top to tile read in flat timing | tile to tile -0.103 ns (slow); top to tile -0.218 ns (slow), -0.097 ns (fast) | `make measure` |
+| clock tree | at most eight sinks a leaf, leaf buffers sized to their loads | tile 691 buffers (304 2x, 261 4x and 14 8x leaves; the 11 16x cells named as leaves drive clock gates and tree cells), 2.913 mW with its gates (1.3: 4.403 mW) | sign-off electrical; `make power-report` |
+| outline, pins, LEF | release 1.3's | outline, notch, pin names, attributes and shapes equal to 1.3's, 1.0.1's and 1.1's; antenna figures differ | sign-off goals; `make lef-dropin` |
+| spare groups | 9 in the tile, 8 at the top, unused | as specified, every group whole and tied | `make GRADE=150_lp spares` |
+| DRC, LVS, antennas, IR drop, density, fill | as 1.3 | 0 markers and LVS clean at both levels; the stricter antenna check, density and fill checks pass | sign-off; `make antenna-strict`, `density`, `fill-check` |
+
+## Release 1.5
+
+Release 1.5 is revision 1.3 of the 150 MHz grade, laid out anew for power at the same clock,
+outline and pins. Its function at the ports is 1.4's, and `ID` reads 0x5A445004. The tile's event
+words and two register groups of each counter bank load on clock gates that open only while their
+data moves; every gated flop keeps its reset and its scan chain. The patches are in `eco/eco3/`,
+the gate table in `eco/eco3/gates.csv`, and the levels `dpp_tile_150_lp` and `dpp_top_150_lp` are
+built with `make GRADE=150_lp`. The specification gives the gating rules (Clock gating of the 150
+MHz grade), and [runs/power_150.rst](runs/power_150.rst) the layout work and the figures against 1.3.
+
+Both levels passed their own sign-off with `--record` (signoff-lp-t3 and signoff-lp-o4, rows in
+`runs/signoff.csv`, reports in `runs/signoff/*_150_lp.r15.txt`):
+
+```
+SIGNOFF PASS dpp_tile_150_lp: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+SIGNOFF PASS dpp_top_150_lp: 30 passed; not applicable: frozen, rebuilt, faults, record
+```
+
+Every project check of the grade passed on those layouts (checks-lp-1): floorplan and scan checks of
+both levels, scan shift, reset from X, flat timing with the 16 loops, measurements, the stricter
+antenna check, views against flat timing, the chip side, fill, flat timing with fill, routing room,
+density, the tile's SPICE netlist, tied registers, routed equivalence and spares, and the abstracts
+drop in for 1.3's, 1.0.1's and 1.1's. `make GRADE=150_lp handoff` writes the views into
+`build/handoff/dpp_tile_150_lp` and `build/handoff/dpp_top_150_lp`, with their checksums kept in
+[runs/handoff/SHA256SUMS.150-1.5](runs/handoff/SHA256SUMS.150-1.5). `make handoff-records` holds
+1.3's and 1.4's rebuilt views to their records.
+
+`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of a64343b, with an empty build
+folder, was started in this release's last session; its outcome is given below.
 
 ## Release 1.4
 
@@ -372,6 +427,9 @@ Open points of release 1.5 (the 150 MHz grade laid out for power):
   no falling edge of the reset. The banks' read gates were dropped for the same reason (their reset
   term failed the top's clock-gating check), which leaves 36 flops of each block clocked in every
   cycle (about 0.24 mW).
+* Flat timing of the power grade with the fill extracted as grounded metal meets setup by only
+  +0.006 ns (+0.140 ns without the fill), on the readout port path from `rdo_ready` to
+  `u_readout.bank_ready[3]`; without the fill the worst path is in a tile's pole section.
 * The sign-off command's mutant draw of the grade's top leaves the same three survivors as 1.0.1
   (a dead-time counter and a threshold staging register without reset, one bit of a bank's lane
   priority).
