@@ -1463,6 +1463,18 @@ parasitics. The record named in the last column explains each run's cause and fi
      - n/a
      - n/a
      - ``power_150.rst``
+   * - release15-1
+     - a64343b
+     - all eight levels, release 1.5
+     - make signoff --record from a clean checkout, SIGNOFF PASS at every level, every project check passed
+     - +0.267
+     - 0
+     - +0.098
+     - 0
+     - 0
+     - 9,921
+     - 231,879
+     - ``power_150.rst``
 
 In the top's rows, cells and area are the top's own standard cells, without the tiles and SRAMs.
 The shift mode met timing in every placed run from top-pD on (top-pG +1.260 ns, tile-p2 +33.5 ns).

@@ -156,8 +156,25 @@ drop in for 1.3's, 1.0.1's and 1.1's. `make GRADE=150_lp handoff` writes the vie
 [runs/handoff/SHA256SUMS.150-1.5](runs/handoff/SHA256SUMS.150-1.5). `make handoff-records` holds
 1.3's and 1.4's rebuilt views to their records.
 
-`make signoff SIGNOFF_FLAGS=--record` from a clean checkout of a64343b, with an empty build
-folder, was started in this release's last session; its outcome is given below.
+Release 1.5 is commit a64343b. Release 1.5 is **signed off**. `make signoff SIGNOFF_FLAGS=--record` in a
+clean checkout of a64343b with an empty build folder (2 h 39 min; run release15-1) gave:
+
+```
+SIGNOFF PASS dpp_tile: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+SIGNOFF PASS dpp_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+SIGNOFF PASS dpp_top_eco1: 31 passed; not applicable: rebuilt, faults, record
+SIGNOFF PASS dpp_tile_150: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+SIGNOFF PASS dpp_top_150: 30 passed; not applicable: frozen, rebuilt, faults, record
+SIGNOFF PASS dpp_top_150_eco2: 31 passed; not applicable: rebuilt, faults, record
+SIGNOFF PASS dpp_tile_150_lp: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+SIGNOFF PASS dpp_top_150_lp: 30 passed; not applicable: frozen, rebuilt, faults, record
+signoff: dpp_tile: SIGNOFF PASS; dpp_top: SIGNOFF PASS; dpp_top_eco1: SIGNOFF PASS; dpp_tile_150: SIGNOFF PASS; dpp_top_150: SIGNOFF PASS; dpp_top_150_eco2: SIGNOFF PASS; dpp_tile_150_lp: SIGNOFF PASS; dpp_top_150_lp: SIGNOFF PASS; every project check passed
+```
+
+The run's records of all eight levels equal `runs/signoff.csv`, its checksums of 1.5's views equal
+`runs/handoff/SHA256SUMS.150-1.5`, and it held 1.0.1's, 1.1's, 1.3's and 1.4's rebuilt views to
+their records. The `--release` run of the same commit was not made: one whole run takes over two and
+a half hours and did not fit in the session after this one.
 
 ## Release 1.4
 
