@@ -73,9 +73,11 @@ set_output_delay {*}$on_apb -min 0.0 [get_ports "scan_out\[$apb_chain\]"]
 if {![info exists crossing_bound]} {
     set crossing_bound 7.0
 }
-# Bound every path between clk_adc and apb_pclk to one clk_adc period, and drop hold on them. Each such path
-# is the request or acknowledge of the APB handshake into its two-flop synchronizer, or the address, data and
-# direction registers that the request holds still until the far side has taken them.
+# Bound every path between clk_adc and apb_pclk to one clk_adc period, and drop hold on them. Such a path is
+# the request or acknowledge of the APB handshake into its two-flop synchronizer, a holding register that the
+# request holds still, the response that the acknowledge holds still, or the clk_adc domain's synchronized reset.
+# From release 1.5 that reset enters a two-flop synchronizer as the APB side's status. In the earlier releases it
+# clears the status flops at once, and their outputs reach the slave's handshake registers unsynchronized.
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks clk_adc] -to [get_clocks apb_pclk]
 set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks clk_adc]
 set_false_path -hold -from [get_clocks clk_adc] -to [get_clocks apb_pclk]

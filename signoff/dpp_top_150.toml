@@ -58,11 +58,11 @@ reason = "request and acknowledge of the four-phase APB handshake"
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_slave.hold_address", "u_apb_slave.hold_write", "u_apb_slave.hold_wdata", "u_regs.resp_rdata", "u_regs.resp_error"]
-reason = "held by the handshake; the far side loads them through a clock gate that its own synchronized request or acknowledge opens"
+reason = "held by the handshake; the clk_adc side loads the holding registers through a clock gate that its synchronized request opens, and the APB side loads the response through a clock gate whose enable comes from its synchronized acknowledge and from the clk_adc reset status, which this release does not synchronize; the clk_adc reset also clears the response"
 
 # Reset pins, released through the reset synchronizers in functional mode
 [[crossing]]
 scheme = "reset"
-from = ["rst_adc_n", "apb_presetn", "u_adc_reset_sync.released"]
+from = ["rst_adc_n", "apb_presetn"]
 modes = ["func"]
-reason = "asynchronous resets; the clk_adc domain's synchronized reset also resets the synchronizer that tells the APB side it has ended"
+reason = "asynchronous reset pins, each into the reset synchronizer of its own domain"

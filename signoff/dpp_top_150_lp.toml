@@ -48,21 +48,21 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
 reason = "the interface ignores apb_paddr[1:0]; the slave takes an access at PSEL and raises PREADY only in its access phase"
 
-# The APB handshake: request and acknowledge each into a two-flop synchronizer
+# The APB handshake and the clk_adc reset status, each into a two-flop synchronizer
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb_slave.req", "u_regs.ack"]
-reason = "request and acknowledge of the four-phase APB handshake"
+from = ["u_apb_slave.req", "u_regs.ack", "u_adc_reset_sync.released"]
+reason = "request and acknowledge of the four-phase APB handshake, and the clk_adc domain's synchronized reset, which the APB side reads as that domain's status"
 
 # Address, data and direction stay still while the request is up, and the response while the acknowledge is
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_slave.hold_address", "u_apb_slave.hold_write", "u_apb_slave.hold_wdata", "u_regs.resp_rdata", "u_regs.resp_error"]
-reason = "held by the handshake; the far side loads them through a clock gate that its own synchronized request or acknowledge opens"
+reason = "held by the handshake and without reset; the clk_adc side loads the holding registers through a clock gate that its synchronized request opens, and the APB side loads the response through a clock gate whose enable comes from its synchronized acknowledge and status"
 
 # Reset pins, released through the reset synchronizers in functional mode
 [[crossing]]
 scheme = "reset"
-from = ["rst_adc_n", "apb_presetn", "u_adc_reset_sync.released"]
+from = ["rst_adc_n", "apb_presetn"]
 modes = ["func"]
-reason = "asynchronous resets; the clk_adc domain's synchronized reset also resets the synchronizer that tells the APB side it has ended"
+reason = "asynchronous reset pins, each into the reset synchronizer of its own domain"
