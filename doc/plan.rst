@@ -1831,15 +1831,19 @@ before the row sums became one packed array, it proved ``xw_amp``, ``xe_amp`` an
 once and left ``cnt_valid`` and ``cnt_bin`` undecided at its 20-minute time-out.
 
 **Protocol models.** Two Murphi models are checked with ``make model`` outside CI.
-``formal/apb_handshake.m`` covers the APB request and acknowledge with both resets and the wait
-behind a copy. ``formal/bank_pipeline.m`` covers the counter bank's lanes, arbiter, issue, capture,
-forwarding, read-and-clear readout, slot switch and post-reset clear, cycle by cycle. Their checks,
-sizes and results, and what each leaves out, are given in the Protocol models page beside them.
+``formal/apb_handshake.m`` covers the APB request and acknowledge with both resets, the wait
+behind a copy, and the ``clk_adc`` reset status as the slave's flops see it.
+``formal/bank_pipeline.m`` covers the counter bank's lanes, arbiter, issue, capture, forwarding,
+read-and-clear readout, slot switch and post-reset clear, cycle by cycle. Their checks, sizes and
+results, and what each leaves out, are given in the Protocol models page beside them.
 
 What the models found is part of this specification: the silent finish of a request that falls
 before its acknowledge, no request while the APB side sees the ``clk_adc`` domain in reset,
 holding registers without reset, and forwarding three writes deep for reads and updates alike. Each
-counterexample is repeated as a bench case (design review R4, R14, R22 and R23).
+counterexample is repeated as a bench case (design review R4, R14, R22 and R23). The APB model also
+shows that the slave must take the reset status through a two-flop data synchronizer, because a
+status that falls between its edges can leave the request high in IDLE (the bus hangs) or end an
+access with a stale response, and that the response registers must have no reset.
 
 Timing, floorplan and layout findings are covered by the flow's runs, the floorplan check
 (``make check-floorplan`` and ``make check-floorplan-top``) and the layout checks (``make
