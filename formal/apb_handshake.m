@@ -407,10 +407,6 @@ begin
   undefine ack_mid_tag;
   ack_out := false;
   undefine ack_out_tag;
-  if STATUS_SYNCHRONIZED then
-    status_mid := true;
-    adc_status := true;
-  end;
   if HOLD_HAS_RESET then
     hold := 0;
   end;
@@ -528,17 +524,18 @@ begin
   adc_status := false;
 end;
 
--- Status synchronizer in the apb_pclk domain. Its flops are clocked independently like the
--- others, so the slave sees the reset and its end after any number of edges, 2 or 3 among them.
+-- Status synchronizer in the apb_pclk domain, without reset, so apb_presetn leaves it running.
+-- Its flops are clocked independently like the others, so the slave sees the reset and its end
+-- after any number of edges, 2 or 3 among them.
 rule "status synchronizer first flop"
-  STATUS_SYNCHRONIZED & !apb_in_reset & status_mid != adc_in_reset
+  STATUS_SYNCHRONIZED & status_mid != adc_in_reset
 ==>
 begin
   status_mid := adc_in_reset;
 end;
 
 rule "status synchronizer second flop"
-  STATUS_SYNCHRONIZED & !apb_in_reset & adc_status != status_mid
+  STATUS_SYNCHRONIZED & adc_status != status_mid
   & (status_mid | (apb_state = APB_IDLE & !access))
 ==>
 begin

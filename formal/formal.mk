@@ -14,7 +14,7 @@ model: model-apb model-bank
 # the status taken without a synchronizer (bus hang and wrong response) and response registers with reset
 model-apb:
 	@$(MODEL_CHECK) formal/apb_handshake.m apb_handshake pass
-	@$(MODEL_CHECK) formal/apb_handshake.m apb_plan_rule "acknowledge of another access" "SILENT_FINISH : false"
+	@$(MODEL_CHECK) formal/apb_handshake.m apb_plan_rule "stale acknowledge reached an idle APB side" "SILENT_FINISH : false"
 	@$(MODEL_CHECK) formal/apb_handshake.m apb_request_in_reset "performed after it had ended with PSLVERR" "REQUEST_IN_ADC_RESET : true"
 	@$(MODEL_CHECK) formal/apb_handshake.m apb_hold_reset "captured after their reset" "HOLD_HAS_RESET : true"
 	@$(MODEL_CHECK) formal/apb_handshake.m apb_status_race "so the bus can hang" "STATUS_SYNCHRONIZED : false"
