@@ -235,8 +235,9 @@ than the block's clock pin, or take the difference from the budgets.
 through a two-flop synchronizer in its own domain. You must hold each reset low for at least 4
 ``apb_pclk`` cycles (80 ns, 11 ``clk_adc`` cycles), with the clock of the other domain running.
 ``clk_adc`` may stand still while ``rst_adc_n`` is low, and ``apb_pclk`` while ``apb_presetn`` is
-low. After ``rst_adc_n`` the banks clear their SRAMs in about 256 cycles, and
-``STATUS.READY`` rises when they are done.
+low. After ``rst_adc_n`` the banks clear their SRAMs, and ``STATUS.READY`` rises when they are
+done. A marker on ``adc_frame`` with sample 241 or later after the release can start a frame, and
+one with sample 240 or earlier starts nothing (the specification, Resets, defines sample 0).
 
 
 Constraints

@@ -298,8 +298,9 @@ ADC input
 
 ``adc_data`` carries one sample per pixel in each cycle, with no valid signal. ``adc_frame`` is
 high for one cycle with the first sample of each frame, and frames are at least 1024 cycles long.
-Samples and markers are ignored while ``rst_adc_n`` is low. A marker during the post-reset clear of
-the counter banks starts nothing.
+The first marker after ``rst_adc_n`` rises may come at any time. Samples and markers are ignored
+while ``rst_adc_n`` is low. A marker during the post-reset clear of the counter banks starts
+nothing.
 
 
 Readout link
@@ -462,7 +463,10 @@ Fields that are not listed read 0 and ignore writes. Reset values are those afte
      - READY
      - RO
      - 0
-     - All four banks have finished their post-reset clear (about 256 cycles after release).
+     - All four banks have finished their post-reset clear. Reads 1 from the cycle in which a
+       marker with sample 241 would reach the lane input (sample 0 as in the specification,
+       Resets). A marker with sample 241 or later can start a frame, and one with sample 240 or
+       earlier starts nothing.
    * -
      -
      - [1]
@@ -483,7 +487,8 @@ Fields that are not listed read 0 and ignore writes. Reset values are those afte
      - OVERRUN
      - W1C
      - 0
-     - Sticky. Set when frames are merged because the next slot was not free. Write 1 to clear.
+     - Sticky. Set when frames are merged because the next slot was not free, in the cycle after
+       the merging marker reaches the lane input. Write 1 to clear.
    * -
      -
      - [10:8]
@@ -498,7 +503,8 @@ Fields that are not listed read 0 and ignore writes. Reset values are those afte
      - RECORDS
      - RO
      - 0
-     - Ended slots whose record has not been completely transferred (0 to 8).
+     - Ended slots that are not yet free (0 to 8). A slot becomes free two cycles after the
+       transfer of its record's last word.
    * - 0x00C
      - FRAME
      - [15:0]

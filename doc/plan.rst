@@ -142,15 +142,16 @@ Frames and slots
 ----------------
 
 The front-end marks the first sample of each frame with ``adc_frame``. Frames are at least 1024
-samples long, and the block is not specified for shorter ones. An event belongs to the frame that
-contains its peak sample m. In hardware this is exact because the latency of the tile is fixed. A
-marker reaches the lane input (``u_tile0.cnt_frame``) in the same cycle as the counted events of the
-sample it marks, so events in that cycle or later belong to the new frame.
+samples long, and the block is not specified for shorter ones. The first marker after ``rst_adc_n``
+rises may come at any time. An event belongs to the frame that contains its peak sample m. In
+hardware this is exact because the latency of the tile is fixed. A marker reaches the lane input
+(``u_tile0.cnt_frame``) in the same cycle as the counted events of the sample it marks, so events in
+that cycle or later belong to the new frame.
 
 The counters live in eight slots per bank. Counting is governed by the marker at the lane input, by
 ``CTRL.COUNT_EN`` as it is in that cycle, and by whether slots are free. A slot is free when it has
-never held a record since reset, or when the last word of its record has been transferred on the
-link. Each marker is handled as follows.
+never held a record since reset, or from two cycles after the transfer of its record's last word on
+the link. Each marker is handled as follows.
 
 .. list-table::
    :header-rows: 1
@@ -158,8 +159,9 @@ link. Each marker is handled as follows.
 
    * - state at the marker
      - outcome
-   * - post-reset clear still running
-     - The marker is ignored.
+   * - post-reset clear still running (marker with sample 240 or earlier, sample 0 as given under
+       Resets)
+     - The marker is ignored. A marker with sample 241 or later finds the clear done.
    * - no frame in progress, COUNT_EN = 0
      - Nothing happens.
    * - no frame in progress, COUNT_EN = 1
@@ -739,20 +741,22 @@ Readout bandwidth
 -----------------
 
 A record has ``1 + 32P`` words (129 at P = 4) and a frame lasts at least 1024 cycles. On an idle
-link with no events the record leaves in 129 cycles, 12.6% of the shortest frame. At the highest
-event rate each bank reads at (8 - P)/8 word per cycle. All four banks read at once into their
-FIFOs, and the link drains them in bank order, so a record takes an estimated
+link with no events the record leaves in ``1 + 32P + 3`` cycles (132 at P = 4), 12.9% of the
+shortest frame, because ``rdo_valid`` is 0 for 3 cycles after the header while the first counter
+passes the bank's read stages. At the highest event rate each bank reads at (8 - P)/8 word per
+cycle. All four banks read at once into their FIFOs, and the link drains them in bank order, so a
+record takes an estimated
 
 ::
 
     1 + 8P * 8/(8-P) + 3 * (8P - 4) * 8/(8-P) = 233 cycles at P = 4
 
-plus a few cycles of pipeline, which is under a quarter of the shortest frame. Slot s+1 must be free
-when frame s ends, and it last held the frame seven frames earlier. A complete stall of
-``rdo_ready`` of up to about ``7 * 1024 - 233 = 6,900`` cycles at the shortest frames therefore
-loses nothing, and a longer one merges frames and sets OVERRUN. The top bench's ``test=rates`` runs
-the highest event rate with 1024-cycle frames, random stalls and one complete stall of 3,000 cycles,
-and sees no overrun.
+plus 15 cycles of pipeline, 248 cycles in all at P = 4 (149 at P = 3). That is 24.2% of the shortest
+frame, under a quarter. Slot s+1 must be free when frame s ends, and it last held the frame seven
+frames earlier. A complete stall of ``rdo_ready`` of up to about 6,900 cycles (``7 * 1024 - 248``)
+at the shortest frames therefore loses nothing, and a longer one merges frames and sets OVERRUN.
+The top bench's ``test=rates`` runs the highest event rate with 1024-cycle frames, random stalls and
+one complete stall of 3,000 cycles, and sees no overrun.
 
 Throughput
 ----------
