@@ -360,8 +360,10 @@ only in that cycle. ``apb_prdata`` is 0 for a write and whenever ``apb_pslverr``
 
 Registers and the table live in the ``clk_adc`` domain and are reached through a request and
 acknowledge handshake, so all accesses have wait states. An access completes within 16 ``apb_pclk``
-cycles of its setup phase. A table access that meets a calibration copy waits for it and completes
-within 16 ``apb_pclk`` cycles after the copy has read its last word (16N cycles, 1.83 us at P = 4).
+cycles, counted from the edge that starts its setup phase to the edge at which the master samples
+``apb_pready`` = 1 (8 to 9 cycles for a register access). A table access that meets a calibration
+copy waits for it and completes within 16 ``apb_pclk`` cycles, counted from the first edge after the
+copy has read its last word (16N cycles, 1.83 us at P = 4) to the same edge.
 
 ``apb_paddr[11:2]`` selects a word. A write to a read-only register or field is ignored without an
 error. An access ends with ``apb_pslverr`` = 1 in these three cases only.
@@ -377,14 +379,25 @@ error. An access ends with ``apb_pslverr`` = 1 in these three cases only.
    * - Revision 1.1, in place of the row above. The address is neither a register (0x000 to
        0x014) nor the table. The unmapped addresses are then 0x018 to 0x3FC and 0x800 to 0xFFC.
      - As above.
-   * - The APB side sees the ``clk_adc`` domain in reset when the access starts. This holds while
-       ``rst_adc_n`` is low and for at most 3 ``apb_pclk`` cycles after it rises (two ``clk_adc``
-       edges, then two ``apb_pclk`` edges).
-     - The access ends at the next ``apb_pclk`` edge without a request to the ``clk_adc`` side, and
-       has no effect.
-   * - ``rst_adc_n`` is asserted while the access waits for the ``clk_adc`` side.
-     - The access ends at the next ``apb_pclk`` edge. What it leaves behind is given under Resets
-       and transfers.
+   * - The APB side sees the ``clk_adc`` domain in reset in the access's setup phase.
+     - ``apb_pready`` rises at the edge that ends the setup phase, so the access ends in its first
+       access-phase cycle. It sends no request to the ``clk_adc`` side and has no effect.
+   * - The APB side starts to see the reset while the access waits for its own acknowledge, or for
+       the previous access's acknowledge to fall.
+     - ``apb_pready`` rises at the edge after the APB side starts to see the reset. What the access
+       leaves behind is given under Resets and transfers.
+
+The APB side takes the ``clk_adc`` reset status through a two-flop synchronizer of ``apb_pclk``.
+Counting rising edges of ``apb_pclk`` from the fall of ``rst_adc_n``, it sees the reset from the
+second edge (the third if the fall comes within a flop's setup window of the first edge), so a
+waiting access ends with ``apb_pready`` rising at the third edge (the fourth), whether it waits for
+its own acknowledge or for the previous one. It sees the reset until the second ``apb_pclk`` edge
+(the third) after the ``clk_adc`` side's reset synchronizer releases, which is two ``clk_adc`` edges
+after ``rst_adc_n`` rises, so for at most 3 ``apb_pclk`` cycles after the rise (4). An access whose
+acknowledge reaches the APB side before it sees the reset completes normally, because the
+``clk_adc`` side performed it before the reset. Releases 1.0.1 to 1.5 clear the status at once
+instead, and their slave can hang or return a stale response when ``rst_adc_n`` falls just before
+an ``apb_pclk`` edge.
 
 Registers
 ---------
@@ -670,10 +683,10 @@ acts at once when it is asserted, whether or not the clock of its own domain run
    * - ``apb_presetn`` during readout, counting or a copy
      - No effect. These run in the ``clk_adc`` domain and go on.
    * - ``rst_adc_n`` during an APB access
-     - The access ends with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0, at the next ``apb_pclk``
-       edge after the APB side sees the reset. A register write is lost with the rest of the
-       domain. A table write may or may not have been written, and each other table word is
-       unchanged.
+     - The access ends with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0, with ``apb_pready`` rising
+       at the edge after the APB side starts to see the reset (APB slave), unless its acknowledge
+       reached the APB side first. A register write is lost with the rest of the domain. A table
+       write may or may not have been written, and each other table word is unchanged.
    * - ``rst_adc_n`` during a readout transfer
      - ``rdo_valid`` falls at once, also with ``clk_adc`` stopped, and stays 0. The record that was
        being sent is lost, and so are the records that were waiting. Drop a partial record when
@@ -702,9 +715,9 @@ acts at once when it is asserted, whether or not the clock of its own domain run
 * After ``apb_presetn`` ends, an access may start in the first ``apb_pclk`` cycle and is served
   normally. ``apb_pready`` stays low until the slave's reset synchronizer has released (2
   ``apb_pclk`` edges) and any access cut by the reset has been finished on the ``clk_adc`` side.
-* After ``rst_adc_n`` ends, an access whose setup phase starts within 3 ``apb_pclk`` cycles may
-  still end with ``apb_pslverr`` = 1, because the APB side learns of the release through a two-flop
-  synchronizer of its clock. Such an access never reaches the ``clk_adc`` side and has no effect.
+* After ``rst_adc_n`` ends, an access whose setup phase starts within 3 ``apb_pclk`` cycles (4 if a
+  synchronizer flop goes metastable) may still end with ``apb_pslverr`` = 1, because the APB side
+  learns of the release through a two-flop synchronizer of its clock. Such an access never reaches the ``clk_adc`` side and has no effect.
   Later accesses are served normally, and the registers read their reset values.
 * After ``rst_adc_n`` ends, the first record appears only after the banks' clear (``STATUS.READY`` =
   1), a frame marker that starts a frame with COUNT_EN = 1, and the marker that ends it.

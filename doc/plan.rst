@@ -351,11 +351,18 @@ from completing another:
 #. If the request falls before the acknowledge has been raised, the ``clk_adc`` side finishes that
    access without acknowledging it. The next request that it sees high is a new access.
 #. The APB side raises no request while its synchronized copy of the ``clk_adc`` reset status is
-   asserted. Such an access ends with PSLVERR at once and never reaches the ``clk_adc`` side. An
-   access already waiting when the status asserts ends with PSLVERR at the next ``apb_pclk`` edge.
+   asserted. The status is the ``clk_adc`` domain's synchronized reset, taken through a two-flop
+   synchronizer of ``apb_pclk`` without reset, so every flop and gate enable of the slave sees one
+   value that changes only at its edges. An access that meets the asserted status in its setup
+   phase ends with PSLVERR in its first access-phase cycle and never reaches the ``clk_adc`` side.
+   An access already waiting ends with PSLVERR one edge after the status asserts. The interface
+   description (APB slave) gives the edges. Releases 1.0.1 to 1.5 clear the status asynchronously
+   instead, which a fall just before an ``apb_pclk`` edge can turn into a hung bus or a stale
+   response.
 #. The APB side raises no request while its synchronized acknowledge is high.
 #. The holding registers have no reset, so an access cut short by ``apb_presetn`` takes effect
-   whole or not at all.
+   whole or not at all. From release 1.5.1 the response registers have no reset either, so
+   ``rst_adc_n`` can't change a response while the APB side takes it.
 
 
 Latency
@@ -455,9 +462,11 @@ first flop of the acknowledge synchronizer only through their own resets, becaus
 of a synchronizer flush them as in ``func``.
 
 The registers that drive SRAM address and data pins have no reset, so a reset can disturb at most
-the word being accessed in that cycle. The APB holding registers have no reset either. The feeder's
-sample registers have no reset, but what they hold before the release does not reach a tile, because
-the tiles leave reset two edges after the pin rises and take their first sample after that.
+the word being accessed in that cycle. The APB holding registers have no reset either, and from
+release 1.5.1 neither have the response registers and the APB side's status synchronizer. The
+feeder's sample registers have no reset, but what they hold before the release does not reach a
+tile, because the tiles leave reset two edges after the pin rises and take their first sample after
+that.
 
 .. list-table::
    :header-rows: 1
@@ -485,9 +494,11 @@ the tiles leave reset two edges after the pin rises and take their first sample 
 **Minimum length.** Hold each reset low for at least 4 ``apb_pclk`` cycles (80 ns, 11 ``clk_adc``
 cycles). The clock of the other domain must run meanwhile. During ``apb_presetn`` the ``clk_adc``
 side must see the request fall (at most 3 ``clk_adc`` edges, 21.4 ns), so that it finishes a
-captured access without an acknowledge. During ``rst_adc_n`` the APB side must end a waiting access
-with PSLVERR (one ``apb_pclk`` edge) and see the acknowledge low. ``clk_adc`` may stand still
-during ``rst_adc_n``, and ``apb_pclk`` during ``apb_presetn``.
+captured access without an acknowledge. During ``rst_adc_n`` the APB side must see the status
+assert and the acknowledge fall (by the third ``apb_pclk`` edge after the fall) and end a waiting
+access with PSLVERR, which drops its request (by the fourth edge, within 80 ns), so that the
+``clk_adc`` side never sees a request after its release. ``clk_adc`` may stand still during
+``rst_adc_n``, and ``apb_pclk`` during ``apb_presetn``.
 
 **Sample 0.** After ``rst_adc_n`` the channels compute as if x = 0 and y = 0 had held for ever
 before sample 0, so ``x[-1] = 0``, ``y[-1] = y[-2] = 0`` and no peak lies before sample 0. A peak at
@@ -523,7 +534,8 @@ clock         frequency  period      drives
 The two clocks are asynchronous, and these are the only crossings:
 
 * the APB request and acknowledge, each through a two-flop synchronizer,
-* the reset-status synchronizer that tells the APB side that the ``clk_adc`` domain is in reset,
+* the ``clk_adc`` domain's synchronized reset into the APB side's status synchronizer, which tells
+  the slave that the domain is in reset,
 * the address, data and direction in the APB holding registers, stable while the request is up,
 * the read data and error flag returned to the APB side, stable while the acknowledge is up.
 
