@@ -673,3 +673,46 @@ described in the run record ``runs/power_150.rst``.
        cluster summer and the binner proven apart, each failing copy refuted. The whole tile in one
        proof stayed undecided at its 20-minute limit (``make eco3-proof-tile``, outside
        ``make test``, fails).
+
+APB reset status (release 1.5.1)
+================================
+
+This fault was found in the released RTL after release 1.5, by working a reset through the APB
+slave edge by edge. It is listed in the same form, and release 1.5.1 carries the fix. The runs
+named below are described in the run record ``runs/apb_status.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 29 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - A1
+     - The APB side's reset status is a reset synchronizer cleared at once by the ``clk_adc``
+       domain's synchronized reset, and the slave decodes it as data. ``rst_adc_n`` falls just
+       before the ``apb_pclk`` edge that ends an access's setup phase: ``req`` takes the start
+       while the state flops stay in IDLE, and the access ends with PSLVERR. After the reset the
+       ``clk_adc`` side performs it and raises the acknowledge, which no state of the slave ever
+       drops, so every later access waits for ``apb_pready`` until ``apb_presetn``.
+     - high
+     - The status is the ``clk_adc`` domain's synchronized reset taken through a two-flop
+       synchronizer of ``apb_pclk`` without reset, so every flop and gate enable of the slave sees
+       one value that changes only at its edges. The minimum reset length of 80 ns still covers
+       the abort of a waiting access (by the fourth edge after the fall).
+     - The sign-off crossing check, whose reset entry now names the reset pins alone: it passes on
+       release 1.5.1 and fails on the older top levels, which the pending list names. ``make
+       model-apb``: ``apb_status_race`` finds the hang with the status unsynchronized.
+   * - A2
+     - The same fall while an access waits for its acknowledge: ``apb_pready`` takes the abort
+       while the response gate's latch keeps its old enable, so the access ends with the previous
+       access's response and PSLVERR at 0. If the finish is taken while ``rst_adc_n`` clears the
+       response registers, PRDATA is a mix of old bits and zeros.
+     - high
+     - The fix of A1, and the response registers of the ``clk_adc`` side have no reset, so the
+       reset can't change them while the APB side takes them.
+     - ``make model-apb``: ``apb_status_race_response`` and ``apb_response_reset`` find the wrong
+       response with the status unsynchronized and with the response reset. A zero-delay bench
+       makes every flop see the fall at once, so no bench case can show either fault.
