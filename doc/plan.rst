@@ -1859,7 +1859,9 @@ holding registers without reset, and forwarding three writes deep for reads and 
 counterexample is repeated as a bench case (design review R4, R14, R22 and R23). The APB model also
 shows that the slave must take the reset status through a two-flop data synchronizer, because a
 status that falls between its edges can leave the request high in IDLE (the bus hangs) or end an
-access with a stale response, and that the response registers must have no reset.
+access with a stale response, and that the response registers must have no reset. These races
+need a fall between two edges that a zero-delay bench can't make, so the sign-off crossing check
+stands for them in place of a bench case.
 
 Timing, floorplan and layout findings are covered by the flow's runs, the floorplan check
 (``make check-floorplan`` and ``make check-floorplan-top``) and the layout checks (``make
