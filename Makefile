@@ -83,14 +83,15 @@ early-grade: eco-sources eco2-sources
 	$(MAKE) --no-print-directory GRADE=150 place-tile early-tile early-top early-eco2
 
 # The grade laid out for power (release 1.5) on revision 1.3's patched copy: the function checks of both levels,
-# its tile placed and proven equal to its RTL, and the early sign-off of the placed tile and the synthesized top
+# its tile placed and proven equal to its RTL, the early sign-off of the placed tile and the synthesized top, and
+# the floorplan and scan check of the placed tile
 .PHONY: signoff-func-lp early-lp
 signoff-func-lp: eco3-sources
 	signoff run signoff/dpp_tile_150_lp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-func/dpp_tile_150_lp
 	signoff run signoff/dpp_top_150_lp.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff-func/dpp_top_150_lp
 
 early-lp: eco3-sources
-	$(MAKE) --no-print-directory GRADE=150_lp place-tile equiv-tile early-tile early-top
+	$(MAKE) --no-print-directory GRADE=150_lp place-tile equiv-tile early-tile early-top check-floorplan
 
 # CI entry point
 test: model-tests eco-model-tests eco2-model-tests eco3-model-tests signoff-func-tile signoff-func-top signoff-func-eco signoff-func-eco2 eco-old-bench eco2-old-bench eco2-mutants eco3-gating eco3-mutants eco3-old-bench eco3-proof place-tile equiv-tile early-tile early-top check-floorplan signoff-func-grade early-grade \

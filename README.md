@@ -462,7 +462,7 @@ router, the simulator and equivalence checking.
 
 | command | what it does |
 |---|---|
-| `make test` | the CI checks: model unit tests of 1.0.1 and of revisions 1.1, 1.2 and 1.3, the sign-off command's lock, design, bench, coverage and mutant checks at both levels of 1.0.1 and of release 1.5 and on the tops of revisions 1.1 and 1.2, the 1.0.1 bench on the 1.1 RTL, the 1.1 bench on the 1.2 RTL and the 1.2 top bench on the 1.3 RTL, the mutants of revision 1.2's new logic, revision 1.3's gating check, mutants and proof, the tile through detailed placement at 140 MHz, in the 150 MHz grade and in release 1.5, equivalence of the placed tile with its RTL at 140 MHz and in release 1.5, the floorplan and scan check of the 140 MHz tile, the lock and design checks of the 150 MHz grade's levels, and early sign-off of each placed tile and of the synthesized tops (1.0.1, revisions 1.1 and 1.2 at 150 MHz, and release 1.5) |
+| `make test` | the CI checks: model unit tests of 1.0.1 and of revisions 1.1, 1.2 and 1.3, the sign-off command's lock, design, bench, coverage and mutant checks at both levels of 1.0.1 and of release 1.5.1 and on the tops of revisions 1.1 and 1.2, the 1.0.1 bench on the 1.1 RTL, the 1.1 bench on the 1.2 RTL and the 1.2 top bench on the 1.3 RTL, the mutants of revision 1.2's new logic, revision 1.3's gating check, mutants and proof, the tile through detailed placement at 140 MHz, in the 150 MHz grade and in release 1.5.1, equivalence of the placed tile with its RTL at 140 MHz and in release 1.5.1, the floorplan and scan check of the placed tile at 140 MHz and in release 1.5.1, the lock and design checks of the 150 MHz grade's levels, and early sign-off of each placed tile and of the synthesized tops (1.0.1, revisions 1.1 and 1.2 at 150 MHz, and release 1.5.1) |
 | `make signoff` | rebuilds both levels, the 1.1 ECO, the 150 MHz grade's two levels and its metal-only fix of revision 1.2 from a clean checkout to GDS with fill, then the grade laid out for power (release 1.5), runs the sign-off command and the project's own checks on each, holds the released hand-offs to their records and the grade's LEFs to theirs; its last line gives the eight verdicts; `SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv` |
 | `make antenna-strict` | the stricter antenna check of both GDS files (part of `make signoff`), after a small bad layout that it must fail |
 | `make density` | the kit's density deck on both GDS files, judged on the layers that each level owns, after the unfilled tile that must fail |
