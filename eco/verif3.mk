@@ -37,7 +37,8 @@ eco3-mutants: eco3-sources
 		--models $(BENCH_CELLS) --macros $(BENCH_SRAMS) --jobs $(THREADS) --threads $(THREADS)
 
 # The 1.2 top bench and cases at the grade's clocks on the 1.3 RTL. A run may fail only at its ID reads, and each
-# of them must fail. The judge must refuse a copy whose registers run has one CONFIG read changed.
+# of them must fail, and at an access right after rst_adc_n with scan_mode high, which the status synchronizer
+# may end with PSLVERR. The judge must refuse a copy whose registers run has one CONFIG read changed.
 ECO3_OLD_BENCH := $(BUILD)/eco3/old-bench
 ECO3_OLD_BAD   := $(BUILD)/eco3/old-bench-bad
 

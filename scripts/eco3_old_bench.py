@@ -12,7 +12,13 @@ from pathlib import Path
 ROOT = Path(__file__).resolve().parent.parent
 OLD_ID = 0x5A445003
 NEW_ID = 0x5A445004
+OP_WRITE = 1
 OP_READ = 2
+OP_RESET = 5
+OP_WRITE_CUT = 6
+OP_READ_CUT = 7
+OP_SCAN_MODE = 14
+RESET_ADC = 1
 FLAG_ERROR = 1
 FLAG_EITHER = 2
 FLAG_TABLE = 4
@@ -31,19 +37,40 @@ def actions(case_folder):
             if line.strip() and not line.startswith("//")]
 
 
+def status_late(steps):
+    """Indexes of the accesses right after an rst_adc_n with scan_mode high.
+
+    From release 1.5.1 the APB side sees rst_adc_n through its status synchronizer in every mode, so such an
+    access may end with PSLVERR, where 1.2 took the status straight from the pin.
+    """
+    late, scan, pending = set(), 0, False
+    for index, (op, address, flags, data, mask) in enumerate(steps):
+        if op == OP_SCAN_MODE:
+            scan = address & 1
+        elif op in (OP_READ, OP_WRITE) and pending:
+            late.add(index)
+            pending = False
+        if (op == OP_RESET and flags & RESET_ADC) or (op in (OP_READ_CUT, OP_WRITE_CUT) and mask >> 8 & 1):
+            pending = bool(scan)
+    return late
+
+
 def id_reads(case_folder):
-    """Return (reads that must see ID, reads that may end in an error instead) of a top case."""
+    """Return (reads that must see ID, reads that may end in an error instead, addresses of the accesses that
+    may end with PSLVERR behind the status synchronizer) of a top case."""
     certain, either = 0, 0
-    for op, address, flags, data, mask in actions(case_folder):
+    steps = actions(case_folder)
+    late = status_late(steps)
+    for index, (op, address, flags, data, mask) in enumerate(steps):
         if op != OP_READ or address not in ID_ADDRESSES or flags & (FLAG_ERROR | FLAG_TABLE | FLAG_NUMBER):
             continue
         if data & mask != OLD_ID & mask or not (OLD_ID ^ NEW_ID) & mask:
             continue
-        if flags & FLAG_EITHER:
+        if flags & FLAG_EITHER or index in late:
             either += 1
         else:
             certain += 1
-    return certain, either
+    return certain, either, [steps[index][1] for index in sorted(late)]
 
 
 def explained(message):
@@ -97,7 +124,7 @@ def main():
         words = shlex.split(entry)
         name = ",".join(word.lstrip("+") for word in words)
         test = next(word.split("=", 1)[1] for word in words if word.startswith("+test="))
-        certain, either = id_reads(cases[f"top_{test}"])
+        certain, either, late = id_reads(cases[f"top_{test}"])
         found = re.search(r"^bench: " + re.escape(name) + r" +(pass|FAIL)\b", summary, re.M)
         if not found:
             problems.append(f"{name}: no result")
@@ -124,8 +151,13 @@ def main():
         reads = 0
         for line in errors:
             parsed = re.fullmatch(r"ERROR cycle (\d+): (.*)", line.strip())
+            refused = re.fullmatch(r"(?:read|write) 0x(\w+) ended with PSLVERR", parsed.group(2).strip()) if parsed else None
             if parsed and explained(parsed.group(2)):
                 reads += 1
+            elif refused and int(refused.group(1), 16) in late:
+                late.remove(int(refused.group(1), 16))
+                print(f"eco3-old-bench: {name}: {parsed.group(2).strip()} right after rst_adc_n with scan_mode high, "
+                      f"as the status synchronizer allows")
             else:
                 problems.append(f"{name}: unexpected {line}")
         if not certain <= reads <= certain + either:
@@ -133,7 +165,9 @@ def main():
                             f"in an error")
         total += reads
         if len(problems) == before:
-            print(f"eco3-old-bench: {name}: {len(errors)} errors, each an ID read of 0x{NEW_ID:08X}")
+            refusals = len(errors) - reads
+            print(f"eco3-old-bench: {name}: {len(errors)} errors, {reads} of them ID reads of 0x{NEW_ID:08X}"
+                  + (f" and {refusals} a PSLVERR behind the status synchronizer" if refusals else ""))
 
     if not total:
         problems.append("no ID read failed")
