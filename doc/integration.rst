@@ -666,3 +666,19 @@ The block's figure counts each tile copy at the tile's own figure. The saving co
 that stop while no event is present, so a workload with more events per pixel and cycle draws more.
 The supply grid is 1.3's, and each level's sign-off measures its static IR drop again. The
 figures come from runs signoff-lp-t3 and signoff-lp-o4 of the run table.
+
+From 1.5 to 1.5.1
+-----------------
+
+Release 1.5.1 replaces release 1.5. Its APB slave takes the ``clk_adc`` reset status through a
+two-flop synchronizer, so an ``rst_adc_n`` that meets an APB access ends it with PSLVERR at the
+edges that the interface description gives (APB slave) and can no longer hang the bus. The APB side
+sees ``rst_adc_n`` two or three ``apb_pclk`` edges after it falls, also with ``scan_mode`` high, so an
+access that completes in that window ends normally. ``ID`` still reads 0x5A445004, and every other
+function at the ports is 1.5's.
+
+The tile and its views are 1.5's. Replace every view of the top with those that ``make GRADE=150_lp
+handoff`` writes into ``dpp_top_150_lp``; the top was placed and routed anew, so its masks differ
+from 1.5's. The outline, notch and pins are 1.5's, and ``make lef-dropin`` passes on the abstracts.
+The checksums are recorded in ``runs/handoff/SHA256SUMS.150-1.5.1``. The block takes 66.343 mW at
+the grade's sign-off workload (1.5: 65.775 mW, goal 78.0 mW), from run signoff-lp-o5.

@@ -1475,6 +1475,138 @@ parasitics. The record named in the last column explains each run's cause and fi
      - 9,921
      - 231,879
      - ``power_150.rst``
+   * - lp-top7
+     - 99c4a7c on lp-g2
+     - top, power grade (release 1.5.1)
+     - routed, draw 1; 53.02%, over the window: 143 more hold cells than lp-top6; filled flat -0.027 ns, views +0.020 ns on scan_out[12]
+     - +0.176
+     - 0
+     - n/a
+     - 0
+     - 0
+     - 10,030
+     - 234,101
+     - ``apb_status.rst``
+   * - lp-top8
+     - 99c4a7c on lp-g2
+     - top, power grade (release 1.5.1)
+     - routed, draw 2; 52.31%, filled flat -0.056 ns
+     - +0.335
+     - 0
+     - +0.018
+     - 0
+     - 0
+     - 9,802
+     - 230,951
+     - ``apb_status.rst``
+   * - lp-top9
+     - 99c4a7c on lp-g2
+     - top, power grade (release 1.5.1)
+     - routed, draw 3; 52.96%, filled flat +0.052 ns, views +0.020 ns on scan_out[11] and [14]
+     - +0.557
+     - 0
+     - +0.082
+     - 0
+     - 0
+     - 9,959
+     - 233,860
+     - ``apb_status.rst``
+   * - lp-top10
+     - 99c4a7c on lp-g2
+     - top, power grade (release 1.5.1)
+     - routed, draw 4; 52.77%, filled flat -0.193 ns (readout)
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - ``apb_status.rst``
+   * - lp-top11
+     - 99c4a7c on lp-g2
+     - top, power grade (release 1.5.1)
+     - routed, draw 5; 53.00%, filled flat -0.102 ns, skew 0.151 ns, views +0.021 ns
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - ``apb_status.rst``
+   * - lp-top12
+     - 99c4a7c on lp-g2
+     - top, power grade (release 1.5.1)
+     - routed, draw 6; 52.34%, filled flat -0.212 ns, views +0.022 ns
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - ``apb_status.rst``
+   * - lp-top13
+     - 99c4a7c on lp-g2
+     - top, power grade (release 1.5.1)
+     - routed, draw 7; 52.57%, filled flat +0.042 ns, views -0.021 ns on scan_in[14]
+     - n/a
+     - n/a
+     - n/a
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - ``apb_status.rst``
+   * - lp-top14
+     - 4d4e240 on lp-g2
+     - top, power grade (release 1.5.1)
+     - routed, draw 8; 52.90%, filled flat +0.051 ns, views within 0.020 ns; release 1.5.1's top
+     - +0.500
+     - 0
+     - n/a
+     - 0
+     - 0
+     - 10,018
+     - 233,584
+     - ``apb_status.rst``
+   * - signoff-lp-t4
+     - 4d4e240
+     - tile, power grade (release 1.5.1)
+     - sign-off of lp-g2 with --record, SIGNOFF PASS, 12.258 mW, figures equal to signoff-lp-t3
+     - +0.213
+     - 0
+     - +0.074
+     - 0
+     - 0
+     - 15,574
+     - 315,335
+     - ``apb_status.rst``
+   * - signoff-lp-o5
+     - 4d4e240
+     - top, power grade (release 1.5.1)
+     - sign-off of lp-top14 with --record, SIGNOFF PASS, 66.343 mW, crossings 5 of 5
+     - +0.420
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 10,018
+     - 233,584
+     - ``apb_status.rst``
+   * - checks-lp-2
+     - 4d4e240
+     - both levels, power grade (release 1.5.1)
+     - every project check of make signoff with GRADE=150_lp passed; flat +0.140 ns, filled +0.051 ns, loop +0.245 ns
+     - +0.140
+     - 0
+     - +0.058
+     - 0
+     - 0
+     - n/a
+     - n/a
+     - ``apb_status.rst``
 
 In the top's rows, cells and area are the top's own standard cells, without the tiles and SRAMs.
 The shift mode met timing in every placed run from top-pD on (top-pG +1.260 ns, tile-p2 +33.5 ns).

@@ -78,19 +78,19 @@ dpp_top_150_eco2,synth_cells,5626
 dpp_top_150_eco2,timed_endpoints,14359
 dpp_top_150_eco2,wire_length_um,917219
 dpp_top_150_lp,bench_events_per_pixel_kcycle,125
-dpp_top_150_lp,cell_area_um2,231879
+dpp_top_150_lp,cell_area_um2,233584
 dpp_top_150_lp,core_area_um2,3.41996e+06
 dpp_top_150_lp,die_area_um2,3.51183e+06
-dpp_top_150_lp,excepted_endpoints,2284
+dpp_top_150_lp,excepted_endpoints,2134
 dpp_top_150_lp,exceptions,7
-dpp_top_150_lp,hold_slack_ns,0.098253
+dpp_top_150_lp,hold_slack_ns,0.099922
 dpp_top_150_lp,max_delays_ns,6.5
 dpp_top_150_lp,period_ns,6.666
-dpp_top_150_lp,power_mw,65.7746
-dpp_top_150_lp,setup_slack_ns,0.267296
-dpp_top_150_lp,synth_cells,5620
-dpp_top_150_lp,timed_endpoints,14375
-dpp_top_150_lp,wire_length_um,886220
+dpp_top_150_lp,power_mw,66.3432
+dpp_top_150_lp,setup_slack_ns,0.420204
+dpp_top_150_lp,synth_cells,5631
+dpp_top_150_lp,timed_endpoints,14306
+dpp_top_150_lp,wire_length_um,898363
 dpp_top_eco1,bench_events_per_pixel_kcycle,125
 dpp_top_eco1,cell_area_um2,233602
 dpp_top_eco1,core_area_um2,3.41996e+06

@@ -1,0 +1,86 @@
+==========================================
+APB reset status, release 1.5.1
+==========================================
+
+Release 1.5.1 is release 1.5 with the APB slave's ``clk_adc`` reset status taken through a
+synchronizer. Its function at the ports, its ``ID`` (0x5A445004), its tile and its outline and pins
+are 1.5's. The top was laid out anew from the mended netlist. Each run below was made from the
+commit named in the run table (``runs/index.rst``).
+
+Cause
+=====
+
+The APB side's status was a reset synchronizer clocked by ``apb_pclk`` whose asynchronous clear was
+the ``clk_adc`` domain's synchronized reset. When ``rst_adc_n`` fell, the status fell at once, at any
+point of the ``apb_pclk`` period, and the slave decoded it as data into its two state flops,
+``req``, ``apb_pready``, the enable latches of the holding and response gates and the response
+select. A fall just before an edge lets these flops take different values. With ``req`` taking a
+start that the state flops miss, the slave sits in IDLE with its request high, the ``clk_adc`` side
+performs an access that ended with PSLVERR after its reset, and no later access can start until
+``apb_presetn`` (design review A1). With ``apb_pready`` taking an abort that the response gate
+misses, an access ends with the previous access's response (A2). The response registers were
+cleared by the same reset while the APB side could take them.
+
+The sign-off crossing check did not see it, because the top configurations' ``reset`` entry named
+the synchronized reset itself, and so also covered the status's use as data. The zero-delay benches
+can't see it, and the protocol model let every rule see the status as one value.
+
+Fix
+===
+
+Revision 1.3's patches (``eco/eco3/rtl/dpp_top.sv.patch`` and ``dpp_regs.sv.patch``) replace the
+status's reset synchronizer by a two-flop data synchronizer (``dpp_sync``) on ``apb_pclk`` whose input
+is the ``clk_adc`` domain's synchronized reset. It has no reset, because an APB reset must not hide a
+running ``clk_adc`` domain (the first try reset it with the APB domain, and 3 of the top bench's 12
+runs then read PSLVERR in the first cycles after ``apb_presetn``). The response registers lose their
+reset. The slave's own RTL is unchanged.
+
+The synchronizer is used in every mode, so with ``scan_mode`` high the APB side still learns of
+``rst_adc_n`` two ``apb_pclk`` edges late. The ``reset_apb`` case read ``ID`` in the first cycle after
+such a reset and expected it served, and now accepts PSLVERR there, as the ``reset_adc`` case does in
+``func`` (``eco/eco3/model/gen_cases.py.patch``).
+
+Checks
+======
+
+* The ``reset`` crossing entry of every top configuration names the reset pins alone. In
+  ``dpp_top_150_lp`` the synchronized reset is a ``synchroniser`` crossing into the status
+  synchronizer, and the crossing check passes (5 of 5 items, signoff-lp-o5). The older top levels
+  keep the slave that they were released with, and ``signoff/pending`` lists their crossing check.
+* ``make model-apb`` (``formal/README.rst``): the model as committed passes (9,240 states).
+  ``apb_status_race`` and ``apb_status_race_response``, with the status unsynchronized, find the
+  hang and the stale response, and ``apb_response_reset`` finds the cleared response.
+* The top bench passes its 12 runs on the patched RTL (``make bench-eco3-top``), and ``make
+  eco3-old-bench`` still fails only at the ID reads.
+
+Layout
+======
+
+The mended netlist differs from 1.5's by 11 cells. Placed with 1.5's settings (draw 1, run lp-top7)
+the routed top read 234,101 um2 (53.02%), over the window, because the hold repair added 143 more
+delay cells than in 1.5 (3,690 against 1,597 um2), 32 of them on ``adc_data`` into ``u_feeder3`` and
+67 more on the banks' scan paths. Flat timing with the fill grounded failed by 0.027 ns, and the
+views check failed on ``scan_out[12]`` (+0.020 ns against a 0.020 ns tolerance).
+
+Eight draws of the same netlist (runs lp-top7 to lp-top14) gave:
+
+======  =======  ============  ===============  ================
+draw    run      utilization   flat with fill   views, worst
+======  =======  ============  ===============  ================
+1       lp-top7  53.02%        -0.027 ns        +0.020, fails
+2       lp-top8  52.31%        -0.056 ns        not run
+3       lp-top9  52.96%        +0.052 ns        +0.020, fails
+4       lp-top10 52.77%        -0.193 ns        passes
+5       lp-top11 53.00%        -0.102 ns        +0.021, fails
+6       lp-top12 52.34%        -0.212 ns        +0.022, fails
+7       lp-top13 52.57%        +0.042 ns        -0.021, fails
+8       lp-top14 52.90%        +0.051 ns        passes
+======  =======  ============  ===============  ================
+
+Draw 5 also failed the tile-to-tile skew (0.151 ns). The paths that fail with the fill differ by
+draw: readout (``u_readout.phase`` to ``rdo_data``), frame control to a bank's read state, and a
+scan input in ``func``. The views' error lies on the tiles' scan ports in ``shift``, where a tile's
+weakest output buffer drives up to 0.16 pF of the top's wire with slews near 1 ns, and the tile's
+table then differs from flat timing by about 20 ps. Two trials that drove the tiles' clock pins
+with 8x and 16x buffers only (draws 1 and 3) failed the skew and the views check, and were dropped.
+Release 1.5.1 uses draw 8 (``flow/dpp_top/grade_150_lp.tcl``).
