@@ -457,7 +457,8 @@ Resets
 The block has two reset ports, ``rst_adc_n`` and ``apb_presetn``, both active low. Each asserts
 asynchronously and clears its domain at once, whether or not the clock of that domain runs, and is
 released through a two-flop synchronizer in its domain. In any test mode (``scan_mode`` = 1) each
-domain takes its reset directly from its pin. A reset then clears the readout's skid entry and the
+domain takes its reset directly from its pin. From release 1.5.1 the APB side's status synchronizer
+stays in the path in every mode. A reset then clears the readout's skid entry and the
 first flop of the acknowledge synchronizer only through their own resets, because no release edges
 of a synchronizer flush them as in ``func``.
 

@@ -5,7 +5,8 @@ detector ASIC on IHP SG13G2, in two speed grades that take the same place on the
 (releases 1.0.1 and 1.1) and 150 MHz (release 1.3, revision 1.1's function implemented anew in
 release 1.1's outline, with the same pins, and with spare cells for metal-only fixes; release 1.4,
 revision 1.2 with a single-frame request, made on 1.3's top in metal only; release 1.5, revision 1.3
-laid out anew with clock gates for a third less power). Every cycle it takes one 12-bit sample per
+laid out anew with clock gates for a third less power; release 1.5.1, release 1.5 with the APB
+slave's reset status synchronized). Every cycle it takes one 12-bit sample per
 pixel, restores the pulse with a zero-cancelling stage and a one-cycle pole section, finds peaks,
 sums the charge that neighbouring pixels share, bins each summed energy against eight thresholds and
 counts it in SRAM, one set of counters per frame. Counts leave over a 32-bit valid/ready link, and a
@@ -15,6 +16,11 @@ times. It has two levels: `dpp_tile`, one pixel row, hardened once and placed fo
 the readout and the APB slave.
 
 ![The routed top level](runs/pictures/dpp_top.png)
+
+Releases 1.0.1, 1.1, 1.3, 1.4 and 1.5 take the `clk_adc` reset status into the APB slave without
+a synchronizer, so an `rst_adc_n` that falls just before an `apb_pclk` edge during an access can
+hang the APB bus until `apb_presetn` or end the access with a wrong response (design review A1 and
+A2). Release 1.5.1 takes it through a two-flop synchronizer and replaces release 1.5.
 
 The specification is [doc/plan.rst](doc/plan.rst), the ports and registers are in
 [doc/interface.rst](doc/interface.rst), [doc/design_review.rst](doc/design_review.rst) keeps the
@@ -105,31 +111,66 @@ checks-eco2-s1 on the layout eco2-r2 (`runs/eco2_150.rst`).
 | outline, pins, LEF | 1.3's | the abstract equals 1.3's byte for byte | the hand-off; `make lef-dropin` |
 | area | 1.3's | 9,818 cells, 231,913 um2 (52.5%) | `make measure` |
 
-### 150 MHz grade laid out for power, release 1.5
+### 150 MHz grade laid out for power, release 1.5.1
 
-Figures come from the sign-off runs signoff-lp-t3 and signoff-lp-o4 of `dpp_tile_150_lp` and
-`dpp_top_150_lp` on the layouts lp-g2 and lp-top6, and from the project's checks run with
-`GRADE=150_lp` on the same layouts (checks-lp-1), all at commit a64343b.
-[runs/power_150.rst](runs/power_150.rst) records the runs, the trials and the power by class and unit.
+Figures come from the sign-off runs signoff-lp-t4 and signoff-lp-o5 of `dpp_tile_150_lp` and
+`dpp_top_150_lp` on the layouts lp-g2 and lp-top14, and from the project's checks run with
+`GRADE=150_lp` on the same layouts (checks-lp-2). [runs/power_150.rst](runs/power_150.rst) records
+the power work of release 1.5 (top lp-top6) and [runs/apb_status.rst](runs/apb_status.rst) the
+mend and the new top of 1.5.1. The tile is 1.5's.
 
 | target | specification | measured | source |
 |---|---|---|---|
 | power, tile | at most 15.0 mW on the tile bench's `random` run (1.3: 19.99 mW) | 12.258 mW | sign-off power |
-| power, block | at most 78.0 mW on the top bench's `workload` run, each tile at its own figure (1.3: 97.62 mW) | 65.775 mW; the top's own logic 16.742 mW (1.3: 17.660) | sign-off power |
-| revision 1.3 | 1.2's function at the ports, `ID` 0x5A445004 | both benches pass on the RTL and on the synthesized and routed netlists; the 1.2 top bench fails only at the ID reads; the tile proven equal to 1.2's in four parts, the whole tile undecided | sign-off bench, gatesim; `make eco3-old-bench`, `make eco3-proof` |
+| power, block | at most 78.0 mW on the top bench's `workload` run, each tile at its own figure (1.3: 97.62 mW) | 66.343 mW; the top's own logic 17.311 mW (1.5: 65.775 and 16.742 mW) | sign-off power |
+| revision 1.3 | 1.2's function at the ports, `ID` 0x5A445004 | both benches pass on the RTL and on the synthesized and routed netlists; the 1.2 top bench fails only at the ID reads and at one access right after `rst_adc_n` with `scan_mode` high, which the status synchronizer refuses; the tile proven equal to 1.2's in four parts, the whole tile undecided | sign-off bench, gatesim; `make eco3-old-bench`, `make eco3-proof` |
 | clock gates | per pixel word in the tile; at the top where registers are clocked while they hold | 52 gates in the tile before 984 flops, open in 6.40% of the random run's cycles; 8 at the top before 80 flops | `make eco3-gating`; each enable held at 0 and at 1 caught (`make eco3-mutants`, 120 of 120) |
-| compute clock `clk_adc` | 150 MHz (6.666 ns), setup at slow with 5% OCV and 210 ps | tile +0.213 ns, top +0.267 ns, flat +0.140 ns, flat with the fill grounded +0.006 ns | sign-off; `make flat-timing`, `make flat-timing-filled` |
-| pole loop | one cycle, all 16 pixels | worst +0.245 ns (pixel 0 of each tile), +0.171 ns with the fill grounded | `make flat-timing` |
-| hold | slow and fast | tile +0.074 ns, top +0.098 ns, flat +0.061 ns (fast) | sign-off; `make flat-timing` |
+| compute clock `clk_adc` | 150 MHz (6.666 ns), setup at slow with 5% OCV and 210 ps | tile +0.213 ns, top +0.420 ns, flat +0.140 ns, flat with the fill grounded +0.051 ns (in a tile; the top's worst +0.105 ns) | sign-off; `make flat-timing`, `make flat-timing-filled` |
+| pole loop | one cycle, all 16 pixels | worst +0.245 ns (pixel 0 of each tile), +0.170 ns with the fill grounded | `make flat-timing` |
+| hold | slow and fast | tile +0.074 ns, top +0.100 ns, flat +0.058 ns (fast) | sign-off; `make flat-timing` |
+| APB crossings | every crossing listed with its scheme; the reset entry names the reset pins alone | the `clk_adc` reset status through a two-flop synchronizer, 5 of 5 crossing items | sign-off crossings |
 | tile utilization | 57 to 59% | 58.86% (315,335 um2) | `make measure` |
-| top utilization | 51 to 53% | 52.52% (231,879 um2) | `make measure` |
-| skew | tile to tile at most 0.15 ns; top to tile read in flat timing | tile to tile -0.103 ns (slow); top to tile -0.218 ns (slow), -0.097 ns (fast) | `make measure` |
+| top utilization | 51 to 53% | 52.90% (233,584 um2) | `make measure` |
+| skew | tile to tile at most 0.15 ns; top to tile read in flat timing | tile to tile -0.127 ns (slow); top to tile -0.272 ns (slow), -0.100 ns (fast) | `make measure` |
 | clock tree | at most eight sinks a leaf, leaf buffers sized to their loads | tile 691 buffers (304 2x, 261 4x and 14 8x leaves; the 11 16x cells named as leaves drive clock gates and tree cells), 2.913 mW with its gates (1.3: 4.403 mW) | sign-off electrical; `make power-report` |
 | outline, pins, LEF | release 1.3's | outline, notch, pin names, attributes and shapes equal to 1.3's, 1.0.1's and 1.1's; antenna figures differ | sign-off goals; `make lef-dropin` |
 | spare groups | 9 in the tile, 8 at the top, unused | as specified, every group whole and tied | `make GRADE=150_lp spares` |
 | DRC, LVS, antennas, IR drop, density, fill | as 1.3 | 0 markers and LVS clean at both levels; the stricter antenna check, density and fill checks pass | sign-off; `make antenna-strict`, `density`, `fill-check` |
 
-## Release 1.5
+## Release 1.5.1
+
+Release 1.5.1 is release 1.5 with the APB slave's `clk_adc` reset status taken through a two-flop
+synchronizer of `apb_pclk`, and with the response registers of the `clk_adc` side left without
+reset, so that an `rst_adc_n` that meets an APB access ends it with PSLVERR at a stated edge and can
+no longer hang the bus or return another access's response. Its function at the ports, `ID`
+(0x5A445004), tile, outline and pins are 1.5's; the interface description gives the edges of the
+APB response around `rst_adc_n` (APB slave). The change is in revision 1.3's patches
+(`eco/eco3/rtl/dpp_top.sv.patch`, `dpp_regs.sv.patch`), and the top was laid out anew from the mended
+netlist with placement draw 8 (lp-top14); [runs/apb_status.rst](runs/apb_status.rst) records the
+cause, the fix, the checks and the eight draws. No ECO script or patch of release 1.5 is left
+unused: 1.5 was a new layout from the flow, and its commit a64343b rebuilds it.
+
+Both levels passed their own sign-off with `--record` (signoff-lp-t4 and signoff-lp-o5, rows in
+`runs/signoff.csv`, reports in `runs/signoff/*_150_lp.r151.txt`):
+
+```
+SIGNOFF PASS dpp_tile_150_lp: 28 passed; not applicable: frozen, macros, rebuilt, levels, faults, record
+SIGNOFF PASS dpp_top_150_lp: 30 passed; not applicable: frozen, rebuilt, faults, record
+```
+
+The top's crossing check passes with the `reset` entry narrowed to the reset pins and the status
+listed as a synchroniser crossing. The tile's figures equal 1.5's. Every project check of the grade
+passed on these layouts (checks-lp-2). `make GRADE=150_lp handoff` writes the views, whose checksums
+[runs/handoff/SHA256SUMS.150-1.5.1](runs/handoff/SHA256SUMS.150-1.5.1) keeps; the tile's views equal
+1.5's.
+
+RELEASE_RUN
+
+## Release 1.5 (superseded)
+
+Release 1.5 is superseded by release 1.5.1: its APB slave takes the `clk_adc` reset status without a
+synchronizer. To rebuild it, check out a64343b and run `make GRADE=150_lp handoff` in an empty build
+folder; its views match [runs/handoff/SHA256SUMS.150-1.5](runs/handoff/SHA256SUMS.150-1.5).
 
 Release 1.5 is revision 1.3 of the 150 MHz grade, laid out anew for power at the same clock,
 outline and pins. Its function at the ports is 1.4's, and `ID` reads 0x5A445004. The tile's event
@@ -156,7 +197,8 @@ drop in for 1.3's, 1.0.1's and 1.1's. `make GRADE=150_lp handoff` writes the vie
 [runs/handoff/SHA256SUMS.150-1.5](runs/handoff/SHA256SUMS.150-1.5). `make handoff-records` holds
 1.3's and 1.4's rebuilt views to their records.
 
-Release 1.5 is commit a64343b. Release 1.5 is **signed off**. `make signoff SIGNOFF_FLAGS=--record` in a
+Release 1.5 is commit a64343b. Release 1.5 was **signed off** with the crossing entries of its
+commit, whose `reset` entry also covered the status. `make signoff SIGNOFF_FLAGS=--record` in a
 clean checkout of a64343b with an empty build folder (2 h 39 min; run release15-1) gave:
 
 ```
@@ -371,8 +413,13 @@ stricter antenna check).
 ## Status and open points
 
 The RTL is frozen at commit 864c18c. A later change of function is an ECO: a patch in `eco/`
-and a scripted stage on the routed top, as revision 1.1 is. `signoff/pending` is empty. Open
-points, none of which fails a check:
+and a scripted stage on the routed top, as revision 1.1 is.
+
+`signoff/pending` lists the crossing check of the four older top levels, `dpp_top` (1.0.1),
+`dpp_top_eco1` (1.1), `dpp_top_150` (1.3) and `dpp_top_150_eco2` (1.4). Their released layouts keep
+the APB slave that takes the `clk_adc` reset status without a synchronizer, and the `reset`
+crossing entry, which now names the reset pins alone, no longer covers it, so `make signoff` gives
+them SIGNOFF OPEN. Release 1.5.1 is the release to use. Open points, none of which fails a check:
 
 * The sign-off command's equivalence of the routed tile leaves 62 of 9,366 compare points at
   140 MHz and 60 at 150 MHz, the zero-cancelling stage's `part_high` products, to 20,000 random
@@ -429,7 +476,7 @@ points, none of which fails a check:
   global route, channel 0 uses 58% of its Metal2 and 67% of its Metal4 tracks on average over the
   tile row, up to 86% in one row (`make route-room`, `runs/flat_timing.rst`).
 
-Open points of release 1.5 (the 150 MHz grade laid out for power):
+Open points of release 1.5.1 (the 150 MHz grade laid out for power):
 
 * The tile's routed area moves by about 1,000 um2 between placement draws of one netlist (clock
   tree leaves and repair buffers). Release 1.5 uses draw 2, at 58.86%; draw 3 of the same netlist
@@ -444,9 +491,17 @@ Open points of release 1.5 (the 150 MHz grade laid out for power):
   no falling edge of the reset. The banks' read gates were dropped for the same reason (their reset
   term failed the top's clock-gating check), which leaves 36 flops of each block clocked in every
   cycle (about 0.24 mW).
-* Flat timing of the power grade with the fill extracted as grounded metal meets setup by only
-  +0.006 ns (+0.140 ns without the fill), on the readout port path from `rdo_ready` to
-  `u_readout.bank_ready[3]`; without the fill the worst path is in a tile's pole section.
+* The top's routed area, its flat timing with the fill grounded and the views check move with the
+  placement draw. Of eight draws of 1.5.1's netlist, only draw 8 met the utilization window (52.90%),
+  flat timing with the fill (+0.051 ns) and the views check together; the others read 52.31% to
+  53.02%, -0.212 to +0.052 ns with the fill, and up to 0.024 ns between the top's view of the tiles'
+  scan ports and flat timing, where the check allows 0.020 ns (`runs/apb_status.rst`).
+* The top's view of the tiles' scan ports in `shift` lies 0.019 to 0.024 ns from flat timing on
+  every draw, because a tile's weakest output buffer drives up to 0.16 pF of the top's wire with
+  slews near 1 ns. Release 1.5.1 passes the check, with no fix of the cause.
+* The edges at which the APB side sees `rst_adc_n` follow from the RTL's synchronizers and the
+  protocol model; a zero-delay bench can't place a fall between two edges, so no bench case times
+  them, and the sign-off crossing check stands for the structure.
 * The sign-off command's mutant draw of the grade's top leaves the same three survivors as 1.0.1
   (a dead-time counter and a threshold staging register without reset, one bit of a bank's lane
   priority).
@@ -463,7 +518,7 @@ router, the simulator and equivalence checking.
 | command | what it does |
 |---|---|
 | `make test` | the CI checks: model unit tests of 1.0.1 and of revisions 1.1, 1.2 and 1.3, the sign-off command's lock, design, bench, coverage and mutant checks at both levels of 1.0.1 and of release 1.5.1 and on the tops of revisions 1.1 and 1.2, the 1.0.1 bench on the 1.1 RTL, the 1.1 bench on the 1.2 RTL and the 1.2 top bench on the 1.3 RTL, the mutants of revision 1.2's new logic, revision 1.3's gating check, mutants and proof, the tile through detailed placement at 140 MHz, in the 150 MHz grade and in release 1.5.1, equivalence of the placed tile with its RTL at 140 MHz and in release 1.5.1, the floorplan and scan check of the placed tile at 140 MHz and in release 1.5.1, the lock and design checks of the 150 MHz grade's levels, and early sign-off of each placed tile and of the synthesized tops (1.0.1, revisions 1.1 and 1.2 at 150 MHz, and release 1.5.1) |
-| `make signoff` | rebuilds both levels, the 1.1 ECO, the 150 MHz grade's two levels and its metal-only fix of revision 1.2 from a clean checkout to GDS with fill, then the grade laid out for power (release 1.5), runs the sign-off command and the project's own checks on each, holds the released hand-offs to their records and the grade's LEFs to theirs; its last line gives the eight verdicts; `SIGNOFF_FLAGS=--release` for a release, `--record` to renew `runs/signoff.csv` |
+| `make signoff` | rebuilds both levels, the 1.1 ECO, the 150 MHz grade's two levels and its metal-only fix of revision 1.2 from a clean checkout to GDS with fill, then the grade laid out for power (release 1.5.1), runs the sign-off command and the project's own checks on each, holds the released hand-offs to their records and the grade's LEFs to theirs; its last line gives the eight verdicts, SIGNOFF OPEN for the four older tops on their listed crossing check; `--record` renews `runs/signoff.csv`, and `--release`, which allows nothing open, serves one level's own run (`signoff run signoff/dpp_top_150_lp.toml --release`) |
 | `make antenna-strict` | the stricter antenna check of both GDS files (part of `make signoff`), after a small bad layout that it must fail |
 | `make density` | the kit's density deck on both GDS files, judged on the layers that each level owns, after the unfilled tile that must fail |
 | `make fill-check` | holds the fill of both GDS files to its rules, after a spoiled copy that must fail |
