@@ -164,7 +164,7 @@ passed on these layouts (checks-lp-2). `make GRADE=150_lp handoff` writes the vi
 [runs/handoff/SHA256SUMS.150-1.5.1](runs/handoff/SHA256SUMS.150-1.5.1) keeps; the tile's views equal
 1.5's.
 
-Release 1.5.1 is commit RELEASE_COMMIT.
+Release 1.5.1 is commit 8fddd40.
 
 ## Release 1.5 (superseded)
 
