@@ -84,3 +84,22 @@ weakest output buffer drives up to 0.16 pF of the top's wire with slews near 1 n
 table then differs from flat timing by about 20 ps. Two trials that drove the tiles' clock pins
 with 8x and 16x buffers only (draws 1 and 3) failed the skew and the views check, and were dropped.
 Release 1.5.1 uses draw 8 (``flow/dpp_top/grade_150_lp.tcl``).
+
+Release run
+===========
+
+``make signoff SIGNOFF_FLAGS=--record`` of 8fddd40 from a clean checkout (release151-1, 2 h 45 min)
+gave SIGNOFF PASS at both levels of 1.5.1 and at the three tiles, and SIGNOFF OPEN at the four older
+tops, each on its crossing check alone:
+
+::
+
+    OPEN  crossings    4 of 5 items passed, 30 s
+            fail unlisted/func: 2 crossings with no [[crossing]] entry: u_adc_reset_sync.released
+            (clk_adc) to u_adc_status_sync.released (apb_pclk)
+
+So the narrowed entry fails on the slave of 1.0.1 to 1.5, where the synchronized reset clears the
+status flops, and passes on 1.5.1's. The check finds the clear alone. The status's use as data
+behind those flops lies inside the ``apb_pclk`` domain, which the crossing check does not search;
+the protocol model covers it. Every project check passed, the records equal ``runs/signoff.csv``,
+and the checksums of 1.5.1's views equal ``runs/handoff/SHA256SUMS.150-1.5.1``.

@@ -1607,6 +1607,18 @@ parasitics. The record named in the last column explains each run's cause and fi
      - n/a
      - n/a
      - ``apb_status.rst``
+   * - release151-1
+     - 8fddd40
+     - all eight levels, release 1.5.1
+     - make signoff --record from a clean checkout: SIGNOFF PASS at both levels of 1.5.1 and at the three tiles, SIGNOFF OPEN at the four older tops on the listed crossing check, every project check passed
+     - +0.420
+     - 0
+     - +0.100
+     - 0
+     - 0
+     - 10,018
+     - 233,584
+     - ``apb_status.rst``
 
 In the top's rows, cells and area are the top's own standard cells, without the tiles and SRAMs.
 The shift mode met timing in every placed run from top-pD on (top-pG +1.260 ns, tile-p2 +33.5 ns).
