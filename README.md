@@ -187,6 +187,14 @@ The four older tops are open on their crossing check alone, which `signoff/pendi
 1.0.1's, 1.1's, 1.3's and 1.4's rebuilt views to their records, and 1.5.1's abstracts drop in for
 1.3's, 1.0.1's and 1.1's.
 
+In the same build folder, each level of 1.5.1 then passed its own sign-off with `--release`, which
+allows nothing open and compares the records (8 min 28 s; `runs/signoff/*_150_lp.r151.release.txt`):
+
+```
+SIGNOFF PASS dpp_tile_150_lp: 29 passed; not applicable: frozen, macros, rebuilt, levels, faults
+SIGNOFF PASS dpp_top_150_lp: 31 passed; not applicable: frozen, rebuilt, faults
+```
+
 ## Release 1.5 (superseded)
 
 Release 1.5 is superseded by release 1.5.1: its APB slave takes the `clk_adc` reset status without a
