@@ -242,10 +242,9 @@ SIGNOFF PASS dpp_top_150_lp: 30 passed; not applicable: frozen, rebuilt, faults,
 signoff: dpp_tile: SIGNOFF PASS; dpp_top: SIGNOFF PASS; dpp_top_eco1: SIGNOFF PASS; dpp_tile_150: SIGNOFF PASS; dpp_top_150: SIGNOFF PASS; dpp_top_150_eco2: SIGNOFF PASS; dpp_tile_150_lp: SIGNOFF PASS; dpp_top_150_lp: SIGNOFF PASS; every project check passed
 ```
 
-The run's records of all eight levels equal `runs/signoff.csv`, its checksums of 1.5's views equal
-`runs/handoff/SHA256SUMS.150-1.5`, and it held 1.0.1's, 1.1's, 1.3's and 1.4's rebuilt views to
-their records. The `--release` run of the same commit was not made: one whole run takes over two and
-a half hours and did not fit in the session after this one.
+The run's records of all eight levels equalled `runs/signoff.csv` of a64343b, its checksums of 1.5's
+views equal `runs/handoff/SHA256SUMS.150-1.5`, and it held 1.0.1's, 1.1's, 1.3's and 1.4's rebuilt
+views to their records. No `--release` run of a64343b was made.
 
 ## Release 1.4
 
@@ -508,7 +507,7 @@ them SIGNOFF OPEN. Release 1.5.1 is the release to use. Open points, none of whi
 Open points of release 1.5.1 (the 150 MHz grade laid out for power):
 
 * The tile's routed area moves by about 1,000 um2 between placement draws of one netlist (clock
-  tree leaves and repair buffers). Release 1.5 uses draw 2, at 58.86%; draw 3 of the same netlist
+  tree leaves and repair buffers). Releases 1.5 and 1.5.1 use draw 2, at 58.86%; draw 3 of the same netlist
   routed at 59.23%, over the window (`runs/power_150.rst`).
 * The whole tile in one proof against revision 1.2 stayed undecided at its 20-minute limit (`make
   eco3-proof-tile`, outside `make test`, fails). `make eco3-proof` proves the channel rule, the tile
@@ -583,7 +582,7 @@ router, the simulator and equivalence checking.
 | `make eco3-proof` | revision 1.3's tile proven equal to 1.2's from reset with the data outputs masked by their valid bits, in four parts, each with a failing copy; `make eco3-proof-tile` tries the whole tile at once (undecided, outside `make test`) |
 | `make GRADE=150_lp ...` | the same layout targets and checks for the 150 MHz grade laid out for power (release 1.5), in `build/flow/dpp_tile_150_lp`, `build/flow/dpp_top_150_lp`, `build/checks_150_lp` and `build/handoff/*_150_lp` |
 | `make GRADE=150_lp picture-gates` | pictures of the routed tile and top with revision 1.3's clock gates marked by register group |
-| `make power-report` | each level's sign-off power by class (clock tree, gated and free-running flops, other logic, SRAMs) and by unit, from the sign-off runs of releases 1.3 to 1.5 |
+| `make power-report` | each level's sign-off power by class (clock tree, gated and free-running flops, other logic, SRAMs) and by unit, from the sign-off runs of releases 1.3 to 1.5.1 in the build folder |
 | `make model` | the protocol models (outside CI; needs the rumur package) |
 
 Build output goes to `build/`. CI runs `.ci/run`, which installs the Python packages that the checks
