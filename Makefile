@@ -35,6 +35,7 @@ endif
 -include eco/bench3.mk
 -include eco/verif3.mk
 -include formal/proof3.mk
+-include tests/apb_timing/apb_timing.mk
 
 .PHONY: help test model-tests lint signoff-func-tile signoff-func-top signoff-func-eco eco-model-tests
 
