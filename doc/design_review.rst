@@ -701,7 +701,7 @@ named below are described in the run record ``runs/apb_status.rst``.
      - The status is the ``clk_adc`` domain's synchronized reset taken through a two-flop
        synchronizer of ``apb_pclk`` without reset, so every flop and gate enable of the slave sees
        one value that changes only at its edges. The minimum reset length of 80 ns still covers
-       the abort of a waiting access (by the fourth edge after the fall).
+       the abort of an access that waits for its acknowledge (by the fourth edge after the fall).
      - The sign-off crossing check, whose reset entry now names the reset pins alone: it passes on
        release 1.5.1 and fails on the older top levels, which the pending list names. ``make
        model-apb``: ``apb_status_race`` finds the hang with the status unsynchronized.
@@ -714,5 +714,8 @@ named below are described in the run record ``runs/apb_status.rst``.
      - The fix of A1, and the response registers of the ``clk_adc`` side have no reset, so the
        reset can't change them while the APB side takes them.
      - ``make model-apb``: ``apb_status_race_response`` and ``apb_response_reset`` find the wrong
-       response with the status unsynchronized and with the response reset. A zero-delay bench
-       makes every flop see the fall at once, so no bench case can show either fault.
+       response with the status unsynchronized and with the response reset. ``make apb-timing``
+       (run apb-timing-1): with the register side of 1.0.1 to 1.5, whose response registers have
+       the reset, a read that its acknowledge completes just before the APB side sees the reset
+       returns PRDATA 0 without PSLVERR. The stale response needs flops that see the fall at
+       different times, which a simulation without delays can't show.

@@ -361,9 +361,11 @@ only in that cycle. ``apb_prdata`` is 0 for a write and whenever ``apb_pslverr``
 Registers and the table live in the ``clk_adc`` domain and are reached through a request and
 acknowledge handshake, so all accesses have wait states. An access completes within 16 ``apb_pclk``
 cycles, counted from the edge that starts its setup phase to the edge at which the master samples
-``apb_pready`` = 1 (8 to 9 cycles for a register access). A table access that meets a calibration
-copy waits for it and completes within 16 ``apb_pclk`` cycles, counted from the first edge after the
-copy has read its last word (16N cycles, 1.83 us at P = 4) to the same edge.
+``apb_pready`` = 1 (5 to 9 cycles for a register access, 7 to 9 of them when its setup phase starts
+at the edge at which the master samples the previous access's ``apb_pready``; run apb-timing-1). A
+table access that meets a calibration copy waits for it and completes within 16 ``apb_pclk`` cycles,
+counted from the first edge after the copy has read its last word (16N cycles, 1.83 us at P = 4) to
+the same edge.
 
 ``apb_paddr[11:2]`` selects a word. A write to a read-only register or field is ignored without an
 error. An access ends with ``apb_pslverr`` = 1 in these three cases only.
@@ -384,20 +386,28 @@ error. An access ends with ``apb_pslverr`` = 1 in these three cases only.
        access-phase cycle. It sends no request to the ``clk_adc`` side and has no effect.
    * - The APB side starts to see the reset while the access waits for its own acknowledge, or for
        the previous access's acknowledge to fall.
-     - ``apb_pready`` rises at the edge after the APB side starts to see the reset. What the access
-       leaves behind is given under Resets and transfers.
+     - ``apb_pready`` rises at the third ``apb_pclk`` edge after the fall of ``rst_adc_n``, or at
+       the fourth if the access waits for the previous access's acknowledge to fall, each one edge
+       later if a synchronizer flop resolves late (below). What the access leaves behind is given
+       under Resets and transfers.
 
 The APB side takes the ``clk_adc`` reset status through a two-flop synchronizer of ``apb_pclk``.
 Counting rising edges of ``apb_pclk`` from the fall of ``rst_adc_n``, it sees the reset from the
-second edge (the third if the fall comes within a flop's setup window of the first edge), so a
-waiting access ends with ``apb_pready`` rising at the third edge (the fourth), whether it waits for
-its own acknowledge or for the previous one. It sees the reset until the second ``apb_pclk`` edge
-(the third) after the ``clk_adc`` side's reset synchronizer releases, which is two ``clk_adc`` edges
-after ``rst_adc_n`` rises, so for at most 3 ``apb_pclk`` cycles after the rise (4). An access whose
-acknowledge reaches the APB side before it sees the reset completes normally, because the
-``clk_adc`` side performed it before the reset. Releases 1.0.1 to 1.5 clear the status at once
-instead, and their slave can hang or return a stale response when ``rst_adc_n`` falls just before
-an ``apb_pclk`` edge.
+second edge (the third if the fall comes within a flop's setup window of the first edge). An access
+that waits for its own acknowledge ends with ``apb_pready`` rising at the third edge (the fourth),
+and one that waits for the previous access's acknowledge to fall at the fourth (the fifth): the
+reset clears that acknowledge if it is still high, the slave sees it low through its two-flop
+synchronizer at the second edge (the third), returns to idle at the next edge and decodes the reset
+only there. If the first flop of that synchronizer had already taken the acknowledge low at the last
+edge before the fall, the access ends at the third edge (the fourth). Run apb-timing-1 counts these
+edges in a simulation without delays, in which no flop resolves late (``runs/apb_status.rst``).
+
+The APB side sees the reset until the second ``apb_pclk`` edge (the third) after the ``clk_adc``
+side's reset synchronizer releases, which is two ``clk_adc`` edges after ``rst_adc_n`` rises, so for
+at most 3 ``apb_pclk`` cycles after the rise (4). An access whose acknowledge reaches the APB side
+before it sees the reset completes normally, because the ``clk_adc`` side performed it before the
+reset. Releases 1.0.1 to 1.5 clear the status at once instead, and their slave can hang or return a
+stale response when ``rst_adc_n`` falls just before an ``apb_pclk`` edge.
 
 Registers
 ---------
@@ -683,10 +693,12 @@ acts at once when it is asserted, whether or not the clock of its own domain run
    * - ``apb_presetn`` during readout, counting or a copy
      - No effect. These run in the ``clk_adc`` domain and go on.
    * - ``rst_adc_n`` during an APB access
-     - The access ends with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0, with ``apb_pready`` rising
-       at the edge after the APB side starts to see the reset (APB slave), unless its acknowledge
-       reached the APB side first. A register write is lost with the rest of the domain. A table
-       write may or may not have been written, and each other table word is unchanged.
+     - The access ends with ``apb_pslverr`` = 1 and ``apb_prdata`` = 0, unless its acknowledge
+       reached the APB side first. ``apb_pready`` rises at the third ``apb_pclk`` edge after the
+       fall, or at the fourth if the access waits for the previous access's acknowledge to fall,
+       one edge later if a synchronizer flop resolves late (APB slave). A register write is lost
+       with the rest of the domain. A table write may or may not have been written, and each other
+       table word is unchanged.
    * - ``rst_adc_n`` during a readout transfer
      - ``rdo_valid`` falls at once, also with ``clk_adc`` stopped, and stays 0. The record that was
        being sent is lost, and so are the records that were waiting. Drop a partial record when

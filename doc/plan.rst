@@ -355,10 +355,13 @@ from completing another:
    synchronizer of ``apb_pclk`` without reset, so every flop and gate enable of the slave sees one
    value that changes only at its edges. An access that meets the asserted status in its setup
    phase ends with PSLVERR in its first access-phase cycle and never reaches the ``clk_adc`` side.
-   An access already waiting ends with PSLVERR one edge after the status asserts. The interface
-   description (APB slave) gives the edges. Releases 1.0.1 to 1.5 clear the status asynchronously
-   instead, which a fall just before an ``apb_pclk`` edge can turn into a hung bus or a stale
-   response.
+   An access already waiting for its own acknowledge ends with PSLVERR one edge after the status
+   asserts. One that waits for the previous access's acknowledge to fall ends two edges after the
+   slave sees that acknowledge low, since the slave first returns to idle: two edges after the
+   status asserts when both synchronizers show the fall at the same edge. The interface
+   description (APB slave) gives the edges.
+   Releases 1.0.1 to 1.5 clear the status asynchronously instead, which a fall just before an
+   ``apb_pclk`` edge can turn into a hung bus or a stale response.
 #. The APB side raises no request while its synchronized acknowledge is high.
 #. The holding registers have no reset, so an access cut short by ``apb_presetn`` takes effect
    whole or not at all. From release 1.5.1 the response registers have no reset either, so
@@ -496,10 +499,12 @@ that.
 cycles). The clock of the other domain must run meanwhile. During ``apb_presetn`` the ``clk_adc``
 side must see the request fall (at most 3 ``clk_adc`` edges, 21.4 ns), so that it finishes a
 captured access without an acknowledge. During ``rst_adc_n`` the APB side must see the status
-assert and the acknowledge fall (by the third ``apb_pclk`` edge after the fall) and end a waiting
-access with PSLVERR, which drops its request (by the fourth edge, within 80 ns), so that the
-``clk_adc`` side never sees a request after its release. ``clk_adc`` may stand still during
-``rst_adc_n``, and ``apb_pclk`` during ``apb_presetn``.
+assert and the acknowledge fall (by the third ``apb_pclk`` edge after the fall) and end an access
+that waits for its own acknowledge with PSLVERR, which drops its request (by the fourth edge, within
+80 ns), so that the ``clk_adc`` side never sees a request after its release. An access that waits
+for the previous access's acknowledge to fall has raised no request, and the status keeps it from
+raising one. ``clk_adc`` may stand still during ``rst_adc_n``, and ``apb_pclk`` during
+``apb_presetn``.
 
 **Sample 0.** After ``rst_adc_n`` the channels compute as if x = 0 and y = 0 had held for ever
 before sample 0, so ``x[-1] = 0``, ``y[-1] = y[-2] = 0`` and no peak lies before sample 0. A peak at

@@ -1619,6 +1619,18 @@ parasitics. The record named in the last column explains each run's cause and fi
      - 10,018
      - 233,584
      - ``apb_status.rst``
+   * - apb-timing-1
+     - 99c4a7c
+     - APB slave and clk_adc register side, release 1.5.1
+     - make apb-timing at both grades' clk_adc periods, 100,000 trials each: register reads 5 to 9 apb_pclk cycles, reset ends at the third or fourth edge after the fall; the register side of 1.0.1 to 1.5 fails
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``apb_status.rst``
 
 In the top's rows, cells and area are the top's own standard cells, without the tiles and SRAMs.
 The shift mode met timing in every placed run from top-pD on (top-pG +1.260 ns, tile-p2 +33.5 ns).

@@ -527,9 +527,11 @@ Open points of release 1.5.1 (the 150 MHz grade laid out for power):
 * The top's view of the tiles' scan ports in `shift` lies 0.019 to 0.024 ns from flat timing on
   every draw, because a tile's weakest output buffer drives up to 0.16 pF of the top's wire with
   slews near 1 ns. Release 1.5.1 passes the check, with no fix of the cause.
-* The edges at which the APB side sees `rst_adc_n` follow from the RTL's synchronizers and the
-  protocol model; a zero-delay bench can't place a fall between two edges, so no bench case times
-  them, and the sign-off crossing check stands for the structure.
+* The edges at which an APB access ends around `rst_adc_n`, and the register access time, are
+  counted by `make apb-timing` (run apb-timing-1) in a simulation without delays, on the APB slave
+  and register side alone; the one-edge-later cases of a synchronizer flop that resolves late follow
+  from the RTL and are not simulated, and the top benches don't time these edges. `make apb-timing`
+  is outside `make test`.
 * The sign-off command's mutant draw of the grade's top leaves the same three survivors as 1.0.1
   (a dead-time counter and a threshold staging register without reset, one bit of a bank's lane
   priority).
@@ -582,6 +584,7 @@ router, the simulator and equivalence checking.
 | `make eco3-proof` | revision 1.3's tile proven equal to 1.2's from reset with the data outputs masked by their valid bits, in four parts, each with a failing copy; `make eco3-proof-tile` tries the whole tile at once (undecided, outside `make test`) |
 | `make GRADE=150_lp ...` | the same layout targets and checks for the 150 MHz grade laid out for power (release 1.5), in `build/flow/dpp_tile_150_lp`, `build/flow/dpp_top_150_lp`, `build/checks_150_lp` and `build/handoff/*_150_lp` |
 | `make GRADE=150_lp picture-gates` | pictures of the routed tile and top with revision 1.3's clock gates marked by register group |
+| `make apb-timing` | counts the `apb_pclk` edges of register reads and of their end around `rst_adc_n` on release 1.5.1's APB slave and register side at both grades' `clk_adc` periods (outside `make test`), and the same probe on the register side of 1.0.1 to 1.5, which must fail |
 | `make power-report` | each level's sign-off power by class (clock tree, gated and free-running flops, other logic, SRAMs) and by unit, from the sign-off runs of releases 1.3 to 1.5.1 in the build folder |
 | `make model` | the protocol models (outside CI; needs the rumur package) |
 
@@ -594,7 +597,7 @@ use and runs `make test`.
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
 | `eco/` | revisions 1.1 (`eco1/`), 1.2 (`eco2/`, with the fix's mapping table `spares.csv`) and 1.3 (`eco3/`, with the gate table `gates.csv`): one patch a changed file of the RTL, model, case generator and top bench, and their make rules and checks |
-| `tb/`, `tests/` | testbenches, the cases that the reference model writes, and the chip-side timing case |
+| `tb/`, `tests/` | testbenches, the cases that the reference model writes, the chip-side timing case and the APB timing probe |
 | `model/` | the Python reference model and its unit tests |
 | `formal/` | Murphi models of the APB handshake and the counter bank pipeline, and the proof of revision 1.3's tile against 1.2's |
 | `constraints/` | SDC by level and mode |
